@@ -1,0 +1,178 @@
+.. ============================================================================
+.. interface.rst : ports, registers and access outcomes
+.. ============================================================================
+
+========================
+Tonalite-DNU Interface
+========================
+
+1 Ports
+=======
+
+The top's ports are listed in the following table. N is ``dnu_pkg::RESOLVERS``
+(8), so ``pix_data`` is 480 bits wide.
+
+=================  =====  =========  ============  ===============================
+Port               Dir    Width      Clock         Function
+=================  =====  =========  ============  ===============================
+``clk_core``       in     1                        core clock, 1.5 GHz
+``clk_reg``        in     1                        register clock, 100 MHz
+``clk_scan_a``     in     1                        shift phase a, rising at 0
+``clk_scan_b``     in     1                        shift phase b, rising at 1.667 ns
+``clk_scan_c``     in     1                        shift phase c, rising at 3.333 ns
+``rst_core_n``     in     1          async         core reset, active low
+``rst_reg_n``      in     1          async         register reset, active low
+``rec_valid``      in     1          clk_core      beat valid
+``rec_ready``      out    1          clk_core      beat taken at this edge
+``rec_data``       in     128        clk_core      two records, bits 63:0 first
+``pix_valid``      out    1          clk_core      output word valid
+``pix_data``       out    60N        clk_core      six lanes of N doses
+``pix_credit``     in     1          clk_core      one credit returned
+``reg_req``        in     1          clk_reg       register request
+``reg_we``         in     1          clk_reg       1 for a write
+``reg_addr``       in     16         clk_reg       byte address
+``reg_wdata``      in     32         clk_reg       write data
+``reg_ack``        out    1          clk_reg       request done
+``reg_rdata``      out    32         clk_reg       read data, valid with ack
+``test_mode``      in     1          static        test modes
+``scan_en``        in     1          static        shift when test_mode is 1
+``scan_in``        in     64         phase clock   chain inputs
+``scan_out``       out    64         phase clock   chain outputs
+=================  =====  =========  ============  ===============================
+
+2 Record Input
+==============
+
+A beat is taken at a rising edge of ``clk_core`` where ``rec_valid`` and
+``rec_ready`` are both high. ``rec_data`` and ``rec_valid`` must then be held
+until that edge, and ``rec_valid`` may not fall before it. The record format and
+the stream rules are in the specification (Tonalite-DNU Specification, sections 2
+and 4).
+
+``rec_ready`` is low while the core is in reset, until the core has taken its
+first configuration copy after a core reset, while ``CTRL.ENABLE`` is 0, and while
+the steering works through a beat that needs more than one cycle. A beat offered
+while ``rec_ready`` is low is not taken, and its records are not seen.
+
+3 Pixel Output
+==============
+
+``pix_valid`` marks a cycle in which ``pix_data`` holds one output word. Lane k,
+bits 10N(k+1)-1 to 10Nk, is band k, and pixel i of a lane is at bits 10i+9 to 10i
+of it. Words of a step leave in order, LINE_WORDS of them per step, and steps
+leave in the order in which they complete.
+
+The block holds a credit count. It starts at the value of ``CREDIT_INIT`` that the
+core took at its first configuration transfer after its reset, and that value is
+also the count's limit until the next core reset. Each word sent uses a credit,
+and no word is sent without one. Each cycle with ``pix_credit`` high returns one
+credit. A credit and a word in the same cycle both apply. A credit that would
+raise the count above the limit is ignored and sets ``STATUS.CREDIT_ERROR``.
+
+4 Register Port
+===============
+
+4.1 Protocol
+------------
+
+A request is ``reg_req`` high at a rising edge of ``clk_reg``, with ``reg_we``,
+``reg_addr`` and ``reg_wdata`` held stable with it. ``reg_ack`` is high for exactly
+one cycle, the cycle after the request is first seen, and ``reg_rdata`` is valid
+in that cycle for a read. The master then drops the request or presents the next
+one. A request held after its ack is taken as a new request. ``reg_ack`` stays low
+while the register domain is in reset, and a request held through the reset is
+served in the first cycle after it.
+
+4.2 Registers
+-------------
+
+The registers are 32 bits wide at byte addresses. An address not in the following
+table reads 0 and ignores writes, and so does a write to a read-only register.
+
+=======  ================  ======  ==============  ====================================
+Offset   Name              Access  Reset           Contents
+=======  ================  ======  ==============  ====================================
+0x00     ``ID``            RO      0x444E0801      block identifier, N in bits 15:8
+0x04     ``CTRL``          RW      0               bit 0 ENABLE, record intake on
+0x08     ``LINE_WORDS``    RW      4096 / N        bits 9:0, words per line; a write of
+                                                   0 stores 1, above 4096 / N stores
+                                                   4096 / N
+0x0C     ``CREDIT_INIT``   RW      16              bits 7:0, credits after a core
+                                                   reset and their limit
+0x10     ``STATUS``        R/W1C   0               sticky bits below; bits 8 and 9
+                                                   read only
+0x14     ``DROP_COUNT``    RO      0               bits 15:0, records and shapes
+                                                   dropped, saturating
+0x18     ``CLOSE_COUNT``   RO      0               bits 15:0, lines closed by a later
+                                                   step, saturating
+0x1C     ``STEP_COUNT``    RO      0               bits 15:0, steps issued, wrapping
+0x20     ``CREDIT_COUNT``  RO      0               bits 8:0, credits held now
+=======  ================  ======  ==============  ====================================
+
+The bits of ``STATUS`` are given in the following table. A sticky bit is set by
+its event in the core and cleared by writing 1 to it.
+
+=====  ==================  ================================================
+Bit    Name                Set by
+=====  ==================  ================================================
+0      ``CREDIT_ERROR``    a credit above the limit
+1      ``ORDER_DROP``      a shape dropped for its order
+2      ``OVERLAP_DROP``    a shape dropped as the ninth overlap
+3      ``CAPACITY_DROP``   a shape dropped as the 256th of its line
+4      ``STEP_DROP``       a record dropped by the steering
+5      ``LINE_CLOSED``     a line closed by a record of a later step
+8      ``CORE_READY``      read only: the core is out of reset and has its
+                           configuration copy
+9      ``BUSY``            read only: a partition builds or sweeps a line
+=====  ==================  ================================================
+
+4.3 Crossing
+------------
+
+The configuration registers live in the register domain. The crossing carries
+them to the core in a continuous four-phase loop and brings back a snapshot of
+the core's sticky bits, counters and state. A register write therefore reaches the
+core within one loop, and a read of a core value returns the snapshot of the last
+completed loop. A loop takes about 3 register cycles and 3 core cycles.
+
+5 Accesses That Meet
+====================
+
+The outcome of requests that meet on one register or resource is given in the
+following table.
+
+=====================================================  =================================
+Case                                                   Outcome
+=====================================================  =================================
+W1C of a ``STATUS`` bit and its event in the same      the clear reaches the core at the
+loop                                                   next transfer and is applied
+                                                       before the event of that cycle,
+                                                       so the bit stays set
+write of ``LINE_WORDS`` while a line is built          the line keeps the length its
+                                                       first record saw; which line of
+                                                       the step takes the new one is
+                                                       free, so change it only with
+                                                       ``ENABLE`` = 0 and the block idle
+write of ``CREDIT_INIT``                               takes effect at the next core
+                                                       reset
+``pix_credit`` and a word sent in one cycle            both apply
+two records of one band in one beat                    taken in two cycles, lower slot
+                                                       first
+register access during a core reset                    served; core values are the last
+                                                       snapshot, ``CORE_READY`` reads 0
+register access in the first cycle after a reset       served normally
+record beat during a core reset                        not taken (``rec_ready`` is low)
+core reset during a crossing transfer                  the transfer restarts after the
+                                                       reset; no value is half taken
+register reset during a crossing transfer              the core keeps its copy until
+                                                       the next transfer, which carries
+                                                       the reset values
+=====================================================  =================================
+
+6 Integration
+=============
+
+The blanker must clear this quadrant's buffer on ``rst_core_n``, because a core
+reset empties the pixel link and restarts the credit count. Software writes
+``LINE_WORDS`` and ``CREDIT_INIT`` before setting ``CTRL.ENABLE``. Clocks must be
+stopped while ``scan_en`` changes.

@@ -1,0 +1,460 @@
+.. ============================================================================
+.. plan.rst : specification of the dose normalizer block
+.. ============================================================================
+
+===========================
+Tonalite-DNU Specification
+===========================
+
+1 Design
+========
+
+Tonalite-DNU is the overlap-aware dose normalizer of a multi-beam mask writer's
+rasterizer. It turns a stream of shape records, after proximity correction, into
+pixel doses for one beam-array quadrant. The ASIC holds four of these blocks.
+
+Six identical band partitions (``dnu_band``, instances ``u_band0`` to ``u_band5``
+from west to east) each own the scan lines whose number modulo 6 equals the
+instance index. The top (``tonalite_dnu``) steers records to the partitions,
+tracks line steps, aligns the six pixel streams into one output word and holds
+the register port. The block is built in ASAP7 for a core clock of 1.5 GHz at the
+SS corner (0.63 V, 100 C).
+
+A line step is one line of each band (lines 6s to 6s+5). A partition builds the
+interval table of step s+1 in one buffer pair while it sweeps step s out of the
+other. All six partitions sweep the same step, and word w of every band leaves in
+the same output word.
+
+The sizing parameter ``dnu_pkg::RESOLVERS`` (N) sets the pixels per word of one
+partition. It is 8, so a word is 8 pixels, an output word carries 48 pixels, and
+the block delivers 72 Gpixel/s at 1.5 GHz.
+
+2 Formats
+=========
+
+2.1 Positions
+-------------
+
+Positions are given in units of 1/16 pixel, a 12-bit pixel index above a 4-bit
+fraction. An end position is exclusive. The line length is L = 16 N LINE_WORDS
+units, where LINE_WORDS is a register value from 1 to 4096 / N. At the largest
+length L is 65536 units, one more than a 16-bit end can give, so the last 1/16 of
+the last pixel of a full-length line cannot be covered.
+
+2.2 Record
+----------
+
+A record is 64 bits. Its fields, from bit 0, are listed in the following table.
+
+=========  =======  ===============================================
+Field      Bits     Meaning
+=========  =======  ===============================================
+line       15:0     scan line, 0 to 65531
+x0         31:16    start position
+x1         47:32    end position, exclusive
+dose       57:48    dose, 0 to 1023
+prio       61:58    priority, 15 highest
+mode       62       1 for weighted, 0 for max
+last       63       last record of its line
+=========  =======  ===============================================
+
+A record is clipped to the line, so an end beyond L is taken as L. A record with
+x1 <= x0 after clipping carries no shape. Such a record still ends its line when
+``last`` is set. A record with no shape and ``last`` clear is an empty slot, and
+is ignored everywhere.
+
+2.3 Stack entry and row
+-----------------------
+
+A stack entry is 16 bits: ``dose`` in bits 9:0, ``prio`` in bits 13:10, ``mode``
+in bit 14, and bit 15 zero. A row holds eight entries, slot s in bits 16s+15:16s,
+in one 128-bit word of a stack memory.
+
+2.4 Interval
+------------
+
+An interval entry is 32 bits: ``start`` in bits 15:0, ``row`` in bits 23:16 and
+``slot_mask`` in bits 31:24. Word j of an interval memory holds interval 2j in
+bits 31:0 and interval 2j+1 in bits 63:32. An interval ends where the next one
+starts, and the last interval of a line ends at L. No interval has zero length,
+and the first one starts at 0. The shapes active over an interval are the entries
+of its row whose mask bits are set.
+
+3 Function
+==========
+
+3.1 Pixel rule
+--------------
+
+For pixel p, a shape s covers c_s(p), the length of the overlap of [x0, x1) with
+[16p, 16p+16), from 0 to 16. Among the shapes with c_s(p) > 0, those of the
+highest priority form the top set T. The pixel takes its dose by the following
+rule.
+
+* A pixel that no shape covers is 0.
+* The pixel is in weighted mode only if every shape of T has ``mode`` set.
+* In max mode the pixel takes the highest dose in T.
+* In weighted mode it takes floor((2S + C) / (2C)), where S is the sum of
+  dose times c_s(p) and C the sum of c_s(p) over T. That is the mean rounded
+  half up.
+
+Overlapping shapes keep their own doses, so a shape is never cut by another. At
+most eight shapes overlap at any position (section 4.3), so C is at most 128.
+
+3.2 Reference model
+-------------------
+
+The reference model (``model/dnu_model.py``) computes the output words and the
+error counters from a beat stream and the configuration. It applies the rules of
+sections 3 and 4 and nothing of the implementation. The testbench has its own
+scoreboard, written from this specification.
+
+4 Record Stream
+===============
+
+4.1 Beats
+---------
+
+Records enter on a 128-bit valid/ready stream on ``clk_core``. A beat holds two
+records, the one in bits 63:0 first. A partition takes one record a cycle, so two
+records of one band in a beat take two cycles there, and ``rec_ready`` then falls
+for a cycle. Two records a beat are carried at full rate only when they belong to
+different bands.
+
+4.2 Lines and steps
+-------------------
+
+A record of line n belongs to band n mod 6 and step n div 6. Valid line numbers
+run from 0 to 65531 (10922 steps of six lines, a stripe), and line 65531 is
+followed by line 0 without a reset. Steps compare on a ring of 10922. With
+d = (new step - current step) mod 10922, the record belongs to the current step
+for d = 0, to a later step for 1 <= d <= 5460 and to an earlier step otherwise.
+The first record after a core reset sets the current step.
+
+Records of one line arrive in non-decreasing x0, and all records of step s arrive
+before any record of step s+1. The six lines of a step are expected interleaved,
+so that they end within a few beats of each other, because all six lanes leave in
+one output word.
+
+The steering handles every record that is not an empty slot as the following
+table gives. A record dropped whole takes its ``last`` flag with it.
+
+======================================  ==========================================
+Record                                  Outcome
+======================================  ==========================================
+line 65532 to 65535                     dropped whole, step drop counted
+earlier step                            dropped whole, step drop counted
+current step, its line already ended    dropped whole, step drop counted
+current step, line still open           sent to its band
+later step                              every open line of the current step is
+                                        closed, each counted; the step completes;
+                                        the record opens the new current step
+======================================  ==========================================
+
+A line is closed by a closing record, a record with no shape and ``last`` set,
+which the steering sends to the band. When all six lines of the current step have
+ended, the step is complete, and ``step_go`` pulses to all six partitions with the
+completing record, at equal pipeline depth. A bad stream thus never hangs the
+block. Skipped steps produce no output.
+
+4.3 Acceptance of shapes
+------------------------
+
+Each partition applies three rules, in this order, to every record of a line that
+carries a shape. A dropped shape leaves the interval table as it was, and the
+record's ``last`` flag is honoured whether its shape was dropped or not.
+
+1. Order. A shape whose x0 is below the x0 of the line's last accepted shape is
+   dropped and counted as an order drop.
+2. Capacity. A shape that would be the 256th accepted in its line is dropped and
+   counted as a capacity drop.
+3. Overlap. A shape that starts where eight accepted shapes are still active
+   (their clipped ends above its x0) is dropped and counted as an overlap drop.
+
+A shape adds at most two intervals and one row, so 255 shapes give at most
+511 intervals and 256 rows. The interval table (512) and the stack rows (256)
+therefore never overflow, and only the excess shape is lost.
+
+5 Units and Pipeline
+====================
+
+5.1 Partition
+-------------
+
+The partition holds the units in the following table.
+
+=======================  ========================  =====================================
+Unit                     Module                    Job
+=======================  ========================  =====================================
+Input queue              ``dnu_in_fifo``           16 records, returns a credit a pop
+Interval builder         ``dnu_interval_builder``  inserts one record a cycle into the
+                                                   build buffer
+Sweep unit               ``dnu_sweep``             reads intervals and rows of the swept
+                                                   buffer, presents them to the resolvers
+Pixel resolvers (N)      ``dnu_resolver``          reduce nine entries with coverage to
+                                                   one pixel's dose
+Output queue             ``dnu_out_fifo``          16 words until the top pops them
+Interval memories (2)    ``dnu_sram_256x64``       interval tables, ping-pong by step
+Stack memories (2)       ``dnu_sram_256x128``      stack rows, ping-pong by step
+=======================  ========================  =====================================
+
+5.2 Interval builder
+--------------------
+
+The builder keeps the open interval, the eight active slots sorted by end, the
+current row, its index and the mask of slots used by any interval of the current
+row, all in flops. Each cycle it takes one record. The split decision compares x0
+and x1 with every active end at once, retires each end at or before x0, closes the
+open interval at x0, picks a slot and inserts x1 into the sorted ends, all in one
+cycle, so that back-to-back records of one line never stall.
+
+The slot is the lowest free slot that no interval of the current row has used. If
+every free slot has been used in the current row, the lowest free slot is taken,
+and a new row opens as a copy of the current row with that slot replaced.
+Otherwise the entry is written into the current row in place. Either way the
+current row is written to the stack memory once per accepted shape.
+
+The intervals that a record closes are the one ending at each retired end, in
+ascending order, and the one ending at x0. With ``last`` the line is then flushed:
+every remaining end retires, and the open interval closes at L. Up to ten
+intervals can close in one record. The split decision puts them, as one
+descriptor, into a queue, and an expander writes one aligned pair of intervals a
+cycle, leaving out zero-length ones. The builder stalls only when the queue is
+full.
+
+5.3 Sweep unit
+--------------
+
+The sweep reads one interval word (two intervals) and at most one row a cycle,
+ahead of use, and holds the current and the next row. The first interval of a line
+always uses row 0, so row 0 is read together with interval word 0.
+
+Each cycle it presents one word window of 16N units with up to two intervals, A on
+the base row and B on the base row with one replacement entry. B shares the cycle
+only if its row differs from the base row in at most one of B's own slots.
+Otherwise B is presented in the next cycle on its own row. Neighbouring intervals
+can differ in two or more slots, for example after several shapes start at one
+position, so this check is needed.
+
+The sweep raises ``last_read`` when it has read everything of its step. The
+partition then swaps the buffers, and the sweep reads the next step while it still
+presents the last words of the previous one, so the swap costs no cycle.
+
+5.4 Pixel resolver
+------------------
+
+Each resolver computes the coverage of its own pixel by A and B, and from it the
+coverage of each of the nine entries. It forms the top set, S, C, the highest dose
+and the mode over the top set, and merges them into its pixel accumulator over the
+cycles of one word. A higher priority replaces the accumulator, and an equal one
+adds to it. At the word's last cycle it divides by a reciprocal of C from a table,
+followed by a correction step, which gives exactly the rounding of section 3.1.
+
+5.5 Swap rule
+-------------
+
+A partition swaps its buffers when its builder has written the whole line, a
+``step_go`` is pending, and its sweep has made the last read of the previous step.
+The first swap after reset needs no previous sweep. Pending ``step_go`` pulses are
+counted, one used per swap, because a short step can complete while the previous
+one is still waiting.
+
+5.6 Top
+-------
+
+The top holds the units in the following table.
+
+=======================  =====================================================
+Unit                     Job
+=======================  =====================================================
+Record input             input register with a two-entry skid buffer
+Steering                 band and step decode, closes, step completion,
+                         credits for each partition's input queue
+Record bus               two registered stages from the centre of the north
+                         strip to every partition, at equal depth
+Aligner                  word counter per lane, credit count, one pop for all
+                         six lanes
+Lane outputs             an output register below each partition
+Register file            register port on ``clk_reg``
+Crossing                 four-phase request and acknowledge between the register
+                         and core domains
+Reset                    synchronizers and an equal-depth reset pipeline
+=======================  =====================================================
+
+Each partition sends a word pulse six cycles before its word can be popped. The
+pulses reach the aligner through two stages, the aligner pops all six lanes when
+every lane counter and the credit count are above zero, and the pop returns
+through two stages. The pop therefore never reaches a partition before its word.
+
+6 Performance
+=============
+
+6.1 Throughput
+--------------
+
+A partition finishes one word a cycle while every word meets at most two
+compatible intervals, its builder keeps ahead of the sweep and credits are
+returned. The output then carries 6N = 48 pixels a cycle. A word that meets more
+intervals takes one more cycle for each further group. The sustained workload of
+the testbench, with every stack full in weighted mode, measures the figure.
+
+6.2 Latency
+-----------
+
+Latency counts from the clock edge that takes the beat completing a step to the
+first cycle of that step's first output word, with the other buffer free and
+credits available. It must be at most 24 cycles. The budget is given in the
+following table.
+
+===============================================  =======
+Stage                                            Cycles
+===============================================  =======
+Input register with band decode                  1
+Steering, first record bus stage                 1
+Second record bus stage                          1
+Partition input register                         1
+Split decision                                   1
+Second record of the same band in the last beat  1
+Flush writes, ten intervals at one pair a cycle  5
+Swap                                             1
+Interval word 0 and row 0 read                   1
+Fan-out register                                 1
+Resolvers                                        6
+Output queue                                     1
+Lane output register                             1
+Total                                            22
+===============================================  =======
+
+The word pulse leaves as the word enters the resolvers, so the six cycles of its
+round trip to the aligner overlap the resolver pipeline and add nothing.
+
+7 Registers
+===========
+
+The register map, the port protocol and the outcome of every access that can meet
+another are in the interface description (Tonalite-DNU Interface). The
+configuration lives in the register domain. The core holds a copy that the
+crossing refreshes continuously and reloads after a core reset. Error events are
+counted in the core, and the register domain reads their last snapshot.
+
+8 Clocks and Modes
+==================
+
+8.1 Clocks
+----------
+
+The clocks are listed in the following table. The SDC clock names are the port
+names.
+
+==============  ==========  ========================================================
+Clock           Period      Use
+==============  ==========  ========================================================
+``clk_core``    666.6 ps    every functional flop but the register domain; capture
+``clk_reg``     10 ns       register file and its side of the crossing
+``clk_scan_a``  5 ns        shift, rising edge at 0
+``clk_scan_b``  5 ns        shift, rising edge at 1.667 ns
+``clk_scan_c``  5 ns        shift, rising edge at 3.333 ns
+==============  ==========  ========================================================
+
+``clk_reg`` is asynchronous to ``clk_core``. Every path between them runs through
+the crossing, and is bounded to one core period. The partition has ``clk_core``,
+``clk_scan_res`` and ``clk_scan_ctl``.
+
+8.2 Modes
+---------
+
+The modes are given in the following table.
+
+===========  =============  ===========  ==============================================
+Mode         ``test_mode``  ``scan_en``  Clocks
+===========  =============  ===========  ==============================================
+func         0              x            ``clk_core`` and ``clk_reg``
+capture      1              0            every flop on ``clk_core``, the register
+                                         domain included
+shift        1              1            every flop on its phase clock
+===========  =============  ===========  ==============================================
+
+Clock multiplexers (``dnu_clock_mux``) select the phase clock only in shift.
+Clocks are stopped while ``scan_en`` changes. Clock gates (``dnu_clock_gate``, the
+kit's integrated clock gate) take ``scan_en`` on their test enable.
+
+9 Resets
+========
+
+``rst_core_n`` and ``rst_reg_n`` are asynchronous, active-low pins. Each is
+synchronized by two flops in its own domain, and every flop resets synchronously,
+because the kit's scan flops have no reset pin. A domain is in reset from the
+cycle in which its synchronized reset is asserted until the cycle in which it is
+released. No port accepts a transfer while the logic behind it is in reset.
+
+A core reset alone empties the partitions, the record path and the pixel link,
+holds ``rec_ready`` low, and restarts the credit count from ``CREDIT_INIT`` once
+the core has its configuration copy. The register domain goes on answering. The
+blanker must clear this quadrant's buffer on the same reset, because words that it
+still holds are no longer counted.
+
+A register reset alone returns the registers to their reset values. The core takes
+them at the next transfer, so ``ENABLE`` = 0 stops the record intake. Steps already
+accepted finish and leave under the credits, and the credit count and its limit
+are kept.
+
+The minimum reset lengths follow from the synchronizer, which needs the pin low
+over two rising edges, and from the crossing, whose levels each side clears in one
+cycle of its own clock. Each pin must be held low for at least four cycles of its
+own clock (2.67 ns for ``rst_core_n``, 40 ns for ``rst_reg_n``). The resets may
+overlap in any way.
+
+10 Test
+=======
+
+Every flop is a scan flop (SDFH) on a chain, and clock gating is used throughout.
+Each partition has ten chains and the top four, each with its own ``scan_in`` and
+``scan_out`` pin, balanced within 5% at each level.
+
+Each partition has two shift domains. Its resolvers shift on ``clk_scan_res`` and
+the rest on ``clk_scan_ctl``. The top connects ``u_band``\ k's resolver domain to
+phase k mod 3 and the rest to phase (k+1) mod 3, so each phase carries a third of
+the partition flops, and the rest of every partition shifts 1.667 ns after its
+resolvers. The top's own flops shift on phase a (north strip), b (south strip) and
+c (register domain), which keeps every phase under 36% of all flops.
+
+A chain crosses phases only through a lockup latch (DLLx1), and only from a phase
+to the one that follows it by 1.667 ns. A latch holds the sender's old bit for half
+a period after the sender's edge, so the receiver, 1.667 ns later, still takes the
+old bit. A crossing to a receiver 3.333 ns later would lose a bit, as in bands 2
+and 5 for a chain from the rest to the resolvers. Mixed partition chains therefore
+run from the resolver domain to the rest.
+
+11 Floorplan
+============
+
+The die is about 878 x 135 um (6.5:1), with its long edges facing the fracture
+decoder (north) and the blanker serializer (south). From west to east it holds a
+24 um west region (register file, crossing, reset synchronizers, clock and scan
+entry), the six partitions with plain channels of 6 um, and a 2 um margin. A 10 um
+north strip holds the record input, the steering and the record bus, and an 8 um
+south strip the aligner, the lane outputs below each partition, and the scan and
+status wires to the west.
+
+In each partition the four memories stand along the north edge around the centre,
+``u_stk_a`` with its pins facing east, then ``u_int_a`` above ``u_int_b``, then
+``u_stk_b`` with its pins facing west, with a logic channel between them for the
+builder, the sweep and the ping-pong multiplexers. The resolvers stand in a row
+across the south half, each above its own ``out_data`` pins. Memory halos are
+2 um. Standard-cell utilization is 62%, counted as cell area over the core area
+less memories and halos.
+
+The partition routes on M1 to M6 with supply straps on M5 and M6 and pins on M6.
+The top's signals use up to M7, and M8 and M9 carry only supply.
+
+12 Power
+========
+
+Supply bumps stand on a 50 um grid over the outline, VDD and VSS alternating, and
+the top's grid feeds from them on M9. Static IR drop must be within 3% of the
+supply at 1.25 times the power of either peak workload. At the workload's own
+power that is 3% / 1.25 = 2.4%, shared as 0.9% in the partition and 1.5% at the
+top, because the drops of the two levels add. The peak workloads are functional,
+with every stack full in weighted mode, and shift, with random data through all
+chains. Each 256x64 memory counts 3 mW and each 256x128 memory 5 mW, an estimate
+from the abstract model.
