@@ -144,10 +144,10 @@ following table.
 =====================================================  =================================
 Case                                                   Outcome
 =====================================================  =================================
-W1C of a ``STATUS`` bit and its event in the same      the clear reaches the core at the
-loop                                                   next transfer and is applied
-                                                       before the event of that cycle,
-                                                       so the bit stays set
+W1C of a ``STATUS`` bit                                the bit reads 0 at once; the
+                                                       clear reaches the core at the
+                                                       next transfer, and an event in
+                                                       the core after that sets it again
 write of ``LINE_WORDS`` while a line is built          the line keeps the length its
                                                        first record saw; which line of
                                                        the step takes the new one is

@@ -309,7 +309,8 @@ following table.
 ===============================================  =======
 Stage                                            Cycles
 ===============================================  =======
-Input register with band decode                  1
+Input register                                   1
+Band and step decode                             1
 Steering, first record bus stage                 1
 Second record bus stage                          1
 Partition input register                         1
@@ -322,11 +323,13 @@ Fan-out register                                 1
 Resolvers                                        6
 Output queue                                     1
 Lane output register                             1
-Total                                            22
+Total                                            23
 ===============================================  =======
 
-The word pulse leaves as the word enters the resolvers, so the six cycles of its
-round trip to the aligner overlap the resolver pipeline and add nothing.
+The band and step decode has a register of its own, because the line's residue
+modulo 6 and the step compare do not fit behind the 40% input delay of the record
+pins. The word pulse leaves as the word enters the resolvers, so the six cycles of
+its round trip to the aligner overlap the resolver pipeline and add nothing.
 
 7 Registers
 ===========

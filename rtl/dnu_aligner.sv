@@ -1,0 +1,154 @@
+// ============================================================================
+// dnu_aligner.sv : pops the six lanes together under pixel credits
+// ============================================================================
+module dnu_aligner
+  import dnu_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // Lanes
+  input  logic [BANDS-1:0]      out_word,
+  output logic [BANDS-1:0]      out_pop,
+
+  // Pixel link
+  input  logic                  pix_credit,
+  output logic                  pix_valid,
+
+  // Credit limit, taken at the first configuration copy
+  input  logic                  credit_load,
+  input  logic [7:0]            credit_init,
+  output logic [8:0]            credit_count,
+  output logic                  credit_error,
+  output logic                  busy
+);
+
+  // ==========================================================================
+  // Word announcements, two stages
+  // ==========================================================================
+  logic [BANDS-1:0] word_stage;
+  logic [BANDS-1:0] word_arrive;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_stage  <= '0;
+      word_arrive <= '0;
+    end else begin
+      word_stage  <= out_word;
+      word_arrive <= word_stage;
+    end
+  end
+
+  // ==========================================================================
+  // Credit return, two stages
+  // ==========================================================================
+  logic credit_stage;
+  logic credit_arrive;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_stage  <= 1'b0;
+      credit_arrive <= 1'b0;
+    end else begin
+      credit_stage  <= pix_credit;
+      credit_arrive <= credit_stage;
+    end
+  end
+
+  // ==========================================================================
+  // Pop decision
+  // ==========================================================================
+  // A word announced in this cycle counts at once, so that the pop register
+  // is the third of the six flops between out_word and the partition's pop.
+  logic [4:0]        word_count [BANDS];
+  logic [BANDS-1:0]  word_ready;
+  logic [7:0]        credit_limit;
+  logic [7:0]        credits;
+  logic              pop;
+  logic              credit_accept;
+
+  always_comb begin
+    for (int b = 0; b < BANDS; b++) begin
+      word_ready[b] = (word_count[b] != 5'd0) | word_arrive[b];
+    end
+  end
+
+  assign pop           = (&word_ready) & (credits != 8'd0);
+  assign credit_accept = credit_arrive & (pop | (credits < credit_limit));
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANDS; b++) begin
+      if (!rst_n) begin
+        word_count[b] <= 5'd0;
+      end else begin
+        word_count[b] <= word_count[b] + 5'(word_arrive[b]) - 5'(pop);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int b = 0; b < BANDS; b++) begin
+        assert (!(word_arrive[b] && !pop && word_count[b] == 5'(OUT_FIFO_DEPTH)))
+          else $error("lane %0d announced more words than its output queue holds", b);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Pixel credits
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits      <= 8'd0;
+      credit_limit <= 8'd0;
+      credit_error <= 1'b0;
+    end else if (credit_load) begin
+      credits      <= credit_init;
+      credit_limit <= credit_init;
+      credit_error <= 1'b0;
+    end else begin
+      credits      <= credits + 8'(credit_accept) - 8'(pop);
+      credit_error <= credit_arrive & !credit_accept;
+    end
+  end
+
+  assign credit_count = {1'b0, credits};
+
+  // ==========================================================================
+  // Pop stages
+  // ==========================================================================
+  // Pop register, then two stages to every lane; pix_valid follows through
+  // three more to meet the lane output registers.
+  logic              pop_register;
+  logic [BANDS-1:0]  pop_stage;
+  logic [2:0]        valid_stage;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_register <= 1'b0;
+      pop_stage    <= '0;
+      out_pop      <= '0;
+      valid_stage  <= '0;
+      pix_valid    <= 1'b0;
+    end else begin
+      pop_register <= pop;
+      pop_stage    <= {BANDS{pop_register}};
+      out_pop      <= pop_stage;
+      valid_stage  <= {valid_stage[1:0], pop_register};
+      pix_valid    <= valid_stage[2];
+    end
+  end
+
+  // ==========================================================================
+  // Activity
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= (|word_ready) | (|word_stage) | pop_register | (|pop_stage) | (|out_pop) | (|valid_stage) | pix_valid;
+    end
+  end
+
+endmodule

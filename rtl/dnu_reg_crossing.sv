@@ -1,0 +1,195 @@
+// ============================================================================
+// dnu_reg_crossing.sv : four-phase transfer between register and core domains
+// ============================================================================
+module dnu_reg_crossing (
+  input  logic         scan_en,
+
+  // Register domain
+  input  logic         clk_register,
+  input  logic         rst_register_n,
+  input  logic         reg_enable,
+  input  logic [9:0]   reg_line_words,
+  input  logic [7:0]   reg_credit_init,
+  input  logic [5:0]   reg_clear_pending,
+  output logic         reg_clear_taken,
+  output logic [5:0]   reg_clear_in_flight,
+  output logic [5:0]   reg_sticky,
+  output logic         reg_busy,
+  output logic [15:0]  reg_drop_count,
+  output logic [15:0]  reg_close_count,
+  output logic [15:0]  reg_step_count,
+  output logic [8:0]   reg_credit_count,
+  output logic         reg_core_ready,
+
+  // Core domain
+  input  logic         clk_core,
+  input  logic         rst_core_n,
+  output logic         core_enable,
+  output logic [9:0]   core_line_words,
+  output logic [7:0]   core_credit_init,
+  output logic         core_valid,
+  output logic         core_first_copy,
+  output logic         core_clear_apply,
+  output logic [5:0]   core_clear_mask,
+  input  logic [5:0]   core_sticky,
+  input  logic         core_busy,
+  input  logic [15:0]  core_drop_count,
+  input  logic [15:0]  core_close_count,
+  input  logic [15:0]  core_step_count,
+  input  logic [8:0]   core_credit_count
+);
+
+  localparam int COPY_BITS     = 1 + 10 + 8 + 6;
+  localparam int SNAPSHOT_BITS = 6 + 1 + 16 + 16 + 16 + 9;
+
+  // ==========================================================================
+  // Register side
+  // ==========================================================================
+  logic                      request;
+  logic                      acknowledge_seen;
+  logic                      request_raise;
+  logic                      request_drop;
+  logic                      copy_clk;
+  logic                      reg_snapshot_clk;
+  logic [COPY_BITS-1:0]      transfer_copy;
+  logic [SNAPSHOT_BITS-1:0]  reg_snapshot;
+  logic                      acknowledge;
+
+  dnu_sync u_acknowledge_sync (
+    .clk      (clk_register),
+    .data_in  (acknowledge),
+    .data_out (acknowledge_seen)
+  );
+
+  assign request_raise = !request & !acknowledge_seen;
+  assign request_drop  = request & acknowledge_seen;
+
+  always_ff @(posedge clk_register) begin
+    if (!rst_register_n) begin
+      request <= 1'b0;
+    end else if (request_raise) begin
+      request <= 1'b1;
+    end else if (request_drop) begin
+      request <= 1'b0;
+    end
+  end
+
+  assign reg_clear_taken = rst_register_n & request_raise;
+
+  // The copy has no reset: the core may be taking it while this side resets
+  dnu_clock_gate u_copy_gate (
+    .clk         (clk_register),
+    .enable      (reg_clear_taken),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    transfer_copy <= {reg_clear_pending, reg_credit_init, reg_line_words, reg_enable};
+  end
+
+  assign reg_clear_in_flight = request ? transfer_copy[COPY_BITS-1 -: 6] : 6'd0;
+
+  dnu_clock_gate u_reg_snapshot_gate (
+    .clk         (clk_register),
+    .enable      (request_drop | !rst_register_n),
+    .test_enable (scan_en),
+    .gated_clk   (reg_snapshot_clk)
+  );
+
+  logic [SNAPSHOT_BITS-1:0] core_snapshot;
+
+  always_ff @(posedge reg_snapshot_clk) begin
+    if (!rst_register_n) begin
+      reg_snapshot <= '0;
+    end else begin
+      reg_snapshot <= core_snapshot;
+    end
+  end
+
+  assign {reg_credit_count, reg_step_count, reg_close_count, reg_drop_count, reg_busy, reg_sticky} = reg_snapshot;
+
+  dnu_sync u_ready_sync (
+    .clk      (clk_register),
+    .data_in  (core_valid),
+    .data_out (reg_core_ready)
+  );
+
+  // ==========================================================================
+  // Core side
+  // ==========================================================================
+  logic request_seen;
+  logic take;
+  logic core_copy_clk;
+  logic core_snapshot_clk;
+
+  dnu_sync u_request_sync (
+    .clk      (clk_core),
+    .data_in  (request),
+    .data_out (request_seen)
+  );
+
+  assign take = request_seen & !acknowledge;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      acknowledge <= 1'b0;
+    end else if (take) begin
+      acknowledge <= 1'b1;
+    end else if (!request_seen) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_valid      <= 1'b0;
+      core_first_copy <= 1'b0;
+    end else begin
+      core_valid      <= core_valid | take;
+      core_first_copy <= take & !core_valid;
+    end
+  end
+
+  // The clear acts at the edge that loads the snapshot, so that an event in
+  // that cycle stays set for the next one
+  assign core_clear_apply = take;
+  assign core_clear_mask  = transfer_copy[COPY_BITS-1 -: 6];
+
+  // Configuration copy
+  dnu_clock_gate u_core_copy_gate (
+    .clk         (clk_core),
+    .enable      (take | !rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (core_copy_clk)
+  );
+
+  always_ff @(posedge core_copy_clk) begin
+    if (!rst_core_n) begin
+      core_enable      <= 1'b0;
+      core_line_words  <= 10'(dnu_pkg::MAX_LINE_WORDS);
+      core_credit_init <= 8'd16;
+    end else begin
+      {core_credit_init, core_line_words, core_enable} <= transfer_copy[COPY_BITS-7:0];
+    end
+  end
+
+  // The snapshot has no reset: the register side may be taking it while
+  // this side resets. The sticky bits go out with the clear applied.
+  dnu_clock_gate u_core_snapshot_gate (
+    .clk         (clk_core),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (core_snapshot_clk)
+  );
+
+  always_ff @(posedge core_snapshot_clk) begin
+    core_snapshot <= {core_credit_count,
+                      core_step_count,
+                      core_close_count,
+                      core_drop_count,
+                      core_busy,
+                      core_sticky & ~core_clear_mask};
+  end
+
+endmodule

@@ -1,0 +1,154 @@
+// ============================================================================
+// dnu_reg_file.sv : register port and configuration registers
+// ============================================================================
+module dnu_reg_file
+  import dnu_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Register port
+  input  logic         reg_req,
+  input  logic         reg_we,
+  input  logic [15:0]  reg_addr,
+  input  logic [31:0]  reg_wdata,
+  output logic         reg_ack,
+  output logic [31:0]  reg_rdata,
+
+  // Configuration
+  output logic         cfg_enable,
+  output logic [9:0]   cfg_line_words,
+  output logic [7:0]   cfg_credit_init,
+
+  // Status clear
+  output logic [5:0]   clear_pending,
+  input  logic         clear_taken,
+  input  logic [5:0]   clear_in_flight,
+
+  // Core snapshot
+  input  logic [5:0]   snapshot_sticky,
+  input  logic         snapshot_busy,
+  input  logic [15:0]  snapshot_drop_count,
+  input  logic [15:0]  snapshot_close_count,
+  input  logic [15:0]  snapshot_step_count,
+  input  logic [8:0]   snapshot_credit_count,
+  input  logic         core_ready
+);
+
+  // Register map
+  localparam logic [15:0] ADDRESS_ID           = 16'h0000;
+  localparam logic [15:0] ADDRESS_CTRL         = 16'h0004;
+  localparam logic [15:0] ADDRESS_LINE_WORDS   = 16'h0008;
+  localparam logic [15:0] ADDRESS_CREDIT_INIT  = 16'h000C;
+  localparam logic [15:0] ADDRESS_STATUS       = 16'h0010;
+  localparam logic [15:0] ADDRESS_DROP_COUNT   = 16'h0014;
+  localparam logic [15:0] ADDRESS_CLOSE_COUNT  = 16'h0018;
+  localparam logic [15:0] ADDRESS_STEP_COUNT   = 16'h001C;
+  localparam logic [15:0] ADDRESS_CREDIT_COUNT = 16'h0020;
+
+  localparam logic [31:0] IDENTITY             = 32'h444E_0001 | (32'(RESOLVERS) << 8);
+  localparam logic [9:0]  LINE_WORDS_MAX       = 10'(MAX_LINE_WORDS);
+  localparam logic [7:0]  CREDIT_INIT_RESET    = 8'd16;
+
+  // ==========================================================================
+  // Request
+  // ==========================================================================
+  // A request is seen in any cycle with reg_req high that is not an ack cycle
+  logic request_seen;
+  logic write;
+
+  assign request_seen = reg_req & !reg_ack;
+  assign write        = request_seen & reg_we;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reg_ack <= 1'b0;
+    end else begin
+      reg_ack <= request_seen;
+    end
+  end
+
+  // ==========================================================================
+  // Configuration registers
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_enable      <= 1'b0;
+      cfg_line_words  <= LINE_WORDS_MAX;
+      cfg_credit_init <= CREDIT_INIT_RESET;
+    end else if (write) begin
+      case (reg_addr)
+        ADDRESS_CTRL: begin
+          cfg_enable <= reg_wdata[0];
+        end
+        ADDRESS_LINE_WORDS: begin
+          if (reg_wdata[9:0] == 10'd0) begin
+            cfg_line_words <= 10'd1;
+          end else if (reg_wdata[9:0] > LINE_WORDS_MAX) begin
+            cfg_line_words <= LINE_WORDS_MAX;
+          end else begin
+            cfg_line_words <= reg_wdata[9:0];
+          end
+        end
+        ADDRESS_CREDIT_INIT: begin
+          cfg_credit_init <= reg_wdata[7:0];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Status clear
+  // ==========================================================================
+  // Cleared bits read as zero at once; the core clears them at the next
+  // transfer, whose snapshot then reads cleared too
+  logic [5:0] clear_write;
+  logic [5:0] status_sticky;
+
+  assign clear_write = (write && reg_addr == ADDRESS_STATUS) ? reg_wdata[5:0] : 6'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_pending <= '0;
+    end else if (clear_taken) begin
+      clear_pending <= clear_write;
+    end else begin
+      clear_pending <= clear_pending | clear_write;
+    end
+  end
+
+  assign status_sticky = snapshot_sticky & ~clear_pending & ~clear_in_flight;
+
+  // ==========================================================================
+  // Read data
+  // ==========================================================================
+  logic [31:0] read_value;
+
+  always_comb begin
+    case (reg_addr)
+      ADDRESS_ID:           read_value = IDENTITY;
+      ADDRESS_CTRL:         read_value = 32'(cfg_enable);
+      ADDRESS_LINE_WORDS:   read_value = 32'(cfg_line_words);
+      ADDRESS_CREDIT_INIT:  read_value = 32'(cfg_credit_init);
+      ADDRESS_STATUS:       read_value = {22'd0, snapshot_busy, core_ready, 2'd0, status_sticky};
+      ADDRESS_DROP_COUNT:   read_value = 32'(snapshot_drop_count);
+      ADDRESS_CLOSE_COUNT:  read_value = 32'(snapshot_close_count);
+      ADDRESS_STEP_COUNT:   read_value = 32'(snapshot_step_count);
+      ADDRESS_CREDIT_COUNT: read_value = 32'(snapshot_credit_count);
+      default:              read_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reg_rdata <= '0;
+    end else if (request_seen & !reg_we) begin
+      reg_rdata <= read_value;
+    end else begin
+      reg_rdata <= '0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,143 @@
+// ============================================================================
+// dnu_status.sv : core-domain sticky status bits and counters
+// ============================================================================
+module dnu_status
+  import dnu_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // Partition drop pulses
+  input  logic [BANDS-1:0]  band_order_drop,
+  input  logic [BANDS-1:0]  band_capacity_drop,
+  input  logic [BANDS-1:0]  band_overlap_drop,
+
+  // Top events
+  input  logic [1:0]        step_drops,
+  input  logic [2:0]        closes,
+  input  logic              step_go,
+  input  logic              credit_error,
+
+  // Activity
+  input  logic              intake_busy,
+  input  logic [BANDS-1:0]  building,
+  input  logic [BANDS-1:0]  sweeping,
+  input  logic              output_busy,
+
+  // Clear from the register domain
+  input  logic              clear_apply,
+  input  logic [5:0]        clear_mask,
+
+  output logic [5:0]        sticky,
+  output logic [15:0]       drop_count,
+  output logic [15:0]       close_count,
+  output logic [15:0]       step_count,
+  output logic              busy
+);
+
+  // Sticky bit positions
+  localparam int CREDIT_ERROR  = 0;
+  localparam int ORDER_DROP    = 1;
+  localparam int OVERLAP_DROP  = 2;
+  localparam int CAPACITY_DROP = 3;
+  localparam int STEP_DROP     = 4;
+  localparam int LINE_CLOSED   = 5;
+
+  // ==========================================================================
+  // Partition pulses, two stages along the south strip
+  // ==========================================================================
+  logic [3*BANDS-1:0] drop_stage;
+  logic [3*BANDS-1:0] drop_arrive;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_stage  <= '0;
+      drop_arrive <= '0;
+    end else begin
+      drop_stage  <= {band_overlap_drop, band_capacity_drop, band_order_drop};
+      drop_arrive <= drop_stage;
+    end
+  end
+
+  // ==========================================================================
+  // Events
+  // ==========================================================================
+  logic [4:0]  band_drop_sum;
+  logic [4:0]  drop_increment;
+  logic [2:0]  close_increment;
+  logic        step_increment;
+  logic [5:0]  events;
+
+  always_comb begin
+    band_drop_sum = 5'd0;
+    for (int i = 0; i < 3 * BANDS; i++) begin
+      band_drop_sum = band_drop_sum + 5'(drop_arrive[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_increment  <= 5'd0;
+      close_increment <= 3'd0;
+      step_increment  <= 1'b0;
+      events          <= '0;
+    end else begin
+      drop_increment                <= band_drop_sum + 5'(step_drops);
+      close_increment               <= closes;
+      step_increment                <= step_go;
+      events[CREDIT_ERROR]          <= credit_error;
+      events[ORDER_DROP]            <= |drop_arrive[0 +: BANDS];
+      events[CAPACITY_DROP]         <= |drop_arrive[BANDS +: BANDS];
+      events[OVERLAP_DROP]          <= |drop_arrive[2*BANDS +: BANDS];
+      events[STEP_DROP]             <= step_drops != 2'd0;
+      events[LINE_CLOSED]           <= closes != 3'd0;
+    end
+  end
+
+  // ==========================================================================
+  // Sticky bits
+  // ==========================================================================
+  // An event in the cycle of a clear is kept
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sticky <= '0;
+    end else if (clear_apply) begin
+      sticky <= (sticky & ~clear_mask) | events;
+    end else begin
+      sticky <= sticky | events;
+    end
+  end
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+  logic [16:0] drop_sum;
+  logic [16:0] close_sum;
+
+  assign drop_sum  = {1'b0, drop_count} + 17'(drop_increment);
+  assign close_sum = {1'b0, close_count} + 17'(close_increment);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_count  <= '0;
+      close_count <= '0;
+      step_count  <= '0;
+    end else begin
+      drop_count  <= drop_sum[16]  ? 16'hFFFF : drop_sum[15:0];
+      close_count <= close_sum[16] ? 16'hFFFF : close_sum[15:0];
+      step_count  <= step_count + 16'(step_increment);
+    end
+  end
+
+  // ==========================================================================
+  // Activity
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= intake_busy | (|building) | (|sweeping) | output_busy;
+    end
+  end
+
+endmodule

@@ -1,0 +1,618 @@
+// ============================================================================
+// tb_registers.sv : register file, crossing and reset testbench
+// ============================================================================
+`timescale 1ns / 1ps
+
+module tb_registers;
+  import dnu_pkg::*;
+
+  localparam logic [31:0] IDENTITY = 32'h444E_0001 | (32'(RESOLVERS) << 8);
+
+  // ==========================================================================
+  // Clocks with unrelated periods
+  // ==========================================================================
+  real reg_period  = 10.0;
+  real core_period = 0.6666;
+
+  logic clk_reg  = 1'b0;
+  logic clk_core = 1'b0;
+
+  initial begin
+    void'($value$plusargs("reg_period=%f", reg_period));
+    void'($value$plusargs("core_period=%f", core_period));
+    #(reg_period * 0.37);
+    forever #(reg_period / 2.0) clk_reg = ~clk_reg;
+  end
+
+  initial begin
+    #(core_period * 0.71);
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  // ==========================================================================
+  // Units under test
+  // ==========================================================================
+  logic              rst_core_pin_n;
+  logic              rst_reg_pin_n;
+  logic              rst_top_n;
+  logic [BANDS-1:0]  rst_band_n;
+  logic              rst_register_n;
+
+  logic         reg_req;
+  logic         reg_we;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+
+  logic         reg_enable;
+  logic [9:0]   reg_line_words;
+  logic [7:0]   reg_credit_init;
+  logic [5:0]   reg_clear_pending;
+  logic         reg_clear_taken;
+  logic [5:0]   reg_clear_in_flight;
+  logic [5:0]   reg_sticky;
+  logic         reg_busy;
+  logic [15:0]  reg_drop_count;
+  logic [15:0]  reg_close_count;
+  logic [15:0]  reg_step_count;
+  logic [8:0]   reg_credit_count;
+  logic         reg_core_ready;
+
+  logic         core_enable;
+  logic [9:0]   core_line_words;
+  logic [7:0]   core_credit_init;
+  logic         core_valid;
+  logic         core_first_copy;
+  logic         core_clear_apply;
+  logic [5:0]   core_clear_mask;
+  logic [5:0]   core_sticky;
+  logic         core_busy;
+  logic [15:0]  core_drop_count;
+  logic [15:0]  core_close_count;
+  logic [15:0]  core_step_count;
+  logic [8:0]   core_credit_count;
+
+  logic [BANDS-1:0] band_order_drop;
+  logic [1:0]       step_drops;
+  logic [2:0]       closes;
+  logic             step_go;
+  logic             credit_error;
+  logic             intake_busy;
+
+  dnu_reset_sync u_reset_sync (
+    .clk_core       (clk_core),
+    .clk_register   (clk_reg),
+    .rst_core_n     (rst_core_pin_n),
+    .rst_reg_n      (rst_reg_pin_n),
+    .rst_top_n      (rst_top_n),
+    .rst_band_n     (rst_band_n),
+    .rst_register_n (rst_register_n)
+  );
+
+  dnu_reg_file u_reg_file (
+    .clk                   (clk_reg),
+    .rst_n                 (rst_register_n),
+    .reg_req               (reg_req),
+    .reg_we                (reg_we),
+    .reg_addr              (reg_addr),
+    .reg_wdata             (reg_wdata),
+    .reg_ack               (reg_ack),
+    .reg_rdata             (reg_rdata),
+    .cfg_enable            (reg_enable),
+    .cfg_line_words        (reg_line_words),
+    .cfg_credit_init       (reg_credit_init),
+    .clear_pending         (reg_clear_pending),
+    .clear_taken           (reg_clear_taken),
+    .clear_in_flight       (reg_clear_in_flight),
+    .snapshot_sticky       (reg_sticky),
+    .snapshot_busy         (reg_busy),
+    .snapshot_drop_count   (reg_drop_count),
+    .snapshot_close_count  (reg_close_count),
+    .snapshot_step_count   (reg_step_count),
+    .snapshot_credit_count (reg_credit_count),
+    .core_ready            (reg_core_ready)
+  );
+
+  dnu_reg_crossing u_crossing (
+    .scan_en             (1'b0),
+    .clk_register        (clk_reg),
+    .rst_register_n      (rst_register_n),
+    .reg_enable          (reg_enable),
+    .reg_line_words      (reg_line_words),
+    .reg_credit_init     (reg_credit_init),
+    .reg_clear_pending   (reg_clear_pending),
+    .reg_clear_taken     (reg_clear_taken),
+    .reg_clear_in_flight (reg_clear_in_flight),
+    .reg_sticky          (reg_sticky),
+    .reg_busy            (reg_busy),
+    .reg_drop_count      (reg_drop_count),
+    .reg_close_count     (reg_close_count),
+    .reg_step_count      (reg_step_count),
+    .reg_credit_count    (reg_credit_count),
+    .reg_core_ready      (reg_core_ready),
+    .clk_core            (clk_core),
+    .rst_core_n          (rst_top_n),
+    .core_enable         (core_enable),
+    .core_line_words     (core_line_words),
+    .core_credit_init    (core_credit_init),
+    .core_valid          (core_valid),
+    .core_first_copy     (core_first_copy),
+    .core_clear_apply    (core_clear_apply),
+    .core_clear_mask     (core_clear_mask),
+    .core_sticky         (core_sticky),
+    .core_busy           (core_busy),
+    .core_drop_count     (core_drop_count),
+    .core_close_count    (core_close_count),
+    .core_step_count     (core_step_count),
+    .core_credit_count   (core_credit_count)
+  );
+
+  dnu_status u_status (
+    .clk                (clk_core),
+    .rst_n              (rst_top_n),
+    .band_order_drop    (band_order_drop),
+    .band_capacity_drop ('0),
+    .band_overlap_drop  ('0),
+    .step_drops         (step_drops),
+    .closes             (closes),
+    .step_go            (step_go),
+    .credit_error       (credit_error),
+    .intake_busy        (intake_busy),
+    .building           ('0),
+    .sweeping           ('0),
+    .output_busy        (1'b0),
+    .clear_apply        (core_clear_apply),
+    .clear_mask         (core_clear_mask),
+    .sticky             (core_sticky),
+    .drop_count         (core_drop_count),
+    .close_count        (core_close_count),
+    .step_count         (core_step_count),
+    .busy               (core_busy)
+  );
+
+  int errors;
+
+  // ==========================================================================
+  // Core-domain event source
+  // ==========================================================================
+  // The credit count cycles through values with opposite bit patterns, so a
+  // snapshot taken while it changes would read as a value never driven.
+  logic [8:0] credit_patterns [4] = '{9'h0F0, 9'h1FF, 9'h155, 9'h0AA};
+  int  credit_phase;
+  bit  pulse_order;
+  bit  pulse_credit_error;
+  int  pulse_step_drops;
+  int  pulse_closes;
+  int  pulse_steps;
+
+  always @(negedge clk_core) begin
+    credit_phase++;
+    core_credit_count <= credit_patterns[(credit_phase / 7) % 4];
+    band_order_drop   <= pulse_order ? 6'b000101 : 6'b0;
+    credit_error      <= pulse_credit_error;
+    step_drops        <= 2'(pulse_step_drops);
+    closes            <= 3'(pulse_closes);
+    step_go           <= pulse_steps > 0;
+    intake_busy       <= 1'b0;
+    pulse_order        = 0;
+    pulse_credit_error = 0;
+    pulse_step_drops   = 0;
+    pulse_closes       = 0;
+    if (pulse_steps > 0) begin
+      pulse_steps--;
+    end
+  end
+
+  // ==========================================================================
+  // Monitors
+  // ==========================================================================
+  bit ack_previous;
+  bit request_previous;
+  bit reset_previous;
+  bit powered_up;
+
+  // Checks start once the synchronized reset has first been asserted: before
+  // that the state is whatever power-up left
+  always @(posedge clk_reg) begin
+    if (rst_register_n === 1'b0) begin
+      powered_up = 1;
+    end
+    if (powered_up) begin
+      if (reg_ack && ack_previous) begin
+        $error("reg_ack high for two cycles");
+        errors++;
+      end
+      if (reg_ack && !reset_previous) begin
+        $error("reg_ack in the cycle after a reset cycle");
+        errors++;
+      end
+      if (reg_ack && !request_previous) begin
+        $error("reg_ack without a request");
+        errors++;
+      end
+      if (reg_ack !== 1'b0 && reg_ack !== 1'b1 && reset_previous) begin
+        $error("reg_ack unknown");
+        errors++;
+      end
+      ack_previous     = reg_ack;
+      request_previous = reg_req && !reg_ack;
+      reset_previous   = rst_register_n;
+    end
+  end
+
+  // Every core copy and snapshot holds values that were written or driven
+  always @(posedge clk_core) begin
+    if (rst_top_n === 1'b1 && core_valid === 1'b1) begin
+      if (!(core_line_words inside {10'd512, 10'd1, 10'd170, 10'd341, 10'd511, 10'd300})) begin
+        $error("core copy of LINE_WORDS is %0d, never written", core_line_words);
+        errors++;
+      end
+      if (!(core_credit_init inside {8'd16, 8'h55, 8'hAA, 8'hFF, 8'h01})) begin
+        $error("core copy of CREDIT_INIT is %h, never written", core_credit_init);
+        errors++;
+      end
+    end
+  end
+
+  // The register side reads zero until its first snapshot after its reset
+  bit snapshot_taken;
+
+  always @(posedge clk_reg) begin
+    if (rst_register_n !== 1'b1) begin
+      snapshot_taken = 0;
+    end else if (u_crossing.request_drop) begin
+      snapshot_taken = 1;
+    end
+  end
+
+  always @(negedge clk_reg) begin
+    if (rst_register_n === 1'b1 && (snapshot_taken || reg_credit_count !== 9'h000)) begin
+      if (!(reg_credit_count inside {9'h0F0, 9'h1FF, 9'h155, 9'h0AA})) begin
+        $error("snapshot of CREDIT_COUNT is %h, never driven", reg_credit_count);
+        errors++;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register master
+  // ==========================================================================
+  realtime last_reg_negedge;
+
+  always @(negedge clk_reg) begin
+    last_reg_negedge = $realtime;
+  end
+
+  // A request is seen in the first cycle that is neither an ack cycle nor a
+  // reset cycle, and its ack comes in the cycle after that
+  task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                        output logic [31:0] read_data);
+    int waited;
+    int since_reset;
+    bit saw_reset;
+    bit after_ack;
+    if ($realtime != last_reg_negedge) begin
+      @(negedge clk_reg);
+    end
+    after_ack = (reg_ack === 1'b1);
+    saw_reset = (rst_register_n !== 1'b1);
+    since_reset = 0;
+    reg_req   <= 1'b1;
+    reg_we    <= write;
+    reg_addr  <= address;
+    reg_wdata <= data;
+    waited = 0;
+    do begin
+      @(negedge clk_reg);
+      waited++;
+      if (rst_register_n !== 1'b1) begin
+        saw_reset   = 1;
+        since_reset = 0;
+      end else begin
+        since_reset++;
+      end
+    end while (reg_ack !== 1'b1 && waited < 1000);
+    if (waited >= 1000) begin
+      $error("no ack for address %h", address);
+      errors++;
+    end else if (saw_reset && since_reset != 2) begin
+      $error("ack %0d cycles after the reset ended, expected 2", since_reset);
+      errors++;
+    end else if (!saw_reset && waited != (after_ack ? 2 : 1)) begin
+      $error("ack %0d cycles after the request", waited);
+      errors++;
+    end
+    read_data = reg_rdata;
+  endtask
+
+  task automatic idle();
+    reg_req <= 1'b0;
+    @(negedge clk_reg);
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    access(1'b1, address, data, unused);
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] want, input string what);
+    logic [31:0] got;
+    access(1'b0, address, 32'h0, got);
+    if (got !== want) begin
+      $error("%s: address %h read %h, expected %h", what, address, got, want);
+      errors++;
+    end
+  endtask
+
+  // Waits until a register reads the wanted value, through the crossing
+  task automatic wait_register(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] want,
+                               input string what);
+    logic [31:0] got;
+    int tries;
+    tries = 0;
+    do begin
+      access(1'b0, address, 32'h0, got);
+      tries++;
+    end while ((got & mask) !== want && tries < 200);
+    if ((got & mask) !== want) begin
+      $error("%s: address %h reads %h, expected %h under mask %h", what, address, got, want, mask);
+      errors++;
+    end
+  endtask
+
+  task automatic wait_core(input logic [9:0] line_words, input logic enable, input string what);
+    int waited;
+    waited = 0;
+    while (!(core_valid === 1'b1 && core_line_words === line_words && core_enable === enable) && waited < 100000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (waited >= 100000) begin
+      $error("%s: core copy never reached %0d, enable %0d", what, line_words, enable);
+      errors++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  task automatic core_reset();
+    @(negedge clk_core);
+    rst_core_pin_n = 1'b0;
+    repeat (4) @(negedge clk_core);
+    rst_core_pin_n = 1'b1;
+  endtask
+
+  task automatic register_reset();
+    @(negedge clk_reg);
+    rst_reg_pin_n = 1'b0;
+    repeat (4) @(negedge clk_reg);
+    rst_reg_pin_n = 1'b1;
+  endtask
+
+  // Waits for the register side to raise a request, then a number of cycles
+  task automatic at_transfer_offset(input bit core_clock, input int offset);
+    @(posedge u_crossing.request);
+    if (core_clock) begin
+      repeat (offset) @(negedge clk_core);
+    end else begin
+      repeat (offset) @(negedge clk_reg);
+    end
+  endtask
+
+  // After any reset the loop must carry a new configuration and new status
+  task automatic check_loop(input string what, input int round);
+    logic [9:0] words;
+    words = (round % 2) ? 10'd170 : 10'd341;
+    write_register(16'h0008, 32'(words));
+    write_register(16'h0004, 32'h1);
+    wait_core(words, 1'b1, what);
+    pulse_steps = 1;
+    wait_register(16'h001C, 32'hFFFF, 32'(core_step_count), what);
+    wait_register(16'h0010, 32'h100, 32'h100, what);
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+  initial begin
+    logic [31:0] value;
+    int transfer_core_cycles;
+    int transfer_reg_cycles;
+
+    errors         = 0;
+    rst_core_pin_n = 1'b0;
+    rst_reg_pin_n  = 1'b0;
+    reg_req        = 1'b0;
+    reg_we         = 1'b0;
+    reg_addr       = '0;
+    reg_wdata      = '0;
+    pulse_order        = 0;
+    pulse_credit_error = 0;
+    pulse_step_drops   = 0;
+    pulse_closes       = 0;
+    pulse_steps        = 0;
+    repeat (6) @(negedge clk_reg);
+
+    // Access in the first cycle after both resets: the request is held
+    // through the reset and must be acked once the reset is over
+    rst_core_pin_n = 1'b1;
+    rst_reg_pin_n  = 1'b1;
+    access(1'b0, 16'h0000, 32'h0, value);
+    if (value !== IDENTITY) begin
+      $error("ID read %h in the first cycle after reset", value);
+      errors++;
+    end
+    idle();
+
+    // Reset values
+    expect_register(16'h0000, IDENTITY, "reset");
+    expect_register(16'h0004, 32'h0, "reset");
+    expect_register(16'h0008, 32'(MAX_LINE_WORDS), "reset");
+    expect_register(16'h000C, 32'd16, "reset");
+    expect_register(16'h0014, 32'h0, "reset");
+    expect_register(16'h0018, 32'h0, "reset");
+    expect_register(16'h001C, 32'h0, "reset");
+    wait_register(16'h0010, 32'hFFFF_FFFF, 32'h0000_0100, "reset status");
+
+    // Read-write registers, back to back, and their limits
+    write_register(16'h0004, 32'hFFFF_FFFF);
+    expect_register(16'h0004, 32'h1, "CTRL");
+    write_register(16'h0004, 32'hFFFF_FFFE);
+    expect_register(16'h0004, 32'h0, "CTRL");
+    write_register(16'h0008, 32'h0);
+    expect_register(16'h0008, 32'h1, "LINE_WORDS zero");
+    write_register(16'h0008, 32'd1000);
+    expect_register(16'h0008, 32'(MAX_LINE_WORDS), "LINE_WORDS above maximum");
+    write_register(16'h0008, 32'hFFFF_F000 | 32'd300);
+    expect_register(16'h0008, 32'd300, "LINE_WORDS upper bits");
+    write_register(16'h000C, 32'h1234_56AA);
+    expect_register(16'h000C, 32'hAA, "CREDIT_INIT");
+    write_register(16'h000C, 32'h55);
+    expect_register(16'h000C, 32'h55, "CREDIT_INIT");
+
+    // Read-only and unmapped addresses
+    write_register(16'h0000, 32'h0);
+    write_register(16'h0014, 32'hFFFF);
+    write_register(16'h0024, 32'h1);
+    write_register(16'h0006, 32'h1);
+    write_register(16'h8004, 32'h1);
+    expect_register(16'h0000, IDENTITY, "ID after write");
+    expect_register(16'h0004, 32'h0, "CTRL after aliased writes");
+    expect_register(16'h0014, 32'h0, "DROP_COUNT after write");
+    expect_register(16'h0024, 32'h0, "unmapped");
+    expect_register(16'h0001, 32'h0, "unaligned");
+    expect_register(16'hFFFC, 32'h0, "unmapped");
+    idle();
+
+    // Configuration reaches the core
+    wait_core(10'd300, 1'b0, "configuration copy");
+    if (core_credit_init !== 8'h55) begin
+      $error("core copy of CREDIT_INIT is %h", core_credit_init);
+      errors++;
+    end
+
+    // Status bits, counters and write-one-to-clear
+    pulse_order        = 1;
+    pulse_credit_error = 1;
+    pulse_step_drops   = 2;
+    pulse_closes       = 5;
+    pulse_steps        = 3;
+    wait_register(16'h0010, 32'h3F, 32'h33, "sticky bits");
+    wait_register(16'h0014, 32'hFFFF_FFFF, 32'd4, "DROP_COUNT");
+    expect_register(16'h0018, 32'd5, "CLOSE_COUNT");
+    expect_register(16'h001C, 32'd3, "STEP_COUNT");
+    write_register(16'h0010, 32'h0000_0011);
+    expect_register(16'h0010, 32'h0000_0122, "STATUS right after the clear");
+    repeat (20) expect_register(16'h0010, 32'h0000_0122, "STATUS after the clear");
+    write_register(16'h0010, 32'hFFFF_FFFF);
+    expect_register(16'h0010, 32'h0000_0100, "STATUS all cleared");
+    repeat (20) expect_register(16'h0010, 32'h0000_0100, "STATUS stays cleared");
+    pulse_order = 1;
+    wait_register(16'h0010, 32'h3F, 32'h02, "ORDER_DROP set again");
+    write_register(16'h0010, 32'h02);
+    idle();
+
+    // Saturation of the drop count
+    for (int i = 0; i < 33000; i++) begin
+      pulse_step_drops = 2;
+      @(negedge clk_core);
+      @(negedge clk_core);
+    end
+    wait_register(16'h0014, 32'hFFFF_FFFF, 32'hFFFF, "DROP_COUNT saturates");
+    write_register(16'h0010, 32'h10);
+    idle();
+
+    // Core reset alone: old snapshot stays, CORE_READY falls and returns
+    value = {16'd0, core_step_count};
+    rst_core_pin_n = 1'b0;
+    wait_register(16'h0010, 32'h100, 32'h0, "CORE_READY falls");
+    expect_register(16'h001C, value, "snapshot kept in core reset");
+    expect_register(16'h0014, 32'hFFFF, "snapshot kept in core reset");
+    rst_core_pin_n = 1'b1;
+    wait_register(16'h0010, 32'h100, 32'h100, "CORE_READY returns");
+    wait_register(16'h0014, 32'hFFFF_FFFF, 32'h0, "counters restart after core reset");
+    wait_core(10'd300, 1'b0, "copy after core reset");
+
+    // Register access in the first cycle after a core reset
+    @(negedge clk_core);
+    rst_core_pin_n = 1'b0;
+    repeat (4) @(negedge clk_core);
+    rst_core_pin_n = 1'b1;
+    @(posedge rst_top_n);
+    @(negedge clk_reg);
+    expect_register(16'h0008, 32'd300, "first cycle after core reset");
+    idle();
+
+    // Register reset alone: values return, the core takes them
+    write_register(16'h0004, 32'h1);
+    write_register(16'h0008, 32'd511);
+    wait_core(10'd511, 1'b1, "before register reset");
+    reg_req        <= 1'b1;
+    reg_we         <= 1'b0;
+    reg_addr       <= 16'h0004;
+    register_reset();
+    access(1'b0, 16'h0004, 32'h0, value);
+    if (value !== 32'h0) begin
+      $error("CTRL read %h in the first cycle after register reset", value);
+      errors++;
+    end
+    expect_register(16'h0008, 32'(MAX_LINE_WORDS), "LINE_WORDS after register reset");
+    idle();
+    wait_core(10'(MAX_LINE_WORDS), 1'b0, "reset values reach the core");
+    if (core_credit_init !== 8'd16) begin
+      $error("core copy of CREDIT_INIT is %h after register reset", core_credit_init);
+      errors++;
+    end
+
+    // Length of one transfer in each clock
+    @(posedge u_crossing.request);
+    transfer_core_cycles = 0;
+    transfer_reg_cycles  = 0;
+    fork
+      begin
+        @(posedge u_crossing.request);
+      end
+      forever begin
+        @(negedge clk_core);
+        transfer_core_cycles++;
+      end
+      forever begin
+        @(negedge clk_reg);
+        transfer_reg_cycles++;
+      end
+    join_any
+    disable fork;
+    $display("one transfer: %0d core cycles, %0d register cycles", transfer_core_cycles, transfer_reg_cycles);
+
+    // Reset in every cycle of a transfer: core alone, register alone, both
+    for (int offset = 0; offset <= transfer_core_cycles; offset++) begin
+      at_transfer_offset(1'b1, offset);
+      core_reset();
+      check_loop("core reset in a transfer", offset);
+    end
+    for (int offset = 0; offset <= transfer_reg_cycles; offset++) begin
+      at_transfer_offset(1'b0, offset);
+      register_reset();
+      check_loop("register reset in a transfer", offset);
+    end
+    for (int offset = 0; offset <= transfer_reg_cycles; offset++) begin
+      at_transfer_offset(1'b0, offset);
+      fork
+        core_reset();
+        register_reset();
+      join
+      check_loop("both resets in a transfer", offset);
+    end
+    idle();
+
+    if (errors == 0) begin
+      $display("PASS tb_registers (register clock %0.4f ns, core clock %0.4f ns)", reg_period, core_period);
+    end else begin
+      $error("FAIL tb_registers with %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
