@@ -1,0 +1,25 @@
+# ==============================================================================
+# abstract.tcl : partition LEF and timing view of one corner
+# ==============================================================================
+
+source [file join [file dirname [info script]] .. settings.tcl]
+set_thread_count $thread_count
+
+# One corner a session, or the fast view takes the slow clock-to-output
+set corner $::env(CORNER)
+foreach lib [concat $corner_libs($corner) $sram_libs] {
+  read_liberty $lib
+}
+read_db $::env(INPUT).odb
+
+# The view leaves out the driving cell, which would be counted into every arc
+set timing_view 1
+read_sdc $::env(SDC)
+source $rc_file
+estimate_parasitics -placement
+
+# The partition owns M1 to M6 over its whole outline
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW).lef
+}
+write_timing_model -library_name dnu_band_$corner $::env(VIEW)_$corner.lib

@@ -1,0 +1,112 @@
+# ==============================================================================
+# flow.mk : layout stages of the partition and the top
+# ==============================================================================
+
+# The layout tool, $(PNR), comes from the tools include
+
+PNR_DIR         ?= build/pnr
+SYNTH_DIR       ?= build/synth
+BAND_NETLIST    ?= $(SYNTH_DIR)/dnu_band/dnu_band.v
+TOP_NETLIST     ?= $(SYNTH_DIR)/tonalite_dnu/tonalite_dnu.v
+BAND_SDC        ?= constraints/dnu_band.sdc
+TOP_SDC         ?= constraints/tonalite_dnu.sdc
+PYTHON          ?= python3
+OPENROAD        ?= openroad
+
+BAND            := $(PNR_DIR)/dnu_band
+TOP             := $(PNR_DIR)/tonalite_dnu
+SETTINGS        := flow/settings.tcl
+
+PLATFORM_LEF    := $(FLOW_HOME)/platforms/asap7/lef
+LEF_FILES       := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+                   $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+                   $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+                   $(PLATFORM_LEF)/fakeram_256x64.lef \
+                   $(PLATFORM_LEF)/fakeram_256x128.lef
+
+# ------------------------------------------------------------------------------
+# Stage runner
+# ------------------------------------------------------------------------------
+
+# $(call run_stage,FOLDER,STAGE,SCRIPT,VARIABLES): runs one stage with its
+# inputs in the environment, logs it and records its run time
+define run_stage
+	@mkdir -p $(1)
+	@echo "layout $(notdir $(1)) $(2)"
+	@start=$$(date +%s); \
+	env $(4) OUTPUT=$(1)/$(2) $(PNR) -exit $(3) > $(1)/$(2).log 2>&1 \
+	  || { tail -30 $(1)/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(1)/run_times.txt
+endef
+
+.PHONY: band-place band-abstract top-place pnr-place pnr-check pnr-picture
+
+pnr-place: band-place top-place
+
+# ------------------------------------------------------------------------------
+# Partition
+# ------------------------------------------------------------------------------
+
+band-place: $(BAND)/4_place.odb
+band-abstract: $(BAND)/dnu_band.lef $(BAND)/dnu_band_typical.lib $(BAND)/dnu_band_fast.lib
+
+$(BAND)/1_floorplan.odb: flow/dnu_band/floorplan.tcl $(SETTINGS) $(BAND_NETLIST)
+	$(call run_stage,$(BAND),1_floorplan,$<,NETLIST=$(BAND_NETLIST))
+
+$(BAND)/2_scan.odb: flow/scan_swap.tcl $(SETTINGS) $(BAND)/1_floorplan.odb
+	$(call run_stage,$(BAND),2_scan,$<,INPUT=$(BAND)/1_floorplan)
+
+$(BAND)/3_pdn.odb: flow/dnu_band/pdn.tcl $(SETTINGS) $(BAND)/2_scan.odb
+	$(call run_stage,$(BAND),3_pdn,$<,INPUT=$(BAND)/2_scan)
+
+$(BAND)/4_place.odb: flow/dnu_band/place.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/3_pdn.odb
+	$(call run_stage,$(BAND),4_place,$<,INPUT=$(BAND)/3_pdn SDC=$(BAND_SDC))
+
+# Taken from the placed partition until the routed one exists.  The slow
+# session also writes the LEF.
+$(BAND)/dnu_band.lef: flow/dnu_band/abstract.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/4_place.odb
+	$(call run_stage,$(BAND),dnu_band_slow,$<,INPUT=$(BAND)/4_place SDC=$(BAND_SDC) VIEW=$(BAND)/dnu_band CORNER=slow)
+
+$(BAND)/dnu_band_%.lib: flow/dnu_band/abstract.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/4_place.odb
+	$(call run_stage,$(BAND),dnu_band_$*,$<,INPUT=$(BAND)/4_place SDC=$(BAND_SDC) VIEW=$(BAND)/dnu_band CORNER=$*)
+
+# ------------------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------------------
+
+top-place: $(TOP)/4_place.odb
+
+$(TOP)/1_floorplan.odb: flow/tonalite_dnu/floorplan.tcl $(SETTINGS) $(TOP_NETLIST) $(BAND)/dnu_band.lef
+	$(call run_stage,$(TOP),1_floorplan,$<,NETLIST=$(TOP_NETLIST) BAND_LEF=$(BAND)/dnu_band.lef)
+
+$(TOP)/2_scan.odb: flow/scan_swap.tcl $(SETTINGS) $(TOP)/1_floorplan.odb
+	$(call run_stage,$(TOP),2_scan,$<,INPUT=$(TOP)/1_floorplan)
+
+# The bump list is for the sign-off's power sources
+$(TOP)/3_pdn.odb: flow/tonalite_dnu/pdn.tcl $(SETTINGS) $(TOP)/2_scan.odb
+	$(call run_stage,$(TOP),3_pdn,$<,INPUT=$(TOP)/2_scan BUMPS=$(TOP)/power_sources.toml)
+
+$(TOP)/4_place.odb: flow/tonalite_dnu/place.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/3_pdn.odb $(BAND)/dnu_band.lef \
+                    $(BAND)/dnu_band_typical.lib $(BAND)/dnu_band_fast.lib
+	$(call run_stage,$(TOP),4_place,$<,INPUT=$(TOP)/3_pdn SDC=$(TOP_SDC) BAND_LIB=$(BAND)/dnu_band_slow.lib)
+
+# ------------------------------------------------------------------------------
+# Checks and picture
+# ------------------------------------------------------------------------------
+
+pnr-check: $(BAND)/4_place.odb $(TOP)/4_place.odb
+	$(PYTHON) flow/check_floorplan.py --level band --settings $(SETTINGS) \
+	  --def $(BAND)/4_place.def $(addprefix --lef ,$(LEF_FILES))
+	$(PYTHON) flow/check_floorplan.py --level top --settings $(SETTINGS) \
+	  --def $(TOP)/4_place.def $(addprefix --lef ,$(LEF_FILES) $(BAND)/dnu_band.lef)
+
+pnr-picture: $(PNR_DIR)/tonalite_dnu_placed.png $(PNR_DIR)/dnu_band_placed.png
+
+$(PNR_DIR)/tonalite_dnu_placed.png: flow/picture.tcl $(TOP)/4_place.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/4_place.def BLOCK_LEFS=$(BAND)/dnu_band.lef \
+	  IMAGE=$@ IMAGE_WIDTH=2400 $(OPENROAD) -no_init -exit $< > $(TOP)/picture.log 2>&1
+
+$(PNR_DIR)/dnu_band_placed.png: flow/picture.tcl $(BAND)/4_place.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(BAND)/4_place.def BLOCK_LEFS= \
+	  IMAGE=$@ IMAGE_WIDTH=1200 $(OPENROAD) -no_init -exit $< > $(BAND)/picture.log 2>&1

@@ -1,0 +1,170 @@
+# ==============================================================================
+# settings.tcl : layout settings of both levels, by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Platform
+# ------------------------------------------------------------------------------
+
+set platform_dir        $::env(FLOW_HOME)/platforms/asap7
+set thread_count        8
+
+set tech_lef            $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs           [list \
+                          $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                          $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                          $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set sram_lefs           [list \
+                          $platform_dir/lef/fakeram_256x64.lef \
+                          $platform_dir/lef/fakeram_256x128.lef]
+
+# Cell views by corner, every threshold voltage the netlists may use: slow
+# SS 0.63 V 100 C, typical TT 0.7 V 25 C, fast FF 0.77 V 0 C
+foreach {corner tag} {slow SS typical TT fast FF} {
+  set corner_libs($corner) {}
+  foreach vt {RVT LVT SLVT} {
+    lappend corner_libs($corner) \
+      $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+      $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+      $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+      $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+      $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+}
+set slow_libs           $corner_libs(slow)
+
+# The SRAM views are typical only, so every figure on their paths is an estimate
+set sram_libs           [list \
+                          $platform_dir/lib/NLDM/fakeram_256x64.lib \
+                          $platform_dir/lib/NLDM/fakeram_256x128.lib]
+
+set site                asap7sc7p5t
+set tap_cell            TAPCELL_ASAP7_75t_R
+set tracks_file         $platform_dir/openRoad/make_tracks.tcl
+set rc_file             $platform_dir/setRC.tcl
+
+# DFFHQx4 has no scan twin, and the fractional sizes crowd the pins
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# ------------------------------------------------------------------------------
+# Floorplan, dnu_band
+# ------------------------------------------------------------------------------
+
+# Outline from the first synthesis: 6,180 um2 of standard cells, 6,814 once
+# the 8,703 flops are scan flops (0.073 um2 more each).  At 62% with 10% kept
+# for repair and hold buffers the core needs 6,814 * 1.10 / 0.62 = 12,090 um2
+# free of the SRAMs, whose three columns with halos keep out
+# 3 * 20.72 * 86 = 5,346 um2.  142.4 x 122.5 um of core holds both and keeps
+# the top at 6.5:1 (6 * 143.5 + 56 by 123.6 + 18 um).  The width plus a
+# channel is 16 of the top's M7 strap pitches, and the height puts an M6
+# track against the north edge.
+set band_die_width      143.504
+set band_die_height     123.552
+set band_core_margin    0.54
+set band_utilisation    62.0
+set band_repair_margin  0.10
+
+# Halos keep rows 2 um off each SRAM.  A row piece under 14 um gets no tap,
+# so each channel is 14 um of rows plus two halos, rounded up to 20 um.
+set band_sram_halo      2.0
+set band_sram_channel   20.0
+
+set band_pin_layer      M6
+set band_pin_pitch      0.64
+set band_pin_length     0.128
+set band_signal_layers  M2-M6
+set band_clock_layers   M4-M6
+
+# Pins on the south edge, the rest on the north edge
+set band_south_pins     {out_* stat_* scan_in* scan_out*}
+
+# ------------------------------------------------------------------------------
+# Floorplan, tonalite_dnu
+# ------------------------------------------------------------------------------
+
+# West to east: register region, six partitions with plain channels between
+# them, east margin.  South to north: south strip, partitions, north strip.
+set top_west_region     24.0
+set top_channel         6.0
+set top_east_margin     2.0
+set top_north_strip     10.0
+set top_south_strip     8.0
+set top_band_count      6
+set top_band_halo       1.0
+set top_core_margin     0.54
+
+set top_north_layer     M5
+set top_south_layer     M5
+set top_west_layer      M4
+set top_pin_pitch       0.48
+set top_signal_layers   M2-M7
+set top_clock_layers    M4-M7
+
+# Units held in the west region: register file, reset synchronizers (not the
+# reset pipeline) and the clock muxes at the clock entry.  The crossing is left
+# free, because its core side feeds the steering and aligner in the middle.
+set top_west_cells      {u_reg_file* u_reset_sync.u_* u_*clock_mux* u_register_*}
+
+# Pins on the west edge.  rec_* go north and pix_* south.
+set top_west_pins       {reg_* clk_* rst_* test_mode scan_en scan_in* scan_out*}
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+set tap_distance        30.0
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+# Rails on M1 and M2 follow the rows, under straps on M5 and M6
+set rail_width          0.018
+set m5_strap_width      0.12
+set m5_strap_spacing    0.072
+set m5_strap_pitch      5.4
+set m5_strap_offset     0.300
+set m6_strap_width      0.288
+set m6_strap_spacing    0.096
+set m6_strap_pitch      5.4
+set m6_strap_offset     0.513
+
+# Top M7 straps stand 146 tracks apart, so that the partitions' pitch in the
+# top (width plus channel, 2336 tracks) holds exactly 16 pairs and every
+# partition sees them at the same place.  Its pins keep clear of them.  The
+# offset counts from each partition's west edge.
+set m7_strap_width      0.544
+set m7_strap_spacing    0.256
+set m7_strap_pitch      9.344
+set m7_strap_offset     4.096
+set m7_pin_clearance    0.2
+
+# Top M8 and M9 straps, for supply only.  Straps this long need 1 um apart.
+set m8_strap_width      1.6
+set m8_strap_spacing    1.0
+set m8_strap_pitch      12.5
+set m9_strap_width      1.6
+set m9_strap_spacing    1.0
+set m9_strap_pitch      12.5
+
+# pdngen's own via arrays above M6 break the deck's cut spacing
+set m6_m7_cut_pitch     {0.34 0.08}
+set m8_m9_cut_pitch     0.114
+
+# The platform gives M8 and M9 no resistance, so the extraction rules' go here
+set m8_resistance       8.4e-3
+set m9_resistance       8.9e-3
+
+# Bumps on a 50 um grid, VDD and VSS alternating, each fed over the M9 straps
+# of its net under its 16 um pad
+set bump_pitch          50.0
+set bump_pad            16.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density       0.68
+set place_seed          1
+set slew_margin         10
+set cap_margin          10
