@@ -165,3 +165,105 @@ against the specification and has its own directed test.
      - Mixed chains run only from the resolver domain to the rest, whose edge
        follows by 1.667 ns in every band.
      - Scan stitching rule of the specification; the scan shift simulation.
+
+4 Review of the revised specification
+=====================================
+
+The specification, with the fixes above, was reviewed again in the same way. The
+following table gives the cases that failed on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - The latency bound assumed one sweep cycle for a lane's first word. Shapes
+       [16,32), [48,64) and [80,96) give that word seven intervals and four
+       cycles, so the step takes 25 cycles or more.
+     - high
+     - The bound is stated for first words that meet at most two compatible
+       intervals on row 0. Each further group adds a cycle. This is a deviation
+       from the requirement for such first words, and it stays listed.
+     - Latency cases of the bench; the README lists the deviation.
+   * - RR-2
+     - Seven shapes over the whole line and short shapes every four pixels open a
+       new row for every interval, so each word needs two row reads and the lane
+       runs at half rate.
+     - medium
+     - The throughput rule states at most one new row a word on average. The
+       sustained workload opens one row every three words.
+     - Bench run ``workload``.
+   * - RR-3
+     - A lockup latch clocked by phase c holds its bit until 5.833 ns, so the
+       phase a flop after it takes the bit of the cycle before and the chain is one
+       bit longer.
+     - medium
+     - The specification states the extra bit for mixed chains in bands 2 and 5,
+       and the top's chains cross only from a to b and from b to c.
+     - Scan shift simulation.
+   * - RR-4
+     - A record with ``last`` can close eleven intervals (ten shapes' ends and
+       the open interval), which takes six pair writes, not five.
+     - high
+     - The candidate queue holds every close of a record, and the budget gives
+       the flush six cycles.
+     - Builder unit bench, worst flush measured; ``FIGURE line_latency_cycles``.
+   * - RR-5
+     - After both resets the core took ``CREDIT_INIT`` = 16 at its first transfer,
+       before software could write its own value, so a blanker with eight buffers
+       was overrun.
+     - high
+     - The core's working configuration loads after a core reset and then only
+       while ``ENABLE`` is 0, the block is idle and every credit is home.
+     - Register unit bench; bench run ``resets``.
+   * - RR-6
+     - A register reset alone during a step set the core's ``LINE_WORDS`` to its
+       reset value, so three lanes of the step took another length and the lanes
+       stayed misaligned.
+     - medium
+     - The working configuration rule of RR-5 keeps the length for every step in
+       flight.
+     - Register unit bench; bench run ``resets``.
+   * - RR-7
+     - A transfer already in flight when ``STATUS`` was cleared brought the old
+       bit back for a few cycles.
+     - medium
+     - The register side masks a cleared bit until a transfer that carried the
+       clear has returned.
+     - Register unit bench.
+   * - RR-8
+     - A short core reset during a transfer let the core answer the held request
+       with a new snapshot while the register side was taking the old one.
+     - medium
+     - After its reset the core answers a held request only after 64 core cycles,
+       more than two register periods and the synchronizer.
+     - Register unit bench, a core reset in every cycle of a transfer.
+   * - RR-9
+     - A gated register whose enable is low in reset never sees its reset.
+     - medium
+     - Every clock gate of a register with a reset value is opened by the reset.
+     - Four-state simulation after reset.
+   * - RR-10
+     - A record of a later step after the step had completed would complete it a
+       second time.
+     - low
+     - A step completes once. A later record after that closes nothing.
+     - Steering unit bench; model tests.
+   * - RR-11
+     - ``CREDIT_INIT`` of 0 never sends a word, and a ``LINE_WORDS`` write of
+       0x400 was ambiguous.
+     - low
+     - ``CREDIT_INIT`` of 0 is stored as 1. ``LINE_WORDS`` stores the 16-bit value
+       limited to 1 and 4096 / N.
+     - Register unit bench.
+
+The review also raised two points that stay as they are. The partition's north
+and south pins are on M6, on the top's M7 tracks, so the top's vertical M7 wires
+drop onto them at the edge. Latency counts from the beat that completes the step,
+because all six lanes leave in one word, and the integration notes require the
+six lines of a step to end within a few beats.

@@ -293,9 +293,11 @@ through two stages. The pop therefore never reaches a partition before its word.
 --------------
 
 A partition finishes one word a cycle while every word meets at most two
-compatible intervals, its builder keeps ahead of the sweep and credits are
-returned. The output then carries 6N = 48 pixels a cycle. A word that meets more
-intervals takes one more cycle for each further group. The sustained workload of
+compatible intervals, the line opens on average at most one stack row a word,
+its builder keeps ahead of the sweep and credits are returned. The output then carries 6N = 48 pixels a cycle. A word that meets more
+intervals takes one more cycle for each further group, and the sweep reads one
+row a cycle, so a line that opens a new row for every interval of a word runs at
+half rate. The sustained workload of
 the testbench, with every stack full in weighted mode, measures the figure.
 
 6.2 Latency
@@ -304,7 +306,10 @@ the testbench, with every stack full in weighted mode, measures the figure.
 Latency counts from the clock edge that takes the beat completing a step to the
 first cycle of that step's first output word, with the other buffer free and
 credits available. It must be at most 24 cycles. The budget is given in the
-following table.
+following table, for a step whose first word meets at most two compatible
+intervals on row 0 in every lane. Each further group of intervals in a lane's
+first word adds a cycle, and so does a second row, so the bound holds for such
+first words only.
 
 ===============================================  =======
 Stage                                            Cycles
@@ -421,12 +426,22 @@ the partition flops, and the rest of every partition shifts 1.667 ns after its
 resolvers. The top's own flops shift on phase a (north strip), b (south strip) and
 c (register domain), which keeps every phase under 36% of all flops.
 
-A chain crosses phases only through a lockup latch (DLLx1), and only from a phase
-to the one that follows it by 1.667 ns. A latch holds the sender's old bit for half
-a period after the sender's edge, so the receiver, 1.667 ns later, still takes the
-old bit. A crossing to a receiver 3.333 ns later would lose a bit, as in bands 2
-and 5 for a chain from the rest to the resolvers. Mixed partition chains therefore
-run from the resolver domain to the rest.
+A chain crosses phases only through a lockup latch (DLLx1) clocked by the sending
+flop's clock. The latch holds the sender's bit for half a period after the
+sender's edge. In every shift cycle phase a shifts first, then b, then c. A
+crossing from a to b or from b to c therefore passes the sender's bit from before
+its own shift, exactly one bit a stage. A crossing from c to a adds one bit to the
+chain, because the receiver shifts before the sender in each cycle and the latch
+then holds the bit of the cycle before. A crossing to a receiver that shifts
+3.333 ns after the sender would lose a captured bit, as a chain from the rest of a
+partition to its resolvers would in bands 2 and 5.
+
+Mixed partition chains therefore run only from the resolver domain to the rest,
+which shifts 1.667 ns later in every band. In bands 0, 1, 3 and 4 that is a
+crossing from a to b or b to c. In bands 2 and 5 it is a crossing from c to a, and
+each mixed chain there is one bit longer than its flop count, which the patterns
+and the shift simulation allow for. The top's own chains cross only from a to b
+and from b to c.
 
 11 Floorplan
 ============
