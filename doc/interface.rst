@@ -62,9 +62,10 @@ bits 10N(k+1)-1 to 10Nk, is band k, and pixel i of a lane is at bits 10i+9 to 10
 of it. Words of a step leave in order, LINE_WORDS of them per step, and steps
 leave in the order in which they complete.
 
-The block holds a credit count. It starts at the value of ``CREDIT_INIT`` that the
-core took at its first configuration transfer after its reset, and that value is
-also the count's limit until the next core reset. Each word sent uses a credit,
+The block holds a credit count. It is loaded with ``CREDIT_INIT``, which is also
+its limit, whenever the core loads its working configuration (Tonalite-DNU
+Specification, section 7), that is after a core reset and while ``ENABLE`` is 0
+with the block idle and every credit home. Each word sent uses a credit,
 and no word is sent without one. Each cycle with ``pix_credit`` high returns one
 credit. A credit and a word in the same cycle both apply. A credit that would
 raise the count above the limit is ignored and sets ``STATUS.CREDIT_ERROR``.
@@ -94,11 +95,11 @@ Offset   Name              Access  Reset           Contents
 =======  ================  ======  ==============  ====================================
 0x00     ``ID``            RO      0x444E0801      block identifier, N in bits 15:8
 0x04     ``CTRL``          RW      0               bit 0 ENABLE, record intake on
-0x08     ``LINE_WORDS``    RW      4096 / N        bits 9:0, words per line; a write of
-                                                   0 stores 1, above 4096 / N stores
+0x08     ``LINE_WORDS``    RW      4096 / N        bits 9:0, words per line; a write
+                                                   stores bits 15:0 limited to 1 and
                                                    4096 / N
-0x0C     ``CREDIT_INIT``   RW      16              bits 7:0, credits after a core
-                                                   reset and their limit
+0x0C     ``CREDIT_INIT``   RW      16              bits 7:0, credits and their limit;
+                                                   a write of 0 stores 1
 0x10     ``STATUS``        R/W1C   0               sticky bits below; bits 8 and 9
                                                    read only
 0x14     ``DROP_COUNT``    RO      0               bits 15:0, records and shapes
@@ -133,7 +134,8 @@ The configuration registers live in the register domain. The crossing carries
 them to the core in a continuous four-phase loop and brings back a snapshot of
 the core's sticky bits, counters and state. A register write therefore reaches the
 core within one loop, and a read of a core value returns the snapshot of the last
-completed loop. A loop takes about 3 register cycles and 3 core cycles.
+completed loop. A loop takes at least four register cycles, because each direction passes a
+two-flop synchronizer.
 
 5 Accesses That Meet
 ====================
@@ -148,13 +150,10 @@ W1C of a ``STATUS`` bit                                the bit reads 0 at once; 
                                                        clear reaches the core at the
                                                        next transfer, and an event in
                                                        the core after that sets it again
-write of ``LINE_WORDS`` while a line is built          the line keeps the length its
-                                                       first record saw; which line of
-                                                       the step takes the new one is
-                                                       free, so change it only with
-                                                       ``ENABLE`` = 0 and the block idle
-write of ``CREDIT_INIT``                               takes effect at the next core
-                                                       reset
+write of ``LINE_WORDS`` or ``CREDIT_INIT`` while       held in the register; the core
+``ENABLE`` is 1 or words are in flight                 takes it once ``ENABLE`` is 0,
+                                                       the block is idle and every
+                                                       credit is home
 ``pix_credit`` and a word sent in one cycle            both apply
 two records of one band in one beat                    taken in two cycles, lower slot
                                                        first

@@ -153,7 +153,7 @@ later step                              every open line of the current step is
 
 A line is closed by a closing record, a record with no shape and ``last`` set,
 which the steering sends to the band. When all six lines of the current step have
-ended, the step is complete, and ``step_go`` pulses to all six partitions with the
+ended, the step is complete (once, so a later record after that closes nothing), and ``step_go`` pulses to all six partitions with the
 completing record, at equal pipeline depth. A bad stream thus never hangs the
 block. Skipped steps produce no output.
 
@@ -216,8 +216,9 @@ current row is written to the stack memory once per accepted shape.
 
 The intervals that a record closes are the one ending at each retired end, in
 ascending order, and the one ending at x0. With ``last`` the line is then flushed:
-every remaining end retires, and the open interval closes at L. Up to ten
-intervals can close in one record. The split decision puts them, as one
+every remaining end retires, and the open interval closes at L. Up to eleven
+intervals can close in one record with ``last``, the interval ending at x0, nine
+ends and the final one. The split decision puts them, as one
 descriptor, into a queue, and an expander writes one aligned pair of intervals a
 cycle, leaving out zero-length ones. The builder stalls only when the queue is
 full.
@@ -321,14 +322,14 @@ Second record bus stage                          1
 Partition input register                         1
 Split decision                                   1
 Second record of the same band in the last beat  1
-Flush writes, ten intervals at one pair a cycle  5
+Flush writes, eleven intervals, one pair a cycle 6
 Swap                                             1
 Interval word 0 and row 0 read                   1
 Fan-out register                                 1
 Resolvers                                        6
 Output queue                                     1
 Lane output register                             1
-Total                                            23
+Total                                            24
 ===============================================  =======
 
 The band and step decode has a register of its own, because the line's residue
@@ -341,9 +342,13 @@ its round trip to the aligner overlap the resolver pipeline and add nothing.
 
 The register map, the port protocol and the outcome of every access that can meet
 another are in the interface description (Tonalite-DNU Interface). The
-configuration lives in the register domain. The core holds a copy that the
-crossing refreshes continuously and reloads after a core reset. Error events are
-counted in the core, and the register domain reads their last snapshot.
+configuration lives in the register domain, and the crossing carries a copy to the
+core in a continuous loop. The core works from its own working copy of
+``LINE_WORDS`` and ``CREDIT_INIT``. It loads that copy at the first transfer after
+a core reset, and afterwards only while ``ENABLE`` is 0, the block is idle and
+every credit is home, so that no step and no word in flight ever sees a change.
+Error events are counted in the core, and the register domain reads their last
+snapshot.
 
 8 Clocks and Modes
 ==================
@@ -403,8 +408,15 @@ still holds are no longer counted.
 
 A register reset alone returns the registers to their reset values. The core takes
 them at the next transfer, so ``ENABLE`` = 0 stops the record intake. Steps already
-accepted finish and leave under the credits, and the credit count and its limit
-are kept.
+accepted finish with the line length they started with and leave under the
+credits, and the credit count and its limit are kept until the block is idle.
+Values held in the core (sticky bits and counters) are cleared only by a core
+reset, so after a register reset they read 0 until the next transfer brings them.
+
+After a core reset the core answers a request of the crossing that is still held
+only after 64 core cycles. That is more than two register periods and the
+synchronizer (2 x 10 ns + 2 x 0.67 ns = 21.3 ns = 32 core cycles, doubled), so the
+register side can never take a snapshot that changes under its capture edge.
 
 The minimum reset lengths follow from the synchronizer, which needs the pin low
 over two rising edges, and from the crossing, whose levels each side clears in one
