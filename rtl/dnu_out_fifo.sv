@@ -1,0 +1,102 @@
+// ============================================================================
+// dnu_out_fifo.sv : finished pixel words awaiting the pop
+// ============================================================================
+module dnu_out_fifo
+  import dnu_pkg::*;
+#(
+  parameter int WIDTH = WORD_BITS,
+  parameter int DEPTH = OUT_FIFO_DEPTH
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             valid,
+  output logic             full,
+  output logic [WIDTH-1:0] head
+);
+
+  // The head register holds one word, the ring the rest
+  localparam int RING_DEPTH   = DEPTH - 1;
+  localparam int POINTER_BITS = $clog2(RING_DEPTH);
+  localparam int COUNT_BITS   = $clog2(RING_DEPTH + 1);
+
+  logic [WIDTH-1:0]        ring [RING_DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0]   ring_count;
+  logic                    ring_empty;
+  logic                    head_from_input;
+  logic                    head_from_ring;
+  logic                    ring_write;
+  logic                    head_load;
+  logic                    head_clk;
+
+  assign ring_empty      = ring_count == '0;
+  assign head_from_input = push && ring_empty && (!valid || pop);
+  assign head_from_ring  = pop && !ring_empty;
+  assign ring_write      = push && !head_from_input;
+  assign head_load       = head_from_input || head_from_ring;
+  assign full            = valid && ring_count == COUNT_BITS'(RING_DEPTH);
+
+  function automatic logic [POINTER_BITS-1:0] ring_next(input logic [POINTER_BITS-1:0] pointer);
+    return (pointer == POINTER_BITS'(RING_DEPTH - 1)) ? '0 : pointer + POINTER_BITS'(1);
+  endfunction
+
+  // Ring entries
+  for (genvar k = 0; k < RING_DEPTH; k++) begin : ring_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry;
+
+    dnu_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (ring_write && write_pointer == POINTER_BITS'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= push_data;
+    end
+
+    assign ring[k] = entry;
+  end
+
+  // Head register
+  dnu_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= head_from_ring ? ring[read_pointer] : push_data;
+  end
+
+  // Pointers and counts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid         <= 1'b0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      ring_count    <= '0;
+    end else begin
+      if (head_load) begin
+        valid <= 1'b1;
+      end else if (pop) begin
+        valid <= 1'b0;
+      end
+      if (ring_write) begin
+        write_pointer <= ring_next(write_pointer);
+      end
+      if (head_from_ring) begin
+        read_pointer <= ring_next(read_pointer);
+      end
+      ring_count <= ring_count + COUNT_BITS'(ring_write) - COUNT_BITS'(head_from_ring);
+    end
+  end
+
+endmodule

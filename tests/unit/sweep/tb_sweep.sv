@@ -1,0 +1,476 @@
+// ============================================================================
+// tb_sweep.sv : sweep unit testbench against the pixel rule
+// ============================================================================
+`timescale 1ns / 1ps
+
+module tb_sweep;
+
+  import dnu_pkg::*;
+  import dnu_line_model::*;
+
+  // --------------------------------------------------------------------------
+  // Clock, reset and the device
+  // --------------------------------------------------------------------------
+  logic         clk = 1'b0;
+  logic         rst_n;
+  logic         start;
+  logic [9:0]   count;
+  logic [9:0]   line_words;
+  logic         last_read;
+  logic         active;
+  logic         int_re;
+  logic [7:0]   int_addr;
+  logic [63:0]  int_rdata;
+  logic         row_re;
+  logic [7:0]   row_addr;
+  logic [127:0] row_rdata;
+  logic         room;
+  present_t     present;
+
+  always #0.5 clk = !clk;
+
+  dnu_sweep u_sweep (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (1'b0),
+    .start      (start),
+    .count      (count),
+    .line_words (line_words),
+    .last_read  (last_read),
+    .active     (active),
+    .int_re     (int_re),
+    .int_addr   (int_addr),
+    .int_rdata  (int_rdata),
+    .row_re     (row_re),
+    .row_addr   (row_addr),
+    .row_rdata  (row_rdata),
+    .room       (room),
+    .present    (present)
+  );
+
+  // --------------------------------------------------------------------------
+  // Two memory banks, read data one cycle after the read and unknown otherwise
+  // --------------------------------------------------------------------------
+  logic [63:0]  int_memory [2][256];
+  logic [127:0] row_memory [2][256];
+  int           read_bank;
+  int           start_bank;
+  int           table_words [2];
+  int           table_rows [2];
+
+  always @(posedge clk) begin
+    if (trace && (int_re || row_re || start)) begin
+      $display("[%0d] bank %0d start %0d last_read %0d int_re %0d @%0d row_re %0d @%0d", cycle, read_bank, start,
+               last_read, int_re, int_addr, row_re, row_addr);
+    end
+    if (start) begin
+      read_bank <= start_bank;
+    end
+    int_rdata <= int_re ? int_memory[read_bank][int_addr] : 'x;
+    row_rdata <= row_re ? row_memory[read_bank][row_addr] : 'x;
+    if (int_re && int_addr >= 8'(table_words[read_bank])) begin
+      $error("interval read at %0d beyond the table of %0d words", int_addr, table_words[read_bank]);
+    end
+    if (row_re && row_addr >= 8'(table_rows[read_bank])) begin
+      $error("row read at %0d beyond the %0d rows", row_addr, table_rows[read_bank]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Steps
+  // --------------------------------------------------------------------------
+  typedef struct {
+    string  name;
+    shape_t shapes[$];
+    int     line_words;
+    int     force_new_row;
+    int     back_to_back;
+  } step_t;
+
+  step_t steps[$];
+  step_t expected[$];
+  int    errors;
+  bit    trace = $test$plusargs("trace");
+  int    words_checked;
+  int    cycle;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (errors > 30) begin
+      $fatal(1, "too many errors");
+    end
+  end
+
+  function automatic int load_bank(int bank, step_t step);
+    table_interval_t intervals[$];
+    logic [127:0]    rows[$];
+    int              length;
+    length = step.line_words * WORD_UNITS;
+    if (!build_table(step.shapes, length, step.force_new_row, intervals, rows)) begin
+      $error("step %s does not fit the tables", step.name);
+      return 0;
+    end
+    foreach (intervals[k]) begin
+      logic [31:0] word;
+      word = {8'(intervals[k].mask), 8'(intervals[k].row), 16'(intervals[k].start)};
+      if (k % 2 == 0) begin
+        int_memory[bank][k / 2] = {32'h0, word};
+      end else begin
+        int_memory[bank][k / 2][63:32] = word;
+      end
+    end
+    foreach (rows[r]) begin
+      row_memory[bank][r] = rows[r];
+    end
+    table_words[bank] = (intervals.size() + 1) / 2;
+    table_rows[bank]  = rows.size();
+    return intervals.size();
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Checker: per-pixel coverage and entries rebuilt from the bundles
+  // --------------------------------------------------------------------------
+  coverage_map_t word_covers [RESOLVERS];
+  int            word_total [RESOLVERS];
+  int            word_index;
+  int            word_cycles;
+  int            in_word;
+  int            step_first_cycle;
+  int            step_present_cycles;
+  int            last_word_cycle;
+  int            step_count_done;
+  real           worst_cycles_per_word;
+
+  function automatic void add_cover(int pixel, int entry, int amount);
+    if (amount == 0) begin
+      return;
+    end
+    if (word_covers[pixel].exists(entry)) begin
+      word_covers[pixel][entry] += amount;
+    end else begin
+      word_covers[pixel][entry] = amount;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && present.valid) begin
+      if (expected.size() == 0) begin
+        $error("bundle with no step in flight");
+        errors++;
+      end else begin
+        if (present.first != !in_word) begin
+          $error("first flag %0d in cycle %0d of a word", present.first, word_cycles);
+          errors++;
+        end
+        if (present.first) begin
+          for (int i = 0; i < RESOLVERS; i++) begin
+            word_covers[i].delete();
+            word_total[i] = 0;
+          end
+          word_cycles = 0;
+          if (word_index == 0) begin
+            step_first_cycle    = cycle;
+            step_present_cycles = 0;
+            if (expected[0].back_to_back) begin
+              if (cycle - last_word_cycle != 1) begin
+                $error("step %s began %0d cycles after the last word of the step before",
+                       expected[0].name, cycle - last_word_cycle);
+                errors++;
+              end
+              $display("FIGURE swap_gap_cycles %0d (step %s)", cycle - last_word_cycle, expected[0].name);
+            end
+          end
+        end
+        if (trace) begin
+          $display("[%0d] %s w%0d f%0d l%0d A[%0d,%0d) m%h B%0d[%0d,%0d) m%h R%0d s%0d e%h row %h", cycle,
+                   expected[0].name, word_index, present.first, present.last, present.a_start, present.a_end,
+                   present.a_mask, present.b_valid, present.b_start, present.b_end, present.b_mask,
+                   present.repl_valid, present.repl_slot, present.repl_entry, present.base_row);
+        end
+        word_cycles++;
+        step_present_cycles++;
+        in_word = !present.last;
+
+        // Window checks
+        if (^{present.a_start, present.a_end, present.a_mask, present.b_valid} === 1'bx) begin
+          $error("unknown bundle field");
+          errors++;
+        end
+        if (present.a_start >= present.a_end || present.a_end > WORD_UNITS) begin
+          $error("interval A [%0d, %0d) outside the window", present.a_start, present.a_end);
+          errors++;
+        end
+        if (present.b_valid && (present.b_start != present.a_end || present.b_end <= present.b_start
+                                || present.b_end > WORD_UNITS)) begin
+          $error("interval B [%0d, %0d) does not follow A [%0d, %0d)",
+                 present.b_start, present.b_end, present.a_start, present.a_end);
+          errors++;
+        end
+
+        // Coverage of each pixel by A and B
+        for (int i = 0; i < RESOLVERS; i++) begin
+          int cover_a;
+          int cover_b;
+          cover_a = overlap(present.a_start, present.a_end, 16 * i, 16 * i + 16);
+          cover_b = present.b_valid ? overlap(present.b_start, present.b_end, 16 * i, 16 * i + 16) : 0;
+          word_total[i] += cover_a + cover_b;
+          for (int s = 0; s < SLOTS; s++) begin
+            if (present.a_mask[s]) begin
+              add_cover(i, present.base_row[16*s +: 16], cover_a);
+            end
+            if (present.b_valid && present.b_mask[s]) begin
+              if (present.repl_valid && present.repl_slot == 3'(s)) begin
+                add_cover(i, present.repl_entry, cover_b);
+              end else begin
+                add_cover(i, present.base_row[16*s +: 16], cover_b);
+              end
+            end
+          end
+        end
+
+        if (present.last) begin
+          for (int i = 0; i < RESOLVERS; i++) begin
+            int            pixel;
+            coverage_map_t direct;
+            coverage_map_t presented;
+            int            rule_dose;
+            int            bundle_dose;
+            pixel       = word_index * RESOLVERS + i;
+            direct      = shape_coverage(expected[0].shapes, pixel);
+            rule_dose   = shape_dose(expected[0].shapes, pixel);
+            bundle_dose = resolve(word_covers[i]);
+            if (word_total[i] != UNITS_PER_PIXEL) begin
+              $error("step %s pixel %0d covered %0d units", expected[0].name, pixel, word_total[i]);
+              errors++;
+            end
+            foreach (direct[entry]) begin
+              if (!word_covers[i].exists(entry) || word_covers[i][entry] != direct[entry]) begin
+                $error("step %s pixel %0d entry %h covers %0d, expected %0d", expected[0].name, pixel,
+                       entry, word_covers[i].exists(entry) ? word_covers[i][entry] : 0, direct[entry]);
+                errors++;
+              end
+            end
+            presented = word_covers[i];
+            foreach (presented[entry]) begin
+              if (presented[entry] > 0 && !direct.exists(entry)) begin
+                $error("step %s pixel %0d has stray entry %h", expected[0].name, pixel, entry);
+                errors++;
+              end
+            end
+            if (bundle_dose != rule_dose) begin
+              $error("step %s pixel %0d dose %0d, rule gives %0d", expected[0].name, pixel, bundle_dose, rule_dose);
+              errors++;
+            end
+          end
+          words_checked++;
+          word_index++;
+          last_word_cycle = cycle;
+          if (word_index == expected[0].line_words) begin
+            real per_word;
+            per_word = real'(cycle - step_first_cycle + 1) / real'(expected[0].line_words);
+            $display("step %-22s words %4d  bundles %4d  elapsed %4d  cycles/word %5.3f",
+                     expected[0].name, expected[0].line_words, step_present_cycles,
+                     cycle - step_first_cycle + 1, per_word);
+            if (expected[0].name.substr(0, 10) == "throughput_") begin
+              $display("FIGURE cycles_per_word %5.3f (step %s)", per_word, expected[0].name);
+              if (per_word > worst_cycles_per_word) begin
+                worst_cycles_per_word = per_word;
+              end
+            end
+            expected.pop_front();
+            word_index = 0;
+            step_count_done++;
+          end
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Step construction
+  // --------------------------------------------------------------------------
+  function automatic shape_t make_shape(int x0, int x1, int dose, int prio, int mode);
+    shape_t shape;
+    shape.x0   = x0;
+    shape.x1   = x1;
+    shape.dose = dose;
+    shape.prio = prio;
+    shape.mode = mode;
+    return shape;
+  endfunction
+
+  function automatic void add_step(string name, shape_t shapes[$], int words, int force_new_row,
+                                   int back_to_back);
+    step_t step;
+    foreach (shapes[k]) begin
+      if (shapes[k].x1 > words * WORD_UNITS) begin
+        shapes[k].x1 = words * WORD_UNITS;
+      end
+    end
+    step.name          = name;
+    step.shapes        = shapes;
+    step.line_words    = words;
+    step.force_new_row = force_new_row;
+    step.back_to_back  = back_to_back;
+    steps.push_back(step);
+  endfunction
+
+  task automatic build_steps();
+    shape_t shapes[$];
+
+    // One interval over the whole line
+    shapes.delete();
+    add_step("empty_line", shapes, 4, 0, 0);
+
+    shapes.delete();
+    shapes.push_back(make_shape(0, 65536, 700, 3, 1));
+    add_step("whole_line_shape", shapes, 512, 0, 0);
+
+    // Intervals shorter than a word, many in one word
+    shapes.delete();
+    for (int k = 0; k < 20; k++) begin
+      shapes.push_back(make_shape(3 + 6 * k, 3 + 6 * k + 4 + (k % 3), 10 + 40 * k, k % 4, k % 2));
+    end
+    add_step("many_in_one_word", shapes, 3, 0, 0);
+
+    // Full stacks, two slots change at one position
+    shapes.delete();
+    for (int k = 0; k < 8; k++) begin
+      shapes.push_back(make_shape(0, 40 + 48 * (k / 2), 100 + k, 2, 1));
+    end
+    for (int k = 0; k < 24; k++) begin
+      int base;
+      base = 40 + 48 * (k / 2);
+      shapes.push_back(make_shape(base, base + 192, 300 + 17 * k, 2 + (k % 2), 1));
+    end
+    add_step("two_slots_change", shapes, 16, 0, 0);
+
+    shapes.delete();
+    for (int k = 0; k < 40; k++) begin
+      shapes.push_back(make_shape(7 * k, 7 * k + 50, 500 + k, 1, k % 3 != 0));
+    end
+    add_step("new_row_each_shape", shapes, 8, 1, 0);
+
+    // Sustained rate: each word meets at most two compatible intervals
+    shapes.delete();
+    for (int k = 0; k < 120; k++) begin
+      shapes.push_back(make_shape(384 * k + 5, 384 * k + 5 + 3072, 200 + 5 * k, 4, 1));
+    end
+    add_step("throughput_full_stacks", shapes, 400, 0, 0);
+
+    shapes.delete();
+    for (int k = 0; k < 63; k++) begin
+      shapes.push_back(make_shape(1024 * k + 77, 1024 * k + 77 + 8192, 900 - k, 1 + (k % 2), 1));
+    end
+    add_step("throughput_layers", shapes, 512, 0, 0);
+
+    // Back-to-back steps: no gap at the swap
+    for (int k = 0; k < 2; k++) begin
+      shapes.delete();
+      for (int j = 0; j < 40; j++) begin
+        shapes.push_back(make_shape(384 * j + 11 * k, 384 * j + 11 * k + 3072, 300 + 7 * j, 4 + k, 1));
+      end
+      add_step($sformatf("throughput_swap_%0d", k), shapes, 128, 0, k > 0);
+    end
+    for (int k = 0; k < 3; k++) begin
+      random_shapes(shapes, 64 * WORD_UNITS, 60, 300, 900, 70);
+      add_step($sformatf("back_to_back_%0d", k), shapes, 64, 0, k > 0);
+    end
+
+    // Random lines of random length
+    for (int k = 0; k < 40; k++) begin
+      int words;
+      words = $urandom_range(1, 40);
+      random_shapes(shapes, words * WORD_UNITS, $urandom_range(0, 200), $urandom_range(1, 60),
+                    $urandom_range(1, 400), 50);
+      add_step($sformatf("random_%0d", k), shapes, words, k % 4 == 3, 0);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Stimulus
+  // --------------------------------------------------------------------------
+  int random_room;
+
+  always @(posedge clk) begin
+    room <= (random_room == 0) || ($urandom_range(0, 99) < 60);
+  end
+
+  initial begin
+    int bank;
+    int intervals;
+    errors                = 0;
+    words_checked         = 0;
+    cycle                 = 0;
+    in_word               = 0;
+    word_index            = 0;
+    last_word_cycle       = -100;
+    step_count_done       = 0;
+    worst_cycles_per_word = 0.0;
+    random_room           = 0;
+    read_bank             = 0;
+    rst_n                 = 1'b0;
+    start                 = 1'b0;
+    count                 = '0;
+    line_words            = '0;
+    build_steps();
+
+    // Stimulus changes on the falling edge, clear of the flops
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+
+    // Steps start as soon as the sweep allows, random room for the last ten
+    bank      = 0;
+    intervals = load_bank(bank, steps[0]);
+    foreach (steps[k]) begin
+      int next_intervals;
+      if (k == steps.size() - 10) begin
+        random_room = 1;
+      end
+      while (!last_read) begin
+        @(negedge clk);
+      end
+      if (!steps[k].back_to_back) begin
+        while (active) begin
+          @(negedge clk);
+        end
+      end
+      expected.push_back(steps[k]);
+      start      = 1'b1;
+      count      = 10'(intervals);
+      line_words = 10'(steps[k].line_words);
+      start_bank = bank;
+      @(negedge clk);
+      start = 1'b0;
+      if (k + 1 < steps.size()) begin
+        bank      = 1 - bank;
+        intervals = load_bank(bank, steps[k + 1]);
+      end
+    end
+
+    fork
+      begin
+        while (active || expected.size() != 0) begin
+          @(posedge clk);
+        end
+      end
+      begin
+        repeat (200000) @(posedge clk);
+        $error("time-out with %0d steps outstanding", expected.size());
+        errors++;
+      end
+    join_any
+    disable fork;
+
+    $display("steps %0d  words %0d  errors %0d", step_count_done, words_checked, errors);
+    $display("FIGURE worst_throughput_cycles_per_word %5.3f", worst_cycles_per_word);
+    if (errors != 0 || step_count_done != steps.size()) begin
+      $fatal(1, "sweep test FAILED");
+    end else begin
+      $display("sweep test PASSED");
+    end
+    $finish;
+  end
+
+endmodule
