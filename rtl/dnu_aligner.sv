@@ -15,11 +15,12 @@ module dnu_aligner
   input  logic                  pix_credit,
   output logic                  pix_valid,
 
-  // Credit limit, taken at the first configuration copy
+  // Credit limit, taken at each load of the working configuration
   input  logic                  credit_load,
   input  logic [7:0]            credit_init,
   output logic [8:0]            credit_count,
   output logic                  credit_error,
+  output logic                  credits_home,
   output logic                  busy
 );
 
@@ -106,7 +107,7 @@ module dnu_aligner
     end else if (credit_load) begin
       credits      <= credit_init;
       credit_limit <= credit_init;
-      credit_error <= 1'b0;
+      credit_error <= credit_arrive;
     end else begin
       credits      <= credits + 8'(credit_accept) - 8'(pop);
       credit_error <= credit_arrive & !credit_accept;
@@ -114,6 +115,14 @@ module dnu_aligner
   end
 
   assign credit_count = {1'b0, credits};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits_home <= 1'b1;
+    end else begin
+      credits_home <= credits == credit_limit;
+    end
+  end
 
   // ==========================================================================
   // Pop stages

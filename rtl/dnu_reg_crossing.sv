@@ -28,7 +28,8 @@ module dnu_reg_crossing (
   output logic [9:0]   core_line_words,
   output logic [7:0]   core_credit_init,
   output logic         core_valid,
-  output logic         core_first_copy,
+  output logic         core_config_load,
+  input  logic         core_idle,
   output logic         core_clear_apply,
   output logic [5:0]   core_clear_mask,
   input  logic [5:0]   core_sticky,
@@ -118,10 +119,14 @@ module dnu_reg_crossing (
   // ==========================================================================
   // Core side
   // ==========================================================================
-  logic request_seen;
-  logic take;
-  logic core_copy_clk;
-  logic core_snapshot_clk;
+  logic        request_seen;
+  logic [6:0]  settle_count;
+  logic        settled;
+  logic        take;
+  logic        transfer_enable;
+  logic        load;
+  logic        working_clk;
+  logic        core_snapshot_clk;
 
   dnu_sync u_request_sync (
     .clk      (clk_core),
@@ -129,7 +134,21 @@ module dnu_reg_crossing (
     .data_out (request_seen)
   );
 
-  assign take = request_seen & !acknowledge;
+  // After a core reset the register side can still act on the acknowledge
+  // from before the reset, whose level its two-flop synchronizer may hold.
+  // A new snapshot must therefore wait two register periods plus the
+  // synchronizer (4 x 10 ns = 40 ns), so a request held through the reset is
+  // answered only after 64 core cycles (64 x 666 ps = 42.7 ns).
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 7'd1;
+    end
+  end
+
+  assign settled = settle_count[6];
+  assign take    = request_seen & !acknowledge & settled;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -141,36 +160,52 @@ module dnu_reg_crossing (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      core_valid      <= 1'b0;
-      core_first_copy <= 1'b0;
-    end else begin
-      core_valid      <= core_valid | take;
-      core_first_copy <= take & !core_valid;
-    end
-  end
-
   // The clear acts at the edge that loads the snapshot, so that an event in
   // that cycle stays set for the next one
   assign core_clear_apply = take;
   assign core_clear_mask  = transfer_copy[COPY_BITS-1 -: 6];
 
-  // Configuration copy
-  dnu_clock_gate u_core_copy_gate (
+  // Enable from every transfer
+  assign transfer_enable = transfer_copy[0];
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_enable <= 1'b0;
+    end else if (take) begin
+      core_enable <= transfer_enable;
+    end
+  end
+
+  // Working configuration
+  //
+  // Loaded at the first transfer after a core reset, and later only from a
+  // transfer with ENABLE = 0 while the block is idle with every credit home,
+  // so that every lane of a step keeps one length and credit limit.
+  assign load = take & (!core_valid | (!transfer_enable & core_idle));
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_valid       <= 1'b0;
+      core_config_load <= 1'b0;
+    end else begin
+      core_valid       <= core_valid | take;
+      core_config_load <= load;
+    end
+  end
+
+  dnu_clock_gate u_working_gate (
     .clk         (clk_core),
-    .enable      (take | !rst_core_n),
+    .enable      (load | !rst_core_n),
     .test_enable (scan_en),
-    .gated_clk   (core_copy_clk)
+    .gated_clk   (working_clk)
   );
 
-  always_ff @(posedge core_copy_clk) begin
+  always_ff @(posedge working_clk) begin
     if (!rst_core_n) begin
-      core_enable      <= 1'b0;
       core_line_words  <= 10'(dnu_pkg::MAX_LINE_WORDS);
       core_credit_init <= 8'd16;
     end else begin
-      {core_credit_init, core_line_words, core_enable} <= transfer_copy[COPY_BITS-7:0];
+      {core_credit_init, core_line_words} <= transfer_copy[COPY_BITS-7:1];
     end
   end
 

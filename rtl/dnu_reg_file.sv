@@ -82,16 +82,21 @@ module dnu_reg_file
           cfg_enable <= reg_wdata[0];
         end
         ADDRESS_LINE_WORDS: begin
-          if (reg_wdata[9:0] == 10'd0) begin
+          if (reg_wdata[15:0] == 16'd0) begin
             cfg_line_words <= 10'd1;
-          end else if (reg_wdata[9:0] > LINE_WORDS_MAX) begin
+          end else if (reg_wdata[15:0] > 16'(MAX_LINE_WORDS)) begin
             cfg_line_words <= LINE_WORDS_MAX;
           end else begin
             cfg_line_words <= reg_wdata[9:0];
           end
         end
         ADDRESS_CREDIT_INIT: begin
-          cfg_credit_init <= reg_wdata[7:0];
+          // A limit of 0 would never send a word and hold rec_ready low
+          if (reg_wdata[7:0] == 8'd0) begin
+            cfg_credit_init <= 8'd1;
+          end else begin
+            cfg_credit_init <= reg_wdata[7:0];
+          end
         end
         default: begin
         end

@@ -23,6 +23,8 @@ module dnu_status
   input  logic [BANDS-1:0]  building,
   input  logic [BANDS-1:0]  sweeping,
   input  logic              output_busy,
+  input  logic              intake_open,
+  input  logic              credits_home,
 
   // Clear from the register domain
   input  logic              clear_apply,
@@ -32,7 +34,8 @@ module dnu_status
   output logic [15:0]       drop_count,
   output logic [15:0]       close_count,
   output logic [15:0]       step_count,
-  output logic              busy
+  output logic              busy,
+  output logic              idle
 );
 
   // Sticky bit positions
@@ -42,6 +45,8 @@ module dnu_status
   localparam int CAPACITY_DROP = 3;
   localparam int STEP_DROP     = 4;
   localparam int LINE_CLOSED   = 5;
+
+  localparam int QUIET_CYCLES  = 16;
 
   // ==========================================================================
   // Partition pulses, two stages along the south strip
@@ -132,11 +137,38 @@ module dnu_status
   // ==========================================================================
   // Activity
   // ==========================================================================
+  logic       active;
+  logic       quiet;
+  logic [4:0] quiet_count;
+
+  assign active = intake_busy | (|building) | (|sweeping) | output_busy;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= intake_busy | (|building) | (|sweeping) | output_busy;
+      busy <= active;
+    end
+  end
+
+  // Idle for a configuration load
+  //
+  // The partition flags arrive here three cycles late, and a line can show
+  // neither building nor sweeping for a few cycles between its last write and
+  // its swap, so the block counts as idle only after 16 quiet cycles.
+  assign quiet = !active & !intake_open & credits_home;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet_count <= '0;
+      idle        <= 1'b0;
+    end else begin
+      if (!quiet) begin
+        quiet_count <= '0;
+      end else if (!idle) begin
+        quiet_count <= quiet_count + 5'd1;
+      end
+      idle <= quiet & (quiet_count >= 5'(QUIET_CYCLES - 1));
     end
   end
 

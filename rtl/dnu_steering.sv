@@ -168,11 +168,13 @@ module dnu_steering
   // ==========================================================================
   logic [4:0]        credit [BANDS];
   logic [BANDS-1:0]  credit_ok;
+  logic [BANDS-1:0]  credit_home;
   logic [BANDS-1:0]  lane_valid_next;
 
   always_comb begin
     for (int b = 0; b < BANDS; b++) begin
-      credit_ok[b] = credit[b] != 5'd0;
+      credit_ok[b]   = credit[b] != 5'd0;
+      credit_home[b] = credit[b] == 5'(IN_FIFO_DEPTH);
     end
   end
 
@@ -392,6 +394,9 @@ module dnu_steering
     end
   end
 
+  // Busy also covers records that a partition has not yet taken and a step
+  // that is still open, because the working configuration may change only
+  // between steps
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_valid <= '0;
@@ -404,7 +409,7 @@ module dnu_steering
       step_go    <= close_go | step_complete;
       step_drops <= 2'(act & primary_drop) + 2'(secondary_try & secondary_drop);
       closes     <= close_go ? open_count : 3'd0;
-      busy       <= next_valid | head_valid | (|lane_valid);
+      busy       <= next_valid | head_valid | (|lane_valid) | !(&credit_home) | (have_step & !complete);
     end
   end
 

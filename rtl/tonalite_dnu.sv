@@ -128,7 +128,8 @@ module tonalite_dnu
   logic [9:0]   core_line_words;
   logic [7:0]   core_credit_init;
   logic         core_valid;
-  logic         core_first_copy;
+  logic         core_config_load;
+  logic         core_idle;
   logic         core_clear_apply;
   logic [5:0]   core_clear_mask;
   logic [5:0]   core_sticky;
@@ -185,7 +186,8 @@ module tonalite_dnu
     .core_line_words     (core_line_words),
     .core_credit_init    (core_credit_init),
     .core_valid          (core_valid),
-    .core_first_copy     (core_first_copy),
+    .core_config_load    (core_config_load),
+    .core_idle           (core_idle),
     .core_clear_apply    (core_clear_apply),
     .core_clear_mask     (core_clear_mask),
     .core_sticky         (core_sticky),
@@ -436,6 +438,7 @@ module tonalite_dnu
   // ==========================================================================
   logic aligner_busy;
   logic credit_error;
+  logic credits_home;
 
   dnu_aligner u_aligner (
     .clk          (clk_south),
@@ -444,10 +447,11 @@ module tonalite_dnu
     .out_pop      (band_out_pop),
     .pix_credit   (pix_credit),
     .pix_valid    (pix_valid),
-    .credit_load  (core_first_copy),
+    .credit_load  (core_config_load),
     .credit_init  (core_credit_init),
     .credit_count (core_credit_count),
     .credit_error (credit_error),
+    .credits_home (credits_home),
     .busy         (aligner_busy)
   );
 
@@ -479,13 +483,16 @@ module tonalite_dnu
     .building           (building),
     .sweeping           (sweeping),
     .output_busy        (aligner_busy),
+    .intake_open        (rec_ready),
+    .credits_home       (credits_home),
     .clear_apply        (core_clear_apply),
     .clear_mask         (core_clear_mask),
     .sticky             (core_sticky),
     .drop_count         (core_drop_count),
     .close_count        (core_close_count),
     .step_count         (core_step_count),
-    .busy               (core_busy)
+    .busy               (core_busy),
+    .idle               (core_idle)
   );
 
 endmodule

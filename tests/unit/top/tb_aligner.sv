@@ -92,6 +92,7 @@ module tb_aligner;
   logic [7:0]                       credit_init;
   logic [8:0]                       credit_count;
   logic                             credit_error;
+  logic                             credits_home;
   logic                             busy;
   int                               rate [BANDS];
   int                               lane_errors [BANDS];
@@ -111,6 +112,7 @@ module tb_aligner;
     .credit_init  (credit_init),
     .credit_count (credit_count),
     .credit_error (credit_error),
+    .credits_home (credits_home),
     .busy         (busy)
   );
 
@@ -144,6 +146,26 @@ module tb_aligner;
   int  words;
   int  credit_errors_seen;
   bit  extra_credit;
+  logic [8:0] credit_limit;
+  logic [8:0] credit_limit_previous;
+  logic [8:0] credit_count_previous;
+  bit         checked_previous;
+
+  // The limit as the aligner holds it, and the values of the cycle before
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      credit_limit <= '0;
+    end else if (credit_load) begin
+      credit_limit <= 9'(credit_init);
+    end
+  end
+
+  always @(negedge clk) begin
+    #0.1;
+    checked_previous      = rst_n;
+    credit_count_previous = credit_count;
+    credit_limit_previous = credit_limit;
+  end
 
   always @(negedge clk) begin
     if (rst_n) begin
@@ -166,6 +188,10 @@ module tb_aligner;
       end
       if (credit_error) begin
         credit_errors_seen++;
+      end
+      if (checked_previous && credits_home !== (credit_count_previous == credit_limit_previous)) begin
+        $error("credits_home %b with %0d of %0d credits", credits_home, credit_count_previous, credit_limit_previous);
+        errors++;
       end
       if (extra_credit) begin
         pix_credit   <= 1'b1;
@@ -192,9 +218,15 @@ module tb_aligner;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);
-    credit_load = 1'b1;
+    reload(init);
+  endtask
+
+  // Load of a new limit, which the top makes only with every credit home
+  task automatic reload(int init);
+    credit_init  = 8'(init);
+    credit_load  = 1'b1;
     @(negedge clk);
-    credit_load = 1'b0;
+    credit_load  = 1'b0;
   endtask
 
   task automatic drain(string phase);
@@ -263,6 +295,27 @@ module tb_aligner;
       $error("extra credit changed the count to %0d", credit_count);
       errors++;
     end
+
+    // A new limit loaded with every credit home, lower and then higher
+    if (credits_home !== 1'b1) begin
+      $error("credits_home low with every credit home");
+      errors++;
+    end
+    reload(2);
+    drain_percent = 30;
+    for (int b = 0; b < BANDS; b++) begin
+      rate[b] = 60;
+    end
+    repeat (2000) @(negedge clk);
+    drain("lower limit");
+    reload(40);
+    drain_percent = 40;
+    for (int b = 0; b < BANDS; b++) begin
+      rate[b] = 50 + 5 * b;
+    end
+    repeat (2000) @(negedge clk);
+    drain("higher limit");
+    $display("reloaded limits: %0d words in all", words);
 
     // Reset in mid-traffic, then a larger limit
     for (int b = 0; b < BANDS; b++) begin

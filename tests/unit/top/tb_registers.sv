@@ -63,7 +63,8 @@ module tb_registers;
   logic [9:0]   core_line_words;
   logic [7:0]   core_credit_init;
   logic         core_valid;
-  logic         core_first_copy;
+  logic         core_config_load;
+  logic         core_idle;
   logic         core_clear_apply;
   logic [5:0]   core_clear_mask;
   logic [5:0]   core_sticky;
@@ -79,6 +80,9 @@ module tb_registers;
   logic             step_go;
   logic             credit_error;
   logic             intake_busy;
+  logic [BANDS-1:0] band_building;
+  logic             intake_open;
+  logic             credits_home;
 
   dnu_reset_sync u_reset_sync (
     .clk_core       (clk_core),
@@ -137,7 +141,8 @@ module tb_registers;
     .core_line_words     (core_line_words),
     .core_credit_init    (core_credit_init),
     .core_valid          (core_valid),
-    .core_first_copy     (core_first_copy),
+    .core_config_load    (core_config_load),
+    .core_idle           (core_idle),
     .core_clear_apply    (core_clear_apply),
     .core_clear_mask     (core_clear_mask),
     .core_sticky         (core_sticky),
@@ -159,16 +164,19 @@ module tb_registers;
     .step_go            (step_go),
     .credit_error       (credit_error),
     .intake_busy        (intake_busy),
-    .building           ('0),
+    .building           (band_building),
     .sweeping           ('0),
     .output_busy        (1'b0),
+    .intake_open        (intake_open),
+    .credits_home       (credits_home),
     .clear_apply        (core_clear_apply),
     .clear_mask         (core_clear_mask),
     .sticky             (core_sticky),
     .drop_count         (core_drop_count),
     .close_count        (core_close_count),
     .step_count         (core_step_count),
-    .busy               (core_busy)
+    .busy               (core_busy),
+    .idle               (core_idle)
   );
 
   int errors;
@@ -203,6 +211,29 @@ module tb_registers;
       pulse_steps--;
     end
   end
+
+  // ==========================================================================
+  // Block activity
+  // ==========================================================================
+  // A partition building, credits held by the blanker, and rec_ready, which
+  // the top raises one cycle after the intake is enabled
+  bit block_building;
+  bit block_credits_away;
+  bit activity_random;
+  int activity_age;
+
+  always @(negedge clk_core) begin
+    if (activity_random && $urandom_range(0, 29) == 0) begin
+      block_building = !block_building;
+    end
+    band_building <= {5'd0, block_building};
+    credits_home  <= !block_credits_away;
+  end
+
+  always @(posedge clk_core) begin
+    intake_open <= (rst_top_n === 1'b1) && core_valid && core_enable;
+  end
+
 
   // ==========================================================================
   // Monitors
@@ -252,6 +283,111 @@ module tb_registers;
         $error("core copy of CREDIT_INIT is %h, never written", core_credit_init);
         errors++;
       end
+    end
+  end
+
+  // Working configuration: reset values in a core reset; afterwards a change
+  // only from a transfer with ENABLE = 0 after 16 idle cycles, or at the
+  // first transfer after the reset
+  logic [9:0] loaded_line_words;
+  logic [7:0] loaded_credit_init;
+  int         loads;
+  logic [9:0] previous_line_words;
+  logic [7:0] previous_credit_init;
+  bit         previous_valid;
+  int         core_reset_cycles;
+  int         activity_age_before;
+
+  always @(posedge clk_core) begin
+    if (rst_top_n === 1'b0) begin
+      core_reset_cycles++;
+      if (core_reset_cycles > 1 &&
+          (core_line_words !== 10'(MAX_LINE_WORDS) || core_credit_init !== 8'd16 ||
+           core_enable !== 1'b0 || core_valid !== 1'b0 || core_config_load !== 1'b0)) begin
+        $error("core configuration %0d, %h, enable %b not at its reset values in core reset",
+               core_line_words, core_credit_init, core_enable);
+        errors++;
+      end
+    end else begin
+      core_reset_cycles = 0;
+      if (core_config_load === 1'b1) begin
+        loaded_line_words  = core_line_words;
+        loaded_credit_init = core_credit_init;
+        loads++;
+      end
+      if (previous_valid && (core_line_words !== previous_line_words || core_credit_init !== previous_credit_init)) begin
+        if (core_enable !== 1'b0) begin
+          $error("working configuration changed to %0d, %h by a transfer with ENABLE = 1",
+                 core_line_words, core_credit_init);
+          errors++;
+        end
+        if (activity_age_before < 16) begin
+          $error("working configuration changed to %0d, %h after only %0d idle cycles",
+                 core_line_words, core_credit_init, activity_age_before);
+          errors++;
+        end
+      end
+    end
+
+    // Idle cycles counted up to the edge before the load edge
+    activity_age_before = activity_age;
+    if (band_building != '0 || credits_home !== 1'b1 || intake_open !== 1'b0) begin
+      activity_age = 0;
+    end else begin
+      activity_age++;
+    end
+
+    previous_line_words  = core_line_words;
+    previous_credit_init = core_credit_init;
+    previous_valid       = (rst_top_n === 1'b1) && (core_valid === 1'b1);
+  end
+
+  // A snapshot is stable for two register periods when the register side
+  // takes it, and a request held through a core reset is answered no earlier
+  // than two register periods plus the synchronizer after the reset
+  realtime snapshot_time;
+  realtime core_release_time;
+  int      answers_after_reset;
+
+  always @(posedge rst_top_n) begin
+    core_release_time = $realtime;
+  end
+
+  always @(posedge clk_core) begin
+    if (rst_top_n === 1'b1 && u_crossing.take === 1'b1) begin
+      if ($realtime - core_release_time < 4.0 * reg_period) begin
+        $error("request answered %0.2f ns after the core reset ended", $realtime - core_release_time);
+        errors++;
+      end
+      if ($realtime - core_release_time < 8.0 * reg_period) begin
+        answers_after_reset++;
+      end
+      snapshot_time = $realtime;
+    end
+  end
+
+  always @(posedge clk_reg) begin
+    if (rst_register_n === 1'b1 && u_crossing.request_drop === 1'b1 &&
+        $realtime - snapshot_time < 2.0 * reg_period) begin
+      $error("snapshot taken %0.2f ns after it changed", $realtime - snapshot_time);
+      errors++;
+    end
+  end
+
+  // Register side in its reset: no ack, no pending clear, a zero snapshot
+  int register_reset_cycles;
+
+  always @(posedge clk_reg) begin
+    if (rst_register_n === 1'b0) begin
+      register_reset_cycles++;
+      if (register_reset_cycles > 1 &&
+          (reg_ack !== 1'b0 || reg_clear_pending !== '0 || reg_sticky !== '0 || reg_busy !== 1'b0 ||
+           reg_drop_count !== '0 || reg_close_count !== '0 || reg_step_count !== '0 || reg_credit_count !== '0)) begin
+        $error("register side not at its reset values in register reset");
+        errors++;
+      end
+    end else begin
+      register_reset_cycles = 0;
     end
   end
 
@@ -374,6 +510,37 @@ module tb_registers;
     end
   endtask
 
+  // Waits for a load of the working configuration with the given values
+  task automatic wait_load(input logic [9:0] line_words, input logic [7:0] credit_init, input string what);
+    int waited;
+    waited = 0;
+    while (!(loaded_line_words === line_words && loaded_credit_init === credit_init &&
+             core_line_words === line_words && core_credit_init === credit_init) && waited < 100000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (waited >= 100000) begin
+      $error("%s: no load of %0d, %h; last load %0d, %h", what, line_words, credit_init,
+             loaded_line_words, loaded_credit_init);
+      errors++;
+    end
+  endtask
+
+  // The working configuration keeps its values over a number of transfers
+  task automatic hold_configuration(input logic [9:0] line_words, input logic [7:0] credit_init, input int transfers,
+                                    input string what);
+    repeat (transfers) begin
+      @(posedge u_crossing.request);
+      @(negedge u_crossing.request);
+    end
+    if (core_line_words !== line_words || core_credit_init !== credit_init ||
+        loaded_line_words !== line_words || loaded_credit_init !== credit_init) begin
+      $error("%s: working configuration %0d, %h (loaded %0d, %h), expected %0d, %h", what,
+             core_line_words, core_credit_init, loaded_line_words, loaded_credit_init, line_words, credit_init);
+      errors++;
+    end
+  endtask
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -405,7 +572,10 @@ module tb_registers;
   task automatic check_loop(input string what, input int round);
     logic [9:0] words;
     words = (round % 2) ? 10'd170 : 10'd341;
+    write_register(16'h0004, 32'h0);
     write_register(16'h0008, 32'(words));
+    idle();
+    wait_core(words, 1'b0, what);
     write_register(16'h0004, 32'h1);
     wait_core(words, 1'b1, what);
     pulse_steps = 1;
@@ -465,8 +635,22 @@ module tb_registers;
     expect_register(16'h0008, 32'h1, "LINE_WORDS zero");
     write_register(16'h0008, 32'd1000);
     expect_register(16'h0008, 32'(MAX_LINE_WORDS), "LINE_WORDS above maximum");
-    write_register(16'h0008, 32'hFFFF_F000 | 32'd300);
+    write_register(16'h0008, 32'h400);
+    expect_register(16'h0008, 32'(MAX_LINE_WORDS), "LINE_WORDS 0x400");
+    write_register(16'h0008, 32'h8001);
+    expect_register(16'h0008, 32'(MAX_LINE_WORDS), "LINE_WORDS 0x8001");
+    write_register(16'h0008, 32'h0001_0000);
+    expect_register(16'h0008, 32'h1, "LINE_WORDS zero in bits 15:0");
+    write_register(16'h0008, 32'(MAX_LINE_WORDS - 1));
+    expect_register(16'h0008, 32'(MAX_LINE_WORDS - 1), "LINE_WORDS below maximum");
+    write_register(16'h0008, 32'(MAX_LINE_WORDS));
+    expect_register(16'h0008, 32'(MAX_LINE_WORDS), "LINE_WORDS maximum");
+    write_register(16'h0008, 32'hFFFF_0000 | 32'd300);
     expect_register(16'h0008, 32'd300, "LINE_WORDS upper bits");
+    write_register(16'h000C, 32'h0);
+    expect_register(16'h000C, 32'h1, "CREDIT_INIT zero");
+    write_register(16'h000C, 32'h100);
+    expect_register(16'h000C, 32'h1, "CREDIT_INIT zero in bits 7:0");
     write_register(16'h000C, 32'h1234_56AA);
     expect_register(16'h000C, 32'hAA, "CREDIT_INIT");
     write_register(16'h000C, 32'h55);
@@ -486,12 +670,64 @@ module tb_registers;
     expect_register(16'hFFFC, 32'h0, "unmapped");
     idle();
 
-    // Configuration reaches the core
+    // Configuration reaches the core: the first transfer after both resets
+    // took the reset values, and the written ones follow while idle
     wait_core(10'd300, 1'b0, "configuration copy");
+    wait_load(10'd300, 8'h55, "written configuration while idle");
     if (core_credit_init !== 8'h55) begin
       $error("core copy of CREDIT_INIT is %h", core_credit_init);
       errors++;
     end
+
+    // Working configuration held while a partition builds, through a write
+    // and a register reset, and loaded once the block is idle
+    block_building = 1;
+    write_register(16'h0008, 32'd170);
+    write_register(16'h000C, 32'hAA);
+    idle();
+    hold_configuration(10'd300, 8'h55, 5, "write while building");
+    register_reset();
+    idle();
+    hold_configuration(10'd300, 8'h55, 5, "register reset while building");
+    if (core_enable !== 1'b0) begin
+      $error("ENABLE still %b in the core after a register reset", core_enable);
+      errors++;
+    end
+    block_building = 0;
+    wait_load(10'(MAX_LINE_WORDS), 8'd16, "reset values once idle");
+
+    // Held while ENABLE is 1, loaded after it returns to 0
+    write_register(16'h0004, 32'h1);
+    write_register(16'h0008, 32'd341);
+    write_register(16'h000C, 32'hFF);
+    idle();
+    hold_configuration(10'(MAX_LINE_WORDS), 8'd16, 5, "write with ENABLE = 1");
+    write_register(16'h0004, 32'h0);
+    idle();
+    wait_load(10'd341, 8'hFF, "write loaded after ENABLE = 0");
+
+    // Held while the blanker holds credits
+    block_credits_away = 1;
+    write_register(16'h0008, 32'd170);
+    idle();
+    hold_configuration(10'd341, 8'hFF, 5, "write with credits away");
+    block_credits_away = 0;
+    wait_load(10'd170, 8'hFF, "write loaded with credits home");
+
+    // Short bursts of activity around the transfers: every load must come
+    // after 16 idle cycles (checked by the monitor)
+    activity_random = 1;
+    for (int i = 0; i < 12; i++) begin
+      write_register(16'h0008, (i % 2) ? 32'd300 : 32'd511);
+      idle();
+      repeat (40) @(negedge clk_reg);
+    end
+    activity_random = 0;
+    block_building  = 0;
+    wait_load(10'd300, 8'hFF, "write loaded after the bursts");
+    write_register(16'h000C, 32'h55);
+    idle();
+    wait_load(10'd300, 8'h55, "configuration restored");
 
     // Status bits, counters and write-one-to-clear
     pulse_order        = 1;
@@ -513,6 +749,25 @@ module tb_registers;
     wait_register(16'h0010, 32'h3F, 32'h02, "ORDER_DROP set again");
     write_register(16'h0010, 32'h02);
     idle();
+
+    // A clear written in each cycle of a transfer reads 0 until a transfer
+    // that carried it has returned, also when an older one is in flight
+    for (int offset = 0; offset < 16; offset++) begin
+      repeat (2) @(negedge u_crossing.request);
+      pulse_order = 1;
+      wait_register(16'h0010, 32'h02, 32'h02, "ORDER_DROP set before its clear");
+      idle();
+      at_transfer_offset(1'b0, offset);
+      write_register(16'h0010, 32'h02);
+      repeat (12) begin
+        access(1'b0, 16'h0010, 32'h0, value);
+        if (value[1] !== 1'b0) begin
+          $error("ORDER_DROP reads 1 after its clear at offset %0d", offset);
+          errors++;
+        end
+      end
+      idle();
+    end
 
     // Saturation of the drop count
     for (int i = 0; i < 33000; i++) begin
@@ -545,9 +800,11 @@ module tb_registers;
     expect_register(16'h0008, 32'd300, "first cycle after core reset");
     idle();
 
-    // Register reset alone: values return, the core takes them
-    write_register(16'h0004, 32'h1);
+    // Register reset alone: values return, the core takes them once idle
     write_register(16'h0008, 32'd511);
+    idle();
+    wait_core(10'd511, 1'b0, "before register reset");
+    write_register(16'h0004, 32'h1);
     wait_core(10'd511, 1'b1, "before register reset");
     reg_req        <= 1'b1;
     reg_we         <= 1'b0;
@@ -585,6 +842,7 @@ module tb_registers;
     join_any
     disable fork;
     $display("one transfer: %0d core cycles, %0d register cycles", transfer_core_cycles, transfer_reg_cycles);
+    answers_after_reset = 0;
 
     // Reset in every cycle of a transfer: core alone, register alone, both
     for (int offset = 0; offset <= transfer_core_cycles; offset++) begin
@@ -592,6 +850,8 @@ module tb_registers;
       core_reset();
       check_loop("core reset in a transfer", offset);
     end
+    $display("core reset in each cycle of a transfer: %0d requests answered within %0d ns of the reset",
+             answers_after_reset, int'(8.0 * reg_period));
     for (int offset = 0; offset <= transfer_reg_cycles; offset++) begin
       at_transfer_offset(1'b0, offset);
       register_reset();

@@ -272,6 +272,23 @@ module tb_steering;
     add_step(5460, 6'h3F, 1, 6'h3F);
     add_step(5461 + 5460, 6'h3F, 1, 6'h3F);
     flush_records();
+
+    // A later step after the current one completed closes nothing and sends
+    // no second step_go: in the beat that completes the step, in the next
+    // beat, and for a skipped step
+    add_step(100, 6'h1F, 2, 6'h1F);
+    add_beat(make_record(100 * 6 + 5, 0, 16, 5, 1), make_record(101 * 6 + 0, 0, 16, 6, 0));
+    add_beat(make_record(101 * 6 + 0, 16, 32, 6, 1), make_record(101 * 6 + 1, 0, 16, 6, 1));
+    add_beat(make_record(101 * 6 + 2, 0, 16, 6, 1), make_record(101 * 6 + 3, 0, 16, 6, 1));
+    add_beat(make_record(101 * 6 + 4, 0, 16, 6, 1), make_record(101 * 6 + 5, 0, 16, 6, 1));
+    add_beat(make_record(103 * 6 + 3, 0, 16, 7, 1), make_record(103 * 6 + 3, 16, 32, 7, 0));
+    add_step(103, 6'h37, 1, 6'h37);
+    flush_records();
+
+    // Against that, a later step while the step is still open closes it
+    add_beat(make_record(104 * 6 + 1, 0, 16, 8, 0), make_record(106 * 6 + 2, 0, 16, 8, 1));
+    add_step(106, 6'h3B, 1, 6'h3B);
+    flush_records();
   endtask
 
   // ==========================================================================
@@ -453,10 +470,20 @@ module tb_steering;
   // ==========================================================================
   // Sequence
   // ==========================================================================
+  function automatic int fifo_total();
+    int total;
+    total = 0;
+    for (int b = 0; b < BANDS; b++) begin
+      total += fifo_level[b];
+    end
+    return total;
+  endfunction
+
   task automatic run_until_empty(int limit);
     int start;
     start = cycle;
-    while ((stimulus.size() > 0 || busy || next_valid || band_valid != '0) && cycle - start < limit) begin
+    while ((stimulus.size() > 0 || next_valid || u_steering.head_valid || lane_valid != '0 || band_valid != '0 ||
+            fifo_total() > 0) && cycle - start < limit) begin
       @(negedge clk);
     end
     repeat (10) @(negedge clk);
@@ -479,6 +506,11 @@ module tb_steering;
     end
     if (hw_closes != model_closes) begin
       $error("%s: %0d closes counted, expected %0d", phase, hw_closes, model_closes);
+      errors++;
+    end
+    // With every record popped, busy shows only a step still open
+    if (busy !== (model_have_step && !model_complete)) begin
+      $error("%s: busy %b with the step %s", phase, busy, model_complete ? "complete" : "open");
       errors++;
     end
     $display("%s: %0d steps, %0d drops, %0d closes, records per band %0d %0d %0d %0d %0d %0d",
