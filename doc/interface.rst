@@ -123,8 +123,10 @@ Bit    Name                Set by
 4      ``STEP_DROP``       a record dropped by the steering
 5      ``LINE_CLOSED``     a line closed by a record of a later step
 8      ``CORE_READY``      read only: the core is out of reset and has its
-                           configuration copy
-9      ``BUSY``            read only: a partition builds or sweeps a line
+                           configuration copy, about 50 ns after a core reset
+9      ``BUSY``            read only: a record or word is in flight, a
+                           partition builds or sweeps a line, or a step is
+                           still open
 =====  ==================  ================================================
 
 4.3 Crossing

@@ -347,6 +347,9 @@ core in a continuous loop. The core works from its own working copy of
 ``LINE_WORDS`` and ``CREDIT_INIT``. It loads that copy at the first transfer after
 a core reset, and afterwards only while ``ENABLE`` is 0, the block is idle and
 every credit is home, so that no step and no word in flight ever sees a change.
+The block counts as idle after 16 quiet cycles in a row, because the partitions'
+build and sweep flags arrive a few cycles late and are both low for a moment
+between a line's last write and its swap.
 Error events are counted in the core, and the register domain reads their last
 snapshot.
 
@@ -409,7 +412,9 @@ still holds are no longer counted.
 A register reset alone returns the registers to their reset values. The core takes
 them at the next transfer, so ``ENABLE`` = 0 stops the record intake. Steps already
 accepted finish with the line length they started with and leave under the
-credits, and the credit count and its limit are kept until the block is idle.
+credits. The credit count and its limit are kept until the block is idle with
+every credit home, and then load the reset value of ``CREDIT_INIT`` with the rest
+of the working configuration.
 Values held in the core (sticky bits and counters) are cleared only by a core
 reset, so after a register reset they read 0 until the next transfer brings them.
 
