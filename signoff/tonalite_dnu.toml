@@ -1,0 +1,126 @@
+# ==============================================================================
+# tonalite_dnu.toml : sign-off configuration of the top
+# ==============================================================================
+
+include        = "signoff/tonalite_dnu.limits.toml"
+design         = "design.json"
+
+# The three shift phases keep fixed offsets of a third of their period
+related_clocks = [["clk_scan_a", "clk_scan_b", "clk_scan_c"]]
+
+# ------------------------------------------------------------------------------
+# Files
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/synth/tonalite_dnu/tonalite_dnu.v"
+def   = "build/pnr/tonalite_dnu/final.def"
+gds   = "build/pnr/tonalite_dnu/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tonalite_dnu.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/tonalite_dnu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tonalite_dnu.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets beside the specification's
+# ------------------------------------------------------------------------------
+
+# Every port keeps a delay in every mode, against the clock that times its
+# flops there: scan data in func and capture on clk_core, the register port in
+# capture on clk_core, and each interface in shift on its strip's phase
+[[timing.port]]
+name       = "scan_in*"
+modes      = ["func", "capture"]
+input_pct  = [0, 50]
+
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["func", "capture"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name       = "reg_*"
+modes      = ["capture", "shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name       = "rec_*"
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name       = "pix_*"
+modes      = ["shift"]
+input_pct  = [0, 45]
+output_pct = [0, 45]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "dnu_band"
+lef  = "build/pnr/dnu_band/dnu_band.lef"
+gds  = "build/pnr/dnu_band/final.gds"
+lib  = { slow = "build/pnr/dnu_band/dnu_band_slow.lib", typical = "build/pnr/dnu_band/dnu_band_typical.lib", fast = "build/pnr/dnu_band/dnu_band_fast.lib" }
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+reason = "asynchronous pin, taken by a two-flop synchronizer on the core side"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_reg_n"]
+reason = "asynchronous pin, taken by a two-flop synchronizer on the register side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_crossing.request*", "u_reg_crossing.acknowledge*", "u_reg_crossing.core_valid*"]
+modes  = ["func"]
+reason = "four-phase request and acknowledge levels, and the core's ready flag"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_crossing.transfer_copy*", "u_reg_crossing.core_snapshot*"]
+modes  = ["func"]
+reason = "configuration copy and status snapshot, held while the synchronized request or acknowledge takes them"
+
+# ------------------------------------------------------------------------------
+# Test
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added in layout; the RTL ties the scan outputs low"
+
+[[allow]]
+what   = "latch"
+names  = ["*lockup*"]
+reason = "lockup latches hold the last bit of a chain that passes to the later shift phase"
