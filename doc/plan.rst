@@ -493,3 +493,21 @@ top, because the drops of the two levels add. The peak workloads are functional,
 with every stack full in weighted mode, and shift, with random data through all
 chains. Each 256x64 memory counts 3 mW and each 256x128 memory 5 mW, an estimate
 from the abstract model.
+
+13 Size
+=======
+
+The first synthesis and placement set the planned size, given in the following
+table as placed cells with taps, before the clock trees and hold repair
+(Tonalite-DNU Runs, R1 and R2). The early estimates were 48,000 cells a partition
+and 28,000 at the top. ``RESOLVERS`` = 8 comes nearest the partition estimate, and
+the top's own logic needs fewer cells than estimated, so its planned size is
+corrected here.
+
+==================  ===========  ======================
+Level               Cells        Memories
+==================  ===========  ======================
+Partition           47,000       4 (4,213 um2)
+Top, own logic      17,000       none
+Block               299,000      24
+==================  ===========  ======================

@@ -1,0 +1,72 @@
+.. ============================================================================
+.. README.rst : table of the implementation runs
+.. ============================================================================
+
+======================
+Tonalite-DNU Runs
+======================
+
+1 Table
+=======
+
+Every run that decided something is listed in the following table, with its
+record. Slacks are at the SS corner in func mode, in ps. Figures before the clock
+tree use ideal clocks and placement wire estimates, and every figure rests on the
+typical-only SRAM views, so all of them are estimates until sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - R1
+     - dnu_band
+     - synthesis
+     - 0 (synthesis estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 42,029
+     - `first_synthesis.rst`_
+   * - R1
+     - tonalite_dnu
+     - synthesis
+     - 0 (synthesis estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 7,348
+     - `first_synthesis.rst`_
+   * - R2
+     - dnu_band
+     - detailed placement
+     - +14.9
+     - 0
+     - -7.9
+     - not run
+     - not run
+     - 43,839 and 3,092 taps
+     - `first_placement.rst`_
+   * - R2
+     - tonalite_dnu
+     - detailed placement
+     - -9.8
+     - -52.9
+     - -8.8
+     - not run
+     - not run
+     - 9,580 and 7,502 taps
+     - `first_placement.rst`_
+
+.. _first_synthesis.rst: first_synthesis.rst
+.. _first_placement.rst: first_placement.rst
