@@ -88,7 +88,8 @@
       "+test=errors",
       "+test=credits",
       "+test=resets",
-      "+test=shift"
+      "+test=shift",
+      "+test=vectors"
     ]
   },
   "spec": "doc/plan.rst",

@@ -114,6 +114,8 @@ module dnu_band
   // --------------------------------------------------------------------------
   // Record input FIFO
   // --------------------------------------------------------------------------
+  // in_valid and in_record also load the FIFO head directly, through one
+  // multiplexer, when no record is queued, which saves a cycle of latency.
   logic    record_valid;
   logic    record_full;
   record_t record_head;
@@ -121,16 +123,18 @@ module dnu_band
   logic    record_credit;
 
   dnu_in_fifo u_in_fifo (
-    .clk       (clk_ctl),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (in_valid_q),
-    .push_data (in_record_q),
-    .pop       (record_pop),
-    .valid     (record_valid),
-    .full      (record_full),
-    .head      (record_head),
-    .credit    (record_credit)
+    .clk           (clk_ctl),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .incoming      (in_valid),
+    .incoming_data (in_record),
+    .push          (in_valid_q),
+    .push_data     (in_record_q),
+    .pop           (record_pop),
+    .valid         (record_valid),
+    .full          (record_full),
+    .head          (record_head),
+    .credit        (record_credit)
   );
 
   assign in_credit = record_credit;
@@ -177,6 +181,52 @@ module dnu_band
   );
 
   // --------------------------------------------------------------------------
+  // Copies of interval word 0, the third interval's start and row 0
+  // --------------------------------------------------------------------------
+  // The sweep presents a step's first word from these in the cycle after the
+  // swap. The builder's next line writes no earlier than the cycle after
+  // that, so they hold long enough.
+  logic [63:0]  first_pair;
+  logic [15:0]  third_start;
+  logic [127:0] first_row;
+  logic         first_pair_clk;
+  logic         third_start_clk;
+  logic         first_row_clk;
+
+  dnu_clock_gate u_first_pair_gate (
+    .clk         (clk_ctl),
+    .enable      (build_int_we && build_int_addr == 8'd0),
+    .test_enable (scan_en),
+    .gated_clk   (first_pair_clk)
+  );
+
+  dnu_clock_gate u_third_start_gate (
+    .clk         (clk_ctl),
+    .enable      (build_int_we && build_int_addr == 8'd1),
+    .test_enable (scan_en),
+    .gated_clk   (third_start_clk)
+  );
+
+  dnu_clock_gate u_first_row_gate (
+    .clk         (clk_ctl),
+    .enable      (build_row_we && build_row_addr == 8'd0),
+    .test_enable (scan_en),
+    .gated_clk   (first_row_clk)
+  );
+
+  always_ff @(posedge first_pair_clk) begin
+    first_pair <= build_int_wdata;
+  end
+
+  always_ff @(posedge third_start_clk) begin
+    third_start <= build_int_wdata[15:0];
+  end
+
+  always_ff @(posedge first_row_clk) begin
+    first_row <= build_row_wdata;
+  end
+
+  // --------------------------------------------------------------------------
   // Step control: pending steps and the buffer swap
   // --------------------------------------------------------------------------
   logic [PENDING_BITS-1:0] pending_steps;
@@ -185,7 +235,8 @@ module dnu_band
   logic                    sweep_active;
 
   // The builder starts its next line in the cycle after the swap, which keeps
-  // the sweep's extraction logic out of the builder's split decision.
+  // the sweep's extraction logic out of the builder's split decision. Done
+  // rises with the final write, which still reaches the build buffer.
   assign swap = build_done && !build_start && pending_steps != '0 && sweep_last_read;
 
   always_ff @(posedge clk_ctl) begin
@@ -268,22 +319,25 @@ module dnu_band
   present_t present;
 
   dnu_sweep u_sweep (
-    .clk        (clk_ctl),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .start      (swap),
-    .count      (build_count),
-    .line_words (build_line_words),
-    .last_read  (sweep_last_read),
-    .active     (sweep_active),
-    .int_re     (sweep_int_re),
-    .int_addr   (sweep_int_addr),
-    .int_rdata  (sweep_int_rdata),
-    .row_re     (sweep_row_re),
-    .row_addr   (sweep_row_addr),
-    .row_rdata  (sweep_row_rdata),
-    .room       (room),
-    .present    (present)
+    .clk         (clk_ctl),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .start       (swap),
+    .count       (build_count),
+    .line_words  (build_line_words),
+    .last_read   (sweep_last_read),
+    .active      (sweep_active),
+    .int_re      (sweep_int_re),
+    .int_addr    (sweep_int_addr),
+    .int_rdata   (sweep_int_rdata),
+    .row_re      (sweep_row_re),
+    .row_addr    (sweep_row_addr),
+    .row_rdata   (sweep_row_rdata),
+    .first_pair  (first_pair),
+    .third_start (third_start),
+    .first_row   (first_row),
+    .room        (room),
+    .present     (present)
   );
 
   // --------------------------------------------------------------------------

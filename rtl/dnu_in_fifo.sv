@@ -10,6 +10,8 @@ module dnu_in_fifo
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             incoming,
+  input  logic [WIDTH-1:0] incoming_data,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -29,17 +31,27 @@ module dnu_in_fifo
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   ring_count;
   logic                    ring_empty;
+  logic                    head_free;
+  logic                    bypass;
+  logic                    bypassed;
+  logic                    late_push;
   logic                    head_from_input;
   logic                    head_from_ring;
   logic                    ring_write;
   logic                    head_load;
   logic                    head_clk;
 
+  // A record with nothing queued ahead of it loads the head from the
+  // partition input, a cycle ahead of its registered copy (push), and that
+  // copy is then dropped.
   assign ring_empty      = ring_count == '0;
-  assign head_from_input = push && ring_empty && (!valid || pop);
+  assign head_free       = !valid || pop;
+  assign late_push       = push && !bypassed;
+  assign bypass          = incoming && ring_empty && !late_push && head_free;
+  assign head_from_input = late_push && ring_empty && head_free;
   assign head_from_ring  = pop && !ring_empty;
-  assign ring_write      = push && !head_from_input;
-  assign head_load       = head_from_input || head_from_ring;
+  assign ring_write      = late_push && !head_from_input;
+  assign head_load       = bypass || head_from_input || head_from_ring;
   assign full            = valid && ring_count == COUNT_BITS'(RING_DEPTH);
 
   function automatic logic [POINTER_BITS-1:0] ring_next(input logic [POINTER_BITS-1:0] pointer);
@@ -74,17 +86,25 @@ module dnu_in_fifo
   );
 
   always_ff @(posedge head_clk) begin
-    head <= head_from_ring ? ring[read_pointer] : push_data;
+    if (head_from_ring) begin
+      head <= ring[read_pointer];
+    end else if (head_from_input) begin
+      head <= push_data;
+    end else begin
+      head <= incoming_data;
+    end
   end
 
   // Pointers and counts
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid         <= 1'b0;
+      bypassed      <= 1'b0;
       write_pointer <= '0;
       read_pointer  <= '0;
       ring_count    <= '0;
     end else begin
+      bypassed <= bypass;
       if (head_load) begin
         valid <= 1'b1;
       end else if (pop) begin
@@ -106,6 +126,14 @@ module dnu_in_fifo
       credit <= 1'b0;
     end else begin
       credit <= pop && valid;
+    end
+  end
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(bypassed && !push))
+        else $error("bypassed record without its registered copy");
     end
   end
 

@@ -600,7 +600,6 @@ module dnu_interval_builder
   // Interval writes
   // --------------------------------------------------------------------------
   logic write_clock;
-  logic final_issued;
 
   // Open in reset as well, so that the address leaves reset known
   dnu_clock_gate u_write_gate (
@@ -617,11 +616,9 @@ module dnu_interval_builder
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      int_we       <= 1'b0;
-      final_issued <= 1'b0;
+      int_we <= 1'b0;
     end else begin
-      int_we       <= write_pair;
-      final_issued <= final_write;
+      int_we <= write_pair;
     end
   end
 
@@ -636,10 +633,12 @@ module dnu_interval_builder
   // --------------------------------------------------------------------------
   // Line done
   // --------------------------------------------------------------------------
+  // Done rises in the cycle of the final write, so a swap taken from it at
+  // once still sends that write to this buffer.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       done <= 1'b0;
-    end else if (final_issued) begin
+    end else if (final_write) begin
       done <= 1'b1;
     end
   end

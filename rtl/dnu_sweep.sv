@@ -18,6 +18,9 @@ module dnu_sweep
   output logic                       row_re,
   output logic [7:0]                 row_addr,
   input  logic [127:0]               row_rdata,
+  input  logic [63:0]                first_pair,
+  input  logic [15:0]                third_start,
+  input  logic [127:0]               first_row,
   input  logic                       room,
   output present_t                   present
 );
@@ -526,6 +529,49 @@ module dnu_sweep
   end
 
   // --------------------------------------------------------------------------
+  // Step start: word 0 from the copies of interval word 0 and row 0
+  // --------------------------------------------------------------------------
+  // An idle sweep presents word 0 in the cycle after the swap, three cycles
+  // ahead of the extraction pipe, when that word meets at most two intervals
+  // on row 0. The copies hold until that cycle. The pipe still presents word
+  // 0 later, and that presentation is dropped.
+  interval_t first_interval;
+  interval_t second_interval;
+  logic      fast_cycle;
+  logic      fast_two;
+  logic      fast_three;
+  logic      first_ends_inside;
+  logic      second_ends_inside;
+  logic      fast_fits;
+  logic      fast_select;
+  logic      fast_go;
+  logic      drop_first_word;
+
+  assign first_interval  = first_pair[31:0];
+  assign second_interval = first_pair[63:32];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fast_cycle <= 1'b0;
+    end else begin
+      fast_cycle <= start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      fast_two   <= count >= 10'd2;
+      fast_three <= count >= 10'd3;
+    end
+  end
+
+  assign first_ends_inside  = fast_two && POSITION_BITS'(second_interval.start) < POSITION_BITS'(WORD_UNITS);
+  assign second_ends_inside = fast_three && POSITION_BITS'(third_start) < POSITION_BITS'(WORD_UNITS);
+  assign fast_fits          = !first_ends_inside || (second_interval.row == 8'd0 && !second_ends_inside);
+  assign fast_select        = fast_cycle && interval_held == '0;
+  assign fast_go            = fast_select && room && fast_fits;
+
+  // --------------------------------------------------------------------------
   // Presentation: one word window a cycle
   // --------------------------------------------------------------------------
   logic [WORD_INDEX-1:0] word_index;
@@ -597,9 +643,20 @@ module dnu_sweep
   logic [SLOT_BITS-1:0]  present_repl_slot;
   logic [ENTRY_BITS-1:0] present_repl_entry;
 
+  // Word 0 of a step that went ahead by the step-start path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_first_word <= 1'b0;
+    end else if (fast_go) begin
+      drop_first_word <= 1'b1;
+    end else if (go && word_last) begin
+      drop_first_word <= 1'b0;
+    end
+  end
+
   dnu_clock_gate u_present_gate (
     .clk         (clk),
-    .enable      (go),
+    .enable      (go || fast_go),
     .test_enable (scan_en),
     .gated_clk   (present_clk)
   );
@@ -608,24 +665,41 @@ module dnu_sweep
     if (!rst_n) begin
       present_valid <= 1'b0;
     end else begin
-      present_valid <= go;
+      present_valid <= (go && !drop_first_word) || fast_go;
     end
   end
 
+  // The step-start select comes from flops and excludes go
   always_ff @(posedge present_clk) begin
-    present_first      <= !in_word;
-    present_last       <= word_last;
-    present_base_row   <= rows[row_read_pointer];
-    present_a_start    <= a_starts_here ? LOCAL_BITS'(a_span.start_offset) : '0;
-    present_a_end      <= a_ends_inside ? LOCAL_BITS'(a_span.end_offset) : LOCAL_BITS'(WORD_UNITS);
-    present_a_mask     <= a_span.mask;
-    present_b_valid    <= b_pairs;
-    present_b_start    <= LOCAL_BITS'(b_span.start_offset);
-    present_b_end      <= b_ends_inside ? LOCAL_BITS'(b_span.end_offset) : LOCAL_BITS'(WORD_UNITS);
-    present_b_mask     <= b_span.mask;
-    present_repl_valid <= b_pairs && ready[1].repl_valid;
-    present_repl_slot  <= ready[1].repl_slot;
-    present_repl_entry <= ready[1].repl_entry;
+    if (fast_select) begin
+      present_first      <= 1'b1;
+      present_last       <= 1'b1;
+      present_base_row   <= first_row;
+      present_a_start    <= '0;
+      present_a_end      <= first_ends_inside ? LOCAL_BITS'(second_interval.start) : LOCAL_BITS'(WORD_UNITS);
+      present_a_mask     <= first_interval.slot_mask;
+      present_b_valid    <= first_ends_inside;
+      present_b_start    <= LOCAL_BITS'(second_interval.start);
+      present_b_end      <= LOCAL_BITS'(WORD_UNITS);
+      present_b_mask     <= second_interval.slot_mask;
+      present_repl_valid <= 1'b0;
+      present_repl_slot  <= '0;
+      present_repl_entry <= '0;
+    end else begin
+      present_first      <= !in_word;
+      present_last       <= word_last;
+      present_base_row   <= rows[row_read_pointer];
+      present_a_start    <= a_starts_here ? LOCAL_BITS'(a_span.start_offset) : '0;
+      present_a_end      <= a_ends_inside ? LOCAL_BITS'(a_span.end_offset) : LOCAL_BITS'(WORD_UNITS);
+      present_a_mask     <= a_span.mask;
+      present_b_valid    <= b_pairs;
+      present_b_start    <= LOCAL_BITS'(b_span.start_offset);
+      present_b_end      <= b_ends_inside ? LOCAL_BITS'(b_span.end_offset) : LOCAL_BITS'(WORD_UNITS);
+      present_b_mask     <= b_span.mask;
+      present_repl_valid <= b_pairs && ready[1].repl_valid;
+      present_repl_slot  <= ready[1].repl_slot;
+      present_repl_entry <= ready[1].repl_entry;
+    end
   end
 
   // Interval A is present in every valid cycle
@@ -677,6 +751,12 @@ module dnu_sweep
         else $error("too many steps in flight");
       assert (!(row_held < ROW_COUNT_BITS'(row_pops)))
         else $error("row queue underflow");
+      assert (!(fast_go && (first_interval.start != '0 || first_interval.row != 8'd0)))
+        else $error("word 0 copy does not start at 0 on row 0");
+      assert (!(fast_select && go))
+        else $error("step-start word while the pipe presents");
+      assert (!(drop_first_word && go && word_index != '0))
+        else $error("dropped presentation beyond word 0");
     end
   end
 

@@ -3,7 +3,7 @@
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=$root/build/unit_band/band
+build=${UNIT_BUILD:-$root/build/unit_band}/band
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_band -Mdir "$build/vl" \

@@ -68,6 +68,13 @@ module tb_band;
   // --------------------------------------------------------------------------
   // Steps: one line of this band each
   // --------------------------------------------------------------------------
+  // Latency is measured from an idle partition, and held to the limit where
+  // the first word meets at most two intervals on row 0
+  localparam int MEASURE_NONE  = 0;
+  localparam int MEASURE_ONLY  = 1;
+  localparam int MEASURE_LIMIT = 2;
+  localparam int LATENCY_LIMIT = 19;
+
   typedef struct {
     string  name;
     shape_t shapes[$];
@@ -273,6 +280,9 @@ module tb_band;
   // --------------------------------------------------------------------------
   // Internal checks and figures
   // --------------------------------------------------------------------------
+  int head_loads_bypass;
+  int head_loads_copy;
+  int head_loads_ring;
   int max_pending;
   int max_outstanding;
   int max_fifo_words;
@@ -280,6 +290,9 @@ module tb_band;
 
   always @(posedge clk) begin
     if (rst_n) begin
+      head_loads_bypass += int'(u_band.u_in_fifo.bypass);
+      head_loads_copy   += int'(u_band.u_in_fifo.head_from_input);
+      head_loads_ring   += int'(u_band.u_in_fifo.head_from_ring);
       if (int'(u_band.pending_steps) > max_pending) begin
         max_pending = u_band.pending_steps;
       end
@@ -350,12 +363,12 @@ module tb_band;
     // Latency from an idle partition
     shapes.delete();
     shapes.push_back(make_shape(40, 1000, 600, 5, 1));
-    add_step("latency_one_record", shapes, 16, 600, 1);
+    add_step("latency_one_record", shapes, 16, 600, MEASURE_LIMIT);
     shapes.delete();
     for (int k = 0; k < 8; k++) begin
       shapes.push_back(make_shape(16 * k + 1, 1500 + 37 * k, 100 * k + 50, 2, 1));
     end
-    add_step("latency_eight_ends", shapes, 16, 200, 1);
+    add_step("latency_eight_ends", shapes, 16, 200, MEASURE_ONLY);
 
     // Sustained words per cycle over steps back to back
     for (int s = 0; s < 4; s++) begin
@@ -372,6 +385,27 @@ module tb_band;
                     $urandom_range(1, 2000), 60);
       add_step($sformatf("random_%0d", s), shapes, 64, $urandom_range(0, 1) * 50, 0);
     end
+
+    // Worst flush: the last record closes eleven intervals (one retired end,
+    // its own start, seven more ends, its own end and the line end). The
+    // last record itself ends the line, with no closing record.
+    shapes.delete();
+    for (int k = 0; k < 8; k++) begin
+      shapes.push_back(make_shape(200 + 10 * k, 1000 + 10 * k, 80 * k + 30, 3, 1));
+    end
+    shapes.push_back(make_shape(1005, 2000, 777, 3, 1));
+    add_step("latency_worst_flush", shapes, 16, 200, MEASURE_LIMIT);
+    steps[$].closing_record = 0;
+
+    // The same with two intervals on row 0 in the first word
+    shapes.delete();
+    shapes.push_back(make_shape(50, 1000, 411, 2, 1));
+    for (int k = 1; k < 8; k++) begin
+      shapes.push_back(make_shape(200 + 10 * k, 1000 + 10 * k, 80 * k + 30, 3, 0));
+    end
+    shapes.push_back(make_shape(1005, 2000, 777, 3, 1));
+    add_step("latency_worst_flush_pair", shapes, 16, 200, MEASURE_LIMIT);
+    steps[$].closing_record = 0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -382,6 +416,9 @@ module tb_band;
     int sustained_last;
     errors              = 0;
     cycle               = 0;
+    head_loads_bypass   = 0;
+    head_loads_copy     = 0;
+    head_loads_ring     = 0;
     max_pending         = 0;
     max_outstanding     = 0;
     max_fifo_words      = 0;
@@ -410,7 +447,7 @@ module tb_band;
       step = beats[b].step;
       if (b == 0 || beats[b - 1].step != step) begin
         repeat (steps[step].idle_before) @(negedge clk);
-        if (steps[step].measure_latency) begin
+        if (steps[step].measure_latency != MEASURE_NONE) begin
           while (step_sweeping || u_band.word_valid) begin
             @(negedge clk);
           end
@@ -465,9 +502,16 @@ module tb_band;
       $display("step %-20s words %4d  last record %6d  first word in FIFO %6d  out_word %6d  at lane %6d",
                steps[s].name, steps[s].line_words, step_last_record_cycle[s], step_first_word_cycle[s],
                step_first_out_word_cycle[s], step_first_capture_cycle[s]);
-      if (steps[s].measure_latency) begin
+      if (steps[s].measure_latency != MEASURE_NONE) begin
+        int latency;
+        latency = step_first_word_cycle[s] + 1 - step_last_record_cycle[s];
         $display("FIGURE band_latency_to_fifo_cycles %0d (step %s, last record at in_valid to first word in the output FIFO)",
-                 step_first_word_cycle[s] + 1 - step_last_record_cycle[s], steps[s].name);
+                 latency, steps[s].name);
+        if (steps[s].measure_latency == MEASURE_LIMIT && latency > LATENCY_LIMIT) begin
+          $error("step %s: %0d cycles from the last record to the first word in the output FIFO, limit %0d",
+                 steps[s].name, latency, LATENCY_LIMIT);
+          errors++;
+        end
         $display("FIGURE band_latency_to_out_word_cycles %0d (step %s)",
                  step_first_out_word_cycle[s] - step_last_record_cycle[s], steps[s].name);
         $display("FIGURE band_latency_to_lane_cycles %0d (step %s, with the top's six-flop pop path)",
@@ -486,6 +530,18 @@ module tb_band;
       end
       $display("FIGURE band_words_per_cycle %5.3f (steps sustained_0 to sustained_3, %0d words in %0d cycles at out_word)",
                real'(words) / real'(last_cycle - first_cycle + 1), words, last_cycle - first_cycle + 1);
+
+      // Steady window without the start from an idle sweep, whose word 0 leaves early
+      first_cycle = step_first_out_word_cycle[sustained_first + 1];
+      words       = words - steps[sustained_first].line_words;
+      $display("FIGURE band_words_per_cycle_steady %5.3f (steps sustained_1 to sustained_3, %0d words in %0d cycles at out_word)",
+               real'(words) / real'(last_cycle - first_cycle + 1), words, last_cycle - first_cycle + 1);
+    end
+    $display("input FIFO head loads: %0d from the input, %0d from its register, %0d from the ring",
+             head_loads_bypass, head_loads_copy, head_loads_ring);
+    if (head_loads_bypass == 0 || head_loads_ring == 0) begin
+      $error("the input FIFO head never loaded from the input or never from the ring");
+      errors++;
     end
     $display("FIGURE max_pending_step_go %0d", max_pending);
     $display("FIGURE max_output_fifo_words %0d", max_fifo_words);

@@ -10,6 +10,7 @@ module tb_interval_builder;
   localparam int RANDOM_LINES   = 3000;
   localparam int TIMEOUT_CYCLES = 4000000;
   localparam int RESET_CYCLES   = 4;
+  localparam int DONE_LIMIT     = 7;
 
   // Drop causes of one record
   localparam int KEEP           = 0;
@@ -550,9 +551,10 @@ module tb_interval_builder;
       end
 
       // Writes
+      // The final interval write may share the cycle in which done rises
       if (int_we) begin
-        if (done) begin
-          fail("interval write while done");
+        if (done && waiting_start) begin
+          fail("interval write after done");
         end
         if (interval_written[int_addr]) begin
           fail($sformatf("interval word %0d written twice", int_addr));
@@ -895,6 +897,9 @@ module tb_interval_builder;
     $display("worst pop-to-done %0d cycles, line %0d (%s)", worst_latency, worst_latency_line,
              lines[worst_latency_line].name);
     $display("resets %0d, lines cut by a reset %0d", resets, abandoned_lines);
+    if (worst_latency > DONE_LIMIT) begin
+      fail($sformatf("pop-to-done of %0d cycles exceeds %0d", worst_latency, DONE_LIMIT));
+    end
     if (failures != 0 || checked_lines + abandoned_lines != lines.size()) begin
       $fatal(1, "interval builder unit test: %0d failures", failures);
     end

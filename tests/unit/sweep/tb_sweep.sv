@@ -26,26 +26,32 @@ module tb_sweep;
   logic [127:0] row_rdata;
   logic         room;
   present_t     present;
+  logic [63:0]  first_pair;
+  logic [15:0]  third_start;
+  logic [127:0] first_row;
 
   always #0.5 clk = !clk;
 
   dnu_sweep u_sweep (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (1'b0),
-    .start      (start),
-    .count      (count),
-    .line_words (line_words),
-    .last_read  (last_read),
-    .active     (active),
-    .int_re     (int_re),
-    .int_addr   (int_addr),
-    .int_rdata  (int_rdata),
-    .row_re     (row_re),
-    .row_addr   (row_addr),
-    .row_rdata  (row_rdata),
-    .room       (room),
-    .present    (present)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (1'b0),
+    .start       (start),
+    .count       (count),
+    .line_words  (line_words),
+    .last_read   (last_read),
+    .active      (active),
+    .int_re      (int_re),
+    .int_addr    (int_addr),
+    .int_rdata   (int_rdata),
+    .row_re      (row_re),
+    .row_addr    (row_addr),
+    .row_rdata   (row_rdata),
+    .first_pair  (first_pair),
+    .third_start (third_start),
+    .first_row   (first_row),
+    .room        (room),
+    .present     (present)
   );
 
   // --------------------------------------------------------------------------
@@ -57,6 +63,7 @@ module tb_sweep;
   int           start_bank;
   int           table_words [2];
   int           table_rows [2];
+  int           table_start_early [2];
 
   always @(posedge clk) begin
     if (trace && (int_re || row_re || start)) begin
@@ -76,6 +83,18 @@ module tb_sweep;
     end
   end
 
+  // Copies of word 0 and row 0 as the partition keeps them, valid in the
+  // cycle after the start and unknown otherwise
+  logic start_seen;
+
+  always @(posedge clk) begin
+    start_seen <= start;
+  end
+
+  assign first_pair  = start_seen ? int_memory[read_bank][0] : 'x;
+  assign third_start = start_seen ? int_memory[read_bank][1][15:0] : 'x;
+  assign first_row   = start_seen ? row_memory[read_bank][0] : 'x;
+
   // --------------------------------------------------------------------------
   // Steps
   // --------------------------------------------------------------------------
@@ -85,6 +104,7 @@ module tb_sweep;
     int     line_words;
     int     force_new_row;
     int     back_to_back;
+    int     start_word_early;
   } step_t;
 
   step_t steps[$];
@@ -124,12 +144,29 @@ module tb_sweep;
     end
     table_words[bank] = (intervals.size() + 1) / 2;
     table_rows[bank]  = rows.size();
+
+    // Word 0 meets at most two intervals, both on row 0
+    table_start_early[bank] = intervals.size() == 1 || intervals[1].start >= WORD_UNITS
+                              || (intervals[1].row == 0
+                                  && (intervals.size() == 2 || intervals[2].start >= WORD_UNITS));
     return intervals.size();
   endfunction
 
   // --------------------------------------------------------------------------
   // Checker: per-pixel coverage and entries rebuilt from the bundles
   // --------------------------------------------------------------------------
+  localparam int START_DELAY = 2;
+
+  int            start_cycles[$];
+  int            early_starts;
+  int            late_start_worst;
+
+  always @(posedge clk) begin
+    if (rst_n && start) begin
+      start_cycles.push_back(cycle);
+    end
+  end
+
   coverage_map_t word_covers [RESOLVERS];
   int            word_total [RESOLVERS];
   int            word_index;
@@ -169,8 +206,22 @@ module tb_sweep;
           end
           word_cycles = 0;
           if (word_index == 0) begin
+            int delay;
             step_first_cycle    = cycle;
             step_present_cycles = 0;
+            delay               = cycle - start_cycles.pop_front();
+            if (!expected[0].back_to_back && random_room == 0) begin
+              if (expected[0].start_word_early && delay != START_DELAY) begin
+                $error("step %s: word 0 presented %0d cycles after the start, expected %0d",
+                       expected[0].name, delay, START_DELAY);
+                errors++;
+              end
+              if (expected[0].start_word_early) begin
+                early_starts++;
+              end else if (delay > late_start_worst) begin
+                late_start_worst = delay;
+              end
+            end
             if (expected[0].back_to_back) begin
               if (cycle - last_word_cycle != 1) begin
                 $error("step %s began %0d cycles after the last word of the step before",
@@ -408,6 +459,8 @@ module tb_sweep;
     step_count_done       = 0;
     worst_cycles_per_word = 0.0;
     random_room           = 0;
+    early_starts          = 0;
+    late_start_worst      = 0;
     read_bank             = 0;
     rst_n                 = 1'b0;
     start                 = 1'b0;
@@ -436,6 +489,7 @@ module tb_sweep;
           @(negedge clk);
         end
       end
+      steps[k].start_word_early = table_start_early[bank];
       expected.push_back(steps[k]);
       start      = 1'b1;
       count      = 10'(intervals);
@@ -465,6 +519,13 @@ module tb_sweep;
 
     $display("steps %0d  words %0d  errors %0d", step_count_done, words_checked, errors);
     $display("FIGURE worst_throughput_cycles_per_word %5.3f", worst_cycles_per_word);
+    $display("FIGURE start_to_word0_cycles %0d (%0d idle steps whose word 0 meets two intervals on row 0)",
+             START_DELAY, early_starts);
+    $display("FIGURE start_to_word0_cycles_other %0d (worst of the other idle steps)", late_start_worst);
+    if (early_starts == 0) begin
+      $error("no step started early");
+      errors++;
+    end
     if (errors != 0 || step_count_done != steps.size()) begin
       $fatal(1, "sweep test FAILED");
     end else begin

@@ -1,0 +1,1865 @@
+// ============================================================================
+// tonalite_dnu_tb.sv : self-checking top-level testbench
+// ============================================================================
+`timescale 1ns / 1ps
+
+module tonalite_dnu_tb;
+
+  import dnu_pkg::*;
+  import dnu_tb_pkg::*;
+
+  // ==========================================================================
+  // Bench settings
+  // ==========================================================================
+  localparam int  LANE_BITS         = PIXEL_BITS * RESOLVERS;
+  localparam real REG_HALF_NS       = 5.0;
+  localparam real SCAN_HALF_NS      = 2.5;
+  localparam real SCAN_PHASE_B_NS   = 1.667;
+  localparam real SCAN_PHASE_C_NS   = 3.333;
+  localparam real DRIVE_NS          = 0.05;
+  localparam int  RESET_GRACE       = 10;
+  localparam int  CROSSING_WAIT     = 16;
+  localparam int  ACK_PATIENCE      = 64;
+  localparam int  READY_PATIENCE    = 200;
+  localparam int  DRAIN_PATIENCE    = 40000;
+  localparam int  LATENCY_LIMIT     = 24;
+  localparam int  WORKLOAD_STEPS    = 6;
+  localparam int  WORKLOAD_SPACING  = 416;
+  localparam int  SHIFT_PERIODS     = 400;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+  logic                         clk_core;
+  logic                         clk_reg;
+  logic                         clk_scan_a;
+  logic                         clk_scan_b;
+  logic                         clk_scan_c;
+  logic                         rst_core_n;
+  logic                         rst_reg_n;
+  logic                         rec_valid  = 0;
+  logic                         rec_ready;
+  logic [127:0]                 rec_data   = 0;
+  logic                         pix_valid;
+  logic [BANDS*LANE_BITS-1:0]   pix_data;
+  logic                         pix_credit = 0;
+  logic                         reg_req;
+  logic                         reg_we;
+  logic [15:0]                  reg_addr;
+  logic [31:0]                  reg_wdata;
+  logic                         reg_ack;
+  logic [31:0]                  reg_rdata;
+  logic                         test_mode;
+  logic                         scan_en;
+  logic [63:0]                  scan_in;
+  logic [63:0]                  scan_out;
+
+  tonalite_dnu dut (
+    .clk_core   (clk_core),
+    .clk_reg    (clk_reg),
+    .clk_scan_a (clk_scan_a),
+    .clk_scan_b (clk_scan_b),
+    .clk_scan_c (clk_scan_c),
+    .rst_core_n (rst_core_n),
+    .rst_reg_n  (rst_reg_n),
+    .rec_valid  (rec_valid),
+    .rec_ready  (rec_ready),
+    .rec_data   (rec_data),
+    .pix_valid  (pix_valid),
+    .pix_data   (pix_data),
+    .pix_credit (pix_credit),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+  string    test_name = "workload";
+  int       seed      = 1;
+  int       errors    = 0;
+  real      core_period_ns = 0.6666;
+  real      watchdog_ns    = 200000.0;
+  dnu_model       model;
+  stimulus_source stimulus;
+  longint   cycle = 0;
+  bit       checks_on = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("CHECK FAILED [%s] at %0.3f ns, core cycle %0d: %s", test_name, $realtime, cycle, message);
+    $error("%s", message);
+  endfunction
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    model    = new();
+    stimulus = new(model);
+  end
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  bit core_clock_on  = 1;
+  bit reg_clock_on   = 1;
+  bit scan_clocks_on = 0;
+
+  initial begin
+    clk_core = 0;
+    #0.001;
+    forever begin
+      #(core_period_ns / 2.0);
+      clk_core = core_clock_on ? ~clk_core : 1'b0;
+    end
+  end
+
+  initial begin
+    clk_reg = 0;
+    forever begin
+      #(REG_HALF_NS);
+      clk_reg = reg_clock_on ? ~clk_reg : 1'b0;
+    end
+  end
+
+  // Scan phases a, b, c, toggled only in the shift run
+  initial begin
+    clk_scan_a = 0;
+    forever begin
+      clk_scan_a = scan_clocks_on;
+      #(SCAN_HALF_NS);
+      clk_scan_a = 0;
+      #(SCAN_HALF_NS);
+    end
+  end
+
+  initial begin
+    clk_scan_b = 0;
+    #(SCAN_PHASE_B_NS);
+    forever begin
+      clk_scan_b = scan_clocks_on;
+      #(SCAN_HALF_NS);
+      clk_scan_b = 0;
+      #(SCAN_HALF_NS);
+    end
+  end
+
+  initial begin
+    clk_scan_c = 0;
+    #(SCAN_PHASE_C_NS);
+    forever begin
+      clk_scan_c = scan_clocks_on;
+      #(SCAN_HALF_NS);
+      clk_scan_c = 0;
+      #(SCAN_HALF_NS);
+    end
+  end
+
+  // Watchdog
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: run still going after %0.0f ns", watchdog_ns));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Core-side bench state
+  // ==========================================================================
+  // Record source
+  bit          random_inputs   = 0;
+  int          source_wait     = 0;
+  longint      take_cycles[$];
+
+  // Blanker
+  longint      credit_due[$];
+  int          credit_delay_min = 0;
+  int          credit_delay_max = 0;
+  bit          blanker_stall    = 0;
+  int          stall_on_permille  = 0;
+  int          stall_off_permille = 50;
+  int          extra_credits    = 0;
+  int          words_seen       = 0;
+  int          credits_sampled  = 0;
+  int          credit_limit     = 16;
+  int          outstanding_peak = 0;
+
+  // Output checker
+  int          out_word         = 0;
+  int          words_checked    = 0;
+  int          steps_checked    = 0;
+  int          pixel_mismatches = 0;
+  longint      grace_until      = 0;
+  longint      step_first_cycle[$];
+  longint      step_last_cycle[$];
+  int          step_latency[$];
+  bit          step_free[$];
+  int          worst_free_latency = 0;
+
+  // Reference vectors
+  logic [BANDS*LANE_BITS-1:0] vector_expected[$];
+  int                         vector_mismatches = 0;
+
+  // Reset tracking
+  int          core_low_count   = 0;
+  int          core_since_rise  = 1000;
+  int          reg_low_count    = 0;
+  int          reg_since_rise   = 1000;
+
+  // ==========================================================================
+  // Core clock processes, in a fixed order each edge
+  // ==========================================================================
+  task automatic track_core_reset();
+    if (!rst_core_n) begin
+      if (core_low_count == 0) begin
+        // The blanker clears its buffer and the source drops its beat on the same reset
+        model.reset_core();
+        stimulus.clear_beats();
+        credit_due.delete();
+        words_seen      = 0;
+        credits_sampled = 0;
+        out_word        = 0;
+        grace_until     = cycle + RESET_GRACE;
+        rec_valid      <= 0;
+      end
+      core_low_count++;
+      core_since_rise = 0;
+      model.reset_core();
+    end else begin
+      if (core_low_count > 0)
+        core_since_rise = 1;
+      else if (core_since_rise < 1000)
+        core_since_rise++;
+      core_low_count = 0;
+    end
+  endtask
+
+  task automatic check_core_ports();
+    bit in_reset;
+    in_reset = (core_low_count >= 4) || (core_since_rise <= 3 && core_since_rise > 0);
+    if (!checks_on)
+      return;
+    if ($isunknown(rec_ready) || $isunknown(pix_valid))
+      fail($sformatf("control output unknown: rec_ready %b pix_valid %b", rec_ready, pix_valid));
+    if (in_reset && rec_ready === 1'b1)
+      fail($sformatf("rec_ready high while the core is in reset (%0d cycles low, %0d since release)",
+                     core_low_count, core_since_rise));
+    if (core_low_count >= RESET_GRACE && pix_valid === 1'b1)
+      fail("pix_valid high while the core is in reset");
+  endtask
+
+  task automatic run_source();
+    beat_t beat;
+    if (random_inputs) begin
+      rec_valid <= 1'($urandom);
+      rec_data  <= {$urandom, $urandom, $urandom, $urandom};
+      return;
+    end
+
+    // Beat taken at this edge, else held
+    if (rec_valid === 1'b1 && rec_ready === 1'b1) begin
+      if (rst_core_n === 1'b1)
+        model.take_beat(rec_data, cycle);
+      take_cycles.push_back(cycle);
+      source_wait = 0;
+    end else if (rec_valid === 1'b1) begin
+      return;
+    end
+
+    // Next beat after its gap
+    if (stimulus.beat_count() > 0 && source_wait >= stimulus.next_gap()) begin
+      beat       = stimulus.next_beat();
+      rec_valid <= 1;
+      rec_data  <= beat.data;
+    end else begin
+      rec_valid <= 0;
+      if (stimulus.beat_count() > 0)
+        source_wait++;
+    end
+  endtask
+
+  task automatic run_blanker();
+    int outstanding;
+    if (random_inputs) begin
+      pix_credit <= 1'($urandom);
+      return;
+    end
+    if (pix_credit === 1'b1)
+      credits_sampled++;
+    pix_credit <= 0;
+    if (!rst_core_n)
+      return;
+
+    // Words taken into the buffer
+    if (pix_valid === 1'b1 && cycle >= grace_until) begin
+      words_seen++;
+      credit_due.push_back(cycle + $urandom_range(credit_delay_min, credit_delay_max));
+      outstanding = words_seen - credits_sampled;
+      if (outstanding > outstanding_peak)
+        outstanding_peak = outstanding;
+      if (checks_on && outstanding > credit_limit)
+        fail($sformatf("%0d words held by the blanker, credit limit %0d", outstanding, credit_limit));
+    end
+
+    // Stalls
+    if (stall_on_permille > 0) begin
+      if (!blanker_stall && $urandom_range(0, 999) < stall_on_permille)
+        blanker_stall = 1;
+      else if (blanker_stall && $urandom_range(0, 999) < stall_off_permille)
+        blanker_stall = 0;
+    end
+
+    // Credit return, one a cycle
+    if (extra_credits > 0) begin
+      pix_credit   <= 1;
+      extra_credits--;
+    end else if (!blanker_stall && credit_due.size() > 0 && credit_due[0] <= cycle) begin
+      pix_credit <= 1;
+      void'(credit_due.pop_front());
+    end
+  endtask
+
+  task automatic check_output();
+    step_model   step;
+    int unsigned expected;
+    int unsigned observed;
+    int          latency;
+    int          bad_in_word;
+    string       line_text;
+
+    if (pix_valid !== 1'b1 || !rst_core_n || cycle < grace_until || !checks_on)
+      return;
+    if (model.finished.size() == 0) begin
+      fail("pix_valid with no completed step waiting");
+      return;
+    end
+    step = model.finished[0];
+
+    // First word of a step
+    if (out_word == 0) begin
+      for (int b = 1; b < BANDS; b++)
+        if (step.lines[b].words != step.words)
+          fail($sformatf("bench fault: step %0d has lines of different lengths", step.step));
+      latency = cycle - step.complete_cycle;
+      step_first_cycle.push_back(cycle);
+      step_latency.push_back(latency);
+      step_free.push_back(step.buffer_free);
+      if (step.buffer_free && latency > worst_free_latency)
+        worst_free_latency = latency;
+      line_text = "";
+      for (int b = 0; b < BANDS; b++)
+        line_text = {line_text, $sformatf(" %0d", cycle - step.lines[b].last_cycle)};
+      $display("latency step %0d: %0d cycles from the completing beat (other buffer %s), lines%s",
+               step.step, latency, step.buffer_free ? "free" : "busy", line_text);
+    end
+
+    // Every pixel of the six lanes
+    bad_in_word = 0;
+    for (int b = 0; b < BANDS; b++)
+      for (int i = 0; i < RESOLVERS; i++) begin
+        expected = step.lines[b].pixels[out_word * RESOLVERS + i];
+        observed = pix_data[b * LANE_BITS + i * PIXEL_BITS +: PIXEL_BITS];
+        if (pix_data[b * LANE_BITS + i * PIXEL_BITS +: PIXEL_BITS] !== expected[PIXEL_BITS-1:0]) begin
+          pixel_mismatches++;
+          bad_in_word++;
+          if (bad_in_word == 1)
+            fail($sformatf("step %0d line %0d word %0d pixel %0d: observed %0d, expected %0d",
+                           step.step, step.lines[b].line, out_word, i, observed, expected));
+        end
+      end
+    words_checked++;
+
+    // Same word in the reference vectors
+    if (vector_expected.size() > 0) begin
+      if (pix_data !== vector_expected[0]) begin
+        vector_mismatches++;
+        fail($sformatf("step %0d word %0d differs from the reference vectors", step.step, out_word));
+      end
+      void'(vector_expected.pop_front());
+    end
+
+    // Step finished
+    out_word++;
+    if (out_word == step.words) begin
+      step_last_cycle.push_back(cycle);
+      void'(model.finished.pop_front());
+      out_word = 0;
+      steps_checked++;
+    end
+  endtask
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+    track_core_reset();
+    check_core_ports();
+    check_output();
+    run_blanker();
+    run_source();
+  end
+
+  // ==========================================================================
+  // Register clock monitor
+  // ==========================================================================
+  bit ack_previous     = 0;
+  bit request_previous = 0;
+
+  always @(posedge clk_reg) begin
+    bit in_reset;
+    if (!rst_reg_n) begin
+      reg_low_count++;
+      reg_since_rise = 0;
+    end else begin
+      if (reg_low_count > 0)
+        reg_since_rise = 1;
+      else if (reg_since_rise < 1000)
+        reg_since_rise++;
+      reg_low_count = 0;
+    end
+    in_reset = (reg_low_count >= 4) || (reg_since_rise <= 3 && reg_since_rise > 0);
+    if (checks_on) begin
+      if ($isunknown(reg_ack))
+        fail("reg_ack unknown");
+      if (reg_ack === 1'b1 && in_reset)
+        fail("reg_ack while the register domain is in reset");
+      if (reg_ack === 1'b1 && ack_previous)
+        fail("reg_ack high for two cycles");
+      if (reg_ack === 1'b1 && !request_previous)
+        fail("reg_ack without a request");
+    end
+    ack_previous     = (reg_ack === 1'b1);
+    request_previous = (reg_req === 1'b1);
+  end
+
+  // ==========================================================================
+  // Register master
+  // ==========================================================================
+  logic [31:0] expected_ctrl        = 0;
+  int          expected_line_words  = MAX_LINE_WORDS;
+  int          expected_credit_init = 16;
+  int unsigned base_model_drop      = 0;
+  int unsigned base_model_close     = 0;
+  int unsigned base_model_step      = 0;
+  int unsigned base_register_drop   = 0;
+  int unsigned base_register_close  = 0;
+  int unsigned base_register_step   = 0;
+  bit [5:0]    expected_sticky      = 0;
+
+  // Accesses are queued and served in order by one bus master
+  typedef struct {
+    bit          write;
+    logic [15:0] address;
+    logic [31:0] data;
+    int          ack_limit;
+    bit          at_edge;
+    bit          abort_on_reset;
+  } reg_request_t;
+
+  reg_request_t reg_requests[$];
+  logic [31:0]  reg_results[int];
+  int           reg_tickets   = 0;
+  int           reg_completed = 0;
+  event         reg_request_event;
+  event         reg_done_event;
+  real          last_ack_time = 0.0;
+
+  // A request marked at_edge is driven in the current cycle
+  initial begin : register_master
+    reg_request_t request;
+    int           waited;
+    bit           aborted;
+    bit           acknowledged;
+    logic [31:0]  read_data;
+    forever begin
+      while (reg_requests.size() == 0)
+        @(reg_request_event);
+      request = reg_requests.pop_front();
+      if (!request.at_edge)
+        @(posedge clk_reg);
+      #(DRIVE_NS);
+      reg_req   = 1;
+      reg_we    = request.write;
+      reg_addr  = request.address;
+      reg_wdata = request.data;
+      waited    = 0;
+      aborted   = 0;
+      do begin
+        @(posedge clk_reg);
+        waited++;
+        acknowledged = (reg_ack === 1'b1);
+        aborted      = request.abort_on_reset && rst_reg_n !== 1'b1;
+      end while (!acknowledged && waited < ACK_PATIENCE && !aborted);
+      read_data = reg_rdata;
+      if (acknowledged)
+        last_ack_time = $realtime;
+      #(DRIVE_NS);
+      reg_req = 0;
+      reg_we  = 0;
+      if (aborted)
+        ;
+      else if (!acknowledged)
+        fail($sformatf("no reg_ack for %s of 0x%02h", request.write ? "write" : "read",
+                       request.address));
+      else if (waited > request.ack_limit)
+        fail($sformatf("reg_ack for 0x%02h after %0d cycles, expected %0d", request.address,
+                       waited, request.ack_limit));
+      reg_completed++;
+      reg_results[reg_completed] = read_data;
+      ->reg_done_event;
+    end
+  end
+
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, input int ack_limit = 2,
+                            input bit at_edge = 0, input bit abort_on_reset = 0);
+    reg_request_t request;
+    int           ticket;
+    request.write          = write;
+    request.address        = address;
+    request.data           = data;
+    request.ack_limit      = ack_limit;
+    request.at_edge        = at_edge;
+    request.abort_on_reset = abort_on_reset;
+    reg_requests.push_back(request);
+    reg_tickets++;
+    ticket = reg_tickets;
+    ->reg_request_event;
+    while (reg_completed < ticket)
+      @(reg_done_event);
+    read_data = reg_results[ticket];
+    reg_results.delete(ticket);
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1, address, data, unused);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    reg_access(0, address, 32'h0, data);
+  endtask
+
+  task automatic check_register(input logic [15:0] address, input logic [31:0] expected,
+                                input logic [31:0] mask, input string name);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s reads 0x%08h, expected 0x%08h (mask 0x%08h)", name, value, expected, mask));
+  endtask
+
+  task automatic wait_crossing();
+    repeat (CROSSING_WAIT) @(posedge clk_reg);
+  endtask
+
+  task automatic wait_core_ready(input string where);
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      reg_read(ADDRESS_STATUS, status);
+      polls++;
+    end while (status[STATUS_CORE_READY] !== 1'b1 && polls < READY_PATIENCE);
+    if (status[STATUS_CORE_READY] !== 1'b1)
+      fail($sformatf("%s: CORE_READY never rose", where));
+  endtask
+
+  // The core loads its working copy only while ENABLE is 0 and the block is idle
+  task automatic reload_configuration();
+    reg_write(ADDRESS_CTRL, 0);
+    wait_crossing();
+    reg_write(ADDRESS_CTRL, 1);
+    wait_crossing();
+    expected_ctrl = 1;
+    credit_limit  = expected_credit_init;
+  endtask
+
+  task automatic set_line_words(input int words);
+    reg_write(ADDRESS_LINE_WORDS, words);
+    expected_line_words = words;
+    model.line_words    = words;
+    reload_configuration();
+  endtask
+
+  // Counters since the last base, checked against the model
+  task automatic rebase_counters(input bit absolute_zero);
+    logic [31:0] value;
+    wait_crossing();
+    base_model_drop  = model.drop_count;
+    base_model_close = model.close_count;
+    base_model_step  = model.step_count;
+    if (absolute_zero) begin
+      base_register_drop  = 0;
+      base_register_close = 0;
+      base_register_step  = 0;
+      check_register(ADDRESS_DROP_COUNT, 0, 32'hFFFF_FFFF, "DROP_COUNT after reset");
+      check_register(ADDRESS_CLOSE_COUNT, 0, 32'hFFFF_FFFF, "CLOSE_COUNT after reset");
+      check_register(ADDRESS_STEP_COUNT, 0, 32'hFFFF_FFFF, "STEP_COUNT after reset");
+    end else begin
+      reg_read(ADDRESS_DROP_COUNT, value);
+      base_register_drop = value[15:0];
+      reg_read(ADDRESS_CLOSE_COUNT, value);
+      base_register_close = value[15:0];
+      reg_read(ADDRESS_STEP_COUNT, value);
+      base_register_step = value[15:0];
+    end
+  endtask
+
+  // Counters restart from zero with a core reset
+  task automatic count_from_reset();
+    base_model_drop     = model.drop_count;
+    base_model_close    = model.close_count;
+    base_model_step     = model.step_count;
+    base_register_drop  = 0;
+    base_register_close = 0;
+    base_register_step  = 0;
+    model.sticky        = 0;
+    expected_sticky     = 0;
+  endtask
+
+  task automatic check_counters(input string where);
+    int unsigned drop_expected;
+    int unsigned close_expected;
+    int unsigned step_expected;
+    wait_crossing();
+    drop_expected  = base_register_drop + model.drop_count - base_model_drop;
+    close_expected = base_register_close + model.close_count - base_model_close;
+    step_expected  = (base_register_step + model.step_count - base_model_step) & 32'hFFFF;
+    drop_expected  = (drop_expected > 65535) ? 65535 : drop_expected;
+    close_expected = (close_expected > 65535) ? 65535 : close_expected;
+    check_register(ADDRESS_DROP_COUNT, drop_expected, 32'hFFFF_FFFF, {where, ": DROP_COUNT"});
+    check_register(ADDRESS_CLOSE_COUNT, close_expected, 32'hFFFF_FFFF, {where, ": CLOSE_COUNT"});
+    check_register(ADDRESS_STEP_COUNT, step_expected, 32'hFFFF_FFFF, {where, ": STEP_COUNT"});
+  endtask
+
+  task automatic check_status(input string where);
+    logic [31:0] expected;
+    expected = 32'h0;
+    expected[5:0] = model.sticky | expected_sticky;
+    expected[STATUS_CORE_READY] = 1'b1;
+    wait_crossing();
+    check_register(ADDRESS_STATUS, expected, 32'h0000_013F, {where, ": STATUS"});
+  endtask
+
+  task automatic clear_status(input logic [5:0] bits);
+    logic [31:0] value;
+    reg_write(ADDRESS_STATUS, {26'h0, bits});
+    reg_read(ADDRESS_STATUS, value);
+    if ((value[5:0] & bits) != 0)
+      fail($sformatf("STATUS reads 0x%08h right after clearing 0x%02h", value, bits));
+    wait_crossing();
+    model.sticky    = model.sticky & ~bits;
+    expected_sticky = expected_sticky & ~bits;
+  endtask
+
+  task automatic check_credit_count(input int expected, input string where);
+    wait_crossing();
+    check_register(ADDRESS_CREDIT_COUNT, expected, 32'h0000_01FF, {where, ": CREDIT_COUNT"});
+  endtask
+
+  // ==========================================================================
+  // Resets and start-up
+  // ==========================================================================
+  task automatic random_start(input int cycles);
+    random_inputs = 1;
+    repeat (cycles) begin
+      @(posedge clk_core);
+      #(DRIVE_NS);
+      reg_req   = 1'($urandom);
+      reg_we    = 1'($urandom);
+      reg_addr  = 16'($urandom);
+      reg_wdata = $urandom;
+      scan_in   = {$urandom, $urandom};
+    end
+  endtask
+
+  task automatic pulse_core_reset(input int cycles);
+    @(posedge clk_core);
+    #(DRIVE_NS);
+    rst_core_n = 0;
+    repeat (cycles) @(posedge clk_core);
+    #(DRIVE_NS);
+    rst_core_n = 1;
+  endtask
+
+  task automatic pulse_reg_reset(input int cycles);
+    @(posedge clk_reg);
+    #(DRIVE_NS);
+    rst_reg_n = 0;
+    repeat (cycles) @(posedge clk_reg);
+    #(DRIVE_NS);
+    rst_reg_n = 1;
+  endtask
+
+  task automatic check_reset_values(input string where);
+    check_register(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, {where, ": ID"});
+    check_register(ADDRESS_CTRL, 0, 32'hFFFF_FFFF, {where, ": CTRL"});
+    check_register(ADDRESS_LINE_WORDS, MAX_LINE_WORDS, 32'hFFFF_FFFF, {where, ": LINE_WORDS"});
+    check_register(ADDRESS_CREDIT_INIT, 16, 32'hFFFF_FFFF, {where, ": CREDIT_INIT"});
+  endtask
+
+  // Both resets, registers set while the core is held, then the core released
+  task automatic start_design(input int line_words, input int credit_init, input bit random_state,
+                              input bit reload = 1);
+    logic [31:0] value;
+    rst_core_n = 1;
+    rst_reg_n  = 1;
+    test_mode  = 0;
+    scan_en    = 0;
+    scan_in    = 0;
+    reg_req    = 0;
+    reg_we     = 0;
+    reg_addr   = 0;
+    reg_wdata  = 0;
+    if (random_state)
+      random_start(40 + $urandom_range(0, 40));
+    else
+      repeat (4) @(posedge clk_core);
+
+    // Both resets at once
+    @(posedge clk_reg);
+    #(DRIVE_NS);
+    rst_reg_n     = 0;
+    rst_core_n    = 0;
+    random_inputs = 0;
+    reg_req       = 0;
+    reg_we        = 0;
+    repeat (4) @(posedge clk_reg);
+    checks_on = 1;
+    #(DRIVE_NS);
+    rst_reg_n = 1;
+
+    // Access in the first cycle after the register reset
+    reg_access(0, ADDRESS_ID, 0, value, 8, 1);
+    if (value !== ID_VALUE)
+      fail($sformatf("ID in the first cycle after reset reads 0x%08h", value));
+    check_reset_values("after reset");
+
+    // Configuration, then the core
+    expected_ctrl        = 1;
+    expected_line_words  = line_words;
+    expected_credit_init = credit_init;
+    reg_write(ADDRESS_LINE_WORDS, line_words);
+    reg_write(ADDRESS_CREDIT_INIT, credit_init);
+    reg_write(ADDRESS_CTRL, 1);
+    model.line_words = line_words;
+    credit_limit     = credit_init;
+    @(posedge clk_core);
+    #(DRIVE_NS);
+    rst_core_n = 1;
+    wait_core_ready("start");
+    if (reload)
+      reload_configuration();
+    rebase_counters(1);
+    check_status("start");
+    check_credit_count(credit_init, "limit written while the core was held in reset");
+  endtask
+
+  // Idle until every beat is sent and every completed step has left
+  task automatic drain(input string where);
+    int waited;
+    waited = 0;
+    while ((stimulus.beat_count() > 0 || rec_valid === 1'b1 || model.finished.size() > 0
+            || credit_due.size() > 0 || extra_credits > 0) && waited < DRAIN_PATIENCE) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= DRAIN_PATIENCE)
+      fail($sformatf("%s: not drained, %0d beats and %0d steps left, word %0d",
+                     where, stimulus.beat_count(), model.finished.size(), out_word));
+    repeat (30) @(posedge clk_core);
+  endtask
+
+  // ==========================================================================
+  // Latency cases, each with the other buffer free
+  // ==========================================================================
+  int case_latency_worst = 0;
+
+  task automatic expect_latency(input string name);
+    int latency;
+    if (step_latency.size() == 0 || !step_free[step_free.size() - 1]) begin
+      fail($sformatf("%s: no latency sample with the other buffer free", name));
+      return;
+    end
+    latency = step_latency[step_latency.size() - 1];
+    $display("latency case %s: %0d cycles", name, latency);
+    if (latency > case_latency_worst)
+      case_latency_worst = latency;
+    if (latency > LATENCY_LIMIT)
+      fail($sformatf("%s: latency %0d cycles, limit %0d", name, latency, LATENCY_LIMIT));
+  endtask
+
+  task automatic latency_cases();
+    logic [63:0] held[$];
+    int          line;
+
+    // Last beat with two records of one band
+    drain("before latency cases");
+    stimulus.clear_lines();
+    for (int b = 0; b < BANDS; b++) begin
+      line = stimulus.line_of(stimulus.next_step, b);
+      for (int r = 0; r < 4; r++)
+        stimulus.add_record(b, make_record(line, 100 * r + b, 100 * r + 300, stimulus.random_dose(), 2, 1,
+                                  b != BANDS - 1 && r == 3));
+    end
+    line = stimulus.line_of(stimulus.next_step, BANDS - 1);
+    held.delete();
+    held.push_back(make_record(line, 500, 700, stimulus.random_dose(), 2, 1, 0));
+    held.push_back(make_record(line, 520, 800, stimulus.random_dose(), 2, 1, 1));
+    stimulus.interleave(ORDER_ROUND_ROBIN);
+    if (stimulus.flat_size() % 2 == 1)
+      stimulus.flat_push(stimulus.empty_slot());
+    foreach (held[h])
+      stimulus.flat_push(held[h]);
+    stimulus.queue_flat();
+    stimulus.next_step++;
+    drain("latency, two records of one band in the last beat");
+    expect_latency("two records of one band in the last beat");
+
+    // Eight ends pending at the last record, ten intervals in its flush
+    stimulus.clear_lines();
+    for (int b = 0; b < BANDS; b++) begin
+      line = stimulus.line_of(stimulus.next_step, b);
+      for (int j = 0; j < SLOTS; j++)
+        stimulus.add_record(b, make_record(line, 16 * j + 3 + b, 1900 - 20 * j, stimulus.random_dose(), 1, 1,
+                                  j == SLOTS - 1));
+    end
+    stimulus.next_step++;
+    stimulus.queue_step(ORDER_ROUND_ROBIN);
+    drain("latency, eight pending ends");
+    expect_latency("eight pending ends");
+
+    // One record a line
+    stimulus.clear_lines();
+    for (int b = 0; b < BANDS; b++)
+      stimulus.add_single_line(stimulus.next_step, b, 40 + b, 1200, 0, 1);
+    stimulus.next_step++;
+    stimulus.queue_step(ORDER_ROUND_ROBIN);
+    drain("latency, one-record lines");
+    expect_latency("one-record lines");
+
+    // No shapes at all, the pipeline alone without any wait
+    stimulus.clear_lines();
+    for (int b = 0; b < BANDS; b++)
+      stimulus.add_last_only(stimulus.next_step, b);
+    stimulus.next_step++;
+    stimulus.queue_step(ORDER_ROUND_ROBIN);
+    drain("latency, empty lines");
+    expect_latency("empty lines");
+  endtask
+
+  // ==========================================================================
+  // Run: sustained workload
+  // ==========================================================================
+  task automatic run_workload();
+    int     first_index;
+    int     last_index;
+    longint window_cycles;
+    longint window_pixels;
+    real    pixels_per_cycle;
+    int     worst;
+
+    credit_delay_min = 0;
+    credit_delay_max = 0;
+    start_design(MAX_LINE_WORDS, 16, 0);
+    stimulus.next_step = 100;
+
+    // Back-to-back steps, every stack full in weighted mode
+    for (int s = 0; s < WORKLOAD_STEPS; s++) begin
+      stimulus.clear_lines();
+      for (int b = 0; b < BANDS; b++)
+        stimulus.add_full_stack_line(stimulus.next_step, b, 1 + (3 * b + 5 * s) % 15, WORKLOAD_SPACING, 0,
+                            (b + s) % 16, 1);
+      stimulus.next_step++;
+      stimulus.queue_step(ORDER_ROUND_ROBIN);
+    end
+    drain("workload steps");
+
+    // Throughput over the steady window, step 1 to the last
+    first_index = step_first_cycle.size() - WORKLOAD_STEPS + 1;
+    last_index  = step_last_cycle.size() - 1;
+    if (steps_checked < WORKLOAD_STEPS || first_index < 0) begin
+      fail($sformatf("workload: %0d of %0d steps out, %0d beats taken, %0d steps waiting",
+                     steps_checked, WORKLOAD_STEPS, model.beats_taken, model.finished.size()));
+    end else begin
+      window_cycles    = step_last_cycle[last_index] - step_first_cycle[first_index] + 1;
+      window_pixels    = longint'(WORKLOAD_STEPS - 1) * MAX_LINE_WORDS * BANDS * RESOLVERS;
+      pixels_per_cycle = real'(window_pixels) / real'(window_cycles);
+      $display("workload: %0d pixels in %0d cycles of the steady window", window_pixels, window_cycles);
+      $display("FIGURE pixels_per_cycle %0.2f", pixels_per_cycle);
+      $display("FIGURE steady_from_ns %0.1f", step_first_cycle[first_index] * core_period_ns);
+      $display("FIGURE steady_to_ns %0.1f", step_last_cycle[last_index] * core_period_ns);
+      if (pixels_per_cycle < 6.0 * RESOLVERS)
+        fail($sformatf("workload: %0.2f pixels a cycle, at least %0d expected", pixels_per_cycle,
+                       6 * RESOLVERS));
+    end
+
+    // One more full step with the other buffer free
+    stimulus.clear_lines();
+    for (int b = 0; b < BANDS; b++)
+      stimulus.add_full_stack_line(stimulus.next_step, b, 9 + b, WORKLOAD_SPACING, 0, 3, 1);
+    stimulus.next_step++;
+    stimulus.queue_step(ORDER_ROUND_ROBIN);
+    drain("workload, free step");
+
+    // Latency cases on short lines
+    set_line_words(16);
+    latency_cases();
+    worst = (worst_free_latency > case_latency_worst) ? worst_free_latency : case_latency_worst;
+    $display("FIGURE line_latency_cycles %0d", worst);
+    if (worst_free_latency > LATENCY_LIMIT)
+      fail($sformatf("workload: latency %0d cycles with the other buffer free", worst_free_latency));
+    check_counters("workload");
+    check_status("workload");
+  endtask
+
+  // ==========================================================================
+  // Run: random traffic
+  // ==========================================================================
+  task automatic run_random();
+    int words_choice[5] = '{4, 8, 16, 32, 12};
+    int steps;
+    int prio_max;
+    int policy;
+
+    start_design(16, 16, 0);
+    stimulus.next_step = $urandom_range(0, STRIPE_STEPS - 1);
+    for (int phase = 0; phase < 4; phase++) begin
+      set_line_words(words_choice[$urandom_range(0, 4)]);
+      credit_delay_min   = $urandom_range(0, 3);
+      credit_delay_max   = credit_delay_min + $urandom_range(0, 12);
+      stall_on_permille  = (phase % 2 == 1) ? 20 : 0;
+      steps = 10;
+      for (int s = 0; s < steps; s++) begin
+        stimulus.clear_lines();
+        prio_max = ($urandom_range(0, 1) == 0) ? 3 : 15;
+        for (int b = 0; b < BANDS; b++) begin
+          policy = $urandom_range(0, 2);
+          stimulus.add_random_line(stimulus.next_step, b, $urandom_range(0, 3 * model.line_words + 4),
+                          $urandom_range(8, 6 * WORD_UNITS), prio_max, policy, 3);
+        end
+        stimulus.next_step++;
+        stimulus.queue_step(ORDER_RANDOM, 10, 15, 5);
+      end
+      drain($sformatf("random phase %0d", phase));
+      stall_on_permille = 0;
+      blanker_stall     = 0;
+      check_counters($sformatf("random phase %0d", phase));
+    end
+    check_status("random");
+  endtask
+
+  // ==========================================================================
+  // Run: directed review cases
+  // ==========================================================================
+  // A core reset clears the core's sticky bits and counters
+  task automatic core_reset_alone(input int cycles, input string where);
+    pulse_core_reset(cycles);
+    model.sticky    = 0;
+    expected_sticky = 0;
+    wait_core_ready(where);
+    rebase_counters(1);
+    check_status({where, ", after a core reset"});
+  endtask
+
+  task automatic run_directed();
+    int          line;
+    int          first_take;
+    int          span;
+    logic [63:0] held[$];
+
+    start_design(16, 16, 0);
+    stimulus.next_step = 2000;
+
+    // DR-8: three closes in one cycle
+    stimulus.clear_lines();
+    line = stimulus.line_of(stimulus.next_step, 0);
+    stimulus.add_record(0, make_record(line, 0, 32, 100, 4, 1, 0));
+    stimulus.add_record(0, make_record(line, 16, 48, 600, 4, 1, 0));
+    stimulus.add_record(0, make_record(line, 64, 80, 300, 4, 1, 1));
+    for (int b = 1; b < BANDS; b++)
+      stimulus.add_single_line(stimulus.next_step, b, 5 * b, 100 + 7 * b, 1, 1);
+    stimulus.next_step++;
+    stimulus.queue_step(ORDER_ROUND_ROBIN);
+    drain("DR-8");
+
+    // Two slots change between neighbouring intervals
+    stimulus.clear_lines();
+    line = stimulus.line_of(stimulus.next_step, 1);
+    for (int j = 0; j < SLOTS; j++)
+      stimulus.add_record(1, make_record(line, 0, 160, 50 + 100 * j, 2, 1, 0));
+    stimulus.add_record(1, make_record(line, 160, 320, 900, 2, 1, 0));
+    stimulus.add_record(1, make_record(line, 160, 320, 20, 2, 1, 1));
+    for (int b = 0; b < BANDS; b++)
+      if (b != 1)
+        stimulus.add_single_line(stimulus.next_step, b, 3, 500, 0, 1);
+    stimulus.next_step++;
+    stimulus.queue_step(ORDER_ROUND_ROBIN);
+    drain("two slots changing");
+
+    // DR-1: full stacks at sub-pixel offsets, 255 shapes, a 256th dropped
+    set_line_words(64);
+    stimulus.clear_lines();
+    stimulus.add_full_stack_line(stimulus.next_step, 0, 7, 32, 247, 5, 1);
+    stimulus.add_full_stack_line(stimulus.next_step, 1, 11, 32, 247, 5, 0);
+    line = stimulus.line_of(stimulus.next_step, 1);
+    stimulus.add_record(1, make_record(line, 8100, 8150, 333, 5, 1, 1));
+    for (int b = 2; b < BANDS; b++)
+      stimulus.add_full_stack_line(stimulus.next_step, b, b, 64, 0, 5, 1);
+    stimulus.next_step++;
+    stimulus.queue_step(ORDER_ROUND_ROBIN);
+    drain("DR-1");
+    if (model.capacity_drops != 1)
+      fail($sformatf("DR-1: bench expected one capacity drop, model has %0d", model.capacity_drops));
+    set_line_words(16);
+
+    // 256 separate shapes, the 256th dropped
+    stimulus.clear_lines();
+    line = stimulus.line_of(stimulus.next_step, 5);
+    for (int k = 0; k < MAX_SHAPES + 1; k++)
+      stimulus.add_record(5, make_record(line, 8 * k, 8 * k + 6, stimulus.random_dose(), 1, 1, k == MAX_SHAPES));
+    for (int b = 0; b < BANDS - 1; b++)
+      stimulus.add_single_line(stimulus.next_step, b, 10, 90, 0, 0);
+    stimulus.next_step++;
+    stimulus.queue_step(ORDER_ROUND_ROBIN);
+    drain("256 separate shapes");
+    check_counters("capacity");
+
+    // DR-2 latency cases
+    latency_cases();
+
+    // DR-3: interleaved lines, each line's latency
+    stimulus.clear_lines();
+    for (int b = 0; b < BANDS; b++)
+      stimulus.add_random_line(stimulus.next_step, b, 30, 300, 3, 2, 0);
+    stimulus.next_step++;
+    stimulus.queue_step(ORDER_RANDOM);
+    drain("DR-3");
+    expect_latency("interleaved lines");
+
+    // DR-4: one band with dense edges
+    stimulus.clear_lines();
+    line = stimulus.line_of(stimulus.next_step, 2);
+    for (int k = 0; k < 250; k++)
+      stimulus.add_record(2, make_record(line, 8 * k + (k % 3), 8 * k + 5, stimulus.random_dose(), k % 4, k % 2,
+                                k == 249));
+    line = stimulus.line_of(stimulus.next_step, 4);
+    for (int k = 0; k < 60; k++)
+      stimulus.add_record(4, make_record(line, 30 * k, 30 * k + 70, stimulus.random_dose(), 1, 1, k == 59));
+    for (int b = 0; b < BANDS; b++)
+      if (b != 2 && b != 4)
+        stimulus.add_single_line(stimulus.next_step, b, 1, 2047, 0, 1);
+    stimulus.next_step++;
+    stimulus.queue_step(ORDER_ROUND_ROBIN);
+    stimulus.queue_simple_step();
+    drain("DR-4");
+
+    // DR-6: out-of-order last record, a line left out, then normal traffic
+    stimulus.clear_lines();
+    line = stimulus.line_of(stimulus.next_step, 1);
+    stimulus.add_record(1, make_record(line, 100, 300, 500, 1, 1, 0));
+    stimulus.add_record(1, make_record(line, 200, 400, 700, 1, 1, 0));
+    stimulus.add_record(1, make_record(line, 50, 600, 900, 1, 1, 1));
+    for (int b = 0; b < BANDS; b++)
+      if (b != 1 && b != 4)
+        stimulus.add_single_line(stimulus.next_step, b, 20, 700, 2, 1);
+    stimulus.next_step++;
+    stimulus.queue_step(ORDER_ROUND_ROBIN);
+    stimulus.queue_simple_step();
+    stimulus.queue_simple_step();
+    drain("DR-6");
+    check_counters("DR-6");
+    check_status("DR-6");
+    clear_status(6'h3F);
+
+    // DR-9: a line packed two records a beat
+    stimulus.clear_lines();
+    for (int b = 0; b < BANDS; b++)
+      if (b != 3)
+        stimulus.add_single_line(stimulus.next_step, b, 64, 640, 0, 1);
+    stimulus.interleave(ORDER_ROUND_ROBIN);
+    if (stimulus.flat_size() % 2 == 1)
+      stimulus.flat_push(stimulus.empty_slot());
+    stimulus.queue_flat();
+    line = stimulus.line_of(stimulus.next_step, 3);
+    for (int k = 0; k < 64; k++)
+      stimulus.add_record(3, make_record(line, 30 * k + 2, 30 * k + 90, stimulus.random_dose(), 2, 1, k == 63));
+    stimulus.interleave(ORDER_SEQUENTIAL);
+    stimulus.queue_flat();
+    stimulus.next_step++;
+    take_cycles.delete();
+    drain("DR-9");
+    if (take_cycles.size() != 35) begin
+      fail($sformatf("DR-9: %0d beats taken, expected 35", take_cycles.size()));
+    end else begin
+      first_take = take_cycles[3];
+      span       = take_cycles[34] - first_take + 1;
+      $display("DR-9: 64 records of one line in 32 beats taken over %0d cycles", span);
+      if (span > 2 * 32 + 6)
+        fail($sformatf("DR-9: intake of one band took %0d cycles for 64 records", span));
+    end
+
+    // Two step_go before the first swap after a reset
+    core_reset_alone(4, "two step_go");
+    stimulus.next_step = 500;
+    stimulus.clear_lines();
+    line = stimulus.line_of(stimulus.next_step, 0);
+    for (int k = 0; k < 56; k++)
+      stimulus.add_record(0, make_record(line, 20 * k, 20 * k + 30, stimulus.random_dose(), 1, 1, 0));
+    for (int j = 0; j < SLOTS; j++)
+      stimulus.add_record(0, make_record(line, 1200 + 2 * j, 1990 - 9 * j, stimulus.random_dose(), 1, 1,
+                                j == SLOTS - 1));
+    for (int b = 1; b < BANDS; b++)
+      stimulus.add_single_line(stimulus.next_step, b, 100, 300, 0, 1);
+    stimulus.interleave(ORDER_ROUND_ROBIN);
+    if (stimulus.flat_size() % 2 == 0)
+      stimulus.flat_insert(stimulus.flat_size() - 1, stimulus.empty_slot());
+    stimulus.next_step++;
+    for (int b = 0; b < BANDS; b++)
+      stimulus.flat_push(make_record(stimulus.line_of(stimulus.next_step, b), 5, 5, 0, 0, 0, 1));
+    stimulus.next_step++;
+    stimulus.queue_flat();
+    stimulus.clear_lines();
+    for (int b = 0; b < BANDS; b++)
+      stimulus.add_random_line(stimulus.next_step, b, 6, 200, 2, 0, 0);
+    stimulus.next_step++;
+    stimulus.queue_step(ORDER_ROUND_ROBIN);
+    drain("two step_go before the first swap");
+
+    // Line 65531 followed by line 0, with late and invalid records after it
+    core_reset_alone(4, "stripe wrap");
+    stimulus.next_step = STRIPE_STEPS - 1;
+    stimulus.clear_lines();
+    for (int b = 0; b < BANDS; b++)
+      stimulus.add_random_line(stimulus.next_step, b, 5, 300, 2, 0, 0);
+    stimulus.queue_step(ORDER_ROUND_ROBIN);
+    stimulus.next_step = 0;
+    stimulus.clear_lines();
+    for (int b = 0; b < BANDS; b++)
+      stimulus.add_random_line(stimulus.next_step, b, 5, 300, 2, 0, 0);
+    stimulus.interleave(ORDER_ROUND_ROBIN);
+    stimulus.flat_insert(2, make_record(65520, 10, 90, 400, 1, 1, 1));
+    stimulus.flat_insert(3, make_record(65533, 10, 90, 400, 1, 1, 0));
+    stimulus.flat_insert(4, make_record(65535, 0, 0, 0, 0, 0, 1));
+    stimulus.queue_flat();
+    stimulus.next_step = 1;
+    stimulus.queue_simple_step();
+    drain("stripe wrap");
+    check_counters("stripe wrap");
+    check_status("stripe wrap");
+    clear_status(6'h3F);
+
+    // DR-5: a 512-word step followed by a three-record step
+    set_line_words(MAX_LINE_WORDS);
+    stimulus.clear_lines();
+    for (int b = 0; b < BANDS; b++)
+      stimulus.add_random_line(stimulus.next_step, b, 40, 4000, 3, 2, 0);
+    stimulus.next_step++;
+    stimulus.queue_step(ORDER_ROUND_ROBIN);
+    stimulus.clear_lines();
+    for (int b = 0; b < BANDS; b++)
+      stimulus.add_random_line(stimulus.next_step, b, 3, 900, 1, 0, 0);
+    stimulus.next_step++;
+    stimulus.queue_step(ORDER_ROUND_ROBIN);
+    repeat (400) @(posedge clk_core);
+    check_register(ADDRESS_STATUS, 1 << STATUS_BUSY, 1 << STATUS_BUSY, "STATUS.BUSY during a 512-word step");
+    drain("DR-5");
+    wait_crossing();
+    check_register(ADDRESS_STATUS, 0, 1 << STATUS_BUSY, "STATUS.BUSY when idle");
+    check_counters("directed");
+  endtask
+
+  // ==========================================================================
+  // Run: error streams and counters through the register port
+  // ==========================================================================
+  task automatic run_errors();
+    int line;
+
+    start_design(16, 16, 0);
+
+    // Register map
+    check_register(16'h0024, 0, 32'hFFFF_FFFF, "unused address 0x24");
+    check_register(16'h0100, 0, 32'hFFFF_FFFF, "unused address 0x100");
+    reg_write(16'h0040, 32'hDEAD_BEEF);
+    check_register(16'h0040, 0, 32'hFFFF_FFFF, "written unused address");
+    reg_write(ADDRESS_ID, 32'h1234_5678);
+    check_register(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    reg_write(ADDRESS_DROP_COUNT, 32'h0000_1234);
+    reg_write(ADDRESS_STEP_COUNT, 32'h0000_0077);
+    check_counters("read-only counters after writes");
+    reg_write(ADDRESS_LINE_WORDS, 0);
+    check_register(ADDRESS_LINE_WORDS, 1, 32'hFFFF_FFFF, "LINE_WORDS after writing 0");
+    reg_write(ADDRESS_LINE_WORDS, 1023);
+    check_register(ADDRESS_LINE_WORDS, MAX_LINE_WORDS, 32'hFFFF_FFFF, "LINE_WORDS after writing 1023");
+    reg_write(ADDRESS_LINE_WORDS, 513);
+    check_register(ADDRESS_LINE_WORDS, MAX_LINE_WORDS, 32'hFFFF_FFFF, "LINE_WORDS after writing 513");
+    reg_write(ADDRESS_LINE_WORDS, 32'h0001_0005);
+    check_register(ADDRESS_LINE_WORDS, 5, 32'hFFFF_FFFF, "LINE_WORDS after writing 0x10005");
+    reg_write(ADDRESS_LINE_WORDS, 32'hFFFF_0007);
+    check_register(ADDRESS_LINE_WORDS, 7, 32'hFFFF_FFFF, "LINE_WORDS after writing 0xFFFF0007");
+    reg_write(ADDRESS_LINE_WORDS, 32'h0000_0400);
+    check_register(ADDRESS_LINE_WORDS, MAX_LINE_WORDS, 32'hFFFF_FFFF, "LINE_WORDS after writing 0x400");
+    reg_write(ADDRESS_LINE_WORDS, 32'h0000_0020);
+    check_register(ADDRESS_LINE_WORDS, 32, 32'hFFFF_FFFF, "LINE_WORDS after writing 32");
+    reg_write(ADDRESS_CREDIT_INIT, 32'h0000_0123);
+    check_register(ADDRESS_CREDIT_INIT, 32'h23, 32'hFFFF_FFFF, "CREDIT_INIT after writing 0x123");
+    reg_write(ADDRESS_CREDIT_INIT, 0);
+    check_register(ADDRESS_CREDIT_INIT, 1, 32'hFFFF_FFFF, "CREDIT_INIT after writing 0");
+    reg_write(ADDRESS_CREDIT_INIT, 16);
+    reg_write(ADDRESS_CTRL, 32'hFFFF_FFFF);
+    check_register(ADDRESS_CTRL, 1, 32'h0000_0001, "CTRL after writing all ones");
+
+    // One-word lines
+    set_line_words(1);
+    stimulus.next_step = 7000;
+    for (int s = 0; s < 3; s++) begin
+      stimulus.clear_lines();
+      for (int b = 0; b < BANDS; b++)
+        stimulus.add_random_line(stimulus.next_step, b, 4, 100, 3, 2, 0);
+      stimulus.next_step++;
+      stimulus.queue_step(ORDER_RANDOM, 20, 0, 1);
+    end
+    drain("one-word lines");
+    check_register(ADDRESS_LINE_WORDS, 1, 32'hFFFF_FFFF, "LINE_WORDS");
+    set_line_words(16);
+
+    // Clipping at the line end and records beyond it
+    stimulus.clear_lines();
+    line = stimulus.line_of(stimulus.next_step, 0);
+    stimulus.add_record(0, make_record(line, 2000, 65535, 800, 3, 1, 0));
+    stimulus.add_record(0, make_record(line, 2040, 3000, 200, 3, 1, 1));
+    line = stimulus.line_of(stimulus.next_step, 1);
+    stimulus.add_record(1, make_record(line, 100, 200, 300, 1, 0, 0));
+    stimulus.add_record(1, make_record(line, 2048, 4000, 300, 1, 0, 1));
+    for (int b = 2; b < BANDS; b++)
+      stimulus.add_random_line(stimulus.next_step, b, 6, 300, 2, 2, 0);
+    stimulus.next_step++;
+    stimulus.queue_step(ORDER_ROUND_ROBIN);
+    drain("clipping");
+
+    // Order, overlap and step drops in one step
+    stimulus.clear_lines();
+    line = stimulus.line_of(stimulus.next_step, 2);
+    stimulus.add_record(2, make_record(line, 500, 900, 100, 1, 1, 0));
+    stimulus.add_record(2, make_record(line, 400, 600, 200, 1, 1, 0));
+    stimulus.add_record(2, make_record(line, 700, 800, 300, 1, 1, 1));
+    line = stimulus.line_of(stimulus.next_step, 3);
+    for (int j = 0; j < SLOTS + 2; j++)
+      stimulus.add_record(3, make_record(line, 100 + j, 1000, 100 + 50 * j, 2, 1, j == SLOTS + 1));
+    line = stimulus.line_of(stimulus.next_step, 1);
+    stimulus.add_record(1, make_record(line, 10, 50, 600, 0, 0, 1));
+    stimulus.add_record(1, make_record(line, 60, 90, 600, 0, 0, 0));
+    stimulus.add_record(1, make_record(line, 95, 95, 0, 0, 0, 1));
+    stimulus.add_record(0, make_record(65535, 10, 90, 900, 1, 1, 0));
+    stimulus.add_record(0, make_record(65534, 0, 0, 0, 0, 0, 1));
+    stimulus.add_record(0, make_record(65532, 10, 10, 0, 0, 0, 0));
+    stimulus.add_single_line(stimulus.next_step, 0, 33, 99, 0, 1);
+    line = stimulus.line_of(stimulus.next_step, 4);
+    for (int k = 0; k < MAX_SHAPES + 1; k++)
+      stimulus.add_record(4, make_record(line, 8 * k, 8 * k + 4, stimulus.random_dose(), 0, 1, k == MAX_SHAPES));
+    stimulus.add_random_line(stimulus.next_step, 5, 5, 300, 2, 2, 0);
+    stimulus.next_step++;
+    stimulus.queue_step(ORDER_ROUND_ROBIN, 10, 0, 1);
+    drain("drops");
+    check_counters("drops");
+    check_status("drops");
+
+    // Clear one sticky bit, then the rest
+    clear_status(6'h02);
+    check_status("order drop cleared");
+    clear_status(6'h3F);
+    check_status("all cleared");
+
+    // A record of an earlier step and a line left out
+    stimulus.clear_lines();
+    for (int b = 0; b < BANDS - 1; b++)
+      stimulus.add_random_line(stimulus.next_step, b, 4, 300, 2, 2, 0);
+    stimulus.interleave(ORDER_ROUND_ROBIN);
+    stimulus.flat_insert(3, make_record(stimulus.line_of(stimulus.next_step - 1, 2), 10, 90, 100, 1, 1, 1));
+    stimulus.flat_insert(5, make_record(stimulus.line_of(stimulus.next_step - 3, 0), 10, 90, 100, 1, 1, 0));
+    stimulus.queue_flat();
+    stimulus.next_step += 3;
+
+    // The next step closes band 5, then is itself left with four lines open
+    stimulus.clear_lines();
+    stimulus.add_random_line(stimulus.next_step, 0, 3, 300, 2, 2, 0);
+    stimulus.add_random_line(stimulus.next_step, 1, 3, 300, 2, 2, 0);
+    line = stimulus.line_of(stimulus.next_step, 2);
+    stimulus.add_record(2, make_record(line, 100, 300, 500, 1, 1, 0));
+    stimulus.next_step++;
+    stimulus.queue_step(ORDER_ROUND_ROBIN);
+    stimulus.queue_simple_step();
+    stimulus.queue_simple_step();
+    drain("closing");
+    check_counters("closing");
+    check_status("closing");
+    if (model.close_count != 5)
+      fail($sformatf("bench fault: closing stream gave %0d closes", model.close_count));
+    clear_status(6'h3F);
+
+    // Normal traffic after the errors
+    for (int s = 0; s < 4; s++) begin
+      stimulus.clear_lines();
+      for (int b = 0; b < BANDS; b++)
+        stimulus.add_random_line(stimulus.next_step, b, 10, 400, 3, 2, 0);
+      stimulus.next_step++;
+      stimulus.queue_step(ORDER_RANDOM, 10, 10, 3);
+    end
+    drain("after errors");
+    check_counters("after errors");
+    check_status("after errors");
+  endtask
+
+  // ==========================================================================
+  // Run: credit starvation
+  // ==========================================================================
+  task automatic stall_test(input int limit, input string where);
+    blanker_stall = 1;
+    for (int s = 0; s < 3; s++) begin
+      stimulus.clear_lines();
+      for (int b = 0; b < BANDS; b++)
+        stimulus.add_random_line(stimulus.next_step, b, 8, 300, 2, 2, 0);
+      stimulus.next_step++;
+      stimulus.queue_step(ORDER_ROUND_ROBIN);
+    end
+    repeat (200) @(posedge clk_core);
+    if (words_seen - credits_sampled != limit)
+      fail($sformatf("%s: %0d words out with the blanker stalled, credit limit %0d", where,
+                     words_seen - credits_sampled, limit));
+    if (pix_valid === 1'b1)
+      fail($sformatf("%s: pix_valid with no credit", where));
+    check_credit_count(0, where);
+    blanker_stall = 0;
+    drain(where);
+    check_credit_count(limit, {where, ", idle"});
+  endtask
+
+  task automatic run_credits();
+    start_design(16, 16, 0);
+    stimulus.next_step = 300;
+    credit_delay_min   = 2;
+    credit_delay_max   = 2;
+
+    // Starved, then resumed
+    stall_test(16, "limit 16");
+
+    // A new CREDIT_INIT waits for the next core reset
+    reg_write(ADDRESS_CREDIT_INIT, 4);
+    expected_credit_init = 4;
+    wait_crossing();
+    check_credit_count(16, "CREDIT_INIT changed");
+    stall_test(16, "limit 16 after CREDIT_INIT changed");
+    credit_limit = 4;
+    core_reset_alone(4, "credit limit reload");
+    check_credit_count(4, "after core reset");
+    stall_test(4, "limit 4");
+
+    // A credit above the limit is ignored and flagged
+    extra_credits = 1;
+    repeat (4) @(posedge clk_core);
+    credits_sampled--;
+    expected_sticky[STATUS_CREDIT_ERROR] = 1;
+    check_status("extra credit");
+    check_credit_count(4, "extra credit");
+    stall_test(4, "limit 4 after an extra credit");
+    clear_status(6'h01);
+    check_status("credit error cleared");
+
+    // A new limit is also taken with ENABLE 0 and the block idle
+    reg_write(ADDRESS_CREDIT_INIT, 6);
+    expected_credit_init = 6;
+    wait_crossing();
+    check_credit_count(4, "CREDIT_INIT changed with ENABLE 1");
+    reload_configuration();
+    check_credit_count(6, "CREDIT_INIT taken with ENABLE 0");
+    stall_test(6, "limit 6");
+
+    // Random delays and stalls
+    credit_delay_min  = 0;
+    credit_delay_max  = 25;
+    stall_on_permille = 30;
+    outstanding_peak  = 0;
+    for (int s = 0; s < 12; s++) begin
+      stimulus.clear_lines();
+      for (int b = 0; b < BANDS; b++)
+        stimulus.add_random_line(stimulus.next_step, b, 10, 500, 3, 2, 0);
+      stimulus.next_step++;
+      stimulus.queue_step(ORDER_RANDOM, 5, 10, 3);
+    end
+    drain("random stalls");
+    stall_on_permille = 0;
+    blanker_stall     = 0;
+    repeat (40) @(posedge clk_core);
+    check_credit_count(6, "after random stalls");
+    if (outstanding_peak != 6)
+      fail($sformatf("credits: peak of %0d words held, limit 6", outstanding_peak));
+    check_counters("credits");
+    check_status("credits");
+
+    // Start-up as the integration notes give it: configuration written while the core is held
+    $display("credits: start-up with LINE_WORDS and CREDIT_INIT written while the core is in reset");
+    credit_delay_min = 2;
+    credit_delay_max = 2;
+    start_design(16, 7, 0, 0);
+    stall_test(7, "limit written before the core left reset");
+  endtask
+
+  // ==========================================================================
+  // Run: resets
+  // ==========================================================================
+  task automatic run_resets();
+    logic [31:0] value;
+    logic [31:0] snapshot;
+    int          offset;
+    int          steps_before;
+    int          beats_before;
+    real         release_time;
+    real         write_ack_time;
+    int          expected_words;
+
+    start_design(16, 16, 1);
+    stimulus.next_step = 40;
+    credit_delay_min   = 0;
+    credit_delay_max   = 6;
+    reg_write(ADDRESS_CREDIT_INIT, 12);
+    expected_credit_init = 12;
+    wait_crossing();
+
+    // Core reset alone, mid-traffic, a beat and a register access right after it
+    stimulus.queue_steps(6);
+    repeat (150) @(posedge clk_core);
+    @(posedge clk_core);
+    #(DRIVE_NS);
+    rst_core_n = 0;
+    repeat (2) @(posedge clk_core);
+    stimulus.next_step = 900;
+    stimulus.queue_steps(3);
+    repeat (2) @(posedge clk_core);
+    #(DRIVE_NS);
+    rst_core_n   = 1;
+    credit_limit = 12;
+    count_from_reset();
+    if (rec_valid !== 1'b1)
+      fail("bench fault: no beat offered in the first cycle after the core reset");
+    reg_access(0, ADDRESS_CTRL, 0, value, 2, 0);
+    if (value !== 1)
+      fail($sformatf("CTRL after a core reset reads 0x%08h", value));
+    wait_core_ready("core reset alone");
+    drain("after core reset alone");
+    check_counters("after core reset alone");
+    check_status("after core reset alone");
+    check_credit_count(12, "after core reset alone");
+
+    // A long core reset, seen from the register side
+    reg_read(ADDRESS_DROP_COUNT, snapshot);
+    @(posedge clk_core);
+    #(DRIVE_NS);
+    rst_core_n = 0;
+    repeat (40) @(posedge clk_reg);
+    check_register(ADDRESS_STATUS, 0, 32'h0000_0100, "CORE_READY during a core reset");
+    check_register(ADDRESS_DROP_COUNT, snapshot, 32'hFFFF_FFFF, "DROP_COUNT during a core reset");
+    check_register(ADDRESS_CREDIT_INIT, 12, 32'hFFFF_FFFF, "CREDIT_INIT during a core reset");
+    @(posedge clk_core);
+    #(DRIVE_NS);
+    rst_core_n = 1;
+    count_from_reset();
+    wait_core_ready("long core reset");
+    stimulus.queue_steps(2);
+    drain("after long core reset");
+    check_counters("after long core reset");
+
+    // Register reset alone, mid-traffic, at the reset line length, blanker stalled
+    set_line_words(MAX_LINE_WORDS);
+    credit_delay_max = 0;
+    stimulus.queue_steps(2);
+    repeat (60) @(posedge clk_core);
+    blanker_stall = 1;
+    pulse_reg_reset(4);
+    reg_access(0, ADDRESS_CTRL, 0, value, 8, 1);
+    if (value !== 0)
+      fail($sformatf("CTRL in the first cycle after a register reset reads 0x%08h", value));
+    check_reset_values("after register reset");
+    expected_ctrl        = 0;
+    expected_line_words  = MAX_LINE_WORDS;
+    expected_credit_init = 16;
+    wait_crossing();
+
+    // Limit kept while words are out, intake stopped, accepted steps still leave
+    if (words_seen - credits_sampled != 12)
+      fail($sformatf("register reset: %0d words out with the blanker stalled, limit 12 kept",
+                     words_seen - credits_sampled));
+    steps_before = steps_checked;
+    beats_before = model.beats_taken;
+    stimulus.queue_steps(1);
+    blanker_stall = 0;
+    repeat (2000) @(posedge clk_core);
+    if (model.beats_taken != beats_before)
+      fail($sformatf("register reset: %0d beats taken with ENABLE reset to 0",
+                     model.beats_taken - beats_before));
+    if (rec_valid !== 1'b1 || rec_ready === 1'b1)
+      fail($sformatf("register reset: rec_valid %b rec_ready %b with ENABLE 0", rec_valid, rec_ready));
+    $display("register reset: %0d steps came out while intake was stopped", steps_checked - steps_before);
+    if (model.finished.size() != 0 || steps_checked == steps_before)
+      fail($sformatf("register reset: %0d accepted steps did not come out", model.finished.size()));
+    check_counters("after register reset");
+
+    // Idle with every credit home, the core takes the reset limit
+    credit_limit = 16;
+    check_credit_count(16, "after register reset, idle");
+    reg_write(ADDRESS_CTRL, 1);
+    expected_ctrl = 1;
+    drain("after register reset");
+    credit_delay_max = 6;
+
+    // Both resets together at their minimum lengths, mid-traffic
+    set_line_words(16);
+    stimulus.queue_steps(4);
+    repeat (120) @(posedge clk_core);
+    @(posedge clk_reg);
+    #(DRIVE_NS);
+    rst_reg_n  = 0;
+    rst_core_n = 0;
+    fork
+      begin
+        repeat (4) @(posedge clk_core);
+        #(DRIVE_NS);
+        rst_core_n = 1;
+      end
+      begin
+        repeat (4) @(posedge clk_reg);
+        #(DRIVE_NS);
+        rst_reg_n = 1;
+        reg_access(0, ADDRESS_LINE_WORDS, 0, value, 8, 1);
+        if (value !== MAX_LINE_WORDS)
+          fail($sformatf("LINE_WORDS right after both resets reads 0x%08h", value));
+      end
+    join
+    check_reset_values("after both resets");
+    credit_limit         = 16;
+    expected_credit_init = 16;
+    model.line_words     = MAX_LINE_WORDS;
+    model.sticky         = 0;
+    wait_core_ready("both resets");
+    rebase_counters(1);
+    set_line_words(16);
+    stimulus.queue_steps(2);
+    drain("after both resets");
+    check_credit_count(16, "after both resets");
+
+    // Core reset swept over the core cycles of a crossing transfer
+    for (offset = 0; offset < 90; offset++) begin
+      fork
+        reg_write(ADDRESS_LINE_WORDS, 16);
+        begin
+          @(posedge clk_reg);
+          repeat (offset) @(posedge clk_core);
+          #(DRIVE_NS);
+          rst_core_n = 0;
+          repeat (4) @(posedge clk_core);
+          #(DRIVE_NS);
+          rst_core_n = 1;
+        end
+      join
+      model.sticky = 0;
+      wait_core_ready("core reset sweep");
+      if (offset % 8 == 7) begin
+        stimulus.queue_simple_step();
+        drain($sformatf("core reset at offset %0d", offset));
+      end
+    end
+    rebase_counters(1);
+    check_credit_count(16, "after the core reset sweep");
+
+    // Register reset swept over one crossing transfer, the write held through it
+    for (offset = 0; offset < 10; offset++) begin
+      fork
+        begin
+          reg_access(1, ADDRESS_LINE_WORDS, 8, snapshot, ACK_PATIENCE);
+          write_ack_time = last_ack_time;
+        end
+        begin
+          @(posedge clk_reg);
+          repeat (offset) @(posedge clk_reg);
+          #(DRIVE_NS);
+          rst_reg_n = 0;
+          repeat (4) @(posedge clk_reg);
+          #(DRIVE_NS);
+          rst_reg_n    = 1;
+          release_time = $realtime;
+          reg_access(0, ADDRESS_LINE_WORDS, 0, value, 8, 1);
+        end
+      join
+
+      // A write acknowledged before the reset is lost to it, a held one lands after it
+      expected_words = (write_ack_time > release_time) ? 8 : MAX_LINE_WORDS;
+      if (write_ack_time > release_time + 5 * REG_HALF_NS * 2)
+        fail($sformatf("write held through a register reset served %0.1f ns after its end",
+                       write_ack_time - release_time));
+      if (value !== expected_words)
+        fail($sformatf("LINE_WORDS after a register reset at offset %0d reads %0d, expected %0d",
+                       offset, value, expected_words));
+      wait_crossing();
+      if (rec_ready === 1'b1)
+        fail("rec_ready high after a register reset");
+      expected_credit_init = 16;
+      set_line_words(8 + 4 * (offset % 3));
+      stimulus.queue_simple_step();
+      drain($sformatf("register reset at offset %0d", offset));
+    end
+    check_counters("resets");
+  endtask
+
+  // ==========================================================================
+  // Run: reference vectors of tests/cases
+  // ==========================================================================
+  logic [127:0]               vector_beats  [0:4095];
+  logic [BANDS*LANE_BITS-1:0] vector_words  [0:4095];
+  logic [31:0]                vector_config [0:16];
+
+  task automatic run_vectors();
+    string       names[4] = '{"directed", "random_weighted", "random_mixed", "full_stack"};
+    string                      path;
+    beat_t                      beat;
+    dnu_model                   reference;
+    step_model                  done;
+    logic [BANDS*LANE_BITS-1:0] predicted;
+    int                         word_index;
+    int                         differences;
+
+    start_design(16, 16, 0);
+    foreach (names[n]) begin
+      path = {"tests/cases/", names[n]};
+      $readmemh({path, "_config.hex"}, vector_config);
+      $readmemh({path, ".hex"}, vector_beats);
+      $readmemh({path, "_expected.hex"}, vector_words);
+      if (vector_config[1] != RESOLVERS || vector_config[2] > 4096 || vector_config[3] > 4096) begin
+        fail($sformatf("%s: vectors for %0d resolvers, %0d beats, %0d words", names[n],
+                       vector_config[1], vector_config[2], vector_config[3]));
+        continue;
+      end
+
+      // The bench model alone against the vectors
+      reference            = new();
+      reference.line_words = vector_config[0];
+      for (int i = 0; i < vector_config[2]; i++)
+        reference.take_beat(vector_beats[i], 0);
+      word_index = 0;
+      differences = 0;
+      while (reference.finished.size() > 0) begin
+        done = reference.finished.pop_front();
+        for (int w = 0; w < done.words; w++) begin
+          for (int b = 0; b < BANDS; b++)
+            for (int i = 0; i < RESOLVERS; i++)
+              predicted[b * LANE_BITS + i * PIXEL_BITS +: PIXEL_BITS] = done.lines[b].pixels[w * RESOLVERS + i];
+          if (word_index >= vector_config[3] || predicted !== vector_words[word_index])
+            differences++;
+          word_index++;
+        end
+      end
+      if (differences != 0 || word_index != vector_config[3])
+        fail($sformatf("%s: bench model gives %0d words, %0d of them differ from the %0d reference words",
+                       names[n], word_index, differences, vector_config[3]));
+
+      // Fresh steering state for each case
+      set_line_words(vector_config[0]);
+      core_reset_alone(4, names[n]);
+      for (int i = 0; i < vector_config[2]; i++) begin
+        beat.data = vector_beats[i];
+        beat.gap  = 0;
+        stimulus.push_beat(beat);
+      end
+      for (int i = 0; i < vector_config[3]; i++)
+        vector_expected.push_back(vector_words[i]);
+      drain(names[n]);
+      if (vector_expected.size() != 0)
+        fail($sformatf("%s: %0d words of the reference vectors never came out", names[n],
+                       vector_expected.size()));
+      vector_expected.delete();
+
+      // Counters of the bench model and of the design against the vectors
+      if (model.drop_count - base_model_drop != vector_config[13]
+          || model.close_count - base_model_close != vector_config[14]
+          || model.step_count - base_model_step != vector_config[15]
+          || model.sticky != vector_config[16][5:0])
+        fail($sformatf("%s: bench model counts %0d drops, %0d closes, %0d steps, status 0x%02h; vectors %0d, %0d, %0d, 0x%02h",
+                       names[n], model.drop_count - base_model_drop, model.close_count - base_model_close,
+                       model.step_count - base_model_step, model.sticky, vector_config[13],
+                       vector_config[14], vector_config[15], vector_config[16]));
+      check_counters(names[n]);
+      check_status(names[n]);
+      $display("vectors %s: %0d beats, %0d words compared", names[n], vector_config[2], vector_config[3]);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: scan shift
+  // ==========================================================================
+  task automatic run_shift();
+    real shift_from;
+
+    start_design(16, 16, 0);
+    stimulus.next_step = 60;
+    stimulus.queue_steps(2);
+    drain("before shift");
+
+    // Clocks stopped while the mode changes
+    @(posedge clk_core);
+    checks_on     = 0;
+    core_clock_on = 0;
+    reg_clock_on  = 0;
+    #20.0;
+    test_mode = 1;
+    #5.0;
+    scan_en   = 1;
+    #5.0;
+    shift_from     = $realtime;
+    scan_clocks_on = 1;
+    repeat (SHIFT_PERIODS) begin
+      #0.8;
+      scan_in = {$urandom, $urandom};
+      if (pix_valid !== 1'b0)
+        fail("pix_valid in shift");
+      if ($isunknown(rec_ready) || $isunknown(reg_ack) || $isunknown(pix_valid))
+        fail("control output unknown in shift");
+      #4.2;
+    end
+    scan_clocks_on = 0;
+    $display("FIGURE shift_from_ns %0.1f", shift_from);
+    $display("FIGURE shift_to_ns %0.1f", $realtime);
+    #20.0;
+    scan_en = 0;
+    #5.0;
+    test_mode = 0;
+    #5.0;
+
+    // Back to functional mode through both resets
+    core_clock_on = 1;
+    reg_clock_on  = 1;
+    start_design(16, 16, 0);
+    stimulus.next_step = 80;
+    stimulus.queue_steps(4);
+    drain("after shift");
+    check_counters("after shift");
+    check_status("after shift");
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  // Nothing left behind, then the verdict
+  task automatic finish_run();
+    check_register(ADDRESS_CTRL, expected_ctrl, 32'h0000_0001, "CTRL at the end");
+    check_register(ADDRESS_LINE_WORDS, expected_line_words, 32'hFFFF_FFFF, "LINE_WORDS at the end");
+    check_register(ADDRESS_CREDIT_INIT, expected_credit_init, 32'hFFFF_FFFF, "CREDIT_INIT at the end");
+    repeat (20) @(posedge clk_core);
+    if (model.finished.size() != 0 || out_word != 0)
+      fail($sformatf("%0d steps still expected at the end", model.finished.size()));
+    if (words_checked == 0)
+      fail("no pixel word checked");
+    $display("SUMMARY %s seed %0d: %0d steps and %0d words checked, %0d records and %0d beats taken, %0d drops, %0d closes, %0d pixel and %0d vector mismatches, %0d errors",
+             test_name, seed, steps_checked, words_checked, model.records_taken, model.beats_taken,
+             model.drop_count, model.close_count, pixel_mismatches, vector_mismatches, errors);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Runs, one initial block each so that each compiles on its own
+  initial begin
+    void'($urandom(seed));
+    #0.002;
+    if (!(test_name inside {"workload", "random", "directed", "errors", "credits", "resets", "vectors",
+                            "shift"})) begin
+      fail($sformatf("unknown run %s", test_name));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "workload") begin
+      watchdog_ns = 60000.0;
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "random") begin
+      watchdog_ns = 80000.0;
+      run_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "directed") begin
+      watchdog_ns = 80000.0;
+      run_directed();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "errors") begin
+      watchdog_ns = 60000.0;
+      run_errors();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "credits") begin
+      watchdog_ns = 60000.0;
+      run_credits();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "resets") begin
+      watchdog_ns = 120000.0;
+      run_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "vectors") begin
+      watchdog_ns = 60000.0;
+      run_vectors();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "shift") begin
+      watchdog_ns = 40000.0;
+      run_shift();
+      finish_run();
+    end
+  end
+
+endmodule
