@@ -16,6 +16,7 @@ RESULTS         := synth pnr-place equiv
 
 include tools/tools.mk
 include flow/flow.mk
+include checks/checks.mk
 
 # ------------------------------------------------------------------------------
 # Goals
