@@ -163,8 +163,8 @@ set_output_delay {*}$outside($register_clock) -min 0.0              $register_ou
 set phase_clocks        {clk_scan_a clk_scan_b clk_scan_c}
 set resolver_scan_in    {0 1 2 3 4}
 set resolver_scan_out   {0 1 2 3}
-set top_scan_in         {60 clk_scan_a 61 clk_scan_a 62 clk_scan_b 63 clk_scan_c}
-set top_scan_out        {60 clk_scan_a 61 clk_scan_b 62 clk_scan_b 63 clk_scan_c}
+set top_scan_in         {60 clk_scan_a 61 clk_scan_a 62 clk_scan_a 63 clk_scan_b}
+set top_scan_out        {60 clk_scan_a 61 clk_scan_a 62 clk_scan_b 63 clk_scan_c}
 set scan_budget         [expr {0.50 * $period($scan_clock)}]
 
 for {set bit 0} {$bit < 64} {incr bit} {

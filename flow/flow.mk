@@ -91,6 +91,38 @@ $(TOP)/4_place.odb: flow/tonalite_dnu/place.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/3_
                     $(BAND)/dnu_band_typical.lib $(BAND)/dnu_band_fast.lib
 	$(call run_stage,$(TOP),4_place,$<,INPUT=$(TOP)/3_pdn SDC=$(TOP_SDC) BAND_LIB=$(BAND)/dnu_band_slow.lib)
 
+# Scan chains by location after placement; the chain order is for the scan
+# simulation
+$(TOP)/5_stitch.odb: flow/tonalite_dnu/scan_stitch.tcl $(SETTINGS) $(TOP)/4_place.odb $(BAND_NETLIST)
+	$(call run_stage,$(TOP),5_stitch,$<,INPUT=$(TOP)/4_place BAND_NETLIST=$(BAND_NETLIST))
+
+# Clock trees, then setup repair at the slow corner and hold at the fast one
+$(TOP)/6_cts.odb: flow/tonalite_dnu/cts.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/5_stitch.odb $(BAND)/dnu_band_slow.lib \
+                  $(BAND)/dnu_band_fast.lib
+	$(call run_stage,$(TOP),6_cts,$<,INPUT=$(TOP)/5_stitch SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band)
+
+# Global route, then detailed route only with no overflow and timing nearly
+# met
+$(TOP)/7_route.odb: flow/tonalite_dnu/route.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/6_cts.odb
+	$(call run_stage,$(TOP),7_route,$<,INPUT=$(TOP)/6_cts SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band)
+
+# Flat timing of both levels from their final netlists and parasitics, in
+# every mode at both corners
+TOP_FINAL       ?= $(TOP)/final.v
+BAND_FINAL      ?= $(BAND)/final.v
+TOP_SPEF        ?= $(TOP)/final_CORNER.spef
+BAND_SPEF       ?= $(BAND)/final_CORNER.spef
+
+.PHONY: top-flat-timing
+top-flat-timing:
+	@failed=0; \
+	for mode in func capture shift; do \
+	  SIGNOFF_MODE=$$mode TOP_FINAL=$(TOP_FINAL) BAND_FINAL=$(BAND_FINAL) TOP_SPEF=$(TOP_SPEF) \
+	    BAND_SPEF=$(BAND_SPEF) $(PNR) -exit flow/flat_timing.tcl > $(TOP)/flat_$$mode.log 2>&1 || failed=1; \
+	  grep -h "^FLAT TIMING\|^flat " $(TOP)/flat_$$mode.log; \
+	done; \
+	exit $$failed
+
 # ------------------------------------------------------------------------------
 # Checks and picture
 # ------------------------------------------------------------------------------
@@ -106,6 +138,11 @@ pnr-picture: $(PNR_DIR)/tonalite_dnu_placed.png $(PNR_DIR)/dnu_band_placed.png
 $(PNR_DIR)/tonalite_dnu_placed.png: flow/picture.tcl $(TOP)/4_place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/4_place.def BLOCK_LEFS=$(BAND)/dnu_band.lef \
 	  IMAGE=$@ IMAGE_WIDTH=2400 $(OPENROAD) -no_init -exit $< > $(TOP)/picture.log 2>&1
+
+# The top after its clock trees, the last stage that it reaches today
+$(PNR_DIR)/tonalite_dnu_cts.png: flow/picture.tcl $(TOP)/6_cts.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/6_cts.def BLOCK_LEFS=$(BAND)/dnu_band.lef \
+	  IMAGE=$@ IMAGE_WIDTH=1600 $(OPENROAD) -no_init -exit $< > $(TOP)/picture_cts.log 2>&1
 
 $(PNR_DIR)/dnu_band_placed.png: flow/picture.tcl $(BAND)/4_place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(BAND)/4_place.def BLOCK_LEFS= \

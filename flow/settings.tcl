@@ -92,6 +92,7 @@ set top_south_strip     8.0
 set top_band_count      6
 set top_band_halo       1.0
 set top_core_margin     0.54
+set top_thread_count    4
 
 set top_north_layer     M5
 set top_south_layer     M5
@@ -107,6 +108,51 @@ set top_west_cells      {u_reg_file* u_reset_sync.u_* u_*clock_mux* u_register_*
 
 # Pins on the west edge.  rec_* go north and pix_* south.
 set top_west_pins       {reg_* clk_* rst_* test_mode scan_en scan_in* scan_out*}
+
+# ------------------------------------------------------------------------------
+# Scan, tonalite_dnu
+# ------------------------------------------------------------------------------
+
+# The top's own chains and their ports, in the order that the chains take
+set top_scan_chains     {60 61 62 63}
+
+# Shift phase by clock mux, as the RTL wires them: north strip a, south
+# strip b, west logic and register domain c
+set top_scan_phase_muxes {u_north_clock_mux.u_mux u_south_clock_mux.u_mux \
+                          u_west_clock_mux.u_mux u_register_clock_mux.u_mux}
+set top_scan_phases     {u_north_clock_mux.u_mux a u_south_clock_mux.u_mux b \
+                         u_west_clock_mux.u_mux c u_register_clock_mux.u_mux c}
+
+set top_scan_phase_limit 36.0
+set top_scan_balance    5.0
+set top_scan_column     5.0
+set top_lockup_cell     DLLx1_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Clock trees and repair, tonalite_dnu
+# ------------------------------------------------------------------------------
+
+# Clock wires are estimated on M5, whose resistance is under half the
+# platform's default for clocks
+set top_clock_wire_layer        M5
+set top_clock_root_cell         BUFx12f_ASAP7_75t_L
+set top_clock_cells             {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set top_clock_max_skew          30.0
+set top_clock_cluster_size      20
+set top_clock_cluster_diameter  40.0
+
+set top_repair_passes           10
+set top_hold_margin             10.0
+set top_hold_buffer_percent     20
+
+# ------------------------------------------------------------------------------
+# Routing, tonalite_dnu
+# ------------------------------------------------------------------------------
+
+# Global-route capacity kept back by layer, and the slack below which the
+# flow stops before detailed routing
+set top_layer_adjustments       {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+set top_route_slack_gate        10.0
 
 # ------------------------------------------------------------------------------
 # Taps
@@ -168,3 +214,51 @@ set place_density       0.68
 set place_seed          1
 set slew_margin         10
 set cap_margin          10
+
+# ------------------------------------------------------------------------------
+# Scan, dnu_band
+# ------------------------------------------------------------------------------
+
+# Shift domains by the clock mux that feeds them.  The chain table of the
+# partition's constraints says which chains hold which domain.
+set band_scan_chains        10
+set band_scan_resolver_mux  u_clock_mux_res.u_mux
+set band_scan_rest_mux      u_clock_mux_ctl.u_mux
+set band_scan_balance       5.0
+set band_scan_column        5.0
+set band_lockup_cell        DLLx1_ASAP7_75t_R
+set band_scan_port_buffer   BUFx2_ASAP7_75t_R
+set sync_first_stages       {*first_stage*}
+
+# ------------------------------------------------------------------------------
+# Clock trees and repair, dnu_band
+# ------------------------------------------------------------------------------
+
+# Clock wires are estimated on M5, whose resistance is under half the
+# platform's default for clocks
+set band_clock_wire_layer   M5
+set band_clock_root_cell    BUFx12f_ASAP7_75t_L
+set band_clock_cells        {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set band_clock_max_skew     30.0
+
+# Hold in the partition reads 4 to 6 ps better alone than in flat timing
+set band_setup_margin       5.0
+set band_hold_margin        6.0
+set band_hold_area_limit    7.0
+
+# ------------------------------------------------------------------------------
+# Routing and finishing, dnu_band
+# ------------------------------------------------------------------------------
+
+# Global-route capacity kept back by layer, and the slack below which the
+# flow stops before detailed routing
+set band_layer_adjustments  {}
+set band_route_slack_gate   -10.0
+set band_fill_cells         {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+
+# The fakeram macros have no layout and stand in the GDS as black boxes
+set band_gds_files          [list \
+                              $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+                              $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+                              $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set band_gds_allow_empty    {fakeram.*}

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] .. settings.tcl]
-set_thread_count $thread_count
+set_thread_count $top_thread_count
 
 # ------------------------------------------------------------------------------
 # Libraries and netlist
