@@ -6,6 +6,7 @@ module dnu_aligner
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic [BANDS-1:0]      rst_lane_n,
 
   // Lanes
   input  logic [BANDS-1:0]      out_word,
@@ -27,15 +28,24 @@ module dnu_aligner
   // ==========================================================================
   // Word announcements, two stages
   // ==========================================================================
+  // The stages next to each lane reset with that lane
   logic [BANDS-1:0] word_stage;
   logic [BANDS-1:0] word_arrive;
 
   always_ff @(posedge clk) begin
+    for (int b = 0; b < BANDS; b++) begin
+      if (!rst_lane_n[b]) begin
+        word_stage[b] <= 1'b0;
+      end else begin
+        word_stage[b] <= out_word[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      word_stage  <= '0;
       word_arrive <= '0;
     end else begin
-      word_stage  <= out_word;
       word_arrive <= word_stage;
     end
   end
@@ -137,15 +147,23 @@ module dnu_aligner
     if (!rst_n) begin
       pop_register <= 1'b0;
       pop_stage    <= '0;
-      out_pop      <= '0;
       valid_stage  <= '0;
       pix_valid    <= 1'b0;
     end else begin
       pop_register <= pop;
       pop_stage    <= {BANDS{pop_register}};
-      out_pop      <= pop_stage;
       valid_stage  <= {valid_stage[1:0], pop_register};
       pix_valid    <= valid_stage[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANDS; b++) begin
+      if (!rst_lane_n[b]) begin
+        out_pop[b] <= 1'b0;
+      end else begin
+        out_pop[b] <= pop_stage[b];
+      end
     end
   end
 

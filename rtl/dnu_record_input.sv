@@ -4,6 +4,7 @@
 module dnu_record_input (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          rst_intake_n,
   input  logic          scan_en,
   input  logic          intake_enable,
   input  logic          rec_valid,
@@ -24,7 +25,8 @@ module dnu_record_input (
   logic          input_valid;
   logic [127:0]  input_beat;
 
-  assign input_load = rec_valid & rec_ready;
+  // The synchronized reset closes the intake ahead of the reset tree
+  assign input_load = rec_valid & rec_ready & rst_intake_n;
 
   dnu_clock_gate u_input_gate (
     .clk         (clk),
@@ -38,7 +40,7 @@ module dnu_record_input (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !rst_intake_n) begin
       input_valid <= 1'b0;
     end else begin
       input_valid <= input_load;
@@ -61,19 +63,38 @@ module dnu_record_input (
   assign skid_push       = input_valid & ((skid_count != 2'd0) | !next_take);
   assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
 
+  // Each entry has a valid bit with a reset, so data left in an entry from
+  // before a reset is never taken for a beat
+  logic [1:0] entry_valid;
+
   for (genvar entry = 0; entry < 2; entry++) begin : g_skid
     logic          entry_clk;
+    logic          entry_push;
+    logic          entry_pop;
     logic [127:0]  beat;
+
+    assign entry_push = skid_push & (skid_write == 1'(entry));
+    assign entry_pop  = skid_pop & (skid_read == 1'(entry));
 
     dnu_clock_gate u_skid_gate (
       .clk         (clk),
-      .enable      (skid_push & (skid_write == 1'(entry))),
+      .enable      (entry_push),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
       beat <= input_beat;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_valid[entry] <= 1'b0;
+      end else if (entry_push) begin
+        entry_valid[entry] <= 1'b1;
+      end else if (entry_pop) begin
+        entry_valid[entry] <= 1'b0;
+      end
     end
   end
 
@@ -99,15 +120,20 @@ module dnu_record_input (
   // ==========================================================================
   // Next beat
   // ==========================================================================
-  assign next_valid = (skid_count != 2'd0) | input_valid;
+  // The beat is zero while nothing is valid, so that no unknown data from
+  // before the first beat reaches the decode and the partitions
+  logic skid_ready;
+
+  assign skid_ready = skid_read ? entry_valid[1] : entry_valid[0];
+  assign next_valid = skid_ready | input_valid;
 
   always_comb begin
-    if (skid_count == 2'd0) begin
+    if (skid_ready) begin
+      next_beat = skid_read ? g_skid[1].beat : g_skid[0].beat;
+    end else if (input_valid) begin
       next_beat = input_beat;
-    end else if (skid_read) begin
-      next_beat = g_skid[1].beat;
     end else begin
-      next_beat = g_skid[0].beat;
+      next_beat = '0;
     end
   end
 
@@ -116,8 +142,10 @@ module dnu_record_input (
   // ==========================================================================
   // Ready is registered, so a beat may arrive in the cycle after every cycle
   // with ready high; it is raised only while the skid buffer can take it.
+  // With rst_core_n low before clk_core edge 1, the synchronizer output is
+  // low after edge 2, and rec_ready is low after edge 3.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !rst_intake_n) begin
       rec_ready <= 1'b0;
     end else begin
       rec_ready <= intake_enable & ((3'(skid_count_next) + 3'(rec_ready)) <= 3'd1);

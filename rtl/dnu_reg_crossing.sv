@@ -178,10 +178,12 @@ module dnu_reg_crossing (
 
   // Working configuration
   //
-  // Loaded at the first transfer after a core reset, and later only from a
-  // transfer with ENABLE = 0 while the block is idle with every credit home,
-  // so that every lane of a step keeps one length and credit limit.
-  assign load = take & (!core_valid | (!transfer_enable & core_idle));
+  // Loaded at the first transfer after a core reset, and later from any
+  // transfer that arrives while the core's own ENABLE is still 0 and the
+  // block is idle with every credit home. The transfer that first carries
+  // ENABLE = 1 therefore brings the values written before it, and every lane
+  // of a step keeps one length and credit limit.
+  assign load = take & (!core_valid | (!core_enable & core_idle));
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin

@@ -1,5 +1,5 @@
 // ============================================================================
-// dnu_reset_sync.sv : reset synchronizers and the core reset pipeline
+// dnu_reset_sync.sv : reset synchronizers and the core reset tree
 // ============================================================================
 module dnu_reset_sync
   import dnu_pkg::*;
@@ -8,7 +8,10 @@ module dnu_reset_sync
   input  logic              clk_register,
   input  logic              rst_core_n,
   input  logic              rst_reg_n,
-  output logic              rst_top_n,
+  output logic              rst_intake_n,
+  output logic              rst_west_n,
+  output logic              rst_north_n,
+  output logic [BANDS-1:0]  rst_south_n,
   output logic [BANDS-1:0]  rst_band_n,
   output logic              rst_register_n
 );
@@ -30,14 +33,25 @@ module dnu_reset_sync
     .data_out (rst_register_n)
   );
 
+  // The record intake closes straight from the synchronizer, two stages
+  // ahead of the rest of the top
+  assign rst_intake_n = rst_core_sync_n;
+
   // ==========================================================================
-  // Core reset pipeline
+  // Core reset tree
   // ==========================================================================
-  // One stage for the top's own logic, one more to every partition, so that
-  // all six partitions leave reset in the same cycle
+  // A root stage in the west region, then one stage for each region of the
+  // top: the west region, the centre of the north strip and each lane of the
+  // south strip. Every partition takes one more stage from its lane, so all
+  // top logic leaves reset in one cycle and all six partitions in the next.
+  logic rst_root_n;
+
   always_ff @(posedge clk_core) begin
-    rst_top_n  <= rst_core_sync_n;
-    rst_band_n <= {BANDS{rst_top_n}};
+    rst_root_n  <= rst_core_sync_n;
+    rst_west_n  <= rst_root_n;
+    rst_north_n <= rst_root_n;
+    rst_south_n <= {BANDS{rst_root_n}};
+    rst_band_n  <= rst_south_n;
   end
 
 endmodule

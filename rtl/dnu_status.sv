@@ -6,6 +6,8 @@ module dnu_status
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic [BANDS-1:0]  rst_lane_n,
+  input  logic              rst_step_n,
 
   // Partition drop pulses
   input  logic [BANDS-1:0]  band_order_drop,
@@ -49,18 +51,66 @@ module dnu_status
   localparam int QUIET_CYCLES  = 16;
 
   // ==========================================================================
-  // Partition pulses, two stages along the south strip
+  // Partition pulses, four stages along the south strip
   // ==========================================================================
-  logic [3*BANDS-1:0] drop_stage;
-  logic [3*BANDS-1:0] drop_arrive;
+  // The first two stages of each lane reset with that lane, so that no reset
+  // or pulse crosses the die in one cycle
+  logic [BANDS-1:0][2:0]  lane_stage;
+  logic [BANDS-1:0][2:0]  lane_arrive;
+  logic [3*BANDS-1:0]     drop_stage;
+  logic [3*BANDS-1:0]     drop_arrive;
+
+  for (genvar band = 0; band < BANDS; band++) begin : g_lane_pulse
+    always_ff @(posedge clk) begin
+      if (!rst_lane_n[band]) begin
+        lane_stage[band]  <= '0;
+        lane_arrive[band] <= '0;
+      end else begin
+        lane_stage[band]  <= {band_overlap_drop[band], band_capacity_drop[band], band_order_drop[band]};
+        lane_arrive[band] <= lane_stage[band];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_stage  <= '0;
       drop_arrive <= '0;
     end else begin
-      drop_stage  <= {band_overlap_drop, band_capacity_drop, band_order_drop};
+      for (int b = 0; b < BANDS; b++) begin
+        drop_stage[b]           <= lane_arrive[b][0];
+        drop_stage[BANDS + b]   <= lane_arrive[b][1];
+        drop_stage[2*BANDS + b] <= lane_arrive[b][2];
+      end
       drop_arrive <= drop_stage;
+    end
+  end
+
+  // ==========================================================================
+  // Steering events, two stages from the north strip
+  // ==========================================================================
+  logic [1:0]  step_drops_stage;
+  logic [2:0]  closes_stage;
+  logic        step_go_stage;
+  logic [1:0]  step_drops_arrive;
+  logic [2:0]  closes_arrive;
+  logic        step_go_arrive;
+
+  always_ff @(posedge clk) begin
+    if (!rst_step_n) begin
+      step_drops_stage  <= '0;
+      closes_stage      <= '0;
+      step_go_stage     <= 1'b0;
+      step_drops_arrive <= '0;
+      closes_arrive     <= '0;
+      step_go_arrive    <= 1'b0;
+    end else begin
+      step_drops_stage  <= step_drops;
+      closes_stage      <= closes;
+      step_go_stage     <= step_go;
+      step_drops_arrive <= step_drops_stage;
+      closes_arrive     <= closes_stage;
+      step_go_arrive    <= step_go_stage;
     end
   end
 
@@ -87,15 +137,15 @@ module dnu_status
       step_increment  <= 1'b0;
       events          <= '0;
     end else begin
-      drop_increment                <= band_drop_sum + 5'(step_drops);
-      close_increment               <= closes;
-      step_increment                <= step_go;
+      drop_increment                <= band_drop_sum + 5'(step_drops_arrive);
+      close_increment               <= closes_arrive;
+      step_increment                <= step_go_arrive;
       events[CREDIT_ERROR]          <= credit_error;
       events[ORDER_DROP]            <= |drop_arrive[0 +: BANDS];
       events[CAPACITY_DROP]         <= |drop_arrive[BANDS +: BANDS];
       events[OVERLAP_DROP]          <= |drop_arrive[2*BANDS +: BANDS];
-      events[STEP_DROP]             <= step_drops != 2'd0;
-      events[LINE_CLOSED]           <= closes != 3'd0;
+      events[STEP_DROP]             <= step_drops_arrive != 2'd0;
+      events[LINE_CLOSED]           <= closes_arrive != 3'd0;
     end
   end
 

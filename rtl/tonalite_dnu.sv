@@ -93,7 +93,10 @@ module tonalite_dnu
   // ==========================================================================
   // Resets
   // ==========================================================================
-  logic              rst_top_n;
+  logic              rst_intake_n;
+  logic              rst_west_n;
+  logic              rst_north_n;
+  logic [BANDS-1:0]  rst_south_n;
   logic [BANDS-1:0]  rst_band_n;
   logic              rst_register_n;
 
@@ -102,7 +105,10 @@ module tonalite_dnu
     .clk_register   (clk_register),
     .rst_core_n     (rst_core_n),
     .rst_reg_n      (rst_reg_n),
-    .rst_top_n      (rst_top_n),
+    .rst_intake_n   (rst_intake_n),
+    .rst_west_n     (rst_west_n),
+    .rst_north_n    (rst_north_n),
+    .rst_south_n    (rst_south_n),
     .rst_band_n     (rst_band_n),
     .rst_register_n (rst_register_n)
   );
@@ -181,7 +187,7 @@ module tonalite_dnu
     .reg_credit_count    (reg_credit_count),
     .reg_core_ready      (reg_core_ready),
     .clk_core            (clk_west),
-    .rst_core_n          (rst_top_n),
+    .rst_core_n          (rst_west_n),
     .core_enable         (core_enable),
     .core_line_words     (core_line_words),
     .core_credit_init    (core_credit_init),
@@ -214,7 +220,8 @@ module tonalite_dnu
 
   dnu_record_input u_record_input (
     .clk           (clk_north),
-    .rst_n         (rst_top_n),
+    .rst_n         (rst_north_n),
+    .rst_intake_n  (rst_intake_n),
     .scan_en       (scan_en),
     .intake_enable (core_valid & core_enable),
     .rec_valid     (rec_valid),
@@ -227,7 +234,7 @@ module tonalite_dnu
 
   dnu_steering u_steering (
     .clk            (clk_north),
-    .rst_n          (rst_top_n),
+    .rst_n          (rst_north_n),
     .scan_en        (scan_en),
     .cfg_line_words (core_line_words),
     .next_valid     (next_valid),
@@ -257,7 +264,7 @@ module tonalite_dnu
 
   dnu_record_bus u_record_bus (
     .clk             (clk_north),
-    .rst_n           (rst_top_n),
+    .rst_n           (rst_north_n),
     .scan_en         (scan_en),
     .lane_valid      (lane_valid),
     .lane_record     (lane_record),
@@ -440,9 +447,11 @@ module tonalite_dnu
   logic credit_error;
   logic credits_home;
 
+  // The central pop logic resets with a middle lane
   dnu_aligner u_aligner (
     .clk          (clk_south),
-    .rst_n        (rst_top_n),
+    .rst_n        (rst_south_n[BANDS/2]),
+    .rst_lane_n   (rst_south_n),
     .out_word     (band_out_word),
     .out_pop      (band_out_pop),
     .pix_credit   (pix_credit),
@@ -458,7 +467,7 @@ module tonalite_dnu
   for (genvar band = 0; band < BANDS; band++) begin : g_lane
     dnu_lane_output u_lane_output (
       .clk      (clk_south),
-      .rst_n    (rst_top_n),
+      .rst_n    (rst_south_n[band]),
       .scan_en  (scan_en),
       .out_pop  (band_out_pop[band]),
       .out_data (band_out_data[band]),
@@ -471,7 +480,9 @@ module tonalite_dnu
   // ==========================================================================
   dnu_status u_status (
     .clk                (clk_west),
-    .rst_n              (rst_top_n),
+    .rst_n              (rst_west_n),
+    .rst_lane_n         (rst_south_n),
+    .rst_step_n         (rst_north_n),
     .band_order_drop    (band_order_drop),
     .band_capacity_drop (band_capacity_drop),
     .band_overlap_drop  (band_overlap_drop),

@@ -786,6 +786,10 @@ module tonalite_dnu_tb;
   // ==========================================================================
   int case_latency_worst = 0;
 
+  // A latency miss fails the run only at its end, so that the run still
+  // checks every word and prints its figures first
+  string latency_misses[$];
+
   task automatic expect_latency(input string name);
     int latency;
     if (step_latency.size() == 0 || !step_free[step_free.size() - 1]) begin
@@ -797,7 +801,13 @@ module tonalite_dnu_tb;
     if (latency > case_latency_worst)
       case_latency_worst = latency;
     if (latency > LATENCY_LIMIT)
-      fail($sformatf("%s: latency %0d cycles, limit %0d", name, latency, LATENCY_LIMIT));
+      latency_misses.push_back($sformatf("%s: latency %0d cycles, limit %0d", name, latency, LATENCY_LIMIT));
+  endtask
+
+  task automatic report_latency_misses();
+    foreach (latency_misses[i])
+      fail(latency_misses[i]);
+    latency_misses.delete();
   endtask
 
   task automatic latency_cases();
@@ -919,7 +929,8 @@ module tonalite_dnu_tb;
     worst = (worst_free_latency > case_latency_worst) ? worst_free_latency : case_latency_worst;
     $display("FIGURE line_latency_cycles %0d", worst);
     if (worst_free_latency > LATENCY_LIMIT)
-      fail($sformatf("workload: latency %0d cycles with the other buffer free", worst_free_latency));
+      latency_misses.push_back($sformatf("workload: latency %0d cycles with the other buffer free",
+                                         worst_free_latency));
     check_counters("workload");
     check_status("workload");
   endtask
@@ -1767,6 +1778,7 @@ module tonalite_dnu_tb;
       fail($sformatf("%0d steps still expected at the end", model.finished.size()));
     if (words_checked == 0)
       fail("no pixel word checked");
+    report_latency_misses();
     $display("SUMMARY %s seed %0d: %0d steps and %0d words checked, %0d records and %0d beats taken, %0d drops, %0d closes, %0d pixel and %0d vector mismatches, %0d errors",
              test_name, seed, steps_checked, words_checked, model.records_taken, model.beats_taken,
              model.drop_count, model.close_count, pixel_mismatches, vector_mismatches, errors);

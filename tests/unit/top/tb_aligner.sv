@@ -104,6 +104,7 @@ module tb_aligner;
   dnu_aligner u_aligner (
     .clk          (clk),
     .rst_n        (rst_n),
+    .rst_lane_n   ({BANDS{rst_n}}),
     .out_word     (out_word),
     .out_pop      (out_pop),
     .pix_credit   (pix_credit),

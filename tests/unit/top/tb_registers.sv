@@ -89,7 +89,7 @@ module tb_registers;
     .clk_register   (clk_reg),
     .rst_core_n     (rst_core_pin_n),
     .rst_reg_n      (rst_reg_pin_n),
-    .rst_top_n      (rst_top_n),
+    .rst_west_n     (rst_top_n),
     .rst_band_n     (rst_band_n),
     .rst_register_n (rst_register_n)
   );
@@ -156,6 +156,8 @@ module tb_registers;
   dnu_status u_status (
     .clk                (clk_core),
     .rst_n              (rst_top_n),
+    .rst_lane_n         ({BANDS{rst_top_n}}),
+    .rst_step_n         (rst_top_n),
     .band_order_drop    (band_order_drop),
     .band_capacity_drop ('0),
     .band_overlap_drop  ('0),
@@ -275,11 +277,11 @@ module tb_registers;
   // Every core copy and snapshot holds values that were written or driven
   always @(posedge clk_core) begin
     if (rst_top_n === 1'b1 && core_valid === 1'b1) begin
-      if (!(core_line_words inside {10'd512, 10'd1, 10'd170, 10'd341, 10'd511, 10'd300})) begin
+      if (!(core_line_words inside {10'd512, 10'd1, 10'd170, 10'd341, 10'd511, 10'd300, 10'd16})) begin
         $error("core copy of LINE_WORDS is %0d, never written", core_line_words);
         errors++;
       end
-      if (!(core_credit_init inside {8'd16, 8'h55, 8'hAA, 8'hFF, 8'h01})) begin
+      if (!(core_credit_init inside {8'd16, 8'h55, 8'hAA, 8'hFF, 8'h01, 8'd7})) begin
         $error("core copy of CREDIT_INIT is %h, never written", core_credit_init);
         errors++;
       end
@@ -287,14 +289,15 @@ module tb_registers;
   end
 
   // Working configuration: reset values in a core reset; afterwards a change
-  // only from a transfer with ENABLE = 0 after 16 idle cycles, or at the
-  // first transfer after the reset
+  // only while the core's ENABLE was 0 before the transfer, after 16 idle
+  // cycles, or at the first transfer after the reset
   logic [9:0] loaded_line_words;
   logic [7:0] loaded_credit_init;
   int         loads;
   logic [9:0] previous_line_words;
   logic [7:0] previous_credit_init;
   bit         previous_valid;
+  logic       previous_enable;
   int         core_reset_cycles;
   int         activity_age_before;
 
@@ -316,8 +319,8 @@ module tb_registers;
         loads++;
       end
       if (previous_valid && (core_line_words !== previous_line_words || core_credit_init !== previous_credit_init)) begin
-        if (core_enable !== 1'b0) begin
-          $error("working configuration changed to %0d, %h by a transfer with ENABLE = 1",
+        if (previous_enable !== 1'b0) begin
+          $error("working configuration changed to %0d, %h while the core had ENABLE = 1",
                  core_line_words, core_credit_init);
           errors++;
         end
@@ -340,6 +343,7 @@ module tb_registers;
     previous_line_words  = core_line_words;
     previous_credit_init = core_credit_init;
     previous_valid       = (rst_top_n === 1'b1) && (core_valid === 1'b1);
+    previous_enable      = core_enable;
   end
 
   // A snapshot is stable for two register periods when the register side
@@ -696,8 +700,10 @@ module tb_registers;
     block_building = 0;
     wait_load(10'(MAX_LINE_WORDS), 8'd16, "reset values once idle");
 
-    // Held while ENABLE is 1, loaded after it returns to 0
+    // Held while ENABLE is 1 in the core, loaded after it returns to 0
     write_register(16'h0004, 32'h1);
+    idle();
+    wait_core(10'(MAX_LINE_WORDS), 1'b1, "ENABLE reaches the core");
     write_register(16'h0008, 32'd341);
     write_register(16'h000C, 32'hFF);
     idle();
@@ -866,6 +872,25 @@ module tb_registers;
       check_loop("both resets in a transfer", offset);
     end
     idle();
+
+    // Start-up: the configuration and ENABLE are written while the core is
+    // in reset, so the first transfer after it carries the values from
+    // before the writes; the transfer that first carries ENABLE = 1 loads
+    // the written ones
+    write_register(16'h0004, 32'h0);
+    idle();
+    wait_core(10'd341, 1'b0, "before start-up");
+    @(negedge clk_core);
+    rst_core_pin_n = 1'b0;
+    wait_register(16'h0010, 32'h100, 32'h0, "CORE_READY falls before start-up");
+    write_register(16'h0008, 32'd16);
+    write_register(16'h000C, 32'd7);
+    write_register(16'h0004, 32'h1);
+    idle();
+    rst_core_pin_n = 1'b1;
+    wait_load(10'd16, 8'd7, "start-up configuration");
+    wait_core(10'd16, 1'b1, "start-up configuration");
+    hold_configuration(10'd16, 8'd7, 3, "start-up configuration");
 
     if (errors == 0) begin
       $display("PASS tb_registers (register clock %0.4f ns, core clock %0.4f ns)", reg_period, core_period);

@@ -43,6 +43,7 @@ module tb_steering;
   dnu_record_input u_input (
     .clk           (clk),
     .rst_n         (rst_n),
+    .rst_intake_n  (rst_n),
     .scan_en       (1'b0),
     .intake_enable (intake_enable),
     .rec_valid     (rec_valid),
