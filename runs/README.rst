@@ -67,6 +67,17 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - not run
      - 9,580 and 7,502 taps
      - `first_placement.rst`_
+   * - R3
+     - tonalite_dnu
+     - global route
+     - -283.8
+     - not recorded
+     - -104.9
+     - 0
+     - not run
+     - 36,247 components
+     - `top_clock_tree.rst`_
 
 .. _first_synthesis.rst: first_synthesis.rst
 .. _first_placement.rst: first_placement.rst
+.. _top_clock_tree.rst: top_clock_tree.rst
