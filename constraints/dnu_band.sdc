@@ -95,11 +95,12 @@ source /opt/signoff/sdc.tcl
 set function_inputs     [get_ports {rst_core_n in_valid in_record[*] cfg_line_words[*] step_go out_pop}]
 set function_outputs    [get_ports {in_credit step_building step_sweeping stat_* out_data[*] out_word}]
 
-# Scan chains 0 to 4 begin in the resolver domain, 5 to 9 in the rest; chains
-# 0 to 3 end in the resolver domain, and chain 4 crosses to the rest through a
-# lockup latch
-set resolver_scan_in    {0 1 2 3 4}
-set resolver_scan_out   {0 1 2 3}
+# Scan chains 0 to 3 begin in the resolver domain, 4 to 9 in the rest; chains
+# 0 to 2 end in the resolver domain, and chain 3 crosses to the rest through a
+# lockup latch.  The layout's stitch follows this table and fails where the
+# flop counts do not fit it.
+set resolver_scan_in    {0 1 2 3}
+set resolver_scan_out   {0 1 2}
 
 if {$sdc_mode in {func capture}} {
   set function_clock    clk_core

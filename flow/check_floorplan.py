@@ -302,7 +302,8 @@ def check_band(report, design, settings, macros):
         orient = by_role[role]["orient"]
         report.check(f"u_{role} orientation", facing.get(orient) == side, f"{orient}, pins face {facing.get(orient)}, wanted {side}")
     box = {role: box_of(component, macros) for role, component in by_role.items()}
-    flush = all(abs(box[role][3] - core[3]) < 0.001 for role in ("stk_a", "int_a", "stk_b"))
+    # Within one M4 track pitch, which keeps the SRAMs' pins on the tracks
+    flush = all(-0.001 < core[3] - box[role][3] < 0.048 for role in ("stk_a", "int_a", "stk_b"))
     report.check("SRAMs on the north edge", flush, "north edges at " + ", ".join(f"{box[role][3]:.3f}" for role in box))
     order = box["stk_a"][2] < box["int_a"][0] and abs(box["int_a"][0] - box["int_b"][0]) < 0.001 \
         and box["int_b"][3] <= box["int_a"][1] + 0.001 and box["int_a"][2] < box["stk_b"][0]

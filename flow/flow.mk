@@ -12,12 +12,15 @@ BAND_SDC        ?= constraints/dnu_band.sdc
 TOP_SDC         ?= constraints/tonalite_dnu.sdc
 PYTHON          ?= python3
 OPENROAD        ?= openroad
+KLAYOUT_PYTHON  ?= $(PYTHON_EXE)
 
 BAND            := $(PNR_DIR)/dnu_band
 TOP             := $(PNR_DIR)/tonalite_dnu
 SETTINGS        := flow/settings.tcl
 
 PLATFORM_LEF    := $(FLOW_HOME)/platforms/asap7/lef
+PLATFORM_TECH   := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+CELL_GDS        := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LEF_FILES       := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
                    $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
                    $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -40,7 +43,7 @@ define run_stage
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(1)/run_times.txt
 endef
 
-.PHONY: band-place band-abstract top-place pnr-place pnr-check pnr-picture
+.PHONY: band-place band-route band-views band-timing top-place pnr-place pnr-check pnr-picture
 
 pnr-place: band-place top-place
 
@@ -49,7 +52,9 @@ pnr-place: band-place top-place
 # ------------------------------------------------------------------------------
 
 band-place: $(BAND)/4_place.odb
-band-abstract: $(BAND)/dnu_band.lef $(BAND)/dnu_band_typical.lib $(BAND)/dnu_band_fast.lib
+band-route: $(BAND)/final.odb
+band-views: $(BAND)/final.gds $(BAND)/final.v $(BAND)/dnu_band.lef $(BAND)/dnu_band_slow.lib \
+            $(BAND)/dnu_band_typical.lib $(BAND)/dnu_band_fast.lib $(PNR_DIR)/dnu_band_routed.png
 
 $(BAND)/1_floorplan.odb: flow/dnu_band/floorplan.tcl $(SETTINGS) $(BAND_NETLIST)
 	$(call run_stage,$(BAND),1_floorplan,$<,NETLIST=$(BAND_NETLIST))
@@ -63,13 +68,60 @@ $(BAND)/3_pdn.odb: flow/dnu_band/pdn.tcl $(SETTINGS) $(BAND)/2_scan.odb
 $(BAND)/4_place.odb: flow/dnu_band/place.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/3_pdn.odb
 	$(call run_stage,$(BAND),4_place,$<,INPUT=$(BAND)/3_pdn SDC=$(BAND_SDC))
 
-# Taken from the placed partition until the routed one exists.  The slow
-# session also writes the LEF.
-$(BAND)/dnu_band.lef: flow/dnu_band/abstract.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/4_place.odb
-	$(call run_stage,$(BAND),dnu_band_slow,$<,INPUT=$(BAND)/4_place SDC=$(BAND_SDC) VIEW=$(BAND)/dnu_band CORNER=slow)
+# Chains by location, as the constraints' chain table assigns them; the chain
+# order is for the scan shift simulation
+$(BAND)/5_stitch.odb: flow/dnu_band/scan_stitch.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/4_place.odb
+	$(call run_stage,$(BAND),5_stitch,$<,INPUT=$(BAND)/4_place SDC=$(BAND_SDC) CHAINS=$(BAND)/scan_chains.tsv)
 
-$(BAND)/dnu_band_%.lib: flow/dnu_band/abstract.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/4_place.odb
-	$(call run_stage,$(BAND),dnu_band_$*,$<,INPUT=$(BAND)/4_place SDC=$(BAND_SDC) VIEW=$(BAND)/dnu_band CORNER=$*)
+$(BAND)/6_cts.odb: flow/dnu_band/cts.tcl flow/dnu_band/measure.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/5_stitch.odb
+	$(call run_stage,$(BAND),6_cts,$<,INPUT=$(BAND)/5_stitch SDC=$(BAND_SDC))
+
+$(BAND)/7_groute.odb: flow/dnu_band/global_route.tcl flow/dnu_band/measure.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/6_cts.odb
+	$(call run_stage,$(BAND),7_groute,$<,INPUT=$(BAND)/6_cts SDC=$(BAND_SDC))
+
+# Detailed route, antennas and fillers give the final database
+$(BAND)/final.odb: flow/dnu_band/route.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/7_groute.odb
+	$(call run_stage,$(BAND),final,$<,INPUT=$(BAND)/7_groute SDC=$(BAND_SDC))
+
+# Netlist, parasitics by corner and cell figures, then extracted timing of
+# each mode at both corners
+$(BAND)/final.v: flow/dnu_band/finish.tcl flow/dnu_band/measure.tcl $(SETTINGS) $(BAND)/final.odb
+	$(call run_stage,$(BAND),9_finish,$<,INPUT=$(BAND)/final)
+
+$(BAND)/final_slow.spef $(BAND)/final_typical.spef $(BAND)/final_fast.spef: $(BAND)/final.v
+
+BAND_MODES      := func capture shift
+
+band-timing: $(foreach mode,$(BAND_MODES),$(BAND)/10_timing_$(mode).log)
+
+$(BAND)/10_timing_%.log: flow/dnu_band/timing.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/final.v
+	$(call run_stage,$(BAND),10_timing_$*,$<,INPUT=$(BAND)/final SDC=$(BAND_SDC) MODE=$*)
+
+# The fakeram macros have no layout and stay black boxes in the GDS
+$(BAND)/final.gds: flow/gds_merge.py $(BAND)/final.odb
+	@start=$$(date +%s); \
+	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $(BAND)/final.def --tech $(PLATFORM_TECH) \
+	  $(addprefix --lef ,$(LEF_FILES)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeram.*' \
+	  --out $@ > $(BAND)/gds.log 2>&1 || { tail -20 $(BAND)/gds.log; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" >> $(BAND)/run_times.txt
+
+# Views for the top, each corner in a session of its own.  The slow session
+# also writes the LEF.
+$(BAND)/dnu_band.lef: flow/dnu_band/abstract.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/final.v
+	$(call run_stage,$(BAND),dnu_band_slow,$<,INPUT=$(BAND)/final SDC=$(BAND_SDC) VIEW=$(BAND)/dnu_band CORNER=slow)
+
+$(BAND)/dnu_band_slow.lib: $(BAND)/dnu_band.lef
+
+$(BAND)/dnu_band_typical.lib $(BAND)/dnu_band_fast.lib: $(BAND)/dnu_band_%.lib: flow/dnu_band/abstract.tcl \
+                    $(SETTINGS) $(BAND_SDC) $(BAND)/final.v
+	$(call run_stage,$(BAND),dnu_band_$*,$<,INPUT=$(BAND)/final SDC=$(BAND_SDC) VIEW=$(BAND)/dnu_band CORNER=$*)
+
+$(PNR_DIR)/dnu_band_routed.png: flow/picture.tcl $(BAND)/final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(BAND)/final.def BLOCK_LEFS= \
+	  IMAGE=$@ IMAGE_WIDTH=1200 $(OPENROAD) -no_init -exit $< > $(BAND)/picture_routed.log 2>&1
+
+# Equivalence takes the routed netlist
+BAND_LAST_NETLIST := $(BAND)/final.v
 
 # ------------------------------------------------------------------------------
 # Top

@@ -69,9 +69,15 @@ set band_repair_margin  0.10
 set band_sram_halo      2.0
 set band_sram_channel   20.0
 
+# int_a's lowest pin sits 0.06 um above its edge, too near an M4 obstruction
+# of int_b abutting below
+set band_sram_gap       0.2
+
 set band_pin_layer      M6
 set band_pin_pitch      0.64
 set band_pin_length     0.128
+set band_pin_inset      0.064
+set band_port_buffer    BUFx2_ASAP7_75t_R
 set band_signal_layers  M2-M6
 set band_clock_layers   M4-M6
 
@@ -227,7 +233,6 @@ set band_scan_rest_mux      u_clock_mux_ctl.u_mux
 set band_scan_balance       5.0
 set band_scan_column        5.0
 set band_lockup_cell        DLLx1_ASAP7_75t_R
-set band_scan_port_buffer   BUFx2_ASAP7_75t_R
 set sync_first_stages       {*first_stage*}
 
 # ------------------------------------------------------------------------------
@@ -239,7 +244,8 @@ set sync_first_stages       {*first_stage*}
 set band_clock_wire_layer   M5
 set band_clock_root_cell    BUFx12f_ASAP7_75t_L
 set band_clock_cells        {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set band_clock_max_skew     30.0
+set band_clock_sram_cell    BUFx8_ASAP7_75t_L
+set band_clock_max_skew     20.0
 
 # Hold in the partition reads 4 to 6 ps better alone than in flat timing
 set band_setup_margin       5.0
@@ -254,11 +260,5 @@ set band_hold_area_limit    7.0
 # flow stops before detailed routing
 set band_layer_adjustments  {}
 set band_route_slack_gate   -10.0
-set band_fill_cells         {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
-
-# The fakeram macros have no layout and stand in the GDS as black boxes
-set band_gds_files          [list \
-                              $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
-                              $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
-                              $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
-set band_gds_allow_empty    {fakeram.*}
+set band_fill_cells         {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L \
+                             FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

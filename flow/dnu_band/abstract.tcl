@@ -11,12 +11,13 @@ foreach lib [concat $corner_libs($corner) $sram_libs] {
   read_liberty $lib
 }
 read_db $::env(INPUT).odb
+read_spef $::env(INPUT)_$corner.spef
 
 # The view leaves out the driving cell, which would be counted into every arc
-set timing_view 1
+set ::timing_view      1
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $rc_file
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 # The partition owns M1 to M6 over its whole outline
 if {$corner eq "slow"} {

@@ -76,10 +76,35 @@ set bank_x     [expr {$core_lx + round(($core_ux - $core_lx - $bank_width) / 2 /
 set column_x   [expr {$bank_x + $sram_width + $band_sram_channel}]
 set stack_b_x  [expr {$column_x + $sram_width + $band_sram_channel}]
 
-# Flush with the core's north edge, so that no short row lies above them
-set stack_y      [expr {$core_uy - $stack_height}]
-set interval_a_y [expr {$core_uy - $interval_height}]
-set interval_b_y [expr {$core_uy - 2 * $interval_height}]
+# The router reaches the SRAMs' M4 pins only on M4 tracks, so each SRAM
+# goes down to the first height that puts its pins on them
+set tech        [[ord::get_db] getTech]
+set m4_grid     [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+set m4_origin   [lindex $m4_grid 0]
+set m4_pitch    [expr {[lindex $m4_grid 1] - [lindex $m4_grid 0]}]
+
+proc on_track {master y} {
+  global dbu m4_origin m4_pitch
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+          set lowest [expr {round($y * $dbu) + $centre - $m4_origin}]
+          set below  [expr {$lowest - $lowest % $m4_pitch}]
+          return [expr {($below - $centre + $m4_origin) / double($dbu)}]
+        }
+      }
+    }
+  }
+  error "[$master getName] has no M4 pin"
+}
+
+# Flush with the core's north edge, to within a track, so that no short row
+# lies above them
+set stack_y      [on_track $stack_master    [expr {$core_uy - $stack_height}]]
+set interval_a_y [on_track $interval_master [expr {$core_uy - $interval_height}]]
+set interval_b_y [on_track $interval_master [expr {$interval_a_y - $interval_height - $band_sram_gap}]]
 
 place_macro -macro_name $stack_a    -location [list $bank_x    $stack_y]      -orientation MY -exact
 place_macro -macro_name $interval_a -location [list $column_x  $interval_a_y] -orientation R0 -exact
@@ -113,13 +138,13 @@ foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]]
   }
 }
 
-# Pin shapes lie on the outermost M6 track, which the outline's height puts
-# against the die edge.  x is on the M7 tracks that the top comes down on.
-set tech       [[ord::get_db] getTech]
+# Pin shapes lie on the second M6 track from the die edge, which the outline's
+# height puts one pitch inside it.  On the outermost track the router's vias
+# to M5 reach past the edge.  x is on the M7 tracks that the top comes down on.
 set pin_height [expr {[[$tech findLayer $band_pin_layer] getWidth] / double($dbu)}]
 set pin_size   [list $band_pin_length $pin_height]
-set north_y    [expr {$band_die_height - $pin_height / 2}]
-set south_y    [expr {$pin_height / 2}]
+set north_y    [expr {$band_die_height - $band_pin_inset - $pin_height / 2}]
+set south_y    [expr {$band_pin_inset + $pin_height / 2}]
 
 set m7_tracks  [[$block findTrackGrid [$tech findLayer M7]] getGridX]
 set m7_origin  [expr {[lindex $m7_tracks 0] / double($dbu)}]

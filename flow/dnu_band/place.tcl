@@ -27,6 +27,29 @@ global_placement -timing_driven -virtual_cts -density $place_density -random_see
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
+# Inputs other than clocks that reach logic straight from the pin get a
+# buffer of their own, kept through later repairs, which would otherwise take
+# it out again
+foreach port [get_ports -quiet [all_inputs]] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq "" || [string match clk_* [get_full_name $port]]} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set bare  0
+  foreach pin $loads {
+    if {![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set name   [regsub -all {[^A-Za-z0-9]} [get_full_name $port] _]
+    set buffer [insert_buffer -net [get_full_name $net] -buffer_cell $band_port_buffer \
+                  -buffer_name ${name}_port_buffer -net_name ${name}_port_net]
+    set_dont_touch $buffer
+  }
+}
+
 detailed_placement
 improve_placement
 

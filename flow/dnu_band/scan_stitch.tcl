@@ -209,7 +209,7 @@ proc away_from_sync {order} {
 
 set resolver_clock [[[$block findInst $band_scan_resolver_mux] findITerm Y] getNet]
 set lockup_master  [$db findMaster $band_lockup_cell]
-set buffer_master  [$db findMaster $band_scan_port_buffer]
+set buffer_master  [$db findMaster $band_port_buffer]
 
 proc place_beside {inst other} {
   $inst setLocation [[$other getBBox] xMin] [[$other getBBox] yMin]
