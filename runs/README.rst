@@ -78,6 +78,18 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 36,247 components
      - `top_clock_tree.rst`_
 
+   * - R4
+     - dnu_band
+     - detailed route and GDS
+     - +14.4
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 47,009
+     - `band_route.rst`_
+
+.. _band_route.rst: band_route.rst
 .. _first_synthesis.rst: first_synthesis.rst
 .. _first_placement.rst: first_placement.rst
 .. _top_clock_tree.rst: top_clock_tree.rst
