@@ -3,6 +3,7 @@
   "files": [
     "rtl/dnu_pkg.sv",
     "rtl/dnu_clock_gate.sv",
+    "rtl/dnu_reset_seen.sv",
     "rtl/dnu_clock_mux.sv",
     "rtl/dnu_sram_256x64.sv",
     "rtl/dnu_sram_256x128.sv",

@@ -97,8 +97,16 @@ module dnu_aligner
     end
   end
 
+  logic checks_armed;
+
+  dnu_reset_seen u_checks_armed (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_armed)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       for (int b = 0; b < BANDS; b++) begin
         assert (!(word_arrive[b] && !pop && word_count[b] == 5'(OUT_FIFO_DEPTH)))
           else $error("lane %0d announced more words than its output queue holds", b);

@@ -462,8 +462,16 @@ module dnu_band
     $error("resolver pipeline too short for the early word pulse");
   end
 
+  logic checks_armed;
+
+  dnu_reset_seen u_checks_armed (
+    .clk   (clk_ctl),
+    .rst_n (rst_n),
+    .seen  (checks_armed)
+  );
+
   always_ff @(posedge clk_ctl) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(out_pop_q && !word_valid))
         else $error("pop of an empty output FIFO");
       assert (!(pixel_valid[0] && word_full))

@@ -130,8 +130,16 @@ module dnu_in_fifo
   end
 
   // Checks
+  logic checks_armed;
+
+  dnu_reset_seen u_checks_armed (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_armed)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(bypassed && !push))
         else $error("bypassed record without its registered copy");
     end

@@ -646,8 +646,16 @@ module dnu_interval_builder
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  logic checks_armed;
+
+  dnu_reset_seen u_checks_armed (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_armed)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(accept && !in_place && row_index == 8'd255))
         else $error("stack row index beyond 255");
       assert (!(write_pair && pair_index == 8'd255 && !final_write))

@@ -127,8 +127,16 @@ module dnu_interval_queue #(
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  logic checks_armed;
+
+  dnu_reset_seen u_checks_armed (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_armed)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (COUNT_BITS'(pop) <= count)
         else $error("interval queue popped beyond its contents");
       assert (kept + push_length <= COUNT_BITS'(DEPTH))

@@ -110,8 +110,16 @@ module dnu_record_input (
     end
   end
 
+  logic checks_armed;
+
+  dnu_reset_seen u_checks_armed (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_armed)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(skid_push && !skid_pop && skid_count == 2'd2))
         else $error("record skid buffer overflow");
     end

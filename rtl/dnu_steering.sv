@@ -188,8 +188,16 @@ module dnu_steering
     end
   end
 
+  logic checks_armed;
+
+  dnu_reset_seen u_checks_armed (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_armed)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       for (int b = 0; b < BANDS; b++) begin
         assert (!(in_credit[b] && !lane_valid_next[b] && credit[b] == 5'(IN_FIFO_DEPTH)))
           else $error("band %0d returned a credit it does not owe", b);

@@ -739,8 +739,16 @@ module dnu_sweep
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  logic checks_armed;
+
+  dnu_reset_seen u_checks_armed (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_armed)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(start && !last_read))
         else $error("sweep started before the last read of its step");
       assert (!(row_read && int_re && read_index == 8'd0))

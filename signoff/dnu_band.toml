@@ -2,11 +2,15 @@
 # dnu_band.toml : sign-off configuration of the band partition
 # ==============================================================================
 
-include        = "signoff/dnu_band.limits.toml"
+include        = ["signoff/dnu_band.limits.toml", "signoff/workload_$power_run.toml"]
 design         = "designs/dnu_band.json"
 
 # The two shift phases of a partition keep a fixed offset of 1.667 ns
 related_clocks = [["clk_scan_res", "clk_scan_ctl"]]
+
+# Peak workload for power and IR: func, or shift with -D power_run=shift
+[vars]
+power_run = "func"
 
 # ------------------------------------------------------------------------------
 # Files
@@ -107,3 +111,14 @@ reason = "scan flops and chains are added in layout; the RTL ties the scan outpu
 what   = "latch"
 names  = ["*lockup*"]
 reason = "lockup latches hold the last bit of a chain that passes to the later shift phase"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["in_record[0]", "in_record[1]", "in_record[2]", "in_record[3]", "in_record[4]", "in_record[5]",
+          "in_record[6]", "in_record[7]", "in_record[8]", "in_record[9]", "in_record[10]", "in_record[11]",
+          "in_record[12]", "in_record[13]", "in_record[14]", "in_record[15]"]
+reason = "the record's line field, which the top has already decoded into band and step"

@@ -297,7 +297,8 @@ module tonalite_dnu_tb;
       pix_credit <= 1'($urandom);
       return;
     end
-    if (pix_credit === 1'b1)
+    // A credit that meets the core reset is lost with the words it answers
+    if (pix_credit === 1'b1 && rst_core_n)
       credits_sampled++;
     pix_credit <= 0;
     if (!rst_core_n)

@@ -7,7 +7,7 @@ build=${UNIT_BUILD:-$root/build/unit_band}/band
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_band -Mdir "$build/vl" \
-  "$root/rtl/dnu_pkg.sv" "$root/rtl/dnu_clock_gate.sv" "$root/rtl/dnu_clock_mux.sv" \
+  "$root/rtl/dnu_pkg.sv" "$root/rtl/dnu_clock_gate.sv" "$root/rtl/dnu_reset_seen.sv" "$root/rtl/dnu_clock_mux.sv" \
   "$root/rtl/dnu_sram_256x64.sv" "$root/rtl/dnu_sram_256x128.sv" \
   "$root/rtl/dnu_in_fifo.sv" "$root/rtl/dnu_out_fifo.sv" "$root/rtl/dnu_sweep.sv" "$root/rtl/dnu_present_copy.sv" \
   "$root/rtl/dnu_interval_queue.sv" "$root/rtl/dnu_interval_builder.sv" \

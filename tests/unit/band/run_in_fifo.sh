@@ -7,6 +7,6 @@ build=${UNIT_BUILD:-$root/build/unit_band}/in_fifo
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_in_fifo -Mdir "$build/vl" \
-  "$root/rtl/dnu_pkg.sv" "$root/rtl/dnu_clock_gate.sv" "$root/rtl/dnu_in_fifo.sv" \
+  "$root/rtl/dnu_pkg.sv" "$root/rtl/dnu_clock_gate.sv" "$root/rtl/dnu_reset_seen.sv" "$root/rtl/dnu_in_fifo.sv" \
   "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$here/tb_in_fifo.sv" > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 "$build/vl/Vtb_in_fifo" +verilator+error+limit+40 "$@"
