@@ -6,6 +6,7 @@ module dnu_aligner
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [BANDS-1:0]      rst_lane_n,
 
   // Lanes
@@ -100,9 +101,10 @@ module dnu_aligner
   logic checks_armed;
 
   dnu_reset_seen u_checks_armed (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .seen  (checks_armed)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .seen    (checks_armed)
   );
 
   always_ff @(posedge clk) begin

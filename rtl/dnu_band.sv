@@ -465,9 +465,10 @@ module dnu_band
   logic checks_armed;
 
   dnu_reset_seen u_checks_armed (
-    .clk   (clk_ctl),
-    .rst_n (rst_n),
-    .seen  (checks_armed)
+    .clk     (clk_ctl),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .seen    (checks_armed)
   );
 
   always_ff @(posedge clk_ctl) begin

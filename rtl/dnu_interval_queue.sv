@@ -130,9 +130,10 @@ module dnu_interval_queue #(
   logic checks_armed;
 
   dnu_reset_seen u_checks_armed (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .seen  (checks_armed)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .seen    (checks_armed)
   );
 
   always_ff @(posedge clk) begin

@@ -451,6 +451,7 @@ module tonalite_dnu
   dnu_aligner u_aligner (
     .clk          (clk_south),
     .rst_n        (rst_south_n[BANDS/2]),
+    .scan_en      (scan_en),
     .rst_lane_n   (rst_south_n),
     .out_word     (band_out_word),
     .out_pop      (band_out_pop),

@@ -104,6 +104,7 @@ module tb_aligner;
   dnu_aligner u_aligner (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .rst_lane_n   ({BANDS{rst_n}}),
     .out_word     (out_word),
     .out_pop      (out_pop),
