@@ -60,7 +60,9 @@ while ``rec_ready`` is low is not taken, and its records are not seen.
 ``pix_valid`` marks a cycle in which ``pix_data`` holds one output word. Lane k,
 bits 10N(k+1)-1 to 10Nk, is band k, and pixel i of a lane is at bits 10i+9 to 10i
 of it. Words of a step leave in order, LINE_WORDS of them per step, and steps
-leave in the order in which they complete.
+leave in the order in which they complete. ``pix_valid`` is held low in shift
+(``test_mode`` and ``scan_en`` both 1), because the chains then load the
+output registers with scan data.
 
 The block holds a credit count. It is loaded with ``CREDIT_INIT``, which is also
 its limit, whenever the core loads its working configuration (Tonalite-DNU

@@ -446,6 +446,7 @@ module tonalite_dnu
   logic aligner_busy;
   logic credit_error;
   logic credits_home;
+  logic word_valid;
 
   // The central pop logic resets with a middle lane
   dnu_aligner u_aligner (
@@ -456,7 +457,7 @@ module tonalite_dnu
     .out_word     (band_out_word),
     .out_pop      (band_out_pop),
     .pix_credit   (pix_credit),
-    .pix_valid    (pix_valid),
+    .pix_valid    (word_valid),
     .credit_load  (core_config_load),
     .credit_init  (core_credit_init),
     .credit_count (core_credit_count),
@@ -464,6 +465,9 @@ module tonalite_dnu
     .credits_home (credits_home),
     .busy         (aligner_busy)
   );
+
+  // Shifting scan data would raise pix_valid at random, so the port is held low
+  assign pix_valid = word_valid & !shift_select;
 
   for (genvar band = 0; band < BANDS; band++) begin : g_lane
     dnu_lane_output u_lane_output (
