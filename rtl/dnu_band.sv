@@ -181,52 +181,6 @@ module dnu_band
   );
 
   // --------------------------------------------------------------------------
-  // Copies of interval word 0, the third interval's start and row 0
-  // --------------------------------------------------------------------------
-  // The sweep presents a step's first word from these in the cycle after the
-  // swap. The builder's next line writes no earlier than the cycle after
-  // that, so they hold long enough.
-  logic [63:0]  first_pair;
-  logic [15:0]  third_start;
-  logic [127:0] first_row;
-  logic         first_pair_clk;
-  logic         third_start_clk;
-  logic         first_row_clk;
-
-  dnu_clock_gate u_first_pair_gate (
-    .clk         (clk_ctl),
-    .enable      (build_int_we && build_int_addr == 8'd0),
-    .test_enable (scan_en),
-    .gated_clk   (first_pair_clk)
-  );
-
-  dnu_clock_gate u_third_start_gate (
-    .clk         (clk_ctl),
-    .enable      (build_int_we && build_int_addr == 8'd1),
-    .test_enable (scan_en),
-    .gated_clk   (third_start_clk)
-  );
-
-  dnu_clock_gate u_first_row_gate (
-    .clk         (clk_ctl),
-    .enable      (build_row_we && build_row_addr == 8'd0),
-    .test_enable (scan_en),
-    .gated_clk   (first_row_clk)
-  );
-
-  always_ff @(posedge first_pair_clk) begin
-    first_pair <= build_int_wdata;
-  end
-
-  always_ff @(posedge third_start_clk) begin
-    third_start <= build_int_wdata[15:0];
-  end
-
-  always_ff @(posedge first_row_clk) begin
-    first_row <= build_row_wdata;
-  end
-
-  // --------------------------------------------------------------------------
   // Step control: pending steps and the buffer swap
   // --------------------------------------------------------------------------
   logic [PENDING_BITS-1:0] pending_steps;
@@ -316,28 +270,36 @@ module dnu_band
   // Sweep
   // --------------------------------------------------------------------------
   logic     room;
+  logic     step_ready;
   present_t present;
 
+  assign step_ready = pending_steps != '0;
+
   dnu_sweep u_sweep (
-    .clk         (clk_ctl),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .start       (swap),
-    .count       (build_count),
-    .line_words  (build_line_words),
-    .last_read   (sweep_last_read),
-    .active      (sweep_active),
-    .int_re      (sweep_int_re),
-    .int_addr    (sweep_int_addr),
-    .int_rdata   (sweep_int_rdata),
-    .row_re      (sweep_row_re),
-    .row_addr    (sweep_row_addr),
-    .row_rdata   (sweep_row_rdata),
-    .first_pair  (first_pair),
-    .third_start (third_start),
-    .first_row   (first_row),
-    .room        (room),
-    .present     (present)
+    .clk             (clk_ctl),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .start           (swap),
+    .count           (build_count),
+    .line_words      (build_line_words),
+    .last_read       (sweep_last_read),
+    .active          (sweep_active),
+    .int_re          (sweep_int_re),
+    .int_addr        (sweep_int_addr),
+    .int_rdata       (sweep_int_rdata),
+    .row_re          (sweep_row_re),
+    .row_addr        (sweep_row_addr),
+    .row_rdata       (sweep_row_rdata),
+    .step_ready      (step_ready),
+    .line_done       (build_done),
+    .build_int_we    (build_int_we),
+    .build_int_addr  (build_int_addr),
+    .build_int_wdata (build_int_wdata),
+    .build_row_we    (build_row_we),
+    .build_row_addr  (build_row_addr),
+    .build_row_wdata (build_row_wdata),
+    .room            (room),
+    .present         (present)
   );
 
   // --------------------------------------------------------------------------

@@ -69,9 +69,8 @@ module tb_band;
   // Steps: one line of this band each
   // --------------------------------------------------------------------------
   // Latency is measured from an idle partition, and held to the limit where
-  // the first word meets at most two intervals on row 0
+  // the first word meets at most nine intervals on row 0
   localparam int MEASURE_NONE  = 0;
-  localparam int MEASURE_ONLY  = 1;
   localparam int MEASURE_LIMIT = 2;
   localparam int LATENCY_LIMIT = 19;
 
@@ -368,7 +367,7 @@ module tb_band;
     for (int k = 0; k < 8; k++) begin
       shapes.push_back(make_shape(16 * k + 1, 1500 + 37 * k, 100 * k + 50, 2, 1));
     end
-    add_step("latency_eight_ends", shapes, 16, 200, MEASURE_ONLY);
+    add_step("latency_eight_ends", shapes, 16, 200, MEASURE_LIMIT);
 
     // Sustained words per cycle over steps back to back
     for (int s = 0; s < 4; s++) begin

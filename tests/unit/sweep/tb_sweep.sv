@@ -26,9 +26,14 @@ module tb_sweep;
   logic [127:0] row_rdata;
   logic         room;
   present_t     present;
-  logic [63:0]  first_pair;
-  logic [15:0]  third_start;
-  logic [127:0] first_row;
+  logic         step_ready;
+  logic         line_done;
+  logic         build_int_we;
+  logic [7:0]   build_int_addr;
+  logic [63:0]  build_int_wdata;
+  logic         build_row_we;
+  logic [7:0]   build_row_addr;
+  logic [127:0] build_row_wdata;
 
   always #0.5 clk = !clk;
 
@@ -47,12 +52,19 @@ module tb_sweep;
     .row_re      (row_re),
     .row_addr    (row_addr),
     .row_rdata   (row_rdata),
-    .first_pair  (first_pair),
-    .third_start (third_start),
-    .first_row   (first_row),
+    .step_ready      (step_ready),
+    .line_done       (line_done),
+    .build_int_we    (build_int_we),
+    .build_int_addr  (build_int_addr),
+    .build_int_wdata (build_int_wdata),
+    .build_row_we    (build_row_we),
+    .build_row_addr  (build_row_addr),
+    .build_row_wdata (build_row_wdata),
     .room        (room),
     .present     (present)
   );
+
+  localparam int FAST_INTERVALS = 9;
 
   // --------------------------------------------------------------------------
   // Two memory banks, read data one cycle after the read and unknown otherwise
@@ -83,17 +95,51 @@ module tb_sweep;
     end
   end
 
-  // Copies of word 0 and row 0 as the partition keeps them, valid in the
-  // cycle after the start and unknown otherwise
-  logic start_seen;
+  // --------------------------------------------------------------------------
+  // Builder writes: the next table, a word and a row a cycle, done with the
+  // final word and held until the cycle after the start, as the builder does
+  // --------------------------------------------------------------------------
+  bit written;
 
-  always @(posedge clk) begin
-    start_seen <= start;
-  end
-
-  assign first_pair  = start_seen ? int_memory[read_bank][0] : 'x;
-  assign third_start = start_seen ? int_memory[read_bank][1][15:0] : 'x;
-  assign first_row   = start_seen ? row_memory[read_bank][0] : 'x;
+  // Called on a falling edge, two cycles after the start of the step before.
+  // The count changes with the final write, as the builder's does.
+  task automatic write_table(int bank, int intervals, int rows, int ready_delay);
+    int words;
+    int cycles;
+    words  = (intervals + 1) / 2;
+    cycles = words > rows ? words : rows;
+    if (ready_delay >= cycles) begin
+      cycles = ready_delay + 1;
+    end
+    @(negedge clk);
+    line_done = 1'b0;
+    written   = 1'b0;
+    @(negedge clk);
+    for (int c = 0; c < cycles; c++) begin
+      build_int_we    = c < words;
+      build_int_addr  = c < words ? 8'(c) : 'x;
+      build_int_wdata = c < words ? int_memory[bank][c] : 'x;
+      build_row_we    = c < rows;
+      build_row_addr  = c < rows ? 8'(c) : 'x;
+      build_row_wdata = c < rows ? row_memory[bank][c] : 'x;
+      if (c == 0 && u_sweep.fast_busy) begin
+        expected[$].start_word_early = 0;
+      end
+      if (c == words - 1) begin
+        line_done               = 1'b1;
+        written                 = 1'b1;
+        count                   = 10'(intervals);
+        expected[$].final_write = cycle;
+      end
+      if (c == ready_delay) begin
+        step_ready        = 1'b1;
+        expected[$].ready = cycle;
+      end
+      @(negedge clk);
+    end
+    build_int_we = 1'b0;
+    build_row_we = 1'b0;
+  endtask
 
   // --------------------------------------------------------------------------
   // Steps
@@ -105,6 +151,8 @@ module tb_sweep;
     int     force_new_row;
     int     back_to_back;
     int     start_word_early;
+    int     final_write;
+    int     ready;
   } step_t;
 
   step_t steps[$];
@@ -118,6 +166,9 @@ module tb_sweep;
     cycle <= cycle + 1;
     if (errors > 30) begin
       $fatal(1, "too many errors");
+    end
+    if (cycle > 400000) begin
+      $fatal(1, "time-out with %0d steps outstanding", expected.size());
     end
   end
 
@@ -145,21 +196,30 @@ module tb_sweep;
     table_words[bank] = (intervals.size() + 1) / 2;
     table_rows[bank]  = rows.size();
 
-    // Word 0 meets at most two intervals, both on row 0
-    table_start_early[bank] = intervals.size() == 1 || intervals[1].start >= WORD_UNITS
-                              || (intervals[1].row == 0
-                                  && (intervals.size() == 2 || intervals[2].start >= WORD_UNITS));
+    // Word 0 meets at most nine intervals, all on row 0
+    table_start_early[bank] = 1;
+    foreach (intervals[k]) begin
+      if (intervals[k].start < WORD_UNITS && (k >= FAST_INTERVALS || intervals[k].row != 0)) begin
+        table_start_early[bank] = 0;
+      end
+    end
     return intervals.size();
   endfunction
 
   // --------------------------------------------------------------------------
   // Checker: per-pixel coverage and entries rebuilt from the bundles
   // --------------------------------------------------------------------------
-  localparam int START_DELAY = 2;
+  // Word 0 of an idle step that meets at most nine intervals on row 0 follows
+  // the later of its deciding write, its step and the step before by at most
+  // two cycles.
+  localparam int EARLY_DELAY    = 2;
 
   int            start_cycles[$];
   int            early_starts;
+  int            early_before_start;
+  int            early_delay_worst;
   int            late_start_worst;
+  int            previous_step_end;
 
   always @(posedge clk) begin
     if (rst_n && start) begin
@@ -207,17 +267,31 @@ module tb_sweep;
           word_cycles = 0;
           if (word_index == 0) begin
             int delay;
+            int anchor;
             step_first_cycle    = cycle;
             step_present_cycles = 0;
-            delay               = cycle - start_cycles.pop_front();
+            delay               = start_cycles.size() > step_count_done ? cycle - start_cycles[step_count_done] : -1;
+            anchor              = expected[0].final_write + 1;
+            if (expected[0].ready > anchor) begin
+              anchor = expected[0].ready;
+            end
+            if (previous_step_end > anchor) begin
+              anchor = previous_step_end;
+            end
             if (!expected[0].back_to_back && random_room == 0) begin
-              if (expected[0].start_word_early && delay != START_DELAY) begin
-                $error("step %s: word 0 presented %0d cycles after the start, expected %0d",
-                       expected[0].name, delay, START_DELAY);
+              if (expected[0].start_word_early && cycle - anchor > EARLY_DELAY - 1) begin
+                $error("step %s: word 0 presented %0d cycles after its write, step and the step before",
+                       expected[0].name, cycle - anchor + 1);
                 errors++;
               end
               if (expected[0].start_word_early) begin
                 early_starts++;
+                if (delay < 0) begin
+                  early_before_start++;
+                end
+                if (cycle - anchor + 1 > early_delay_worst) begin
+                  early_delay_worst = cycle - anchor + 1;
+                end
               end else if (delay > late_start_worst) begin
                 late_start_worst = delay;
               end
@@ -329,6 +403,7 @@ module tb_sweep;
               end
             end
             expected.pop_front();
+            previous_step_end = cycle;
             word_index = 0;
             step_count_done++;
           end
@@ -383,6 +458,20 @@ module tb_sweep;
       shapes.push_back(make_shape(3 + 6 * k, 3 + 6 * k + 4 + (k % 3), 10 + 40 * k, k % 4, k % 2));
     end
     add_step("many_in_one_word", shapes, 3, 0, 0);
+
+    // Nine intervals in word 0 on row 0, decided before the final write
+    shapes.delete();
+    for (int k = 0; k < 8; k++) begin
+      shapes.push_back(make_shape(16 * k + 3, 1900 - 20 * k, 120 + 50 * k, 1, 1));
+    end
+    add_step("nine_in_first_word", shapes, 16, 0, 0);
+
+    // Ten intervals in word 0, one more than the copies serve
+    shapes.delete();
+    for (int k = 0; k < 8; k++) begin
+      shapes.push_back(make_shape(12 * k + 3, k == 7 ? 100 : 1900 - 20 * k, 120 + 50 * k, 1, 1));
+    end
+    add_step("ten_in_first_word", shapes, 16, 0, 0);
 
     // Full stacks, two slots change at one position
     shapes.delete();
@@ -460,7 +549,15 @@ module tb_sweep;
     worst_cycles_per_word = 0.0;
     random_room           = 0;
     early_starts          = 0;
+    early_before_start    = 0;
+    early_delay_worst     = 0;
     late_start_worst      = 0;
+    previous_step_end     = 0;
+    step_ready            = 1'b0;
+    line_done             = 1'b0;
+    written               = 1'b0;
+    build_int_we          = 1'b0;
+    build_row_we          = 1'b0;
     read_bank             = 0;
     rst_n                 = 1'b0;
     start                 = 1'b0;
@@ -473,35 +570,57 @@ module tb_sweep;
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
 
-    // Steps start as soon as the sweep allows, random room for the last ten
-    bank      = 0;
-    intervals = load_bank(bank, steps[0]);
+    // The builder writes each table while the step before is swept, and the
+    // step completes at a random point of the writes or after them. Steps start
+    // as soon as the sweep allows, random room for the last ten.
     foreach (steps[k]) begin
-      int next_intervals;
+      int intervals;
+      int ready_delay;
+      if (k == 0) begin
+        bank = 0;
+      end else begin
+        while (!last_read || !written || !step_ready) begin
+          @(negedge clk);
+        end
+        if (!steps[k - 1].back_to_back) begin
+          while (active) begin
+            @(negedge clk);
+          end
+        end
+        start      = 1'b1;
+        line_words = 10'(steps[k - 1].line_words);
+        start_bank = bank;
+        @(negedge clk);
+        start      = 1'b0;
+        step_ready = 1'b0;
+        bank       = 1 - bank;
+      end
       if (k == steps.size() - 10) begin
         random_room = 1;
       end
-      while (!last_read) begin
+      intervals                 = load_bank(bank, steps[k]);
+      steps[k].start_word_early = table_start_early[bank];
+      steps[k].final_write      = 0;
+      steps[k].ready            = 0;
+      expected.push_back(steps[k]);
+      ready_delay = steps[k].back_to_back || (k + 1 < steps.size() && steps[k + 1].back_to_back)
+                    ? 0 : $urandom_range(0, (intervals + 1) / 2 + 4);
+      write_table(bank, intervals, table_rows[bank], ready_delay);
+    end
+    while (!last_read || !written || !step_ready) begin
+      @(negedge clk);
+    end
+    if (!steps[$].back_to_back) begin
+      while (active) begin
         @(negedge clk);
       end
-      if (!steps[k].back_to_back) begin
-        while (active) begin
-          @(negedge clk);
-        end
-      end
-      steps[k].start_word_early = table_start_early[bank];
-      expected.push_back(steps[k]);
-      start      = 1'b1;
-      count      = 10'(intervals);
-      line_words = 10'(steps[k].line_words);
-      start_bank = bank;
-      @(negedge clk);
-      start = 1'b0;
-      if (k + 1 < steps.size()) begin
-        bank      = 1 - bank;
-        intervals = load_bank(bank, steps[k + 1]);
-      end
     end
+    start      = 1'b1;
+    line_words = 10'(steps[$].line_words);
+    start_bank = bank;
+    @(negedge clk);
+    start      = 1'b0;
+    step_ready = 1'b0;
 
     fork
       begin
@@ -519,8 +638,8 @@ module tb_sweep;
 
     $display("steps %0d  words %0d  errors %0d", step_count_done, words_checked, errors);
     $display("FIGURE worst_throughput_cycles_per_word %5.3f", worst_cycles_per_word);
-    $display("FIGURE start_to_word0_cycles %0d (%0d idle steps whose word 0 meets two intervals on row 0)",
-             START_DELAY, early_starts);
+    $display("FIGURE word0_from_copies_cycles %0d (worst of %0d idle steps whose word 0 meets nine intervals on row 0, %0d of them ahead of their start)",
+             early_delay_worst, early_starts, early_before_start);
     $display("FIGURE start_to_word0_cycles_other %0d (worst of the other idle steps)", late_start_worst);
     if (early_starts == 0) begin
       $error("no step started early");
