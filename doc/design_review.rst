@@ -186,10 +186,14 @@ following table gives the cases that failed on it.
        [16,32), [48,64) and [80,96) give that word seven intervals and four
        cycles, so the step takes 25 cycles or more.
      - high
-     - The bound is stated for first words that meet at most two compatible
-       intervals on row 0. Each further group adds a cycle. This is a deviation
-       from the requirement for such first words, and it stays listed.
-     - Latency cases of the bench; the README lists the deviation.
+     - The sweep presents a lane's first word from copies of the builder's first
+       writes, a pair of intervals a cycle, as soon as the step is complete and
+       the word's intervals are written, also during the flush. The bound holds
+       for first words of at most nine intervals on row 0 that are written early
+       enough (specification, section 6.2). Other first words are a deviation
+       from the requirement, and it stays listed.
+     - Latency cases of the bench (eight pending ends, nine intervals in the
+       first word); sweep and partition unit benches.
    * - RR-2
      - Seven shapes over the whole line and short shapes every four pixels open a
        new row for every interval, so each word needs two row reads and the lane

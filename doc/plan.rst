@@ -241,6 +241,18 @@ The sweep raises ``last_read`` when it has read everything of its step. The
 partition then swaps the buffers, and the sweep reads the next step while it still
 presents the last words of the previous one, so the swap costs no cycle.
 
+For latency, the sweep also keeps copies of the first five interval words and of
+row 0, taken from the builder's writes as they happen. When the previous step has
+been presented in full and the line's step is complete, the sweep presents word 0
+from these copies, one pair of intervals a cycle, as soon as every interval of
+that word is written and on row 0 and the first interval beyond it is written
+too. This serves a first word of up to nine intervals and may happen while the
+builder still flushes the line, because a written interval never changes and
+row 0 gains entries only in slots that no written interval uses. Captures are
+held off while the copies are presented, and a line whose early writes were held
+off is swept by the pipe alone. After the swap the pipe presents word 0 again,
+and that presentation is dropped.
+
 5.4 Pixel resolver
 ------------------
 
@@ -258,7 +270,9 @@ A partition swaps its buffers when its builder has written the whole line, a
 ``step_go`` is pending, and its sweep has made the last read of the previous step.
 The first swap after reset needs no previous sweep. Pending ``step_go`` pulses are
 counted, one used per swap, because a short step can complete while the previous
-one is still waiting.
+one is still waiting. A pending pulse while the sweep is idle also lets the sweep
+present word 0 of the line in the build buffer from its copies (section 5.3),
+ahead of the swap.
 
 5.6 Top
 -------
@@ -306,11 +320,14 @@ the testbench, with every stack full in weighted mode, measures the figure.
 
 Latency counts from the clock edge that takes the beat completing a step to the
 first cycle of that step's first output word, with the other buffer free and
-credits available. It must be at most 24 cycles. The budget is given in the
-following table, for a step whose first word meets at most two compatible
-intervals on row 0 in every lane. Each further group of intervals in a lane's
-first word adds a cycle, and so does a second row, so the bound holds for such
-first words only.
+credits available. It must be at most 24 cycles. Each lane presents its first word
+from the sweep's copies (section 5.3) in the cycle after the later of two events:
+the copy of the write that holds the first interval beyond word 0, and the
+partition's count of the completed step. The word then takes one cycle for each
+pair of its intervals. The following table gives the budget for the bench case
+with eight ends pending at the last record. There, word 0 meets nine intervals on
+row 0, and the second write after the last record's split decision holds the
+first interval beyond it.
 
 ===============================================  =======
 Stage                                            Cycles
@@ -321,16 +338,45 @@ Steering, first record bus stage                 1
 Second record bus stage                          1
 Partition input register                         1
 Split decision                                   1
-Second record of the same band in the last beat  1
-Flush writes, eleven intervals, one pair a cycle 6
-Swap                                             1
-Interval word 0 and row 0 read                   1
+Interval writes up to the first one beyond
+word 0 (two here)                                2
+Copy register                                    1
+Word 0 from the copies, a pair of intervals a
+cycle (five here)                                5
 Fan-out register                                 1
 Resolvers                                        6
 Output queue                                     1
 Lane output register                             1
-Total                                            24
+Total                                            23
 ===============================================  =======
+
+In general, let a be the cycles from the completing beat to the arrival of the
+band's last record at the partition (4 in the table, 5 for a second record of the
+band in the last beat), k the cycles from the last record's split decision to the
+write that holds the first interval beyond word 0, and g the number of interval
+pairs of word 0. The latency is then a + 12 + k + g cycles. If an earlier write
+decides word 0, the partition's count of the completed step sets the start, and
+the latency is a + 11 + g. The bound of 24 cycles therefore holds for a first
+word of at most nine intervals on row 0 with k + g at most 8, or at most 7 with a
+second record in the last beat. The worst flush writes eleven intervals in six
+writes (k = 6), so a first word decided only by the line's final write meets the
+bound with at most two intervals. A first word with more than nine intervals or
+with an interval off row 0 is left to the sweep pipe, which presents word 0 five
+cycles after the swap and one interval a cycle, so such a step can exceed 24
+cycles.
+
+The following table gives the latency cases of the top-level testbench, from a
+Verilator run of runs ``workload`` and ``directed``. In the one-record and empty
+cases the steering still works through the step's earlier beats, so a is 6.
+
+==========================================  ===  ===  ===  =======
+Case                                        a    k    g    Cycles
+==========================================  ===  ===  ===  =======
+Two records of one band in the last beat    5    --   2    18
+Eight pending ends                          4    2    5    23
+One-record lines                            6    3    1    22
+Empty lines                                 6    2    1    21
+==========================================  ===  ===  ===  =======
 
 The band and step decode has a register of its own, because the line's residue
 modulo 6 and the step compare do not fit behind the 40% input delay of the record
