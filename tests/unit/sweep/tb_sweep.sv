@@ -102,7 +102,8 @@ module tb_sweep;
   bit written;
 
   // Called on a falling edge, two cycles after the start of the step before.
-  // The count changes with the final write, as the builder's does.
+  // The count changes with the final write, as the builder's does. A negative
+  // ready delay completes the step that many cycles ahead of the first write.
   task automatic write_table(int bank, int intervals, int rows, int ready_delay);
     int words;
     int cycles;
@@ -115,6 +116,13 @@ module tb_sweep;
     line_done = 1'b0;
     written   = 1'b0;
     @(negedge clk);
+    for (int c = ready_delay; c < 0; c++) begin
+      if (c == ready_delay) begin
+        step_ready        = 1'b1;
+        expected[$].ready = cycle;
+      end
+      @(negedge clk);
+    end
     for (int c = 0; c < cycles; c++) begin
       build_int_we    = c < words;
       build_int_addr  = c < words ? 8'(c) : 'x;
@@ -151,6 +159,7 @@ module tb_sweep;
     int     force_new_row;
     int     back_to_back;
     int     start_word_early;
+    int     late_writes;
     int     final_write;
     int     ready;
   } step_t;
@@ -512,6 +521,15 @@ module tb_sweep;
       end
       add_step($sformatf("throughput_swap_%0d", k), shapes, 128, 0, k > 0);
     end
+
+    // The step completes long before its first write, when the sweep is idle
+    // and still holds the copies of the step before, which are stale by then
+    shapes.delete();
+    shapes.push_back(make_shape(30, 5000, 321, 2, 1));
+    shapes.push_back(make_shape(60, 90, 654, 3, 0));
+    add_step("late_writes", shapes, 48, 0, 0);
+    steps[$].late_writes = 1;
+
     for (int k = 0; k < 3; k++) begin
       random_shapes(shapes, 64 * WORD_UNITS, 60, 300, 900, 70);
       add_step($sformatf("back_to_back_%0d", k), shapes, 64, 0, k > 0);
@@ -603,8 +621,13 @@ module tb_sweep;
       steps[k].final_write      = 0;
       steps[k].ready            = 0;
       expected.push_back(steps[k]);
-      ready_delay = steps[k].back_to_back || (k + 1 < steps.size() && steps[k + 1].back_to_back)
-                    ? 0 : $urandom_range(0, (intervals + 1) / 2 + 4);
+      if (steps[k].late_writes) begin
+        ready_delay = -(steps[k - 1].line_words + 40);
+      end else if (steps[k].back_to_back || (k + 1 < steps.size() && steps[k + 1].back_to_back)) begin
+        ready_delay = 0;
+      end else begin
+        ready_delay = $urandom_range(0, (intervals + 1) / 2 + 4);
+      end
       write_table(bank, intervals, table_rows[bank], ready_delay);
     end
     while (!last_read || !written || !step_ready) begin
