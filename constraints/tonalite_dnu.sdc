@@ -189,6 +189,22 @@ for {set bit 0} {$bit < 64} {incr bit} {
   set_output_delay {*}$outside($out_clock) -min 0.0          $scan_output
 }
 
+# In func and capture scan_en is 0, so every scan flop takes its D input and
+# the chains carry no data: scan_in reaches only scan inputs that are not
+# selected, and scan_out shows a chain's last flop, which the tester reads
+# only in shift.  The delays above stay for the port budgets.
+if {$sdc_mode in {func capture}} {
+  set_false_path -from [get_ports {scan_in[*]}]
+  set_false_path -to   [get_ports {scan_out[*]}]
+}
+
+# For the same reason no shift path between scan flops is live in func and
+# capture: with scan_en at 0 every scan flop's SI input is deselected, so
+# the paths that end there, lockup latches included, are timed in shift only
+if {$sdc_mode in {func capture}} {
+  set_false_path -to [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] -filter "name == SI"]
+}
+
 # ------------------------------------------------------------------------------
 # Asynchronous inputs
 # ------------------------------------------------------------------------------

@@ -148,15 +148,53 @@ $(TOP)/4_place.odb: flow/tonalite_dnu/place.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/3_
 $(TOP)/5_stitch.odb: flow/tonalite_dnu/scan_stitch.tcl $(SETTINGS) $(TOP)/4_place.odb $(BAND_NETLIST)
 	$(call run_stage,$(TOP),5_stitch,$<,INPUT=$(TOP)/4_place BAND_NETLIST=$(BAND_NETLIST))
 
-# Clock trees, then setup repair at the slow corner and hold at the fast one
-$(TOP)/6_cts.odb: flow/tonalite_dnu/cts.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/5_stitch.odb $(BAND)/dnu_band_slow.lib \
-                  $(BAND)/dnu_band_fast.lib
+# Trunks, leaf trees and their balance, then repair in every mode at both
+# corners
+TOP_SCENES      := flow/tonalite_dnu/scenes.tcl
+BAND_VIEWS      := $(BAND)/dnu_band.lef $(BAND)/dnu_band_slow.lib $(BAND)/dnu_band_fast.lib
+
+$(TOP)/6_cts.odb: flow/tonalite_dnu/cts.tcl $(TOP_SCENES) $(SETTINGS) $(TOP_SDC) $(TOP)/5_stitch.odb $(BAND_VIEWS)
 	$(call run_stage,$(TOP),6_cts,$<,INPUT=$(TOP)/5_stitch SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band)
 
-# Global route, then detailed route only with no overflow and timing nearly
-# met
-$(TOP)/7_route.odb: flow/tonalite_dnu/route.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/6_cts.odb
-	$(call run_stage,$(TOP),7_route,$<,INPUT=$(TOP)/6_cts SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band)
+# Global route and repair on its wires; the stage fails, after writing its
+# database, unless timing is nearly met
+$(TOP)/7_groute.odb: flow/tonalite_dnu/global_route.tcl $(TOP_SCENES) $(SETTINGS) $(TOP_SDC) $(TOP)/6_cts.odb
+	$(call run_stage,$(TOP),7_groute,$<,INPUT=$(TOP)/6_cts SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band)
+
+# Detailed route, antennas and fillers give the final database
+$(TOP)/final.odb: flow/tonalite_dnu/route.tcl $(TOP_SCENES) $(SETTINGS) $(TOP_SDC) $(TOP)/7_groute.odb
+	$(call run_stage,$(TOP),final,$<,INPUT=$(TOP)/7_groute SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band)
+
+$(TOP)/final.def: $(TOP)/final.odb
+
+# Netlist and parasitics by corner, then extracted timing in every mode
+$(TOP)/final.v: flow/tonalite_dnu/finish.tcl $(TOP_SCENES) $(SETTINGS) $(TOP)/final.odb
+	$(call run_stage,$(TOP),9_finish,$<,INPUT=$(TOP)/final BAND_VIEW=$(BAND)/dnu_band)
+
+$(TOP)/final_slow.spef $(TOP)/final_typical.spef $(TOP)/final_fast.spef: $(TOP)/final.v
+
+$(TOP)/10_timing.log: flow/tonalite_dnu/timing.tcl $(TOP_SCENES) $(SETTINGS) $(TOP_SDC) $(TOP)/final.v
+	$(call run_stage,$(TOP),10_timing,$<,INPUT=$(TOP)/final SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band)
+
+# The partitions' own GDS goes in for their cells; their fakeram macros stay
+# black boxes
+$(TOP)/final.gds: flow/gds_merge.py $(TOP)/final.odb $(BAND)/final.gds $(BAND)/dnu_band.lef
+	@start=$$(date +%s); \
+	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $(TOP)/final.def --tech $(PLATFORM_TECH) \
+	  $(addprefix --lef ,$(LEF_FILES) $(BAND)/dnu_band.lef) $(addprefix --gds ,$(CELL_GDS) $(BAND)/final.gds) \
+	  --allow-empty 'fakeram.*' --out $@ > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" >> $(TOP)/run_times.txt
+
+.PHONY: top-route top-views top-timing
+
+top-route: $(TOP)/final.odb
+top-timing: $(TOP)/10_timing.log
+top-views: $(TOP)/final.gds $(TOP)/final.v $(TOP)/final_slow.spef $(TOP)/final_fast.spef \
+           $(PNR_DIR)/tonalite_dnu_routed.png
+
+$(PNR_DIR)/tonalite_dnu_routed.png: flow/picture.tcl $(TOP)/final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final.def BLOCK_LEFS=$(BAND)/dnu_band.lef \
+	  IMAGE=$@ IMAGE_WIDTH=1600 $(OPENROAD) -no_init -exit $< > $(TOP)/picture_routed.log 2>&1
 
 # Flat timing of both levels from their final netlists and parasitics, in
 # every mode at both corners

@@ -98,7 +98,7 @@ set top_south_strip     8.0
 set top_band_count      6
 set top_band_halo       1.0
 set top_core_margin     0.54
-set top_thread_count    4
+set top_thread_count    8
 
 set top_north_layer     M5
 set top_south_layer     M5
@@ -146,6 +146,19 @@ set top_clock_cells             {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_AS
 set top_clock_max_skew          30.0
 set top_clock_cluster_size      20
 set top_clock_cluster_diameter  40.0
+
+# Trunks: a repeater chain along the strip from each clock source, a tap
+# buffer at each partition's clock pin column, and delay cells ahead of the
+# taps that bring every register and every partition's internal registers to
+# one latency.  Sinks in the west region stay on the source.
+set top_trunk_sources           {clk_core clk_scan_a clk_scan_b clk_scan_c u_north_clock_mux.u_mux \
+                                 u_south_clock_mux.u_mux u_west_clock_mux.u_mux u_register_clock_mux.u_mux}
+set top_local_sources           {clk_reg u_register_capture_mux.u_mux}
+set top_trunk_cell              BUFx12f_ASAP7_75t_L
+set top_tap_cell                BUFx12f_ASAP7_75t_L
+set top_delay_cell              BUFx2_ASAP7_75t_R
+set top_trunk_spacing           70.0
+set top_balance_rounds          4
 
 set top_repair_passes           10
 set top_hold_margin             10.0

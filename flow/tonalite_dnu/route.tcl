@@ -1,66 +1,58 @@
 # ==============================================================================
-# route.tcl : top global route, gate, then detailed route
+# route.tcl : top detailed route, antennas and filler cells
 # ==============================================================================
 
 source [file join [file dirname [info script]] .. settings.tcl]
+source [file join [file dirname [info script]] scenes.tcl]
 set_thread_count $top_thread_count
 
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib [concat $corner_libs($corner) $sram_libs $::env(BAND_VIEW)_$corner.lib] {
-    read_liberty -corner $corner $lib
-  }
-}
+read_corner_libraries $::env(BAND_VIEW)
 read_db $::env(INPUT).odb
-set ::clock_tree_built 1
-set ::mode func
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 source $rc_file
-set_layer_rc -layer M8 -resistance $m8_resistance
-set_layer_rc -layer M9 -resistance $m9_resistance
-set_dont_use $dont_use_cells
-
-# ------------------------------------------------------------------------------
-# Global route
-# ------------------------------------------------------------------------------
-
-# Signals up to M7; M8 and M9 carry only supply
+read_mode_constraints $::env(SDC)
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
-foreach {layer adjustment} $top_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $::env(OUTPUT).congestion.rpt
-
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $::env(OUTPUT).paths.rpt
-
-# ------------------------------------------------------------------------------
-# Gate
-# ------------------------------------------------------------------------------
-
-# The global route stops with an error while overflow is left.  Detailed
-# routing is worth its run time only with setup and hold within a few
-# picoseconds.
-set setup_slack [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
-set hold_slack  [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
-puts [format "global route: no overflow, setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
-write_db  $::env(OUTPUT)_global.odb
-write_def $::env(OUTPUT)_global.def
-if {$setup_slack < -$top_route_slack_gate || $hold_slack < -$top_route_slack_gate} {
-  error "not routed in detail: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
-}
+read_guides $::env(INPUT).guide
 
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
 
-detailed_route -output_drc $::env(OUTPUT).drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
-check_antennas -report_file $::env(OUTPUT).antenna.rpt
+set bottom_layer [lindex [split $top_signal_layers -] 0]
+set top_layer    [lindex [split $top_signal_layers -] 1]
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $::env(OUTPUT).drc.rpt -verbose 1
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+set antenna_violations [check_antennas -report_file $::env(OUTPUT).antenna.rpt]
+puts "antenna violations: $antenna_violations"
+
+# ------------------------------------------------------------------------------
+# Filler cells
+# ------------------------------------------------------------------------------
+
+# Fillers carry only the supply rails, so they go in after routing
+filler_placement $band_fill_cells
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Checks and save
+# ------------------------------------------------------------------------------
+
+# The final database is written before any extraction, which would drop the
+# router's patches
+detailed_route -check_only -output_drc $::env(OUTPUT).check.rpt
+set report [open $::env(OUTPUT).check.rpt]
+set router_violations [regexp -all -line {^violation type} [read $report]]
+close $report
+puts "router violations: $router_violations"
+check_wiring
 
 write_db  $::env(OUTPUT).odb
 write_def $::env(OUTPUT).def
+if {$router_violations > 0} {
+  error "$router_violations router violations, listed in $::env(OUTPUT).check.rpt"
+}
