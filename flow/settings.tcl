@@ -172,6 +172,8 @@ set top_hold_buffer_percent     20
 # flow stops before detailed routing
 set top_layer_adjustments       {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 set top_route_slack_gate        10.0
+set top_reroute_rounds          3
+set top_reroute_margin          0.1
 
 # ------------------------------------------------------------------------------
 # Taps

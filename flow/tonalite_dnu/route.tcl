@@ -22,6 +22,38 @@ set top_layer    [lindex [split $top_signal_layers -] 1]
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $::env(OUTPUT).drc.rpt -verbose 1
 
+# A short on M7 where a partition pin's via meets a wire passing over the
+# partition can outlast the router's rounds.  A short-lived obstruction over
+# each such spot makes the router move the passing wire; the pin's own wire
+# stays, and the obstruction goes before the checks below.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set tech  [[ord::get_db] getTech]
+set drc_report $::env(OUTPUT).drc.rpt
+for {set round 1} {$round <= $top_reroute_rounds} {incr round} {
+  set report [open $drc_report]
+  set text   [read $report]
+  close $report
+  set boxes  [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\) on Layer (\S+)} $text]
+  if {[llength $boxes] == 0} {
+    break
+  }
+  set obstructions {}
+  foreach {match x0 y0 x1 y1 layer} $boxes {
+    lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {round(($x0 - $top_reroute_margin) * $dbu)}] [expr {round(($y0 - $top_reroute_margin) * $dbu)}] \
+      [expr {round(($x1 + $top_reroute_margin) * $dbu)}] [expr {round(($y1 + $top_reroute_margin) * $dbu)}]]
+  }
+  puts "round $round: [llength $obstructions] obstructions"
+  set drc_report $::env(OUTPUT).drc_$round.rpt
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $drc_report -verbose 1
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  detailed_route -check_only -output_drc $drc_report
+}
+
 # ------------------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------------------
