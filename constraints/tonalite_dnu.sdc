@@ -157,12 +157,12 @@ set_output_delay {*}$outside($register_clock) -max $register_budget $register_ou
 set_output_delay {*}$outside($register_clock) -min 0.0              $register_outputs
 
 # Scan data.  In shift each chain is timed against the phase of its first and
-# last flop.  Partition chains 0 to 4 begin in the resolver domain and 0 to 3
+# last flop.  Partition chains 0 to 3 begin in the resolver domain and 0 to 2
 # end there, as in the partition's constraints; band k has its resolver domain
 # on phase k mod 3 and the rest on phase (k + 1) mod 3.
 set phase_clocks        {clk_scan_a clk_scan_b clk_scan_c}
-set resolver_scan_in    {0 1 2 3 4}
-set resolver_scan_out   {0 1 2 3}
+set resolver_scan_in    {0 1 2 3}
+set resolver_scan_out   {0 1 2}
 set top_scan_in         {60 clk_scan_a 61 clk_scan_a 62 clk_scan_a 63 clk_scan_b}
 set top_scan_out        {60 clk_scan_a 61 clk_scan_a 62 clk_scan_b 63 clk_scan_c}
 set scan_budget         [expr {0.50 * $period($scan_clock)}]

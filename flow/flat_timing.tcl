@@ -50,7 +50,7 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # ------------------------------------------------------------------------------
 
-set bands [lsort -dictionary [get_full_name [get_cells -filter "ref_name == dnu_band" *]]]
+set bands [lsort -dictionary [lmap band [get_cells -filter "ref_name == dnu_band" *] {get_full_name $band}]]
 foreach corner $corners top_file $spef(top) band_file $spef(band) {
   read_spef -corner $corner $top_file
   foreach band $bands {

@@ -194,7 +194,7 @@ top-views: $(TOP)/final.gds $(TOP)/final.v $(TOP)/final_slow.spef $(TOP)/final_f
 
 $(PNR_DIR)/tonalite_dnu_routed.png: flow/picture.tcl $(TOP)/final.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final.def BLOCK_LEFS=$(BAND)/dnu_band.lef \
-	  IMAGE=$@ IMAGE_WIDTH=1600 $(OPENROAD) -no_init -exit $< > $(TOP)/picture_routed.log 2>&1
+	  IMAGE=$@ IMAGE_WIDTH=1000 $(OPENROAD) -no_init -exit $< > $(TOP)/picture_routed.log 2>&1
 
 # Flat timing of both levels from their final netlists and parasitics, in
 # every mode at both corners
