@@ -482,6 +482,14 @@ less memories and halos.
 The partition routes on M1 to M6 with supply straps on M5 and M6 and pins on M6.
 The top's signals use up to M7, and M8 and M9 carry only supply.
 
+Each clock of the top leaves its source (the clock pin, or the clock mux in the
+west region) on a trunk of repeaters along the strip of its registers, and hangs a
+tap over each partition's clock pin column and one in the west region. The south
+strip's trunk reaches it down the west region. Leaf trees below the taps and the
+clock gates come from the tree builder. Delay cells ahead of each tap bring every
+tap to one latency, set by the east partition, whose clock pin arrives earlier by
+the middle of its insertion delay (224.7 to 279.1 ps at SS in its timing view).
+
 12 Power
 ========
 

@@ -88,8 +88,19 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0
      - 47,009
      - `band_route.rst`_
+   * - R5
+     - tonalite_dnu
+     - detailed route and GDS
+     - -87.8 (extracted)
+     - -1,716.6
+     - -161.1 (SS), -72.3 (FF)
+     - 0
+     - 0
+     - 21,112
+     - `top_route.rst`_
 
 .. _band_route.rst: band_route.rst
+.. _top_route.rst: top_route.rst
 .. _first_synthesis.rst: first_synthesis.rst
 .. _first_placement.rst: first_placement.rst
 .. _top_clock_tree.rst: top_clock_tree.rst
