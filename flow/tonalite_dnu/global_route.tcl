@@ -62,13 +62,18 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # ------------------------------------------------------------------------------
 
 # Detailed routing is worth its run time only with setup and hold within a
-# few picoseconds in every scene.  The database is written either way.
+# few picoseconds in every scene.  The database is written either way, and
+# SLACK_GATE can widen the gate to take a failing layout on to its views.
+set gate $top_route_slack_gate
+if {[info exists ::env(SLACK_GATE)] && $::env(SLACK_GATE) ne ""} {
+  set gate $::env(SLACK_GATE)
+}
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "global route: no overflow, setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 write_guides $::env(OUTPUT).guide
 write_db  $::env(OUTPUT).odb
 write_def $::env(OUTPUT).def
-if {$setup_slack < -$top_route_slack_gate || $hold_slack < -$top_route_slack_gate} {
+if {$setup_slack < -$gate || $hold_slack < -$gate} {
   error "not routed in detail: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
 }
