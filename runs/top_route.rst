@@ -104,8 +104,10 @@ buffer limit. The steering's ``head_class`` and ``head_band`` logic is about
 790 ps long at SS, longer than the period, across the 10 um north strip. The
 register domain's tap was balanced through the capture mux but ends about
 200 ps late in capture. Detailed route was run although global route missed the
-slack gate (setup -322.4 ps, hold -205.4 ps), to give the layout, GDS and
-parasitics for the checks above.
+slack gate (setup -322.4 ps, hold -205.4 ps), with ``TOP_SLACK_GATE=400``, to give
+the layout, GDS and parasitics for the checks above. A rebuild from the
+floorplan with ``make top-views top-timing TOP_SLACK_GATE=400`` gave the same
+figures.
 
 Not run: the whole sign-off, DRC and LVS of the GDS, IR drop, the scan shift
 simulation on this netlist, and an ECO stage.
