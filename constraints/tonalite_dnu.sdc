@@ -157,12 +157,12 @@ set_output_delay {*}$outside($register_clock) -max $register_budget $register_ou
 set_output_delay {*}$outside($register_clock) -min 0.0              $register_outputs
 
 # Scan data.  In shift each chain is timed against the phase of its first and
-# last flop.  Partition chains 0 to 4 begin in the resolver domain and 0 to 3
+# last flop.  Partition chains 0 to 3 begin in the resolver domain and 0 to 2
 # end there, as in the partition's constraints; band k has its resolver domain
 # on phase k mod 3 and the rest on phase (k + 1) mod 3.
 set phase_clocks        {clk_scan_a clk_scan_b clk_scan_c}
-set resolver_scan_in    {0 1 2 3 4}
-set resolver_scan_out   {0 1 2 3}
+set resolver_scan_in    {0 1 2 3}
+set resolver_scan_out   {0 1 2}
 set top_scan_in         {60 clk_scan_a 61 clk_scan_a 62 clk_scan_a 63 clk_scan_b}
 set top_scan_out        {60 clk_scan_a 61 clk_scan_a 62 clk_scan_b 63 clk_scan_c}
 set scan_budget         [expr {0.50 * $period($scan_clock)}]
@@ -187,6 +187,22 @@ for {set bit 0} {$bit < 64} {incr bit} {
   set_input_delay  {*}$outside($in_clock)  -min 0.0          $scan_input
   set_output_delay {*}$outside($out_clock) -max $scan_budget $scan_output
   set_output_delay {*}$outside($out_clock) -min 0.0          $scan_output
+}
+
+# In func and capture scan_en is 0, so every scan flop takes its D input and
+# the chains carry no data: scan_in reaches only scan inputs that are not
+# selected, and scan_out shows a chain's last flop, which the tester reads
+# only in shift.  The delays above stay for the port budgets.
+if {$sdc_mode in {func capture}} {
+  set_false_path -from [get_ports {scan_in[*]}]
+  set_false_path -to   [get_ports {scan_out[*]}]
+}
+
+# For the same reason no shift path between scan flops is live in func and
+# capture: with scan_en at 0 every scan flop's SI input is deselected, so
+# the paths that end there, lockup latches included, are timed in shift only
+if {$sdc_mode in {func capture}} {
+  set_false_path -to [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] -filter "name == SI"]
 }
 
 # ------------------------------------------------------------------------------
