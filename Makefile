@@ -12,7 +12,7 @@ TOP_RTL         := $(call design_files,design.json)
 BAND_RTL        := $(call design_files,designs/dnu_band.json)
 
 # Results that the default goal rebuilds
-RESULTS         := synth pnr-place equiv
+RESULTS         := synth band-views top-views equiv
 
 include tools/tools.mk
 include flow/flow.mk
@@ -22,7 +22,8 @@ include checks/checks.mk
 # Goals
 # ------------------------------------------------------------------------------
 
-.PHONY: all rtl-check bench synth synth-band synth-top equiv equiv-band equiv-top test model-test unit-test clean
+.PHONY: all rtl-check bench synth synth-band synth-top equiv equiv-band equiv-top test model-test unit-test clean \
+        signoff signoff-band signoff-top
 
 all: $(RESULTS)
 
@@ -75,6 +76,39 @@ model-test:
 
 unit-test:
 	$(call unit_tests,build/ci/unit)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Every level whole, the partition first because the top reads its report, then
+# the shift workload's power and IR at each level, then the project's own
+# checks.  Every step runs, and the goal fails if any of them failed.
+SIGNOFF         ?= signoff
+SIGNOFF_JOBS    ?= 8
+SIGNOFF_DIR     ?= build/signoff
+
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-band || failed=1; \
+	$(MAKE) --no-print-directory signoff-top || failed=1; \
+	$(MAKE) --no-print-directory checks || failed=1; \
+	$(MAKE) --no-print-directory top-flat-timing || failed=1; \
+	exit $$failed
+
+signoff-band: band-views
+	@failed=0; \
+	$(SIGNOFF) run signoff/dnu_band.toml -j $(SIGNOFF_JOBS) --record || failed=1; \
+	$(SIGNOFF) run signoff/dnu_band.toml -j $(SIGNOFF_JOBS) -D power_run=shift --only power,ir \
+	  --out $(SIGNOFF_DIR)/dnu_band_shift || failed=1; \
+	exit $$failed
+
+signoff-top: top-views
+	@failed=0; \
+	$(SIGNOFF) run signoff/tonalite_dnu.toml -j $(SIGNOFF_JOBS) --record || failed=1; \
+	$(SIGNOFF) run signoff/tonalite_dnu.toml -j $(SIGNOFF_JOBS) -D power_run=shift --only power,ir \
+	  --out $(SIGNOFF_DIR)/tonalite_dnu_shift || failed=1; \
+	exit $$failed
 
 clean:
 	rm -rf build/synth build/ci build/model
