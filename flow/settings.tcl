@@ -185,11 +185,13 @@ set tap_distance        30.0
 # Power grid
 # ------------------------------------------------------------------------------
 
-# Rails on M1 and M2 follow the rows, under straps on M5 and M6
+# Rails on M1 and M2 follow the rows, under straps on M5 and M6.  M5 straps
+# every 2.7 um keep the rails short under clusters of clock buffers, whose
+# drop at 5.4 um reached 1.4% against the partition's 0.9%.
 set rail_width          0.018
 set m5_strap_width      0.12
 set m5_strap_spacing    0.072
-set m5_strap_pitch      5.4
+set m5_strap_pitch      2.7
 set m5_strap_offset     0.300
 set m6_strap_width      0.288
 set m6_strap_spacing    0.096
