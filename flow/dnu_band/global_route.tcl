@@ -45,7 +45,12 @@ report_worst_slack -min
 # ------------------------------------------------------------------------------
 
 global_route -start_incremental
+
+# scan_en is held constant in every mode, so its buffer tree carries no slew
+# under case analysis and would get no repair; sign-off still judges its slew
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $band_setup_margin
 repair_timing -hold -hold_margin $band_hold_margin
 detailed_placement
