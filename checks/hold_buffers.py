@@ -21,7 +21,7 @@ def main():
     parser.add_argument("--pattern", action="append", default=[],
                         help="instance names of hold buffers, * allowed (default hold*)")
     parser.add_argument("--log", action="append", default=[],
-                        help="repair logs whose 'Inserted N hold buffers' lines must agree")
+                        help="repair logs whose 'Inserted N hold buffers' lines are reported beside the count")
     options = parser.parse_args()
     patterns = options.pattern or ["hold*"]
 
@@ -36,8 +36,11 @@ def main():
         for path in options.log:
             counts = [int(count) for count in re.findall(r"Inserted (\d+) hold buffers", read_text(path))]
             logged = (logged or 0) + sum(counts)
-        if logged is not None and logged > len(holds):
-            raise InputError(f"the logs report {logged} hold buffers, the layout has {len(holds)} named {' '.join(patterns)}")
+        # Later repair and buffer removal take some hold buffers out again, so
+        # the logs give only an upper bound.  None left of many inserted means
+        # that the name pattern misses the tool's names.
+        if logged and not holds:
+            raise InputError(f"the logs report {logged} hold buffers, the layout has none named {' '.join(patterns)}")
     except InputError as problem:
         print(f"CHECK hold_buffer_area {options.level} cannot run: {problem} FAIL")
         return 1
@@ -47,7 +50,9 @@ def main():
     share = 100.0 * hold_area / cell_area
     verdict = "PASS" if share < LIMIT_PCT else "FAIL"
     print(f"CHECK hold_buffer_area {options.level} {share:.2f}% limit {LIMIT_PCT:.0f}% {verdict} "
-          f"({len(holds)} buffers, {hold_area:.1f} of {cell_area:.1f} um2, {options.def_path})")
+          f"({len(holds)} buffers in the layout, {hold_area:.1f} of {cell_area:.1f} um2, {options.def_path})")
+    if logged is not None:
+        print(f"  the repair logs report {logged} hold buffers inserted, the layout keeps {len(holds)}")
     return 0 if verdict == "PASS" else 1
 
 
