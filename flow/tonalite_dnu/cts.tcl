@@ -257,9 +257,21 @@ proc tap_latency {name} {
   return [expr {$total / $count}]
 }
 
+# Buffers inserted here drive signal nets, which the estimate gives the
+# signal wire's resistance and the router takes down to M2.  As clock nets
+# they get the clock layer's resistance and the clock layers.
+proc mark_clock_nets {} {
+  foreach inst [$::block getInsts] {
+    if {[regexp {_(trunk|tap)[0-9]+_} [$inst getName]]} {
+      [[$inst findITerm Y] getNet] setSigType CLOCK
+    }
+  }
+}
+
 # The shift clocks reach only partition pins and clock muxes, and are timed
 # alone, so that each pin sees its own clock
 proc measure_taps {} {
+  mark_clock_nets
   set latency {}
   foreach clocks {clk_core {clk_scan_a clk_scan_b clk_scan_c}} {
     create_tree_clocks $clocks

@@ -52,6 +52,10 @@ global_placement -timing_driven -virtual_cts -density $place_density -random_see
 # Repair and legalisation
 # ------------------------------------------------------------------------------
 
+# A buffer at every data port, so that no port meets logic directly.  The
+# shift clocks count as data here and lose their buffers again in the tree.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
