@@ -531,10 +531,19 @@ The top's signals use up to M7, and M8 and M9 carry only supply.
 Each clock of the top leaves its source (the clock pin, or the clock mux in the
 west region) on a trunk of repeaters along the strip of its registers, and hangs a
 tap over each partition's clock pin column and one in the west region. The south
-strip's trunk reaches it down the west region. Leaf trees below the taps and the
-clock gates come from the tree builder. Delay cells ahead of each tap bring every
-tap to one latency, set by the east partition, whose clock pin arrives earlier by
-the middle of its insertion delay (224.7 to 279.1 ps at SS in its timing view).
+strip's trunk reaches it down the west region. Trunk, tap and delay nets are clock
+nets, estimated and routed on the clock layers M4 to M7. Leaf trees below the taps
+and the clock gates come from the tree builder. Delay cells ahead of each tap bring
+every tap to one latency, set by the east partition, whose clock pin arrives
+earlier by the middle of its insertion delay (219.7 to 271.8 ps at SS in its
+timing view). That latency is the trunk's delay to the east partition (about
+400 ps at about 0.47 ps/um) plus that insertion, about 690 ps at SS (Tonalite-DNU
+Runs, R6).
+
+Input and output ports are timed against a reference register at the mean clock
+arrival, with no common path credit, so every port path loses about a tenth of
+the latency to the 5% derates, and port registers must lie within 33 ps of the
+mean at SS. Every data port has its own buffer.
 
 12 Power
 ========

@@ -98,9 +98,20 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0
      - 21,112
      - `top_route.rst`_
+   * - R6
+     - tonalite_dnu
+     - detailed route and GDS
+     - -19.4 (extracted)
+     - -1,042.2
+     - -163.2 (SS), -72.5 (FF)
+     - 0
+     - 0
+     - 18,711
+     - `top_clock_trunk.rst`_
 
 .. _band_route.rst: band_route.rst
 .. _top_route.rst: top_route.rst
+.. _top_clock_trunk.rst: top_clock_trunk.rst
 .. _first_synthesis.rst: first_synthesis.rst
 .. _first_placement.rst: first_placement.rst
 .. _top_clock_tree.rst: top_clock_tree.rst
