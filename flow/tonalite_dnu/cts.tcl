@@ -269,11 +269,9 @@ proc mark_clock_nets {} {
 }
 
 # The shift clocks reach only partition pins and clock muxes, and are timed
-# alone, so that each pin sees its own clock.  New delay cells stand on their
-# tap until legalized, so each measurement follows a legalization.
+# alone, so that each pin sees its own clock
 proc measure_taps {} {
   mark_clock_nets
-  detailed_placement
   set latency {}
   foreach clocks {clk_core {clk_scan_a clk_scan_b clk_scan_c}} {
     create_tree_clocks $clocks
@@ -288,18 +286,13 @@ proc measure_taps {} {
   return $latency
 }
 
-# Delay cells go ahead of each tap until its latency meets the latest tap's
-# before balance.  The count is rounded to the nearest cell, because a tap
-# left short skews the port registers as much as one pushed over, and the
-# target stays fixed, so that a tap pushed over does not raise the others.
-# The delay of one cell is the mean gain of the previous round.
+# Delay cells go ahead of each tap until its latency meets the latest tap's.
+# The delay of one cell is taken from the previous round.
 set cell_delay 25.0
 set inserted   {}
 for {set round 0} {$round < $top_balance_rounds} {incr round} {
   set latency [measure_taps]
-  if {$round == 0} {
-    set target [tcl::mathfunc::max {*}[dict values $latency]]
-  }
+  set target  [tcl::mathfunc::max {*}[dict values $latency]]
   if {$round > 0} {
     set gains {}
     foreach {name count} $inserted {
@@ -308,14 +301,14 @@ for {set round 0} {$round < $top_balance_rounds} {incr round} {
       }
     }
     if {[llength $gains]} {
-      set cell_delay [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
+      set cell_delay [expr {[tcl::mathfunc::max {*}$gains]}]
     }
   }
   set inserted {}
   set added    0
   foreach tap $taps {
     set name  [lindex $tap 0]
-    set count [expr {max(0, int(floor(([dict get $latency $name] * -1 + $target) / $cell_delay + 0.5)))}]
+    set count [expr {int(floor(([dict get $latency $name] * -1 + $target) / $cell_delay + 0.25))}]
     set location [lmap value [[$block findInst $name] getLocation] {expr {$value / double($dbu)}}]
     for {set cell 0} {$cell < $count} {incr cell} {
       insert_buffer -buffer_cell $top_delay_cell -load_pins [get_pins $name/A] \
@@ -331,6 +324,7 @@ for {set round 0} {$round < $top_balance_rounds} {incr round} {
   }
 }
 
+detailed_placement
 set latency [measure_taps]
 puts "tap latencies at the slow corner, ps:"
 foreach tap $taps {
