@@ -105,6 +105,21 @@ detailed route left no router violation and no antenna violation. Hold buffers
 are 4,681 cells and 390.7 um2, 16.3% of the top's 2,402.9 um2 of cells
 (15.5% in the rebuild of R5), against 7%.
 
+Tighter balance, not kept
+=========================
+
+A second layout balanced every tap to the first round's target, rounded the
+count of delay cells to the nearest cell with the mean gain per cell, and
+legalized before each measurement, because new delay cells stand on their tap
+until the placer spreads them. The taps spread from 670 to 700 ps at the cts
+stage (671 to 708 ps in the first layout), and repair met hold in every scene
+there. Sign-off (``build/so_top2_2``) then met hold in every mode and corner
+(+2.6 ps in func at SS), with 4,985 hold buffers (16.6% of the cell area).
+Setup in func at SS fell to -291 ps over 408 endpoints, because global-route
+repair gave the steering's slack to hold, 90 pins behind ``load_slew`` buffers
+reached up to 935 ps of slew, and port register skew stayed at 44 and 46 ps.
+The change was taken back, and the figures above are those of the first layout.
+
 Still failing
 =============
 
