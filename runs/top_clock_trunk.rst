@@ -115,9 +115,10 @@ until the placer spreads them. The taps spread from 670 to 700 ps at the cts
 stage (671 to 708 ps in the first layout), and repair met hold in every scene
 there. Sign-off (``build/so_top2_2``) then met hold in every mode and corner
 (+2.6 ps in func at SS), with 4,985 hold buffers (16.6% of the cell area).
-Setup in func at SS fell to -291 ps over 408 endpoints, because global-route
-repair gave the steering's slack to hold, 90 pins behind ``load_slew`` buffers
-reached up to 935 ps of slew, and port register skew stayed at 44 and 46 ps.
+But setup in func at SS fell to -291 ps over 408 endpoints (global route gave
+-87 ps before its repair and -248 ps after it, with hold met), 90 pins behind
+``load_slew`` buffers reached up to 935 ps of slew, and port register skew
+stayed at 44 and 46 ps. The cause of the setup loss in repair was not found.
 The change was taken back, and the figures above are those of the first layout.
 
 Still failing
