@@ -77,7 +77,6 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - not run
      - 36,247 components
      - `top_clock_tree.rst`_
-
    * - R4
      - dnu_band
      - detailed route and GDS
@@ -108,8 +107,19 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0
      - 18,711
      - `top_clock_trunk.rst`_
+   * - R7
+     - dnu_band
+     - sign-off, SIGNOFF PASS
+     - +29.1 (sign-off)
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 46,671
+     - `band_signoff.rst`_
 
 .. _band_route.rst: band_route.rst
+.. _band_signoff.rst: band_signoff.rst
 .. _top_route.rst: top_route.rst
 .. _top_clock_trunk.rst: top_clock_trunk.rst
 .. _first_synthesis.rst: first_synthesis.rst
