@@ -117,9 +117,20 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0
      - 46,671
      - `band_signoff.rst`_
+   * - R8
+     - tonalite_dnu
+     - sign-off, open
+     - -20.2 (func), -62.3 (capture)
+     - -105.6 (func)
+     - -56.3 (SS), -26.9 (FF)
+     - 0
+     - see record
+     - 18,711
+     - `top_signoff.rst`_
 
 .. _band_route.rst: band_route.rst
 .. _band_signoff.rst: band_signoff.rst
+.. _top_signoff.rst: top_signoff.rst
 .. _top_route.rst: top_route.rst
 .. _top_clock_trunk.rst: top_clock_trunk.rst
 .. _first_synthesis.rst: first_synthesis.rst

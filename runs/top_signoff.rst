@@ -1,0 +1,65 @@
+.. ============================================================================
+.. top_signoff.rst : first whole sign-off run of the top
+.. ============================================================================
+
+=====================================
+R8 Top sign-off on the routed layout
+=====================================
+
+The top was rebuilt from synthesis to GDS with the flow of R6 on the partition
+of R7, and the whole sign-off was run on it with ``--record``, followed by the
+shift workload's power and IR (``-D power_run=shift --only power,ir``). After
+the run the constraints and the configuration were corrected as described
+below, and structure, constrained, crossings, slack and clocks were run again on
+the same layout.
+
+Results
+=======
+
+Placement, grid, macros, routing, antennas, LVS, parasitics, corners,
+electrical, equivalence, rtl, gate-level simulation, bench, coverage, mutants,
+design and size passed. The following lines give what failed.
+
+::
+
+    setup/func/SS: -0.02021 ns, u_steering.credit[2][1] to u_steering.head_class[3]; 14 of 3017 endpoints miss
+    hold/func/SS: -0.056324 ns, reg_wdata[5] to u_reg_file.clear_pending[5]; 28 of 3012 endpoints miss
+    hold/func/FF: -0.026897 ns, reg_wdata[5] to u_reg_file.clear_pending[5]; 256 of 3012 endpoints miss
+    setup/capture/SS: -0.062296 ns, reg_addr[12] to u_reg_file.reg_rdata[1]; 61 of 3017 endpoints miss
+    hold/shift/SS: -0.058524 ns, u_reg_crossing.core_line_words[9] to u_reg_crossing.core_snapshot[57]/SI
+    port_skew/func/SS/clk_core: 0.062872 ns (at most 0.03333); 402 of 612 port registers over
+    drop/VDD: 5.3913 % (at most 1.5), 37.7 mV at u_band5 (843.259, 68.837)
+    drop/VSS: 5.2946 % (at most 1.5), 37.1 mV at u_band5 (843.259, 68.453)
+    endpoints/shift: 60 endpoints are unconstrained: scan_out[0], scan_out[10] ...
+    inputs: 60 inputs are cut in every mode: scan_in[0], scan_in[10] ...
+
+Causes
+======
+
+Hold and port skew follow from the clock latency of about 690 ps (R6): a port
+path has no common clock path with the register that it meets, so each loses
+about 10% of the latency to the derates, and hold repair reaches 16% of cell
+area. The capture setup miss runs through those hold buffers on ``reg_addr``.
+The func setup miss is the steering's decode of the head beat.
+
+The IR drop of 5.4% lies at the east partition under the six partitions' 56 mW
+each, and is the same at the shift workload (343 mW in all). The cause was not
+traced: the bump sources cover the whole die, so the next step is to read the
+drop along the M9 to M6 stack above a partition.
+
+The partitions' scan ports are cut in shift because the partition's timing views
+are written in func mode only and carry no arcs for its scan clocks. Shift
+timing of those ports is seen only by flat timing.
+
+Corrections after the run
+=========================
+
+The upper half of ``reg_wdata`` is not read by any register, which structure
+reported; it is now listed under ``[[allow]]``. The flow's false path to every
+scan input pin in func and capture also took the register crossing's bound off
+the scan flops at its two ends (46 paths each way); the false path now applies
+only within one clock. The partitions' ``scan_in`` pins, unused outside shift,
+are listed as a crossing of scheme other in func and capture.
+
+Not run: DRC of the top GDS to its end inside this record (see the README), the
+top's scan shift simulation, and an ECO stage.
