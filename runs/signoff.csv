@@ -18,3 +18,23 @@ dnu_band,setup_slack_ns,0.029084
 dnu_band,synth_cells,42215
 dnu_band,timed_endpoints,56055
 dnu_band,wire_length_um,294120
+tonalite_dnu,bench_cycles,8585
+tonalite_dnu,bench_line_latency_cycles,23
+tonalite_dnu,bench_pixels_per_cycle,48
+tonalite_dnu,bench_shift_from_ns,1502.9
+tonalite_dnu,bench_shift_to_ns,3502.9
+tonalite_dnu,bench_steady_from_ns,2087.1
+tonalite_dnu,bench_steady_to_ns,3793
+tonalite_dnu,cell_area_um2,2268.49
+tonalite_dnu,core_area_um2,128592
+tonalite_dnu,die_area_um2,129807
+tonalite_dnu,excepted_endpoints,5928
+tonalite_dnu,exceptions,16
+tonalite_dnu,hold_slack_ns,-0.05908
+tonalite_dnu,max_delays_ns,0.6666
+tonalite_dnu,period_ns,0.6666
+tonalite_dnu,power_mw,350.09
+tonalite_dnu,setup_slack_ns,-0.062296
+tonalite_dnu,synth_cells,7525
+tonalite_dnu,timed_endpoints,12387
+tonalite_dnu,wire_length_um,269457

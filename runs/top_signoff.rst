@@ -16,9 +16,10 @@ the same layout.
 Results
 =======
 
-Placement, grid, macros, routing, antennas, LVS, parasitics, corners,
+Placement, grid, macros, routing, antennas, DRC, LVS, parasitics, corners,
 electrical, equivalence, rtl, gate-level simulation, bench, coverage, mutants,
-design and size passed. The following lines give what failed.
+levels, goals, design and size passed. The run took 38 minutes, most of it in
+DRC. The following lines give what failed.
 
 ::
 
@@ -61,5 +62,11 @@ the scan flops at its two ends (46 paths each way); the false path now applies
 only within one clock. The partitions' ``scan_in`` pins, unused outside shift,
 are listed as a crossing of scheme other in func and capture.
 
-Not run: DRC of the top GDS to its end inside this record (see the README), the
-top's scan shift simulation, and an ECO stage.
+The rerun of structure, constrained, crossings, slack and clocks on the same
+layout passed structure and crossings, and left constrained with the scan ports
+alone; slack and clocks are unchanged.
+
+The project's checks on this layout: the scan shift simulation passes through
+all 64 chains (56,844 flops, phase edges 34.7%, 32.8% and 32.5%), and flat timing
+across both levels gives func setup -39.4 ps and hold -84.9 ps at SS, capture
+setup -102.3 ps, and shift hold -100.9 ps at FF. No ECO stage was run.
