@@ -201,15 +201,12 @@ if {$sdc_mode in {func capture}} {
 # For the same reason no shift path between scan flops is live in func and
 # capture: with scan_en at 0 every scan flop's SI input is deselected, so
 # the paths that end there, lockup latches included, are timed in shift only
-# The register crossing's bound below also covers the scan flops at its two
-# ends, so only paths that start and end in one domain are cut here.
+# The register crossing's bound below also covers the scan flops of the
+# register file and the crossing, so their scan inputs are left out here and
+# timed like their neighbours.
 if {$sdc_mode in {func capture}} {
-  set scan_data_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] -filter "name == SI"]
-  foreach clock_name {clk_core clk_reg} {
-    if {[llength [get_clocks -quiet $clock_name]] > 0} {
-      set_false_path -from [get_clocks $clock_name] -to [get_clocks $clock_name] -through $scan_data_pins
-    }
-  }
+  set scan_cells [get_cells -quiet -filter "ref_name =~ SDFH* && full_name !~ u_reg_*"]
+  set_false_path -to [get_pins -quiet -of_objects $scan_cells -filter "name == SI"]
 }
 
 # ------------------------------------------------------------------------------
