@@ -58,8 +58,12 @@ Corrections after the run
 The upper half of ``reg_wdata`` is not read by any register, which structure
 reported; it is now listed under ``[[allow]]``. The flow's false path to every
 scan input pin in func and capture also took the register crossing's bound off
-the scan flops at its two ends (46 paths each way); the false path now applies
-only within one clock. The partitions' ``scan_in`` pins, unused outside shift,
+the scan flops at its two ends (46 paths each way); the false path now leaves
+out the scan flops of the register file and the crossing. A rerun of
+constrained, exceptions, routing and slack on a rebuild of the same commit then
+left 11 scan-input paths from register-domain flops into the core reset
+synchronizers without a bound, and worst hold at -73.5 ps, because the register
+units' scan inputs are now timed. The partitions' ``scan_in`` pins, unused outside shift,
 are listed as a crossing of scheme other in func and capture.
 
 The rerun of structure, constrained, crossings, slack and clocks on the same
