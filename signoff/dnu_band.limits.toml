@@ -33,3 +33,10 @@ name           = "clk_scan_*"
 modes          = ["shift"]
 period_ns      = 5.0
 uncertainty_ns = [0.008, 0.020]
+
+# Partition outline for 62% utilization at the final cell area, as the
+# specification derives it at RTL freeze (about 18,640 um2), within 5%
+[[goal]]
+figure = "die_area_um2"
+min    = 17700
+max    = 19600

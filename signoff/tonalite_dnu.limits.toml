@@ -3,8 +3,9 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size is 28,000 cells at this level; the ceiling is twice that
-cells = 56000
+# Planned size, corrected after the first synthesis and placement from
+# 28,000 to 17,000 cells at this level; the ceiling is twice that
+cells = 34000
 
 # 3% at 1.25 times the workload power is 2.4% at the workload power,
 # shared as 0.9% in the partition and 1.5% at the top
@@ -87,3 +88,10 @@ min    = 48
 [[goal]]
 figure = "bench_line_latency_cycles"
 max    = 24
+
+# Outline at 62% utilization in the partition, as the specification derives
+# it from the final cell area at RTL freeze (about 135,700 um2), within 5%
+[[goal]]
+figure = "die_area_um2"
+min    = 129000
+max    = 142500
