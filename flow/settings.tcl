@@ -7,7 +7,8 @@
 # ------------------------------------------------------------------------------
 
 set platform_dir        $::env(FLOW_HOME)/platforms/asap7
-set thread_count        8
+# FLOW_THREADS in the environment pins another count for a run
+set thread_count        [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 set tech_lef            $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs           [list \
@@ -98,7 +99,7 @@ set top_south_strip     8.0
 set top_band_count      6
 set top_band_halo       1.0
 set top_core_margin     0.54
-set top_thread_count    8
+set top_thread_count    $thread_count
 
 set top_north_layer     M5
 set top_south_layer     M5
