@@ -17,14 +17,25 @@ proc read_corner_libraries {band_view} {
 }
 
 # One scene for each mode and corner, made before the constraints are read,
-# so that each mode's port budgets find the clock arrivals of its own scenes
-proc read_mode_constraints {sdc} {
+# so that each mode's port budgets find the clock arrivals of its own scenes.
+# Extracted parasitics must be named in the scenes: read_spef -corner alone
+# leaves the scenes' wires without them.
+proc read_mode_constraints {sdc {spef_prefix ""}} {
   set ::clock_tree_built 1
+  if {$spef_prefix ne ""} {
+    foreach corner $::top_corners {
+      read_spef -name $corner ${spef_prefix}_$corner.spef
+    }
+  }
   foreach mode $::top_modes {
     set_mode $mode
     foreach corner $::top_corners {
       set libs [concat $::corner_libs($corner) $::sram_libs ${::band_view}_$corner.lib]
-      define_scene ${mode}_$corner -mode $mode -liberty $libs
+      if {$spef_prefix ne ""} {
+        define_scene ${mode}_$corner -mode $mode -liberty $libs -spef $corner
+      } else {
+        define_scene ${mode}_$corner -mode $mode -liberty $libs
+      }
     }
   }
   foreach mode $::top_modes {

@@ -8,10 +8,7 @@ set_thread_count $top_thread_count
 
 read_corner_libraries $::env(BAND_VIEW)
 read_db $::env(INPUT).odb
-read_mode_constraints $::env(SDC)
-foreach corner $top_corners {
-  read_spef -corner $corner $::env(INPUT)_$corner.spef
-}
+read_mode_constraints $::env(SDC) $::env(INPUT)
 
 # ------------------------------------------------------------------------------
 # Reports
