@@ -509,11 +509,11 @@ and from b to c.
 11 Floorplan
 ============
 
-The die is about 878 x 135 um (6.5:1), with its long edges facing the fracture
+The die is 953.9 x 147.2 um (6.5:1), with its long edges facing the fracture
 decoder (north) and the blanker serializer (south). From west to east it holds a
 24 um west region (register file, crossing, reset synchronizers, clock and scan
-entry), the six partitions with plain channels of 6 um, and a 2 um margin. A 10 um
-north strip holds the record input, the steering and the record bus, and an 8 um
+entry), the six partitions with plain channels of 6 um, and a 2 um margin. A 16 um
+north strip holds the record input, the steering and the record bus, and a 6 um
 south strip the aligner, the lane outputs below each partition, and the scan and
 status wires to the west.
 
@@ -524,6 +524,31 @@ builder, the sweep and the ping-pong multiplexers. The resolvers stand in a row
 across the south half, each above its own ``out_data`` pins. Memory halos are
 2 um. Standard-cell utilization is 62%, counted as cell area over the core area
 less memories and halos.
+
+The partition outline follows from the final cell area. At sign-off the
+partition held 8,043 um2 of cells (Tonalite-DNU Runs, R7), 14.7% more than at
+placement, because of the clock trees and repair. 62% of that needs 12,973 um2
+free of the memories and halos, which keep out 5,456 um2, so the core needs
+18,430 um2. With the 6 um channels, the 24 um west region, the 2 um margin and
+the 22 um of strips, a partition of w x h gives a die of (6w + 56) x (h + 22),
+and 6.5:1 then holds at 149.648 x 125.152 um. Its pitch in the top, 155.648 um,
+is 16 pitches of the top's M7 straps, and its height puts an M6 track one pitch
+inside the north edge for the pins.
+
+The partitions own M1 to M6, so every long horizontal wire of the top runs in a
+strip. The following table counts the nets that cross each strip at its busiest
+cut in the placed top against the horizontal tracks that global routing leaves
+(M2, M4 and M6 after the layer adjustments).
+
+==============  ======  ======================  ================
+Strip           Height  Nets at busiest cut     Tracks
+==============  ======  ======================  ================
+North           16 um   318 (centre)            about 640
+South           6 um    120 (west)              about 240
+==============  ======  ======================  ================
+
+A 10 um north strip gave about 400 tracks, and global routing overflowed at its
+centre.
 
 The partition routes on M1 to M6 with supply straps on M5 and M6 and pins on M6.
 The top's signals use up to M7, and M8 and M9 carry only supply.

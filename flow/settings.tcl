@@ -55,11 +55,11 @@ set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 # 11,987 um2 free of the SRAMs and halos, 14.7% more than at placement.  62%
 # of the final cell area needs 12,973 um2 free, so 18,430 um2 of core with the
 # 5,456 um2 that the SRAM columns keep out.  The top at 6.5:1 then needs
-# 6 w + 56 = 6.5 (h + 18), which 147.6 x 126.88 um meets (941.6 x 144.9 um).
+# 6 w + 56 = 6.5 (h + 22), which 149.648 x 125.152 um meets (953.9 x 147.2 um).
 # The width plus a channel is 16 of the top's M7 strap pitches, and the height
 # puts an M6 track against the north edge.
-set band_die_width      147.6
-set band_die_height     126.88
+set band_die_width      149.648
+set band_die_height     125.152
 set band_core_margin    0.54
 set band_utilisation    62.0
 set band_repair_margin  0.15
@@ -90,11 +90,16 @@ set band_south_pins     {out_* stat_* scan_in* scan_out*}
 
 # West to east: register region, six partitions with plain channels between
 # them, east margin.  South to north: south strip, partitions, north strip.
+# The partitions own M1 to M6, so the strips carry every long horizontal wire
+# of the top.  318 nets cross the north strip at its centre, where 10 um gave
+# about 400 horizontal tracks after the routing adjustments and overflowed
+# global route; 16 um gives about 640.  The south strip's busiest cut holds
+# 120 nets, which 6 um (about 240 tracks) carries.
 set top_west_region     24.0
 set top_channel         6.0
 set top_east_margin     2.0
-set top_north_strip     10.0
-set top_south_strip     8.0
+set top_north_strip     16.0
+set top_south_strip     6.0
 set top_band_count      6
 set top_band_halo       1.0
 set top_core_margin     0.54
@@ -147,17 +152,23 @@ set top_clock_max_skew          30.0
 set top_clock_cluster_size      20
 set top_clock_cluster_diameter  40.0
 
-# Trunks: a repeater chain along the strip from each clock source, a tap
+# Trunks: a repeater chain along the north strip from each clock pin, a tap
 # buffer at each partition's clock pin column, and delay cells ahead of the
 # taps that bring every register and every partition's internal registers to
-# one latency.  Sinks in the west region stay on the source.
-set top_trunk_sources           {clk_core clk_scan_a clk_scan_b clk_scan_c u_north_clock_mux.u_mux \
-                                 u_south_clock_mux.u_mux u_west_clock_mux.u_mux u_register_clock_mux.u_mux}
-set top_local_sources           {clk_reg u_register_capture_mux.u_mux}
-set top_trunk_cell              BUFx12f_ASAP7_75t_L
+# one latency.  The strip muxes are copied at each column onto taps of the
+# same trunks.  The register domain's muxes stay in the west region with
+# clk_reg on a short tree of its own, and the core and shift clocks reach
+# them through taps with the delay ahead of the muxes.
+set top_trunk_sources           {clk_core clk_scan_a clk_scan_b clk_scan_c}
+set top_local_sources           {clk_reg u_register_capture_mux.u_mux u_register_clock_mux.u_mux}
+set top_column_muxes            {u_north_clock_mux.u_mux u_south_clock_mux.u_mux u_west_clock_mux.u_mux}
+set top_register_mux_inputs     {u_register_capture_mux.u_mux/B1 u_register_clock_mux.u_mux/B1}
+set top_trunk_cell              BUFx16f_ASAP7_75t_L
 set top_tap_cell                BUFx12f_ASAP7_75t_L
-set top_delay_cell              BUFx2_ASAP7_75t_R
-set top_trunk_spacing           70.0
+set top_delay_cell              BUFx16f_ASAP7_75t_SL
+set top_trunk_spacing           200.0
+set top_trunk_layers            M6-M7
+set top_trunk_rule              *2
 set top_balance_rounds          4
 
 set top_repair_passes           10
@@ -198,13 +209,13 @@ set m6_strap_spacing    0.096
 set m6_strap_pitch      5.4
 set m6_strap_offset     0.513
 
-# Top M7 straps stand 150 tracks apart, so that the partitions' pitch in the
-# top (width plus channel, 2400 tracks) holds exactly 16 pairs and every
+# Top M7 straps stand 152 tracks apart, so that the partitions' pitch in the
+# top (width plus channel, 2432 tracks) holds exactly 16 pairs and every
 # partition sees them at the same place.  Its pins keep clear of them.  The
 # offset counts from each partition's west edge.
 set m7_strap_width      0.544
 set m7_strap_spacing    0.256
-set m7_strap_pitch      9.6
+set m7_strap_pitch      9.728
 set m7_strap_offset     4.096
 set m7_pin_clearance    0.2
 

@@ -88,8 +88,8 @@ proc source_net {source} {
   return [[$::block findBTerm $source] getNet]
 }
 
-proc tap_name {source column} {
-  return "[regsub -all {[^A-Za-z0-9]} $source _]_tap${column}_"
+proc tap_name {source key} {
+  return "[regsub -all {[^A-Za-z0-9]} $source _]_tap[regsub -all {[^A-Za-z0-9]} $key _]_"
 }
 
 # Placement repair buffers the shift clocks as long data wires.  Those
@@ -108,7 +108,7 @@ proc clock_buffers {net} {
 
 set all_sources [concat $top_trunk_sources $top_local_sources]
 set old_buffers {}
-foreach source $all_sources {
+foreach source [concat $all_sources $top_column_muxes] {
   set old_buffers [concat $old_buffers [clock_buffers [source_net $source]]]
 }
 if {[llength $old_buffers]} {
@@ -116,26 +116,111 @@ if {[llength $old_buffers]} {
 }
 puts "removed [llength $old_buffers] buffers from the clock sources"
 
+# ------------------------------------------------------------------------------
+# Column copies of the strip clock muxes
+# ------------------------------------------------------------------------------
+
+# From one strip mux in the west region, the strip's registers part from the
+# partitions' clock at the clock pin, and the derates of the whole latency
+# fall on every path between them.  A copy of the mux at each column, on taps
+# of the same trunks, shares the trunk with the partition beside it.
+# A clock gate belongs to the column of its registers, and goes there, since
+# the placer draws it towards the logic of its enable
+proc gated_centre {gate} {
+  set total 0.0
+  set count 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set total [expr {$total + $x}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : [lindex [$gate getLocation] 0]}]
+}
+
+set north_y      [expr {[[$block getDieArea] yMax] / double($dbu) - $top_north_strip / 2}]
+set column_muxes {}
+foreach mux $top_column_muxes {
+  set original [$block findInst $mux]
+  set out_net  [[$original findITerm Y] getNet]
+  array unset column_loads
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set x [gated_centre $inst]
+      $inst setLocation [expr {round($x)}] [lindex [$inst getLocation] 1]
+    }
+    lappend column_loads([nearest_column [expr {$x / double($dbu)}]]) [list $iterm [expr {$y / double($dbu)}]]
+  }
+  foreach column [lsort -integer [array names column_loads]] {
+    set name [regsub -all {[^A-Za-z0-9]} $mux _]_column${column}
+    set copy [odb::dbInst_create $block [$original getMaster] $name]
+    foreach pin {A1 A2 B1 B2} {
+      [$copy findITerm $pin] connect [[$original findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$copy findITerm Y] connect $net
+    set ys {}
+    foreach item $column_loads($column) {
+      lassign $item iterm y
+      $iterm disconnect
+      $iterm connect $net
+      lappend ys $y
+    }
+    set y [lindex [lsort -real $ys] [expr {[llength $ys] / 2}]]
+    $copy setLocation [expr {round([lindex $columns $column] * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    lappend column_muxes $name
+    puts [format "mux copy %s: %d loads" $name [llength $column_loads($column)]]
+  }
+  odb::dbInst_destroy $original
+  odb::dbNet_destroy $out_net
+}
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
 # Each source's registers, clock gates and partition pins go to the tap of
-# their column.  Clock muxes that start another tree stay on the source.
+# their column.  Each mux copy and each register-domain mux input takes a tap
+# of its own, because the trees behind them differ from the partition's.
+# Taps of mux copies stand at the trunk, and drive the drop to the copy.
 set taps {}
 foreach source $top_trunk_sources {
   array unset groups
   foreach iterm [[source_net $source] getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || [$inst getName] in $all_sources} {
+    set pin  "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm isOutputSignal]} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
     set column [nearest_column [expr {$x / double($dbu)}]]
-    lappend groups($column) [list "[$inst getName]/[[$iterm getMTerm] getName]" [expr {$y / double($dbu)}]]
+    if {[$inst getName] in $column_muxes} {
+      set key "$column [$inst getName]"
+      set y   [expr {$north_y * $dbu}]
+    } elseif {$pin in $top_register_mux_inputs} {
+      set key "$column [$inst getName]"
+    } elseif {[$inst getName] in $all_sources} {
+      continue
+    } else {
+      set key $column
+    }
+    lappend groups($key) [list $pin [expr {$y / double($dbu)}]]
   }
-  foreach column [lsort -integer [array names groups]] {
-    set pins [lmap item $groups($column) {lindex $item 0}]
-    set ys   [lsort -real [lmap item $groups($column) {lindex $item 1}]]
+  foreach key [lsort -dictionary [array names groups]] {
+    set column [lindex $key 0]
+    set pins [lmap item $groups($key) {lindex $item 0}]
+    set ys   [lsort -real [lmap item $groups($key) {lindex $item 1}]]
     set y    [lindex $ys [expr {[llength $ys] / 2}]]
     set name [get_full_name [insert_buffer -buffer_cell $top_tap_cell -load_pins [get_pins $pins] \
-                -buffer_name [tap_name $source $column] -net_name [tap_name $source $column] \
+                -buffer_name [tap_name $source $key] -net_name [tap_name $source $key] \
                 -location [list [lindex $columns $column] $y]]]
     lappend taps [list $name $source $column]
     puts [format "tap %s: %d loads at %.1f %.1f" $name [llength $pins] [lindex $columns $column] $y]
@@ -158,6 +243,12 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $top_clock_root_cell -buf_list $top_clock_cells \
   -max_skew $top_clock_max_skew -sink_clustering_size $top_clock_cluster_size \
   -sink_clustering_max_diameter $top_clock_cluster_diameter -clk_nets $gated_nets
+
+# Then the trees behind the mux copies
+set copy_nets [lmap name $column_muxes {[[[$block findInst $name] findITerm Y] getNet] getName}]
+clock_tree_synthesis -root_buf $top_clock_root_cell -buf_list $top_clock_cells \
+  -max_skew $top_clock_max_skew -sink_clustering_size $top_clock_cluster_size \
+  -sink_clustering_max_diameter $top_clock_cluster_diameter -clk_nets $copy_nets
 
 set leaf_nets {}
 foreach tap $taps {
@@ -215,6 +306,19 @@ foreach source $top_trunk_sources {
   puts [format "trunk %s: %d repeaters along y %.1f" $source $stage $trunk_y]
 }
 
+# Trunk wires keep to the upper layers at a wider rule, since a repeated
+# wire of the least width on any layer took 0.47 ps/um
+create_ndr -name trunk_rule -width $top_trunk_rule -spacing $top_trunk_rule
+set trunk_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp {_trunk[0-9]+_} [$inst getName]]} {
+    set net [[$inst findITerm Y] getNet]
+    assign_ndr -ndr trunk_rule -net [$net getName]
+    lappend trunk_nets [$net getName]
+  }
+}
+set_net_routing -layers $top_trunk_layers [get_nets $trunk_nets]
+
 # ------------------------------------------------------------------------------
 # Balance
 # ------------------------------------------------------------------------------
@@ -230,6 +334,8 @@ proc clock_sinks {net} {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
       set sinks [concat $sinks [clock_sinks [[$inst findITerm GCLK] getNet]]]
+    } elseif {[string match AO22* $master]} {
+      set sinks [concat $sinks [clock_sinks [[$inst findITerm Y] getNet]]]
     } elseif {[regexp {^(BUF|INV)} $master]} {
       set sinks [concat $sinks [clock_sinks [[$inst findITerm Y] getNet]]]
     } else {
