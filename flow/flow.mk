@@ -189,7 +189,15 @@ $(TOP)/final.gds: flow/gds_merge.py $(TOP)/final.odb $(BAND)/final.gds $(BAND)/d
 	  --allow-empty 'fakeram.*' --out $@ > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }; \
 	echo "gds $$(( $$(date +%s) - start )) s" >> $(TOP)/run_times.txt
 
-.PHONY: top-route top-views top-timing
+# Extracted clock latency at each tap and each partition's registers, by
+# clock and corner
+top-clock-report: $(TOP)/clock_latency_slow.txt $(TOP)/clock_latency_fast.txt
+
+$(TOP)/clock_latency_slow.txt $(TOP)/clock_latency_fast.txt: $(TOP)/clock_latency_%.txt: \
+                    flow/tonalite_dnu/clock_report.tcl $(SETTINGS) $(TOP)/final.v $(BAND)/dnu_band_%.lib
+	$(call run_stage,$(TOP),clock_latency_$*,$<,INPUT=$(TOP)/final BAND_VIEW=$(BAND)/dnu_band CORNER=$* REPORT=$@)
+
+.PHONY: top-route top-views top-timing top-clock-report
 
 top-route: $(TOP)/final.odb
 top-timing: $(TOP)/10_timing.log

@@ -47,6 +47,11 @@ set rc_file             $platform_dir/setRC.tcl
 # DFFHQx4 has no scan twin, and the fractional sizes crowd the pins
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
+# The top's hold repair may take the HB delay cells, which give about twice
+# a BUFx2's delay for their area (HB4xp67 94 ps at SS in 0.102 um2, BUFx2
+# 32 ps in 0.073 um2).  The other fractional sizes stay barred.
+set top_dont_use_cells  {*x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HA*xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
 # ------------------------------------------------------------------------------
 # Floorplan, dnu_band
 # ------------------------------------------------------------------------------
@@ -146,8 +151,8 @@ set top_lockup_cell     DLLx1_ASAP7_75t_R
 # Clock wires are estimated on M5, whose resistance is under half the
 # platform's default for clocks
 set top_clock_wire_layer        M5
-set top_clock_root_cell         BUFx12f_ASAP7_75t_L
-set top_clock_cells             {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set top_clock_root_cell         BUFx12f_ASAP7_75t_SL
+set top_clock_cells             {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set top_clock_max_skew          30.0
 set top_clock_cluster_size      20
 set top_clock_cluster_diameter  40.0
@@ -163,6 +168,7 @@ set top_trunk_sources           {clk_core clk_scan_a clk_scan_b clk_scan_c}
 set top_local_sources           {clk_reg u_register_capture_mux.u_mux u_register_clock_mux.u_mux}
 set top_column_muxes            {u_north_clock_mux.u_mux u_south_clock_mux.u_mux u_west_clock_mux.u_mux}
 set top_register_mux_inputs     {u_register_capture_mux.u_mux/B1 u_register_clock_mux.u_mux/B1}
+set top_centre_units           {u_record_input.* u_steering.*}
 set top_trunk_cell              BUFx16f_ASAP7_75t_L
 set top_tap_cell                BUFx12f_ASAP7_75t_L
 set top_delay_cell              BUFx16f_ASAP7_75t_SL
@@ -173,6 +179,7 @@ set top_balance_rounds          4
 
 set top_repair_passes           10
 set top_hold_margin             10.0
+set top_hold_repair_before_route 0
 set top_hold_buffer_percent     20
 
 # ------------------------------------------------------------------------------
@@ -270,10 +277,12 @@ set sync_first_stages       {*first_stage*}
 # Clock wires are estimated on M5, whose resistance is under half the
 # platform's default for clocks
 set band_clock_wire_layer   M5
-set band_clock_root_cell    BUFx12f_ASAP7_75t_L
-set band_clock_cells        {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set band_clock_sram_cell    BUFx8_ASAP7_75t_L
-set band_clock_max_skew     20.0
+# SLVT buffers and a skew limit of 30 ps took the tree's latency from 294-305
+# to 229-249 ps at SS, which every port path of the top pays a tenth of
+set band_clock_root_cell    BUFx12f_ASAP7_75t_SL
+set band_clock_cells        {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set band_clock_sram_cell    BUFx8_ASAP7_75t_SL
+set band_clock_max_skew     30.0
 
 # Hold in the partition reads 4 to 6 ps better alone than in flat timing
 set band_setup_margin       5.0

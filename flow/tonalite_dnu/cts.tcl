@@ -139,6 +139,20 @@ proc gated_centre {gate} {
   return [expr {$count ? $total / $count : [lindex [$gate getLocation] 0]}]
 }
 
+# The record input and the steering stand at the die's centre, below the
+# record pins, and their registers talk to each other in every cycle, so
+# each takes the copy of a column of its own there
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+set centre_column [llength $columns]
+lappend columns [expr {([[$block getDieArea] xMax] / double($dbu)) / 2}]
+
 set north_y      [expr {[[$block getDieArea] yMax] / double($dbu) - $top_north_strip / 2}]
 set column_muxes {}
 foreach mux $top_column_muxes {
@@ -155,7 +169,12 @@ foreach mux $top_column_muxes {
       set x [gated_centre $inst]
       $inst setLocation [expr {round($x)}] [lindex [$inst getLocation] 1]
     }
-    lappend column_loads([nearest_column [expr {$x / double($dbu)}]]) [list $iterm [expr {$y / double($dbu)}]]
+    if {[matches_any [$inst getName] $top_centre_units]} {
+      set column $centre_column
+    } else {
+      set column [nearest_column [expr {$x / double($dbu)}]]
+    }
+    lappend column_loads($column) [list $iterm [expr {$y / double($dbu)}]]
   }
   foreach column [lsort -integer [array names column_loads]] {
     set name [regsub -all {[^A-Za-z0-9]} $mux _]_column${column}
@@ -267,7 +286,40 @@ clock_tree_synthesis -root_buf $top_clock_root_cell -buf_list $top_clock_cells \
 
 # A repeater beside the source, one below it where the strip of the
 # source's taps lies across the die, then one every trunk spacing along the
-# strip.  Each tap hangs on the trunk segment above it.
+# strip to the die's centre.  There the trunk splits east and west, and each
+# tap hangs on the segment above it.  Fed from the centre, the farthest taps
+# lie at both ends, so the delay cells that balance the taps are half as
+# long as on a trunk from the west edge, and their delay follows the trunk's
+# less closely from SS to FF than wire does.
+proc tap_x {name} {
+  return [expr {[lindex [[$::block findInst $name] getLocation] 0] / double($::dbu)}]
+}
+
+proc trunk_chain {source net x y trunk_y step names until} {
+  global block top_trunk_cell top_trunk_spacing trunk_stage
+  while {1} {
+    set loads {}
+    foreach name $names {
+      set beyond [expr {$until ne "" || ($step > 0 ? [tap_x $name] >= $x : [tap_x $name] <= $x)}]
+      if {$beyond && [[[$block findInst $name] findITerm A] getNet] eq $net} {
+        lappend loads $name/A
+      }
+    }
+    if {[llength $loads] == 0 || ($until ne "" && $x >= $until)} {
+      return [list $net $x]
+    }
+    set name "[regsub -all {[^A-Za-z0-9]} $source _]_trunk[incr trunk_stage($source)]_"
+    set name [get_full_name [insert_buffer -buffer_cell $top_trunk_cell -load_pins [get_pins $loads] \
+                -buffer_name $name -net_name $name -location [list $x $y]]]
+    set net [[[$block findInst $name] findITerm Y] getNet]
+    if {abs($y - $trunk_y) < $top_trunk_spacing / 4} {
+      set x [expr {$x + $step}]
+    }
+    set y $trunk_y
+  }
+}
+
+set centre_x [expr {([[$block getDieArea] xMax] / double($dbu)) / 2}]
 foreach source $top_trunk_sources {
   set source_taps [lmap tap $taps {expr {[lindex $tap 1] eq $source ? [lindex $tap 0] : [continue]}}]
   set tap_ys      [lsort -real [lmap name $source_taps {expr {[lindex [[$block findInst $name] getLocation] 1] / double($dbu)}}]]
@@ -279,31 +331,18 @@ foreach source $top_trunk_sources {
     set port [lindex [[source_net $source] getBTerms] 0]
     set x    [expr {[[$port getBBox] xMax] / double($dbu)}]
   }
-  set net    [source_net $source]
-  set stage  0
-  set y      [expr {$inst ne "NULL" ? [lindex [$inst getLocation] 1] / double($dbu) : $trunk_y}]
-  while {1} {
-    set loads {}
-    foreach name $source_taps {
-      set tap_x [expr {[lindex [[$block findInst $name] getLocation] 0] / double($dbu)}]
-      if {$tap_x >= $x && [[[$block findInst $name] findITerm A] getNet] eq $net} {
-        lappend loads $name/A
-      }
-    }
-    if {[llength $loads] == 0} {
-      break
-    }
-    set name "[regsub -all {[^A-Za-z0-9]} $source _]_trunk${stage}_"
-    set name [get_full_name [insert_buffer -buffer_cell $top_trunk_cell -load_pins [get_pins $loads] \
-                -buffer_name $name -net_name $name -location [list $x $y]]]
-    set net [[[$block findInst $name] findITerm Y] getNet]
-    if {abs($y - $trunk_y) < $top_trunk_spacing / 4} {
-      set x [expr {$x + $top_trunk_spacing}]
-    }
-    set y $trunk_y
-    incr stage
-  }
-  puts [format "trunk %s: %d repeaters along y %.1f" $source $stage $trunk_y]
+  set y [expr {$inst ne "NULL" ? [lindex [$inst getLocation] 1] / double($dbu) : $trunk_y}]
+  set trunk_stage($source) -1
+
+  # Lead to the centre, carrying every tap
+  lassign [trunk_chain $source [source_net $source] $x $y $trunk_y $top_trunk_spacing $source_taps \
+             [expr {$centre_x - $top_trunk_spacing / 4}]] net x
+  set east [lmap name $source_taps {expr {[tap_x $name] >= $centre_x ? $name : [continue]}}]
+  set west [lmap name $source_taps {expr {[tap_x $name] <  $centre_x ? $name : [continue]}}]
+  trunk_chain $source $net $centre_x $trunk_y $trunk_y $top_trunk_spacing $east ""
+  trunk_chain $source $net $centre_x $trunk_y $trunk_y [expr {-$top_trunk_spacing}] $west ""
+  puts [format "trunk %s: %d repeaters along y %.1f, split at x %.1f" $source \
+    [expr {$trunk_stage($source) + 1}] $trunk_y $centre_x]
 }
 
 # Trunk wires keep to the upper layers at a wider rule, since a repeated
@@ -468,10 +507,14 @@ report_clock_latency
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -max_passes $top_repair_passes -copy_registers reset
 
-# Hold repair stops at its buffer limit with a warning, so that the misses
-# left over are reported below rather than lost with the stage
-repair_timing -hold -hold_margin $top_hold_margin -max_buffer_percent $top_hold_buffer_percent \
-  -warn_on_max_buffer_count
+# Hold is repaired on the extracted layout, because the estimates here put
+# the taps up to 60 ps from where extraction finds them, and hold buffers
+# placed now were mostly not needed there (R9).  Hold repair stops at its
+# buffer limit with a warning, so that the misses left over are reported.
+if {$top_hold_repair_before_route} {
+  repair_timing -hold -hold_margin $top_hold_margin -max_buffer_percent $top_hold_buffer_percent \
+    -warn_on_max_buffer_count
+}
 detailed_placement
 check_placement -verbose
 global_connect

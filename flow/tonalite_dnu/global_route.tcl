@@ -36,8 +36,10 @@ report_scene_slacks
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -max_passes $top_repair_passes
-repair_timing -hold -hold_margin $top_hold_margin -max_buffer_percent $top_hold_buffer_percent \
-  -warn_on_max_buffer_count
+if {$top_hold_repair_before_route} {
+  repair_timing -hold -hold_margin $top_hold_margin -max_buffer_percent $top_hold_buffer_percent \
+    -warn_on_max_buffer_count
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUTPUT).congestion_repaired.rpt
 check_placement -verbose
