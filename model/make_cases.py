@@ -291,6 +291,57 @@ def full_stack_case():
 
 
 # ----------------------------------------------------------------------------
+# Case: the fullest first word, decided by the line's final write
+# ----------------------------------------------------------------------------
+def first_word_line(generator, band, word_units):
+    """128 one-unit intervals in word 0, the last eleven closed by the last record.
+
+    Seven shapes start at 0 and end at seven of 121 to 128. A one-unit shape
+    at each position from 0 to 118 shares the stack with them, so each one
+    after the first opens a row. The last record starts at 120 and ends at the
+    eighth of 121 to 128, so its flush closes the intervals from 118 to 128
+    and the line's final interval, from 128 to the line end, is the first one
+    beyond word 0.
+    """
+    depth = dnu_model.MAX_OVERLAP
+    first_end = word_units - depth + 1
+    last_end = first_end + (band + 3) % depth
+    long_ends = [end for end in range(first_end, word_units + 1) if end != last_end]
+    chain_top = first_end - 3
+    max_mode = band % 3 == 2
+
+    def mode():
+        return generator.randint(0, 1) if max_mode else 1
+
+    def prio():
+        return 1 if generator.random() < 0.85 else 2
+
+    shapes = [shape(0, end, generator.randint(0, 1023), prio=1, mode=mode()) for end in long_ends]
+    shapes += [shape(x0, x0 + 1, generator.randint(0, 1023), prio=prio(), mode=mode())
+               for x0 in range(chain_top + 1)]
+    shapes.append(shape(chain_top + 2, last_end, generator.randint(0, 1023), prio=1, mode=mode()))
+    shapes.sort(key=lambda item: item.x0)
+
+    edges = {0} | {record.x0 for record in shapes} | {record.x1 for record in shapes}
+    if len([edge for edge in edges if edge < word_units]) != word_units:
+        raise RuntimeError("first word case does not give one interval a unit in word 0")
+    return shapes
+
+
+def first_word_case():
+    generator = random.Random(4004)
+    line_words = 16
+    word_units = dnu_model.RESOLVERS * dnu_model.UNITS_PER_PIXEL
+    step = 700
+    lines = [end_line(first_word_line(generator, band, word_units), step * BANDS + band)
+             for band in range(BANDS)]
+    records = interleave(lines)
+
+    description = "128 one-unit intervals in word 0 on 120 rows, eleven closed by the last record"
+    return "first_word", description, line_words, dnu_model.records_to_beats(records)
+
+
+# ----------------------------------------------------------------------------
 # Writing
 # ----------------------------------------------------------------------------
 def write_case(folder, name, description, line_words, beats):
@@ -352,7 +403,7 @@ def write_case(folder, name, description, line_words, beats):
     return paths
 
 
-CASES = (directed_case, random_weighted_case, random_mixed_case, full_stack_case)
+CASES = (directed_case, random_weighted_case, random_mixed_case, full_stack_case, first_word_case)
 
 
 def main(argv=None):
