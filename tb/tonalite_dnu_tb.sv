@@ -1639,78 +1639,126 @@ module tonalite_dnu_tb;
   logic [BANDS*LANE_BITS-1:0] vector_words  [0:4095];
   logic [31:0]                vector_config [0:16];
 
-  task automatic run_vectors();
-    string       names[4] = '{"directed", "random_weighted", "random_mixed", "full_stack"};
+  // Case files and the bench model against them
+  task automatic read_case(input string name, output bit usable);
     string                      path;
-    beat_t                      beat;
     dnu_model                   reference;
     step_model                  done;
     logic [BANDS*LANE_BITS-1:0] predicted;
     int                         word_index;
     int                         differences;
 
+    usable = 0;
+    path   = {"tests/cases/", name};
+    $readmemh({path, "_config.hex"}, vector_config);
+    $readmemh({path, ".hex"}, vector_beats);
+    $readmemh({path, "_expected.hex"}, vector_words);
+    if (vector_config[1] != RESOLVERS || vector_config[2] > 4096 || vector_config[3] > 4096) begin
+      fail($sformatf("%s: vectors for %0d resolvers, %0d beats, %0d words", name,
+                     vector_config[1], vector_config[2], vector_config[3]));
+      return;
+    end
+
+    reference            = new();
+    reference.line_words = vector_config[0];
+    for (int i = 0; i < vector_config[2]; i++)
+      reference.take_beat(vector_beats[i], 0);
+    word_index  = 0;
+    differences = 0;
+    while (reference.finished.size() > 0) begin
+      done = reference.finished.pop_front();
+      for (int w = 0; w < done.words; w++) begin
+        for (int b = 0; b < BANDS; b++)
+          for (int i = 0; i < RESOLVERS; i++)
+            predicted[b * LANE_BITS + i * PIXEL_BITS +: PIXEL_BITS] = done.lines[b].pixels[w * RESOLVERS + i];
+        if (word_index >= vector_config[3] || predicted !== vector_words[word_index])
+          differences++;
+        word_index++;
+      end
+    end
+    if (differences != 0 || word_index != vector_config[3])
+      fail($sformatf("%s: bench model gives %0d words, %0d of them differ from the %0d reference words",
+                     name, word_index, differences, vector_config[3]));
+    usable = 1;
+  endtask
+
+  // Beats of the case back to back, every word against the case and the bench model
+  task automatic play_case(input string name);
+    beat_t beat;
+    for (int i = 0; i < vector_config[2]; i++) begin
+      beat.data = vector_beats[i];
+      beat.gap  = 0;
+      stimulus.push_beat(beat);
+    end
+    for (int i = 0; i < vector_config[3]; i++)
+      vector_expected.push_back(vector_words[i]);
+    drain(name);
+    if (vector_expected.size() != 0)
+      fail($sformatf("%s: %0d words of the reference vectors never came out", name,
+                     vector_expected.size()));
+    vector_expected.delete();
+
+    // Counters of the bench model and of the design against the vectors
+    if (model.drop_count - base_model_drop != vector_config[13]
+        || model.close_count - base_model_close != vector_config[14]
+        || model.step_count - base_model_step != vector_config[15]
+        || model.sticky != vector_config[16][5:0])
+      fail($sformatf("%s: bench model counts %0d drops, %0d closes, %0d steps, status 0x%02h; vectors %0d, %0d, %0d, 0x%02h",
+                     name, model.drop_count - base_model_drop, model.close_count - base_model_close,
+                     model.step_count - base_model_step, model.sticky, vector_config[13],
+                     vector_config[14], vector_config[15], vector_config[16]));
+    check_counters(name);
+    check_status(name);
+    $display("vectors %s: %0d beats, %0d words compared", name, vector_config[2], vector_config[3]);
+  endtask
+
+  task automatic run_vectors();
+    string names[4] = '{"directed", "random_weighted", "random_mixed", "full_stack"};
+    bit    usable;
+
     start_design(16, 16, 0);
     foreach (names[n]) begin
-      path = {"tests/cases/", names[n]};
-      $readmemh({path, "_config.hex"}, vector_config);
-      $readmemh({path, ".hex"}, vector_beats);
-      $readmemh({path, "_expected.hex"}, vector_words);
-      if (vector_config[1] != RESOLVERS || vector_config[2] > 4096 || vector_config[3] > 4096) begin
-        fail($sformatf("%s: vectors for %0d resolvers, %0d beats, %0d words", names[n],
-                       vector_config[1], vector_config[2], vector_config[3]));
+      read_case(names[n], usable);
+      if (!usable)
         continue;
-      end
-
-      // The bench model alone against the vectors
-      reference            = new();
-      reference.line_words = vector_config[0];
-      for (int i = 0; i < vector_config[2]; i++)
-        reference.take_beat(vector_beats[i], 0);
-      word_index = 0;
-      differences = 0;
-      while (reference.finished.size() > 0) begin
-        done = reference.finished.pop_front();
-        for (int w = 0; w < done.words; w++) begin
-          for (int b = 0; b < BANDS; b++)
-            for (int i = 0; i < RESOLVERS; i++)
-              predicted[b * LANE_BITS + i * PIXEL_BITS +: PIXEL_BITS] = done.lines[b].pixels[w * RESOLVERS + i];
-          if (word_index >= vector_config[3] || predicted !== vector_words[word_index])
-            differences++;
-          word_index++;
-        end
-      end
-      if (differences != 0 || word_index != vector_config[3])
-        fail($sformatf("%s: bench model gives %0d words, %0d of them differ from the %0d reference words",
-                       names[n], word_index, differences, vector_config[3]));
 
       // Fresh steering state for each case
       set_line_words(vector_config[0]);
       core_reset_alone(4, names[n]);
-      for (int i = 0; i < vector_config[2]; i++) begin
-        beat.data = vector_beats[i];
-        beat.gap  = 0;
-        stimulus.push_beat(beat);
-      end
-      for (int i = 0; i < vector_config[3]; i++)
-        vector_expected.push_back(vector_words[i]);
-      drain(names[n]);
-      if (vector_expected.size() != 0)
-        fail($sformatf("%s: %0d words of the reference vectors never came out", names[n],
-                       vector_expected.size()));
-      vector_expected.delete();
+      play_case(names[n]);
+    end
+  endtask
 
-      // Counters of the bench model and of the design against the vectors
-      if (model.drop_count - base_model_drop != vector_config[13]
-          || model.close_count - base_model_close != vector_config[14]
-          || model.step_count - base_model_step != vector_config[15]
-          || model.sticky != vector_config[16][5:0])
-        fail($sformatf("%s: bench model counts %0d drops, %0d closes, %0d steps, status 0x%02h; vectors %0d, %0d, %0d, 0x%02h",
-                       names[n], model.drop_count - base_model_drop, model.close_count - base_model_close,
-                       model.step_count - base_model_step, model.sticky, vector_config[13],
-                       vector_config[14], vector_config[15], vector_config[16]));
-      check_counters(names[n]);
-      check_status(names[n]);
-      $display("vectors %s: %0d beats, %0d words compared", names[n], vector_config[2], vector_config[3]);
+  // ==========================================================================
+  // Run: latency of the fullest first word
+  // ==========================================================================
+  // Word 0 spans 16N = 128 units and no interval is shorter than one unit, so
+  // 128 intervals is the most that word 0 can hold. The case reaches it with
+  // 127 shapes a line, below the 255 that a line accepts, never more than
+  // eight deep, and on 120 of the 256 rows. All but the first interval are off
+  // row 0, and the first interval beyond word 0 is in the last write of the
+  // last record's flush, so word 0 is left to the sweep pipe.
+  task automatic run_first_word();
+    bit usable;
+    int latency;
+
+    start_design(16, 16, 0);
+    read_case("first_word", usable);
+    if (!usable)
+      return;
+    set_line_words(vector_config[0]);
+
+    // A swept step ahead, so that the other buffer is free but not fresh
+    stimulus.next_step = 690;
+    stimulus.queue_steps(3);
+    drain("steps ahead of the first word");
+    rebase_counters(0);
+
+    play_case("first_word");
+    expect_latency("128 intervals in word 0, deciding write last");
+    if (step_latency.size() > 0) begin
+      latency = step_latency[step_latency.size() - 1];
+      $display("FIGURE first_word_latency_cycles %0d", latency);
     end
   endtask
 
@@ -1796,7 +1844,7 @@ module tonalite_dnu_tb;
     void'($urandom(seed));
     #0.002;
     if (!(test_name inside {"workload", "random", "directed", "errors", "credits", "resets", "vectors",
-                            "shift"})) begin
+                            "shift", "first_word"})) begin
       fail($sformatf("unknown run %s", test_name));
       $display("BENCH FAIL");
       $finish;
@@ -1862,6 +1910,15 @@ module tonalite_dnu_tb;
     if (test_name == "vectors") begin
       watchdog_ns = 60000.0;
       run_vectors();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "first_word") begin
+      watchdog_ns = 40000.0;
+      run_first_word();
       finish_run();
     end
   end
