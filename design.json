@@ -90,7 +90,8 @@
       "+test=credits",
       "+test=resets",
       "+test=shift",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=first_word"
     ]
   },
   "spec": "doc/plan.rst",
