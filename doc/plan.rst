@@ -365,9 +365,23 @@ with an interval off row 0 is left to the sweep pipe, which presents word 0 five
 cycles after the swap and one interval a cycle, so such a step can exceed 24
 cycles.
 
+Word 0 spans 16N = 128 units and no interval is shorter than one unit, so word 0
+holds at most 128 intervals. A line reaches that with 127 shapes, well within
+the 255 that it accepts, at most eight deep and on 120 of the 256 rows. Seven
+shapes start at 0 and end at seven of the positions 121 to 128, a one-unit shape
+starts at each position from 0 to 118, and the last record starts at 120 and
+ends at the eighth. The last record then closes eleven intervals in six writes
+(k = 6), and the sixth and last of them holds the line's final interval (from
+128 to L), the first one beyond word 0. Every interval of word 0 but the first
+is off row 0, so word 0 goes through the sweep pipe.
+
 The following table gives the latency cases of the top-level testbench, from a
-Verilator run of runs ``workload`` and ``directed``. In the one-record and empty
-cases the steering still works through the step's earlier beats, so a is 6.
+Verilator run of runs ``workload``, ``directed`` and ``first_word``. In the
+one-record and empty cases the steering still works through the step's earlier
+beats, so a is 6. The formula above does not apply to the case of 128
+intervals, because its word 0 is presented by the sweep pipe. It takes 155
+cycles, which exceeds the bound of 24 cycles. That run fails, and the miss is
+listed as pending.
 
 ==========================================  ===  ===  ===  =======
 Case                                        a    k    g    Cycles
@@ -376,6 +390,7 @@ Two records of one band in the last beat    5    --   2    18
 Eight pending ends                          4    2    5    23
 One-record lines                            6    3    1    22
 Empty lines                                 6    2    1    21
+128 intervals in word 0 (``first_word``)    4    6    --   155
 ==========================================  ===  ===  ===  =======
 
 The band and step decode has a register of its own, because the line's residue
