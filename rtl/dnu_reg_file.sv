@@ -51,20 +51,51 @@ module dnu_reg_file
   localparam logic [7:0]  CREDIT_INIT_RESET    = 8'd16;
 
   // ==========================================================================
-  // Request
+  // Request stage
   // ==========================================================================
-  // A request is seen in any cycle with reg_req high that is not an ack cycle
-  logic request_seen;
-  logic write;
+  // The port pins reach only this stage, and the decode below works from its
+  // registers one cycle later, because in capture the register domain runs on
+  // clk_core and the pins' hold buffers leave no time for a decode.
+  logic         request_taken;
+  logic         request_valid;
+  logic         request_write;
+  logic [15:0]  request_address;
+  logic [15:0]  request_data;
 
-  assign request_seen = reg_req & !reg_ack;
-  assign write        = request_seen & reg_we;
+  // A request held high is taken again only after its ack cycle, never while
+  // the one before it is still in the decode stage
+  assign request_taken = reg_req & !request_valid & !reg_ack;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= request_taken;
+    end
+  end
+
+  // Loaded at every edge without an enable, so that the pins see a D input
+  // alone; request_valid marks the edge that carries a request
+  always_ff @(posedge clk) begin
+    request_write   <= reg_we;
+    request_address <= reg_addr;
+    request_data    <= reg_wdata[15:0];
+  end
+
+  // ==========================================================================
+  // Decode stage
+  // ==========================================================================
+  logic write;
+  logic read;
+
+  assign write = request_valid & request_write;
+  assign read  = request_valid & !request_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_ack <= 1'b0;
     end else begin
-      reg_ack <= request_seen;
+      reg_ack <= request_valid;
     end
   end
 
@@ -77,25 +108,25 @@ module dnu_reg_file
       cfg_line_words  <= LINE_WORDS_MAX;
       cfg_credit_init <= CREDIT_INIT_RESET;
     end else if (write) begin
-      case (reg_addr)
+      case (request_address)
         ADDRESS_CTRL: begin
-          cfg_enable <= reg_wdata[0];
+          cfg_enable <= request_data[0];
         end
         ADDRESS_LINE_WORDS: begin
-          if (reg_wdata[15:0] == 16'd0) begin
+          if (request_data == 16'd0) begin
             cfg_line_words <= 10'd1;
-          end else if (reg_wdata[15:0] > 16'(MAX_LINE_WORDS)) begin
+          end else if (request_data > 16'(MAX_LINE_WORDS)) begin
             cfg_line_words <= LINE_WORDS_MAX;
           end else begin
-            cfg_line_words <= reg_wdata[9:0];
+            cfg_line_words <= request_data[9:0];
           end
         end
         ADDRESS_CREDIT_INIT: begin
           // A limit of 0 would never send a word and hold rec_ready low
-          if (reg_wdata[7:0] == 8'd0) begin
+          if (request_data[7:0] == 8'd0) begin
             cfg_credit_init <= 8'd1;
           end else begin
-            cfg_credit_init <= reg_wdata[7:0];
+            cfg_credit_init <= request_data[7:0];
           end
         end
         default: begin
@@ -112,7 +143,7 @@ module dnu_reg_file
   logic [5:0] clear_write;
   logic [5:0] status_sticky;
 
-  assign clear_write = (write && reg_addr == ADDRESS_STATUS) ? reg_wdata[5:0] : 6'd0;
+  assign clear_write = (write && request_address == ADDRESS_STATUS) ? request_data[5:0] : 6'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -132,7 +163,7 @@ module dnu_reg_file
   logic [31:0] read_value;
 
   always_comb begin
-    case (reg_addr)
+    case (request_address)
       ADDRESS_ID:           read_value = IDENTITY;
       ADDRESS_CTRL:         read_value = 32'(cfg_enable);
       ADDRESS_LINE_WORDS:   read_value = 32'(cfg_line_words);
@@ -149,7 +180,7 @@ module dnu_reg_file
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_rdata <= '0;
-    end else if (request_seen & !reg_we) begin
+    end else if (read) begin
       reg_rdata <= read_value;
     end else begin
       reg_rdata <= '0;

@@ -240,37 +240,40 @@ module tb_registers;
   // ==========================================================================
   // Monitors
   // ==========================================================================
-  bit ack_previous;
-  bit request_previous;
-  bit reset_previous;
-  bit powered_up;
+  // Port model: a request is taken at an edge with reg_req high where no
+  // request is in the decode stage and reg_ack is low, and reg_ack is high
+  // for the cycle that begins at the next edge. reg_ack must follow it in
+  // every cycle.
+  bit model_valid;
+  bit model_ack;
+  bit model_known;
+  int requests_taken;
+  int acks_seen;
 
-  // Checks start once the synchronized reset has first been asserted: before
-  // that the state is whatever power-up left
+  // Checks start after the first edge in the synchronized reset: before that
+  // the state is whatever power-up left
   always @(posedge clk_reg) begin
-    if (rst_register_n === 1'b0) begin
-      powered_up = 1;
+    bit taken;
+    if (model_known) begin
+      if (reg_ack !== model_ack) begin
+        $error("reg_ack %b, the port model expects %b", reg_ack, model_ack);
+        errors++;
+      end
+      if (reg_ack === 1'b1) begin
+        acks_seen++;
+      end
     end
-    if (powered_up) begin
-      if (reg_ack && ack_previous) begin
-        $error("reg_ack high for two cycles");
-        errors++;
+    if (rst_register_n === 1'b0) begin
+      model_known = 1;
+      model_valid = 0;
+      model_ack   = 0;
+    end else if (model_known) begin
+      taken       = (reg_req === 1'b1) && !model_valid && !model_ack;
+      model_ack   = model_valid;
+      model_valid = taken;
+      if (taken) begin
+        requests_taken++;
       end
-      if (reg_ack && !reset_previous) begin
-        $error("reg_ack in the cycle after a reset cycle");
-        errors++;
-      end
-      if (reg_ack && !request_previous) begin
-        $error("reg_ack without a request");
-        errors++;
-      end
-      if (reg_ack !== 1'b0 && reg_ack !== 1'b1 && reset_previous) begin
-        $error("reg_ack unknown");
-        errors++;
-      end
-      ack_previous     = reg_ack;
-      request_previous = reg_req && !reg_ack;
-      reset_previous   = rst_register_n;
     end
   end
 
@@ -424,8 +427,9 @@ module tb_registers;
     last_reg_negedge = $realtime;
   end
 
-  // A request is seen in the first cycle that is neither an ack cycle nor a
-  // reset cycle, and its ack comes in the cycle after that
+  // A request is taken at the first edge that is neither in an ack cycle nor
+  // in reset, and its ack is seen at the negative edge two cycles later. A
+  // request held on from an ack is taken one cycle later.
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
                         output logic [31:0] read_data);
     int waited;
@@ -433,6 +437,12 @@ module tb_registers;
     bit saw_reset;
     bit after_ack;
     if ($realtime != last_reg_negedge) begin
+      @(negedge clk_reg);
+    end
+
+    // A request held on from the last access may have been taken again: it
+    // is acked at the next edge, and only then may the request change
+    if (model_valid) begin
       @(negedge clk_reg);
     end
     after_ack = (reg_ack === 1'b1);
@@ -456,11 +466,11 @@ module tb_registers;
     if (waited >= 1000) begin
       $error("no ack for address %h", address);
       errors++;
-    end else if (saw_reset && since_reset != 2) begin
-      $error("ack %0d cycles after the reset ended, expected 2", since_reset);
+    end else if (saw_reset && since_reset != 3) begin
+      $error("ack %0d cycles after the reset ended, expected 3", since_reset);
       errors++;
-    end else if (!saw_reset && waited != (after_ack ? 2 : 1)) begin
-      $error("ack %0d cycles after the request", waited);
+    end else if (!saw_reset && waited != (after_ack ? 3 : 2)) begin
+      $error("ack %0d cycles after the request, expected %0d", waited, after_ack ? 3 : 2);
       errors++;
     end
     read_data = reg_rdata;
@@ -469,6 +479,38 @@ module tb_registers;
   task automatic idle();
     reg_req <= 1'b0;
     @(negedge clk_reg);
+  endtask
+
+  // Waits until no request is in the port, reg_req low
+  task automatic port_empty();
+    reg_req <= 1'b0;
+    do begin
+      @(negedge clk_reg);
+    end while (model_valid || reg_ack !== 1'b0);
+  endtask
+
+  // A request held high for the edge that takes it only, with every request
+  // pin changed right after that edge: it is acked all the same, two cycles
+  // later, with the values of the edge that took it
+  task automatic short_request(input bit write, input logic [15:0] address, input logic [31:0] data,
+                               output logic [31:0] read_data);
+    port_empty();
+    reg_req   <= 1'b1;
+    reg_we    <= write;
+    reg_addr  <= address;
+    reg_wdata <= data;
+    @(negedge clk_reg);
+    reg_req   <= 1'b0;
+    reg_we    <= !write;
+    reg_addr  <= ~address;
+    reg_wdata <= ~data;
+    @(negedge clk_reg);
+    if (reg_ack !== 1'b1) begin
+      $error("no ack two cycles after a short request to %h", address);
+      errors++;
+    end
+    read_data = reg_rdata;
+    port_empty();
   endtask
 
   task automatic write_register(input logic [15:0] address, input logic [31:0] data);
@@ -592,6 +634,8 @@ module tb_registers;
   // ==========================================================================
   initial begin
     logic [31:0] value;
+    int acks_before;
+    int taken_before;
     int transfer_core_cycles;
     int transfer_reg_cycles;
 
@@ -672,6 +716,54 @@ module tb_registers;
     expect_register(16'h0024, 32'h0, "unmapped");
     expect_register(16'h0001, 32'h0, "unaligned");
     expect_register(16'hFFFC, 32'h0, "unmapped");
+
+    // A request held high is taken every third cycle: never at the decode
+    // edge, never in its ack cycle, and again at the edge after that
+    port_empty();
+    acks_before   = acks_seen;
+    taken_before  = requests_taken;
+    reg_req  <= 1'b1;
+    reg_we   <= 1'b0;
+    reg_addr <= 16'h0000;
+    repeat (30) begin
+      @(negedge clk_reg);
+      if (reg_ack === 1'b1 && reg_rdata !== IDENTITY) begin
+        $error("held read of ID returned %h", reg_rdata);
+        errors++;
+      end
+    end
+    port_empty();
+    if (acks_seen - acks_before != 10 || requests_taken - taken_before != 10) begin
+      $error("request held for 30 cycles: %0d acks, %0d taken by the port model, expected 10",
+             acks_seen - acks_before, requests_taken - taken_before);
+      errors++;
+    end
+
+    // A write held across three acks lands, and the read after it sees it
+    reg_req   <= 1'b1;
+    reg_we    <= 1'b1;
+    reg_addr  <= 16'h000C;
+    reg_wdata <= 32'hAA;
+    repeat (9) @(negedge clk_reg);
+    expect_register(16'h000C, 32'hAA, "CREDIT_INIT after a held write");
+    write_register(16'h000C, 32'h55);
+    expect_register(16'h000C, 32'h55, "CREDIT_INIT");
+
+    // Short requests, their pins changed right after the taking edge
+    short_request(1'b1, 16'h000C, 32'hAA, value);
+    expect_register(16'h000C, 32'hAA, "CREDIT_INIT after a short write");
+    short_request(1'b0, 16'h0000, 32'h0, value);
+    if (value !== IDENTITY) begin
+      $error("short read of ID returned %h", value);
+      errors++;
+    end
+    short_request(1'b0, 16'h000C, 32'h0, value);
+    if (value !== 32'hAA) begin
+      $error("short read of CREDIT_INIT returned %h", value);
+      errors++;
+    end
+    write_register(16'h000C, 32'h55);
+    expect_register(16'h000C, 32'h55, "CREDIT_INIT");
     idle();
 
     // Configuration reaches the core: the first transfer after both resets
