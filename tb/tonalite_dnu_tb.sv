@@ -417,6 +417,35 @@ module tonalite_dnu_tb;
   bit ack_previous     = 0;
   bit request_previous = 0;
 
+  // Port model from the pins. The register domain sees rst_reg_n two edges
+  // late, through its synchronizer. A request is taken at an edge with reg_req
+  // high, no request in the port and reg_ack low, and reg_ack is high for the
+  // cycle that begins at the next edge.
+  logic reset_pin_1;
+  logic reset_pin_2;
+  bit   port_known = 0;
+  bit   port_valid = 0;
+  bit   port_ack   = 0;
+
+  always @(posedge clk_reg) begin
+    bit taken;
+    if (checks_on && port_known && reg_ack !== port_ack)
+      fail($sformatf("reg_ack %b where the port model expects %b", reg_ack, port_ack));
+    if (!checks_on) begin
+      port_known = 0;
+    end else if (reset_pin_2 === 1'b0) begin
+      port_known = 1;
+      port_valid = 0;
+      port_ack   = 0;
+    end else if (port_known) begin
+      taken      = (reg_req === 1'b1) && !port_valid && !port_ack;
+      port_ack   = port_valid;
+      port_valid = taken;
+    end
+    reset_pin_2 = reset_pin_1;
+    reset_pin_1 = rst_reg_n;
+  end
+
   always @(posedge clk_reg) begin
     bit in_reset;
     if (!rst_reg_n) begin
@@ -523,7 +552,7 @@ module tonalite_dnu_tb;
   end
 
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, input int ack_limit = 2,
+                            output logic [31:0] read_data, input int ack_limit = 3,
                             input bit at_edge = 0, input bit abort_on_reset = 0);
     reg_request_t request;
     int           ticket;
@@ -1464,7 +1493,7 @@ module tonalite_dnu_tb;
     count_from_reset();
     if (rec_valid !== 1'b1)
       fail("bench fault: no beat offered in the first cycle after the core reset");
-    reg_access(0, ADDRESS_CTRL, 0, value, 2, 0);
+    reg_access(0, ADDRESS_CTRL, 0, value, 3, 0);
     if (value !== 1)
       fail($sformatf("CTRL after a core reset reads 0x%08h", value));
     wait_core_ready("core reset alone");
