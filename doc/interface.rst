@@ -79,12 +79,42 @@ raise the count above the limit is ignored and sets ``STATUS.CREDIT_ERROR``.
 ------------
 
 A request is ``reg_req`` high at a rising edge of ``clk_reg``, with ``reg_we``,
-``reg_addr`` and ``reg_wdata`` held stable with it. ``reg_ack`` is high for exactly
-one cycle, the cycle after the request is first seen, and ``reg_rdata`` is valid
-in that cycle for a read. The master then drops the request or presents the next
-one. A request held after its ack is taken as a new request. ``reg_ack`` stays low
-while the register domain is in reset, and a request held through the reset is
-served in the first cycle after it.
+``reg_addr`` and ``reg_wdata`` valid with it. The master holds all four until it
+sees ``reg_ack``, and then drops the request or presents the next one. The port
+registers the request at the edge that takes it and decodes it at the next edge,
+where a write changes its register and a read loads ``reg_rdata``. ``reg_ack`` is
+high for exactly the cycle after the decode edge, and ``reg_rdata`` holds the read
+value in that cycle and 0 in every other cycle.
+
+The cycles of one access are given in the following table, for a request taken
+at edge n.
+
+=========  ===============================================================
+Edge       Port
+=========  ===============================================================
+n          takes the request: ``reg_req`` high, no request in the decode
+           stage and ``reg_ack`` low
+n + 1      decodes it, then raises ``reg_ack`` (with ``reg_rdata`` for a
+           read)
+n + 2      ``reg_ack`` seen by the master, then low. The request pins are
+           ignored at this edge.
+n + 3      earliest edge that takes the next request
+=========  ===============================================================
+
+An access therefore takes three register cycles, and a master that presents a
+request right after an edge sees its ack at the third edge after that. A request
+held after its ack is taken as a new request at edge n + 3, so a request held
+high throughout is taken every third cycle, and exactly once for each ack. The
+port uses the values of ``reg_we``, ``reg_addr`` and ``reg_wdata`` at edge n
+only. A request that has been taken is decoded and acknowledged even if
+``reg_req`` falls or the other pins change after edge n.
+
+``reg_ack`` stays low while the register domain is in reset. A request in the
+decode stage when the reset arrives is dropped without an ack. A request held
+through the reset is taken at the first edge after it, and acknowledged as above.
+That edge is the third rising edge of ``clk_reg`` after ``rst_reg_n`` rises,
+because the synchronizer takes two, or the fourth where ``rst_reg_n`` rises within
+the setup window of an edge.
 
 4.2 Registers
 -------------

@@ -290,7 +290,8 @@ Record bus               two registered stages from the centre of the north
 Aligner                  word counter per lane, credit count, one pop for all
                          six lanes
 Lane outputs             an output register below each partition
-Register file            register port on ``clk_reg``
+Register file            register port on ``clk_reg``, a request register at
+                         the pins and the decode one cycle later
 Crossing                 four-phase request and acknowledge between the register
                          and core domains
 Reset                    synchronizers and an equal-depth reset pipeline

@@ -261,6 +261,9 @@ module tb_registers;
       end
       if (reg_ack === 1'b1) begin
         acks_seen++;
+      end else if (reg_rdata !== 32'h0) begin
+        $error("reg_rdata %h outside an ack cycle", reg_rdata);
+        errors++;
       end
     end
     if (rst_register_n === 1'b0) begin
