@@ -10,7 +10,7 @@ module reset_top_tb;
   localparam real CORE_PERIOD    = 0.6666;
   localparam real REG_PERIOD     = 10.0;
   localparam int  RESET_CYCLES   = 4;
-  localparam int  WATCH_CYCLES   = 600;
+  localparam int  WATCH_CYCLES   = 900;
   localparam int  REGISTER_COUNT = 9;
 
   logic                       clk_core   = 1'b0;
