@@ -74,8 +74,8 @@ module dnu_reg_file
     end
   end
 
-  // Loaded at every edge without an enable, so that the pins see a D input
-  // alone; request_valid marks the edge that carries a request
+  // Loaded at every edge without an enable, so that each pin meets a D input
+  // alone. request_valid marks the edges that carry a request.
   always_ff @(posedge clk) begin
     request_write   <= reg_we;
     request_address <= reg_addr;
