@@ -70,6 +70,20 @@ The rerun of structure, constrained, crossings, slack and clocks on the same
 layout passed structure and crossings, and left constrained with the scan ports
 alone; slack and clocks are unchanged.
 
+For the capture setup miss, the register port now takes its request into
+registers at the pins and decodes it one cycle later (Tonalite-DNU Interface,
+section 4.1), so that every request pin meets a D input alone and
+``reg_addr`` no longer reaches ``u_reg_file.reg_rdata`` in one cycle. Synthesis
+of the top then gives the figures in the following table. The layout has not been
+rebuilt with this RTL, so its slack is not yet known.
+
+===============  ==========  ==========
+Synthesis        Before      After
+===============  ==========  ==========
+cells            7,531       7,444
+registers        2,640       2,674
+===============  ==========  ==========
+
 The project's checks on this layout: the scan shift simulation passes through
 all 64 chains (56,844 flops, phase edges 34.7%, 32.8% and 32.5%), and flat timing
 across both levels gives func setup -39.4 ps and hold -84.9 ps at SS, capture
