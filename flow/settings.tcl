@@ -162,6 +162,7 @@ set top_trunk_spacing           70.0
 set top_balance_rounds          4
 
 set top_repair_passes           10
+set top_setup_margin            0.0
 set top_hold_margin             10.0
 set top_hold_buffer_percent     20
 
@@ -280,3 +281,15 @@ set band_layer_adjustments  {}
 set band_route_slack_gate   -10.0
 set band_fill_cells         {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L \
                              FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
+# ------------------------------------------------------------------------------
+# ECO on the routed database, both levels
+# ------------------------------------------------------------------------------
+
+# Hold endpoints that repair leaves get up to four delay cells each, and only
+# while their setup slack exceeds the margin by one cell's slow delay
+set eco_delay_cell      BUFx2_ASAP7_75t_R
+set eco_hold_steps      4
+set eco_hold_step_delay 20.0
+set eco_route_retries   2
+set eco_antenna_rounds  3

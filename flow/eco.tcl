@@ -1,0 +1,545 @@
+# ==============================================================================
+# eco.tcl : timing ECO on the routed database
+# ==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+set level  $::env(LEVEL)
+set output $::env(OUTPUT)
+
+# Level settings
+if {$level eq "dnu_band"} {
+  set signal_layers  $band_signal_layers
+  set clock_layers   $band_clock_layers
+  set adjustments    $band_layer_adjustments
+  set setup_margin   $band_setup_margin
+  set hold_margin    $band_hold_margin
+  set view_libs(slow) {}
+  set view_libs(fast) {}
+} elseif {$level eq "tonalite_dnu"} {
+  set signal_layers  $top_signal_layers
+  set clock_layers   $top_clock_layers
+  set adjustments    $top_layer_adjustments
+  set setup_margin   $top_setup_margin
+  set hold_margin    $top_hold_margin
+  foreach corner {slow fast} {
+    set view_libs($corner) [list $::env(BAND_VIEW)_$corner.lib]
+  }
+} else {
+  error "eco.tcl: unknown level $level"
+}
+
+# ------------------------------------------------------------------------------
+# Corners, modes and design
+# ------------------------------------------------------------------------------
+
+set modes   {func capture shift}
+set corners {slow fast}
+
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [concat $corner_libs($corner) $sram_libs $view_libs($corner)] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(INPUT).odb
+source $rc_file
+if {$level eq "tonalite_dnu"} {
+  set_layer_rc -layer M8 -resistance $m8_resistance
+  set_layer_rc -layer M9 -resistance $m9_resistance
+}
+set_dont_use $dont_use_cells
+
+# One scene for each mode and corner, made before the constraints are read
+set ::clock_tree_built 1
+foreach mode $modes {
+  set_mode $mode
+  foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode \
+      -liberty [concat $corner_libs($corner) $sram_libs $view_libs($corner)]
+  }
+}
+foreach mode $modes {
+  set_mode $mode
+  set ::mode $mode
+  read_sdc -mode $mode $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
+set_mode [lindex $modes 0]
+
+# Parasitics of the routed database.  Read with -corner they reach no scene,
+# and read by name for each scene they reach the reports but not the repair.
+# One plain read reaches both.  It serves every corner because the extraction
+# has one set of rules and writes the same file for each, and the stage
+# refuses files that differ.
+set parasitics $::env(PARASITICS)_[lindex $corners 0].spef
+foreach corner [lrange $corners 1 end] {
+  if {[catch {exec cmp -s $parasitics $::env(PARASITICS)_$corner.spef}]} {
+    error "ECO FAIL: parasitics of $corner differ from those of [lindex $corners 0]"
+  }
+}
+read_spef $parasitics
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Procedures
+# ------------------------------------------------------------------------------
+
+# Worst slack, total negative slack and failing endpoints of one scene and
+# side, in ps, against a margin
+proc scene_slack {scene delay margin} {
+  set paths [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack \
+               -group_path_count 100000 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    return {none 0.0 0}
+  }
+  set total  0.0
+  set failed 0
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$slack < $margin} {
+      incr failed
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+    }
+  }
+  return [list [get_property [lindex $paths 0] slack] $total $failed]
+}
+
+# Slack of every scene, and the limit violations of the design
+proc timing_figures {} {
+  set figures {}
+  foreach mode $::modes {
+    foreach corner $::corners {
+      foreach delay {max min} {
+        dict set figures ${mode}_$corner $delay [scene_slack ${mode}_$corner $delay 0.0]
+      }
+    }
+  }
+  dict set figures limits slew        [sta::max_slew_violation_count]
+  dict set figures limits capacitance [sta::max_capacitance_violation_count]
+  dict set figures limits fanout      [sta::max_fanout_violation_count]
+  return $figures
+}
+
+proc print_figures {title figures} {
+  puts "$title"
+  foreach mode $::modes {
+    foreach corner $::corners {
+      set scene ${mode}_$corner
+      set line [format "  %-14s" $scene]
+      foreach delay {max min} side {setup hold} {
+        lassign [dict get $figures $scene $delay] worst total failed
+        if {$worst eq "none"} {
+          append line [format "  %s %28s" $side "none"]
+        } else {
+          append line [format "  %s %8.1f ps TNS %9.1f %5d ends" $side $worst $total $failed]
+        }
+      }
+      puts $line
+    }
+  }
+  puts [format "  limits: slew %d, capacitance %d, fanout %d" \
+    [dict get $figures limits slew] [dict get $figures limits capacitance] [dict get $figures limits fanout]]
+}
+
+# Violations left in the figures: failing endpoints and limit violations
+proc violation_count {figures} {
+  set count 0
+  foreach mode $::modes {
+    foreach corner $::corners {
+      foreach delay {max min} {
+        incr count [lindex [dict get $figures ${mode}_$corner $delay] 2]
+      }
+    }
+  }
+  foreach kind {slew capacitance fanout} {
+    incr count [dict get $figures limits $kind]
+  }
+  return $count
+}
+
+# Each signal net's pins with their cell, place and orientation, to tell
+# which nets an edit reached
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                      [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [list [$bterm getName]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Cells of the design by name, fillers and taps left out
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      continue
+    }
+    dict set masters [$inst getName] [list [$master getName] [$inst getPlacementStatus] \
+                                        [$inst getLocation] [$inst getOrient]]
+  }
+  return $masters
+}
+
+# ------------------------------------------------------------------------------
+# Figures before
+# ------------------------------------------------------------------------------
+
+set figures_before [timing_figures]
+print_figures "before the ECO, on the routed parasitics" $figures_before
+set violations_before [violation_count $figures_before]
+puts "violations before: $violations_before"
+
+# ------------------------------------------------------------------------------
+# Protection of the clock network
+# ------------------------------------------------------------------------------
+
+# The clock trees are owned by their own stage: every net that carries a
+# clock and every cell that drives one stays as it is
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set objects [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend objects [$iterm getInst]
+    }
+  }
+  foreach object $objects {
+    if {![$object isDoNotTouch]} {
+      $object setDoNotTouch 1
+      lappend held $object
+    }
+  }
+}
+puts "clock network held: [llength $held] nets and cells"
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+remove_fillers
+set masters_before    [cell_masters]
+set signatures_before [net_signatures]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Each repair runs only where its own check fails, so that a clean layout
+# keeps every cell
+set limit_violations 0
+foreach kind {slew capacitance fanout} {
+  incr limit_violations [dict get $figures_before limits $kind]
+}
+if {$limit_violations > 0} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+
+# Hold repair can leave a few endpoints behind (RSZ-0064).  Each gets delay
+# cells ahead of its pin, one at a time, while its setup slack allows.
+set hold_inserts {}
+foreach mode $modes {
+  foreach corner $corners {
+    set paths [find_timing_paths -path_delay min -scenes ${mode}_$corner -sort_by_slack \
+                 -slack_max [expr {$hold_margin - 0.001}] -group_path_count 10000 -endpoint_path_count 1]
+    foreach path $paths {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set name [get_full_name $pin]
+      if {[dict exists $hold_inserts $name]} {
+        continue
+      }
+      dict set hold_inserts $name {}
+      for {set step 0} {$step < $eco_hold_steps} {incr step} {
+        set pin_object [get_pins $name]
+        if {[get_property $pin_object slack_min] >= $hold_margin} {
+          break
+        }
+        if {[get_property $pin_object slack_max] < $setup_margin + $eco_hold_step_delay} {
+          break
+        }
+        set buffer [insert_buffer -buffer_cell $eco_delay_cell -load_pins $pin_object \
+                      -buffer_name eco_hold -net_name eco_hold_net]
+        dict lappend hold_inserts $name [get_full_name $buffer]
+      }
+    }
+  }
+}
+dict for {name buffers} $hold_inserts {
+  if {[llength $buffers]} {
+    puts "hold endpoint $name: [llength $buffers] delay cells"
+  }
+}
+
+# The hold on the clock network ends here, so that the database keeps no mark
+foreach object $held {
+  $object setDoNotTouch 0
+}
+
+# ------------------------------------------------------------------------------
+# Legalisation of new and resized cells
+# ------------------------------------------------------------------------------
+
+# Repair may also move cells along late paths.  Every cell that it kept goes
+# back to its place and is locked there, and a resized cell goes back too,
+# so that legalisation moves only new and resized cells a little.
+set added   {}
+set resized {}
+set removed {}
+set locked  {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    lappend added [list $name [$master getName]]
+    continue
+  }
+  lassign [dict get $masters_before $name] master_before status location orient
+  if {$status ne "PLACED"} {
+    continue
+  }
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  if {$master_before ne [$master getName]} {
+    lappend resized [list $name $master_before [$master getName]]
+  } else {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+dict for {name entry} $masters_before {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend removed [list $name [lindex $entry 0]]
+  }
+}
+puts "cells added [llength $added], resized [llength $resized], removed [llength $removed]"
+
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Incremental route
+# ------------------------------------------------------------------------------
+
+# Every net whose pins changed, or whose cells were resized or moved, loses
+# its wire and is routed anew
+set signatures_after [net_signatures]
+set rerouted {}
+dict for {name pins} $signatures_after {
+  if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} {
+    continue
+  }
+  lappend rerouted $name
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set clock_rerouted 0
+foreach name $rerouted {
+  if {[[$block findNet $name] getSigType] eq "CLOCK"} {
+    incr clock_rerouted
+  }
+}
+puts "nets rerouted: [llength $rerouted], clock nets among them: $clock_rerouted"
+
+global_route -end_incremental -congestion_report_file $output.congestion.rpt
+
+# Wires that the router cannot reach a pin of (DRT-1231) can stop the route
+# on nets that the ECO never touched.  Those nets lose their wires too, and
+# the route runs again.
+set bottom_layer [lindex [split $signal_layers -] 0]
+set top_layer    [lindex [split $signal_layers -] 1]
+set changed [expr {[llength $added] + [llength $resized] + [llength $removed] + [llength $rerouted]}]
+if {$changed > 0} {
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+                   -output_drc $output.drc.rpt -verbose 1} message]} {
+      break
+    }
+    puts "detailed route stopped: $message"
+    if {$attempt > $eco_route_retries} {
+      error "ECO FAIL: detailed route stopped $attempt times"
+    }
+    set cleared 0
+    foreach word [regexp -all -inline {[^\s/]+} $message] {
+      set inst [$block findInst $word]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+          continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          lappend rerouted [$net getName]
+          incr cleared
+        }
+      }
+    }
+    puts "wires cleared for the next attempt: $cleared"
+    if {$cleared == 0} {
+      error "ECO FAIL: detailed route stopped and named no cell: $message"
+    }
+  }
+}
+set rerouted [lsort -unique $rerouted]
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# The router cures antennas in its own last pass; each round here routes
+# again what is left
+set antenna_violations [check_antennas -report_file $output.antenna.rpt]
+for {set round 1} {$antenna_violations > 0 && $round <= $eco_antenna_rounds} {incr round} {
+  puts "antenna round $round: $antenna_violations violations"
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $output.drc.rpt -verbose 1
+  set antenna_violations [check_antennas -report_file $output.antenna.rpt]
+}
+puts "antenna violations: $antenna_violations"
+
+# ------------------------------------------------------------------------------
+# Filler cells and supply
+# ------------------------------------------------------------------------------
+
+filler_placement $band_fill_cells
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Router check and save
+# ------------------------------------------------------------------------------
+
+detailed_route -check_only -output_drc $output.check.rpt
+set report [open $output.check.rpt]
+set router_violations [regexp -all -line {^violation type} [read $report]]
+close $report
+puts "router violations: $router_violations"
+check_wiring
+
+# The database goes out before extraction, which would drop the router's
+# patches, and under a working name until the gate below has passed
+write_db  $output.eco.odb
+write_def $output.eco.def
+
+# ------------------------------------------------------------------------------
+# Figures after, on extracted wires
+# ------------------------------------------------------------------------------
+
+# One set of extraction rules serves every corner
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set figures_after [timing_figures]
+print_figures "after the ECO, on extracted wires" $figures_after
+set violations_after [violation_count $figures_after]
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+set report [open $output.eco.rpt w]
+puts $report "ECO of $level on [file tail $::env(INPUT)].odb"
+puts $report ""
+puts $report "Slack by scene in ps, before (routed parasitics) and after (extracted)"
+puts $report [format "%-14s %10s %10s %10s %10s %8s %8s" scene setup_before setup_after hold_before hold_after \
+  ends_before ends_after]
+foreach mode $modes {
+  foreach corner $corners {
+    set scene ${mode}_$corner
+    lassign [dict get $figures_before $scene max] setup_before - setup_ends_before
+    lassign [dict get $figures_after  $scene max] setup_after  - setup_ends_after
+    lassign [dict get $figures_before $scene min] hold_before  - hold_ends_before
+    lassign [dict get $figures_after  $scene min] hold_after   - hold_ends_after
+    puts $report [format "%-14s %10s %10s %10s %10s %8d %8d" $scene $setup_before $setup_after \
+      $hold_before $hold_after [expr {$setup_ends_before + $hold_ends_before}] \
+      [expr {$setup_ends_after + $hold_ends_after}]]
+  }
+}
+foreach kind {slew capacitance fanout} {
+  puts $report [format "%-14s %10d %10d" $kind [dict get $figures_before limits $kind] \
+    [dict get $figures_after limits $kind]]
+}
+puts $report ""
+puts $report "Cells added: [llength $added]"
+foreach entry [lsort -index 0 $added] {
+  puts $report [format "  %-50s %s" {*}$entry]
+}
+puts $report "Cells resized: [llength $resized]"
+foreach entry [lsort -index 0 $resized] {
+  puts $report [format "  %-50s %s -> %s" {*}$entry]
+}
+puts $report "Cells removed: [llength $removed]"
+foreach entry [lsort -index 0 $removed] {
+  puts $report [format "  %-50s %s" {*}$entry]
+}
+puts $report "Nets rerouted: [llength $rerouted], clock nets among them (for a resized register): $clock_rerouted"
+foreach name $rerouted {
+  puts $report "  $name"
+}
+close $report
+
+# ------------------------------------------------------------------------------
+# Gate
+# ------------------------------------------------------------------------------
+
+set summary [format "added %d, resized %d, removed %d cells, %d nets rerouted; violations %d before, %d after; router %d, antenna %d" \
+  [llength $added] [llength $resized] [llength $removed] [llength $rerouted] \
+  $violations_before $violations_after $router_violations $antenna_violations]
+set open_allowed [expr {[info exists ::env(ECO_ALLOW_OPEN)] && $::env(ECO_ALLOW_OPEN) eq "1"}]
+if {$router_violations > 0 || $antenna_violations > 0} {
+  puts "ECO FAIL: $summary"
+  error "ECO FAIL: the routed result is not clean; database left as $output.eco.odb"
+}
+if {$violations_after > 0 && !$open_allowed} {
+  puts "ECO FAIL: $summary"
+  error "ECO FAIL: $violations_after timing and limit violations left; database left as $output.eco.odb"
+}
+file rename -force $output.eco.odb $output.odb
+file rename -force $output.eco.def $output.def
+if {$violations_after > 0} {
+  puts "ECO OPEN: $summary"
+} else {
+  puts "ECO CLEAN: $summary"
+}
