@@ -43,7 +43,7 @@ define run_stage
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(1)/run_times.txt
 endef
 
-.PHONY: band-place band-route band-views band-timing top-place pnr-place pnr-check pnr-picture
+.PHONY: band-place band-route band-eco band-views band-timing top-place pnr-place pnr-check pnr-picture
 
 pnr-place: band-place top-place
 
@@ -52,7 +52,8 @@ pnr-place: band-place top-place
 # ------------------------------------------------------------------------------
 
 band-place: $(BAND)/4_place.odb
-band-route: $(BAND)/final.odb
+band-route: $(BAND)/8_route.odb
+band-eco: $(BAND)/final.odb
 band-views: $(BAND)/final.gds $(BAND)/final.v $(BAND)/dnu_band.lef $(BAND)/dnu_band_slow.lib \
             $(BAND)/dnu_band_typical.lib $(BAND)/dnu_band_fast.lib $(PNR_DIR)/dnu_band_routed.png
 
@@ -79,9 +80,23 @@ $(BAND)/6_cts.odb: flow/dnu_band/cts.tcl flow/dnu_band/measure.tcl $(SETTINGS) $
 $(BAND)/7_groute.odb: flow/dnu_band/global_route.tcl flow/dnu_band/measure.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/6_cts.odb
 	$(call run_stage,$(BAND),7_groute,$<,INPUT=$(BAND)/6_cts SDC=$(BAND_SDC))
 
-# Detailed route, antennas and fillers give the final database
-$(BAND)/final.odb: flow/dnu_band/route.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/7_groute.odb
-	$(call run_stage,$(BAND),final,$<,INPUT=$(BAND)/7_groute SDC=$(BAND_SDC))
+# Detailed route, antennas and fillers
+$(BAND)/8_route.odb: flow/dnu_band/route.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/7_groute.odb
+	$(call run_stage,$(BAND),8_route,$<,INPUT=$(BAND)/7_groute SDC=$(BAND_SDC))
+
+# Netlist and parasitics of the routed database, for the ECO
+$(BAND)/8_route.v: flow/dnu_band/finish.tcl flow/dnu_band/measure.tcl $(SETTINGS) $(BAND)/8_route.odb
+	$(call run_stage,$(BAND),8_extract,$<,INPUT=$(BAND)/8_route)
+
+$(BAND)/8_route_slow.spef $(BAND)/8_route_typical.spef $(BAND)/8_route_fast.spef: $(BAND)/8_route.v
+
+# The ECO repairs what timing and limit violations are left in every mode and
+# corner and gives the final database.  It fails on any violation left.
+$(BAND)/final.odb: flow/eco.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/8_route.v
+	$(call run_stage,$(BAND),final,$<,LEVEL=dnu_band INPUT=$(BAND)/8_route PARASITICS=$(BAND)/8_route \
+	  SDC=$(BAND_SDC))
+
+$(BAND)/final.def: $(BAND)/final.odb
 
 # Netlist, parasitics by corner and cell figures, then extracted timing of
 # each mode at both corners
@@ -165,9 +180,26 @@ TOP_SLACK_GATE  ?= 400
 $(TOP)/7_groute.odb: flow/tonalite_dnu/global_route.tcl $(TOP_SCENES) $(SETTINGS) $(TOP_SDC) $(TOP)/6_cts.odb
 	$(call run_stage,$(TOP),7_groute,$<,INPUT=$(TOP)/6_cts SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band SLACK_GATE=$(TOP_SLACK_GATE))
 
-# Detailed route, antennas and fillers give the final database
-$(TOP)/final.odb: flow/tonalite_dnu/route.tcl $(TOP_SCENES) $(SETTINGS) $(TOP_SDC) $(TOP)/7_groute.odb
-	$(call run_stage,$(TOP),final,$<,INPUT=$(TOP)/7_groute SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band)
+# Detailed route, antennas and fillers
+$(TOP)/8_route.odb: flow/tonalite_dnu/route.tcl $(TOP_SCENES) $(SETTINGS) $(TOP_SDC) $(TOP)/7_groute.odb
+	$(call run_stage,$(TOP),8_route,$<,INPUT=$(TOP)/7_groute SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band)
+
+# Netlist and parasitics of the routed database, for the ECO
+$(TOP)/8_route.v: flow/tonalite_dnu/finish.tcl $(TOP_SCENES) $(SETTINGS) $(TOP)/8_route.odb
+	$(call run_stage,$(TOP),8_extract,$<,INPUT=$(TOP)/8_route BAND_VIEW=$(BAND)/dnu_band)
+
+$(TOP)/8_route_slow.spef $(TOP)/8_route_typical.spef $(TOP)/8_route_fast.spef: $(TOP)/8_route.v
+
+# The ECO repairs what timing and limit violations are left in every mode and
+# corner and gives the final database.  TOP_ECO_OPEN=1 lets it write the
+# database with violations left, which its log counts on a line of its own
+# (ECO OPEN); it stands at 1 while the top's timing misses are open in
+# signoff/pending, so that make still builds the top's views.
+TOP_ECO_OPEN    ?= 1
+
+$(TOP)/final.odb: flow/eco.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/8_route.v $(BAND_VIEWS)
+	$(call run_stage,$(TOP),final,$<,LEVEL=tonalite_dnu INPUT=$(TOP)/8_route PARASITICS=$(TOP)/8_route \
+	  SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band ECO_ALLOW_OPEN=$(TOP_ECO_OPEN))
 
 $(TOP)/final.def: $(TOP)/final.odb
 
@@ -189,9 +221,10 @@ $(TOP)/final.gds: flow/gds_merge.py $(TOP)/final.odb $(BAND)/final.gds $(BAND)/d
 	  --allow-empty 'fakeram.*' --out $@ > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }; \
 	echo "gds $$(( $$(date +%s) - start )) s" >> $(TOP)/run_times.txt
 
-.PHONY: top-route top-views top-timing
+.PHONY: top-route top-eco top-views top-timing
 
-top-route: $(TOP)/final.odb
+top-route: $(TOP)/8_route.odb
+top-eco: $(TOP)/final.odb
 top-timing: $(TOP)/10_timing.log
 top-views: $(TOP)/final.gds $(TOP)/final.v $(TOP)/final_slow.spef $(TOP)/final_fast.spef \
            $(PNR_DIR)/tonalite_dnu_routed.png

@@ -19,12 +19,12 @@ read_db $::env(INPUT).odb
 # ------------------------------------------------------------------------------
 
 # Fillers and taps carry no logic and stay out of the netlist
-write_verilog -remove_cells [list {*}$band_fill_cells $tap_cell] [file dirname $::env(OUTPUT)]/final.v
+write_verilog -remove_cells [list {*}$band_fill_cells $tap_cell] $::env(INPUT).v
 
 # ASAP7 has one set of extraction rules, so every corner's file is the same
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach corner {slow typical fast} {
-  write_spef [file dirname $::env(OUTPUT)]/final_$corner.spef
+  write_spef $::env(INPUT)_$corner.spef
 }
 
 # ------------------------------------------------------------------------------
