@@ -265,7 +265,9 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
 }
 
 # Hold repair can leave a few endpoints behind (RSZ-0064).  Each gets delay
-# cells ahead of its pin, one at a time, while its setup slack allows.
+# cells ahead of its pin, one at a time, while its setup slack allows.  They
+# are named as hold repair names its own, so that the hold buffer share
+# counts them.
 set hold_inserts {}
 foreach mode $modes {
   foreach corner $corners {
@@ -286,11 +288,14 @@ foreach mode $modes {
         if {[get_property $pin_object slack_min] >= $hold_margin} {
           break
         }
-        if {[get_property $pin_object slack_max] < $setup_margin + $eco_hold_step_delay} {
+        set setup_slack [get_property $pin_object slack_max]
+        if {$setup_slack < $setup_margin + $eco_hold_step_delay} {
+          puts [format "hold endpoint %s: hold %.1f ps, setup %.1f ps leaves no room" $name \
+                  [get_property $pin_object slack_min] $setup_slack]
           break
         }
         set buffer [insert_buffer -buffer_cell $eco_delay_cell -load_pins $pin_object \
-                      -buffer_name eco_hold -net_name eco_hold_net]
+                      -buffer_name hold -net_name hold_net]
         dict lappend hold_inserts $name [get_full_name $buffer]
       }
     }
@@ -483,8 +488,8 @@ set report [open $output.eco.rpt w]
 puts $report "ECO of $level on [file tail $::env(INPUT)].odb"
 puts $report ""
 puts $report "Slack by scene in ps, before (routed parasitics) and after (extracted)"
-puts $report [format "%-14s %10s %10s %10s %10s %8s %8s" scene setup_before setup_after hold_before hold_after \
-  ends_before ends_after]
+puts $report [format "%-14s %12s %12s %12s %12s %12s %12s" scene "setup before" "setup after" \
+  "hold before" "hold after" "ends before" "ends after"]
 foreach mode $modes {
   foreach corner $corners {
     set scene ${mode}_$corner
@@ -492,13 +497,15 @@ foreach mode $modes {
     lassign [dict get $figures_after  $scene max] setup_after  - setup_ends_after
     lassign [dict get $figures_before $scene min] hold_before  - hold_ends_before
     lassign [dict get $figures_after  $scene min] hold_after   - hold_ends_after
-    puts $report [format "%-14s %10s %10s %10s %10s %8d %8d" $scene $setup_before $setup_after \
-      $hold_before $hold_after [expr {$setup_ends_before + $hold_ends_before}] \
-      [expr {$setup_ends_after + $hold_ends_after}]]
+    set slacks [lmap slack [list $setup_before $setup_after $hold_before $hold_after] {
+      expr {$slack eq "none" ? "none" : [format %.1f $slack]}
+    }]
+    puts $report [format "%-14s %12s %12s %12s %12s %12d %12d" $scene {*}$slacks \
+      [expr {$setup_ends_before + $hold_ends_before}] [expr {$setup_ends_after + $hold_ends_after}]]
   }
 }
 foreach kind {slew capacitance fanout} {
-  puts $report [format "%-14s %10d %10d" $kind [dict get $figures_before limits $kind] \
+  puts $report [format "%-14s %12d %12d" $kind [dict get $figures_before limits $kind] \
     [dict get $figures_after limits $kind]]
 }
 puts $report ""
