@@ -264,7 +264,7 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
 }
 
-# Hold repair can leave a few endpoints behind (RSZ-0064).  Each gets delay
+# Hold repair can leave a few endpoints behind.  Each gets delay
 # cells ahead of its pin, one at a time, while its setup slack allows.  They
 # are named as hold repair names its own, so that the hold buffer share
 # counts them.
@@ -388,9 +388,9 @@ puts "nets rerouted: [llength $rerouted], clock nets among them: $clock_rerouted
 
 global_route -end_incremental -congestion_report_file $output.congestion.rpt
 
-# Wires that the router cannot reach a pin of (DRT-1231) can stop the route
-# on nets that the ECO never touched.  Those nets lose their wires too, and
-# the route runs again.
+# A pin that the router finds no access to can stop the route on nets that
+# the ECO never touched.  The nets of the cells that its message names lose
+# their wires too, and the route runs again.
 set bottom_layer [lindex [split $signal_layers -] 0]
 set top_layer    [lindex [split $signal_layers -] 1]
 set changed [expr {[llength $added] + [llength $resized] + [llength $removed] + [llength $rerouted]}]
