@@ -163,8 +163,28 @@ proc violation_count {figures} {
   return $count
 }
 
-# Each signal net's pins with their cell, place and orientation, to tell
-# which nets an edit reached
+# Pin shapes of a cell, so that a change of threshold voltage, which keeps
+# every shape, leaves the cell's wires in place
+proc master_shapes {master} {
+  set name [$master getName]
+  if {![info exists ::master_shapes($name)]} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          lappend shapes [list [$mterm getName] [expr {$layer eq "NULL" ? "via" : [$layer getName]}] \
+                            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set ::master_shapes($name) $shapes
+  }
+  return $::master_shapes($name)
+}
+
+# Each signal net's pins with their cell's shapes, place and orientation, to
+# tell which nets an edit reached
 proc net_signatures {} {
   set signatures [dict create]
   foreach net [$::block getNets] {
@@ -174,7 +194,7 @@ proc net_signatures {} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [master_shapes [$inst getMaster]] \
                       [$inst getLocation] [$inst getOrient]]
     }
     foreach bterm [$net getBTerms] {
