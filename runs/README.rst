@@ -127,7 +127,28 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - see record
      - 18,711
      - `top_signoff.rst`_
+   * - R9
+     - dnu_band
+     - timing ECO, tightened copy of the constraints
+     - -14.6 to +1.4
+     - -355.6 to 0
+     - +0.5 to +5.9 (FF)
+     - n/a (incremental)
+     - 0 (router)
+     - 1,483 added, 351 resized
+     - `eco_stage.rst`_
+   * - R9
+     - tonalite_dnu
+     - timing ECO, open
+     - -186.0 to -93.9
+     - -16,997.2 to -14,708.8
+     - -59.7 to -57.2 (SS)
+     - n/a (incremental)
+     - 0 (router)
+     - 1,576 added, 131 resized
+     - `eco_stage.rst`_
 
+.. _eco_stage.rst: eco_stage.rst
 .. _band_route.rst: band_route.rst
 .. _band_signoff.rst: band_signoff.rst
 .. _top_signoff.rst: top_signoff.rst
