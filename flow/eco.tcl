@@ -89,8 +89,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # ------------------------------------------------------------------------------
 
 # Worst slack, total negative slack and failing endpoints of one scene and
-# side, in ps, against a margin
-proc scene_slack {scene delay margin} {
+# side, in ps
+proc scene_slack {scene delay} {
   set paths [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack \
                -group_path_count 100000 -endpoint_path_count 1]
   if {[llength $paths] == 0} {
@@ -100,11 +100,9 @@ proc scene_slack {scene delay margin} {
   set failed 0
   foreach path $paths {
     set slack [get_property $path slack]
-    if {$slack < $margin} {
-      incr failed
-    }
     if {$slack < 0} {
       set total [expr {$total + $slack}]
+      incr failed
     }
   }
   return [list [get_property [lindex $paths 0] slack] $total $failed]
@@ -116,7 +114,7 @@ proc timing_figures {} {
   foreach mode $::modes {
     foreach corner $::corners {
       foreach delay {max min} {
-        dict set figures ${mode}_$corner $delay [scene_slack ${mode}_$corner $delay 0.0]
+        dict set figures ${mode}_$corner $delay [scene_slack ${mode}_$corner $delay]
       }
     }
   }
