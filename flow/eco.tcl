@@ -15,6 +15,7 @@ if {$level eq "dnu_band"} {
   set adjustments    $band_layer_adjustments
   set setup_margin   $band_setup_margin
   set hold_margin    $band_hold_margin
+  set eco_hold_repair 1
   set view_libs(slow) {}
   set view_libs(fast) {}
 } elseif {$level eq "tonalite_dnu"} {
@@ -23,6 +24,10 @@ if {$level eq "dnu_band"} {
   set adjustments    $top_layer_adjustments
   set setup_margin   $top_setup_margin
   set hold_margin    $top_hold_margin
+  set eco_hold_repair     $top_eco_hold_repair
+  set eco_delay_cell      $top_eco_delay_cell
+  set eco_hold_steps      $top_eco_hold_steps
+  set eco_hold_step_delay $top_eco_hold_step_delay
   foreach corner {slow fast} {
     set view_libs($corner) [list $::env(BAND_VIEW)_$corner.lib]
   }
@@ -278,7 +283,7 @@ if {$limit_violations > 0} {
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+if {$eco_hold_repair && [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
 }
 

@@ -179,7 +179,7 @@ set top_balance_rounds          4
 
 set top_repair_passes           10
 set top_setup_margin            0.0
-set top_hold_margin             10.0
+set top_hold_margin             4.0
 set top_hold_repair_before_route 0
 set top_hold_buffer_percent     20
 
@@ -310,5 +310,13 @@ set band_fill_cells         {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_
 set eco_delay_cell      BUFx2_ASAP7_75t_R
 set eco_hold_steps      4
 set eco_hold_step_delay 20.0
+
+# The top pads its hold endpoints with HB1xp67 alone (44 ps at SS, 23 ps at
+# FF in 0.058 um2).  Its hold repair padded ten cells an endpoint, 956 of
+# them on lane output paths that met hold before the ECO (R9).
+set top_eco_hold_repair  0
+set top_eco_delay_cell   HB1xp67_ASAP7_75t_R
+set top_eco_hold_steps   6
+set top_eco_hold_step_delay 45.0
 set eco_route_retries   2
 set eco_antenna_rounds  3
