@@ -16,6 +16,8 @@ if {$level eq "dnu_band"} {
   set setup_margin   $band_setup_margin
   set hold_margin    $band_hold_margin
   set eco_hold_repair 1
+  set eco_small_cell  ""
+  set eco_small_delay 0.0
   set view_libs(slow) {}
   set view_libs(fast) {}
 } elseif {$level eq "tonalite_dnu"} {
@@ -28,6 +30,8 @@ if {$level eq "dnu_band"} {
   set eco_delay_cell      $top_eco_delay_cell
   set eco_hold_steps      $top_eco_hold_steps
   set eco_hold_step_delay $top_eco_hold_step_delay
+  set eco_small_cell      $top_eco_small_cell
+  set eco_small_delay     $top_eco_small_delay
   foreach corner {slow fast} {
     set view_libs($corner) [list $::env(BAND_VIEW)_$corner.lib]
   }
@@ -312,12 +316,17 @@ foreach mode $modes {
           break
         }
         set setup_slack [get_property $pin_object slack_max]
+        set cell $eco_delay_cell
         if {$setup_slack < $setup_margin + $eco_hold_step_delay} {
-          puts [format "hold endpoint %s: hold %.1f ps, setup %.1f ps leaves no room" $name \
-                  [get_property $pin_object slack_min] $setup_slack]
-          break
+          if {$eco_small_cell ne "" && $setup_slack >= $setup_margin + $eco_small_delay} {
+            set cell $eco_small_cell
+          } else {
+            puts [format "hold endpoint %s: hold %.1f ps, setup %.1f ps leaves no room" $name \
+                    [get_property $pin_object slack_min] $setup_slack]
+            break
+          }
         }
-        set buffer [insert_buffer -buffer_cell $eco_delay_cell -load_pins $pin_object \
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $pin_object \
                       -buffer_name hold -net_name hold_net]
         dict lappend hold_inserts $name [get_full_name $buffer]
       }

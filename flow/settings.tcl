@@ -318,5 +318,9 @@ set top_eco_hold_repair  0
 set top_eco_delay_cell   HB1xp67_ASAP7_75t_R
 set top_eco_hold_steps   6
 set top_eco_hold_step_delay 45.0
+# Where a register port's narrow capture window leaves less setup room, the
+# ECO pads with BUFx2 in SLVT (21 ps at SS, 13 ps at FF)
+set top_eco_small_cell   BUFx2_ASAP7_75t_SL
+set top_eco_small_delay  21.0
 set eco_route_retries   2
 set eco_antenna_rounds  3
