@@ -145,6 +145,7 @@ module dnu_band
   logic                       swap;
   logic                       build_start;
   logic                       build_done;
+  logic                       build_closed;
   logic [9:0]                 build_count;
   logic [LINE_WORDS_BITS-1:0] build_line_words;
   logic                       build_int_we;
@@ -153,6 +154,10 @@ module dnu_band
   logic                       build_row_we;
   logic [7:0]                 build_row_addr;
   logic [127:0]               build_row_wdata;
+  logic                       shape_valid;
+  logic [7:0]                 shape_start;
+  logic [7:0]                 shape_end;
+  entry_t                     shape_entry;
   logic                       order_drop;
   logic                       capacity_drop;
   logic                       overlap_drop;
@@ -167,6 +172,7 @@ module dnu_band
     .cfg_line_words     (cfg_line_words_q),
     .start              (build_start),
     .done               (build_done),
+    .closed             (build_closed),
     .count              (build_count),
     .line_words         (build_line_words),
     .int_we             (build_int_we),
@@ -175,6 +181,10 @@ module dnu_band
     .row_we             (build_row_we),
     .row_addr           (build_row_addr),
     .row_wdata          (build_row_wdata),
+    .shape_valid        (shape_valid),
+    .shape_start        (shape_start),
+    .shape_end          (shape_end),
+    .shape_entry        (shape_entry),
     .stat_order_drop    (order_drop),
     .stat_capacity_drop (capacity_drop),
     .stat_overlap_drop  (overlap_drop)
@@ -291,13 +301,7 @@ module dnu_band
     .row_addr        (sweep_row_addr),
     .row_rdata       (sweep_row_rdata),
     .step_ready      (step_ready),
-    .line_done       (build_done),
-    .build_int_we    (build_int_we),
-    .build_int_addr  (build_int_addr),
-    .build_int_wdata (build_int_wdata),
-    .build_row_we    (build_row_we),
-    .build_row_addr  (build_row_addr),
-    .build_row_wdata (build_row_wdata),
+    .line_closed     (build_closed),
     .room            (room),
     .present         (present)
   );
@@ -327,12 +331,17 @@ module dnu_band
     dnu_resolver #(
       .PIXEL (i)
     ) u_resolver (
-      .clk     (clk_res),
-      .rst_n   (rst_res_n),
-      .scan_en (scan_en),
-      .present (present_copy[i / 2]),
-      .valid   (pixel_valid[i]),
-      .dose    (word_data[PIXEL_BITS*i +: PIXEL_BITS])
+      .clk         (clk_res),
+      .rst_n       (rst_res_n),
+      .scan_en     (scan_en),
+      .present     (present_copy[i / 2]),
+      .first_clear (build_start),
+      .shape_valid (shape_valid),
+      .shape_start (shape_start),
+      .shape_end   (shape_end),
+      .shape_entry (shape_entry),
+      .valid       (pixel_valid[i]),
+      .dose        (word_data[PIXEL_BITS*i +: PIXEL_BITS])
     );
   end
 
@@ -433,6 +442,18 @@ module dnu_band
     .seen    (checks_armed)
   );
 
+  // The resolvers read the word 0 totals three cycles after the sweep presents
+  // a preloaded bundle
+  logic [1:0] totals_read;
+
+  always_ff @(posedge clk_ctl) begin
+    if (!rst_n) begin
+      totals_read <= '0;
+    end else begin
+      totals_read <= {totals_read[0], present.valid && present.preloaded};
+    end
+  end
+
   always_ff @(posedge clk_ctl) begin
     if (rst_n && checks_armed) begin
       assert (!(out_pop_q && !word_valid))
@@ -445,6 +466,8 @@ module dnu_band
         else $error("record pushed into a full input FIFO");
       assert (!(step_go_q && pending_steps == '1))
         else $error("pending step count overflow");
+      assert (!(build_start && ((present.valid && present.preloaded) || totals_read != '0)))
+        else $error("word 0 totals cleared before the resolvers read them");
     end
   end
 

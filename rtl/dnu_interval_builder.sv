@@ -13,6 +13,7 @@ module dnu_interval_builder
   input  logic [9:0]    cfg_line_words,
   input  logic          start,
   output logic          done,
+  output logic          closed,
   output logic [9:0]    count,
   output logic [9:0]    line_words,
   output logic          int_we,
@@ -21,6 +22,10 @@ module dnu_interval_builder
   output logic          row_we,
   output logic [7:0]    row_addr,
   output logic [127:0]  row_wdata,
+  output logic          shape_valid,
+  output logic [7:0]    shape_start,
+  output logic [7:0]    shape_end,
+  output entry_t        shape_entry,
   output logic          stat_order_drop,
   output logic          stat_capacity_drop,
   output logic          stat_overlap_drop
@@ -62,6 +67,7 @@ module dnu_interval_builder
   assign take    = rst_n && rec_valid && (building || start) && !flush_pending;
   assign flush   = rst_n && flush_pending;
   assign rec_pop = take;
+  assign closed  = !building;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -393,6 +399,35 @@ module dnu_interval_builder
 
   assign row_addr  = row_index;
   assign row_wdata = row;
+
+  // --------------------------------------------------------------------------
+  // Shapes of word 0
+  // --------------------------------------------------------------------------
+  // Every accepted shape that starts in word 0 goes to the resolvers, which
+  // total word 0 from the shapes. A line is at least one word long, so the
+  // end needs no clipping to the line here.
+  logic shape_clock;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shape_valid <= 1'b0;
+    end else begin
+      shape_valid <= accept && record_x0 < POSITION_BITS'(WORD_UNITS);
+    end
+  end
+
+  dnu_clock_gate u_shape_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (shape_clock)
+  );
+
+  always_ff @(posedge shape_clock) begin
+    shape_start <= rec.x0[7:0];
+    shape_end   <= (record_x1 >= POSITION_BITS'(WORD_UNITS)) ? 8'(WORD_UNITS) : rec.x1[7:0];
+    shape_entry <= record_entry;
+  end
 
   // --------------------------------------------------------------------------
   // Closed candidates

@@ -55,6 +55,7 @@ package dnu_pkg;
     logic         valid;
     logic         first;
     logic         last;
+    logic         preloaded;
     logic [127:0] base_row;
     logic         repl_valid;
     logic [2:0]   repl_slot;

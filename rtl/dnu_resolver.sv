@@ -10,6 +10,11 @@ module dnu_resolver
   input  logic       rst_n,
   input  logic       scan_en,
   input  present_t   present,
+  input  logic       first_clear,
+  input  logic       shape_valid,
+  input  logic [7:0] shape_start,
+  input  logic [7:0] shape_end,
+  input  entry_t     shape_entry,
   output logic       valid,
   output logic [9:0] dose
 );
@@ -121,6 +126,7 @@ module dnu_resolver
   logic               valid1;
   logic               first1;
   logic               last1;
+  logic               preloaded1;
   logic [9:0]         dose1 [ENTRIES];
   logic [3:0]         priority1 [ENTRIES];
   logic [ENTRIES-1:0] mode1;
@@ -137,8 +143,9 @@ module dnu_resolver
   );
 
   always_ff @(posedge clk_stage1) begin
-    first1    <= present.first;
-    last1     <= present.last;
+    first1     <= present.first;
+    last1      <= present.last;
+    preloaded1 <= present.preloaded;
     mode1     <= mode;
     top_a1    <= top[SLOTS-1:0] & in_a;
     top_b1    <= top & in_b;
@@ -221,6 +228,7 @@ module dnu_resolver
   logic                   valid2;
   logic                   first2;
   logic                   last2;
+  logic                   preloaded2;
   logic                   covered2;
   logic [3:0]             priority2;
   logic                   weighted2;
@@ -242,6 +250,7 @@ module dnu_resolver
   always_ff @(posedge clk_stage2) begin
     first2     <= first1;
     last2      <= last1;
+    preloaded2 <= preloaded1;
     covered2   <= |top1;
     priority2  <= top_priority;
     weighted2  <= top_weighted;
@@ -252,6 +261,63 @@ module dnu_resolver
     count_a2   <= count_a;
     count_b2   <= count_b;
     group_max2 <= group_max;
+  end
+
+  // ==========================================================================
+  // Word 0 totals, merged shape by shape while the line is built
+  // ==========================================================================
+  // The pixel rule merges shapes in any order, so each accepted shape of
+  // word 0 is merged here as it arrives, and word 0 is ready as soon as its
+  // line's last record is taken. The totals are cleared when the builder
+  // starts a line.
+  logic                      first_covered;
+  logic [3:0]                first_priority;
+  logic                      first_weighted;
+  logic [NUMERATOR_BITS-1:0] first_numerator;
+  logic [7:0]                first_coverage;
+  logic [9:0]                first_max;
+
+  logic                      shape_hit;
+  logic [4:0]                shape_cover;
+  logic [NUMERATOR_BITS-1:0] shape_weight;
+  logic                      shape_take;
+  logic                      shape_keep;
+
+  assign shape_hit    = shape_valid && shape_start < WINDOW_HIGH && shape_end > WINDOW_LOW;
+  assign shape_cover  = window_offset(shape_end) - window_offset(shape_start);
+  assign shape_weight = NUMERATOR_BITS'(shape_cover) * NUMERATOR_BITS'({shape_entry.dose, 1'b1});
+  assign shape_take   = shape_hit && (!first_covered || shape_entry.prio >= first_priority);
+  assign shape_keep   = first_covered && !(shape_hit && shape_entry.prio > first_priority);
+
+  logic first_clock;
+
+  dnu_clock_gate u_gate_first (
+    .clk         (clk),
+    .enable      (!rst_n || first_clear || shape_hit),
+    .test_enable (scan_en),
+    .gated_clk   (first_clock)
+  );
+
+  always_ff @(posedge first_clock) begin
+    if (!rst_n || first_clear) begin
+      first_covered   <= 1'b0;
+      first_priority  <= '0;
+      first_weighted  <= 1'b0;
+      first_numerator <= '0;
+      first_coverage  <= '0;
+      first_max       <= '0;
+    end else begin
+      first_covered   <= shape_take || shape_keep;
+      first_priority  <= shape_take ? shape_entry.prio : first_priority;
+      first_weighted  <= (!shape_keep || first_weighted) && (!shape_take || shape_entry.mode);
+      first_numerator <= (shape_keep ? first_numerator : '0) + (shape_take ? shape_weight : '0);
+      first_coverage  <= (shape_keep ? first_coverage : 8'd0) + (shape_take ? 8'(shape_cover) : 8'd0);
+      if (shape_take && (!shape_keep || shape_entry.dose > first_max)) begin
+        first_max <= shape_entry.dose;
+      end else if (!shape_keep) begin
+        first_max <= '0;
+      end
+    end
   end
 
   // ==========================================================================
@@ -270,7 +336,25 @@ module dnu_resolver
   logic keep_accumulator;
 
   assign take_cycle       = covered2 && (first2 || !accumulator_covered || priority2 >= accumulator_priority);
-  assign keep_accumulator = !first2 && accumulator_covered && !(covered2 && priority2 > accumulator_priority);
+
+  // A preloaded word has no entries of its own and takes the word 0 totals
+  // in place of the accumulator
+  assign keep_accumulator = preloaded2 ? first_covered
+                                       : !first2 && accumulator_covered && !(covered2 && priority2 > accumulator_priority);
+
+  logic [NUMERATOR_BITS-1:0] base_sum;
+  logic [NUMERATOR_BITS-1:0] base_carry;
+  logic [7:0]                base_coverage;
+  logic [3:0]                base_priority;
+  logic                      base_weighted;
+  logic [9:0]                base_max;
+
+  assign base_sum      = preloaded2 ? first_numerator : accumulator_sum;
+  assign base_carry    = preloaded2 ? '0 : accumulator_carry;
+  assign base_coverage = preloaded2 ? first_coverage : accumulator_coverage;
+  assign base_priority = preloaded2 ? first_priority : accumulator_priority;
+  assign base_weighted = preloaded2 ? first_weighted : accumulator_weighted;
+  assign base_max      = preloaded2 ? first_max : accumulator_max;
 
   // Carry-save adder of three rows
   function automatic logic [1:0][NUMERATOR_BITS-1:0] carry_save(
@@ -330,8 +414,8 @@ module dnu_resolver
   logic [1:0][NUMERATOR_BITS-1:0] level4;
   logic [1:0][NUMERATOR_BITS-1:0] level5;
 
-  assign kept_sum   = keep_accumulator ? accumulator_sum : '0;
-  assign kept_carry = keep_accumulator ? accumulator_carry : '0;
+  assign kept_sum   = keep_accumulator ? base_sum : '0;
+  assign kept_carry = keep_accumulator ? base_carry : '0;
   assign level3[0]  = carry_save(cycle_row[0], cycle_row[1], cycle_row[2]);
   assign level3[1]  = carry_save(cycle_row[3], kept_sum, kept_carry);
   assign level4     = carry_save(level3[0][0], level3[0][1], level3[1][0]);
@@ -348,14 +432,14 @@ module dnu_resolver
     end
   end
 
-  assign merged_coverage = (keep_accumulator ? accumulator_coverage : 8'd0) + (take_cycle ? cycle_coverage : 8'd0);
+  assign merged_coverage = (keep_accumulator ? base_coverage : 8'd0) + (take_cycle ? cycle_coverage : 8'd0);
 
   // Priority and mode
   logic [3:0] merged_priority;
   logic       merged_weighted;
 
-  assign merged_priority = take_cycle ? priority2 : accumulator_priority;
-  assign merged_weighted = (!keep_accumulator || accumulator_weighted) && (!take_cycle || weighted2);
+  assign merged_priority = take_cycle ? priority2 : base_priority;
+  assign merged_weighted = (!keep_accumulator || base_weighted) && (!take_cycle || weighted2);
 
   // Highest dose of the accumulator and the three groups. Every candidate that
   // is at least as high as each other live one is selected, and equal
@@ -365,7 +449,7 @@ module dnu_resolver
   logic [3:0] candidate_wins;
   logic [9:0] merged_max;
 
-  assign candidate[0]   = accumulator_max;
+  assign candidate[0]   = base_max;
   assign candidate[1]   = group_max2[0];
   assign candidate[2]   = group_max2[1];
   assign candidate[3]   = group_max2[2];

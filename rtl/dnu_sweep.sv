@@ -19,13 +19,7 @@ module dnu_sweep
   output logic [7:0]                 row_addr,
   input  logic [127:0]               row_rdata,
   input  logic                       step_ready,
-  input  logic                       line_done,
-  input  logic                       build_int_we,
-  input  logic [7:0]                 build_int_addr,
-  input  logic [63:0]                build_int_wdata,
-  input  logic                       build_row_we,
-  input  logic [7:0]                 build_row_addr,
-  input  logic [127:0]               build_row_wdata,
+  input  logic                       line_closed,
   input  logic                       room,
   output present_t                   present
 );
@@ -318,8 +312,11 @@ module dnu_sweep
   end
 
   // Also high in the cycle that extracts the step's last interval, so the swap
-  // can follow the final row read at once
-  assign last_read = !read_busy && (!extract_open || (extract && item_step_last));
+  // can follow the final row read at once. A preloaded word 0 holds it low
+  // below.
+  logic read_done;
+
+  assign read_done = !read_busy && (!extract_open || (extract && item_step_last));
 
   // --------------------------------------------------------------------------
   // Row read and comparison pipe
@@ -534,215 +531,39 @@ module dnu_sweep
   end
 
   // --------------------------------------------------------------------------
-  // Word 0 from copies of the builder's first writes
+  // Word 0 from the resolvers' totals
   // --------------------------------------------------------------------------
-  // The copies follow the first interval words and row 0 as the builder writes
-  // them. Once the line's step is complete, an idle sweep presents word 0 from
-  // them, a pair of intervals a cycle, as soon as every interval of that word
-  // is written and on row 0, even while the builder still flushes the line.
-  // A written interval never changes, and row 0 gains entries only in slots
-  // that no written interval uses. The pipe presents word 0 again after the
-  // swap, and that presentation is dropped.
-  localparam int COPY_WORDS     = 5;
-  localparam int COPY_INTERVALS = 2 * COPY_WORDS;
-  localparam int GROUP_BITS     = $clog2(COPY_WORDS);
+  // The resolvers total word 0 of the line in the build buffer shape by shape.
+  // Once that line is closed and its step is complete, an idle sweep presents
+  // word 0 as one preloaded bundle, which takes those totals. The pipe
+  // presents word 0 again after the swap, and that presentation is dropped.
+  logic       fast_taken;
+  logic       fast_window;
+  logic       fast_start;
+  logic [1:0] fast_hold;
 
-  typedef struct packed {
-    logic [LOCAL_BITS-1:0] start;
-    logic                  in_first_word;
-    logic                  on_row_zero;
-    logic [SLOTS-1:0]      mask;
-  } copy_t;
-
-  function automatic copy_t copy_of(input interval_t value);
-    copy_t result;
-    result.start         = LOCAL_BITS'(value.start);
-    result.in_first_word = POSITION_BITS'(value.start) < POSITION_BITS'(WORD_UNITS);
-    result.on_row_zero   = value.row == 8'd0;
-    result.mask          = value.slot_mask;
-    return result;
-  endfunction
-
-  copy_t                 copies [COPY_INTERVALS + 1];
-  logic [COPY_WORDS-1:0] copy_valid;
-  logic [COPY_WORDS-1:0] copy_take;
-  logic                  copies_fresh;
-  logic                  fast_cycle;
-  logic                  fast_busy;
-  logic                  fast_start;
-
-  // Copies are taken in address order and held while word 0 is presented
-  for (genvar k = 0; k < COPY_WORDS; k++) begin : copy_word
-    logic  copy_clk;
-    copy_t even;
-    copy_t odd;
-
-    if (k == 0) begin : take_first
-      assign copy_take[k] = build_int_we && build_int_addr == 8'd0 && !fast_busy;
-    end else begin : take_next
-      assign copy_take[k] = build_int_we && build_int_addr == 8'(k) && !fast_busy && copy_valid[k - 1];
-    end
-
-    dnu_clock_gate u_copy_gate (
-      .clk         (clk),
-      .enable      (copy_take[k]),
-      .test_enable (scan_en),
-      .gated_clk   (copy_clk)
-    );
-
-    always_ff @(posedge copy_clk) begin
-      even <= copy_of(build_int_wdata[31:0]);
-      odd  <= copy_of(build_int_wdata[63:32]);
-    end
-
-    assign copies[2 * k]     = even;
-    assign copies[2 * k + 1] = odd;
-  end
-
-  assign copies[COPY_INTERVALS] = '0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || fast_start) begin
-      copy_valid <= '0;
-    end else if (copy_take[0]) begin
-      copy_valid <= COPY_WORDS'(1);
-    end else begin
-      copy_valid <= copy_valid | copy_take;
-    end
-  end
-
-  // Row 0 copy
-  logic                row_copy_take;
-  logic                row_copy_clk;
-  logic                row_copy_valid;
-  logic [ROW_BITS-1:0] row_copy;
-
-  assign row_copy_take = build_row_we && build_row_addr == 8'd0 && !fast_busy;
-
-  dnu_clock_gate u_row_copy_gate (
-    .clk         (clk),
-    .enable      (row_copy_take),
-    .test_enable (scan_en),
-    .gated_clk   (row_copy_clk)
-  );
-
-  always_ff @(posedge row_copy_clk) begin
-    row_copy <= build_row_wdata;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || fast_start) begin
-      row_copy_valid <= 1'b0;
-    end else if (row_copy_take) begin
-      row_copy_valid <= 1'b1;
-    end
-  end
-
-  // The copies serve their line until the cycle after its swap
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fast_cycle   <= 1'b0;
-      copies_fresh <= 1'b0;
-    end else begin
-      fast_cycle <= start;
-      if (copy_take[0]) begin
-        copies_fresh <= 1'b1;
-      end else if (fast_start || fast_cycle) begin
-        copies_fresh <= 1'b0;
-      end
-    end
-  end
-
-  // Intervals of word 0, and the first one known to lie beyond it
-  logic [COPY_INTERVALS-1:0] ended;
-  logic [COPY_INTERVALS-1:0] member;
-  logic [COPY_INTERVALS-1:0] beyond;
-  logic                      word_known;
-  logic                      rows_fit;
-  logic                      masks_empty;
-  logic                      fast_fits;
-  logic                      fast_window;
-
-  always_comb begin
-    for (int j = 0; j < COPY_INTERVALS; j++) begin
-      ended[j]   = line_done && count <= 10'(j);
-      member[j]  = copy_valid[j / 2] && !ended[j] && copies[j].in_first_word;
-      beyond[j] = ended[j] || (copy_valid[j / 2] && !copies[j].in_first_word);
-    end
-  end
-
-  always_comb begin
-    word_known  = 1'b0;
-    rows_fit    = 1'b1;
-    masks_empty = 1'b1;
-    for (int j = 1; j < COPY_INTERVALS; j++) begin
-      if (member[j - 1] && beyond[j]) begin
-        word_known = 1'b1;
-      end
-    end
-    for (int j = 0; j < COPY_INTERVALS; j++) begin
-      if (member[j] && !copies[j].on_row_zero) begin
-        rows_fit = 1'b0;
-      end
-      if (member[j] && copies[j].mask != '0) begin
-        masks_empty = 1'b0;
-      end
-    end
-  end
-
-  assign fast_fits   = word_known && rows_fit && (row_copy_valid || masks_empty);
-  assign fast_window = copies_fresh && !fast_busy && interval_held == '0
-                       && (fast_cycle || (!read_busy && !extract_open && step_ready));
-  assign fast_start  = fast_window && room && fast_fits;
-
-  // One pair of intervals a cycle; the builder's done may fall meanwhile, so
-  // the word's extent is held from the first cycle
-  logic [COPY_INTERVALS:0] held_member;
-  logic [COPY_INTERVALS:0] group_member;
-  logic [GROUP_BITS-1:0]   group;
-  logic [GROUP_BITS-1:0]   group_index;
-  copy_t                   group_even;
-  copy_t                   group_odd;
-  logic [LOCAL_BITS-1:0]   group_next_start;
-  logic                    group_odd_member;
-  logic                    group_next_member;
-
-  always_ff @(posedge clk) begin
-    if (!fast_busy) begin
-      held_member <= {1'b0, member};
-      group       <= GROUP_BITS'(1);
-    end else begin
-      group       <= group + GROUP_BITS'(1);
-    end
-  end
-
-  assign group_member = fast_busy ? held_member : {1'b0, member};
-  assign group_index  = fast_busy ? group : '0;
-
-  always_comb begin
-    group_even        = copies[0];
-    group_odd         = copies[1];
-    group_next_start  = copies[2].start;
-    group_odd_member  = group_member[1];
-    group_next_member = group_member[2];
-    for (int k = 1; k < COPY_WORDS; k++) begin
-      if (group_index == GROUP_BITS'(k)) begin
-        group_even        = copies[2 * k];
-        group_odd         = copies[2 * k + 1];
-        group_next_start  = copies[2 * k + 2].start;
-        group_odd_member  = group_member[2 * k + 1];
-        group_next_member = group_member[2 * k + 2];
-      end
-    end
-  end
+  assign fast_window = line_closed && !fast_taken && step_ready && !read_busy && !extract_open
+                       && interval_held == '0;
+  assign fast_start  = fast_window && room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fast_busy <= 1'b0;
+      fast_taken <= 1'b0;
+      fast_hold  <= '0;
     end else begin
-      fast_busy <= (fast_start || fast_busy) && group_next_member;
+      if (start) begin
+        fast_taken <= 1'b0;
+      end else if (fast_start) begin
+        fast_taken <= 1'b1;
+      end
+      fast_hold <= {fast_hold[0], fast_start};
     end
   end
+
+  // The resolvers read the word 0 totals three cycles after a preloaded
+  // bundle, and the builder clears them in the cycle after the swap, so the
+  // swap waits for that read.
+  assign last_read = read_done && !fast_start && fast_hold == '0;
 
   // --------------------------------------------------------------------------
   // Presentation: one word window a cycle
@@ -767,7 +588,7 @@ module dnu_sweep
   assign a_span = ready[0].span;
   assign b_span = ready[1].span;
 
-  assign go            = ready_count != '0 && (in_word || room) && !fast_busy;
+  assign go            = ready_count != '0 && (in_word || room);
   assign a_starts_here = a_span.start_word == word_index;
   assign a_ends_inside = !a_span.end_boundary && a_span.end_word == word_index;
   assign a_ends_here   = a_span.end_boundary ? a_span.end_word == word_index_next : a_ends_inside;
@@ -816,13 +637,9 @@ module dnu_sweep
   logic [SLOT_BITS-1:0]  present_repl_slot;
   logic [ENTRY_BITS-1:0] present_repl_entry;
 
-  // Word 0 of a step that went ahead from the copies
-  logic fast_go;
-  logic fast_select;
+  // Word 0 that went ahead from the totals
+  logic present_preloaded;
   logic drop_first_word;
-
-  assign fast_go     = fast_start || fast_busy;
-  assign fast_select = fast_window || fast_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -836,7 +653,7 @@ module dnu_sweep
 
   dnu_clock_gate u_present_gate (
     .clk         (clk),
-    .enable      (go || fast_go),
+    .enable      (go || fast_start),
     .test_enable (scan_en),
     .gated_clk   (present_clk)
   );
@@ -845,40 +662,38 @@ module dnu_sweep
     if (!rst_n) begin
       present_valid <= 1'b0;
     end else begin
-      present_valid <= (go && !drop_first_word) || fast_go;
+      present_valid <= (go && !drop_first_word) || fast_start;
     end
   end
 
-  // The copy select comes from flops and excludes go
+  // The window comes from flops and excludes go. A preloaded bundle covers
+  // the word with no entries, so the fields that only entries use need no
+  // select.
   always_ff @(posedge present_clk) begin
-    if (fast_select) begin
-      present_first      <= !fast_busy;
-      present_last       <= !group_next_member;
-      present_base_row   <= row_copy;
-      present_a_start    <= group_even.start;
-      present_a_end      <= group_odd_member ? group_odd.start : LOCAL_BITS'(WORD_UNITS);
-      present_a_mask     <= group_even.mask;
-      present_b_valid    <= group_odd_member;
-      present_b_start    <= group_odd.start;
-      present_b_end      <= group_next_member ? group_next_start : LOCAL_BITS'(WORD_UNITS);
-      present_b_mask     <= group_odd.mask;
+    present_base_row   <= rows[row_read_pointer];
+    present_b_start    <= LOCAL_BITS'(b_span.start_offset);
+    present_b_end      <= b_ends_inside ? LOCAL_BITS'(b_span.end_offset) : LOCAL_BITS'(WORD_UNITS);
+    present_b_mask     <= b_span.mask;
+    present_repl_slot  <= ready[1].repl_slot;
+    present_repl_entry <= ready[1].repl_entry;
+    if (fast_window) begin
+      present_first      <= 1'b1;
+      present_last       <= 1'b1;
+      present_preloaded  <= 1'b1;
+      present_a_start    <= '0;
+      present_a_end      <= LOCAL_BITS'(WORD_UNITS);
+      present_a_mask     <= '0;
+      present_b_valid    <= 1'b0;
       present_repl_valid <= 1'b0;
-      present_repl_slot  <= '0;
-      present_repl_entry <= '0;
     end else begin
       present_first      <= !in_word;
       present_last       <= word_last;
-      present_base_row   <= rows[row_read_pointer];
+      present_preloaded  <= 1'b0;
       present_a_start    <= a_starts_here ? LOCAL_BITS'(a_span.start_offset) : '0;
       present_a_end      <= a_ends_inside ? LOCAL_BITS'(a_span.end_offset) : LOCAL_BITS'(WORD_UNITS);
       present_a_mask     <= a_span.mask;
       present_b_valid    <= b_pairs;
-      present_b_start    <= LOCAL_BITS'(b_span.start_offset);
-      present_b_end      <= b_ends_inside ? LOCAL_BITS'(b_span.end_offset) : LOCAL_BITS'(WORD_UNITS);
-      present_b_mask     <= b_span.mask;
       present_repl_valid <= b_pairs && ready[1].repl_valid;
-      present_repl_slot  <= ready[1].repl_slot;
-      present_repl_entry <= ready[1].repl_entry;
     end
   end
 
@@ -887,6 +702,7 @@ module dnu_sweep
     present.valid      = present_valid;
     present.first      = present_first;
     present.last       = present_last;
+    present.preloaded  = present_preloaded;
     present.base_row   = present_base_row;
     present.repl_valid = present_repl_valid;
     present.repl_slot  = present_repl_slot;
@@ -940,12 +756,12 @@ module dnu_sweep
         else $error("too many steps in flight");
       assert (!(row_held < ROW_COUNT_BITS'(row_pops)))
         else $error("row queue underflow");
-      assert (!(fast_start && (copies[0].start != '0 || !copies[0].on_row_zero)))
-        else $error("word 0 copy does not start at 0 on row 0");
-      assert (!(fast_select && go))
-        else $error("word 0 copy while the pipe presents");
+      assert (!(fast_window && go))
+        else $error("preloaded word 0 while the pipe presents");
       assert (!(fast_start && drop_first_word))
-        else $error("word 0 copy before the pipe has dropped the last one");
+        else $error("preloaded word 0 before the pipe has dropped the last one");
+      assert (!(start && (fast_start || fast_hold != '0)))
+        else $error("swap while the resolvers still read the word 0 totals");
       assert (!(drop_first_word && go && word_index != '0))
         else $error("dropped presentation beyond word 0");
     end
