@@ -154,10 +154,7 @@ module dnu_band
   logic                       build_row_we;
   logic [7:0]                 build_row_addr;
   logic [127:0]               build_row_wdata;
-  logic                       shape_valid;
-  logic [7:0]                 shape_start;
-  logic [7:0]                 shape_end;
-  entry_t                     shape_entry;
+  first_shape_t               first_shape;
   logic                       order_drop;
   logic                       capacity_drop;
   logic                       overlap_drop;
@@ -181,10 +178,7 @@ module dnu_band
     .row_we             (build_row_we),
     .row_addr           (build_row_addr),
     .row_wdata          (build_row_wdata),
-    .shape_valid        (shape_valid),
-    .shape_start        (shape_start),
-    .shape_end          (shape_end),
-    .shape_entry        (shape_entry),
+    .first_shape        (first_shape),
     .stat_order_drop    (order_drop),
     .stat_capacity_drop (capacity_drop),
     .stat_overlap_drop  (overlap_drop)
@@ -336,10 +330,7 @@ module dnu_band
       .scan_en     (scan_en),
       .present     (present_copy[i / 2]),
       .first_clear (build_start),
-      .shape_valid (shape_valid),
-      .shape_start (shape_start),
-      .shape_end   (shape_end),
-      .shape_entry (shape_entry),
+      .first_shape (first_shape),
       .valid       (pixel_valid[i]),
       .dose        (word_data[PIXEL_BITS*i +: PIXEL_BITS])
     );

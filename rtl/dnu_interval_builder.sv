@@ -22,10 +22,7 @@ module dnu_interval_builder
   output logic          row_we,
   output logic [7:0]    row_addr,
   output logic [127:0]  row_wdata,
-  output logic          shape_valid,
-  output logic [7:0]    shape_start,
-  output logic [7:0]    shape_end,
-  output entry_t        shape_entry,
+  output first_shape_t  first_shape,
   output logic          stat_order_drop,
   output logic          stat_capacity_drop,
   output logic          stat_overlap_drop
@@ -404,9 +401,41 @@ module dnu_interval_builder
   // Shapes of word 0
   // --------------------------------------------------------------------------
   // Every accepted shape that starts in word 0 goes to the resolvers, which
-  // total word 0 from the shapes. A line is at least one word long, so the
-  // end needs no clipping to the line here.
-  logic shape_clock;
+  // total word 0 from the shapes. Its head and tail pixels and their covers
+  // are registered as it is taken, and their weights a cycle later. A line is
+  // at least one word long, so the end needs no clipping to the line here.
+  localparam int END_BITS   = $clog2(WORD_UNITS + 1);
+  localparam int INDEX_BITS = $clog2(RESOLVERS);
+
+  // Head and tail pixels and their covers, from the record as taken
+  logic [END_BITS-1:0]   record_end;
+  logic [END_BITS-1:0]   record_last_unit;
+  logic [INDEX_BITS-1:0] record_head;
+  logic [INDEX_BITS-1:0] record_tail;
+  logic [4:0]            record_head_cover;
+  logic [4:0]            record_tail_cover;
+
+  assign record_end        = (record_x1 >= POSITION_BITS'(WORD_UNITS)) ? END_BITS'(WORD_UNITS) : END_BITS'(rec.x1);
+  assign record_last_unit  = record_end - END_BITS'(1);
+  assign record_head       = INDEX_BITS'(rec.x0 >> 4);
+  assign record_tail       = INDEX_BITS'(record_last_unit >> 4);
+  assign record_tail_cover = {1'b0, record_last_unit[3:0]} + 5'd1;
+
+  always_comb begin
+    if (record_head == record_tail) begin
+      record_head_cover = 5'(record_end - END_BITS'(rec.x0));
+    end else begin
+      record_head_cover = 5'd16 - {1'b0, rec.x0[3:0]};
+    end
+  end
+
+  logic                  shape_valid;
+  logic [INDEX_BITS-1:0] head_index;
+  logic [INDEX_BITS-1:0] tail_index;
+  logic [4:0]            head_cover;
+  logic [4:0]            tail_cover;
+  entry_t                shape_entry;
+  logic                  shape_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -424,9 +453,59 @@ module dnu_interval_builder
   );
 
   always_ff @(posedge shape_clock) begin
-    shape_start <= rec.x0[7:0];
-    shape_end   <= (record_x1 >= POSITION_BITS'(WORD_UNITS)) ? 8'(WORD_UNITS) : rec.x1[7:0];
+    head_index  <= record_head;
+    tail_index  <= record_tail;
+    head_cover  <= record_head_cover;
+    tail_cover  <= record_tail_cover;
     shape_entry <= record_entry;
+  end
+
+  // Weights of the head and tail pixels
+  logic [10:0]  shape_weight;
+  first_shape_t shape_split;
+
+  assign shape_weight = {shape_entry.dose, 1'b1};
+
+  always_comb begin
+    shape_split.valid       = shape_valid;
+    shape_split.head        = RESOLVERS'(1) << head_index;
+    shape_split.tail        = RESOLVERS'(1) << tail_index;
+    shape_split.head_cover  = head_cover;
+    shape_split.head_weight = 15'(head_cover) * 15'(shape_weight);
+    shape_split.tail_cover  = tail_cover;
+    shape_split.tail_weight = 15'(tail_cover) * 15'(shape_weight);
+    shape_split.entry       = shape_entry;
+    for (int p = 0; p < RESOLVERS; p++) begin
+      shape_split.pixels[p] = INDEX_BITS'(p) >= head_index && INDEX_BITS'(p) <= tail_index;
+    end
+  end
+
+  logic split_clock;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_shape.valid <= 1'b0;
+    end else begin
+      first_shape.valid <= shape_split.valid;
+    end
+  end
+
+  dnu_clock_gate u_split_gate (
+    .clk         (clk),
+    .enable      (shape_valid),
+    .test_enable (scan_en),
+    .gated_clk   (split_clock)
+  );
+
+  always_ff @(posedge split_clock) begin
+    first_shape.pixels      <= shape_split.pixels;
+    first_shape.head        <= shape_split.head;
+    first_shape.tail        <= shape_split.tail;
+    first_shape.head_cover  <= shape_split.head_cover;
+    first_shape.head_weight <= shape_split.head_weight;
+    first_shape.tail_cover  <= shape_split.tail_cover;
+    first_shape.tail_weight <= shape_split.tail_weight;
+    first_shape.entry       <= shape_split.entry;
   end
 
   // --------------------------------------------------------------------------

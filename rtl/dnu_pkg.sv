@@ -50,6 +50,22 @@ package dnu_pkg;
     logic [15:0] start;
   } interval_t;
 
+  // Shape of word 0 for the resolvers' word 0 totals. The pixels at its start
+  // (head) and end (tail) take their own cover, every other pixel of the
+  // shape is covered whole. A shape within one pixel has head and tail there,
+  // with its cover given as the head's.
+  typedef struct packed {
+    logic                 valid;
+    logic [RESOLVERS-1:0] pixels;
+    logic [RESOLVERS-1:0] head;
+    logic [RESOLVERS-1:0] tail;
+    logic [4:0]           head_cover;
+    logic [14:0]          head_weight;
+    logic [4:0]           tail_cover;
+    logic [14:0]          tail_weight;
+    entry_t               entry;
+  } first_shape_t;
+
   // Sweep to resolver bundle, positions local to the word
   typedef struct packed {
     logic         valid;

@@ -10,11 +10,8 @@ module dnu_resolver
   input  logic       rst_n,
   input  logic       scan_en,
   input  present_t   present,
-  input  logic       first_clear,
-  input  logic       shape_valid,
-  input  logic [7:0] shape_start,
-  input  logic [7:0] shape_end,
-  input  entry_t     shape_entry,
+  input  logic         first_clear,
+  input  first_shape_t first_shape,
   output logic       valid,
   output logic [9:0] dose
 );
@@ -279,44 +276,57 @@ module dnu_resolver
 
   logic                      shape_hit;
   logic [4:0]                shape_cover;
-  logic [NUMERATOR_BITS-1:0] shape_weight;
-  logic                      shape_take;
-  logic                      shape_keep;
+  logic [14:0]               shape_weight;
+  entry_t                    shape_entry;
 
-  assign shape_hit    = shape_valid && shape_start < WINDOW_HIGH && shape_end > WINDOW_LOW;
-  assign shape_cover  = window_offset(shape_end) - window_offset(shape_start);
-  assign shape_weight = NUMERATOR_BITS'(shape_cover) * NUMERATOR_BITS'({shape_entry.dose, 1'b1});
-  assign shape_take   = shape_hit && (!first_covered || shape_entry.prio >= first_priority);
-  assign shape_keep   = first_covered && !(shape_hit && shape_entry.prio > first_priority);
+  assign shape_entry = first_shape.entry;
+  assign shape_hit   = first_shape.valid && first_shape.pixels[PIXEL];
+
+  always_comb begin
+    if (first_shape.head[PIXEL]) begin
+      shape_cover  = first_shape.head_cover;
+      shape_weight = first_shape.head_weight;
+    end else if (first_shape.tail[PIXEL]) begin
+      shape_cover  = first_shape.tail_cover;
+      shape_weight = first_shape.tail_weight;
+    end else begin
+      shape_cover  = 5'd16;
+      shape_weight = {shape_entry.dose, 1'b1, 4'd0};
+    end
+  end
+
+  // A higher priority replaces the totals, an equal one adds to them. Only
+  // the covered flag is cleared, because an uncovered total is never read.
+  logic shape_equal;
+  logic shape_take;
+
+  assign shape_equal = first_covered && shape_entry.prio == first_priority;
+  assign shape_take  = shape_hit && (!first_covered || shape_equal || shape_entry.prio > first_priority);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || first_clear) begin
+      first_covered <= 1'b0;
+    end else if (shape_hit) begin
+      first_covered <= 1'b1;
+    end
+  end
 
   logic first_clock;
 
   dnu_clock_gate u_gate_first (
     .clk         (clk),
-    .enable      (!rst_n || first_clear || shape_hit),
+    .enable      (shape_take),
     .test_enable (scan_en),
     .gated_clk   (first_clock)
   );
 
   always_ff @(posedge first_clock) begin
-    if (!rst_n || first_clear) begin
-      first_covered   <= 1'b0;
-      first_priority  <= '0;
-      first_weighted  <= 1'b0;
-      first_numerator <= '0;
-      first_coverage  <= '0;
-      first_max       <= '0;
-    end else begin
-      first_covered   <= shape_take || shape_keep;
-      first_priority  <= shape_take ? shape_entry.prio : first_priority;
-      first_weighted  <= (!shape_keep || first_weighted) && (!shape_take || shape_entry.mode);
-      first_numerator <= (shape_keep ? first_numerator : '0) + (shape_take ? shape_weight : '0);
-      first_coverage  <= (shape_keep ? first_coverage : 8'd0) + (shape_take ? 8'(shape_cover) : 8'd0);
-      if (shape_take && (!shape_keep || shape_entry.dose > first_max)) begin
-        first_max <= shape_entry.dose;
-      end else if (!shape_keep) begin
-        first_max <= '0;
-      end
+    first_priority  <= shape_entry.prio;
+    first_weighted  <= (!shape_equal || first_weighted) && shape_entry.mode;
+    first_numerator <= (shape_equal ? first_numerator : '0) + NUMERATOR_BITS'(shape_weight);
+    first_coverage  <= (shape_equal ? first_coverage : 8'd0) + 8'(shape_cover);
+    if (!shape_equal || shape_entry.dose > first_max) begin
+      first_max <= shape_entry.dose;
     end
   end
 
@@ -338,23 +348,13 @@ module dnu_resolver
   assign take_cycle       = covered2 && (first2 || !accumulator_covered || priority2 >= accumulator_priority);
 
   // A preloaded word has no entries of its own and takes the word 0 totals
-  // in place of the accumulator
-  assign keep_accumulator = preloaded2 ? first_covered
-                                       : !first2 && accumulator_covered && !(covered2 && priority2 > accumulator_priority);
+  // in place of the accumulator. It is always the first cycle of its word.
+  logic keep_own;
+  logic keep_first;
 
-  logic [NUMERATOR_BITS-1:0] base_sum;
-  logic [NUMERATOR_BITS-1:0] base_carry;
-  logic [7:0]                base_coverage;
-  logic [3:0]                base_priority;
-  logic                      base_weighted;
-  logic [9:0]                base_max;
-
-  assign base_sum      = preloaded2 ? first_numerator : accumulator_sum;
-  assign base_carry    = preloaded2 ? '0 : accumulator_carry;
-  assign base_coverage = preloaded2 ? first_coverage : accumulator_coverage;
-  assign base_priority = preloaded2 ? first_priority : accumulator_priority;
-  assign base_weighted = preloaded2 ? first_weighted : accumulator_weighted;
-  assign base_max      = preloaded2 ? first_max : accumulator_max;
+  assign keep_own         = !first2 && accumulator_covered && !(covered2 && priority2 > accumulator_priority);
+  assign keep_first       = preloaded2 && first_covered;
+  assign keep_accumulator = keep_own || keep_first;
 
   // Carry-save adder of three rows
   function automatic logic [1:0][NUMERATOR_BITS-1:0] carry_save(
@@ -414,8 +414,8 @@ module dnu_resolver
   logic [1:0][NUMERATOR_BITS-1:0] level4;
   logic [1:0][NUMERATOR_BITS-1:0] level5;
 
-  assign kept_sum   = keep_accumulator ? base_sum : '0;
-  assign kept_carry = keep_accumulator ? base_carry : '0;
+  assign kept_sum   = ({NUMERATOR_BITS{keep_own}} & accumulator_sum) | ({NUMERATOR_BITS{keep_first}} & first_numerator);
+  assign kept_carry = {NUMERATOR_BITS{keep_own}} & accumulator_carry;
   assign level3[0]  = carry_save(cycle_row[0], cycle_row[1], cycle_row[2]);
   assign level3[1]  = carry_save(cycle_row[3], kept_sum, kept_carry);
   assign level4     = carry_save(level3[0][0], level3[0][1], level3[1][0]);
@@ -432,14 +432,16 @@ module dnu_resolver
     end
   end
 
-  assign merged_coverage = (keep_accumulator ? base_coverage : 8'd0) + (take_cycle ? cycle_coverage : 8'd0);
+  assign merged_coverage = ((8'({8{keep_own}}) & accumulator_coverage) | (8'({8{keep_first}}) & first_coverage))
+                           + (take_cycle ? cycle_coverage : 8'd0);
 
   // Priority and mode
   logic [3:0] merged_priority;
   logic       merged_weighted;
 
-  assign merged_priority = take_cycle ? priority2 : base_priority;
-  assign merged_weighted = (!keep_accumulator || base_weighted) && (!take_cycle || weighted2);
+  assign merged_priority = take_cycle ? priority2 : (preloaded2 ? first_priority : accumulator_priority);
+  assign merged_weighted = (!keep_own || accumulator_weighted) && (!keep_first || first_weighted)
+                           && (!take_cycle || weighted2);
 
   // Highest dose of the accumulator and the three groups. Every candidate that
   // is at least as high as each other live one is selected, and equal
@@ -449,7 +451,7 @@ module dnu_resolver
   logic [3:0] candidate_wins;
   logic [9:0] merged_max;
 
-  assign candidate[0]   = base_max;
+  assign candidate[0]   = preloaded2 ? first_max : accumulator_max;
   assign candidate[1]   = group_max2[0];
   assign candidate[2]   = group_max2[1];
   assign candidate[3]   = group_max2[2];
