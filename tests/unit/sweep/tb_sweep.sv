@@ -27,13 +27,7 @@ module tb_sweep;
   logic         room;
   present_t     present;
   logic         step_ready;
-  logic         line_done;
-  logic         build_int_we;
-  logic [7:0]   build_int_addr;
-  logic [63:0]  build_int_wdata;
-  logic         build_row_we;
-  logic [7:0]   build_row_addr;
-  logic [127:0] build_row_wdata;
+  logic         line_closed;
 
   always #0.5 clk = !clk;
 
@@ -52,19 +46,11 @@ module tb_sweep;
     .row_re      (row_re),
     .row_addr    (row_addr),
     .row_rdata   (row_rdata),
-    .step_ready      (step_ready),
-    .line_done       (line_done),
-    .build_int_we    (build_int_we),
-    .build_int_addr  (build_int_addr),
-    .build_int_wdata (build_int_wdata),
-    .build_row_we    (build_row_we),
-    .build_row_addr  (build_row_addr),
-    .build_row_wdata (build_row_wdata),
+    .step_ready  (step_ready),
+    .line_closed (line_closed),
     .room        (room),
     .present     (present)
   );
-
-  localparam int FAST_INTERVALS = 9;
 
   // --------------------------------------------------------------------------
   // Two memory banks, read data one cycle after the read and unknown otherwise
@@ -75,7 +61,6 @@ module tb_sweep;
   int           start_bank;
   int           table_words [2];
   int           table_rows [2];
-  int           table_start_early [2];
 
   always @(posedge clk) begin
     if (trace && (int_re || row_re || start)) begin
@@ -96,25 +81,28 @@ module tb_sweep;
   end
 
   // --------------------------------------------------------------------------
-  // Builder writes: the next table, a word and a row a cycle, done with the
-  // final word and held until the cycle after the start, as the builder does
+  // Builder: the line closes with its last record, at or before the final
+  // write, and the final write sets the count, as the builder does
   // --------------------------------------------------------------------------
   bit written;
 
   // Called on a falling edge, two cycles after the start of the step before.
-  // The count changes with the final write, as the builder's does. A negative
-  // ready delay completes the step that many cycles ahead of the first write.
-  task automatic write_table(int bank, int intervals, int rows, int ready_delay);
+  // A negative ready delay completes the step that many cycles ahead of the
+  // line's last record.
+  task automatic write_table(int intervals, int ready_delay, int close_delay);
     int words;
     int cycles;
     words  = (intervals + 1) / 2;
-    cycles = words > rows ? words : rows;
+    cycles = words;
+    if (close_delay >= cycles) begin
+      cycles = close_delay + 1;
+    end
     if (ready_delay >= cycles) begin
       cycles = ready_delay + 1;
     end
     @(negedge clk);
-    line_done = 1'b0;
-    written   = 1'b0;
+    line_closed = 1'b0;
+    written     = 1'b0;
     @(negedge clk);
     for (int c = ready_delay; c < 0; c++) begin
       if (c == ready_delay) begin
@@ -124,20 +112,13 @@ module tb_sweep;
       @(negedge clk);
     end
     for (int c = 0; c < cycles; c++) begin
-      build_int_we    = c < words;
-      build_int_addr  = c < words ? 8'(c) : 'x;
-      build_int_wdata = c < words ? int_memory[bank][c] : 'x;
-      build_row_we    = c < rows;
-      build_row_addr  = c < rows ? 8'(c) : 'x;
-      build_row_wdata = c < rows ? row_memory[bank][c] : 'x;
-      if (c == 0 && u_sweep.fast_busy) begin
-        expected[$].start_word_early = 0;
+      if (c == close_delay) begin
+        line_closed        = 1'b1;
+        expected[$].closed = cycle;
       end
-      if (c == words - 1) begin
-        line_done               = 1'b1;
-        written                 = 1'b1;
-        count                   = 10'(intervals);
-        expected[$].final_write = cycle;
+      if (c == cycles - 1) begin
+        written = 1'b1;
+        count   = 10'(intervals);
       end
       if (c == ready_delay) begin
         step_ready        = 1'b1;
@@ -145,8 +126,6 @@ module tb_sweep;
       end
       @(negedge clk);
     end
-    build_int_we = 1'b0;
-    build_row_we = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -158,9 +137,8 @@ module tb_sweep;
     int     line_words;
     int     force_new_row;
     int     back_to_back;
-    int     start_word_early;
     int     late_writes;
-    int     final_write;
+    int     closed;
     int     ready;
   } step_t;
 
@@ -204,24 +182,16 @@ module tb_sweep;
     end
     table_words[bank] = (intervals.size() + 1) / 2;
     table_rows[bank]  = rows.size();
-
-    // Word 0 meets at most nine intervals, all on row 0
-    table_start_early[bank] = 1;
-    foreach (intervals[k]) begin
-      if (intervals[k].start < WORD_UNITS && (k >= FAST_INTERVALS || intervals[k].row != 0)) begin
-        table_start_early[bank] = 0;
-      end
-    end
     return intervals.size();
   endfunction
 
   // --------------------------------------------------------------------------
   // Checker: per-pixel coverage and entries rebuilt from the bundles
   // --------------------------------------------------------------------------
-  // Word 0 of an idle step that meets at most nine intervals on row 0 follows
-  // the later of its deciding write, its step and the step before by at most
-  // two cycles.
-  localparam int EARLY_DELAY    = 2;
+  // Word 0 of a step that starts while the sweep is idle is one preloaded
+  // bundle, in the cycle after the later of its line's close, its step and
+  // the end of the step before.
+  localparam int EARLY_DELAY    = 1;
 
   int            start_cycles[$];
   int            early_starts;
@@ -246,6 +216,7 @@ module tb_sweep;
   int            last_word_cycle;
   int            step_count_done;
   real           worst_cycles_per_word;
+  bit            word_preloaded;
 
   function automatic void add_cover(int pixel, int entry, int amount);
     if (amount == 0) begin
@@ -273,37 +244,47 @@ module tb_sweep;
             word_covers[i].delete();
             word_total[i] = 0;
           end
-          word_cycles = 0;
+          word_cycles    = 0;
+          word_preloaded = present.preloaded;
           if (word_index == 0) begin
             int delay;
             int anchor;
             step_first_cycle    = cycle;
             step_present_cycles = 0;
             delay               = start_cycles.size() > step_count_done ? cycle - start_cycles[step_count_done] : -1;
-            anchor              = expected[0].final_write + 1;
+            anchor              = expected[0].closed;
             if (expected[0].ready > anchor) begin
               anchor = expected[0].ready;
             end
             if (previous_step_end > anchor) begin
               anchor = previous_step_end;
             end
-            if (!expected[0].back_to_back && random_room == 0) begin
-              if (expected[0].start_word_early && cycle - anchor > EARLY_DELAY - 1) begin
-                $error("step %s: word 0 presented %0d cycles after its write, step and the step before",
-                       expected[0].name, cycle - anchor + 1);
+            if (present.preloaded) begin
+              early_starts++;
+              if (delay < 0) begin
+                early_before_start++;
+              end
+              if (!present.last || present.a_start != 0 || present.a_end != WORD_UNITS || present.a_mask != 0
+                  || present.b_valid || present.repl_valid) begin
+                $error("step %s: preloaded word 0 is not one bundle over the word with no entries",
+                       expected[0].name);
                 errors++;
               end
-              if (expected[0].start_word_early) begin
-                early_starts++;
-                if (delay < 0) begin
-                  early_before_start++;
-                end
-                if (cycle - anchor + 1 > early_delay_worst) begin
-                  early_delay_worst = cycle - anchor + 1;
-                end
-              end else if (delay > late_start_worst) begin
-                late_start_worst = delay;
+            end
+            if (!expected[0].back_to_back && random_room == 0) begin
+              if (present.preloaded && cycle - anchor > early_delay_worst) begin
+                early_delay_worst = cycle - anchor;
               end
+              if (!present.preloaded) begin
+                $error("step %s: word 0 of an idle step not preloaded", expected[0].name);
+                errors++;
+              end else if (cycle - anchor > EARLY_DELAY) begin
+                $error("step %s: word 0 presented %0d cycles after its close, step and the step before",
+                       expected[0].name, cycle - anchor);
+                errors++;
+              end
+            end else if (!present.preloaded && delay > late_start_worst) begin
+              late_start_worst = delay;
             end
             if (expected[0].back_to_back) begin
               if (cycle - last_word_cycle != 1) begin
@@ -362,8 +343,15 @@ module tb_sweep;
           end
         end
 
+        if (present.preloaded && (word_index != 0 || !present.first)) begin
+          $error("step %s: preloaded bundle in word %0d", expected[0].name, word_index);
+          errors++;
+        end
+
+        // A preloaded word takes its totals outside the sweep, so only the
+        // words of the pipe are rebuilt here
         if (present.last) begin
-          for (int i = 0; i < RESOLVERS; i++) begin
+          for (int i = 0; i < RESOLVERS && !word_preloaded; i++) begin
             int            pixel;
             coverage_map_t direct;
             coverage_map_t presented;
@@ -475,7 +463,7 @@ module tb_sweep;
     end
     add_step("nine_in_first_word", shapes, 16, 0, 0);
 
-    // Ten intervals in word 0, one more than the copies serve
+    // Ten intervals in word 0
     shapes.delete();
     for (int k = 0; k < 8; k++) begin
       shapes.push_back(make_shape(12 * k + 3, k == 7 ? 100 : 1900 - 20 * k, 120 + 50 * k, 1, 1));
@@ -522,8 +510,7 @@ module tb_sweep;
       add_step($sformatf("throughput_swap_%0d", k), shapes, 128, 0, k > 0);
     end
 
-    // The step completes long before its first write, when the sweep is idle
-    // and still holds the copies of the step before, which are stale by then
+    // The step completes long before its line closes, while the sweep is idle
     shapes.delete();
     shapes.push_back(make_shape(30, 5000, 321, 2, 1));
     shapes.push_back(make_shape(60, 90, 654, 3, 0));
@@ -572,10 +559,8 @@ module tb_sweep;
     late_start_worst      = 0;
     previous_step_end     = 0;
     step_ready            = 1'b0;
-    line_done             = 1'b0;
+    line_closed           = 1'b0;
     written               = 1'b0;
-    build_int_we          = 1'b0;
-    build_row_we          = 1'b0;
     read_bank             = 0;
     rst_n                 = 1'b0;
     start                 = 1'b0;
@@ -588,22 +573,20 @@ module tb_sweep;
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
 
-    // The builder writes each table while the step before is swept, and the
-    // step completes at a random point of the writes or after them. Steps start
-    // as soon as the sweep allows, random room for the last ten.
+    // The builder writes each table while the step before is swept. The line
+    // closes at a random point of the writes, and the step completes at a
+    // random point of them or after them. Steps start as soon as the sweep
+    // allows, random room for the last ten.
     foreach (steps[k]) begin
       int intervals;
       int ready_delay;
+      int close_delay;
       if (k == 0) begin
         bank = 0;
       end else begin
-        while (!last_read || !written || !step_ready) begin
+        // The swap follows last_read in its own cycle, as the partition's does
+        while (!last_read || !written || !step_ready || (!steps[k - 1].back_to_back && active)) begin
           @(negedge clk);
-        end
-        if (!steps[k - 1].back_to_back) begin
-          while (active) begin
-            @(negedge clk);
-          end
         end
         start      = 1'b1;
         line_words = 10'(steps[k - 1].line_words);
@@ -616,10 +599,9 @@ module tb_sweep;
       if (k == steps.size() - 10) begin
         random_room = 1;
       end
-      intervals                 = load_bank(bank, steps[k]);
-      steps[k].start_word_early = table_start_early[bank];
-      steps[k].final_write      = 0;
-      steps[k].ready            = 0;
+      intervals       = load_bank(bank, steps[k]);
+      steps[k].closed = 0;
+      steps[k].ready  = 0;
       expected.push_back(steps[k]);
       if (steps[k].late_writes) begin
         ready_delay = -(steps[k - 1].line_words + 40);
@@ -628,15 +610,11 @@ module tb_sweep;
       end else begin
         ready_delay = $urandom_range(0, (intervals + 1) / 2 + 4);
       end
-      write_table(bank, intervals, table_rows[bank], ready_delay);
+      close_delay = $urandom_range(0, (intervals + 1) / 2 - 1);
+      write_table(intervals, ready_delay, close_delay);
     end
-    while (!last_read || !written || !step_ready) begin
+    while (!last_read || !written || !step_ready || (!steps[$].back_to_back && active)) begin
       @(negedge clk);
-    end
-    if (!steps[$].back_to_back) begin
-      while (active) begin
-        @(negedge clk);
-      end
     end
     start      = 1'b1;
     line_words = 10'(steps[$].line_words);
@@ -661,11 +639,11 @@ module tb_sweep;
 
     $display("steps %0d  words %0d  errors %0d", step_count_done, words_checked, errors);
     $display("FIGURE worst_throughput_cycles_per_word %5.3f", worst_cycles_per_word);
-    $display("FIGURE word0_from_copies_cycles %0d (worst of %0d idle steps whose word 0 meets nine intervals on row 0, %0d of them ahead of their start)",
+    $display("FIGURE word0_preloaded_cycles %0d (worst with full room; %0d preloaded words 0, %0d of them ahead of their start)",
              early_delay_worst, early_starts, early_before_start);
     $display("FIGURE start_to_word0_cycles_other %0d (worst of the other idle steps)", late_start_worst);
     if (early_starts == 0) begin
-      $error("no step started early");
+      $error("no word 0 preloaded");
       errors++;
     end
     if (errors != 0 || step_count_done != steps.size()) begin
