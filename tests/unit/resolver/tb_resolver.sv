@@ -10,6 +10,8 @@ module tb_resolver;
   logic                 rst_n;
   logic                 scan_en;
   present_t             present;
+  logic                 first_clear;
+  first_shape_t         first_shape;
   logic [RESOLVERS-1:0] valid;
   logic [9:0]           dose [RESOLVERS];
 
@@ -17,12 +19,14 @@ module tb_resolver;
     dnu_resolver #(
       .PIXEL (pixel)
     ) u_resolver (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .scan_en (scan_en),
-      .present (present),
-      .valid   (valid[pixel]),
-      .dose    (dose[pixel])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .present     (present),
+      .first_clear (first_clear),
+      .first_shape (first_shape),
+      .valid       (valid[pixel]),
+      .dose        (dose[pixel])
     );
   end
 
@@ -445,6 +449,181 @@ module tb_resolver;
   endtask
 
   // ==========================================================================
+  // Word 0 totals from shapes
+  // ==========================================================================
+  // Shapes of word 0, as the builder passes them, while other words go
+  // through; then a preloaded bundle that must give the pixel rule over the
+  // shapes alone.
+  typedef struct {
+    int x0;
+    int x1;
+    int dose;
+    int prio;
+    bit mode;
+  } shape_t;
+
+  int preloaded_words;
+  bit shapes_done;
+
+  function automatic logic [9:0] shape_dose(input shape_t shapes [$], input int pixel);
+    int     top;
+    longint sum;
+    longint coverage;
+    int     highest;
+    bit     weighted;
+    top      = -1;
+    sum      = 0;
+    coverage = 0;
+    highest  = 0;
+    weighted = 1'b1;
+    foreach (shapes[k]) begin
+      int shape_cover;
+      shape_cover = overlap(shapes[k].x0, shapes[k].x1, pixel);
+      if (shape_cover > 0) begin
+        if (shapes[k].prio > top) begin
+          top      = shapes[k].prio;
+          sum      = 0;
+          coverage = 0;
+          highest  = 0;
+          weighted = 1'b1;
+        end
+        if (shapes[k].prio == top) begin
+          sum      = sum + shapes[k].dose * shape_cover;
+          coverage = coverage + shape_cover;
+          highest  = (shapes[k].dose > highest) ? shapes[k].dose : highest;
+          weighted = weighted && shapes[k].mode;
+        end
+      end
+    end
+    if (top < 0) begin
+      return 10'd0;
+    end
+    if (!weighted) begin
+      return 10'(highest);
+    end
+    return 10'((2 * sum + coverage) / (2 * coverage));
+  endfunction
+
+  // Shapes in order of start, never more than eight over one position, ends
+  // within word 0
+  function automatic void random_shapes(output shape_t shapes [$], input int count);
+    int ends [$];
+    int start;
+    shapes = {};
+    start  = int'($urandom_range(0, 20));
+    for (int k = 0; k < count && start < WORD_UNITS; k++) begin
+      shape_t shape;
+      ends = ends.find(x) with (x > start);
+      if (ends.size() < SLOTS) begin
+        shape.x0   = start;
+        shape.x1   = start + 1 + int'($urandom_range(0, ($urandom_range(0, 3) == 0) ? 127 : 20));
+        shape.x1   = (shape.x1 > WORD_UNITS) ? WORD_UNITS : shape.x1;
+        shape.dose = int'(random_entry() & 16'h03FF);
+        shape.prio = int'($urandom_range(priority_low, priority_high));
+        shape.mode = (int'($urandom_range(0, 99)) >= mode_zero_percent);
+        shapes.push_back(shape);
+        ends.push_back(shape.x1);
+      end
+      start = start + int'($urandom_range(0, 12));
+    end
+  endfunction
+
+  // The shape as the builder registers it: head and tail pixels, covers and
+  // weights
+  function automatic first_shape_t split_shape(input shape_t shape);
+    first_shape_t split;
+    int           head;
+    int           tail;
+    int           head_cover;
+    int           tail_cover;
+    head       = shape.x0 / UNITS_PER_PIXEL;
+    tail       = (shape.x1 - 1) / UNITS_PER_PIXEL;
+    head_cover = (head == tail) ? shape.x1 - shape.x0 : UNITS_PER_PIXEL * (head + 1) - shape.x0;
+    tail_cover = shape.x1 - UNITS_PER_PIXEL * tail;
+    split             = '0;
+    split.valid       = 1'b1;
+    split.head        = RESOLVERS'(1) << head;
+    split.tail        = RESOLVERS'(1) << tail;
+    split.head_cover  = 5'(head_cover);
+    split.head_weight = 15'(head_cover * (2 * shape.dose + 1));
+    split.tail_cover  = 5'(tail_cover);
+    split.tail_weight = 15'(tail_cover * (2 * shape.dose + 1));
+    split.entry.dose  = 10'(shape.dose);
+    split.entry.prio  = 4'(shape.prio);
+    split.entry.mode  = shape.mode;
+    for (int pixel = head; pixel <= tail; pixel++) begin
+      split.pixels[pixel] = 1'b1;
+    end
+    return split;
+  endfunction
+
+  task automatic drive_shape(input first_shape_t split);
+    @(posedge clk);
+    #0.1;
+    first_shape = split;
+  endtask
+
+  // Clear, then the shapes, some cycles apart, while random words go through;
+  // the preloaded bundle follows once both are done. The resolvers read the
+  // totals two cycles after the bundle, so the clear waits that long, as the
+  // partition's swap does.
+  task automatic preloaded_word(input int count);
+    shape_t       shapes [$];
+    expectation_t entry;
+    present_t     bundle;
+    random_shapes(shapes, count);
+    first_shape = '0;
+    idle();
+    idle();
+    first_clear = 1'b1;
+    idle();
+    first_clear = 1'b0;
+    shapes_done = 1'b0;
+    fork
+      begin
+        foreach (shapes[k]) begin
+          while ($urandom_range(0, 2) == 0) begin
+            drive_shape('0);
+          end
+          drive_shape(split_shape(shapes[k]));
+        end
+        drive_shape('0);
+        shapes_done = 1'b1;
+      end
+      begin
+        for (int i = int'($urandom_range(0, 4)); i > 0; i--) begin
+          present_t word [$];
+          random_word(word, 3);
+          send_word(word, 10);
+        end
+        while (!shapes_done) begin
+          idle();
+        end
+      end
+    join
+    bundle           = random_bundle();
+    bundle.valid     = 1'b1;
+    bundle.first     = 1'b1;
+    bundle.last      = 1'b1;
+    bundle.preloaded = 1'b1;
+    bundle.a_valid   = 1'b1;
+    bundle.a_start   = 8'd0;
+    bundle.a_end     = 8'(WORD_UNITS);
+    bundle.a_mask    = '0;
+    bundle.b_valid   = 1'b0;
+    bundle.repl_valid = 1'b0;
+    drive(bundle);
+    entry.cycle = cycle + RESOLVER_DEPTH;
+    entry.word  = words;
+    for (int pixel = 0; pixel < RESOLVERS; pixel++) begin
+      entry.dose[pixel] = shape_dose(shapes, pixel);
+    end
+    expected.push_back(entry);
+    words           = words + 1;
+    preloaded_words = preloaded_words + 1;
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   int random_words;
@@ -465,6 +644,9 @@ module tb_resolver;
     rst_n   = 1'b0;
     scan_en = 1'b0;
     present = '0;
+    first_clear = 1'b0;
+    first_shape = '0;
+    preloaded_words = 0;
 
     repeat (4) begin
       idle();
@@ -488,6 +670,21 @@ module tb_resolver;
       send_word(word, (i % 3 == 0) ? 20 : 0);
       if ($urandom_range(0, 9) == 0) begin
         idle();
+      end
+    end
+
+    // Preloaded words 0, with words between the shapes and the bundle
+    for (int i = 0; i < 2000; i++) begin
+      if (i % 500 == 0) begin
+        priority_low      = (i == 500) ? 7 : 0;
+        priority_high     = (i == 1000) ? 0 : (i == 1500) ? 2 : 15;
+        mode_zero_percent = (i == 1500) ? 40 : 10;
+      end
+      preloaded_word((i % 10 == 0) ? 0 : int'($urandom_range(1, 40)));
+      if ($urandom_range(0, 3) == 0) begin
+        present_t word [$];
+        random_word(word, 3);
+        send_word(word, 0);
       end
     end
 
@@ -523,7 +720,8 @@ module tb_resolver;
       errors = errors + 1;
       $error("%0d words never came out", expected.size());
     end
-    $display("tb_resolver: %0d words, %0d pixel checks, %0d errors", words, checks, errors);
+    $display("tb_resolver: %0d words (%0d preloaded), %0d pixel checks, %0d errors", words, preloaded_words,
+             checks, errors);
     if (errors == 0) begin
       $display("tb_resolver: PASS");
     end else begin
