@@ -41,6 +41,8 @@ module tb_interval_builder;
   logic         stat_order_drop;
   logic         stat_capacity_drop;
   logic         stat_overlap_drop;
+  logic         closed;
+  first_shape_t first_shape;
 
   always #1 clk = !clk;
 
@@ -54,6 +56,7 @@ module tb_interval_builder;
     .cfg_line_words     (cfg_line_words),
     .start              (start),
     .done               (done),
+    .closed             (closed),
     .count              (count),
     .line_words         (line_words),
     .int_we             (int_we),
@@ -62,6 +65,7 @@ module tb_interval_builder;
     .row_we             (row_we),
     .row_addr           (row_addr),
     .row_wdata          (row_wdata),
+    .first_shape        (first_shape),
     .stat_order_drop    (stat_order_drop),
     .stat_capacity_drop (stat_capacity_drop),
     .stat_overlap_drop  (stat_overlap_drop)
@@ -461,6 +465,61 @@ module tb_interval_builder;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Shapes of word 0, due two cycles after their record is taken
+  // --------------------------------------------------------------------------
+  typedef struct {
+    int           due;
+    first_shape_t split;
+  } split_due_t;
+
+  split_due_t expected_splits[$];
+  int         checked_splits = 0;
+
+  function automatic first_shape_t split_of(int x0, int x1, logic [15:0] entry);
+    first_shape_t split;
+    entry_t       fields;
+    int           head;
+    int           tail;
+    int           head_cover;
+    int           tail_cover;
+    fields     = entry;
+    x1         = (x1 > WORD_UNITS) ? WORD_UNITS : x1;
+    head       = x0 / UNITS_PER_PIXEL;
+    tail       = (x1 - 1) / UNITS_PER_PIXEL;
+    head_cover = (head == tail) ? x1 - x0 : UNITS_PER_PIXEL * (head + 1) - x0;
+    tail_cover = x1 - UNITS_PER_PIXEL * tail;
+    split             = '0;
+    split.valid       = 1'b1;
+    split.head[head]  = 1'b1;
+    split.tail[tail]  = 1'b1;
+    split.head_cover  = 5'(head_cover);
+    split.head_weight = 15'(head_cover * (2 * fields.dose + 1));
+    split.tail_cover  = 5'(tail_cover);
+    split.tail_weight = 15'(tail_cover * (2 * fields.dose + 1));
+    split.entry       = fields;
+    for (int pixel = head; pixel <= tail; pixel++) begin
+      split.pixels[pixel] = 1'b1;
+    end
+    return split;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      expected_splits.delete();
+    end else begin
+      if (expected_splits.size() > 0 && expected_splits[0].due == cycle) begin
+        if (first_shape !== expected_splits[0].split) begin
+          fail($sformatf("word 0 shape %h, expected %h", first_shape, expected_splits[0].split));
+        end
+        checked_splits++;
+        void'(expected_splits.pop_front());
+      end else if (first_shape.valid !== 1'b0) begin
+        fail("word 0 shape with none due");
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Source, sink and band model
   // --------------------------------------------------------------------------
 
@@ -538,6 +597,17 @@ module tb_interval_builder;
           line_started       = 1'b1;
         end
         expected_cause = record_cause[next_record];
+        if (expected_cause == KEEP && records[next_record].x0 < WORD_UNITS) begin
+          split_due_t pending;
+          int         length;
+          length        = lines[line].words * WORD_UNITS;
+          pending.due   = cycle + 2;
+          pending.split = split_of(records[next_record].x0,
+                                   (records[next_record].x1 > length) ? length : records[next_record].x1,
+                                   {1'b0, records[next_record].mode, records[next_record].prio,
+                                    records[next_record].dose});
+          expected_splits.push_back(pending);
+        end
         if (next_record == lines[line].first + lines[line].records - 1) begin
           last_pop_cycle = cycle;
           if (!lines[line].gaps && lines[line].reset_after < 0) begin
@@ -897,6 +967,10 @@ module tb_interval_builder;
     $display("worst pop-to-done %0d cycles, line %0d (%s)", worst_latency, worst_latency_line,
              lines[worst_latency_line].name);
     $display("resets %0d, lines cut by a reset %0d", resets, abandoned_lines);
+    $display("word 0 shapes checked %0d", checked_splits);
+    if (checked_splits == 0) begin
+      fail("no word 0 shape checked");
+    end
     if (worst_latency > DONE_LIMIT) begin
       fail($sformatf("pop-to-done of %0d cycles exceeds %0d", worst_latency, DONE_LIMIT));
     end
