@@ -186,14 +186,13 @@ following table gives the cases that failed on it.
        [16,32), [48,64) and [80,96) give that word seven intervals and four
        cycles, so the step takes 25 cycles or more.
      - high
-     - The sweep presents a lane's first word from copies of the builder's first
-       writes, a pair of intervals a cycle, as soon as the step is complete and
-       the word's intervals are written, also during the flush. The bound holds
-       for first words of at most nine intervals on row 0 that are written early
-       enough (specification, section 6.2). Other first words are a deviation
-       from the requirement, and it stays listed.
-     - Latency cases of the bench (eight pending ends, nine intervals in the
-       first word); sweep and partition unit benches.
+     - The resolvers total a lane's first word from its shapes as the builder
+       accepts them, and the sweep presents it as one preloaded bundle once the
+       line is closed and its step complete. The word then takes one cycle,
+       whatever its intervals and rows, and the bound holds for every first
+       word (specification, section 6.2).
+     - Latency cases of the bench (eight pending ends, 128 intervals in the
+       first word in run ``first_word``); sweep and partition unit benches.
    * - RR-2
      - Seven shapes over the whole line and short shapes every four pixels open a
        new row for every interval, so each word needs two row reads and the lane

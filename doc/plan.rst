@@ -223,6 +223,13 @@ descriptor, into a queue, and an expander writes one aligned pair of intervals a
 cycle, leaving out zero-length ones. The builder stalls only when the queue is
 full.
 
+The builder also passes every accepted shape that starts in word 0 to the
+resolvers (section 5.4). As it takes the record it registers the shape's head
+and tail pixels, those that hold its start and its last unit, with their
+covers. A cycle later it registers their weights, the cover times
+(2 ``dose`` + 1), which sum to 2S + C. Every other pixel between them is
+covered whole.
+
 5.3 Sweep unit
 --------------
 
@@ -241,17 +248,15 @@ The sweep raises ``last_read`` when it has read everything of its step. The
 partition then swaps the buffers, and the sweep reads the next step while it still
 presents the last words of the previous one, so the swap costs no cycle.
 
-For latency, the sweep also keeps copies of the first five interval words and of
-row 0, taken from the builder's writes as they happen. When the previous step has
-been presented in full and the line's step is complete, the sweep presents word 0
-from these copies, one pair of intervals a cycle, as soon as every interval of
-that word is written and on row 0 and the first interval beyond it is written
-too. This serves a first word of up to nine intervals and may happen while the
-builder still flushes the line, because a written interval never changes and
-row 0 gains entries only in slots that no written interval uses. Captures are
-held off while the copies are presented, and a line whose early writes were held
-off is swept by the pipe alone. After the swap the pipe presents word 0 again,
-and that presentation is dropped.
+For latency, word 0 of a line does not wait for the pipe. When the previous step
+has been presented in full, the line in the build buffer is closed (its last
+record taken) and its step is complete, the sweep presents word 0 as one
+preloaded bundle. That bundle covers the whole word for one cycle with no
+entries and tells the resolvers to take their word 0 totals (section 5.4), so
+the first word takes one cycle whatever the number of its intervals and rows.
+The resolvers read the totals three cycles after the bundle, and the builder
+clears them in the cycle after the swap, so the swap waits until that read.
+After the swap the pipe presents word 0 again, and that presentation is dropped.
 
 5.4 Pixel resolver
 ------------------
@@ -263,6 +268,14 @@ cycles of one word. A higher priority replaces the accumulator, and an equal one
 adds to it. At the word's last cycle it divides by a reciprocal of C from a table,
 followed by a correction step, which gives exactly the rounding of section 3.1.
 
+Each resolver also keeps word 0 totals of its pixel for the line in the build
+buffer, in the accumulator's form (top priority, mode, 2S + C, C and the highest
+dose). The pixel rule gives the same result in any order of merging shapes, so
+every accepted shape of word 0 is merged into the totals by the same rule as it
+arrives, two cycles after its split decision. The totals are cleared when the
+builder starts a line. A preloaded bundle takes the totals in place of the
+accumulator at the merge stage, and the word then goes on to the division.
+
 5.5 Swap rule
 -------------
 
@@ -271,8 +284,9 @@ A partition swaps its buffers when its builder has written the whole line, a
 The first swap after reset needs no previous sweep. Pending ``step_go`` pulses are
 counted, one used per swap, because a short step can complete while the previous
 one is still waiting. A pending pulse while the sweep is idle also lets the sweep
-present word 0 of the line in the build buffer from its copies (section 5.3),
-ahead of the swap.
+present word 0 of the closed line in the build buffer from the resolvers' totals
+(section 5.3), ahead of the swap. The swap then waits three cycles, until the
+resolvers have read the totals.
 
 5.6 Top
 -------
@@ -321,13 +335,13 @@ the testbench, with every stack full in weighted mode, measures the figure.
 Latency counts from the clock edge that takes the beat completing a step to the
 first cycle of that step's first output word, with the other buffer free and
 credits available. It must be at most 24 cycles. Each lane presents its first word
-from the sweep's copies (section 5.3) in the cycle after the later of two events:
-the copy of the write that holds the first interval beyond word 0, and the
-partition's count of the completed step. The word then takes one cycle for each
-pair of its intervals. The following table gives the budget for the bench case
-with eight ends pending at the last record. There, word 0 meets nine intervals on
-row 0, and the second write after the last record's split decision holds the
-first interval beyond it.
+as a preloaded bundle (section 5.3) in the cycle after the later of two events:
+the split decision of the line's last record, and the partition's count of the
+completed step. The bundle is one cycle for every first word, because the
+resolvers have merged its shapes while the line was built. The totals of the last
+shape are complete at the end of the cycle that follows the bundle's selection,
+three cycles before the resolvers read them. The following table gives the
+budget when the band's last record is in the completing beat.
 
 ===============================================  =======
 Stage                                            Cycles
@@ -337,61 +351,46 @@ Band and step decode                             1
 Steering, first record bus stage                 1
 Second record bus stage                          1
 Partition input register                         1
-Split decision                                   1
-Interval writes up to the first one beyond
-word 0 (two here)                                2
-Copy register                                    1
-Word 0 from the copies, a pair of intervals a
-cycle (five here)                                5
+Split decision of the last record                1
+Preloaded bundle into the present register       1
 Fan-out register                                 1
 Resolvers                                        6
 Output queue                                     1
 Lane output register                             1
-Total                                            23
+Total                                            16
 ===============================================  =======
 
 In general, let a be the cycles from the completing beat to the arrival of the
 band's last record at the partition (4 in the table, 5 for a second record of the
-band in the last beat), k the cycles from the last record's split decision to the
-write that holds the first interval beyond word 0, and g the number of interval
-pairs of word 0. The latency is then a + 12 + k + g cycles. If an earlier write
-decides word 0, the partition's count of the completed step sets the start, and
-the latency is a + 11 + g. The bound of 24 cycles therefore holds for a first
-word of at most nine intervals on row 0 with k + g at most 8, or at most 7 with a
-second record in the last beat. The worst flush writes eleven intervals in six
-writes (k = 6), so a first word decided only by the line's final write meets the
-bound with at most two intervals. A first word with more than nine intervals or
-with an interval off row 0 is left to the sweep pipe, which presents word 0 five
-cycles after the swap and one interval a cycle, so such a step can exceed 24
-cycles.
+band in the last beat). The latency is then a + 12 cycles for every first word,
+whatever its number of intervals or rows. The ``step_go`` pulse reaches the
+partition with the completing record at equal depth, so a line that closed
+earlier gives the same figure, counted from that pulse. The bound of 24 cycles
+therefore holds for a up to 12.
 
 Word 0 spans 16N = 128 units and no interval is shorter than one unit, so word 0
 holds at most 128 intervals. A line reaches that with 127 shapes, well within
 the 255 that it accepts, at most eight deep and on 120 of the 256 rows. Seven
 shapes start at 0 and end at seven of the positions 121 to 128, a one-unit shape
 starts at each position from 0 to 118, and the last record starts at 120 and
-ends at the eighth. The last record then closes eleven intervals in six writes
-(k = 6), and the sixth and last of them holds the line's final interval (from
-128 to L), the first one beyond word 0. Every interval of word 0 but the first
-is off row 0, so word 0 goes through the sweep pipe.
+ends at the eighth. The last record then closes eleven intervals in six writes,
+and the last of them holds the first interval beyond word 0. Every interval of
+word 0 but the first is off row 0. This case still takes a + 12 cycles.
 
 The following table gives the latency cases of the top-level testbench, from a
 Verilator run of runs ``workload``, ``directed`` and ``first_word``. In the
 one-record and empty cases the steering still works through the step's earlier
-beats, so a is 6. The formula above does not apply to the case of 128
-intervals, because its word 0 is presented by the sweep pipe. It takes 155
-cycles, which exceeds the bound of 24 cycles. That run fails, and the miss is
-listed as pending.
+beats, so a is 6.
 
-==========================================  ===  ===  ===  =======
-Case                                        a    k    g    Cycles
-==========================================  ===  ===  ===  =======
-Two records of one band in the last beat    5    --   2    18
-Eight pending ends                          4    2    5    23
-One-record lines                            6    3    1    22
-Empty lines                                 6    2    1    21
-128 intervals in word 0 (``first_word``)    4    6    --   155
-==========================================  ===  ===  ===  =======
+==========================================  ===  =======
+Case                                        a    Cycles
+==========================================  ===  =======
+Two records of one band in the last beat    5    17
+Eight pending ends                          4    16
+One-record lines                            6    18
+Empty lines                                 6    18
+128 intervals in word 0 (``first_word``)    4    16
+==========================================  ===  =======
 
 The band and step decode has a register of its own, because the line's residue
 modulo 6 and the step compare do not fit behind the 40% input delay of the record
