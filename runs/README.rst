@@ -127,7 +127,18 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - see record
      - 18,711
      - `top_signoff.rst`_
+   * - R9
+     - dnu_band
+     - global route
+     - +17.1
+     - 0
+     - +23.5 (SS), +8.3 (FF)
+     - 0
+     - not run
+     - 44,117 synthesized, 51,630 placed
+     - `first_word_totals.rst`_
 
+.. _first_word_totals.rst: first_word_totals.rst
 .. _band_route.rst: band_route.rst
 .. _band_signoff.rst: band_signoff.rst
 .. _top_signoff.rst: top_signoff.rst
