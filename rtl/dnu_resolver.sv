@@ -6,14 +6,14 @@ module dnu_resolver
 #(
   parameter int PIXEL = 0
 ) (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       scan_en,
-  input  present_t   present,
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  present_t     present,
   input  logic         first_clear,
   input  first_shape_t first_shape,
-  output logic       valid,
-  output logic [9:0] dose
+  output logic         valid,
+  output logic [9:0]   dose
 );
 
   localparam int         ENTRIES     = SLOTS + 1;
@@ -143,11 +143,11 @@ module dnu_resolver
     first1     <= present.first;
     last1      <= present.last;
     preloaded1 <= present.preloaded;
-    mode1     <= mode;
-    top_a1    <= top[SLOTS-1:0] & in_a;
-    top_b1    <= top & in_b;
-    cover_a1  <= cover_a;
-    cover_b1  <= cover_b;
+    mode1      <= mode;
+    top_a1     <= top[SLOTS-1:0] & in_a;
+    top_b1     <= top & in_b;
+    cover_a1   <= cover_a;
+    cover_b1   <= cover_b;
     for (int e = 0; e < ENTRIES; e++) begin
       dose1[e]     <= entry[e].dose;
       priority1[e] <= entry[e].prio;
@@ -432,7 +432,7 @@ module dnu_resolver
     end
   end
 
-  assign merged_coverage = ((8'({8{keep_own}}) & accumulator_coverage) | (8'({8{keep_first}}) & first_coverage))
+  assign merged_coverage = (({8{keep_own}} & accumulator_coverage) | ({8{keep_first}} & first_coverage))
                            + (take_cycle ? cycle_coverage : 8'd0);
 
   // Priority and mode
