@@ -80,7 +80,15 @@ Setup at global route is 4.8 ps and hold at SS 1.7 ps below the figures before
 the change, so the partition's placed timing is worse on those two figures,
 while its placement setup and both FF figures are the same or better. The
 utilization rises by about one point, which adds to the partition's open
-utilization item. Detailed routing of the partition gave no router violation.
-A whole sign-off, the mutants and gate-level runs, and the top's flat timing
-were not run. The change to the sweep and resolvers has not had the design
-review that the requirements ask for architecture changes.
+utilization item.
+
+Detailed routing of the partition gave no router or antenna violation. The
+partition's mutants check passed, with three control survivors on lines that
+the change does not touch (the builder's ``first_record``, the sweep's row 0
+read and a stack memory's write enable). The scan shift check (9,190 flops in
+chains of 919) and the four-state reset check passed at both levels. The
+partition's rtl check rests 513 compare points on random cycles, as it does
+on the commit the work started from. A whole sign-off, the gate-level runs and
+the top's flat timing were not run. The change to the sweep and resolvers has
+not had the design review that the requirements ask for architecture
+changes.
