@@ -13,6 +13,7 @@ module dnu_interval_builder
   input  logic [9:0]    cfg_line_words,
   input  logic          start,
   output logic          done,
+  output logic          closed,
   output logic [9:0]    count,
   output logic [9:0]    line_words,
   output logic          int_we,
@@ -21,6 +22,7 @@ module dnu_interval_builder
   output logic          row_we,
   output logic [7:0]    row_addr,
   output logic [127:0]  row_wdata,
+  output first_shape_t  first_shape,
   output logic          stat_order_drop,
   output logic          stat_capacity_drop,
   output logic          stat_overlap_drop
@@ -62,6 +64,7 @@ module dnu_interval_builder
   assign take    = rst_n && rec_valid && (building || start) && !flush_pending;
   assign flush   = rst_n && flush_pending;
   assign rec_pop = take;
+  assign closed  = !building;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -393,6 +396,117 @@ module dnu_interval_builder
 
   assign row_addr  = row_index;
   assign row_wdata = row;
+
+  // --------------------------------------------------------------------------
+  // Shapes of word 0
+  // --------------------------------------------------------------------------
+  // Every accepted shape that starts in word 0 goes to the resolvers, which
+  // total word 0 from the shapes. Its head and tail pixels and their covers
+  // are registered as it is taken, and their weights a cycle later. A line is
+  // at least one word long, so the end needs no clipping to the line here.
+  localparam int END_BITS   = $clog2(WORD_UNITS + 1);
+  localparam int INDEX_BITS = $clog2(RESOLVERS);
+
+  // Head and tail pixels and their covers, from the record as taken
+  logic [END_BITS-1:0]   record_end;
+  logic [END_BITS-1:0]   record_last_unit;
+  logic [INDEX_BITS-1:0] record_head;
+  logic [INDEX_BITS-1:0] record_tail;
+  logic [4:0]            record_head_cover;
+  logic [4:0]            record_tail_cover;
+
+  assign record_end        = (record_x1 >= POSITION_BITS'(WORD_UNITS)) ? END_BITS'(WORD_UNITS) : END_BITS'(rec.x1);
+  assign record_last_unit  = record_end - END_BITS'(1);
+  assign record_head       = INDEX_BITS'(rec.x0 >> 4);
+  assign record_tail       = INDEX_BITS'(record_last_unit >> 4);
+  assign record_tail_cover = {1'b0, record_last_unit[3:0]} + 5'd1;
+
+  always_comb begin
+    if (record_head == record_tail) begin
+      record_head_cover = 5'(record_end - END_BITS'(rec.x0));
+    end else begin
+      record_head_cover = 5'd16 - {1'b0, rec.x0[3:0]};
+    end
+  end
+
+  logic                  shape_valid;
+  logic [INDEX_BITS-1:0] head_index;
+  logic [INDEX_BITS-1:0] tail_index;
+  logic [4:0]            head_cover;
+  logic [4:0]            tail_cover;
+  entry_t                shape_entry;
+  logic                  shape_clock;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shape_valid <= 1'b0;
+    end else begin
+      shape_valid <= accept && record_x0 < POSITION_BITS'(WORD_UNITS);
+    end
+  end
+
+  dnu_clock_gate u_shape_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (shape_clock)
+  );
+
+  always_ff @(posedge shape_clock) begin
+    head_index  <= record_head;
+    tail_index  <= record_tail;
+    head_cover  <= record_head_cover;
+    tail_cover  <= record_tail_cover;
+    shape_entry <= record_entry;
+  end
+
+  // Weights of the head and tail pixels
+  logic [10:0]  shape_weight;
+  first_shape_t shape_split;
+
+  assign shape_weight = {shape_entry.dose, 1'b1};
+
+  always_comb begin
+    shape_split.valid       = shape_valid;
+    shape_split.head        = RESOLVERS'(1) << head_index;
+    shape_split.tail        = RESOLVERS'(1) << tail_index;
+    shape_split.head_cover  = head_cover;
+    shape_split.head_weight = 15'(head_cover) * 15'(shape_weight);
+    shape_split.tail_cover  = tail_cover;
+    shape_split.tail_weight = 15'(tail_cover) * 15'(shape_weight);
+    shape_split.entry       = shape_entry;
+    for (int p = 0; p < RESOLVERS; p++) begin
+      shape_split.pixels[p] = INDEX_BITS'(p) >= head_index && INDEX_BITS'(p) <= tail_index;
+    end
+  end
+
+  logic split_clock;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_shape.valid <= 1'b0;
+    end else begin
+      first_shape.valid <= shape_split.valid;
+    end
+  end
+
+  dnu_clock_gate u_split_gate (
+    .clk         (clk),
+    .enable      (shape_valid),
+    .test_enable (scan_en),
+    .gated_clk   (split_clock)
+  );
+
+  always_ff @(posedge split_clock) begin
+    first_shape.pixels      <= shape_split.pixels;
+    first_shape.head        <= shape_split.head;
+    first_shape.tail        <= shape_split.tail;
+    first_shape.head_cover  <= shape_split.head_cover;
+    first_shape.head_weight <= shape_split.head_weight;
+    first_shape.tail_cover  <= shape_split.tail_cover;
+    first_shape.tail_weight <= shape_split.tail_weight;
+    first_shape.entry       <= shape_split.entry;
+  end
 
   // --------------------------------------------------------------------------
   // Closed candidates

@@ -6,12 +6,14 @@ module dnu_resolver
 #(
   parameter int PIXEL = 0
 ) (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       scan_en,
-  input  present_t   present,
-  output logic       valid,
-  output logic [9:0] dose
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  present_t     present,
+  input  logic         first_clear,
+  input  first_shape_t first_shape,
+  output logic         valid,
+  output logic [9:0]   dose
 );
 
   localparam int         ENTRIES     = SLOTS + 1;
@@ -121,6 +123,7 @@ module dnu_resolver
   logic               valid1;
   logic               first1;
   logic               last1;
+  logic               preloaded1;
   logic [9:0]         dose1 [ENTRIES];
   logic [3:0]         priority1 [ENTRIES];
   logic [ENTRIES-1:0] mode1;
@@ -137,13 +140,14 @@ module dnu_resolver
   );
 
   always_ff @(posedge clk_stage1) begin
-    first1    <= present.first;
-    last1     <= present.last;
-    mode1     <= mode;
-    top_a1    <= top[SLOTS-1:0] & in_a;
-    top_b1    <= top & in_b;
-    cover_a1  <= cover_a;
-    cover_b1  <= cover_b;
+    first1     <= present.first;
+    last1      <= present.last;
+    preloaded1 <= present.preloaded;
+    mode1      <= mode;
+    top_a1     <= top[SLOTS-1:0] & in_a;
+    top_b1     <= top & in_b;
+    cover_a1   <= cover_a;
+    cover_b1   <= cover_b;
     for (int e = 0; e < ENTRIES; e++) begin
       dose1[e]     <= entry[e].dose;
       priority1[e] <= entry[e].prio;
@@ -221,6 +225,7 @@ module dnu_resolver
   logic                   valid2;
   logic                   first2;
   logic                   last2;
+  logic                   preloaded2;
   logic                   covered2;
   logic [3:0]             priority2;
   logic                   weighted2;
@@ -242,6 +247,7 @@ module dnu_resolver
   always_ff @(posedge clk_stage2) begin
     first2     <= first1;
     last2      <= last1;
+    preloaded2 <= preloaded1;
     covered2   <= |top1;
     priority2  <= top_priority;
     weighted2  <= top_weighted;
@@ -252,6 +258,76 @@ module dnu_resolver
     count_a2   <= count_a;
     count_b2   <= count_b;
     group_max2 <= group_max;
+  end
+
+  // ==========================================================================
+  // Word 0 totals, merged shape by shape while the line is built
+  // ==========================================================================
+  // The pixel rule merges shapes in any order, so each accepted shape of
+  // word 0 is merged here as it arrives, and word 0 is ready as soon as its
+  // line's last record is taken. The totals are cleared when the builder
+  // starts a line.
+  logic                      first_covered;
+  logic [3:0]                first_priority;
+  logic                      first_weighted;
+  logic [NUMERATOR_BITS-1:0] first_numerator;
+  logic [7:0]                first_coverage;
+  logic [9:0]                first_max;
+
+  logic                      shape_hit;
+  logic [4:0]                shape_cover;
+  logic [14:0]               shape_weight;
+  entry_t                    shape_entry;
+
+  assign shape_entry = first_shape.entry;
+  assign shape_hit   = first_shape.valid && first_shape.pixels[PIXEL];
+
+  always_comb begin
+    if (first_shape.head[PIXEL]) begin
+      shape_cover  = first_shape.head_cover;
+      shape_weight = first_shape.head_weight;
+    end else if (first_shape.tail[PIXEL]) begin
+      shape_cover  = first_shape.tail_cover;
+      shape_weight = first_shape.tail_weight;
+    end else begin
+      shape_cover  = 5'd16;
+      shape_weight = {shape_entry.dose, 1'b1, 4'd0};
+    end
+  end
+
+  // A higher priority replaces the totals, an equal one adds to them. Only
+  // the covered flag is cleared, because an uncovered total is never read.
+  logic shape_equal;
+  logic shape_take;
+
+  assign shape_equal = first_covered && shape_entry.prio == first_priority;
+  assign shape_take  = shape_hit && (!first_covered || shape_equal || shape_entry.prio > first_priority);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || first_clear) begin
+      first_covered <= 1'b0;
+    end else if (shape_hit) begin
+      first_covered <= 1'b1;
+    end
+  end
+
+  logic first_clock;
+
+  dnu_clock_gate u_gate_first (
+    .clk         (clk),
+    .enable      (shape_take),
+    .test_enable (scan_en),
+    .gated_clk   (first_clock)
+  );
+
+  always_ff @(posedge first_clock) begin
+    first_priority  <= shape_entry.prio;
+    first_weighted  <= (!shape_equal || first_weighted) && shape_entry.mode;
+    first_numerator <= (shape_equal ? first_numerator : '0) + NUMERATOR_BITS'(shape_weight);
+    first_coverage  <= (shape_equal ? first_coverage : 8'd0) + 8'(shape_cover);
+    if (!shape_equal || shape_entry.dose > first_max) begin
+      first_max <= shape_entry.dose;
+    end
   end
 
   // ==========================================================================
@@ -270,7 +346,15 @@ module dnu_resolver
   logic keep_accumulator;
 
   assign take_cycle       = covered2 && (first2 || !accumulator_covered || priority2 >= accumulator_priority);
-  assign keep_accumulator = !first2 && accumulator_covered && !(covered2 && priority2 > accumulator_priority);
+
+  // A preloaded word has no entries of its own and takes the word 0 totals
+  // in place of the accumulator. It is always the first cycle of its word.
+  logic keep_own;
+  logic keep_first;
+
+  assign keep_own         = !first2 && accumulator_covered && !(covered2 && priority2 > accumulator_priority);
+  assign keep_first       = preloaded2 && first_covered;
+  assign keep_accumulator = keep_own || keep_first;
 
   // Carry-save adder of three rows
   function automatic logic [1:0][NUMERATOR_BITS-1:0] carry_save(
@@ -330,8 +414,8 @@ module dnu_resolver
   logic [1:0][NUMERATOR_BITS-1:0] level4;
   logic [1:0][NUMERATOR_BITS-1:0] level5;
 
-  assign kept_sum   = keep_accumulator ? accumulator_sum : '0;
-  assign kept_carry = keep_accumulator ? accumulator_carry : '0;
+  assign kept_sum   = ({NUMERATOR_BITS{keep_own}} & accumulator_sum) | ({NUMERATOR_BITS{keep_first}} & first_numerator);
+  assign kept_carry = {NUMERATOR_BITS{keep_own}} & accumulator_carry;
   assign level3[0]  = carry_save(cycle_row[0], cycle_row[1], cycle_row[2]);
   assign level3[1]  = carry_save(cycle_row[3], kept_sum, kept_carry);
   assign level4     = carry_save(level3[0][0], level3[0][1], level3[1][0]);
@@ -348,14 +432,16 @@ module dnu_resolver
     end
   end
 
-  assign merged_coverage = (keep_accumulator ? accumulator_coverage : 8'd0) + (take_cycle ? cycle_coverage : 8'd0);
+  assign merged_coverage = (({8{keep_own}} & accumulator_coverage) | ({8{keep_first}} & first_coverage))
+                           + (take_cycle ? cycle_coverage : 8'd0);
 
   // Priority and mode
   logic [3:0] merged_priority;
   logic       merged_weighted;
 
-  assign merged_priority = take_cycle ? priority2 : accumulator_priority;
-  assign merged_weighted = (!keep_accumulator || accumulator_weighted) && (!take_cycle || weighted2);
+  assign merged_priority = take_cycle ? priority2 : (preloaded2 ? first_priority : accumulator_priority);
+  assign merged_weighted = (!keep_own || accumulator_weighted) && (!keep_first || first_weighted)
+                           && (!take_cycle || weighted2);
 
   // Highest dose of the accumulator and the three groups. Every candidate that
   // is at least as high as each other live one is selected, and equal
@@ -365,7 +451,7 @@ module dnu_resolver
   logic [3:0] candidate_wins;
   logic [9:0] merged_max;
 
-  assign candidate[0]   = accumulator_max;
+  assign candidate[0]   = preloaded2 ? first_max : accumulator_max;
   assign candidate[1]   = group_max2[0];
   assign candidate[2]   = group_max2[1];
   assign candidate[3]   = group_max2[2];

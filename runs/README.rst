@@ -127,7 +127,7 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - see record
      - 18,711
      - `top_signoff.rst`_
-   * - R9
+   * - R10
      - dnu_band
      - timing ECO, tightened copy of the constraints
      - -14.6 to +1.4
@@ -137,7 +137,7 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0 (router)
      - 1,483 added, 351 resized
      - `eco_stage.rst`_
-   * - R9
+   * - R10
      - tonalite_dnu
      - timing ECO, open
      - -186.0 to -93.9
@@ -147,8 +147,19 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0 (router)
      - 1,576 added, 131 resized
      - `eco_stage.rst`_
+   * - R12
+     - dnu_band
+     - global route
+     - +17.1
+     - 0
+     - +23.5 (SS), +8.3 (FF)
+     - 0
+     - not run
+     - 44,117 synthesized, 51,630 placed
+     - `first_word_totals.rst`_
 
 .. _eco_stage.rst: eco_stage.rst
+.. _first_word_totals.rst: first_word_totals.rst
 .. _band_route.rst: band_route.rst
 .. _band_signoff.rst: band_signoff.rst
 .. _top_signoff.rst: top_signoff.rst

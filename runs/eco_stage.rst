@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =========================================
-R9 Timing ECO on the routed database
+R10 Timing ECO on the routed database
 =========================================
 
 Both levels now end their layout with a timing ECO (``flow/eco.tcl``). Detailed
