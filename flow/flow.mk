@@ -105,16 +105,28 @@ $(BAND)/final.gds: flow/gds_merge.py $(BAND)/final.odb
 	  --out $@ > $(BAND)/gds.log 2>&1 || { tail -20 $(BAND)/gds.log; exit 1; }; \
 	echo "gds $$(( $$(date +%s) - start )) s" >> $(BAND)/run_times.txt
 
-# Views for the top, each corner in a session of its own.  The slow session
-# also writes the LEF.
+# Views for the top, each corner and mode in a session of its own.  Sign-off
+# reads one view a corner in every mode, so the func view, whose clk_core arcs
+# also serve capture, and the shift view, which holds the scan clocks' arcs,
+# are joined into one cell.  The slow func session also writes the LEF.
+BAND_VIEW_MODES := func shift
+BAND_VIEW_LIBS  := $(foreach corner,slow typical fast,$(BAND)/dnu_band_$(corner).lib)
+
 $(BAND)/dnu_band.lef: flow/dnu_band/abstract.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/final.v
-	$(call run_stage,$(BAND),dnu_band_slow,$<,INPUT=$(BAND)/final SDC=$(BAND_SDC) VIEW=$(BAND)/dnu_band CORNER=slow)
+	$(call run_stage,$(BAND),dnu_band_func_slow,$<,INPUT=$(BAND)/final SDC=$(BAND_SDC) VIEW=$(BAND)/dnu_band CORNER=slow MODE=func)
 
-$(BAND)/dnu_band_slow.lib: $(BAND)/dnu_band.lef
+$(BAND)/dnu_band_func_slow.lib: $(BAND)/dnu_band.lef
 
-$(BAND)/dnu_band_typical.lib $(BAND)/dnu_band_fast.lib: $(BAND)/dnu_band_%.lib: flow/dnu_band/abstract.tcl \
+$(BAND)/dnu_band_func_typical.lib $(BAND)/dnu_band_func_fast.lib: $(BAND)/dnu_band_func_%.lib: flow/dnu_band/abstract.tcl \
                     $(SETTINGS) $(BAND_SDC) $(BAND)/final.v
-	$(call run_stage,$(BAND),dnu_band_$*,$<,INPUT=$(BAND)/final SDC=$(BAND_SDC) VIEW=$(BAND)/dnu_band CORNER=$*)
+	$(call run_stage,$(BAND),dnu_band_func_$*,$<,INPUT=$(BAND)/final SDC=$(BAND_SDC) VIEW=$(BAND)/dnu_band CORNER=$* MODE=func)
+
+$(BAND)/dnu_band_shift_%.lib: flow/dnu_band/abstract.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/final.v
+	$(call run_stage,$(BAND),dnu_band_shift_$*,$<,INPUT=$(BAND)/final SDC=$(BAND_SDC) VIEW=$(BAND)/dnu_band CORNER=$* MODE=shift)
+
+$(BAND_VIEW_LIBS): $(BAND)/dnu_band_%.lib: flow/join_views.py $(foreach mode,$(BAND_VIEW_MODES),$(BAND)/dnu_band_$(mode)_%.lib)
+	$(PYTHON) flow/join_views.py --base $(BAND)/dnu_band_func_$*.lib --add $(BAND)/dnu_band_shift_$*.lib \
+	  --library dnu_band_$* --out $@
 
 $(PNR_DIR)/dnu_band_routed.png: flow/picture.tcl $(BAND)/final.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(BAND)/final.def BLOCK_LEFS= \

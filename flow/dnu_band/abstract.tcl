@@ -1,5 +1,5 @@
 # ==============================================================================
-# abstract.tcl : partition LEF and timing view of one corner
+# abstract.tcl : partition LEF and timing view of one corner and mode
 # ==============================================================================
 
 source [file join [file dirname [info script]] .. settings.tcl]
@@ -16,11 +16,12 @@ read_spef $::env(INPUT)_$corner.spef
 # The view leaves out the driving cell, which would be counted into every arc
 set ::timing_view      1
 set ::clock_tree_built 1
+set ::mode             $::env(MODE)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # The partition owns M1 to M6 over its whole outline
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $::mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW).lef
 }
-write_timing_model -library_name dnu_band_$corner $::env(VIEW)_$corner.lib
+write_timing_model -library_name dnu_band_${::mode}_$corner $::env(VIEW)_${::mode}_$corner.lib
