@@ -203,10 +203,12 @@ if {$sdc_mode in {func capture}} {
 # the paths that end there, lockup latches included, are timed in shift only
 # The register crossing's bound below also covers the scan flops of the
 # register file and the crossing, so their scan inputs are left out here and
-# timed like their neighbours.
+# timed like their neighbours.  The false path starts at clk_core alone, so
+# that chain links from register-domain flops into the core reset
+# synchronizers keep that bound in func.
 if {$sdc_mode in {func capture}} {
   set scan_cells [get_cells -quiet -filter "ref_name =~ SDFH* && full_name !~ u_reg_*"]
-  set_false_path -to [get_pins -quiet -of_objects $scan_cells -filter "name == SI"]
+  set_false_path -from [get_clocks clk_core] -to [get_pins -quiet -of_objects $scan_cells -filter "name == SI"]
 }
 
 # ------------------------------------------------------------------------------
