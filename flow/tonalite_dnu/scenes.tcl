@@ -17,14 +17,17 @@ proc read_corner_libraries {band_view} {
 }
 
 # One scene for each mode and corner, made before the constraints are read,
-# so that each mode's port budgets find the clock arrivals of its own scenes
-proc read_mode_constraints {sdc} {
+# so that each mode's port budgets find the clock arrivals of its own scenes.
+# Parasitics read with -name CORNER go to that corner's scenes, which a
+# read_spef -corner would not reach.
+proc read_mode_constraints {sdc {parasitics 0}} {
   set ::clock_tree_built 1
   foreach mode $::top_modes {
     set_mode $mode
     foreach corner $::top_corners {
       set libs [concat $::corner_libs($corner) $::sram_libs ${::band_view}_$corner.lib]
-      define_scene ${mode}_$corner -mode $mode -liberty $libs
+      set spef [expr {$parasitics ? [list -spef $corner] : {}}]
+      define_scene ${mode}_$corner -mode $mode -liberty $libs {*}$spef
     }
   }
   foreach mode $::top_modes {

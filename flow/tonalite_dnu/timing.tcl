@@ -8,10 +8,13 @@ set_thread_count $top_thread_count
 
 read_corner_libraries $::env(BAND_VIEW)
 read_db $::env(INPUT).odb
-read_mode_constraints $::env(SDC)
+
+# Parasitics ahead of the constraints, as at sign-off, so that the port
+# budgets count from the extracted clock trees
 foreach corner $top_corners {
-  read_spef -corner $corner $::env(INPUT)_$corner.spef
+  read_spef -name $corner $::env(INPUT)_$corner.spef
 }
+read_mode_constraints $::env(SDC) 1
 
 # ------------------------------------------------------------------------------
 # Reports
