@@ -102,8 +102,15 @@ set_load 10.0 [all_outputs]
 # the north strip, south strip and west region run on phases a, b and c.
 source /opt/signoff/sdc.tcl
 
+# Flat timing of both levels names the register in port_reference, the one
+# that the top picks with its partitions as views, because the partitions'
+# own registers would move the mean
 foreach clock $clock_names {
-  set outside($clock) [at_mean_arrival $clock]
+  if {[info exists ::port_reference($clock)]} {
+    set outside($clock) [list -clock $clock -reference_pin [get_pins $::port_reference($clock)]]
+  } else {
+    set outside($clock) [at_mean_arrival $clock]
+  }
 }
 
 if {$sdc_mode eq "func"} {

@@ -213,19 +213,36 @@ $(PNR_DIR)/tonalite_dnu_routed.png: flow/picture.tcl $(TOP)/final.odb
 	  IMAGE=$@ IMAGE_WIDTH=1000 $(OPENROAD) -no_init -exit $< > $(TOP)/picture_routed.log 2>&1
 
 # Flat timing of both levels from their final netlists and parasitics, in
-# every mode at both corners
+# every mode at both corners, one session each.  A session of the top by its
+# partition views goes first: it gives the register that the port budgets
+# count from and the slack through each partition pin, which flat timing
+# compares with its own.
 TOP_FINAL       ?= $(TOP)/final.v
+TOP_DB          ?= $(TOP)/final.odb
 BAND_FINAL      ?= $(BAND)/final.v
+BAND_VIEW       ?= $(BAND)/dnu_band
 TOP_SPEF        ?= $(TOP)/final_CORNER.spef
 BAND_SPEF       ?= $(BAND)/final_CORNER.spef
+FLAT_MODES      := func capture shift
+FLAT_CORNERS    := slow fast
 
 .PHONY: top-flat-timing
 top-flat-timing:
 	@failed=0; \
-	for mode in func capture shift; do \
-	  SIGNOFF_MODE=$$mode TOP_FINAL=$(TOP_FINAL) BAND_FINAL=$(BAND_FINAL) TOP_SPEF=$(TOP_SPEF) \
-	    BAND_SPEF=$(BAND_SPEF) $(PNR) -exit flow/flat_timing.tcl > $(TOP)/flat_$$mode.log 2>&1 || failed=1; \
-	  grep -h "^FLAT TIMING\|^flat " $(TOP)/flat_$$mode.log; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    run=$(TOP)/flat_$${mode}_$${corner}; \
+	    env SIGNOFF_MODE=$$mode CORNER=$$corner TOP_DB=$(TOP_DB) BAND_VIEW=$(BAND_VIEW) \
+	      TOP_PARASITICS=$$(echo $(TOP_SPEF) | sed "s/CORNER/$$corner/") \
+	      REFERENCE=$$run.reference.tcl VIEW_SLACKS=$$run.views.txt \
+	      $(PNR) -exit flow/flat_reference.tcl > $${run}_reference.log 2>&1 \
+	      || { grep -h "FAIL\|Error" $${run}_reference.log; failed=1; continue; }; \
+	    env SIGNOFF_MODE=$$mode CORNER=$$corner TOP_FINAL=$(TOP_FINAL) BAND_FINAL=$(BAND_FINAL) \
+	      TOP_SPEF=$(TOP_SPEF) BAND_SPEF=$(BAND_SPEF) REFERENCE=$$run.reference.tcl \
+	      VIEW_SLACKS=$$run.views.txt FLAT_SLACKS=$$run.flat.txt \
+	      $(PNR) -exit flow/flat_timing.tcl > $$run.log 2>&1 || failed=1; \
+	    grep -h "^FLAT TIMING\|^flat \|^views:\|^  u_band" $$run.log; \
+	  done; \
 	done; \
 	exit $$failed
 
