@@ -81,6 +81,12 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports clk_core]
 }
 
+# The phase clocks are held low outside shift; the partitions' clock muxes
+# would block them anyway, but their views cannot show that
+if {$sdc_mode in {func capture}} {
+  set_case_analysis 0 [get_ports {clk_scan_a clk_scan_b clk_scan_c}]
+}
+
 # ------------------------------------------------------------------------------
 # Drivers and loads
 # ------------------------------------------------------------------------------

@@ -437,6 +437,7 @@ shift        1              1            every flop on its phase clock
 ===========  =============  ===========  ==============================================
 
 Clock multiplexers (``dnu_clock_mux``) select the phase clock only in shift.
+The phase clocks are held low outside shift, and ``clk_core`` in shift.
 Clocks are stopped while ``scan_en`` changes. Clock gates (``dnu_clock_gate``, the
 kit's integrated clock gate) take ``scan_en`` on their test enable.
 
