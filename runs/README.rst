@@ -127,10 +127,21 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - see record
      - 18,711
      - `top_signoff.rst`_
+   * - R9
+     - tonalite_dnu
+     - detailed route; constrained and slack of sign-off
+     - -13.0 (func), -112.7 (capture)
+     - -65.8 (func)
+     - -38.0 (capture, SS); shift -7.7 (SS), -12.8 (FF)
+     - 0
+     - 0 (router)
+     - 20,031
+     - `top_views.rst`_
 
 .. _band_route.rst: band_route.rst
 .. _band_signoff.rst: band_signoff.rst
 .. _top_signoff.rst: top_signoff.rst
+.. _top_views.rst: top_views.rst
 .. _top_route.rst: top_route.rst
 .. _top_clock_trunk.rst: top_clock_trunk.rst
 .. _first_synthesis.rst: first_synthesis.rst
