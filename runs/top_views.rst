@@ -116,10 +116,15 @@ allows, all on the pessimistic side.
 Flat timing was also run on sign-off's own extraction of both levels. The
 partition pins then differ from the views by up to 10.9 ps at SS (12.8 ps at
 scan pins), because the views are written from the flow's extraction of the
-partition. The port budgets' reference register differed too: the flow's
-session picked ``u_steering.lane_record[325]`` for clk_core in func at SS, and
-sign-off's own session ``lane_record[321]``, so ``pix_data[93]`` read -27.7 ps
-flat where sign-off passes every func output.
+partition. The top's own worst paths agree with sign-off within 0.5 ps
+(``u_aligner.credits[7]`` setup in func at SS: -13.4 ps flat, -13.0 ps at
+sign-off; shift hold -7.7 ps at SS and -12.8 ps at FF in both). Port paths do
+not: sign-off's output setup item gives
+``pix_data[93]`` +69.9 ps, where flat timing on the same parasitics gives
+-27.7 ps, because sign-off judges port budgets by its own rule against the mean
+clock arrival. The reference register that the flow's session names differs
+from sign-off's at SS (``u_steering.lane_record[325]`` against ``[321]``) but
+moves that path by 0.02 ps only.
 
 The top's own scan links of the crossing meet shift hold by views and flat
 alike (``u_reg_crossing.acknowledge`` to ``core_snapshot[11]`` SI: +27.8 ps at
