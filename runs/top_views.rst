@@ -141,7 +141,8 @@ strip on different taps, with no logic between them
 54 ps of skew, -11.2 ps at FF). The flow repairs hold before detailed routing
 only, and the top's clock trunk is being rebuilt, so these were left. The views
 are written from the flow's extraction of the partition, not from sign-off's.
-The partition's sign-off was not rerun, because its layout and constraints are
-those of R7 (constrained and slack passed on a rebuild at this branch's start,
-with hold +8.0 ps at FF in every mode). The whole sign-off of either level was
-not run.
+The partition's layout and constraints are those of R7. Its constrained and
+slack checks passed before and after the fixes (setup +29.1 ps, shift hold
++25.0 ps at SS and +8.0 ps at FF), and its own paths in flat timing meet shift
+hold by +25.1 ps at SS and +8.5 ps at FF. The whole sign-off of either level
+was not run.
