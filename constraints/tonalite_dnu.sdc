@@ -81,6 +81,12 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports clk_core]
 }
 
+# The phase clocks are held low outside shift; the partitions' clock muxes
+# would block them anyway, but their views cannot show that
+if {$sdc_mode in {func capture}} {
+  set_case_analysis 0 [get_ports {clk_scan_a clk_scan_b clk_scan_c}]
+}
+
 # ------------------------------------------------------------------------------
 # Drivers and loads
 # ------------------------------------------------------------------------------
@@ -102,8 +108,15 @@ set_load 10.0 [all_outputs]
 # the north strip, south strip and west region run on phases a, b and c.
 source /opt/signoff/sdc.tcl
 
+# Flat timing of both levels names the register in port_reference, the one
+# that the top picks with its partitions as views, because the partitions'
+# own registers would move the mean
 foreach clock $clock_names {
-  set outside($clock) [at_mean_arrival $clock]
+  if {[info exists ::port_reference($clock)]} {
+    set outside($clock) [list -clock $clock -reference_pin [get_pins $::port_reference($clock)]]
+  } else {
+    set outside($clock) [at_mean_arrival $clock]
+  }
 }
 
 if {$sdc_mode eq "func"} {
@@ -203,10 +216,12 @@ if {$sdc_mode in {func capture}} {
 # the paths that end there, lockup latches included, are timed in shift only
 # The register crossing's bound below also covers the scan flops of the
 # register file and the crossing, so their scan inputs are left out here and
-# timed like their neighbours.
+# timed like their neighbours.  The false path starts at clk_core alone, so
+# that chain links from register-domain flops into the core reset
+# synchronizers keep that bound in func.
 if {$sdc_mode in {func capture}} {
   set scan_cells [get_cells -quiet -filter "ref_name =~ SDFH* && full_name !~ u_reg_*"]
-  set_false_path -to [get_pins -quiet -of_objects $scan_cells -filter "name == SI"]
+  set_false_path -from [get_clocks clk_core] -to [get_pins -quiet -of_objects $scan_cells -filter "name == SI"]
 }
 
 # ------------------------------------------------------------------------------

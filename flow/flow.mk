@@ -120,16 +120,28 @@ $(BAND)/final.gds: flow/gds_merge.py $(BAND)/final.odb
 	  --out $@ > $(BAND)/gds.log 2>&1 || { tail -20 $(BAND)/gds.log; exit 1; }; \
 	echo "gds $$(( $$(date +%s) - start )) s" >> $(BAND)/run_times.txt
 
-# Views for the top, each corner in a session of its own.  The slow session
-# also writes the LEF.
+# Views for the top, each corner and mode in a session of its own.  Sign-off
+# reads one view a corner in every mode, so the func view, whose clk_core arcs
+# also serve capture, and the shift view, which holds the scan clocks' arcs,
+# are joined into one cell.  The slow func session also writes the LEF.
+BAND_VIEW_MODES := func shift
+BAND_VIEW_LIBS  := $(foreach corner,slow typical fast,$(BAND)/dnu_band_$(corner).lib)
+
 $(BAND)/dnu_band.lef: flow/dnu_band/abstract.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/final.v
-	$(call run_stage,$(BAND),dnu_band_slow,$<,INPUT=$(BAND)/final SDC=$(BAND_SDC) VIEW=$(BAND)/dnu_band CORNER=slow)
+	$(call run_stage,$(BAND),dnu_band_func_slow,$<,INPUT=$(BAND)/final SDC=$(BAND_SDC) VIEW=$(BAND)/dnu_band CORNER=slow MODE=func)
 
-$(BAND)/dnu_band_slow.lib: $(BAND)/dnu_band.lef
+$(BAND)/dnu_band_func_slow.lib: $(BAND)/dnu_band.lef
 
-$(BAND)/dnu_band_typical.lib $(BAND)/dnu_band_fast.lib: $(BAND)/dnu_band_%.lib: flow/dnu_band/abstract.tcl \
+$(BAND)/dnu_band_func_typical.lib $(BAND)/dnu_band_func_fast.lib: $(BAND)/dnu_band_func_%.lib: flow/dnu_band/abstract.tcl \
                     $(SETTINGS) $(BAND_SDC) $(BAND)/final.v
-	$(call run_stage,$(BAND),dnu_band_$*,$<,INPUT=$(BAND)/final SDC=$(BAND_SDC) VIEW=$(BAND)/dnu_band CORNER=$*)
+	$(call run_stage,$(BAND),dnu_band_func_$*,$<,INPUT=$(BAND)/final SDC=$(BAND_SDC) VIEW=$(BAND)/dnu_band CORNER=$* MODE=func)
+
+$(BAND)/dnu_band_shift_%.lib: flow/dnu_band/abstract.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/final.v
+	$(call run_stage,$(BAND),dnu_band_shift_$*,$<,INPUT=$(BAND)/final SDC=$(BAND_SDC) VIEW=$(BAND)/dnu_band CORNER=$* MODE=shift)
+
+$(BAND_VIEW_LIBS): $(BAND)/dnu_band_%.lib: flow/join_views.py $(foreach mode,$(BAND_VIEW_MODES),$(BAND)/dnu_band_$(mode)_%.lib)
+	$(PYTHON) flow/join_views.py --base $(BAND)/dnu_band_func_$*.lib --add $(BAND)/dnu_band_shift_$*.lib \
+	  --library dnu_band_$* --out $@
 
 $(PNR_DIR)/dnu_band_routed.png: flow/picture.tcl $(BAND)/final.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(BAND)/final.def BLOCK_LEFS= \
@@ -242,19 +254,36 @@ $(PNR_DIR)/tonalite_dnu_routed.png: flow/picture.tcl $(TOP)/final.odb
 	  IMAGE=$@ IMAGE_WIDTH=1000 $(OPENROAD) -no_init -exit $< > $(TOP)/picture_routed.log 2>&1
 
 # Flat timing of both levels from their final netlists and parasitics, in
-# every mode at both corners
+# every mode at both corners, one session each.  A session of the top by its
+# partition views goes first: it gives the register that the port budgets
+# count from and the slack through each partition pin, which flat timing
+# compares with its own.
 TOP_FINAL       ?= $(TOP)/final.v
+TOP_DB          ?= $(TOP)/final.odb
 BAND_FINAL      ?= $(BAND)/final.v
+BAND_VIEW       ?= $(BAND)/dnu_band
 TOP_SPEF        ?= $(TOP)/final_CORNER.spef
 BAND_SPEF       ?= $(BAND)/final_CORNER.spef
+FLAT_MODES      := func capture shift
+FLAT_CORNERS    := slow fast
 
 .PHONY: top-flat-timing
 top-flat-timing:
 	@failed=0; \
-	for mode in func capture shift; do \
-	  SIGNOFF_MODE=$$mode TOP_FINAL=$(TOP_FINAL) BAND_FINAL=$(BAND_FINAL) TOP_SPEF=$(TOP_SPEF) \
-	    BAND_SPEF=$(BAND_SPEF) $(PNR) -exit flow/flat_timing.tcl > $(TOP)/flat_$$mode.log 2>&1 || failed=1; \
-	  grep -h "^FLAT TIMING\|^flat " $(TOP)/flat_$$mode.log; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    run=$(TOP)/flat_$${mode}_$${corner}; \
+	    env SIGNOFF_MODE=$$mode CORNER=$$corner TOP_DB=$(TOP_DB) BAND_VIEW=$(BAND_VIEW) \
+	      TOP_PARASITICS=$$(echo $(TOP_SPEF) | sed "s/CORNER/$$corner/") \
+	      REFERENCE=$$run.reference.tcl VIEW_SLACKS=$$run.views.txt \
+	      $(PNR) -exit flow/flat_reference.tcl > $${run}_reference.log 2>&1 \
+	      || { grep -h "FAIL\|Error" $${run}_reference.log; failed=1; continue; }; \
+	    env SIGNOFF_MODE=$$mode CORNER=$$corner TOP_FINAL=$(TOP_FINAL) BAND_FINAL=$(BAND_FINAL) \
+	      TOP_SPEF=$(TOP_SPEF) BAND_SPEF=$(BAND_SPEF) REFERENCE=$$run.reference.tcl \
+	      VIEW_SLACKS=$$run.views.txt FLAT_SLACKS=$$run.flat.txt \
+	      $(PNR) -exit flow/flat_timing.tcl > $$run.log 2>&1 || failed=1; \
+	    grep -h "^FLAT TIMING\|^flat \|^views:\|^  u_band" $$run.log; \
+	  done; \
 	done; \
 	exit $$failed
 

@@ -147,6 +147,16 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0 (router)
      - 1,576 added, 131 resized
      - `eco_stage.rst`_
+   * - R11
+     - tonalite_dnu
+     - detailed route; constrained and slack of sign-off
+     - -13.0 (func), -112.7 (capture)
+     - -65.8 (func)
+     - -38.0 (capture, SS); shift -7.7 (SS), -12.8 (FF)
+     - 0
+     - 0 (router)
+     - 20,031
+     - `top_views.rst`_
    * - R12
      - dnu_band
      - global route
@@ -163,6 +173,7 @@ typical-only SRAM views, so all of them are estimates until sign-off.
 .. _band_route.rst: band_route.rst
 .. _band_signoff.rst: band_signoff.rst
 .. _top_signoff.rst: top_signoff.rst
+.. _top_views.rst: top_views.rst
 .. _top_route.rst: top_route.rst
 .. _top_clock_trunk.rst: top_clock_trunk.rst
 .. _first_synthesis.rst: first_synthesis.rst
