@@ -2,9 +2,9 @@
 .. top_views.rst : partition views in every mode, flat timing against them
 .. ============================================================================
 
-=============================================================
+==============================================================
 R11 Partition views in every mode and flat timing against them
-=============================================================
+==============================================================
 
 The partition's timing views were written from its func constraints only, so at
 the top in shift its 60 scan_in and scan_out ports were cut or left
