@@ -127,6 +127,16 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - see record
      - 18,711
      - `top_signoff.rst`_
+   * - R9
+     - tonalite_dnu
+     - detailed route, ECO
+     - +10.6 (func), -9.8 (capture)
+     - -17.1 (capture)
+     - +24.1 (SS), -10.3 (capture, FF)
+     - 6 gcell edges over the adjusted capacity
+     - 0 (router)
+     - 1,803 hold cells, 4.83% of cell area
+     - `top_clock_rework.rst`_
    * - R10
      - dnu_band
      - timing ECO, tightened copy of the constraints
@@ -168,6 +178,7 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 44,117 synthesized, 51,630 placed
      - `first_word_totals.rst`_
 
+.. _top_clock_rework.rst: top_clock_rework.rst
 .. _eco_stage.rst: eco_stage.rst
 .. _first_word_totals.rst: first_word_totals.rst
 .. _band_route.rst: band_route.rst
