@@ -51,19 +51,18 @@ set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 # Floorplan, dnu_band
 # ------------------------------------------------------------------------------
 
-# Outline from the first synthesis: 6,180 um2 of standard cells, 6,814 once
-# the 8,703 flops are scan flops (0.073 um2 more each).  At 62% with 10% kept
-# for repair and hold buffers the core needs 6,814 * 1.10 / 0.62 = 12,090 um2
-# free of the SRAMs, whose three columns with halos keep out
-# 3 * 20.72 * 86 = 5,346 um2.  142.4 x 122.5 um of core holds both and keeps
-# the top at 6.5:1 (6 * 143.5 + 56 by 123.6 + 18 um).  The width plus a
-# channel is 16 of the top's M7 strap pitches, and the height puts an M6
-# track against the north edge.
-set band_die_width      143.504
-set band_die_height     123.552
+# Outline from the sign-off count of R7: 8,043 um2 of cells at 67.1% of
+# 11,987 um2 free of the SRAMs and halos, 14.7% more than at placement.  62%
+# of the final cell area needs 12,973 um2 free, so 18,430 um2 of core with the
+# 5,456 um2 that the SRAM columns keep out.  The top at 6.5:1 then needs
+# 6 w + 56 = 6.5 (h + 18), which 147.6 x 126.88 um meets (941.6 x 144.9 um).
+# The width plus a channel is 16 of the top's M7 strap pitches, and the height
+# puts an M6 track against the north edge.
+set band_die_width      147.6
+set band_die_height     126.88
 set band_core_margin    0.54
 set band_utilisation    62.0
-set band_repair_margin  0.10
+set band_repair_margin  0.15
 
 # Halos keep rows 2 um off each SRAM.  A row piece under 14 um gets no tap,
 # so each channel is 14 um of rows plus two halos, rounded up to 20 um.
@@ -199,13 +198,13 @@ set m6_strap_spacing    0.096
 set m6_strap_pitch      5.4
 set m6_strap_offset     0.513
 
-# Top M7 straps stand 146 tracks apart, so that the partitions' pitch in the
-# top (width plus channel, 2336 tracks) holds exactly 16 pairs and every
+# Top M7 straps stand 150 tracks apart, so that the partitions' pitch in the
+# top (width plus channel, 2400 tracks) holds exactly 16 pairs and every
 # partition sees them at the same place.  Its pins keep clear of them.  The
 # offset counts from each partition's west edge.
 set m7_strap_width      0.544
 set m7_strap_spacing    0.256
-set m7_strap_pitch      9.344
+set m7_strap_pitch      9.6
 set m7_strap_offset     4.096
 set m7_pin_clearance    0.2
 
