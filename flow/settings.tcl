@@ -208,13 +208,18 @@ set m7_strap_pitch      9.6
 set m7_strap_offset     4.096
 set m7_pin_clearance    0.2
 
-# Top M8 and M9 straps, for supply only.  Straps this long need 1 um apart.
-set m8_strap_width      1.6
+# Top M8 and M9 straps, for supply only, at the 2 um maximum width and an
+# eighth of the bump pitch apart, so that each 16 um pad covers three straps
+# of its net.
+# M9 has the sheet resistance of M7, so a bump's current spreads sideways in
+# M8 and M9 together; at 1.6 um every 12.5 um the top dropped 5.2%.  Straps
+# this long need 1 um apart.
+set m8_strap_width      2.0
 set m8_strap_spacing    1.0
-set m8_strap_pitch      12.5
-set m9_strap_width      1.6
+set m8_strap_pitch      6.25
+set m9_strap_width      2.0
 set m9_strap_spacing    1.0
-set m9_strap_pitch      12.5
+set m9_strap_pitch      6.25
 
 # pdngen's own via arrays above M6 break the deck's cut spacing
 set m6_m7_cut_pitch     {0.34 0.08}

@@ -31,7 +31,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The M9 straps are the top's supply pins, under the bumps.  M7 pairs stand
 # where every partition expects them, and M8 and M9 pairs are centred on the
-# bump rows and columns, a quarter of the bump pitch apart.  An offset goes
+# bump rows and columns, an eighth of the bump pitch apart.  An offset goes
 # from the core's corner to the centre line of the first strap.
 set m8_pair   [expr {2 * $m8_strap_width + $m8_strap_spacing}]
 set m9_pair   [expr {2 * $m9_strap_width + $m9_strap_spacing}]
