@@ -44,6 +44,48 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
 # ------------------------------------------------------------------------------
+# Supply pins by strap pitch
+# ------------------------------------------------------------------------------
+
+# The top's IR analysis draws all of a partition's current from the middle of
+# each supply pin shape.  Each M6 strap is therefore given as pin pieces one
+# top M7 strap pitch long, each centred on the top's strap of its net, so that
+# the load enters the top's grid where its vias take it, along the whole strap.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set first_centre(VDD) [expr {$m7_strap_offset + $m7_strap_width / 2}]
+set first_centre(VSS) [expr {$first_centre(VDD) + $m7_strap_width + $m7_strap_spacing}]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set shapes {}
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      $bpin setPlacementStatus FIRM
+      foreach shape $shapes {
+        lassign $shape layer x_min y_min x_max y_max
+        set cuts [list $x_min]
+        set edge [expr {$first_centre($net_name) + $m7_strap_pitch / 2}]
+        while {round($edge * $dbu) < $x_max} {
+          if {round($edge * $dbu) > $x_min} {
+            lappend cuts [expr {round($edge * $dbu)}]
+          }
+          set edge [expr {$edge + $m7_strap_pitch}]
+        }
+        lappend cuts $x_max
+        foreach left [lrange $cuts 0 end-1] right [lrange $cuts 1 end] {
+          odb::dbBox_create $bpin $layer $left $y_min $right $y_max
+        }
+      }
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Check and save
 # ------------------------------------------------------------------------------
 
