@@ -569,17 +569,24 @@ centre.
 The partition routes on M1 to M6 with supply straps on M5 and M6 and pins on M6.
 The top's signals use up to M7, and M8 and M9 carry only supply.
 
-Each clock of the top leaves its source (the clock pin, or the clock mux in the
-west region) on a trunk of repeaters along the strip of its registers, and hangs a
-tap over each partition's clock pin column and one in the west region. The south
-strip's trunk reaches it down the west region. Trunk, tap and delay nets are clock
-nets, estimated and routed on the clock layers M4 to M7. Leaf trees below the taps
-and the clock gates come from the tree builder. Delay cells ahead of each tap bring
-every tap to one latency, set by the east partition, whose clock pin arrives
-earlier by the middle of its insertion delay (219.7 to 271.8 ps at SS in its
-timing view). That latency is the trunk's delay to the east partition (about
-400 ps at about 0.47 ps/um) plus that insertion, about 690 ps at SS (Tonalite-DNU
-Runs, R6).
+Each of the four clock pins (``clk_core`` and the three shift phases) feeds a
+trunk of BUFx16f repeaters, 200 um apart on M6 and M7 at twice the width and
+spacing, that runs along the north strip to the die's centre and splits there
+to east and west. A tap hangs on the trunk over each partition's clock pin
+column, over the west region and at the centre. The north, south and west strip
+muxes are copied at each column, each copy taking the core and shift clocks from
+taps of its column, so that the strips' registers share the trunk with the
+partition beside them. The record input and the steering take one copy at the
+centre. The register domain's two muxes stay in the west region, with the core
+and phase c clocks reaching them through taps ahead of the muxes, so that
+``clk_reg`` in func drives only its own short tree.
+
+Delay cells (BUFx16f in SLVT) ahead of each tap bring every tap to one latency,
+set by the farthest taps at the two ends. The partition's own tree spans 178 to
+226 ps at SS in its timing view, and its registers lie at 591 to 666 ps at SS
+and 414 to 480 ps at FF, the top's registers at 551 to 619 ps at SS
+(Tonalite-DNU Runs, R9). Hold at the top is repaired only on the extracted
+layout, by the ECO.
 
 Input and output ports are timed against a reference register at the mean clock
 arrival, with no common path credit, so every port path loses about a tenth of
