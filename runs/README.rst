@@ -127,10 +127,21 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - see record
      - 18,711
      - `top_signoff.rst`_
+   * - R9
+     - tonalite_dnu
+     - power and IR, 0.91% func and 0.35% shift
+     - not run
+     - not run
+     - not run
+     - not run
+     - DRC_R9
+     - not counted
+     - `top_ir.rst`_
 
 .. _band_route.rst: band_route.rst
 .. _band_signoff.rst: band_signoff.rst
 .. _top_signoff.rst: top_signoff.rst
+.. _top_ir.rst: top_ir.rst
 .. _top_route.rst: top_route.rst
 .. _top_clock_trunk.rst: top_clock_trunk.rst
 .. _first_synthesis.rst: first_synthesis.rst
