@@ -134,7 +134,7 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - not run
      - not run
      - not run
-     - DRC_R9
+     - not finished
      - not counted
      - `top_ir.rst`_
 

@@ -144,7 +144,7 @@ The top's DRC (``--only drc``) on the final grid was started but had finished
 112 of its 285 windows when this record was written, so it is not judged here.
 The rule classes in those windows are the cell and via classes that the routed
 blocks show everywhere (V2 to V7 AUX.2, M4.S.5, LIG.S.4-5 and others), with no
-class on M8, M9 or V8. The partition's DRC was run on its new pins (see the
-table of runs). Timing was not run on this layout. The V6 arrays keep their
+class on M8, M9 or V8. The partition's DRC on its new pins had finished 6 of
+39 windows and is not judged either. Timing was not run on this layout. The V6 arrays keep their
 six cuts a crossing, which R8's DRC passed.
 
