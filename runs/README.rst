@@ -177,6 +177,16 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - not run
      - 44,117 synthesized, 51,630 placed
      - `first_word_totals.rst`_
+   * - R13
+     - tonalite_dnu
+     - power and IR, 0.91% func and 0.35% shift
+     - not run
+     - not run
+     - not run
+     - not run
+     - not finished
+     - not counted
+     - `top_ir.rst`_
 
 .. _top_clock_rework.rst: top_clock_rework.rst
 .. _eco_stage.rst: eco_stage.rst
@@ -185,6 +195,7 @@ typical-only SRAM views, so all of them are estimates until sign-off.
 .. _band_signoff.rst: band_signoff.rst
 .. _top_signoff.rst: top_signoff.rst
 .. _top_views.rst: top_views.rst
+.. _top_ir.rst: top_ir.rst
 .. _top_route.rst: top_route.rst
 .. _top_clock_trunk.rst: top_clock_trunk.rst
 .. _first_synthesis.rst: first_synthesis.rst
