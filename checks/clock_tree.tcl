@@ -52,8 +52,9 @@ if {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
 set failures 0
 set pins      [all_registers -clock_pins]
 
-# In shift the partitions' clk_core pins are idle, because the partitions
-# shift on their own phase clocks, so they are not counted as unclocked
+# A clock pin that traces back to a clock port which the mode holds still is
+# idle, not unclocked: the partitions' clk_core pins in shift, and their
+# phase clock pins in func and capture
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -82,7 +83,7 @@ foreach pin $pins {
     }
     set net [get_nets -of_objects $inputs]
   }
-  if {$::mode eq "shift" && $source eq "clk_core" && $source ni $clock_ports} {
+  if {[string match clk_* $source] && $source ni $clock_ports} {
     lappend idle [get_full_name $pin]
   } else {
     lappend unclocked [get_full_name $pin]
