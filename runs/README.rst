@@ -187,8 +187,19 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - not finished
      - not counted
      - `top_ir.rst`_
+   * - R14
+     - both
+     - whole sign-off
+     - +22.6 (partition), -1.6 (top, capture)
+     - see record
+     - +3.8 (partition, FF), -15.1 (top, capture, FF)
+     - 0
+     - 0
+     - 48,205 and 15,396
+     - `final_signoff.rst`_
 
 .. _top_clock_rework.rst: top_clock_rework.rst
+.. _final_signoff.rst: final_signoff.rst
 .. _eco_stage.rst: eco_stage.rst
 .. _first_word_totals.rst: first_word_totals.rst
 .. _band_route.rst: band_route.rst

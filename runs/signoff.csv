@@ -18,23 +18,24 @@ dnu_band,setup_slack_ns,0.022574
 dnu_band,synth_cells,44113
 dnu_band,timed_endpoints,56997
 dnu_band,wire_length_um,313062
-tonalite_dnu,bench_cycles,8585
-tonalite_dnu,bench_line_latency_cycles,23
+tonalite_dnu,bench_cycles,8946
+tonalite_dnu,bench_first_word_latency_cycles,16
+tonalite_dnu,bench_line_latency_cycles,18
 tonalite_dnu,bench_pixels_per_cycle,48
-tonalite_dnu,bench_shift_from_ns,1502.9
-tonalite_dnu,bench_shift_to_ns,3502.9
-tonalite_dnu,bench_steady_from_ns,2087.1
-tonalite_dnu,bench_steady_to_ns,3793
-tonalite_dnu,cell_area_um2,2268.49
-tonalite_dnu,core_area_um2,128592
-tonalite_dnu,die_area_um2,129807
-tonalite_dnu,excepted_endpoints,5928
-tonalite_dnu,exceptions,16
-tonalite_dnu,hold_slack_ns,-0.05908
+tonalite_dnu,bench_shift_from_ns,1642.7
+tonalite_dnu,bench_shift_to_ns,3642.7
+tonalite_dnu,bench_steady_from_ns,2227.1
+tonalite_dnu,bench_steady_to_ns,3932.9
+tonalite_dnu,cell_area_um2,2227.43
+tonalite_dnu,core_area_um2,139172
+tonalite_dnu,die_area_um2,140367
+tonalite_dnu,excepted_endpoints,5430
+tonalite_dnu,exceptions,17
+tonalite_dnu,hold_slack_ns,-0.015139
 tonalite_dnu,max_delays_ns,0.6666
 tonalite_dnu,period_ns,0.6666
-tonalite_dnu,power_mw,350.09
-tonalite_dnu,setup_slack_ns,-0.062296
-tonalite_dnu,synth_cells,7525
-tonalite_dnu,timed_endpoints,12387
-tonalite_dnu,wire_length_um,269457
+tonalite_dnu,power_mw,351.061
+tonalite_dnu,setup_slack_ns,-0.001632
+tonalite_dnu,synth_cells,7438
+tonalite_dnu,timed_endpoints,14077
+tonalite_dnu,wire_length_um,273387
