@@ -34,8 +34,8 @@ Port               Dir    Width      Clock         Function
 ``reg_wdata``      in     32         clk_reg       write data
 ``reg_ack``        out    1          clk_reg       request done
 ``reg_rdata``      out    32         clk_reg       read data, valid with ack
-``test_mode``      in     1          static        test modes
-``scan_en``        in     1          static        shift when test_mode is 1
+``test_mode``      in     1          static        0 in operation, 1 in test
+``scan_en``        in     1          static        1 shifts; 0 while test_mode is 0
 ``scan_in``        in     64         phase clock   chain inputs
 ``scan_out``       out    64         phase clock   chain outputs
 =================  =====  =========  ============  ===============================
@@ -50,9 +50,16 @@ the stream rules are in the specification (Tonalite-DNU Specification, sections 
 and 4).
 
 ``rec_ready`` is low while the core is in reset, until the core has taken its
-first configuration copy after a core reset, while ``CTRL.ENABLE`` is 0, and while
-the steering works through a beat that needs more than one cycle. A beat offered
-while ``rec_ready`` is low is not taken, and its records are not seen.
+first configuration copy after a core reset, while ``CTRL.ENABLE`` is 0, and
+while the skid buffer behind the input register holds a beat. That happens when
+the steering needs more than one cycle for a beat or waits for a partition's
+input queue. A beat offered while ``rec_ready`` is low is not taken, and its
+records are not seen.
+
+``rec_ready`` is a register, so it falls only at the third rising edge of
+``clk_core`` after ``rst_core_n`` falls. A beat at that edge is not taken even
+though ``rec_ready`` is still high, and beats taken at the two edges before it
+are lost with the rest of the record path (section 5).
 
 3 Pixel Output
 ==============
@@ -64,6 +71,10 @@ leave in the order in which they complete. ``pix_valid`` is held low in shift
 (``test_mode`` and ``scan_en`` both 1), because the chains then load the
 output registers with scan data.
 
+``pix_data`` is loaded only with a word, so it holds the last word while
+``pix_valid`` is low. It has no reset, and is unknown in a four-state
+simulation until the first word.
+
 The block holds a credit count. It is loaded with ``CREDIT_INIT``, which is also
 its limit, whenever the core loads its working configuration (Tonalite-DNU
 Specification, section 7), that is after a core reset and while ``ENABLE`` is 0
@@ -71,6 +82,9 @@ with the block idle and every credit home. Each word sent uses a credit,
 and no word is sent without one. Each cycle with ``pix_credit`` high returns one
 credit. A credit and a word in the same cycle both apply. A credit that would
 raise the count above the limit is ignored and sets ``STATUS.CREDIT_ERROR``.
+Between a core reset and the first load the limit is 0, so every credit in that
+time is ignored and sets the bit. Counted from a core reset, the words seen with
+``pix_valid`` less the credits returned never exceed the limit.
 
 4 Register Port
 ===============
@@ -131,7 +145,8 @@ Offset   Name              Access  Reset           Contents
                                                    stores bits 15:0 limited to 1 and
                                                    4096 / N
 0x0C     ``CREDIT_INIT``   RW      16              bits 7:0, credits and their limit;
-                                                   a write of 0 stores 1
+                                                   a write whose bits 7:0 are 0
+                                                   stores 1
 0x10     ``STATUS``        R/W1C   0               sticky bits below; bits 8 and 9
                                                    read only
 0x14     ``DROP_COUNT``    RO      0               bits 15:0, records and shapes
@@ -141,6 +156,13 @@ Offset   Name              Access  Reset           Contents
 0x1C     ``STEP_COUNT``    RO      0               bits 15:0, steps issued, wrapping
 0x20     ``CREDIT_COUNT``  RO      0               bits 8:0, credits held now
 =======  ================  ======  ==============  ====================================
+
+Bits outside the fields read 0, and a write stores only the field. A read of
+``CTRL``, ``LINE_WORDS`` or ``CREDIT_INIT`` returns the register's own value at
+once, whether or not the core has taken it. ``DROP_COUNT`` counts each record
+that the steering drops and each shape that a partition drops, ``CLOSE_COUNT``
+each line that a record of a later step closes, and ``STEP_COUNT`` each
+``step_go``, whether its step completed or was closed.
 
 The bits of ``STATUS`` are given in the following table. A sticky bit is set by
 its event in the core and cleared by writing 1 to it.
@@ -155,7 +177,8 @@ Bit    Name                Set by
 4      ``STEP_DROP``       a record dropped by the steering
 5      ``LINE_CLOSED``     a line closed by a record of a later step
 8      ``CORE_READY``      read only: the core is out of reset and has its
-                           configuration copy, about 50 ns after a core reset
+                           configuration copy, about 60 ns after
+                           ``rst_core_n`` rises
 9      ``BUSY``            read only: a record or word is in flight, a
                            partition builds or sweeps a line, or a step is
                            still open
@@ -166,10 +189,19 @@ Bit    Name                Set by
 
 The configuration registers live in the register domain. The crossing carries
 them to the core in a continuous four-phase loop and brings back a snapshot of
-the core's sticky bits, counters and state. A register write therefore reaches the
-core within one loop, and a read of a core value returns the snapshot of the last
-completed loop. A loop takes at least four register cycles, because each direction passes a
-two-flop synchronizer.
+the core's sticky bits, counters and state. A read of a core value returns the
+snapshot of the last completed loop. Each direction passes a two-flop synchronizer twice in a loop,
+so at the nominal clocks a loop takes six register cycles (60 ns). The core
+takes the configuration copy and its snapshot at one edge, two or three core
+cycles after the loop starts, and the register side reads that snapshot from
+the third register edge of the loop. A write therefore reaches the core at most
+one loop and three core cycles after its ack, and a read returns core values
+that are three to nine register cycles old.
+
+After a core reset the core takes no transfer for 64 core cycles (Tonalite-DNU
+Specification, section 9). With the reset synchronizer and pipeline, the first
+transfer comes about 46 ns after ``rst_core_n`` rises, and ``CORE_READY`` reads 1
+two register edges later.
 
 5 Accesses That Meet
 ====================
@@ -177,35 +209,67 @@ two-flop synchronizer.
 The outcome of requests that meet on one register or resource is given in the
 following table.
 
-=====================================================  =================================
-Case                                                   Outcome
-=====================================================  =================================
-W1C of a ``STATUS`` bit                                the bit reads 0 at once; the
-                                                       clear reaches the core at the
-                                                       next transfer, and an event in
-                                                       the core after that sets it again
-write of ``LINE_WORDS`` or ``CREDIT_INIT`` while       held in the register; the core
-``ENABLE`` is 1 or words are in flight                 takes it once ``ENABLE`` is 0,
-                                                       the block is idle and every
-                                                       credit is home
-``pix_credit`` and a word sent in one cycle            both apply
-two records of one band in one beat                    taken in two cycles, lower slot
-                                                       first
-register access during a core reset                    served; core values are the last
-                                                       snapshot, ``CORE_READY`` reads 0
-register access in the first cycle after a reset       served normally
-record beat during a core reset                        not taken (``rec_ready`` is low)
-core reset during a crossing transfer                  the transfer restarts after the
-                                                       reset; no value is half taken
-register reset during a crossing transfer              the core keeps its copy until
-                                                       the next transfer, which carries
-                                                       the reset values
-=====================================================  =================================
+=============================================  ============================================
+Case                                           Outcome
+=============================================  ============================================
+W1C of a ``STATUS`` bit                        the bit reads 0 at once; the clear reaches
+                                               the core at the next transfer
+W1C and an event of that bit at the core edge  the event is kept; the bit reads 0 after
+that applies the clear                         that transfer and 1 after the next one
+two W1C writes before one transfer             both clears apply at that transfer
+write of ``LINE_WORDS`` or ``CREDIT_INIT``     held in the register; the core takes it once
+while ``ENABLE`` is 1 or words are in flight   ``ENABLE`` is 0, the block is idle and every
+                                               credit is home
+``LINE_WORDS`` or ``CREDIT_INIT`` written,     the transfer that first carries ``ENABLE`` =
+then ``ENABLE`` set to 1 while the block is    1 loads the values written before it
+idle
+``ENABLE`` cleared while a step is open        the intake stops at the next transfer; beats
+                                               already taken are built, and the step
+                                               completes only when its last records arrive
+                                               after ``ENABLE`` is set again
+``pix_credit`` and a word sent in one cycle    both apply
+``pix_credit`` while every credit is home, or  ignored; sets ``CREDIT_ERROR``
+between a core reset and the first load
+two records of one band in one beat            taken in two cycles, lower slot first
+register access during a core reset            served; core values are the last snapshot,
+                                               ``CORE_READY`` reads 0
+register access in the first cycle after a     served normally
+reset
+record beat during a core reset                not taken; at the first three ``clk_core``
+                                               edges ``rec_ready`` can still be high
+                                               (section 2)
+core reset during a crossing transfer          the transfer restarts after the reset; no
+                                               value is half taken
+register reset during a crossing transfer      the core keeps its copy until the next
+                                               transfer, which carries the reset values
+both resets, overlapping in any way            each domain as after its own reset
+=============================================  ============================================
 
-6 Integration
+6 Test Modes
+============
+
+The modes are selected at the ports as the following table gives.
+
+===========  =============  ===========  =========================================
+Mode         ``test_mode``  ``scan_en``  Ports
+===========  =============  ===========  =========================================
+func         0              0            as sections 2 to 5
+capture      1              0            as sections 2 to 5, with the register
+                                         port on ``clk_core``
+shift        1              1            ``pix_valid`` low, every other output
+                                         shows a flop of its chain
+===========  =============  ===========  =========================================
+
+``scan_en`` must be 0 whenever ``test_mode`` is 0, because it drives the select
+pin of every scan flop directly. Shifting leaves every register arbitrary, so
+both resets must be applied after test and before operation. The chains are
+described in the integration notes (Tonalite-DNU Integration Notes, section 8).
+
+7 Integration
 =============
 
 The blanker must clear this quadrant's buffer on ``rst_core_n``, because a core
 reset empties the pixel link and restarts the credit count. Software writes
-``LINE_WORDS`` and ``CREDIT_INIT`` before setting ``CTRL.ENABLE``. Clocks must be
-stopped while ``scan_en`` changes.
+``LINE_WORDS`` and ``CREDIT_INIT`` before setting ``CTRL.ENABLE``. Every clock
+must be stopped while ``test_mode`` or ``scan_en`` changes, because the clock
+multiplexers are plain AND-OR gates.
