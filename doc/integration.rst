@@ -1,0 +1,458 @@
+.. ============================================================================
+.. integration.rst : notes for placing the block in the ASIC
+.. ============================================================================
+
+===============================
+Tonalite-DNU Integration Notes
+===============================
+
+1 Design
+========
+
+Tonalite-DNU is the dose normalizer of one beam-array quadrant, so the ASIC
+holds four of these blocks, one a quadrant. Each block is a hardened top
+(``tonalite_dnu``) with six band partitions (``dnu_band``) in a row. Its
+function, clocks and floorplan are given in the specification (Tonalite-DNU
+Specification), and what is seen at its ports and registers in the interface
+description (Tonalite-DNU Interface).
+
+The block is not signed off. The partition passes its sign-off, and the top
+misses it at the register port in capture mode, at three shift hold endpoints,
+at the port register skew and at one gate-level seed (section 12). Every figure
+below was measured on the layout of run R14 (Tonalite-DNU Runs, R14) unless it
+says otherwise, and is kept in a table so that a later run can replace it.
+
+2 Outline and Layers
+====================
+
+The die is 953.888 x 147.152 um. Its long edges face the fracture decoder
+(north) and the blanker serializer (south), and the clock, register and scan
+pins stand on the west edge. Only this orientation (R0) was built and checked.
+
+The block uses every metal layer over its whole outline. Signals run up to
+M7, the partitions own M1 to M6, and M8 and M9 carry only the supply, with M9
+straps as the supply pins. No wire of the chip may therefore cross the block,
+and its signal pins are reached at the die edges.
+
+3 Ports
+=======
+
+The pins of the routed top are listed in the following table by edge and
+layer, counted from the PINS section of its DEF. Every signal pin is a
+0.024 x 0.084 um shape on the edge, and positions are pin centres. The record,
+west and scan pins stand 0.48 um apart, and each pixel lane follows the
+``out_data`` pins of its partition.
+
+======  =====  =================================================  =====  ============================
+Edge    Layer  Ports                                              Pins   Position (um)
+======  =====  =================================================  =====  ============================
+north   M5     ``rec_valid``, ``rec_ready``, ``rec_data``         130    x 445.740 to 507.660
+south   M5     ``pix_data``, lane k below ``u_band``\ k           480    x 30.588 to 946.524
+south   M5     ``pix_valid``, ``pix_credit``                      2      x 487.932 and 488.412
+west    M4     ``clk_core``, ``clk_scan_a`` to ``clk_scan_c``,    11     y 139.164 down to 134.364
+               ``rst_core_n``, ``test_mode``, ``scan_en``,
+               ``clk_reg``, ``rst_reg_n``, ``reg_req``,
+               ``reg_we``
+west    M4     ``reg_addr``, ``reg_wdata``, ``reg_ack``,          81     y 133.884 down to 95.484
+               ``reg_rdata``
+west    M4     ``scan_in[63:0]``                                  64     y 2.988 up to 33.228
+west    M4     ``scan_out[63:0]``                                 64     y 33.708 up to 63.948
+die     M9     ``VDD``, ``VSS``                                   2      152 straps each (section 9)
+======  =====  =================================================  =====  ============================
+
+Each pixel lane stands under the ``out_data`` pins of its partition. The lanes'
+spans are given in the following table.
+
+====  ====================  ========================
+Lane  ``pix_data`` bits     x (um)
+====  ====================  ========================
+0     79:0                  30.588 to 168.252
+1     159:80                186.252 to 323.916
+2     239:160               341.916 to 479.580
+3     319:240               497.532 to 635.196
+4     399:320               653.196 to 790.860
+5     479:400               808.860 to 946.524
+====  ====================  ========================
+
+4 Clocks
+========
+
+``clk_core`` and each shift phase feed a trunk that runs along the north strip
+to the die's centre, and delay cells ahead of the taps bring every register to
+one latency (Tonalite-DNU Specification, section 11). ``clk_reg`` drives a short
+tree of its own in the west region. The latency from each clock pin to
+the registers is given in the following table, from the extracted clock reports
+of R14. A partition's registers are counted as the arrival at its clock pin
+plus the insertion of its timing view (199.0 to 237.7 ps at SS, 128.1 to
+154.9 ps at FF). The view holds that insertion for ``clk_core`` only, so the
+partition figures of the shift phases are estimates.
+
+============================  =======  ==============  ==============  ==============  ==============
+Clock                         Period   Top, SS (ps)    Partitions, SS  Top, FF (ps)    Partitions, FF
+============================  =======  ==============  ==============  ==============  ==============
+``clk_core``                  666.6    567.5 to 631.4  591.7 to 673.4  386.2 to 460.8  410.9 to 485.9
+``clk_core``, register        666.6    621.8 to 633.4                  433.1 to 441.9
+domain in capture
+``clk_reg``                   10,000   208.2 to 219.9                  119.8 to 128.6
+``clk_scan_a``                5,000    575.5 to 616.7  618.6 to 664.7  390.0 to 439.4  427.9 to 470.6
+``clk_scan_b``                5,000    567.7 to 629.2  611.2 to 677.6  400.6 to 454.8  425.3 to 480.6
+``clk_scan_c``                5,000    573.8 to 633.5  611.9 to 662.7  407.4 to 451.4  426.4 to 464.4
+============================  =======  ==============  ==============  ==============  ==============
+
+The port budgets of section 7 count from the mean clock arrival at the top's
+own registers, so a chip-level clock tree should take each clock pin as a sink
+with that mean as its insertion. The means and the spread of the port registers
+about them (the port register skew) were measured by sign-off in R14 and are
+given in the following table. The skew limit is 5% of the period.
+
+========  ==============  ============================  ==============================
+Mode      Clock           Mean arrival, SS / TT / FF    Port register skew, SS / TT /
+                          (ps)                          FF (ps), limit
+========  ==============  ============================  ==============================
+func      ``clk_core``    602.6 / 481.9 / 417.5         27.9 / 38.9 / 44.3, 33.3
+func      ``clk_reg``     222.7 / 160.5 / 127.4         7.8 / 6.0 / 5.0, 500
+capture   ``clk_core``    605.1 / 484.0 / 419.2         33.7 / 36.8 / 42.5, 33.3
+shift     ``clk_scan_a``  606.6 / 480.7 / 413.5         21.4 / 22.1 / 25.7, 250
+shift     ``clk_scan_b``  612.8 / 499.6 / 437.8         37.4 / 33.1 / 30.3, 250
+shift     ``clk_scan_c``  624.9 / 506.3 / 441.0         9.7 / 12.7 / 13.9, 250
+========  ==============  ============================  ==============================
+
+The skew of ``clk_core`` misses its limit at TT and FF in func and at every
+corner in capture. The latest registers are the outputs of lane 0, at the west
+end of a trunk fed from the centre, and in capture at SS the register port's
+request registers (section 12).
+
+5 Modes
+=======
+
+``test_mode`` and ``scan_en`` select the mode, and the constraints fix both pins
+in each mode by case analysis. The clocks that run and those held low are
+given in the following table.
+
+=======  =============  ===========  =====================  ============  ================
+Mode     ``test_mode``  ``scan_en``  ``clk_core``           ``clk_reg``   Shift phases
+=======  =============  ===========  =====================  ============  ================
+func     0              0            runs, 666.6 ps         runs, 10 ns   held low
+capture  1              0            capture pulses at      not used      held low
+                                     666.6 ps, also to
+                                     the register domain
+shift    1              1            held low               not used      run, 5 ns
+=======  =============  ===========  =====================  ============  ================
+
+The constraints hold the phase clocks low in func and capture and ``clk_core``
+low in shift, because the partitions' timing views cannot show the partitions'
+own clock multiplexers. The chip must hold these clocks low in the same modes.
+``scan_en`` drives every
+scan flop's select pin directly, so it must be 0 whenever ``test_mode`` is 0.
+The clock multiplexers are AND-OR gates, so every clock must be stopped while
+``test_mode`` or ``scan_en`` changes.
+
+In shift the north strip runs on ``clk_scan_a``, the south strip on
+``clk_scan_b``, and the west region with the register domain on ``clk_scan_c``.
+Partition k shifts its resolvers on phase k mod 3 and the rest on phase
+(k + 1) mod 3. Every clock gate opens in shift, because its test enable takes
+``scan_en``.
+
+6 Resets
+========
+
+Both resets are asynchronous and active low. Each is synchronized by two flops
+in its own domain, and every flop resets synchronously, so the domain's clock
+must run while its reset is low. The resets may overlap in any way. Their
+minimum lengths come from the synchronizer and the crossing (Tonalite-DNU
+Specification, section 9), and are given with what each reset does alone in the
+following table.
+
+===============  ======================  ===============  ===============================================
+Reset            Synchronized by         Minimum low      Alone
+===============  ======================  ===============  ===============================================
+``rst_core_n``   ``clk_core``            4 core cycles    Empties the partitions, the record path and
+                 (``clk_scan_c`` in      (2.67 ns)        the pixel link and holds ``rec_ready`` low.
+                 shift)                                   The credit count restarts from
+                                                          ``CREDIT_INIT`` once the core has its
+                                                          configuration copy, about 60 ns after the
+                                                          reset ends. The register port goes on
+                                                          answering.
+``rst_reg_n``    ``clk_reg``             4 register       Returns the registers to their reset values,
+                 (``clk_core`` in        cycles (40 ns)   so ``ENABLE`` = 0 stops the intake at the next
+                 capture,                                 transfer. Accepted steps leave under the
+                 ``clk_scan_c`` in                        credits, and the core values read 0 until the
+                 shift)                                   next transfer.
+===============  ======================  ===============  ===============================================
+
+A core reset alone discards the words that the blanker still holds from the
+count, so the blanker must clear this quadrant's buffer on the same reset.
+Shifting leaves every register arbitrary, so both resets must follow a test
+before operation. The constraints bound each reset pin to one core period up
+to its synchronizer and check no hold there, so the chip may drive the pins
+from any clock.
+
+7 Port Budgets
+==============
+
+Each interface may spend the share of its clock's period given in the following
+table outside the block, as input delay before the pin and as output delay after
+it. The shares come from the specification's targets and, for the modes that the
+targets leave open, from the sign-off configuration (``signoff/tonalite_dnu.toml``).
+Each delay counts from the mean clock arrival at the top's own registers
+(section 4).
+
+=================  =======================  ======================  ======================  ======================
+Interface          Ports                    func                    capture                 shift
+=================  =======================  ======================  ======================  ======================
+Record input       ``rec_valid``,           40% of ``clk_core``,    40% of ``clk_core``,    40% of ``clk_scan_a``,
+                   ``rec_data``,            266.6 ps                266.6 ps                2,000 ps
+                   ``rec_ready``
+Pixel output       ``pix_valid``,           45% of ``clk_core``,    45% of ``clk_core``,    45% of ``clk_scan_b``,
+                   ``pix_data``,            300.0 ps                300.0 ps                2,250 ps
+                   ``pix_credit``
+Register port      ``reg_*``                50% of ``clk_reg``,     50% of ``clk_core``,    50% of ``clk_scan_c``,
+                                            5,000 ps                333.3 ps                2,500 ps
+Scan data          ``scan_in``,             50% of ``clk_core``,    50% of ``clk_core``,    50% of the chain's
+                   ``scan_out``             333.3 ps, not timed     333.3 ps, not timed     phase, 2,500 ps
+Resets             ``rst_core_n``,          666.6 ps to the         666.6 ps                666.6 ps
+                   ``rst_reg_n``            synchronizer
+=================  =======================  ======================  ======================  ======================
+
+Every minimum delay is 0, so the chip must hold an input until after the clock
+edge at the port registers, and may take an output from that edge. The
+constraints drive every input through a BUFx4_ASAP7_75t_R and load every
+output with 10 fF. The scan ports are not timed in func and capture, where no
+flop takes its scan input, and ``scan_out`` must not be sampled outside shift.
+
+8 Scan Chains
+=============
+
+The block has 64 chains, ten in each partition and four of the top's own flops,
+and 57,814 flops in all. Every flop is an SDFH cell, which has only an inverted
+output, so every stage inverts. The ports of the chains are given in the
+following table.
+
+==============================  ===============================================
+Ports                           Chain
+==============================  ===============================================
+``scan_in[10k+j]``,             chain j of ``u_band``\ k (k 0 to 5, j 0 to 9)
+``scan_out[10k+j]``
+``scan_in[60]`` to ``[63]``,    the top's chains 0 to 3
+``scan_out[60]`` to ``[63]``
+==============================  ===============================================
+
+Each partition has 919 flops on every chain, 3,514 in its resolver domain and
+5,676 in the rest. A chain may cross from the resolvers to the rest, and only
+that way, through a lockup latch (DLLx1_ASAP7_75t_R) on the sender's clock. The
+latch is transparent while that clock is low, so it holds the sender's bit for
+half a period after its edge. The chains of a partition are given in the
+following table.
+
+=======  ==============================  ==================  ==================
+Chain    Flops                           ``scan_in`` phase   ``scan_out`` phase
+=======  ==============================  ==================  ==================
+0 to 2   919 resolver                    resolver            resolver
+3        757 resolver, lockup latch      resolver            rest
+         ``scan_lockup_3``, 162 rest
+4 to 9   919 rest                        rest                rest
+=======  ==============================  ==================  ==================
+
+The phases of each partition are given in the following table. In every cycle
+phase a shifts first, then b, then c. A crossing from c to a therefore adds one
+bit to chain 3 in partitions 2 and 5 (Tonalite-DNU Specification, section 10).
+
+=========  ==============  ==========  ======================  ==============
+Partition  Resolver phase  Rest phase  Scan port of chain 3    Shift cycles
+                                                               of chain 3
+=========  ==============  ==========  ======================  ==============
+0          a               b           3                       919
+1          b               c           13                      919
+2          c               a           23                      920
+3          a               b           33                      919
+4          b               c           43                      919
+5          c               a           53                      920
+=========  ==============  ==========  ======================  ==============
+
+The top's chains are given in the following table. A chain of an odd number of
+flops gives its data back inverted at ``scan_out``, as every partition chain
+does.
+
+=====  =====  =========================================  ============  ============
+Port   Flops  Phases in chain order                      Shift cycles  At scan_out
+=====  =====  =========================================  ============  ============
+60     668    a                                          668           true
+61     669    a                                          669           inverted
+62     668    311 on a, ``scan_lockup_62_ab``, 357 on b  668           true
+63     669    209 on b, ``scan_lockup_63_bc``, 460 on c  669           inverted
+=====  =====  =========================================  ============  ============
+
+Phase a shifts 20,028 flops (34.6%), phase b 18,946 (32.8%) and phase c
+18,840 (32.6%), against the specification's 36%. The partition's chains are
+equal, and the top's differ by one flop. The shift simulation of the routed
+netlists of R14 (``make check-scan-top``) shifted a pattern through all 64
+chains with no error. No test patterns were generated, so the fault coverage is
+not known.
+
+9 Supply and Bumps
+==================
+
+The supply pins are the M9 straps, 2 um wide and 146.088 um long, one of each
+net every 6.25 um. The VDD straps are centred at x = 4.75 + 6.25 n um and the
+VSS straps 3 um east of them, for n from 0 to 151. The bumps stand on a 50 um
+grid, and the grid script writes them with the layout
+(``build/pnr/tonalite_dnu/power_sources.toml``). Their places are given in the
+following table.
+
+=================  ============================================================
+Item               Value
+=================  ============================================================
+Centres            x = 25 + 50 i um (i 0 to 18), y = 25 + 50 j um (j 0 to 2)
+Net                VDD where i + j is even (29 bumps), VSS elsewhere (28)
+Pad                16 um, over three M9 straps of its net
+Feed points        three on each of those straps, at the centre and 5.333 um
+                   above and below it (261 for VDD, 252 for VSS)
+=================  ============================================================
+
+The IR analysis feeds the grid at those points only, so the chip's bumps must
+stand there, or the analysis must be run again on the chip's own bump map. The
+power of R14 is given in the following table, at TT with the activity of the
+bench's workloads. It rests on the SRAMs' abstract figures of 3 mW for each
+256x64 and 5 mW for each 256x128, and is an estimate.
+
+==========  ==============  ==================  ==================================
+Workload    Block (mW)      Each partition      Note
+                            (mW)
+==========  ==============  ==================  ==================================
+func        351.1           56.0                every stack full, weighted mode
+shift       340.8           30.3                the block's figure counts each
+                                                partition at its func power
+==========  ==============  ==================  ==================================
+
+10 IR Drop
+==========
+
+The specification allows 3% of the supply at 1.25 times the power of either
+workload. At the workload's own power that is 2.4%, shared as 0.9% in the
+partition and 1.5% at the top (Tonalite-DNU Specification, section 12). Each
+level's static analysis holds its supply ideal at its own boundary: the
+partition at its M6 pins, and the top at the bump feed points, where it draws
+each partition's current from the partition's pins. A cell in a partition
+therefore sees the top's drop at the partition's pins plus the partition's own
+drop. The drops of R14, at 0.7 V, are given in the following table.
+
+====================================  =================  =================  =======
+Drop                                  func, VDD / VSS    shift, VDD / VSS   Limit
+====================================  =================  =================  =======
+Partition, own                        0.38% / 0.40%      0.13% / 0.13%      0.9%
+Top, own                              1.16% / 1.06%      0.46% / 0.40%      1.5%
+Top, at the partitions' pins          0.39% / 0.34%      0.38% / 0.33%
+Partition cells, pins plus own        0.77% / 0.74%      0.51% / 0.47%
+Sum of the two levels' worst drops    1.54% / 1.46%      0.59% / 0.53%      2.4%
+Sum at 1.25 times the power           1.93% / 1.83%      0.74% / 0.67%      3%
+====================================  =================  =================  =======
+
+The worst drop of the block is at the top's clock delay cells in the north
+strip (8.14 mV on VDD), not in a partition. The sum of the two levels' worst
+drops bounds the drop at every cell, because a drop can add only at a
+partition's pins. The top's shift run counts each partition at its func power,
+so its shift figures are high.
+
+The specification shares the whole 3% between the two levels, and the top's
+analysis holds the bumps ideal, so no share is left for the drop above the
+bumps. As measured, the
+block leaves 1.07% of the supply at 1.25 times its functional power, the
+binding workload. A chip whose supply budget counts the package and the bumps
+against the same 3% may spend up to that much above the block while these
+figures stand. Every figure here is an estimate, because the power rests on the
+SRAMs' abstract figures and typical-only views and on activity from a
+simulation without cell delays.
+
+11 Views
+========
+
+11.1 Partition
+--------------
+
+The top is built and signed off with the partition's views, not its netlist.
+The views and their use at the top are given in the following table.
+
+===============================  =====================================  ======================================
+View                             Content                                Use at the top
+===============================  =====================================  ======================================
+``dnu_band.lef``                 149.648 x 125.152 um outline, 190      floorplan (six instances, each lane's
+                                 signal pins on M6, supply pins on M6   pins placed under its ``out_data``),
+                                 in pieces one M7 pitch long, M1 to     placement, routing and the grid's M6
+                                 M6 blocked over the outline            to M7 vias
+``dnu_band_slow.lib``,           one cell a corner, the func view       clock tree balance against the
+``dnu_band_typical.lib``,        joined with the shift view; the        insertion, timing repair, and the
+``dnu_band_fast.lib``            ``clk_core`` arcs also serve capture   top's sign-off timing
+``final.gds``                    the partition's layout, with empty     merged into the top's GDS
+                                 SRAM cells
+``final.v`` and its parasitics   routed netlist and SPEF by corner      flat timing of both levels, scan shift
+                                                                        simulation of the top
+sign-off report                  SIGNOFF PASS, power at each workload   the top's sign-off needs it, and
+                                                                        counts each partition at its power
+===============================  =====================================  ======================================
+
+Each view is written in a session of one corner and mode, and without the
+inputs' driving cell. Flat timing of R14 agrees with the top by views
+within 1.2 ps on every partition pin in func and capture, and within 4.4 ps in
+shift.
+
+11.2 Top
+--------
+
+The chip receives the top's GDS with the six partitions merged, its routed
+netlist, its parasitics at SS, TT and FF, the constraints of the three modes
+(``constraints/tonalite_dnu.sdc``, which takes its mode from ``SIGNOFF_MODE``)
+and the bump list of section 9. The SRAM cells in the GDS are empty, because
+the kit's SRAMs have no layout, so the chip must merge real SRAMs of the same
+abstract. An abstract (LEF) and timing views of the top are not built yet.
+
+12 Known Misses and Restrictions
+================================
+
+The misses that stand open in the pending list of the sign-off are given in the
+following table, with the figures of R14.
+
+==========================  =====================================================  ==========================================
+Item                        Figure                                                 Cause or state
+==========================  =====================================================  ==========================================
+Top slack, capture          hold -15.1 ps at FF on 34 register port request        the at-speed capture window leaves no
+                            registers; setup -1.6 ps at SS (``reg_wdata[10]``)     setup room for a delay cell
+Top slack, shift            hold -1.3 ps at FF on 3 record input registers         left by the ECO's reroute
+Port register skew          section 4                                              lane 0 outputs, at the west end of a
+                                                                                   trunk fed from the centre
+Gate-level simulation       run ``resets``, seed 3, synthesized netlist: the       not traced; the RTL bench and the other
+                            interval builder of ``u_band4`` sees a line length     19 gate-level items pass
+                            out of range at 50 ns
+Partition utilization       64.3% against 62%                                      outline derived before the first-word
+                                                                                   change added cells
+Flat timing                 capture setup -10.1 ps at SS and hold -9.3 ps at FF,   the register port in capture and the
+                            shift hold -1.4 ps at FF; func met                     shift endpoints, as above
+==========================  =====================================================  ==========================================
+
+The chip must also keep the following restrictions:
+
+* ``scan_en`` is 0 whenever ``test_mode`` is 0, and every clock stops while
+  either changes.
+* The phase clocks are held low outside shift, and ``clk_core`` in shift.
+* ``scan_out`` is not sampled outside shift.
+* The blanker clears this quadrant's buffer on ``rst_core_n``.
+* Both resets follow every test before operation.
+* Nothing of the chip is routed over the block, and its bumps stand as in
+  section 9.
+
+13 What Was Measured
+====================
+
+The figures come from the whole sign-off runs of both levels of R14, the shift
+workload's power and IR runs beside them, the extracted clock reports of the
+routed top (``make top-clock-report``), the routed top's DEF and the project's
+own checks on the same layout. The drop at the partitions' pins was read from
+the top's IR voltage map of those runs.
+
+The following were not measured: test patterns and their fault coverage,
+timing with the chip's real drivers, loads and clock tree, the drop above the
+bumps, dynamic drop and current density (the kit gives no current limits),
+leakage at SS, any orientation but R0, and the SRAMs' layouts. Sign-off's DRC
+ran on sampled windows (288 of 1,440 at the top, 39 of 195 in the partition),
+and its LVS traces the metal to the cells' pins without extracting devices and
+does not look inside the partitions at the top. Timing on every SRAM path rests
+on the SRAMs' typical-only views, with doubled derates.
