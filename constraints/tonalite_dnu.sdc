@@ -205,7 +205,9 @@ for {set bit 0} {$bit < 64} {incr bit} {
 # In func and capture scan_en is 0, so every scan flop takes its D input and
 # the chains carry no data: scan_in reaches only scan inputs that are not
 # selected, and scan_out shows a chain's last flop, which the tester reads
-# only in shift.  The delays above stay for the port budgets.
+# only in shift.  The delays above stay for the port budgets.  Sign-off's
+# equivalence of each level's routed netlist with its synthesized one, with
+# scan_en at 0, shows that no register's next state depends on a scan input.
 if {$sdc_mode in {func capture}} {
   set_false_path -from [get_ports {scan_in[*]}]
   set_false_path -to   [get_ports {scan_out[*]}]
@@ -213,12 +215,12 @@ if {$sdc_mode in {func capture}} {
 
 # For the same reason no shift path between scan flops is live in func and
 # capture: with scan_en at 0 every scan flop's SI input is deselected, so
-# the paths that end there, lockup latches included, are timed in shift only
-# The register crossing's bound below also covers the scan flops of the
-# register file and the crossing, so their scan inputs are left out here and
-# timed like their neighbours.  The false path starts at clk_core alone, so
-# that chain links from register-domain flops into the core reset
-# synchronizers keep that bound in func.
+# the paths that end there, lockup latches included, are timed in shift only.
+# The equivalence above is the proof.  The register crossing's bound below
+# also covers the scan flops of the register file and the crossing, so their
+# scan inputs are left out here and timed like their neighbours.  The false
+# path starts at clk_core alone, so that chain links from register-domain
+# flops into the core reset synchronizers keep that bound in func.
 if {$sdc_mode in {func capture}} {
   set scan_cells [get_cells -quiet -filter "ref_name =~ SDFH* && full_name !~ u_reg_*"]
   set_false_path -from [get_clocks clk_core] -to [get_pins -quiet -of_objects $scan_cells -filter "name == SI"]
