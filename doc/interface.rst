@@ -56,10 +56,11 @@ the steering needs more than one cycle for a beat or waits for a partition's
 input queue. A beat offered while ``rec_ready`` is low is not taken, and its
 records are not seen.
 
-``rec_ready`` is a register, so it falls only at the third rising edge of
-``clk_core`` after ``rst_core_n`` falls. A beat at that edge is not taken even
-though ``rec_ready`` is still high, and beats taken at the two edges before it
-are lost with the rest of the record path (section 5).
+``rec_ready`` is a register, so it falls at the third rising edge of
+``clk_core`` after ``rst_core_n`` falls, or the fourth where ``rst_core_n``
+falls within the setup window of an edge. A beat at that edge is not taken even
+though ``rec_ready`` is still high, and beats taken at the edges before it are
+lost with the rest of the record path (section 5).
 
 3 Pixel Output
 ==============
