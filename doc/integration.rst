@@ -170,7 +170,7 @@ Reset            Synchronized by         Minimum low      Alone
                  (``clk_scan_c`` in      (2.67 ns)        the pixel link and holds ``rec_ready`` low.
                  shift)                                   The credit count restarts from
                                                           ``CREDIT_INIT`` once the core has its
-                                                          configuration copy, about 60 ns after the
+                                                          configuration copy, about 46 ns after the
                                                           reset ends. The register port goes on
                                                           answering.
 ``rst_reg_n``    ``clk_reg``             4 register       Returns the registers to their reset values,
