@@ -171,7 +171,8 @@ Reset            Synchronized by         Minimum low      Alone
                  shift)                                   The credit count restarts from
                                                           ``CREDIT_INIT`` once the core has its
                                                           configuration copy, about 46 ns after the
-                                                          reset ends. The register port goes on
+                                                          reset ends (Tonalite-DNU Interface,
+                                                          section 4.3). The register port goes on
                                                           answering.
 ``rst_reg_n``    ``clk_reg``             4 register       Returns the registers to their reset values,
                  (``clk_core`` in        cycles (40 ns)   so ``ENABLE`` = 0 stops the intake at the next
