@@ -288,6 +288,84 @@ top-flat-timing:
 	exit $$failed
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The top's abstract for chip integration, each corner and mode in a session
+# of its own, from constraints without the driving cell.  As for the
+# partition, the func view (clk_core and clk_reg) and the shift view (the
+# phase clocks) are joined into one cell a corner.
+TOP_VIEW_LIBS   := $(foreach corner,slow typical fast,$(TOP)/tonalite_dnu_$(corner).lib)
+
+$(TOP)/tonalite_dnu.lef: flow/tonalite_dnu/abstract.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/final.v $(BAND)/dnu_band_slow.lib
+	$(call run_stage,$(TOP),tonalite_dnu_func_slow,$<,INPUT=$(TOP)/final SDC=$(TOP_SDC) VIEW=$(TOP)/tonalite_dnu \
+	  BAND_VIEW=$(BAND)/dnu_band CORNER=slow MODE=func)
+
+$(TOP)/tonalite_dnu_func_slow.lib: $(TOP)/tonalite_dnu.lef
+
+$(TOP)/tonalite_dnu_func_typical.lib $(TOP)/tonalite_dnu_func_fast.lib: $(TOP)/tonalite_dnu_func_%.lib: \
+                    flow/tonalite_dnu/abstract.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/final.v $(BAND)/dnu_band_%.lib
+	$(call run_stage,$(TOP),tonalite_dnu_func_$*,$<,INPUT=$(TOP)/final SDC=$(TOP_SDC) VIEW=$(TOP)/tonalite_dnu \
+	  BAND_VIEW=$(BAND)/dnu_band CORNER=$* MODE=func)
+
+$(TOP)/tonalite_dnu_shift_%.lib: flow/tonalite_dnu/abstract.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/final.v $(BAND)/dnu_band_%.lib
+	$(call run_stage,$(TOP),tonalite_dnu_shift_$*,$<,INPUT=$(TOP)/final SDC=$(TOP_SDC) VIEW=$(TOP)/tonalite_dnu \
+	  BAND_VIEW=$(BAND)/dnu_band CORNER=$* MODE=shift)
+
+$(TOP_VIEW_LIBS): $(TOP)/tonalite_dnu_%.lib: flow/join_views.py $(TOP)/tonalite_dnu_func_%.lib $(TOP)/tonalite_dnu_shift_%.lib
+	$(PYTHON) flow/join_views.py --base $(TOP)/tonalite_dnu_func_$*.lib --add $(TOP)/tonalite_dnu_shift_$*.lib \
+	  --library tonalite_dnu_$* --out $@
+
+# Every view of both levels lands in build/views/LEVEL.  The SDC of each mode
+# is written from the final database, so that its port budgets name the
+# routed trees' reference registers and it needs no helper to be read.
+VIEWS_DIR       ?= build/views
+BAND_HANDOFF    := $(VIEWS_DIR)/dnu_band
+TOP_HANDOFF     := $(VIEWS_DIR)/tonalite_dnu
+VIEW_CORNERS    := slow typical fast
+VIEW_MODES      := func capture shift
+
+level_views      = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+                     $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+
+define copy_view
+	@mkdir -p $(dir $@)
+	cp $< $@
+endef
+
+$(BAND_HANDOFF)/dnu_band.gds: $(BAND)/final.gds ; $(copy_view)
+$(BAND_HANDOFF)/dnu_band.lef: $(BAND)/dnu_band.lef ; $(copy_view)
+$(BAND_HANDOFF)/dnu_band.v: $(BAND)/final.v ; $(copy_view)
+$(BAND_HANDOFF)/dnu_band_%.lib: $(BAND)/dnu_band_%.lib ; $(copy_view)
+$(BAND_HANDOFF)/dnu_band_%.spef: $(BAND)/final_%.spef ; $(copy_view)
+
+$(TOP_HANDOFF)/tonalite_dnu.gds: $(TOP)/final.gds ; $(copy_view)
+$(TOP_HANDOFF)/tonalite_dnu.lef: $(TOP)/tonalite_dnu.lef ; $(copy_view)
+$(TOP_HANDOFF)/tonalite_dnu.v: $(TOP)/final.v ; $(copy_view)
+$(TOP_HANDOFF)/tonalite_dnu_%.lib: $(TOP)/tonalite_dnu_%.lib ; $(copy_view)
+$(TOP_HANDOFF)/tonalite_dnu_%.spef: $(TOP)/final_%.spef ; $(copy_view)
+
+$(BAND_HANDOFF)/dnu_band_%.sdc: flow/write_sdc.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/final.v
+	@mkdir -p $(dir $@)
+	$(call run_stage,$(BAND),sdc_$*,$<,INPUT=$(BAND)/final SDC=$(BAND_SDC) MODE=$* VIEW_SDC=$@)
+
+$(TOP_HANDOFF)/tonalite_dnu_%.sdc: flow/write_sdc.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/final.v $(BAND)/dnu_band_slow.lib \
+                    $(BAND)/dnu_band_fast.lib
+	@mkdir -p $(dir $@)
+	$(call run_stage,$(TOP),sdc_$*,$<,INPUT=$(TOP)/final SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band MODE=$* VIEW_SDC=$@)
+
+# The partition's views must be the files that the top's sign-off reads, and
+# the top's abstract must keep the pin edges of the specification
+.PHONY: views views-check
+views: $(call level_views,dnu_band) $(call level_views,tonalite_dnu)
+	$(MAKE) --no-print-directory views-check
+	@ls -l $(BAND_HANDOFF) $(TOP_HANDOFF)
+
+views-check:
+	$(PYTHON) flow/check_views.py --signoff signoff/tonalite_dnu.toml --macro dnu_band --macro-views $(BAND_HANDOFF) \
+	  --lef $(TOP_HANDOFF)/tonalite_dnu.lef --def $(TOP)/final.def --settings $(SETTINGS)
+
+# ------------------------------------------------------------------------------
 # Checks and picture
 # ------------------------------------------------------------------------------
 
