@@ -345,14 +345,21 @@ $(TOP_HANDOFF)/tonalite_dnu.v: $(TOP)/final.v ; $(copy_view)
 $(TOP_HANDOFF)/tonalite_dnu_%.lib: $(TOP)/tonalite_dnu_%.lib ; $(copy_view)
 $(TOP_HANDOFF)/tonalite_dnu_%.spef: $(TOP)/final_%.spef ; $(copy_view)
 
-$(BAND_HANDOFF)/dnu_band_%.sdc: flow/write_sdc.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/final.v
+# The layout tool's timer passes both clock edges through an ICG whose test
+# enable is held at 1, and so picked shift reference registers behind clock
+# gates, from which the open timer (and sign-off) time nothing: 72 partition
+# and 131 top endpoints were left unconstrained.  These sessions therefore
+# run in OpenROAD on the final DEF.
+$(BAND_HANDOFF)/dnu_band_%.sdc: flow/write_sdc.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/final.def $(BAND)/final.v
 	@mkdir -p $(dir $@)
-	$(call run_stage,$(BAND),sdc_$*,$<,INPUT=$(BAND)/final SDC=$(BAND_SDC) MODE=$* VIEW_SDC=$@)
+	env INPUT=$(BAND)/final SDC=$(BAND_SDC) MODE=$* VIEW_SDC=$@ $(OPENROAD) -no_init -exit $< \
+	  > $(BAND)/sdc_$*.log 2>&1 || { tail -20 $(BAND)/sdc_$*.log; exit 1; }
 
-$(TOP_HANDOFF)/tonalite_dnu_%.sdc: flow/write_sdc.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/final.v $(BAND)/dnu_band_slow.lib \
-                    $(BAND)/dnu_band_fast.lib
+$(TOP_HANDOFF)/tonalite_dnu_%.sdc: flow/write_sdc.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/final.def $(TOP)/final.v \
+                    $(BAND_VIEWS)
 	@mkdir -p $(dir $@)
-	$(call run_stage,$(TOP),sdc_$*,$<,INPUT=$(TOP)/final SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band MODE=$* VIEW_SDC=$@)
+	env INPUT=$(TOP)/final SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band MODE=$* VIEW_SDC=$@ $(OPENROAD) -no_init -exit $< \
+	  > $(TOP)/sdc_$*.log 2>&1 || { tail -20 $(TOP)/sdc_$*.log; exit 1; }
 
 # The partition's views must be the files that the top's sign-off reads, and
 # the top's abstract must keep the pin edges of the specification

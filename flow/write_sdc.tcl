@@ -6,9 +6,11 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 
 # Partition views at the top
+set view_lefs       {}
 set view_libs(slow) {}
 set view_libs(fast) {}
 if {[info exists ::env(BAND_VIEW)]} {
+  set view_lefs [list $::env(BAND_VIEW).lef]
   foreach corner {slow fast} {
     set view_libs($corner) [list $::env(BAND_VIEW)_$corner.lib]
   }
@@ -19,14 +21,21 @@ if {[info exists ::env(BAND_VIEW)]} {
 # ------------------------------------------------------------------------------
 
 # The port budgets count from the mean clock arrival of the routed trees, so
-# the extracted database is loaded at the corners that the flow times
+# the final layout is loaded with its parasitics at the corners that the flow
+# times.  It is read as DEF by the open timer, which picks the same reference
+# registers as sign-off.  Where an ICG's test enable is held at 1 in shift,
+# that timer passes only the falling clock edge, and a reference register
+# behind it would leave the inputs timed from it unconstrained.
 define_corners slow fast
 foreach corner {slow fast} {
   foreach lib [concat $corner_libs($corner) $sram_libs $view_libs($corner)] {
     read_liberty -corner $corner $lib
   }
 }
-read_db $::env(INPUT).odb
+foreach lef [concat $tech_lef $cell_lefs $sram_lefs $view_lefs] {
+  read_lef $lef
+}
+read_def $::env(INPUT).def
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(INPUT)_$corner.spef
 }
