@@ -12,7 +12,7 @@ TOP_RTL         := $(call design_files,design.json)
 BAND_RTL        := $(call design_files,designs/dnu_band.json)
 
 # Results that the default goal rebuilds
-RESULTS         := synth band-views top-views equiv
+RESULTS         := synth band-views top-views equiv views
 
 include tools/tools.mk
 include flow/flow.mk

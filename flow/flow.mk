@@ -345,11 +345,11 @@ $(TOP_HANDOFF)/tonalite_dnu.v: $(TOP)/final.v ; $(copy_view)
 $(TOP_HANDOFF)/tonalite_dnu_%.lib: $(TOP)/tonalite_dnu_%.lib ; $(copy_view)
 $(TOP_HANDOFF)/tonalite_dnu_%.spef: $(TOP)/final_%.spef ; $(copy_view)
 
-# The layout tool's timer passes both clock edges through an ICG whose test
-# enable is held at 1, and so picked shift reference registers behind clock
-# gates, from which the open timer (and sign-off) time nothing: 72 partition
-# and 131 top endpoints were left unconstrained.  These sessions therefore
-# run in OpenROAD on the final DEF.
+# These sessions run in OpenROAD on the final DEF.  In shift the layout
+# tool picked reference registers behind clock gates, which OpenSTA reaches
+# only on the falling edge while the gates' test enable is held at 1, so 72
+# partition and 131 top endpoints were left unconstrained when its SDC was
+# read back.
 $(BAND_HANDOFF)/dnu_band_%.sdc: flow/write_sdc.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/final.def $(BAND)/final.v
 	@mkdir -p $(dir $@)
 	env INPUT=$(BAND)/final SDC=$(BAND_SDC) MODE=$* VIEW_SDC=$@ $(OPENROAD) -no_init -exit $< \

@@ -22,10 +22,7 @@ if {[info exists ::env(BAND_VIEW)]} {
 
 # The port budgets count from the mean clock arrival of the routed trees, so
 # the final layout is loaded with its parasitics at the corners that the flow
-# times.  It is read as DEF by the open timer, which picks the same reference
-# registers as sign-off.  Where an ICG's test enable is held at 1 in shift,
-# that timer passes only the falling clock edge, and a reference register
-# behind it would leave the inputs timed from it unconstrained.
+# times.  One reference register serves both corners.
 define_corners slow fast
 foreach corner {slow fast} {
   foreach lib [concat $corner_libs($corner) $sram_libs $view_libs($corner)] {
