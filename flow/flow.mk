@@ -317,8 +317,8 @@ $(TOP_VIEW_LIBS): $(TOP)/tonalite_dnu_%.lib: flow/join_views.py $(TOP)/tonalite_
 	  --library tonalite_dnu_$* --out $@
 
 # Every view of both levels lands in build/views/LEVEL.  The SDC of each mode
-# is written from the final database, so that its port budgets name the
-# routed trees' reference registers and it needs no helper to be read.
+# is written from the final layout, so that its port budgets name the routed
+# trees' reference registers and it needs no helper to be read.
 VIEWS_DIR       ?= build/views
 BAND_HANDOFF    := $(VIEWS_DIR)/dnu_band
 TOP_HANDOFF     := $(VIEWS_DIR)/tonalite_dnu
