@@ -63,8 +63,8 @@ set top_dont_use_cells  {*x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HA*xp*_ASAP7* DFFHQx4*
 # 6 w + 56 = 6.5 (h + 22), which 149.648 x 125.152 um meets (953.9 x 147.2 um).
 # The width plus a channel is 16 of the top's M7 strap pitches, and the height
 # puts an M6 track against the north edge.
-set band_die_width      149.648
-set band_die_height     125.152
+set band_die_width      153.648
+set band_die_height     126.112
 set band_core_margin    0.54
 set band_utilisation    62.0
 set band_repair_margin  0.15
@@ -101,7 +101,7 @@ set band_south_pins     {out_* stat_* scan_in* scan_out*}
 # global route; 16 um gives about 640.  The south strip's busiest cut holds
 # 120 nets, which 6 um (about 240 tracks) carries.
 set top_west_region     24.0
-set top_channel         6.0
+set top_channel         2.0
 set top_east_margin     2.0
 set top_north_strip     16.0
 set top_south_strip     6.0
