@@ -236,6 +236,189 @@ set violations_before [violation_count $figures_before]
 puts "violations before: $violations_before"
 
 # ------------------------------------------------------------------------------
+# Incremental start
+# ------------------------------------------------------------------------------
+
+remove_fillers
+set masters_before    [cell_masters]
+set signatures_before [net_signatures]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Clock tap balance
+# ------------------------------------------------------------------------------
+
+# The tree stage balances the taps on placement estimates, which put the
+# far taps up to 45 ps late against extraction.  Each tap's balance chain
+# gains or loses cells here, from the extracted latencies at both corners,
+# so that every tap lies as near as it can to one target at each.  Only
+# chain cells between the first and the tap change, so the trunk nets and
+# their parasitics stay as routed.
+proc read_tap_latency {file} {
+  set taps  [dict create]
+  set delay ""
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^# balance cell \S+: ([0-9.]+) ps} $line match value]} {
+      set delay $value
+    } elseif {[regexp {^(clk_\w+)\s+(\S+)\s+(\d+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)$} $line \
+                 match clock tap sinks low mean high]} {
+      dict set taps $tap [list $clock $sinks $mean]
+    } elseif {$line ne "" && ![string match "#*" $line] && ![string match "clock *" $line]} {
+      error "ECO FAIL: unparsed line in $file: $line"
+    }
+  }
+  close $handle
+  if {$delay eq "" || [dict size $taps] == 0} {
+    error "ECO FAIL: no balance cell delay or no taps in $file"
+  }
+  return [list $taps $delay]
+}
+
+# Chain cells of a tap from the tap back to the first
+proc tap_chain {tap} {
+  set chain {}
+  set inst [$::block findInst $tap]
+  while {1} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match ${tap}_delay* [$inst getName]]} {
+      break
+    }
+    lappend chain $inst
+  }
+  return $chain
+}
+
+# Weighted mean of the core clock's taps at each corner, after the steps
+proc tap_means {steps} {
+  set weight 0
+  set sums {0.0 0.0}
+  dict for {tap entry} $::tap_slow {
+    lassign $entry clock sinks mean_slow
+    if {$clock ne "clk_core"} {
+      continue
+    }
+    set mean_fast [lindex [dict get $::tap_fast $tap] 2]
+    set step [dict get $steps $tap]
+    incr weight $sinks
+    lset sums 0 [expr {[lindex $sums 0] + $sinks * ($mean_slow + $step * $::delay_slow)}]
+    lset sums 1 [expr {[lindex $sums 1] + $sinks * ($mean_fast + $step * $::delay_fast)}]
+  }
+  return [list [expr {[lindex $sums 0] / $weight}] [expr {[lindex $sums 1] / $weight}]]
+}
+
+# Cells to add (or remove) at one tap for a target at each corner
+proc tap_step {tap target_slow target_fast} {
+  set mean_slow [lindex [dict get $::tap_slow $tap] 2]
+  set mean_fast [lindex [dict get $::tap_fast $tap] 2]
+  set least [expr {-max([llength [tap_chain $tap]] - 1, 0)}]
+  set best_step 0
+  set best_error ""
+  for {set step $least} {$step <= $::top_balance_most_cells} {incr step} {
+    set error [expr {max(abs($mean_slow + $step * $::delay_slow - $target_slow), \
+                         abs($mean_fast + $step * $::delay_fast - $target_fast))}]
+    if {$best_error eq "" || $error < $best_error} {
+      set best_step  $step
+      set best_error $error
+    }
+  }
+  return $best_step
+}
+
+set balance_lines {}
+if {[info exists ::env(TAP_LATENCY)]} {
+  lassign [read_tap_latency $::env(TAP_LATENCY)_slow.txt] tap_slow delay_slow
+  lassign [read_tap_latency $::env(TAP_LATENCY)_fast.txt] tap_fast delay_fast
+  dict for {tap entry} $tap_slow {
+    if {[lindex $entry 0] eq "clk_reg"} {
+      dict unset tap_slow $tap
+    } elseif {![dict exists $tap_fast $tap] || [$block findInst $tap] eq "NULL"} {
+      error "ECO FAIL: tap $tap is missing from the fast report or the design"
+    }
+  }
+
+  # The target moves up from the mean in 1 ps steps at the slow corner,
+  # since a tap that has no chain to shorten can only be met from above.
+  # The steps with the least deviation from the resulting mean win.
+  set unchanged [dict create]
+  foreach tap [dict keys $tap_slow] {
+    dict set unchanged $tap 0
+  }
+  lassign [tap_means $unchanged] mean_slow mean_fast
+  set best ""
+  for {set offset 0} {$offset <= $top_balance_search} {incr offset} {
+    set target_slow [expr {$mean_slow + $offset}]
+    set target_fast [expr {$mean_fast + $offset * $delay_fast / $delay_slow}]
+    set steps [dict create]
+    foreach tap [dict keys $tap_slow] {
+      dict set steps $tap [tap_step $tap $target_slow $target_fast]
+    }
+    lassign [tap_means $steps] result_slow result_fast
+    set worst 0.0
+    dict for {tap step} $steps {
+      set worst [expr {max($worst, \
+        abs([lindex [dict get $tap_slow $tap] 2] + $step * $delay_slow - $result_slow), \
+        abs([lindex [dict get $tap_fast $tap] 2] + $step * $delay_fast - $result_fast))}]
+    }
+    if {$best eq "" || $worst < [lindex $best 0] - 0.05} {
+      set best [list $worst $offset $steps $result_slow $result_fast]
+    }
+  }
+  lassign $best worst offset steps result_slow result_fast
+  lappend balance_lines [format "Clock tap balance: means %.1f ps slow, %.1f ps fast before; %.1f and %.1f after; worst tap %.1f ps from them; balance cell %.2f and %.2f ps" \
+    $mean_slow $mean_fast $result_slow $result_fast $worst $delay_slow $delay_fast]
+
+  # Edits, with the tree stage's hold on the taps and chains lifted
+  dict for {tap step} $steps {
+    set inst [$block findInst $tap]
+    foreach object [concat [list $inst] [tap_chain $tap]] {
+      $object setDoNotTouch 0
+      foreach iterm [$object getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setDoNotTouch 0
+        }
+      }
+    }
+    if {$step < 0} {
+      foreach cell [lrange [tap_chain $tap] 0 [expr {-$step - 1}]] {
+        set chain_in  [[$cell findITerm A] getNet]
+        set chain_out [[$cell findITerm Y] getNet]
+        foreach iterm [$chain_out getITerms] {
+          if {[$iterm getInst] ne $cell} {
+            $iterm disconnect
+            $iterm connect $chain_in
+          }
+        }
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $chain_out
+      }
+    } else {
+      set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
+      for {set cell 0} {$cell < $step} {incr cell} {
+        set buffer [insert_buffer -buffer_cell $top_delay_cell -load_pins [get_pins $tap/A] \
+                      -buffer_name ${tap}_delay -net_name ${tap}_delay -location $location]
+        [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+      }
+    }
+    lassign [dict get $tap_slow $tap] clock sinks slow
+    set fast [lindex [dict get $tap_fast $tap] 2]
+    lappend balance_lines [format "  %-60s %+3d cells  slow %+6.1f -> %+6.1f  fast %+6.1f -> %+6.1f" $tap $step \
+      [expr {$slow - $mean_slow}] [expr {$slow + $step * $delay_slow - $result_slow}] \
+      [expr {$fast - $mean_fast}] [expr {$fast + $step * $delay_fast - $result_fast}]]
+  }
+  puts [join $balance_lines "\n"]
+}
+
+# ------------------------------------------------------------------------------
 # Protection of the clock network
 # ------------------------------------------------------------------------------
 
@@ -264,16 +447,6 @@ puts "clock network held: [llength $held] nets and cells"
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-
-remove_fillers
-set masters_before    [cell_masters]
-set signatures_before [net_signatures]
-
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 
 # Each repair runs only where its own check fails, so that a clean layout
 # keeps every cell
@@ -539,6 +712,10 @@ foreach mode $modes {
 foreach kind {slew capacitance fanout} {
   puts $report [format "%-14s %12d %12d" $kind [dict get $figures_before limits $kind] \
     [dict get $figures_after limits $kind]]
+}
+puts $report ""
+foreach line $balance_lines {
+  puts $report $line
 }
 puts $report ""
 puts $report "Cells added: [llength $added]"

@@ -177,9 +177,14 @@ set top_trunk_layers            M6-M7
 set top_trunk_rule              *2
 set top_balance_rounds          4
 
+# The ECO moves each tap's chain by whole cells toward one target, which it
+# searches for up to 40 ps above the taps' mean
+set top_balance_search          40
+set top_balance_most_cells      25
+
 set top_repair_passes           10
 set top_setup_margin            0.0
-set top_hold_margin             4.0
+set top_hold_margin             6.0
 set top_hold_repair_before_route 0
 set top_hold_buffer_percent     20
 
@@ -321,11 +326,15 @@ set eco_hold_step_delay 20.0
 # them on lane output paths that met hold before the ECO (R9).
 set top_eco_hold_repair  0
 set top_eco_delay_cell   HB1xp67_ASAP7_75t_R
-set top_eco_hold_steps   6
-set top_eco_hold_step_delay 45.0
-# Where a register port's narrow capture window leaves less setup room, the
-# ECO pads with BUFx2 in SLVT (21 ps at SS, 13 ps at FF)
+set top_eco_hold_steps   10
+set top_eco_hold_step_delay 150.0
+# The register port's input budget counts from a reference register without
+# common-path credit, so its window between SS setup and FF hold is about 110
+# ps of data at SS.  HB1xp67 delays 2.4 times as long at SS as at FF and
+# BUFx2 in SLVT 2.0 times, and only the second fits the window.  Endpoints
+# with under 150 ps of setup room are padded with it (19 ps at SS, 10 ps at
+# FF).
 set top_eco_small_cell   BUFx2_ASAP7_75t_SL
-set top_eco_small_delay  21.0
+set top_eco_small_delay  19.0
 set eco_route_retries   2
 set eco_antenna_rounds  3

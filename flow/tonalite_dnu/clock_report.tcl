@@ -86,5 +86,29 @@ foreach clock {clk_core clk_reg clk_scan_a clk_scan_b clk_scan_c} {
     puts $out [format "%-8s %-58s %6d %8.1f %8.1f %8.1f" $clock $root [llength $arrivals] \
                  [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
   }
+
+  # Delay of one balance cell, from those that drive another
+  if {$clock eq "clk_core"} {
+    set delays {}
+    foreach inst [$block getInsts] {
+      if {![regexp {_tap[0-9]+_.*_delay[0-9]+$} [$inst getName]]} {
+        continue
+      }
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match *_delay* [[$driver getInst] getName]]} {
+        continue
+      }
+      set input  [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+      set output [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+      if {$input ne "" && $output ne "" && $input ne "INF" && $output ne "INF"} {
+        lappend delays [expr {$output - $input}]
+      }
+    }
+    if {[llength $delays] == 0} {
+      error "no balance cell found behind another"
+    }
+    set balance_delay [expr {[::tcl::mathop::+ {*}$delays] / double([llength $delays])}]
+  }
 }
+puts $out [format "# balance cell %s: %.2f ps" $top_delay_cell $balance_delay]
 close $out
