@@ -491,8 +491,18 @@ foreach mode $modes {
         set setup_slack [get_property $pin_object slack_max]
         set cell $eco_delay_cell
         if {$setup_slack < $setup_margin + $eco_hold_step_delay} {
+          set register [$block findInst [file dirname $name]]
+          set master   [[$register getMaster] getName]
+          set fast     [regsub {_ASAP7_75t_[RL]$} $master _ASAP7_75t_SL]
           if {$eco_small_cell ne "" && $setup_slack >= $setup_margin + $eco_small_delay} {
             set cell $eco_small_cell
+          } elseif {$eco_small_cell ne "" && $fast ne $master && [get_lib_cells -quiet */$fast] ne ""} {
+            # An SLVT register has about a third less setup time at SS, which
+            # gives room for another pad where the window is narrow
+            replace_cell [get_cells [file dirname $name]] [lindex [get_lib_cells */$fast] 0]
+            puts [format "hold endpoint %s: setup %.1f ps, register to %s" $name $setup_slack $fast]
+            incr step -1
+            continue
           } else {
             puts [format "hold endpoint %s: hold %.1f ps, setup %.1f ps leaves no room" $name \
                     [get_property $pin_object slack_min] $setup_slack]

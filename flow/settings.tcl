@@ -56,15 +56,15 @@ set top_dont_use_cells  {*x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HA*xp*_ASAP7* DFFHQx4*
 # Floorplan, dnu_band
 # ------------------------------------------------------------------------------
 
-# Outline from the sign-off count of R7: 8,043 um2 of cells at 67.1% of
-# 11,987 um2 free of the SRAMs and halos, 14.7% more than at placement.  62%
-# of the final cell area needs 12,973 um2 free, so 18,430 um2 of core with the
-# 5,456 um2 that the SRAM columns keep out.  The top at 6.5:1 then needs
-# 6 w + 56 = 6.5 (h + 22), which 149.648 x 125.152 um meets (953.9 x 147.2 um).
-# The width plus a channel is 16 of the top's M7 strap pitches, and the height
-# puts an M6 track against the north edge.
+# Outline from the sign-off count of a trial at 153.648 x 126.112 um: 7,567
+# um2 of cells at 62.3% of 12,153 um2 free, which is 63.7% of the core.  62%
+# needs 12,205 um2 free, so 19,153 um2 of core, 465 rows of 152.55 um.  The
+# width plus a 2 um channel stays 16 of the top's M7 strap pitches, and the
+# height puts an M6 track one pitch inside the north edge.  The top is then
+# 957.888 x 148.752 um (6.44:1, 142,487 um2), just within its die-area goal,
+# which leaves no room for wider channels or a taller partition.
 set band_die_width      153.648
-set band_die_height     126.112
+set band_die_height     126.752
 set band_core_margin    0.54
 set band_utilisation    62.0
 set band_repair_margin  0.15
