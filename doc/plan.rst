@@ -445,7 +445,7 @@ The modes are given in the following table.
 ===========  =============  ===========  ==============================================
 Mode         ``test_mode``  ``scan_en``  Clocks
 ===========  =============  ===========  ==============================================
-func         0              x            ``clk_core`` and ``clk_reg``
+func         0              0            ``clk_core`` and ``clk_reg``
 capture      1              0            every flop on ``clk_core``, the register
                                          domain included
 shift        1              1            every flop on its phase clock
@@ -453,7 +453,8 @@ shift        1              1            every flop on its phase clock
 
 Clock multiplexers (``dnu_clock_mux``) select the phase clock only in shift.
 The phase clocks are held low outside shift, and ``clk_core`` in shift.
-Clocks are stopped while ``scan_en`` changes. Clock gates (``dnu_clock_gate``, the
+Every scan flop takes ``scan_en`` on its select pin, so ``scan_en`` must be 0
+whenever ``test_mode`` is 0. Clocks are stopped while ``scan_en`` changes. Clock gates (``dnu_clock_gate``, the
 kit's integrated clock gate) take ``scan_en`` on their test enable.
 
 9 Resets
@@ -525,10 +526,10 @@ and from b to c.
 11 Floorplan
 ============
 
-The die is 953.9 x 147.2 um (6.5:1), with its long edges facing the fracture
+The die is 957.9 x 148.8 um (6.44:1), with its long edges facing the fracture
 decoder (north) and the blanker serializer (south). From west to east it holds a
 24 um west region (register file, crossing, reset synchronizers, clock and scan
-entry), the six partitions with plain channels of 6 um, and a 2 um margin. A 16 um
+entry), the six partitions with plain channels of 2 um, and a 2 um margin. A 16 um
 north strip holds the record input, the steering and the record bus, and a 6 um
 south strip the aligner, the lane outputs below each partition, and the scan and
 status wires to the west.
@@ -541,15 +542,22 @@ across the south half, each above its own ``out_data`` pins. Memory halos are
 2 um. Standard-cell utilization is 62%, counted as cell area over the core area
 less memories and halos.
 
-The partition outline follows from the final cell area. At sign-off the
-partition held 8,043 um2 of cells (Tonalite-DNU Runs, R7), 14.7% more than at
-placement, because of the clock trees and repair. 62% of that needs 12,973 um2
-free of the memories and halos, which keep out 5,456 um2, so the core needs
-18,430 um2. With the 6 um channels, the 24 um west region, the 2 um margin and
-the 22 um of strips, a partition of w x h gives a die of (6w + 56) x (h + 22),
-and 6.5:1 then holds at 149.648 x 125.152 um. Its pitch in the top, 155.648 um,
-is 16 pitches of the top's M7 straps, and its height puts an M6 track one pitch
-inside the north edge for the pins.
+The partition outline follows from the final cell area, counted as sign-off
+counts it. A trial layout of 153.648 x 126.112 um held 7,567 um2 of cells at
+62.3% of 12,153 um2 free of the memories and halos, which is 63.7% of its core.
+62% therefore needs 12,205 um2 free and 19,153 um2 of core, which 465 rows of
+152.55 um give. The partition is 153.648 x 126.752 um. Its pitch in the top,
+155.648 um with a 2 um channel, is 16 pitches of the top's M7 straps, and its
+height puts an M6 track one pitch inside the north edge for the pins.
+
+With the 24 um west region, the 2 um margin and the 22 um of strips, a partition
+of w x h gives a die of (6w + 36) x (h + 22). The die-area goal (142,500 um2 at
+most) then allows a partition height of 126.77 um at most, so the top stands at
+6.44:1 rather than 6.5:1 (within 1%), and the channels stay at 2 um. A channel
+that narrow holds no rows, since the partitions keep a 1 um halo, and the top's
+north-south wires run in them or cross the partitions on M7. An earlier outline
+of 149.648 x 125.152 um, derived from a placement-time count, read 64.3% at
+sign-off (Tonalite-DNU Runs, R14).
 
 The partitions own M1 to M6, so every long horizontal wire of the top runs in a
 strip. The following table counts the nets that cross each strip at its busiest
@@ -582,16 +590,23 @@ and phase c clocks reaching them through taps ahead of the muxes, so that
 ``clk_reg`` in func drives only its own short tree.
 
 Delay cells (BUFx16f in SLVT) ahead of each tap bring every tap to one latency,
-set by the farthest taps at the two ends. The partition's own tree spans 178 to
-226 ps at SS in its timing view, and its registers lie at 591 to 666 ps at SS
-and 414 to 480 ps at FF, the top's registers at 551 to 619 ps at SS
-(Tonalite-DNU Runs, R9). Hold at the top is repaired only on the extracted
-layout, by the ECO.
+set by the farthest taps at the two ends. The tree stage sets them from placement
+estimates, and extraction finds the westernmost taps up to 45 ps later,
+since their path runs to the centre and back (Tonalite-DNU Runs, R14). The ECO
+therefore moves each tap's chain by whole cells from the extracted latency at SS
+and FF, toward one target that it chooses so that the worst tap lies nearest to
+the mean of the core clock's taps at both corners. Only chain cells between the
+first and the tap change, so the trunk wires stay as routed. Hold at the top is
+repaired only on the extracted layout, by the ECO.
 
 Input and output ports are timed against a reference register at the mean clock
 arrival, with no common path credit, so every port path loses about a tenth of
 the latency to the 5% derates, and port registers must lie within 33 ps of the
-mean at SS. Every data port has its own buffer.
+mean at every corner. Every data port has its own buffer. At the register port
+in capture this leaves a window of about 110 ps of data delay at SS between
+setup at SS and hold at FF, so its hold pads are SLVT buffers, whose delay
+changes less between the corners than a delay cell's, and a register there
+that still lacks setup room for a pad is swapped to SLVT.
 
 12 Power
 ========

@@ -253,8 +253,8 @@ global_route -start_incremental
 # Clock tap balance
 # ------------------------------------------------------------------------------
 
-# The tree stage balances the taps on placement estimates, which put the
-# far taps up to 45 ps late against extraction.  Each tap's balance chain
+# The tree stage balances the taps on placement estimates, and extraction
+# finds the far taps up to 45 ps later.  Each tap's balance chain
 # gains or loses cells here, from the extracted latencies at both corners,
 # so that every tap lies as near as it can to one target at each.  Only
 # chain cells between the first and the tap change, so the trunk nets and
