@@ -197,9 +197,20 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0
      - 48,205 and 15,396
      - `final_signoff.rst`_
+   * - R15
+     - tonalite_dnu
+     - ECO trials
+     - +15.8 (R14 layout), +8.6 (62% trial)
+     - see record
+     - -7.8 and -8.2 (capture, FF)
+     - 0
+     - 0
+     - not counted
+     - `clock_tap_balance.rst`_
 
 .. _top_clock_rework.rst: top_clock_rework.rst
 .. _final_signoff.rst: final_signoff.rst
+.. _clock_tap_balance.rst: clock_tap_balance.rst
 .. _eco_stage.rst: eco_stage.rst
 .. _first_word_totals.rst: first_word_totals.rst
 .. _band_route.rst: band_route.rst
