@@ -44,7 +44,8 @@ The first review found the cases in the following table.
      - high
      - The steering sends ``step_go`` with the completing record, the band is
        decoded in the input stage, and an interval write queue retires ends.
-     - Latency cases of run ``directed``; ``FIGURE line_latency_cycles``.
+     - Latency cases of runs ``workload`` and ``directed``; ``FIGURE
+       line_latency_cycles`` of run ``workload``.
    * - DR-3
      - Latency counted from each line's last record made a line that ends early
        wait for its whole step.
@@ -58,34 +59,39 @@ The first review found the cases in the following table.
      - high
      - Word counters per lane in the aligner, raised by equal-depth word pulses and
        lowered by the aligner's own pops, with the output queue as lane buffer.
-     - Run ``directed`` with one band of dense edges; placed timing of the aligner.
+     - Run ``directed`` with one band of dense edges; aligner unit bench; routed
+       setup timing of the aligner, met in R14 on the 953.9 um die and not yet
+       repeated on the final outline.
    * - DR-5
      - A short step after a long one swapped the buffers during the long sweep.
      - high
      - A partition swaps only when its build is done, a ``step_go`` is pending and
        its own sweep has made its last read.
-     - Run ``directed``, a 512-word step followed by a three-record step.
+     - Run ``directed``, a 512-word step followed by a three-record step;
+       partition unit bench (``long_512_words``, then ``three_records``).
    * - DR-6
      - A dropped out-of-order record took its ``last`` flag with it, and the block
        hung.
      - high
      - A dropped shape keeps its ``last`` flag, and a record of a later step closes
        the open lines.
-     - Run ``errors``.
+     - Run ``errors``; the DR-6 case of run ``directed``; model test
+       ``test_out_of_order_record_with_last``.
    * - DR-7
      - A core reset alone restored the credit count while the blanker still held
        words.
      - high
      - Configuration lives in the register domain, the core takes a copy after its
        reset, and credits above the limit are ignored and flagged.
-     - Run ``resets``.
+     - Runs ``resets`` and ``credits``; aligner unit bench.
    * - DR-8
      - A start and two ends closed three intervals in one cycle, and one interval
        ran on to the next start.
      - medium
      - A descriptor queue takes every close of a record, and the expander writes
        one interval pair a cycle.
-     - Run ``directed`` (A [0,32), B [16,48), C [64,80)); builder unit test.
+     - Run ``directed`` (A [0,32), B [16,48), C [64,80)); builder unit bench
+       (``three closes in one record``).
    * - DR-9
      - Two records of one line in each beat arrived at twice the rate one
        partition takes.
@@ -97,13 +103,17 @@ The first review found the cases in the following table.
      - The north strip's tracks were 91% used at the cut over ``u_band2``.
      - medium
      - The partition's scan and status pins moved to its south edge.
-     - Top global route; the floorplan's track count.
+     - Global route of the top; the track count of the specification, section
+       11, measured in R9 with the 16 um north strip. Neither is yet repeated on
+       the final outline.
    * - DR-11
      - With 10 um SRAM halos the partition left less area per cell than the flops
        need.
      - medium
      - SRAM halos are 2 um, and the outline is derived from the first synthesis.
-     - Floorplan check at placement; the derivation in runs/.
+     - Floorplan check at placement (``make pnr-check``). The derivation in the
+       runs (R9) is that of the 149.648 x 125.152 um outline, and the final
+       153.648 x 126.752 um outline has no run record yet.
 
 3 Second review
 ===============
@@ -128,7 +138,8 @@ against the specification and has its own directed test.
      - The second interval shares a cycle only when its row differs from the base
        row in at most one of its own slots. Otherwise it is presented in the next
        cycle on its own row.
-     - Run ``directed``; builder and sweep unit tests.
+     - Run ``directed`` (two slots changing); builder unit bench (``two slots
+       change between neighbours``) and sweep unit bench.
    * - SR-2
      - Line numbers wrap at 65536, which is not a multiple of six, so bands 4 and
        5 of the last step never end and every later shape is dropped.
@@ -136,27 +147,32 @@ against the specification and has its own directed test.
      - Lines run from 0 to 65531 and then start again at 0. Steps compare on a
        ring of 10922, the nearer half being later. Lines 65532 to 65535 are
        dropped.
-     - Run ``directed``, line 65531 followed by line 0; model tests.
+     - Run ``directed``, line 65531 followed by line 0 (stripe wrap); model test
+       ``test_line_65531_then_line_0``.
    * - SR-3
      - 256 separate shapes need 513 intervals, and the last one was lost during the
        end flush, when no record is left to drop.
      - high
      - A line accepts at most 255 shapes. That bounds the table at 511 intervals
        and 256 rows, so it cannot overflow, and only the excess shape is lost.
-     - Run ``directed``, 256 separate shapes; model tests.
+     - Run ``directed``, 256 separate shapes; builder unit bench (``256
+       separate shapes``); model test ``test_capacity_255_and_256_shapes``.
    * - SR-4
      - A second ``step_go`` arriving before the first was used merged with it, and
        the partition then waited for a pulse that had already come.
      - high
      - Each partition counts pending ``step_go`` pulses and uses one per swap.
-     - Run ``directed``, a long step, a blank step and another step.
+     - Run ``directed``, a long step, a blank step and another step (two
+       ``step_go`` before the first swap).
    * - SR-5
      - The latency table left out the aligner's travel along the south strip and
        gave the flush four cycles, so the total was 26.
      - high
      - The word pulse leaves when the word enters the resolvers, so its round trip
-       overlaps their fixed pipeline. The table lists the five-cycle flush.
-     - ``FIGURE line_latency_cycles`` of run ``workload`` and run ``directed``.
+       overlaps their fixed pipeline. The table listed the five-cycle flush.
+       Since RR-1 the first word no longer waits for the flush.
+     - ``FIGURE line_latency_cycles`` of run ``workload``; latency cases of run
+       ``directed``.
    * - SR-6
      - A chain from the rest of a partition to its resolvers, through a lockup
        latch, loses a bit in bands 2 and 5, where the resolvers shift 3.333 ns
@@ -164,7 +180,9 @@ against the specification and has its own directed test.
      - high
      - Mixed chains run only from the resolver domain to the rest, whose edge
        follows by 1.667 ns in every band.
-     - Scan stitching rule of the specification; the scan shift simulation.
+     - Scan stitching rule of the specification, section 10; the scan shift
+       simulation (``make check-scan-band``, ``make check-scan-top``), last run
+       on the layout of R14 and not yet repeated on the final outline.
 
 4 Review of the revised specification
 =====================================
@@ -208,14 +226,19 @@ following table gives the cases that failed on it.
      - medium
      - The specification states the extra bit for mixed chains in bands 2 and 5,
        and the top's chains cross only from a to b and from b to c.
-     - Scan shift simulation.
+     - Scan shift simulation (``make check-scan-band`` with the phases of bands
+       0 and 2, ``make check-scan-top``), last run on the layout of R14 and not
+       yet repeated on the final outline.
    * - RR-4
      - A record with ``last`` can close eleven intervals (ten shapes' ends and
        the open interval), which takes six pair writes, not five.
      - high
-     - The candidate queue holds every close of a record, and the budget gives
-       the flush six cycles.
-     - Builder unit bench, worst flush measured; ``FIGURE line_latency_cycles``.
+     - The candidate queue holds every close of a record, and the budget gave
+       the flush six cycles. Since RR-1 the first word no longer waits for the
+       flush.
+     - Builder unit bench, worst flush measured (``longest flush, one
+       record``, pop to done at most 7 cycles); ``FIGURE line_latency_cycles``
+       of run ``workload``.
    * - RR-5
      - After both resets the core took ``CREDIT_INIT`` = 16 at its first transfer,
        before software could write its own value, so a blanker with eight buffers
@@ -223,7 +246,7 @@ following table gives the cases that failed on it.
      - high
      - The core's working configuration loads after a core reset and then only
        while ``ENABLE`` is 0, the block is idle and every credit is home.
-     - Register unit bench; bench run ``resets``.
+     - Register unit bench; bench runs ``resets`` and ``credits``.
    * - RR-6
      - A register reset alone during a step set the core's ``LINE_WORDS`` to its
        reset value, so three lanes of the step took another length and the lanes
@@ -245,12 +268,13 @@ following table gives the cases that failed on it.
      - medium
      - After its reset the core answers a held request only after 64 core cycles,
        more than two register periods and the synchronizer.
-     - Register unit bench, a core reset in every cycle of a transfer.
+     - Register unit bench, a core reset in every cycle of a transfer; bench run
+       ``resets``, a core reset swept over a crossing transfer.
    * - RR-9
      - A gated register whose enable is low in reset never sees its reset.
      - medium
      - Every clock gate of a register with a reset value is opened by the reset.
-     - Four-state simulation after reset.
+     - Four-state simulation after reset (``make check-reset``).
    * - RR-10
      - A record of a later step after the step had completed would complete it a
        second time.
@@ -268,5 +292,5 @@ following table gives the cases that failed on it.
 The review also raised two points that stay as they are. The partition's north
 and south pins are on M6, on the top's M7 tracks, so the top's vertical M7 wires
 drop onto them at the edge. Latency counts from the beat that completes the step,
-because all six lanes leave in one word, and the integration notes require the
-six lines of a step to end within a few beats.
+because all six lanes leave in one word, and the specification (section 4.2)
+expects the six lines of a step to end within a few beats of each other.
