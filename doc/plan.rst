@@ -611,7 +611,7 @@ on M8 and M9 straps 2 um wide and 6.25 um apart, so that each 16 um pad covers
 three straps of its net. The top's static analysis holds no partition grid and
 draws a partition's current from the middle of each of its pin shapes, so the
 partition gives each strap as pins one M7 pitch long, centred on the top's straps
-of its net (Tonalite-DNU Runs, R9).
+of its net (Tonalite-DNU Runs, R13).
 
 13 Size
 =======
