@@ -42,8 +42,10 @@ The first review found the cases in the following table.
      - The latency budget added to exactly 24 cycles and missed a second record of
        one band in the last beat, eight pending ends and a step round trip.
      - high
-     - The steering sends ``step_go`` with the completing record, the band is
-       decoded in the input stage, and an interval write queue retires ends.
+     - The steering sends ``step_go`` with the completing record, and an
+       interval write queue retires ends. The band was to be decoded in the
+       input stage, but the 40% input delay leaves no room for it, so the band
+       and step decode has a register of its own (specification, section 6.2).
      - Latency cases of runs ``workload`` and ``directed``; ``FIGURE
        line_latency_cycles`` of run ``workload``.
    * - DR-3
@@ -110,7 +112,8 @@ The first review found the cases in the following table.
      - With 10 um SRAM halos the partition left less area per cell than the flops
        need.
      - medium
-     - SRAM halos are 2 um, and the outline is derived from the first synthesis.
+     - SRAM halos are 2 um. The outline was derived from the first synthesis,
+       and since R9 from the final cell area (specification, section 11).
      - Floorplan check at placement (``make pnr-check``). The derivation in the
        runs (R9) is that of the 149.648 x 125.152 um outline, and the final
        153.648 x 126.752 um outline has no run record yet.
