@@ -33,7 +33,9 @@ rtl-check:
 	$(call lint_level,tonalite_dnu,$(TOP_RTL))
 
 # Top testbench, every run that the design lists
-BENCH_FILES     := tb/dnu_tb_pkg.sv tb/tonalite_dnu_tb.sv
+# The kit's SRAM models OR each write into the old word, so the bench takes
+# models with plain writes, which stand ahead of the library models
+BENCH_FILES     := tb/fakeram_models.sv tb/dnu_tb_pkg.sv tb/tonalite_dnu_tb.sv
 BENCH_RUNS      := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
 
 bench:

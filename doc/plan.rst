@@ -621,7 +621,7 @@ chains. Each 256x64 memory counts 3 mW and each 256x128 memory 5 mW, an estimate
 from the abstract model.
 
 The partition's grid ends in M6 straps every 5.4 um, which are its supply pins.
-The top crosses them with M7 straps every 9.6 um, and carries the bumps' current
+The top crosses them with M7 straps every 9.728 um, and carries the bumps' current
 on M8 and M9 straps 2 um wide and 6.25 um apart, so that each 16 um pad covers
 three straps of its net. The top's static analysis holds no partition grid and
 draws a partition's current from the middle of each of its pin shapes, so the

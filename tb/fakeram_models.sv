@@ -1,5 +1,5 @@
 // ============================================================================
-// fakeram_models.sv : SRAM models with plain writes, local runs only
+// fakeram_models.sv : SRAM models with plain writes, for the bench
 // ============================================================================
 `timescale 1ns / 1ps
 
