@@ -207,8 +207,19 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0
      - not counted
      - `clock_tap_balance.rst`_
+   * - R16
+     - tonalite_dnu
+     - gate-level simulation, synthesized netlist
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 7,444 synthesized (R14 netlist)
+     - `gatesim_reset_arming.rst`_
 
 .. _top_clock_rework.rst: top_clock_rework.rst
+.. _gatesim_reset_arming.rst: gatesim_reset_arming.rst
 .. _final_signoff.rst: final_signoff.rst
 .. _clock_tap_balance.rst: clock_tap_balance.rst
 .. _eco_stage.rst: eco_stage.rst
