@@ -2,6 +2,7 @@
 // dnu_reset_seen.sv : arms a unit's checks after a full reset
 // ============================================================================
 module dnu_reset_seen #(
+  // Two synchronizer flops, root, lane, partition port, partition register
   parameter int RESET_STAGES = 6
 ) (
   input  logic clk,
@@ -10,14 +11,11 @@ module dnu_reset_seen #(
   output logic seen
 );
 
-  // The reset pipeline's own flops start arbitrary at power-on and after
-  // shifting, and zeros in them reach a unit as a false reset of up to
-  // RESET_STAGES cycles (two synchronizer flops, the root, the lane, the
-  // partition port and the partition's register) while the pin is high. The
-  // rest of the block has then seen no reset, so its outputs to the unit are
-  // undefined. Reset cycles are counted only once rst_n carries the pin, and
-  // four in a row, the minimum pin reset, arm the checks. scan_en disarms
-  // them until the next reset.
+  // Zeros left in the reset pipeline at power-on or after shifting reach a
+  // unit as a false reset of up to RESET_STAGES cycles while the pin is high,
+  // and the rest of the block, never reset, then feeds it undefined values.
+  // Reset cycles therefore count only once rst_n carries the pin, and four in
+  // a row (the minimum pin reset) arm the checks. scan_en disarms them.
   localparam int FILL_BITS = $clog2(RESET_STAGES + 1);
 
   logic [FILL_BITS-1:0] fill_cycles  = '0;
