@@ -434,7 +434,8 @@ module tb_band;
     build_steps();
     expand_steps();
 
-    repeat (6) @(negedge clk);
+    // Ten cycles, because the checks count reset cycles only from the seventh edge
+    repeat (10) @(negedge clk);
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
 

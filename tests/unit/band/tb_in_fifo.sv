@@ -129,7 +129,8 @@ module tb_in_fifo;
     send_percent    = 100;
     pop_percent     = 100;
     rst_n           = 1'b0;
-    repeat (4) @(negedge clk);
+    // Ten cycles, because the checks count reset cycles only from the seventh edge
+    repeat (10) @(negedge clk);
     rst_n = 1'b1;
 
     for (int phase = 0; phase < CYCLES / 500; phase++) begin

@@ -292,7 +292,9 @@ module tb_interval_builder;
   int  finished_lines     = 0;
   int  abandoned_lines    = 0;
   int  resets             = 0;
-  int  reset_cycles       = RESET_CYCLES;
+  // The first reset is six cycles longer, because the checks count reset
+  // cycles only from the seventh edge
+  int  reset_cycles       = RESET_CYCLES + 6;
   bit  line_started       = 1'b0;
   int  queue_peak         = 0;
 

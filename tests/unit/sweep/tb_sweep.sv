@@ -568,8 +568,10 @@ module tb_sweep;
     line_words            = '0;
     build_steps();
 
-    // Stimulus changes on the falling edge, clear of the flops
-    repeat (4) @(negedge clk);
+    // Stimulus changes on the falling edge, clear of the flops. The reset
+    // lasts ten cycles, because the checks count reset cycles only from the
+    // seventh edge.
+    repeat (10) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
 

@@ -210,14 +210,14 @@ module tb_aligner;
   // ==========================================================================
   // Sequence
   // ==========================================================================
-  task automatic start(int init);
+  task automatic start(int init, int reset_length = 4);
     rst_n       = 1'b0;
     credit_load = 1'b0;
     pix_credit  = 1'b0;
     credit_init = 8'(init);
     held           = 0;
     expected_index = 0;
-    repeat (4) @(negedge clk);
+    repeat (reset_length) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);
     reload(init);
@@ -254,8 +254,9 @@ module tb_aligner;
       rate[b] = 0;
     end
 
-    // Lanes at different rates, prompt blanker
-    start(16);
+    // Lanes at different rates, prompt blanker. The first reset lasts ten
+    // cycles, because the checks count reset cycles only from the seventh edge.
+    start(16, 10);
     for (int b = 0; b < BANDS; b++) begin
       rate[b] = 15 + 17 * b;
     end

@@ -534,7 +534,8 @@ module tb_steering;
       pop_percent[b] = 100;
       credit_next[b] = 0;
     end
-    repeat (5) @(negedge clk);
+    // Ten cycles, because the checks count reset cycles only from the seventh edge
+    repeat (10) @(negedge clk);
     rst_n = 1'b1;
 
     // Directed cases with prompt partitions
