@@ -72,36 +72,50 @@ unit at the top waits the same six edges, which can only arm its checks later.
 Synthesis drops the module as before, since only assertions read it, so the
 netlists are unchanged.
 
+A unit bench drives ``rst_n`` with no pipeline in front, so a reset that starts
+at time zero must now last ten cycles for the checks to arm. The partition,
+input FIFO, sweep, steering and aligner benches began with resets of four to six
+cycles, and after the fix their checks never armed. The builder bench armed its
+checks only at its first later reset, 2.9 us into the run. The first reset of
+each of these benches now lasts ten cycles. The builder and aligner benches keep
+their later resets at the minimum length. A parameter that gave each unit the
+depth of its own reset pipeline would have kept the short first resets, but it
+would have added a parameter to ten RTL files and new parameter values to the
+synthesized partition, so it was not taken.
+
 Results
 =======
 
-The following table gives the runs before (8584b5a) and after (29eb500). The
-gate-level runs used the R14 synthesized top, built as sign-off builds it, with
-the RTL of each commit.
+The following table gives the runs before (8584b5a) and after (29eb500, with
+the unit benches of 86f2392). The gate-level runs used the R14 netlists of both
+levels, built as sign-off builds them, with the RTL of each commit.
 
 ====================================================  ================  ===============
 Run                                                   Before            After
 ====================================================  ================  ===============
 ``resets``, start seed 3, synthesized top             fails, 50.28 ns   passes
 Other 39 runs and starts, synthesized top             pass              pass, same logs
+Top, final netlist, 40 runs and starts                pass (R14)        pass, same logs
+Partition, synthesized and final, 32 runs each        pass (R14)        pass, same logs
 ``resets`` on the RTL, random starts 1 to 60          fails from 57     pass, same logs
+Unit benches (8), instances whose checks arm          11, at 4 to 7 ns  11, at 10 to 19 ns
 RTL bench, ``signoff run --only bench`` (17 items)    pass (R14)        pass
 ====================================================  ================  ===============
 
-Apart from the run that failed, the 39 gate-level logs after the fix match the
-R14 logs line for line, and the 59 RTL logs match those before it. With the
-fix, seed 3 counts no reset cycle from the false pulse. Band 4's builder arms 6.6 ns after the bench's first reset (55.05 ns) and
-the record at 50.28 ns goes unchecked. In the ``shift`` run the checks disarm
-with ``scan_en`` and arm again after the resets that follow. To show that the
-check can still fail, band 4's registered line length was forced to 0 at 6 us
-in the ``resets`` run, and the assertion fired at 6,484 ns.
+Apart from the run that failed, the 143 gate-level logs after the fix match the
+R14 logs line for line, and the 59 RTL logs match those before it. With the fix,
+seed 3 counts no reset cycle from the false pulse. Band 4's builder arms 6.6 ns
+after the bench's first reset (55.05 ns) and the record at 50.28 ns goes
+unchecked. In the ``shift`` run the checks disarm with ``scan_en`` and arm again
+after the resets that follow. To show that the check can still fail, band 4's
+registered line length was forced to 0 at 6 us in the ``resets`` run, and the
+assertion fired at 6,484 ns.
 
 Not done
 ========
 
-The gate-level runs on the final netlist and the partition's gate-level runs
-were not repeated, and neither was a whole sign-off. Coverage and mutants were
-not rerun either, although the module feeds only assertions. A core reset while
-the register domain has never been reset can still bring an undefined
-``LINE_WORDS`` to armed checks. The specification leaves that state undefined,
-and no run makes it.
+No whole sign-off was run, and coverage and mutants were not rerun, although the
+module feeds only assertions. The unit benches no longer start from a reset of
+the minimum length. A core reset while the register domain has never been reset
+can still bring an undefined ``LINE_WORDS`` to armed checks. The specification
+leaves that state undefined, and no run makes it.
