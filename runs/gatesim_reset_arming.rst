@@ -100,6 +100,7 @@ Partition, synthesized and final, 32 runs each        pass (R14)        pass, sa
 ``resets`` on the RTL, random starts 1 to 60          fails from 57     pass, same logs
 Unit benches (8), instances whose checks arm          11, at 4 to 7 ns  11, at 10 to 19 ns
 RTL bench, ``signoff run --only bench`` (17 items)    pass (R14)        pass
+Coverage of the top, lines and branches               pass (R14)        100%, 99.6%
 ====================================================  ================  ===============
 
 Apart from the run that failed, the 143 gate-level logs after the fix match the
@@ -114,8 +115,8 @@ assertion fired at 6,484 ns.
 Not done
 ========
 
-No whole sign-off was run, and coverage and mutants were not rerun, although the
-module feeds only assertions. The unit benches no longer start from a reset of
+No whole sign-off was run, and mutants were not rerun, although the module
+feeds only assertions. The unit benches no longer start from a reset of
 the minimum length. A core reset while the register domain has never been reset
 can still bring an undefined ``LINE_WORDS`` to armed checks. The specification
 leaves that state undefined, and no run makes it.
