@@ -86,8 +86,8 @@ synthesized partition, so it was not taken.
 Results
 =======
 
-The following table gives the runs before (8584b5a) and after (29eb500, with
-the unit benches of 86f2392). The gate-level runs used the R14 netlists of both
+The following table gives the runs before (8584b5a) and after (c148bc8, with
+the unit benches of 3256bb2). The gate-level runs used the R14 netlists of both
 levels, built as sign-off builds them, with the RTL of each commit.
 
 ====================================================  ================  ===============
