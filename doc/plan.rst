@@ -526,7 +526,7 @@ and from b to c.
 11 Floorplan
 ============
 
-The die is 957.9 x 148.8 um (6.44:1), with its long edges facing the fracture
+The die is 957.9 x 148.1 um (6.47:1), with its long edges facing the fracture
 decoder (north) and the blanker serializer (south). From west to east it holds a
 24 um west region (register file, crossing, reset synchronizers, clock and scan
 entry), the six partitions with plain channels of 2 um, and a 2 um margin. A 16 um
@@ -543,21 +543,22 @@ across the south half, each above its own ``out_data`` pins. Memory halos are
 less memories and halos.
 
 The partition outline follows from the final cell area, counted as sign-off
-counts it. A trial layout of 153.648 x 126.112 um held 7,567 um2 of cells at
-62.3% of 12,153 um2 free of the memories and halos, which is 63.7% of its core.
-62% therefore needs 12,205 um2 free and 19,153 um2 of core, which 465 rows of
-152.55 um give. The partition is 153.648 x 126.752 um. Its pitch in the top,
-155.648 um with a 2 um channel, is 16 pitches of the top's M7 straps, and its
-height puts an M6 track one pitch inside the north edge for the pins.
+counts it. The partition is 153.648 x 126.112 um, and holds 7,567 um2 of cells
+at 62.3% of 12,153 um2 free of the memories and halos (Tonalite-DNU Runs, R15).
+Its pitch in the top, 155.648 um with a 2 um channel, is 16 pitches of the
+top's M7 straps, and its height puts an M6 track one pitch inside the north edge
+for the pins. With the 24 um west region, the 2 um margin and the 22 um of
+strips, a partition of w x h gives a die of (6w + 36) x (h + 22), here 957.888 x
+148.112 um (6.47:1). A channel of 2 um holds no rows, since the partitions keep
+a 1 um halo, and the top's north-south wires run in the channels or cross the
+partitions on M7.
 
-With the 24 um west region, the 2 um margin and the 22 um of strips, a partition
-of w x h gives a die of (6w + 36) x (h + 22). The die-area goal (142,500 um2 at
-most) then allows a partition height of 126.77 um at most, so the top stands at
-6.44:1 rather than 6.5:1 (within 1%), and the channels stay at 2 um. A channel
-that narrow holds no rows, since the partitions keep a 1 um halo, and the top's
-north-south wires run in them or cross the partitions on M7. An earlier outline
-of 149.648 x 125.152 um, derived from a placement-time count, read 64.3% at
-sign-off (Tonalite-DNU Runs, R14).
+62.0% exactly needs 465 rows, a partition height of 126.752 um, which is the
+most that the top's die-area goal (142,500 um2) allows. That layout left the
+record input's port paths 77 ps short of setup after the top's hold pads
+(Tonalite-DNU Runs, R17), so the partition keeps 126.112 um, 0.3 points over the
+utilization target. An earlier outline of 149.648 x 125.152 um, derived from a
+placement-time count, read 64.3% at sign-off (R14).
 
 The partitions own M1 to M6, so every long horizontal wire of the top runs in a
 strip. The following table counts the nets that cross each strip at its busiest

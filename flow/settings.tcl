@@ -56,15 +56,14 @@ set top_dont_use_cells  {*x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HA*xp*_ASAP7* DFFHQx4*
 # Floorplan, dnu_band
 # ------------------------------------------------------------------------------
 
-# Outline from the sign-off count of a trial at 153.648 x 126.112 um: 7,567
-# um2 of cells at 62.3% of 12,153 um2 free, which is 63.7% of the core.  62%
-# needs 12,205 um2 free, so 19,153 um2 of core, 465 rows of 152.55 um.  The
-# width plus a 2 um channel stays 16 of the top's M7 strap pitches, and the
-# height puts an M6 track one pitch inside the north edge.  The top is then
-# 957.888 x 148.752 um (6.44:1, 142,487 um2), just within its die-area goal,
-# which leaves no room for wider channels or a taller partition.
+# At 153.648 x 126.112 um the partition holds 7,567 um2 of cells at 62.3% of
+# 12,153 um2 free, sign-off's count (R15).  The width plus a 2 um channel stays
+# 16 of the top's M7 strap pitches, and the height puts an M6 track one pitch
+# inside the north edge.  The top is 957.888 x 148.112 um (6.47:1).  62.0%
+# needs 465 rows (126.752 um, the most that the top's die-area goal allows),
+# and there the top's ECO left the record input 77 ps short of setup (R17).
 set band_die_width      153.648
-set band_die_height     126.752
+set band_die_height     126.112
 set band_core_margin    0.54
 set band_utilisation    62.0
 set band_repair_margin  0.15
