@@ -544,7 +544,7 @@ less memories and halos.
 
 The partition outline follows from the final cell area, counted as sign-off
 counts it. The partition is 153.648 x 126.112 um, and holds 7,567 um2 of cells
-at 62.3% of 12,153 um2 free of the memories and halos (Tonalite-DNU Runs, R15).
+at 62.3% of 12,153 um2 free of the memories and halos (Tonalite-DNU Runs, R17).
 Its pitch in the top, 155.648 um with a 2 um channel, is 16 pitches of the
 top's M7 straps, and its height puts an M6 track one pitch inside the north edge
 for the pins. With the 24 um west region, the 2 um margin and the 22 um of

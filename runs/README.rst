@@ -217,11 +217,22 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - not run
      - 7,444 synthesized (R14 netlist)
      - `gatesim_reset_arming.rst`_
+   * - R17
+     - both
+     - top ECO, two partition heights
+     - +8.6 (126.112 um), -69.7 (126.752 um)
+     - see record
+     - -8.2 and +5.4 (capture, FF)
+     - 0
+     - 0
+     - not counted
+     - `outline_62.rst`_
 
 .. _top_clock_rework.rst: top_clock_rework.rst
 .. _gatesim_reset_arming.rst: gatesim_reset_arming.rst
 .. _final_signoff.rst: final_signoff.rst
 .. _clock_tap_balance.rst: clock_tap_balance.rst
+.. _outline_62.rst: outline_62.rst
 .. _eco_stage.rst: eco_stage.rst
 .. _first_word_totals.rst: first_word_totals.rst
 .. _band_route.rst: band_route.rst
