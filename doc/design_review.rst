@@ -14,6 +14,8 @@ requirements and the plan. Each finding below is a concrete case that failed on
 the plan as it then stood. The plan was fixed, and the fix is part of the
 specification (Tonalite-DNU Specification). A second review of the plan added the
 cases SR-1 to SR-6, which were worked through the specification in the same way.
+The changes to the architecture after RTL freeze were reviewed in the same way
+(section 5).
 
 2 First review
 ==============
@@ -297,3 +299,80 @@ and south pins are on M6, on the top's M7 tracks, so the top's vertical M7 wires
 drop onto them at the edge. Latency counts from the beat that completes the step,
 because all six lanes leave in one word, and the specification (section 4.2)
 expects the six lines of a step to end within a few beats of each other.
+
+5 Changes after RTL freeze
+==========================
+
+The changes made to the architecture after RTL freeze were reviewed against the
+requirements, the specification and the interface description alone. They are
+the register port's request stage (Tonalite-DNU Interface, section 4.1), word 0
+from the resolvers' totals (specification, sections 5.2 to 5.5 and 6.2), the
+top's clock trunks, column copies of the strip muxes and the ECO's tap balance,
+the register port's SLVT hold pads and register swap, and the outline with 2 um
+channels (specification, section 11). The following table gives the cases that
+failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - An endpoint without setup room for a pad is swapped to an SLVT register,
+       which needs more hold time at FF. At 20 ps slews on both pins the kit's
+       tables give SDFHx1 a hold time at FF of 1.3 ps in RVT and 6.9 ps in SLVT,
+       and a setup time at SS of 36.1 and 20.7 ps. ``request_valid``, at -8.2 ps
+       of hold with under 19 ps of setup room (Tonalite-DNU Runs, R15), goes to
+       -13.8 ps, and its setup room, now under 34.4 ps, takes one 19 ps pad but
+       not two. With the pad's 10 ps at FF the endpoint ends at -3.8 ps
+       (SDFHx4 at -2.4 ps). Between 10 and 40 ps slews the swap costs SDFHx1
+       1.3 to 6.1 ps of hold.
+     - medium
+     - Open. The swap must be judged with the SLVT register's own hold and
+       setup times before it is kept. The window is set by the request
+       registers' clock against the reference register in capture (R15: 94 ps
+       early at SS, 67 ps late at FF), so only a fix of that skew widens it,
+       while pads and swaps trade within it.
+     - None yet. The final layout (R16) is the first run of the swap.
+   * - CR-2
+     - The outline derivation keeps the free area at 63.7% of the core as the
+       core grows, but the memories and halos are a fixed 6,917 um2 (19,070 um2
+       of core in 463 rows of the trial, less 12,153 um2 free). The two rows
+       that the 126.752 um height adds are free area whole, so 465 rows give
+       12,235 um2 free and 61.85% at 7,567 um2 of cells. 62% needs 19,122 um2 of
+       core, which 464 rows give (62.05%). The die-area goal allows a partition
+       height of 126.764 um, not 126.77 um.
+     - low
+     - The derivation of section 11 should subtract the fixed keep-out. The
+       outline can stay, because 61.85% lies within the floorplan check's band
+       and the die meets its goal.
+     - Floorplan check at placement (``make pnr-check``), not yet run on the
+       final outline.
+   * - CR-3
+     - Section 11 makes the partition pitch of 155.648 um 16 pitches of the
+       top's M7 straps, which is 9.728 um, while section 12 gives the straps
+       every 9.6 um. At 9.6 um each partition would sit 2.048 um further off
+       the straps than the one to its west, and its supply pin pieces, centred
+       on the straps of their net, would not meet them.
+     - low
+     - Section 12 should give 9.728 um (152 M7 tracks), as the grid is built.
+     - None yet.
+   * - CR-4
+     - The pending list's utilization entry still gives 18,890 um2 of core,
+       152.672 x 125.856 um partitions with 4 um channels and a 962.0 x 147.9 um
+       top for 62%, against the 19,153 um2, 153.648 x 126.752 um, 2 um channels
+       and 957.888 x 148.752 um of section 11.
+     - low
+     - The entry should give the outline of section 11, and its figure from
+       the first run on that outline.
+     - None yet.
+
+The register port's request stage, word 0 from the resolvers' totals and the
+top's clock structure with its tap balance were reviewed with no fault found.
+The die of (6w + 36) x (h + 22), 957.888 x 148.752 um (142,488 um2), the strips'
+tracks (40 a micrometre after the layer adjustments, so 640 and 240) and the pin
+track one pitch inside the 126.752 um edge were recomputed and hold.
