@@ -324,13 +324,14 @@ failed.
    * - CR-1
      - An endpoint without setup room for a pad is swapped to an SLVT register,
        which needs more hold time at FF. At 20 ps slews on both pins the kit's
-       tables give SDFHx1 a hold time at FF of 1.3 ps in RVT and 6.9 ps in SLVT,
-       and a setup time at SS of 36.1 and 20.7 ps. ``request_valid``, at -8.2 ps
-       of hold with under 19 ps of setup room (Tonalite-DNU Runs, R15), goes to
-       -13.8 ps, and its setup room, now under 34.4 ps, takes one 19 ps pad but
-       not two. With the pad's 10 ps at FF the endpoint ends at -3.8 ps
-       (SDFHx4 at -2.4 ps). Between 10 and 40 ps slews the swap costs SDFHx1
-       1.3 to 6.1 ps of hold.
+       tables raise the hold time of SDFHx1 at FF by 2.7 ps for rising and
+       5.6 ps for falling data in SLVT, and lower its setup time at SS by 15.4
+       and 9.9 ps. ``request_valid``, at -8.2 ps of hold with under 19 ps of
+       setup room (Tonalite-DNU Runs, R15), therefore goes to -10.9 ps or
+       worse, and its setup room, under 34.4 ps, takes one 19 ps pad but never
+       two. With the pad's 10 ps at FF the endpoint ends at -0.9 ps or worse
+       (SDFHx4 at -2.3 ps or worse). No size and no slew from 10 to 40 ps in the
+       tables brings it to the ECO's 6 ps hold margin.
      - medium
      - Open. The swap must be judged with the SLVT register's own hold and
        setup times before it is kept. The window is set by the request
