@@ -356,9 +356,10 @@ failed.
    * - CR-3
      - Section 11 makes the partition pitch of 155.648 um 16 pitches of the
        top's M7 straps, which is 9.728 um, while section 12 gives the straps
-       every 9.6 um. At 9.6 um each partition would sit 2.048 um further off
-       the straps than the one to its west, and its supply pin pieces, centred
-       on the straps of their net, would not meet them.
+       every 9.6 um. At 9.6 um the straps would lie 0, 2.048, 4.096, -3.456,
+       -1.408 and 0.64 um off the centres of the supply pin pieces of
+       ``u_band0`` to ``u_band5``, which is where the top's static analysis
+       draws each partition's current.
      - low
      - Section 12 should give 9.728 um (152 M7 tracks), as the grid is built.
      - None yet.
