@@ -309,8 +309,9 @@ the register port's request stage (Tonalite-DNU Interface, section 4.1), word 0
 from the resolvers' totals (specification, sections 5.2 to 5.5 and 6.2), the
 top's clock trunks, column copies of the strip muxes and the ECO's tap balance,
 the register port's SLVT hold pads and register swap, and the outline with 2 um
-channels (specification, section 11). The following table gives the cases that
-failed.
+channels (specification, section 11), both as first derived at 126.752 um and as
+kept at 126.112 um (Tonalite-DNU Runs, R17). The following table gives the cases
+that failed.
 
 .. list-table::
    :header-rows: 1
@@ -338,43 +339,45 @@ failed.
        registers' clock against the reference register in capture (R15: 94 ps
        early at SS, 67 ps late at FF), so only a fix of that skew widens it,
        while pads and swaps trade within it.
-     - None yet. The final layout (R16) is the first run of the swap.
+     - None yet. The -8.2 ps at 126.112 um (R15, R17) was taken before the
+       swap was added.
    * - CR-2
      - The outline derivation keeps the free area at 63.7% of the core as the
        core grows, but the memories and halos are a fixed 6,917 um2 (19,070 um2
-       of core in 463 rows of the trial, less 12,153 um2 free). The two rows
-       that the 126.752 um height adds are free area whole, so 465 rows give
-       12,235 um2 free and 61.85% at 7,567 um2 of cells. 62% needs 19,122 um2 of
-       core, which 464 rows give (62.05%). The die-area goal allows a partition
-       height of 126.764 um, not 126.77 um.
+       of core in 463 rows at 126.112 um, less 12,153 um2 free). Each added row
+       is free area whole, so the 465 rows of 126.752 um give 12,235 um2 free
+       and 61.85% at 7,567 um2 of cells, not 62.0%. 62% needs 19,122 um2 of
+       core, which 464 rows give (62.05%). The lowest height with 464 rows and
+       an M6 track one pitch inside the north edge is 126.368 um (top 957.888 x
+       148.368 um, 142,121 um2). The die-area goal bounds the height at
+       126.764 um, not 126.77 um.
      - low
-     - The derivation of section 11 should subtract the fixed keep-out. The
-       outline can stay, because 61.85% lies within the floorplan check's band
-       and the die meets its goal.
-     - Floorplan check at placement (``make pnr-check``), not yet run on the
-       final outline.
+     - The derivation of section 11 and R17 should subtract the fixed keep-out.
+       The 126.368 um outline, 0.256 um above the one kept, meets 62% and was
+       not built.
+     - Floorplan check at placement (``make pnr-check``), not yet run at
+       126.368 um.
    * - CR-3
-     - Section 11 makes the partition pitch of 155.648 um 16 pitches of the
-       top's M7 straps, which is 9.728 um, while section 12 gives the straps
+     - Section 11 made the partition pitch of 155.648 um 16 pitches of the
+       top's M7 straps, which is 9.728 um, while section 12 gave the straps
        every 9.6 um. At 9.6 um the straps would lie 0, 2.048, 4.096, -3.456,
        -1.408 and 0.64 um off the centres of the supply pin pieces of
        ``u_band0`` to ``u_band5``, which is where the top's static analysis
        draws each partition's current.
      - low
-     - Section 12 should give 9.728 um (152 M7 tracks), as the grid is built.
-     - None yet.
+     - Section 12 now gives 9.728 um (152 M7 tracks), as the grid is built.
+     - None needed, since the grid is built at 9.728 um.
    * - CR-4
-     - The pending list's utilization entry still gives 18,890 um2 of core,
-       152.672 x 125.856 um partitions with 4 um channels and a 962.0 x 147.9 um
-       top for 62%, against the 19,153 um2, 153.648 x 126.752 um, 2 um channels
-       and 957.888 x 148.752 um of section 11.
+     - The pending list's utilization entry still gives R14's 64.3% and, for
+       62%, 18,890 um2 of core, 152.672 x 125.856 um partitions with 4 um
+       channels and a 962.0 x 147.9 um top. Section 11 and R17 give 62.3% at
+       153.648 x 126.112 um with 2 um channels and a 957.888 x 148.112 um top.
      - low
-     - The entry should give the outline of section 11, and its figure from
-       the first run on that outline.
+     - The entry should give the kept outline and its 62.3% (R17).
      - None yet.
 
 The register port's request stage, word 0 from the resolvers' totals and the
 top's clock structure with its tap balance were reviewed with no fault found.
-The die of (6w + 36) x (h + 22), 957.888 x 148.752 um (142,488 um2), the strips'
+The die of (6w + 36) x (h + 22), 957.888 x 148.112 um (141,877 um2), the strips'
 tracks (40 a micrometre after the layer adjustments, so 640 and 240) and the pin
-track one pitch inside the 126.752 um edge were recomputed and hold.
+track one pitch inside the 126.112 um edge were recomputed and hold.
