@@ -375,9 +375,25 @@ that failed.
      - low
      - The entry should give the kept outline and its 62.3% (R17).
      - None yet.
+   * - CR-5
+     - The tap balance moves each tap toward the mean of the taps' sinks, while
+       the port budgets time every port register against a reference register
+       at the mean. The record input's 129 registers sit behind the input
+       clock gate and its two buffers, later than the reference. At 126.752 um
+       their hold at FF fell short by up to 40 ps before the ECO, the balance
+       moved their tap two cells later still (21 ps at FF), the ECO put 1,036
+       pads on them, and their setup at SS then missed by 77.2 ps
+       (Tonalite-DNU Runs, R17). At 126.112 um the same endpoints took 769
+       pads.
+     - medium
+     - Open. The record input's tap should take its target from its port
+       registers, within 33 ps of the reference at SS and FF, rather than from
+       the mean of its sinks.
+     - R17, the 126.752 um layout. Sign-off's port register skew has not been
+       run on a layout with the balance.
 
-The register port's request stage, word 0 from the resolvers' totals and the
-top's clock structure with its tap balance were reviewed with no fault found.
+The register port's request stage and word 0 from the resolvers' totals were
+reviewed with no fault found.
 The die of (6w + 36) x (h + 22), 957.888 x 148.112 um (141,877 um2), the strips'
 tracks (40 a micrometre after the layer adjustments, so 640 and 240) and the pin
 track one pitch inside the 126.112 um edge were recomputed and hold.
