@@ -14,6 +14,8 @@ requirements and the plan. Each finding below is a concrete case that failed on
 the plan as it then stood. The plan was fixed, and the fix is part of the
 specification (Tonalite-DNU Specification). A second review of the plan added the
 cases SR-1 to SR-6, which were worked through the specification in the same way.
+The changes to the architecture after RTL freeze were reviewed in the same way
+(section 5).
 
 2 First review
 ==============
@@ -297,3 +299,101 @@ and south pins are on M6, on the top's M7 tracks, so the top's vertical M7 wires
 drop onto them at the edge. Latency counts from the beat that completes the step,
 because all six lanes leave in one word, and the specification (section 4.2)
 expects the six lines of a step to end within a few beats of each other.
+
+5 Changes after RTL freeze
+==========================
+
+The changes made to the architecture after RTL freeze were reviewed against the
+requirements, the specification and the interface description alone. They are
+the register port's request stage (Tonalite-DNU Interface, section 4.1), word 0
+from the resolvers' totals (specification, sections 5.2 to 5.5 and 6.2), the
+top's clock trunks, column copies of the strip muxes and the ECO's tap balance,
+the register port's SLVT hold pads and register swap, and the outline with 2 um
+channels (specification, section 11), both as first derived at 126.752 um and as
+kept at 126.112 um (Tonalite-DNU Runs, R17). The following table gives the cases
+that failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - An endpoint without setup room for a pad is swapped to an SLVT register,
+       which needs more hold time at FF. At 20 ps slews on both pins the kit's
+       tables raise the hold time of SDFHx1 at FF by 2.7 ps for rising and
+       5.6 ps for falling data in SLVT, and lower its setup time at SS by 15.4
+       and 9.9 ps. ``request_valid``, at -8.2 ps of hold with under 19 ps of
+       setup room (Tonalite-DNU Runs, R15), therefore goes to -10.9 ps or
+       worse, and its setup room, under 34.4 ps, takes one 19 ps pad but never
+       two. With the pad's 10 ps at FF the endpoint ends at -0.9 ps or worse
+       (SDFHx4 at -2.3 ps or worse). No size and no slew from 10 to 40 ps in the
+       tables brings it to the ECO's 6 ps hold margin.
+     - medium
+     - Open. The swap must be judged with the SLVT register's own hold and
+       setup times before it is kept. The window is set by the request
+       registers' clock against the reference register in capture (R15: 94 ps
+       early at SS, 67 ps late at FF), so only a fix of that skew widens it,
+       while pads and swaps trade within it.
+     - None yet. The -8.2 ps at 126.112 um (R15, R17) was taken before the
+       swap was added.
+   * - CR-2
+     - The outline derivation keeps the free area at 63.7% of the core as the
+       core grows, but the memories and halos are a fixed 6,917 um2 (19,070 um2
+       of core in 463 rows at 126.112 um, less 12,153 um2 free). Each added row
+       is free area whole, so the 465 rows of 126.752 um give 12,235 um2 free
+       and 61.85% at 7,567 um2 of cells, not 62.0%. 62% needs 19,122 um2 of
+       core, which 464 rows give (62.05%). The lowest height with 464 rows and
+       an M6 track one pitch inside the north edge is 126.368 um (top 957.888 x
+       148.368 um, 142,121 um2). The die-area goal bounds the height at
+       126.764 um, not 126.77 um.
+     - low
+     - The derivation of section 11 and R17 should subtract the fixed keep-out.
+       The 126.368 um outline, 0.256 um above the one kept, meets 62% and was
+       not built.
+     - Floorplan check at placement (``make pnr-check``), not yet run at
+       126.368 um.
+   * - CR-3
+     - Section 11 made the partition pitch of 155.648 um 16 pitches of the
+       top's M7 straps, which is 9.728 um, while section 12 gave the straps
+       every 9.6 um. At 9.6 um the straps would lie 0, 2.048, 4.096, -3.456,
+       -1.408 and 0.64 um off the centres of the supply pin pieces of
+       ``u_band0`` to ``u_band5``, which is where the top's static analysis
+       draws each partition's current.
+     - low
+     - Section 12 now gives 9.728 um (152 M7 tracks), as the grid is built.
+     - None needed, since the grid is built at 9.728 um.
+   * - CR-4
+     - The pending list's utilization entry still gives R14's 64.3% and, for
+       62%, 18,890 um2 of core, 152.672 x 125.856 um partitions with 4 um
+       channels and a 962.0 x 147.9 um top. Section 11 and R17 give 62.3% at
+       153.648 x 126.112 um with 2 um channels and a 957.888 x 148.112 um top.
+     - low
+     - The entry should give the kept outline and its 62.3% (R17).
+     - None yet.
+   * - CR-5
+     - The tap balance moves each tap toward the mean of the taps' sinks, while
+       the port budgets time every port register against a reference register
+       at the mean. The record input's 129 registers sit behind the input
+       clock gate and its two buffers, later than the reference. At 126.752 um
+       their hold at FF fell short by up to 40 ps before the ECO, the balance
+       moved their tap two cells later still (21 ps at FF), the ECO put 1,036
+       pads on them, and their setup at SS then missed by 77.2 ps
+       (Tonalite-DNU Runs, R17). At 126.112 um the same endpoints took 769
+       pads.
+     - medium
+     - Open. The record input's tap should take its target from its port
+       registers, within 33 ps of the reference at SS and FF, rather than from
+       the mean of its sinks.
+     - R17, the 126.752 um layout. Sign-off's port register skew has not been
+       run on a layout with the balance.
+
+The register port's request stage and word 0 from the resolvers' totals were
+reviewed with no fault found.
+The die of (6w + 36) x (h + 22), 957.888 x 148.112 um (141,877 um2), the strips'
+tracks (40 a micrometre after the layer adjustments, so 640 and 240) and the pin
+track one pitch inside the 126.112 um edge were recomputed and hold.
