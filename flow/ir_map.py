@@ -133,6 +133,7 @@ def main():
     parser.add_argument("--tile", type=float, default=2.0, help="tile edge in um")
     parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
     parser.add_argument("--block", action="append", default=[], help="instance pattern of a hardened block")
+    parser.add_argument("--partition-run", help="sign-off output folder of the partition at the same workload")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -177,8 +178,22 @@ def main():
     total_height = 2 * height + gap
     draw_scale(cell, layers, x1 + size * 2, y0, y0 + total_height, size * 1.5, top_drop, supply, size)
     run_name = arguments.run.rstrip("/").split("/")[-1]
-    add_text(cell, layers["label"], f"{report['name']} static IR drop, {arguments.label}, sign-off run {run_name}",
+    add_text(cell, layers["label"], f"{report['name']} static IR drop, {arguments.label}, from {run_name}",
              x0, y0 + total_height + size * 1.6, size * 1.2)
+
+    # The drops of the two levels add: the top's worst and the partition's own
+    # worst, at 1.25 times the workload's power, against 3% of the supply
+    if arguments.partition_run:
+        partition = json.load(open(f"{arguments.partition_run}/report.json"))
+        figure = partition.get("figures", {}).get("ir_drop_pct")
+        if figure is None:
+            sys.exit(f"ir_map: {arguments.partition_run}/report.json has no ir_drop_pct figure")
+        top_pct = top_drop / supply / 10
+        both = 1.25 * (top_pct + figure)
+        add_text(cell, layers["label"],
+                 f"partition's own worst {figure:.2f}%; both levels at 1.25 times the power "
+                 f"1.25 x ({top_pct:.2f}% + {figure:.2f}%) = {both:.2f}% against 3%",
+                 x0, y0 + total_height + size * 3.2, size)
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -209,7 +224,7 @@ def main():
         properties.append(node)
     for node in properties:
         view.insert_layer(view.end_layers(), node)
-    span = db.DBox(x0 - size, y0 - size, x1 + size * 14, y0 + total_height + size * 3.5)
+    span = db.DBox(x0 - size, y0 - size, x1 + size * 14, y0 + total_height + size * (5.0 if arguments.partition_run else 3.5))
     view.zoom_box(span)
     pixels_high = int(arguments.width * span.height() / span.width())
     view.save_image(arguments.out, arguments.width, pixels_high)
