@@ -448,15 +448,11 @@ puts "clock network held: [llength $held] nets and cells"
 # Repair
 # ------------------------------------------------------------------------------
 
-# Each repair runs only where its own check fails, so that a clean layout
-# keeps every cell
-set limit_violations 0
-foreach kind {slew capacitance fanout} {
-  incr limit_violations [dict get $figures_before limits $kind]
-}
-if {$limit_violations > 0} {
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-}
+# Each timing repair runs only where its own check fails, so that a clean
+# layout keeps every cell.  Design repair always runs, since it changes only
+# nets within its margins of a limit, and sign-off's extraction read a 329 ps
+# slew against 320 where the timer here read none over (R18).
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
