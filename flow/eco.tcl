@@ -564,6 +564,27 @@ dict for {name entry} $masters_before {
 }
 puts "cells added [llength $added], resized [llength $resized], removed [llength $removed]"
 
+# A clock mux's select is constant in every mode, so the timer here gives its
+# inverter no slew, while sign-off times it free of the modes.  Placed beside
+# the select's driver, an INVx1 drove 92 um to its mux at 329 ps against 320
+# (R18).  Each select inverter goes beside its own mux.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(.*)\.u_select_inverter$} $name match prefix]} {
+    continue
+  }
+  set mux [$block findInst $prefix.u_mux]
+  if {$mux eq "NULL"} {
+    continue
+  }
+  $inst setDoNotTouch 0
+  $inst setPlacementStatus PLACED
+  $inst setLocation {*}[$mux getLocation]
+  lappend moved $name
+}
+puts "select inverters moved beside their muxes: [llength $moved]"
+
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -735,6 +756,10 @@ foreach entry [lsort -index 0 $resized] {
 puts $report "Cells removed: [llength $removed]"
 foreach entry [lsort -index 0 $removed] {
   puts $report [format "  %-50s %s" {*}$entry]
+}
+puts $report "Select inverters moved beside their muxes: [llength $moved]"
+foreach name $moved {
+  puts $report "  $name"
 }
 puts $report "Nets rerouted: [llength $rerouted], clock nets among them (for a resized register): $clock_rerouted"
 foreach name $rerouted {
