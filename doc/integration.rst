@@ -25,7 +25,7 @@ says otherwise, and is kept in a table so that a later run can replace it.
 2 Outline and Layers
 ====================
 
-The die is 953.888 x 147.152 um. Its long edges face the fracture decoder
+The die is 957.888 x 148.112 um. Its long edges face the fracture decoder
 (north) and the blanker serializer (south), and the clock, register and scan
 pins stand on the west edge. Only this orientation (R0) was built and checked.
 
@@ -46,18 +46,18 @@ west and scan pins stand 0.48 um apart, and each pixel lane follows the
 ======  =====  =================================================  =====  ============================
 Edge    Layer  Ports                                              Pins   Position (um)
 ======  =====  =================================================  =====  ============================
-north   M5     ``rec_valid``, ``rec_ready``, ``rec_data``         130    x 445.740 to 507.660
-south   M5     ``pix_data``, lane k below ``u_band``\ k           480    x 30.588 to 946.524
-south   M5     ``pix_valid``, ``pix_credit``                      2      x 487.932 and 488.412
-west    M4     ``clk_core``, ``clk_scan_a`` to ``clk_scan_c``,    11     y 139.164 down to 134.364
+north   M5     ``rec_valid``, ``rec_ready``, ``rec_data``         130    x 447.756 to 509.676
+south   M5     ``pix_data``, lane k below ``u_band``\ k           480    x 30.876 to 950.268
+south   M5     ``pix_valid``, ``pix_credit``                      2      x 489.948 and 490.428
+west    M4     ``clk_core``, ``clk_scan_a`` to ``clk_scan_c``,    11     y 140.124 down to 135.324
                ``rst_core_n``, ``test_mode``, ``scan_en``,
                ``clk_reg``, ``rst_reg_n``, ``reg_req``,
                ``reg_we``
-west    M4     ``reg_addr``, ``reg_wdata``, ``reg_ack``,          81     y 133.884 down to 95.484
+west    M4     ``reg_addr``, ``reg_wdata``, ``reg_ack``,          81     y 134.844 down to 96.444
                ``reg_rdata``
 west    M4     ``scan_in[63:0]``                                  64     y 2.988 up to 33.228
 west    M4     ``scan_out[63:0]``                                 64     y 33.708 up to 63.948
-die     M9     ``VDD``, ``VSS``                                   2      152 straps each (section 9)
+die     M9     ``VDD``, ``VSS``                                   2      153 and 152 straps (section 9)
 ======  =====  =================================================  =====  ============================
 
 Each pixel lane stands under the ``out_data`` pins of its partition. The lanes'
@@ -66,12 +66,12 @@ spans are given in the following table.
 ====  ====================  ========================
 Lane  ``pix_data`` bits     x (um)
 ====  ====================  ========================
-0     79:0                  30.588 to 168.252
-1     159:80                186.252 to 323.916
-2     239:160               341.916 to 479.580
-3     319:240               497.532 to 635.196
-4     399:320               653.196 to 790.860
-5     479:400               808.860 to 946.524
+0     79:0                  30.876 to 172.044
+1     159:80                186.492 to 327.708
+2     239:160               342.156 to 483.324
+3     319:240               497.820 to 638.988
+4     399:320               653.436 to 794.652
+5     479:400               809.100 to 950.268
 ====  ====================  ========================
 
 4 Clocks
@@ -79,24 +79,26 @@ Lane  ``pix_data`` bits     x (um)
 
 ``clk_core`` and each shift phase feed a trunk that runs along the north strip
 to the die's centre, and delay cells ahead of the taps bring every register to
-one latency (Tonalite-DNU Specification, section 11). ``clk_reg`` drives a short
-tree of its own in the west region. The latency from each clock pin to
+one latency (Tonalite-DNU Specification, section 11). The ECO sets the number
+of delay cells at each tap from the extracted latency at SS and FF, and in R18
+it left the worst tap 16.3 ps from the taps' mean (641.7 ps at SS, 447.8 ps at
+FF). ``clk_reg`` drives a short tree of its own in the west region. The latency from each clock pin to
 the registers is given in the following table, from the extracted clock reports
-of R14. A partition's registers are counted as the arrival at its clock pin
-plus the insertion of its timing view (199.0 to 237.7 ps at SS, 128.1 to
-154.9 ps at FF). The view holds that insertion for ``clk_core`` only, so the
+of R18. A partition's registers are counted as the arrival at its clock pin
+plus the insertion of its timing view (208.1 to 244.7 ps at SS, 137.6 to
+165.7 ps at FF). The view holds that insertion for ``clk_core`` only, so the
 partition figures of the shift phases are estimates.
 
 ============================  =======  ==============  ==============  ==============  ==============
 Clock                         Period   Top, SS (ps)    Partitions, SS  Top, FF (ps)    Partitions, FF
 ============================  =======  ==============  ==============  ==============  ==============
-``clk_core``                  666.6    567.5 to 631.4  591.7 to 673.4  386.2 to 460.8  410.9 to 485.9
-``clk_core``, register        666.6    621.8 to 633.4                  433.1 to 441.9
+``clk_core``                  666.6    617.9 to 661.6  614.1 to 667.6  430.8 to 468.8  437.3 to 476.7
+``clk_core``, register        666.6    632.5 to 648.3                  441.9 to 451.4
 domain in capture
-``clk_reg``                   10,000   208.2 to 219.9                  119.8 to 128.6
-``clk_scan_a``                5,000    575.5 to 616.7  618.6 to 664.7  390.0 to 439.4  427.9 to 470.6
-``clk_scan_b``                5,000    567.7 to 629.2  611.2 to 677.6  400.6 to 454.8  425.3 to 480.6
-``clk_scan_c``                5,000    573.8 to 633.5  611.9 to 662.7  407.4 to 451.4  426.4 to 464.4
+``clk_reg``                   10,000   214.3 to 230.1                  125.0 to 134.5
+``clk_scan_a``                5,000    626.2 to 660.4  621.2 to 666.5  434.2 to 461.3  434.8 to 473.1
+``clk_scan_b``                5,000    615.5 to 652.2  610.0 to 657.3  444.5 to 462.5  433.3 to 466.1
+``clk_scan_c``                5,000    620.5 to 660.8  613.6 to 658.5  441.9 to 475.0  433.6 to 467.2
 ============================  =======  ==============  ==============  ==============  ==============
 
 The port budgets of section 7 count from the mean clock arrival at the top's
@@ -293,9 +295,9 @@ not known.
 9 Supply and Bumps
 ==================
 
-The supply pins are the M9 straps, 2 um wide and 146.088 um long, one of each
-net every 6.25 um. The VDD straps are centred at x = 4.75 + 6.25 n um and the
-VSS straps 3 um east of them, for n from 0 to 151. The bumps stand on a 50 um
+The supply pins are the M9 straps, 2 um wide and 146.898 um long, one of each
+net every 6.25 um. The VDD straps are centred at x = 4.75 + 6.25 n um for n
+from 0 to 152, and the VSS straps 3 um east of them for n from 0 to 151. The bumps stand on a 50 um
 grid, and the grid script writes them with the layout
 (``build/pnr/tonalite_dnu/power_sources.toml``). Their places are given in the
 following table.
@@ -376,7 +378,7 @@ The views and their use at the top are given in the following table.
 ===============================  =====================================  ======================================
 View                             Content                                Use at the top
 ===============================  =====================================  ======================================
-``dnu_band.lef``                 149.648 x 125.152 um outline, 190      floorplan (six instances, each lane's
+``dnu_band.lef``                 153.648 x 126.112 um outline, 190      floorplan (six instances, each lane's
                                  signal pins on M6, supply pins on M6   pins placed under its ``out_data``),
                                  in pieces one M7 pitch long, M1 to     placement, routing and the grid's M6
                                  M6 blocked over the outline            to M7 vias
@@ -392,9 +394,9 @@ sign-off report                  SIGNOFF PASS, power at each workload   the top'
 ===============================  =====================================  ======================================
 
 Each view is written in a session of one corner and mode, and without the
-inputs' driving cell. Flat timing of R14 agrees with the top by views
-within 1.2 ps on every partition pin in func and capture, and within 4.4 ps in
-shift.
+inputs' driving cell. Flat timing of R14 agreed with the top by views within
+1.2 ps on every partition pin in func and capture, and within 4.4 ps in shift.
+It was not repeated on the layout of R18.
 
 11.2 Top
 --------
