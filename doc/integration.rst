@@ -406,7 +406,10 @@ netlist, its parasitics at SS, TT and FF, the constraints of the three modes
 (``constraints/tonalite_dnu.sdc``, which takes its mode from ``SIGNOFF_MODE``)
 and the bump list of section 9. The SRAM cells in the GDS are empty, because
 the kit's SRAMs have no layout, so the chip must merge real SRAMs of the same
-abstract. An abstract (LEF) and timing views of the top are not built yet.
+abstract. ``make views`` also writes the top's abstract (LEF), its timing views
+at SS, TT and FF and one SDC file a mode, each from the final layout. These
+views were built and checked on the layout of R14 and have not yet been built
+from R18's.
 
 12 Known Misses and Restrictions
 ================================
