@@ -16,11 +16,14 @@ function, clocks and floorplan are given in the specification (Tonalite-DNU
 Specification), and what is seen at its ports and registers in the interface
 description (Tonalite-DNU Interface).
 
-The block is not signed off. The partition passes its sign-off, and the top
-misses it at the register port in capture mode, at three shift hold endpoints,
-at the port register skew and at one gate-level seed (section 12). Every figure
-below was measured on the layout of run R14 (Tonalite-DNU Runs, R14) unless it
-says otherwise, and is kept in a table so that a later run can replace it.
+The block is not signed off. The partition's sign-off of the final layout, run
+R18, fails only at the slew limit, on two pins of the resolver clock
+multiplexer at SS (329.3 ps against 320 ps). The top's sign-off of R18 had not
+finished when these notes were written, so the top's sign-off figures are those
+of R14, where it missed at the register port in capture mode, at three shift
+hold endpoints, at the port register skew and at one gate-level seed (section
+12). Every other figure below was measured on the layout of R18 unless it names
+another run, and is kept in a table so that a later run can replace it.
 
 2 Outline and Layers
 ====================
@@ -104,7 +107,8 @@ domain in capture
 The port budgets of section 7 count from the mean clock arrival at the top's
 own registers, so a chip-level clock tree should take each clock pin as a sink
 with that mean as its insertion. The means and the spread of the port registers
-about them (the port register skew) were measured by sign-off in R14 and are
+about them (the port register skew) were last measured by the top's sign-off
+in R14, on the earlier outline and before the ECO balanced the taps, and are
 given in the following table. The skew limit is 5% of the period.
 
 ========  ==============  ============================  ==============================
@@ -119,10 +123,10 @@ shift     ``clk_scan_b``  612.8 / 499.6 / 437.8         37.4 / 33.1 / 30.3, 250
 shift     ``clk_scan_c``  624.9 / 506.3 / 441.0         9.7 / 12.7 / 13.9, 250
 ========  ==============  ============================  ==============================
 
-The skew of ``clk_core`` misses its limit at TT and FF in func and at every
-corner in capture. The latest registers are the outputs of lane 0, at the west
-end of a trunk fed from the centre, and in capture at SS the register port's
-request registers (section 12).
+In R14 the skew of ``clk_core`` missed its limit at TT and FF in func and at
+every corner in capture. The latest registers were the outputs of lane 0, at
+the west end of a trunk fed from the centre, and in capture at SS the register
+port's request registers.
 
 5 Modes
 =======
@@ -287,10 +291,11 @@ Port   Flops  Phases in chain order                      Shift cycles  At scan_o
 
 Phase a shifts 20,028 flops (34.6%), phase b 18,946 (32.8%) and phase c
 18,840 (32.6%), against the specification's 36%. The partition's chains are
-equal, and the top's differ by one flop. The shift simulation of the routed
-netlists of R14 (``make check-scan-top``) shifted a pattern through all 64
-chains with no error. No test patterns were generated, so the fault coverage is
-not known.
+equal, and the top's differ by one flop. These chains were read from the
+stitch reports of R18, and they match those of R14. The shift simulation of the
+routed netlists (``make check-scan-top``) last ran on R14, where it shifted a
+pattern through all 64 chains with no error. No test patterns were generated,
+so the fault coverage is not known.
 
 9 Supply and Bumps
 ==================
@@ -313,17 +318,18 @@ Feed points        three on each of those straps, at the centre and 5.333 um
 =================  ============================================================
 
 The IR analysis feeds the grid at those points only, so the chip's bumps must
-stand there, or the analysis must be run again on the chip's own bump map. The
-power of R14 is given in the following table, at TT with the activity of the
-bench's workloads. It rests on the SRAMs' abstract figures of 3 mW for each
-256x64 and 5 mW for each 256x128, and is an estimate.
+stand there, or the analysis must be run again on the chip's own bump map.
+The power is given in the following table with the run that measured it, at TT
+with the activity of the bench's workloads. It rests on the SRAMs' abstract
+figures of 3 mW for each 256x64 and 5 mW for each 256x128, and is an
+estimate.
 
 ==========  ==============  ==================  ==================================
 Workload    Block (mW)      Each partition      Note
                             (mW)
 ==========  ==============  ==================  ==================================
-func        351.1           56.0                every stack full, weighted mode
-shift       340.8           30.3                the block's figure counts each
+func        351.1 (R14)     55.6 (R18)          every stack full, weighted mode
+shift       340.8 (R14)     30.3 (R14)          the block's figure counts each
                                                 partition at its func power
 ==========  ==============  ==================  ==================================
 
@@ -337,30 +343,33 @@ level's static analysis holds its supply ideal at its own boundary: the
 partition at its M6 pins, and the top at the bump feed points, where it draws
 each partition's current from the partition's pins. A cell in a partition
 therefore sees the top's drop at the partition's pins plus the partition's own
-drop. The drops of R14, at 0.7 V, are given in the following table.
+drop. The drops at 0.7 V are given in the following table. The top's figures
+and the shift figures are those of R14, because the top's sign-off and the
+partition's shift run of R18 had not finished when these notes were written,
+and the sums combine them with the partition's own func drop of R18.
 
 ====================================  =================  =================  =======
 Drop                                  func, VDD / VSS    shift, VDD / VSS   Limit
 ====================================  =================  =================  =======
-Partition, own                        0.38% / 0.40%      0.13% / 0.13%      0.9%
-Top, own                              1.16% / 1.06%      0.46% / 0.40%      1.5%
-Top, at the partitions' pins          0.39% / 0.34%      0.38% / 0.33%
-Partition cells, pins plus own        0.77% / 0.74%      0.51% / 0.47%
-Sum of the two levels' worst drops    1.54% / 1.46%      0.59% / 0.53%      2.4%
-Sum at 1.25 times the power           1.93% / 1.83%      0.74% / 0.67%      3%
+Partition, own, R18 func, R14 shift  0.53% / 0.47%      0.13% / 0.13%      0.9%
+Top, own, R14                         1.16% / 1.06%      0.46% / 0.40%      1.5%
+Top, at the partitions' pins, R14     0.39% / 0.34%      0.38% / 0.33%
+Partition cells, pins plus own        0.92% / 0.80%      0.51% / 0.47%
+Sum of the two levels' worst drops    1.70% / 1.53%      0.59% / 0.53%      2.4%
+Sum at 1.25 times the power           2.12% / 1.91%      0.74% / 0.67%      3%
 ====================================  =================  =================  =======
 
-The worst drop of the block is at the top's clock delay cells in the north
-strip (8.14 mV on VDD), not in a partition. The sum of the two levels' worst
+In R14 the worst drop of the block was at the top's clock delay cells in the
+north strip (8.14 mV on VDD), not in a partition. The partition's own worst in
+R18 is 3.74 mV on VDD, at a clock buffer of ``u_stk_b`` at its north edge. The sum of the two levels' worst
 drops bounds the drop at every cell, because a drop can add only at a
 partition's pins. The top's shift run counts each partition at its func power,
 so its shift figures are high.
 
 The specification shares the whole 3% between the two levels, and the top's
 analysis holds the bumps ideal, so no share is left for the drop above the
-bumps. As measured, the
-block leaves 1.07% of the supply at 1.25 times its functional power, the
-binding workload. A chip whose supply budget counts the package and the bumps
+bumps. With the figures above, the block leaves 0.88% of the supply at 1.25
+times its functional power, the binding workload. A chip whose supply budget counts the package and the bumps
 against the same 3% may spend up to that much above the block while these
 figures stand. Every figure here is an estimate, because the power rests on the
 SRAMs' abstract figures and typical-only views and on activity from a
@@ -389,8 +398,9 @@ View                             Content                                Use at t
                                  SRAM cells
 ``final.v`` and its parasitics   routed netlist and SPEF by corner      flat timing of both levels, scan shift
                                                                         simulation of the top
-sign-off report                  SIGNOFF PASS, power at each workload   the top's sign-off needs it, and
-                                                                        counts each partition at its power
+sign-off report                  verdict (FAIL in R18, at the slew      the top's sign-off requires its
+                                 limit), power at each workload         PASS, and counts each partition at
+                                                                        its power
 ===============================  =====================================  ======================================
 
 Each view is written in a session of one corner and mode, and without the
@@ -448,17 +458,19 @@ The chip must also keep the following restrictions:
 13 What Was Measured
 ====================
 
-The figures come from the whole sign-off runs of both levels of R14, the shift
-workload's power and IR runs beside them, the extracted clock reports of the
-routed top (``make top-clock-report``), the routed top's DEF and the project's
-own checks on the same layout. The drop at the partitions' pins was read from
-the top's IR voltage map of those runs.
+The figures of R18 come from the partition's whole sign-off run, the top's
+ECO report and extracted clock reports (``make top-clock-report``), the routed
+top's DEF, its bump list and the stitch reports of both levels. The top's
+sign-off figures, the shift workload's power and IR, the flat timing and the
+project's own checks come from R14, on the outline of 149.648 x 125.152 um
+partitions and a 953.888 x 147.152 um die. The drop at the partitions' pins was
+read from the top's IR voltage map of R14.
 
 The following were not measured: test patterns and their fault coverage,
 timing with the chip's real drivers, loads and clock tree, the drop above the
 bumps, dynamic drop and current density (the kit gives no current limits),
 leakage at SS, any orientation but R0, and the SRAMs' layouts. Sign-off's DRC
-ran on sampled windows (288 of 1,440 at the top, 39 of 195 in the partition),
-and its LVS traces the metal to the cells' pins without extracting devices and
-does not look inside the partitions at the top. Timing on every SRAM path rests
+ran on sampled windows (288 of 1,440 at the top in R14, 42 of 208 in the
+partition in R18), and its LVS traces the metal to the cells' pins without
+extracting devices and does not look inside the partitions at the top. Timing on every SRAM path rests
 on the SRAMs' typical-only views, with doubled derates.
