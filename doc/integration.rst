@@ -361,9 +361,9 @@ Sum at 1.25 times the power           2.12% / 1.91%      0.74% / 0.67%      3%
 
 In R14 the worst drop of the block was at the top's clock delay cells in the
 north strip (8.14 mV on VDD), not in a partition. The partition's own worst in
-R18 is 3.74 mV on VDD, at a clock buffer of ``u_stk_b`` at its north edge. The sum of the two levels' worst
-drops bounds the drop at every cell, because a drop can add only at a
-partition's pins. The top's shift run counts each partition at its func power,
+R18 is 3.74 mV on VDD, at a clock buffer of ``u_stk_b`` at its north edge. The
+sum of the two levels' worst drops bounds the drop at every cell, because a
+drop can add only at a partition's pins. The top's shift run counts each partition at its func power,
 so its shift figures are high.
 
 The specification shares the whole 3% between the two levels, and the top's
@@ -441,7 +441,7 @@ Flat timing                 capture setup -10.1 ps at SS and hold -9.3 ps at FF,
                             shift hold -1.4 ps at FF; func met                     shift endpoints, as above
 ==========================  =====================================================  ==========================================
 
-R18 changes two of these figures and adds one miss that the list does not yet
+R18 changes one of these figures and adds a miss that the list does not yet
 hold. The partition reads 62.3% utilization on its 153.648 x 126.112 um
 outline, 0.3 points over the target, because the 126.752 um height that gives
 62.0% left the record input 77 ps short of setup at the top. The partition's
