@@ -363,8 +363,8 @@ In R14 the worst drop of the block was at the top's clock delay cells in the
 north strip (8.14 mV on VDD), not in a partition. The partition's own worst in
 R18 is 3.74 mV on VDD, at a clock buffer of ``u_stk_b`` at its north edge. The
 sum of the two levels' worst drops bounds the drop at every cell, because a
-drop can add only at a partition's pins. The top's shift run counts each partition at its func power,
-so its shift figures are high.
+drop can add only at a partition's pins. The top's shift run counts each
+partition at its func power, so its shift figures are high.
 
 The specification shares the whole 3% between the two levels, and the top's
 analysis holds the bumps ideal, so no share is left for the drop above the
