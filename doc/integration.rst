@@ -82,15 +82,15 @@ Lane  ``pix_data`` bits     x (um)
 
 ``clk_core`` and each shift phase feed a trunk that runs along the north strip
 to the die's centre, and delay cells ahead of the taps bring every register to
-one latency (Tonalite-DNU Specification, section 11). The ECO sets the number
-of delay cells at each tap from the extracted latency at SS and FF, and in R18
-it left the worst tap 16.3 ps from the taps' mean (641.7 ps at SS, 447.8 ps at
-FF). ``clk_reg`` drives a short tree of its own in the west region. The latency from each clock pin to
-the registers is given in the following table, from the extracted clock reports
-of R18. A partition's registers are counted as the arrival at its clock pin
-plus the insertion of its timing view (208.1 to 244.7 ps at SS, 137.6 to
-165.7 ps at FF). The view holds that insertion for ``clk_core`` only, so the
-partition figures of the shift phases are estimates.
+one latency (Tonalite-DNU Specification, section 11). The ECO sets the number of
+delay cells at each tap from the extracted latency at SS and FF, and in R18 it
+left the worst tap 16.3 ps from the taps' mean (641.7 ps at SS, 447.8 ps at FF).
+``clk_reg`` drives a short tree of its own in the west region. The latency from
+each clock pin to the registers is given in the following table, from the
+extracted clock reports of R18. A partition's registers are counted as the
+arrival at its clock pin plus the insertion of its timing view (208.1 to 244.7
+ps at SS, 137.6 to 165.7 ps at FF). The view holds that insertion for
+``clk_core`` only, so the partition figures of the shift phases are estimates.
 
 ============================  =======  ==============  ==============  ==============  ==============
 Clock                         Period   Top, SS (ps)    Partitions, SS  Top, FF (ps)    Partitions, FF
@@ -200,9 +200,9 @@ from any clock.
 Each interface may spend the share of its clock's period given in the following
 table outside the block, as input delay before the pin and as output delay after
 it. The shares come from the specification's targets and, for the modes that the
-targets leave open, from the sign-off configuration (``signoff/tonalite_dnu.toml``).
-Each delay counts from the mean clock arrival at the top's own registers
-(section 4).
+targets leave open, from the sign-off configuration
+(``signoff/tonalite_dnu.toml``). Each delay counts from the mean clock arrival
+at the top's own registers (section 4).
 
 =================  =======================  ======================  ======================  ======================
 Interface          Ports                    func                    capture                 shift
@@ -301,9 +301,9 @@ so the fault coverage is not known.
 ==================
 
 The supply pins are the M9 straps, 2 um wide and 146.898 um long, one of each
-net every 6.25 um. The VDD straps are centred at x = 4.75 + 6.25 n um for n
-from 0 to 152, and the VSS straps 3 um east of them for n from 0 to 151. The bumps stand on a 50 um
-grid, and the grid script writes them with the layout
+net every 6.25 um. The VDD straps are centred at x = 4.75 + 6.25 n um for n from
+0 to 152, and the VSS straps 3 um east of them for n from 0 to 151. The bumps
+stand on a 50 um grid, and the grid script writes them with the layout
 (``build/pnr/tonalite_dnu/power_sources.toml``). Their places are given in the
 following table.
 
@@ -369,11 +369,11 @@ partition at its func power, so its shift figures are high.
 The specification shares the whole 3% between the two levels, and the top's
 analysis holds the bumps ideal, so no share is left for the drop above the
 bumps. With the figures above, the block leaves 0.88% of the supply at 1.25
-times its functional power, the binding workload. A chip whose supply budget counts the package and the bumps
-against the same 3% may spend up to that much above the block while these
-figures stand. Every figure here is an estimate, because the power rests on the
-SRAMs' abstract figures and typical-only views and on activity from a
-simulation without cell delays.
+times its functional power, the binding workload. A chip whose supply budget
+counts the package and the bumps against the same 3% may spend up to that much
+above the block while these figures stand. Every figure here is an estimate,
+because the power rests on the SRAMs' abstract figures and typical-only views
+and on activity from a simulation without cell delays.
 
 11 Views
 ========
@@ -479,5 +479,6 @@ bumps, dynamic drop and current density (the kit gives no current limits),
 leakage at SS, any orientation but R0, and the SRAMs' layouts. Sign-off's DRC
 ran on sampled windows (288 of 1,440 at the top in R14, 42 of 208 in the
 partition in R18), and its LVS traces the metal to the cells' pins without
-extracting devices and does not look inside the partitions at the top. Timing on every SRAM path rests
-on the SRAMs' typical-only views, with doubled derates.
+extracting devices and does not look inside the partitions at the top. Timing
+on every SRAM path rests on the SRAMs' typical-only views, with doubled
+derates.
