@@ -351,9 +351,9 @@ and the sums combine them with the partition's own func drop of R18.
 ====================================  =================  =================  =======
 Drop                                  func, VDD / VSS    shift, VDD / VSS   Limit
 ====================================  =================  =================  =======
-Partition, own, R18 func, R14 shift  0.53% / 0.47%      0.13% / 0.13%      0.9%
-Top, own, R14                         1.16% / 1.06%      0.46% / 0.40%      1.5%
-Top, at the partitions' pins, R14     0.39% / 0.34%      0.38% / 0.33%
+Partition, own                        0.53% / 0.47%      0.13% / 0.13%      0.9%
+Top, own (R14)                        1.16% / 1.06%      0.46% / 0.40%      1.5%
+Top, at the partitions' pins (R14)    0.39% / 0.34%      0.38% / 0.33%
 Partition cells, pins plus own        0.92% / 0.80%      0.51% / 0.47%
 Sum of the two levels' worst drops    1.70% / 1.53%      0.59% / 0.53%      2.4%
 Sum at 1.25 times the power           2.12% / 1.91%      0.74% / 0.67%      3%
