@@ -227,12 +227,23 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0
      - not counted
      - `outline_62.rst`_
+   * - R18, R19
+     - both
+     - whole sign-off, clean clone (R19)
+     - +19.3 (partition), -37.1 (top, capture)
+     - see record
+     - +6.4 (partition, FF), -3.8 (top, shift, FF)
+     - 0
+     - 0 (partition), 28 (top)
+     - 48,816 and 16,693
+     - `release.rst`_
 
 .. _top_clock_rework.rst: top_clock_rework.rst
 .. _gatesim_reset_arming.rst: gatesim_reset_arming.rst
 .. _final_signoff.rst: final_signoff.rst
 .. _clock_tap_balance.rst: clock_tap_balance.rst
 .. _outline_62.rst: outline_62.rst
+.. _release.rst: release.rst
 .. _eco_stage.rst: eco_stage.rst
 .. _first_word_totals.rst: first_word_totals.rst
 .. _band_route.rst: band_route.rst

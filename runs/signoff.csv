@@ -6,18 +6,18 @@ dnu_band,bench_shift_from_ns,1642.7
 dnu_band,bench_shift_to_ns,3642.7
 dnu_band,bench_steady_from_ns,2227.1
 dnu_band,bench_steady_to_ns,3932.9
-dnu_band,cell_area_um2,7525.66
-dnu_band,core_area_um2,18410.3
-dnu_band,die_area_um2,18728.7
+dnu_band,cell_area_um2,7567.09
+dnu_band,core_area_um2,19070.3
+dnu_band,die_area_um2,19376.9
 dnu_band,excepted_endpoints,0
 dnu_band,exceptions,6
-dnu_band,hold_slack_ns,0.003835
+dnu_band,hold_slack_ns,0.006419
 dnu_band,period_ns,0.6666
-dnu_band,power_mw,55.9856
-dnu_band,setup_slack_ns,0.022574
+dnu_band,power_mw,55.5688
+dnu_band,setup_slack_ns,0.019335
 dnu_band,synth_cells,44113
 dnu_band,timed_endpoints,56997
-dnu_band,wire_length_um,313062
+dnu_band,wire_length_um,312282
 tonalite_dnu,bench_cycles,8946
 tonalite_dnu,bench_first_word_latency_cycles,16
 tonalite_dnu,bench_line_latency_cycles,18
@@ -26,16 +26,16 @@ tonalite_dnu,bench_shift_from_ns,1642.7
 tonalite_dnu,bench_shift_to_ns,3642.7
 tonalite_dnu,bench_steady_from_ns,2227.1
 tonalite_dnu,bench_steady_to_ns,3932.9
-tonalite_dnu,cell_area_um2,2227.43
-tonalite_dnu,core_area_um2,139172
-tonalite_dnu,die_area_um2,140367
-tonalite_dnu,excepted_endpoints,5430
+tonalite_dnu,cell_area_um2,2344.29
+tonalite_dnu,core_area_um2,140531
+tonalite_dnu,die_area_um2,141875
+tonalite_dnu,excepted_endpoints,5419
 tonalite_dnu,exceptions,17
-tonalite_dnu,hold_slack_ns,-0.015139
+tonalite_dnu,hold_slack_ns,-0.003782
 tonalite_dnu,max_delays_ns,0.6666
 tonalite_dnu,period_ns,0.6666
-tonalite_dnu,power_mw,351.061
-tonalite_dnu,setup_slack_ns,-0.001632
+tonalite_dnu,power_mw,349.501
+tonalite_dnu,setup_slack_ns,-0.03705
 tonalite_dnu,synth_cells,7438
-tonalite_dnu,timed_endpoints,14077
-tonalite_dnu,wire_length_um,273387
+tonalite_dnu,timed_endpoints,14076
+tonalite_dnu,wire_length_um,280819

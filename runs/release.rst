@@ -1,0 +1,71 @@
+.. ============================================================================
+.. release.rst : release run from a clean clone
+.. ============================================================================
+
+=============================================
+R18 and R19 Sign-off runs of release 1.0
+=============================================
+
+R18 ran ``make signoff`` on the main build after the outline of R17. The
+partition failed one check, electrical: a slew of 329.3 ps at SS against 320 ps
+on the select of ``u_clock_mux_res``, an INVx1 placed beside the select's driver
+92 um from its mux. The select is constant in every mode, so the layout tool's
+timer gave that net no slew and no repair. The run was stopped before the top,
+and the ECO now places each clock mux's select inverter beside its mux (commit
+387e42b).
+
+R19 ran ``make signoff`` and then ``make views`` from a clean clone of 387e42b
+with an empty build folder at eight threads. CI (.ci/run, empty HOME) passed all
+11 steps on the same commit in a clone of its own. The commits after 387e42b up
+to the tag ``v1.0`` change only the README, the documents, the run records and
+the pending list.
+
+1 Results
+=========
+
+The verdicts of R19 are given in the following block.
+
+::
+
+    dnu_band:     SIGNOFF PASS, 28 passed
+    tonalite_dnu: SIGNOFF FAIL, 26 passed; failed: drc, clocks; open: slack
+    setup/capture/SS: -0.03705 ns, reg_addr[11] to u_reg_file.request_address[11]; 34 of 3332 endpoints
+    hold/func/FF:     -0.002031 ns, u_steering.lane_record[334] to u_record_bus.g_lane[5].record[14]; 2 endpoints
+    hold/shift/FF:    -0.003782 ns, u_record_bus.g_lane[0].record[11] to u_steering.lane_record[183]/SI; 11 endpoints
+    rule/M4.S.2: 28 markers, (403.83, 129.13) and at the same place in each partition copy
+    clocks pending/*: nothing fails under the pending row tonalite_dnu:clocks: remove the row
+
+The main figures are given in the following table.
+
+==============================  =====================  =====================
+Figure                          dnu_band               tonalite_dnu
+==============================  =====================  =====================
+Setup slack, worst mode, SS     +19.3 ps               -37.1 ps (capture)
+Hold slack, worst mode          +6.4 ps (FF)           -3.8 ps (shift, FF)
+Clock latency (SS)              246 ps                 665 ps
+Port register skew              12.2 ps                23.0 ps (17.5 clk_core)
+Cells placed                    48,816                 16,693
+Utilization (sign-off)          62.3%                  not judged
+Die                             153.648 x 126.112 um   957.888 x 148.112 um
+Power, func / shift             55.6 / 30.3 mW         349.5 / 338.5 mW
+IR drop, func / shift           0.53% / 0.13%          1.27% / 0.46%
+DRC, LVS                        clean                  28 M4.S.2, LVS clean
+Mutants (all / control)         100% / 85%             90% / 95%
+==============================  =====================  =====================
+
+Power and IR rest on the SRAMs' abstract figures, so they are estimates. The
+project's checks passed: scan shift through all 64 chains, reset check, SLVT
+share 11.9% and 24.5%, hold buffer area 2.31% and 6.91%. Flat timing failed in
+capture at SS (-35.0 ps, the register port) and in shift (hold -1.3 ps at FF,
+views within 8.2 ps of flat on the partition's scan inputs).
+
+2 Comparison with the README
+============================
+
+The README's figures were written from R19 itself, so they agree with it. They
+differ from the layout tool's own figures where the README says so: the top's
+ECO read capture setup +6.6 ps and shift hold -3.1 ps where sign-off read -37.1
+and -3.8 ps. The partition's ECO gave different results on two builds of the same
+inputs at eight threads (R18 before and after its rebuild: hold before the ECO
+7.6 and 5.0 ps, 0 and 776 hold buffers), so a rebuild can differ in detail.
+``signoff run --release`` was not run, because the top does not pass.
