@@ -14,7 +14,8 @@ timer gave that net no slew and no repair. The run was stopped before the top,
 and the ECO now places each clock mux's select inverter beside its mux (commit
 387e42b).
 
-R19 ran ``make signoff`` and then ``make views`` from a clean clone of 387e42b
+R19 ran ``make signoff`` and then ``make views`` (which built and checked every
+view, exit 0) from a clean clone of 387e42b
 with an empty build folder at eight threads. CI (.ci/run, empty HOME) passed all
 11 steps on the same commit in a clone of its own. The commits after 387e42b up
 to the tag ``v1.0`` change only the README, the documents, the run records and
