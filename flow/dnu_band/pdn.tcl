@@ -43,6 +43,49 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# Where an M5 strap crosses an SRAM's pin edge, its via's M4 enclosure
+# comes within 40 nm of the signal pins' wires on the same track (M4.S.2).
+# The rail keeps its vias to the other straps, so those near the edge go.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set edge_clearance [expr {round(0.2 * $dbu)}]
+set edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set outline [$inst getBBox]
+  lappend edges [list [$outline xMin] [$outline yMin] [$outline yMax]]
+  lappend edges [list [$outline xMax] [$outline yMin] [$outline yMax]]
+}
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {![string match VIA45* [$via getName]]} {
+        continue
+      }
+      foreach edge $edges {
+        lassign $edge edge_x edge_low edge_high
+        if {[$box yMin] >= $edge_low && [$box yMax] <= $edge_high &&
+            [$box xMax] > $edge_x - $edge_clearance && [$box xMin] < $edge_x + $edge_clearance} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "pdn: removed $removed M4 to M5 vias at SRAM pin edges"
+
 # ------------------------------------------------------------------------------
 # Supply pins by strap pitch
 # ------------------------------------------------------------------------------
