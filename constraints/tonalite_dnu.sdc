@@ -110,10 +110,13 @@ source /opt/signoff/sdc.tcl
 
 # Flat timing of both levels names the register in port_reference, the one
 # that the top picks with its partitions as views, because the partitions'
-# own registers would move the mean
+# own registers would move the mean.  The layout flow, which loads both
+# corners, picks the register of each corner by scene_port_reference.
 foreach clock $clock_names {
   if {[info exists ::port_reference($clock)]} {
     set outside($clock) [list -clock $clock -reference_pin [get_pins $::port_reference($clock)]]
+  } elseif {[info exists ::port_reference_scene]} {
+    set outside($clock) [scene_port_reference $clock]
   } else {
     set outside($clock) [at_mean_arrival $clock]
   }

@@ -60,22 +60,41 @@ if {$level eq "tonalite_dnu"} {
 }
 set_dont_use [expr {$level eq "tonalite_dnu" ? $top_dont_use_cells : $dont_use_cells}]
 
-# One scene for each mode and corner, made before the constraints are read
+# One scene for each mode and corner, made before the constraints are read.
+# At the top each scene is a timing mode of its own, so that each corner's
+# port budgets count from that corner's reference register (scenes.tcl).
 set ::clock_tree_built 1
-foreach mode $modes {
-  set_mode $mode
-  foreach corner $corners {
-    define_scene ${mode}_$corner -mode $mode \
-      -liberty [concat $corner_libs($corner) $sram_libs $view_libs($corner)]
+if {$level eq "tonalite_dnu"} {
+  source [file join [file dirname [info script]] tonalite_dnu scenes.tcl]
+  foreach mode $modes {
+    foreach corner $corners {
+      set_mode ${mode}_$corner
+      define_scene ${mode}_$corner -mode ${mode}_$corner \
+        -liberty [concat $corner_libs($corner) $sram_libs $view_libs($corner)]
+    }
   }
+  foreach mode $modes {
+    foreach corner $corners {
+      read_scene_constraints $::env(SDC) $mode $corner
+    }
+  }
+  set_mode [lindex $modes 0]_[lindex $corners 0]
+} else {
+  foreach mode $modes {
+    set_mode $mode
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode \
+        -liberty [concat $corner_libs($corner) $sram_libs $view_libs($corner)]
+    }
+  }
+  foreach mode $modes {
+    set_mode $mode
+    set ::mode $mode
+    read_sdc -mode $mode $::env(SDC)
+    set_propagated_clock [all_clocks]
+  }
+  set_mode [lindex $modes 0]
 }
-foreach mode $modes {
-  set_mode $mode
-  set ::mode $mode
-  read_sdc -mode $mode $::env(SDC)
-  set_propagated_clock [all_clocks]
-}
-set_mode [lindex $modes 0]
 
 # Parasitics of the routed database.  Read with -corner they reach no scene,
 # and read by name for each scene they reach the reports but not the repair.

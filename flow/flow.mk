@@ -215,7 +215,7 @@ $(TOP)/route_latency_slow.txt $(TOP)/route_latency_fast.txt: $(TOP)/route_latenc
                     flow/tonalite_dnu/clock_report.tcl $(SETTINGS) $(TOP)/8_route.v $(BAND)/dnu_band_%.lib
 	$(call run_stage,$(TOP),route_latency_$*,$<,INPUT=$(TOP)/8_route BAND_VIEW=$(BAND)/dnu_band CORNER=$* REPORT=$@)
 
-$(TOP)/final.odb: flow/eco.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/8_route.v $(BAND_VIEWS) \
+$(TOP)/final.odb: flow/eco.tcl $(TOP_SCENES) $(SETTINGS) $(TOP_SDC) $(TOP)/8_route.v $(BAND_VIEWS) \
                   $(TOP)/route_latency_slow.txt $(TOP)/route_latency_fast.txt
 	$(call run_stage,$(TOP),final,$<,LEVEL=tonalite_dnu INPUT=$(TOP)/8_route PARASITICS=$(TOP)/8_route \
 	  SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band ECO_ALLOW_OPEN=$(TOP_ECO_OPEN) TAP_LATENCY=$(TOP)/route_latency)

@@ -16,10 +16,13 @@ proc read_corner_libraries {band_view} {
   }
 }
 
-# One scene for each mode and corner, made before the constraints are read,
-# so that each mode's port budgets find the clock arrivals of its own scenes.
-# Extracted parasitics must be named in the scenes: read_spef -corner alone
-# leaves the scenes' wires without them.
+# One scene for each mode and corner, each in a timing mode of its own, made
+# before the constraints are read.  Sign-off times one corner a session, and
+# counts each port budget from the register nearest the clock's mean arrival
+# in that corner.  With both corners in one mode the budget would count from
+# one register for both, and the flow read the register port's setup 44 ps
+# better at SS than sign-off did (R19).  Extracted parasitics must be named
+# in the scenes: read_spef -corner alone leaves the scenes' wires without them.
 proc read_mode_constraints {sdc {spef_prefix ""}} {
   set ::clock_tree_built 1
   if {$spef_prefix ne ""} {
@@ -28,23 +31,53 @@ proc read_mode_constraints {sdc {spef_prefix ""}} {
     }
   }
   foreach mode $::top_modes {
-    set_mode $mode
     foreach corner $::top_corners {
+      set scene ${mode}_$corner
       set libs [concat $::corner_libs($corner) $::sram_libs ${::band_view}_$corner.lib]
+      set_mode $scene
       if {$spef_prefix ne ""} {
-        define_scene ${mode}_$corner -mode $mode -liberty $libs -spef $corner
+        define_scene $scene -mode $scene -liberty $libs -spef $corner
       } else {
-        define_scene ${mode}_$corner -mode $mode -liberty $libs
+        define_scene $scene -mode $scene -liberty $libs
       }
     }
   }
   foreach mode $::top_modes {
-    set_mode $mode
-    set ::mode $mode
-    read_sdc -mode $mode $sdc
-    set_propagated_clock [all_clocks]
+    foreach corner $::top_corners {
+      read_scene_constraints $sdc $mode $corner
+    }
   }
-  set_mode [lindex $::top_modes 0]
+  set_mode [lindex $::top_modes 0]_[lindex $::top_corners 0]
+}
+
+proc read_scene_constraints {sdc mode corner} {
+  set_mode ${mode}_$corner
+  set ::mode $mode
+  set ::port_reference_scene ${mode}_$corner
+  read_sdc -mode ${mode}_$corner $sdc
+  unset ::port_reference_scene
+  set_propagated_clock [all_clocks]
+}
+
+# The register nearest the clock's mean arrival in the scene whose
+# constraints are being read, for the constraints' port budgets
+proc scene_port_reference {clock} {
+  set found [::clock_arrival::sinks $clock]
+  if {![dict exists $found $::port_reference_scene]} {
+    error "scene_port_reference: $clock reaches no register in $::port_reference_scene"
+  }
+  set arrivals [dict get $found $::port_reference_scene]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set best ""
+  dict for {pin time} $arrivals {
+    set gap [expr {abs($time - $mean)}]
+    if {$best eq "" || $gap < $best_gap ||
+        ($gap == $best_gap && [get_full_name $pin] < [get_full_name $best])} {
+      set best     $pin
+      set best_gap $gap
+    }
+  }
+  list -clock $clock -reference_pin $best
 }
 
 # Worst setup and hold slack, total negative slack and failing endpoints
