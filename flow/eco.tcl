@@ -66,6 +66,7 @@ set_dont_use [expr {$level eq "tonalite_dnu" ? $top_dont_use_cells : $dont_use_c
 set ::clock_tree_built 1
 if {$level eq "tonalite_dnu"} {
   source [file join [file dirname [info script]] tonalite_dnu scenes.tcl]
+  set_mode corners
   foreach mode $modes {
     foreach corner $corners {
       set_mode ${mode}_$corner
@@ -467,15 +468,24 @@ puts "clock network held: [llength $held] nets and cells"
 # Repair
 # ------------------------------------------------------------------------------
 
+# The port budgets count from the register nearest each clock's mean
+# arrival when the constraints are read, and the tap balance moves that mean
+# by about 20 ps.  A pass that balances the taps therefore repairs nothing,
+# and a second pass on its database repairs against the balanced tree's
+# reference registers (ECO_REPAIR=0 on the first).
+set eco_repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
+
 # Each timing repair runs only where its own check fails, so that a clean
 # layout keeps every cell.  Design repair always runs, since it changes only
 # nets within its margins of a limit, and sign-off's extraction read a 329 ps
 # slew against 320 where the timer here read none over (R18).
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
+if {$eco_repair} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
+if {$eco_repair && [sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
-if {$eco_hold_repair && [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+if {$eco_repair && $eco_hold_repair && [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
 }
 
@@ -484,7 +494,7 @@ if {$eco_hold_repair && [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_ma
 # are named as hold repair names its own, so that the hold buffer share
 # counts them.
 set hold_inserts {}
-foreach mode $modes {
+foreach mode [expr {$eco_repair ? $modes : {}}] {
   foreach corner $corners {
     set paths [find_timing_paths -path_delay min -scenes ${mode}_$corner -sort_by_slack \
                  -slack_max [expr {$hold_margin - 0.001}] -group_path_count 10000 -endpoint_path_count 1]
@@ -511,7 +521,8 @@ foreach mode $modes {
           set fast     [regsub {_ASAP7_75t_[RL]$} $master _ASAP7_75t_SL]
           if {$eco_small_cell ne "" && $setup_slack >= $setup_margin + $eco_small_delay} {
             set cell $eco_small_cell
-          } elseif {$eco_small_cell ne "" && $fast ne $master && [get_lib_cells -quiet */$fast] ne ""} {
+          } elseif {$eco_small_cell ne "" && $fast ne $master && ![$register isDoNotTouch] &&
+                    [get_lib_cells -quiet */$fast] ne ""} {
             # An SLVT register has about a third less setup time at SS, which
             # gives room for another pad where the window is narrow
             replace_cell [get_cells [file dirname $name]] [lindex [get_lib_cells */$fast] 0]
@@ -524,8 +535,13 @@ foreach mode $modes {
             break
           }
         }
+        # A clock gate stays dont_touch, but its enable may take a pad
+        set instance  [$block findInst [file dirname $name]]
+        set protected [$instance isDoNotTouch]
+        $instance setDoNotTouch 0
         set buffer [insert_buffer -buffer_cell $cell -load_pins $pin_object \
                       -buffer_name hold -net_name hold_net]
+        $instance setDoNotTouch $protected
         dict lappend hold_inserts $name [get_full_name $buffer]
       }
     }

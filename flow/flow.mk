@@ -210,15 +210,25 @@ $(TOP)/8_route_slow.spef $(TOP)/8_route_typical.spef $(TOP)/8_route_fast.spef: $
 TOP_ECO_OPEN    ?= 1
 
 # It first evens out the clock taps from their extracted latency at both
-# corners.
+# corners, in a pass of its own.
 $(TOP)/route_latency_slow.txt $(TOP)/route_latency_fast.txt: $(TOP)/route_latency_%.txt: \
                     flow/tonalite_dnu/clock_report.tcl $(SETTINGS) $(TOP)/8_route.v $(BAND)/dnu_band_%.lib
 	$(call run_stage,$(TOP),route_latency_$*,$<,INPUT=$(TOP)/8_route BAND_VIEW=$(BAND)/dnu_band CORNER=$* REPORT=$@)
 
-$(TOP)/final.odb: flow/eco.tcl $(TOP_SCENES) $(SETTINGS) $(TOP_SDC) $(TOP)/8_route.v $(BAND_VIEWS) \
+$(TOP)/9_balance.odb: flow/eco.tcl $(TOP_SCENES) $(SETTINGS) $(TOP_SDC) $(TOP)/8_route.v $(BAND_VIEWS) \
                   $(TOP)/route_latency_slow.txt $(TOP)/route_latency_fast.txt
-	$(call run_stage,$(TOP),final,$<,LEVEL=tonalite_dnu INPUT=$(TOP)/8_route PARASITICS=$(TOP)/8_route \
-	  SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band ECO_ALLOW_OPEN=$(TOP_ECO_OPEN) TAP_LATENCY=$(TOP)/route_latency)
+	$(call run_stage,$(TOP),9_balance,$<,LEVEL=tonalite_dnu INPUT=$(TOP)/8_route PARASITICS=$(TOP)/8_route \
+	  SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band ECO_ALLOW_OPEN=1 ECO_REPAIR=0 TAP_LATENCY=$(TOP)/route_latency)
+
+$(TOP)/9_balance.v: flow/tonalite_dnu/finish.tcl $(TOP_SCENES) $(SETTINGS) $(TOP)/9_balance.odb
+	$(call run_stage,$(TOP),9_balance_extract,$<,INPUT=$(TOP)/9_balance BAND_VIEW=$(BAND)/dnu_band)
+
+$(TOP)/9_balance_slow.spef $(TOP)/9_balance_typical.spef $(TOP)/9_balance_fast.spef: $(TOP)/9_balance.v
+
+# Then it repairs on the balanced tree
+$(TOP)/final.odb: flow/eco.tcl $(TOP_SCENES) $(SETTINGS) $(TOP_SDC) $(TOP)/9_balance.v $(BAND_VIEWS)
+	$(call run_stage,$(TOP),final,$<,LEVEL=tonalite_dnu INPUT=$(TOP)/9_balance PARASITICS=$(TOP)/9_balance \
+	  SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band ECO_ALLOW_OPEN=$(TOP_ECO_OPEN))
 
 $(TOP)/final.def: $(TOP)/final.odb
 
