@@ -226,9 +226,26 @@ $(TOP)/9_balance.v: flow/tonalite_dnu/finish.tcl $(TOP_SCENES) $(SETTINGS) $(TOP
 $(TOP)/9_balance_slow.spef $(TOP)/9_balance_typical.spef $(TOP)/9_balance_fast.spef: $(TOP)/9_balance.v
 
 # Then it repairs on the balanced tree
-$(TOP)/final.odb: flow/eco.tcl $(TOP_SCENES) $(SETTINGS) $(TOP_SDC) $(TOP)/9_balance.v $(BAND_VIEWS)
-	$(call run_stage,$(TOP),final,$<,LEVEL=tonalite_dnu INPUT=$(TOP)/9_balance PARASITICS=$(TOP)/9_balance \
-	  SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band ECO_ALLOW_OPEN=$(TOP_ECO_OPEN))
+$(TOP)/9_repair.odb: flow/eco.tcl $(TOP_SCENES) $(SETTINGS) $(TOP_SDC) $(TOP)/9_balance.v $(BAND_VIEWS)
+	$(call run_stage,$(TOP),9_repair,$<,LEVEL=tonalite_dnu INPUT=$(TOP)/9_balance PARASITICS=$(TOP)/9_balance \
+	  SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band ECO_ALLOW_OPEN=1)
+
+$(TOP)/9_repair.v: flow/tonalite_dnu/finish.tcl $(TOP_SCENES) $(SETTINGS) $(TOP)/9_repair.odb
+	$(call run_stage,$(TOP),9_repair_extract,$<,INPUT=$(TOP)/9_repair BAND_VIEW=$(BAND)/dnu_band)
+
+$(TOP)/9_repair_slow.spef $(TOP)/9_repair_typical.spef $(TOP)/9_repair_fast.spef: $(TOP)/9_repair.v
+
+# and last takes hold pads out where setup misses, by one-corner timing of
+# each mode
+TOP_PAD_SLACKS  := $(foreach mode,func capture shift,$(foreach corner,slow fast,$(TOP)/pad_slacks_$(mode)_$(corner).txt))
+
+$(TOP_PAD_SLACKS): $(TOP)/pad_slacks_%.txt: flow/tonalite_dnu/pad_slacks.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/9_repair.v $(BAND_VIEWS)
+	$(call run_stage,$(TOP),pad_slacks_$*,$<,INPUT=$(TOP)/9_repair SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band \
+	  MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@)
+
+$(TOP)/final.odb: flow/eco.tcl $(TOP_SCENES) $(SETTINGS) $(TOP_SDC) $(TOP)/9_repair.v $(TOP_PAD_SLACKS) $(BAND_VIEWS)
+	$(call run_stage,$(TOP),final,$<,LEVEL=tonalite_dnu INPUT=$(TOP)/9_repair PARASITICS=$(TOP)/9_repair \
+	  SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band ECO_ALLOW_OPEN=$(TOP_ECO_OPEN) PAD_SLACKS=$(TOP)/pad_slacks)
 
 $(TOP)/final.def: $(TOP)/final.odb
 
