@@ -30,6 +30,9 @@ proc read_mode_constraints {sdc {spef_prefix ""}} {
       read_spef -name $corner ${spef_prefix}_$corner.spef
     }
   }
+  # The first set_mode names the mode that holds the corners' own scenes,
+  # which take no constraints
+  set_mode corners
   foreach mode $::top_modes {
     foreach corner $::top_corners {
       set scene ${mode}_$corner
