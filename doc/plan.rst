@@ -609,6 +609,16 @@ setup at SS and hold at FF, so its hold pads are SLVT buffers, whose delay
 changes less between the corners than a delay cell's, and a register there
 that still lacks setup room for a pad is swapped to SLVT.
 
+The reference register is picked at each corner on its own, as sign-off times
+one corner a session, so the layout flow gives every mode and corner a timing
+mode of its own. The ECO runs in three passes on the routed top. The first
+balances the clock taps, which moves the mean arrival, and the second repairs
+against the reference registers of the balanced tree. The third takes its
+slacks from one-corner sessions of each mode: where a padded register misses
+setup at SS it moves the cell that drives the pads to SLVT and takes out pads
+while hold keeps 4 ps at each corner, and it pads registers with under 9 ps of
+hold at FF where setup has room (Tonalite-DNU Runs, R21).
+
 12 Power
 ========
 
