@@ -334,13 +334,12 @@ that failed.
        (SDFHx4 at -2.3 ps or worse). No size and no slew from 10 to 40 ps in the
        tables brings it to the ECO's 6 ps hold margin.
      - medium
-     - Open. The swap must be judged with the SLVT register's own hold and
-       setup times before it is kept. The window is set by the request
-       registers' clock against the reference register in capture (R15: 94 ps
-       early at SS, 67 ps late at FF), so only a fix of that skew widens it,
-       while pads and swaps trade within it.
-     - None yet. The -8.2 ps at 126.112 um (R15, R17) was taken before the
-       swap was added.
+     - The ECO's last pass takes its slacks from one-corner timing of the
+       final cells, so each swapped register is judged with its own times,
+       and it trades pads against SLVT drivers within the window (Tonalite-DNU
+       Runs, R21).
+     - Sign-off R22: ``request_valid`` (SDFHx1 in SLVT) meets capture setup
+       at SS by 6.9 ps and hold in every mode at FF.
    * - CR-2
      - The outline derivation keeps the free area at 63.7% of the core as the
        core grows, but the memories and halos are a fixed 6,917 um2 (19,070 um2
@@ -373,8 +372,8 @@ that failed.
        channels and a 962.0 x 147.9 um top. Section 11 and R17 give 62.3% at
        153.648 x 126.112 um with 2 um channels and a 957.888 x 148.112 um top.
      - low
-     - The entry should give the kept outline and its 62.3% (R17).
-     - None yet.
+     - The entry gives the kept outline and its 62.3% (R17, R19, R20).
+     - The pending list.
    * - CR-5
      - The tap balance moves each tap toward the mean of the taps' sinks, while
        the port budgets time every port register against a reference register
@@ -389,8 +388,9 @@ that failed.
      - Open. The record input's tap should take its target from its port
        registers, within 33 ps of the reference at SS and FF, rather than from
        the mean of its sinks.
-     - R17, the 126.752 um layout. Sign-off's port register skew has not been
-       run on a layout with the balance.
+     - R17, the 126.752 um layout. On the kept outline the sign-off of R22
+       meets the port register skew and setup at the record input (func at SS
+       +14.6 ps), so the fix was not made.
 
 The register port's request stage and word 0 from the resolvers' totals were
 reviewed with no fault found.

@@ -237,6 +237,26 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0 (partition), 28 (top)
      - 48,816 and 16,693
      - `release.rst`_
+   * - R20, R21
+     - both
+     - partition sign-off (R20); top timing checks of sign-off (R20, R21)
+     - +19.3 (partition), +5.2 (top, capture)
+     - 0
+     - +6.4 (partition, FF), +0.4 (top, shift, FF)
+     - 0
+     - 0 (partition)
+     - 48,816 and 16,711
+     - `pad_trim.rst`_
+   * - R22
+     - top
+     - whole sign-off on R21's layout
+     - +5.2 (capture, SS)
+     - 0
+     - +0.4 (shift, FF)
+     - 0
+     - 0
+     - 16,711
+     - `pad_trim.rst`_
 
 .. _top_clock_rework.rst: top_clock_rework.rst
 .. _gatesim_reset_arming.rst: gatesim_reset_arming.rst
@@ -244,6 +264,7 @@ typical-only SRAM views, so all of them are estimates until sign-off.
 .. _clock_tap_balance.rst: clock_tap_balance.rst
 .. _outline_62.rst: outline_62.rst
 .. _release.rst: release.rst
+.. _pad_trim.rst: pad_trim.rst
 .. _eco_stage.rst: eco_stage.rst
 .. _first_word_totals.rst: first_word_totals.rst
 .. _band_route.rst: band_route.rst

@@ -69,6 +69,26 @@ Hold, capture, FF            -2.0          -0.0          +3.9
 Hold, shift, FF              -3.8          -0.0          +0.4
 ===========================  ============  ============  ============
 
+R22 gave SIGNOFF PASS for the top, 29 checks passed, on R21's layout: setup
++5.2 ps (capture at SS, ``reg_we`` to ``u_reg_file.request_write``), hold
++0.4 ps (shift at FF, ``u_band0`` to ``g_lane[0].u_lane_output.pix_lane[34]``), port register skew
+17.5 ps on ``clk_core`` and 22.1 ps on the phase clocks, DRC with 0 violations
+beyond the stock classes, IR drop 1.27% (func) and 0.46% (shift), power 349.6
+and 338.4 mW. The partition gave SIGNOFF PASS in R20 (28 checks). The lines of
+the reports read:
+
+::
+
+    SIGNOFF PASS dnu_band: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  drc          3 of 3 items passed, 2801 s
+    SIGNOFF PASS tonalite_dnu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Flat timing of both levels on R21's layout (``make top-flat-timing``) met setup
+and hold in every mode and corner (worst setup +6.7 ps, capture at SS; worst
+hold +3.0 ps, capture at FF). Its check that the partition's views agree with
+the flat netlist failed in shift at SS, where 20 scan input paths differ by up
+to 8.2 ps (``u_band2/scan_in[9]``, setup, with 588 ps of slack), as in R19.
+
 The last pass took out 27 pads, moved 39 pad drivers to SLVT and added 69 pads
 (``final.log``). The SLVT share of the top is 24.6% (4,113 of 16,711 cells), under
 the 25% limit, where all-SLVT added pads had reached 25.0%. The partition's
