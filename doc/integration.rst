@@ -16,14 +16,17 @@ function, clocks and floorplan are given in the specification (Tonalite-DNU
 Specification), and what is seen at its ports and registers in the interface
 description (Tonalite-DNU Interface).
 
-The block is not signed off. The partition's sign-off of the final layout, run
-R18, fails only at the slew limit, on two pins of the resolver clock
-multiplexer at SS (329.3 ps against 320 ps, section 12). The top's sign-off of
-R18 had not finished when these notes were written, so the top's sign-off
-figures are those of R14, where it missed at the register port in capture mode,
-at three shift hold endpoints and at the port register skew. Every other figure
-below was measured on the layout of R18 unless it names another run, and is
-kept in a table so that a later run can replace it.
+The block is not signed off. The partition's final layout is that of run R20,
+and its sign-off of that layout passes. The top's final layout is that of run
+R21, which holds six copies of the partition of R20. The top's sign-off of that
+layout, run R22, had not finished when these notes were written, so the top's
+sign-off figures below are those of earlier runs, each named with its figure.
+R19, on the layout before the last two ECO passes, missed at capture setup on
+the register port, at 13 hold endpoints and at 28 DRC markers inside the
+partition copies (Tonalite-DNU Runs, R19). The misses that stand open are given
+in section 12. Every other figure below was measured on the layouts of R20 and
+R21 unless it names another run, and is kept in a table so that a later run can
+replace it.
 
 2 Outline and Layers
 ====================
@@ -82,26 +85,27 @@ Lane  ``pix_data`` bits     x (um)
 
 ``clk_core`` and each shift phase feed a trunk that runs along the north strip
 to the die's centre, and delay cells ahead of the taps bring every register to
-one latency (Tonalite-DNU Specification, section 11). The ECO sets the number of
-delay cells at each tap from the extracted latency at SS and FF, and in R18 it
-left the worst tap 16.3 ps from the taps' mean (641.7 ps at SS, 447.8 ps at FF).
+one latency (Tonalite-DNU Specification, section 11). The ECO's balance pass
+sets the number of delay cells at each tap from the extracted latency at SS and
+FF, and in R20 it left the worst tap 16.6 ps from the taps' mean (655.4 ps at
+SS, 458.4 ps at FF). R21 kept that tree.
 ``clk_reg`` drives a short tree of its own in the west region. The latency from
 each clock pin to the registers is given in the following table, from the
-extracted clock reports of R18. A partition's registers are counted as the
-arrival at its clock pin plus the insertion of its timing view (208.1 to 244.7
+extracted clock reports of R21. A partition's registers are counted as the
+arrival at its clock pin plus the insertion of its timing view (208.1 to 244.8
 ps at SS, 137.6 to 165.7 ps at FF). The view holds that insertion for
 ``clk_core`` only, so the partition figures of the shift phases are estimates.
 
 ============================  =======  ==============  ==============  ==============  ==============
 Clock                         Period   Top, SS (ps)    Partitions, SS  Top, FF (ps)    Partitions, FF
 ============================  =======  ==============  ==============  ==============  ==============
-``clk_core``                  666.6    617.9 to 661.6  614.1 to 667.6  430.8 to 468.8  437.3 to 476.7
-``clk_core``, register        666.6    632.5 to 648.3                  441.9 to 451.4
+``clk_core``                  666.6    622.0 to 687.4  622.8 to 678.4  434.3 to 478.0  442.7 to 483.9
+``clk_core``, register        666.6    652.2 to 662.2                  453.9 to 463.0
 domain in capture
-``clk_reg``                   10,000   214.3 to 230.1                  125.0 to 134.5
-``clk_scan_a``                5,000    626.2 to 660.4  621.2 to 666.5  434.2 to 461.3  434.8 to 473.1
-``clk_scan_b``                5,000    615.5 to 652.2  610.0 to 657.3  444.5 to 462.5  433.3 to 466.1
-``clk_scan_c``                5,000    620.5 to 660.8  613.6 to 658.5  441.9 to 475.0  433.6 to 467.2
+``clk_reg``                   10,000   226.9 to 236.9                  131.2 to 140.3
+``clk_scan_a``                5,000    632.9 to 693.8  629.2 to 676.3  439.8 to 479.8  438.6 to 477.2
+``clk_scan_b``                5,000    630.5 to 662.5  629.1 to 673.1  447.4 to 476.1  445.2 to 479.4
+``clk_scan_c``                5,000    635.5 to 674.7  629.1 to 680.6  451.0 to 479.2  443.1 to 481.1
 ============================  =======  ==============  ==============  ==============  ==============
 
 The port budgets of section 7 count from the mean clock arrival at the top's
@@ -292,10 +296,11 @@ Port   Flops  Phases in chain order                      Shift cycles  At scan_o
 Phase a shifts 20,028 flops (34.6%), phase b 18,946 (32.8%) and phase c
 18,840 (32.6%), against the specification's 36%. The partition's chains are
 equal, and the top's differ by one flop. These chains were read from the
-stitch reports of R18, and they match those of R14. The shift simulation of the
-routed netlists (``make check-scan-top``) last ran on R14, where it shifted a
-pattern through all 64 chains with no error. No test patterns were generated,
-so the fault coverage is not known.
+stitch reports of R20 and R21, and they match those of R18. The shift
+simulation of the routed netlists (``make check-scan-top``) last ran on R19,
+where it shifted a pattern through all 64 chains with no error. It was not
+repeated on the layout of R21, where the last two ECO passes added and removed
+hold pads. No test patterns were generated, so the fault coverage is not known.
 
 9 Supply and Bumps
 ==================
@@ -328,8 +333,8 @@ estimate.
 Workload    Block (mW)      Each partition      Note
                             (mW)
 ==========  ==============  ==================  ==================================
-func        351.1 (R14)     55.6 (R18)          every stack full, weighted mode
-shift       340.8 (R14)     30.3 (R14)          the block's figure counts each
+func        351.1 (R14)     55.6 (R20)          every stack full, weighted mode
+shift       340.8 (R14)     30.3 (R20)          the block's figure counts each
                                                 partition at its func power
 ==========  ==============  ==================  ==================================
 
@@ -343,25 +348,25 @@ level's static analysis holds its supply ideal at its own boundary: the
 partition at its M6 pins, and the top at the bump feed points, where it draws
 each partition's current from the partition's pins. A cell in a partition
 therefore sees the top's drop at the partition's pins plus the partition's own
-drop. The drops at 0.7 V are given in the following table. The top's figures
-and the shift figures are those of R14, because the top's sign-off and the
-partition's shift run of R18 had not finished when these notes were written,
-and the sums combine them with the partition's own func drop of R18.
+drop. The drops at 0.7 V are given in the following table. The partition's
+own figures are those of R20. The top's figures are those of R14, because the
+top's sign-off of R22 had not finished when these notes were written, and the
+sums combine them with the partition's own drops of R20.
 
 ====================================  =================  =================  =======
 Drop                                  func, VDD / VSS    shift, VDD / VSS   Limit
 ====================================  =================  =================  =======
-Partition, own                        0.53% / 0.47%      0.13% / 0.13%      0.9%
+Partition, own (R20)                  0.53% / 0.47%      0.13% / 0.12%      0.9%
 Top, own (R14)                        1.16% / 1.06%      0.46% / 0.40%      1.5%
 Top, at the partitions' pins (R14)    0.39% / 0.34%      0.38% / 0.33%
-Partition cells, pins plus own        0.92% / 0.80%      0.51% / 0.47%
-Sum of the two levels' worst drops    1.70% / 1.53%      0.59% / 0.53%      2.4%
-Sum at 1.25 times the power           2.12% / 1.91%      0.74% / 0.67%      3%
+Partition cells, pins plus own        0.92% / 0.80%      0.51% / 0.45%
+Sum of the two levels' worst drops    1.70% / 1.53%      0.59% / 0.52%      2.4%
+Sum at 1.25 times the power           2.12% / 1.91%      0.74% / 0.65%      3%
 ====================================  =================  =================  =======
 
 In R14 the worst drop of the block was at the top's clock delay cells in the
 north strip (8.14 mV on VDD), not in a partition. The partition's own worst in
-R18 is 3.74 mV on VDD, at a clock buffer of ``u_stk_b`` at its north edge. The
+R20 is 3.74 mV on VDD, at a clock buffer of ``u_stk_b`` at its north edge. The
 sum of the two levels' worst drops bounds the drop at every cell, because a
 drop can add only at a partition's pins. The top's shift run counts each
 partition at its func power, so its shift figures are high.
@@ -398,15 +403,19 @@ View                             Content                                Use at t
                                  SRAM cells
 ``final.v`` and its parasitics   routed netlist and SPEF by corner      flat timing of both levels, scan shift
                                                                         simulation of the top
-sign-off report                  verdict (FAIL in R18, at the slew      the top's sign-off requires its
-                                 limit), power at each workload         PASS, and counts each partition at
+sign-off report                  verdict (PASS in R20), power at each   the top's sign-off requires its
+                                 workload                               PASS, and counts each partition at
                                                                         its power
 ===============================  =====================================  ======================================
 
 Each view is written in a session of one corner and mode, and without the
-inputs' driving cell. Flat timing of R14 agreed with the top by views within
-1.2 ps on every partition pin in func and capture, and within 4.4 ps in shift.
-It was not repeated on the layout of R18.
+inputs' driving cell. Flat timing of R21 agreed with the top by views within
+1.2 ps on every partition pin in func and capture, and within 4.9 ps in shift at
+FF. In shift at SS it differed by up to 8.2 ps on 20 scan input paths
+(``u_band2/scan_in[9]`` the largest), where the shift view's scan input arcs
+differ from the flat netlist. Flat timing in shift at SS meets setup by 588.0
+ps and hold by 17.6 ps. The flat check fails on that difference alone
+(section 12).
 
 11.2 Top
 --------
@@ -418,38 +427,36 @@ and the bump list of section 9. The SRAM cells in the GDS are empty, because
 the kit's SRAMs have no layout, so the chip must merge real SRAMs of the same
 abstract. ``make views`` also writes the top's abstract (LEF), its timing views
 at SS, TT and FF and one SDC file a mode, each from the final layout. These
-views were built and checked on the layout of R14 and have not yet been built
-from R18's.
+views were last built and checked on the layout of R19 and have not yet been
+built from R21's.
 
 12 Known Misses and Restrictions
 ================================
 
 The misses that stand open in the pending list of the sign-off are given in the
-following table, with the figures of R14 that the list holds.
+following table, with the figures and runs that the list holds.
 
 ==========================  =====================================================  ==========================================
 Item                        Figure                                                 Cause or state
 ==========================  =====================================================  ==========================================
-Top slack, capture          hold -15.1 ps at FF on 34 register port request        the at-speed capture window leaves no
-                            registers; setup -1.6 ps at SS (``reg_wdata[10]``)     setup room for a delay cell
-Top slack, shift            hold -1.3 ps at FF on 3 record input registers         left by the ECO's reroute
-Port register skew          section 4                                              lane 0 outputs, at the west end of a
-                                                                                   trunk fed from the centre
-Partition utilization       64.3% against 62%                                      outline derived before the first-word
-                                                                                   change added cells
-Flat timing                 capture setup -10.1 ps at SS and hold -9.3 ps at FF,   the register port in capture and the
-                            shift hold -1.4 ps at FF; func met                     shift endpoints, as above
+Partition utilization       62.3% against 62% on the 153.648 x 126.112 um          62.0% needs a height of 126.752 um, the
+                            outline (R19, R20)                                     most that the top's die area allows, and
+                                                                                   there the top's hold pads left the record
+                                                                                   input 77 ps short of setup (R17)
+Flat timing                 views against flat up to 8.2 ps on 20 scan input       the shift view's scan input arcs differ
+                            paths in shift at SS, against 5 ps (R21); within 1.2   from the flat netlist; setup and hold
+                            ps in func and capture and 4.9 ps in shift at FF       are met in every mode at SS and FF
+                                                                                   (worst +6.7 ps setup in capture at SS,
+                                                                                   +3.0 ps hold in capture at FF)
 ==========================  =====================================================  ==========================================
 
-R18 changes one of these figures and adds a miss that the list does not yet
-hold. The partition reads 62.3% utilization on its 153.648 x 126.112 um
-outline, 0.3 points over the target, because the 126.752 um height that gives
-62.0% left the record input 77 ps short of setup at the top. The partition's
-sign-off reads a slew of 329.3 ps at SS against 320 ps on the select of the
-resolver clock multiplexer (``u_clock_mux_res``), driven by an INVx1 over a
-92 um wire. The select is constant in every mode, so the layout tool's timer
-gave it no slew and no repair. The ECO now places each clock multiplexer's
-select inverter beside its multiplexer, which has not yet run through sign-off.
+The partition reads 62.3% utilization on its outline, 0.3 points over the
+target. The list no longer holds the top's slack, port register skew or DRC.
+The top's timing checks of sign-off on the layout of R21 met setup and hold in
+every mode (capture setup +5.2 ps at SS and shift hold +0.4 ps at FF, the
+least), and the partition's sign-off of R20 passed with its SRAM edge vias
+removed. R22, the top's whole sign-off on that layout, had not finished when
+these notes were written.
 
 The chip must also keep the following restrictions:
 
@@ -465,20 +472,32 @@ The chip must also keep the following restrictions:
 13 What Was Measured
 ====================
 
-The figures of R18 come from the partition's whole sign-off run, the top's
-ECO report and extracted clock reports (``make top-clock-report``), the routed
-top's DEF, its bump list and the stitch reports of both levels. The top's
-sign-off figures, the shift workload's power and IR, the flat timing and the
-project's own checks come from R14, on the outline of 149.648 x 125.152 um
-partitions and a 953.888 x 147.152 um die. The drop at the partitions' pins was
-read from the top's IR voltage map of R14.
+The figures come from the following runs, all on the outline of 153.648 x
+126.112 um partitions and a 957.888 x 148.112 um die.
+
+* R20, the partition's final layout, its whole sign-off and the power and IR
+  run of its shift workload: the partition's slack, utilization, power, own IR
+  drop, DRC and verdict, its views and its stitch report.
+* R21, the top's final layout: the routed top's DEF (pins and supply straps),
+  its bump list, its stitch report, the extracted clock reports
+  (``make top-clock-report``) and flat timing of both levels
+  (``make top-flat-timing``). The tap balance figures come from the ECO's
+  balance pass of R20, which R21 kept. The top's slacks in section 12 come from
+  the timing checks of sign-off on R21's layout.
+* R19, on the layout before the last two ECO passes: the project's scan shift
+  simulation and the top's views (``make views``).
+* R14, on the outline of 149.648 x 125.152 um partitions and a 953.888 x
+  147.152 um die: the top's sign-off figures that R22 has not yet replaced,
+  namely the port register skew and mean arrivals, the block's power and the
+  top's IR drop, including the drop at the partitions' pins, which was read from
+  the top's IR voltage map.
 
 The following were not measured: test patterns and their fault coverage,
 timing with the chip's real drivers, loads and clock tree, the drop above the
 bumps, dynamic drop and current density (the kit gives no current limits),
 leakage at SS, any orientation but R0, and the SRAMs' layouts. Sign-off's DRC
-ran on sampled windows (288 of 1,440 at the top in R14, 42 of 208 in the
-partition in R18), and its LVS traces the metal to the cells' pins without
+ran on sampled windows (288 of 1,440 at the top in R19, 42 of 208 in the
+partition in R20), and its LVS traces the metal to the cells' pins without
 extracting devices and does not look inside the partitions at the top. Timing
 on every SRAM path rests on the SRAMs' typical-only views, with doubled
 derates.
