@@ -16,17 +16,15 @@ function, clocks and floorplan are given in the specification (Tonalite-DNU
 Specification), and what is seen at its ports and registers in the interface
 description (Tonalite-DNU Interface).
 
-The block is not signed off. The partition's final layout is that of run R20,
-and its sign-off of that layout passes. The top's final layout is that of run
-R21, which holds six copies of the partition of R20. The top's sign-off of that
-layout, run R22, had not finished when these notes were written, so the top's
-sign-off figures below are those of earlier runs, each named with its figure.
-R19, on the layout before the last two ECO passes, missed at capture setup on
-the register port, at 13 hold endpoints and at 28 DRC markers inside the
-partition copies (Tonalite-DNU Runs, R19). The misses that stand open are given
-in section 12. Every other figure below was measured on the layouts of R20 and
-R21 unless it names another run, and is kept in a table so that a later run can
-replace it.
+The partition's final layout is that of run R20, and the top's is that of run
+R21, which holds six copies of the partition of R20. Both levels pass the
+sign-off command: the partition's sign-off of R20 and the top's sign-off of R22,
+on the layout of R21, each give SIGNOFF PASS. The block is still not signed off,
+because two of the project's own checks stand open in the pending list (section
+12), the partition's utilization and the agreement of the partition's shift view
+with flat timing. Every figure below was measured on the layouts of R20 and R21
+unless it names another run, and section 13 gives the run of each group of
+figures.
 
 2 Outline and Layers
 ====================
@@ -108,29 +106,29 @@ domain in capture
 ``clk_scan_c``                5,000    635.5 to 674.7  629.1 to 680.6  451.0 to 479.2  443.1 to 481.1
 ============================  =======  ==============  ==============  ==============  ==============
 
-The port budgets of section 7 count from the mean clock arrival at the top's
-own registers, so a chip-level clock tree should take each clock pin as a sink
-with that mean as its insertion. The means and the spread of the port registers
-about them (the port register skew) were last measured by the top's sign-off
-in R14, on the earlier outline and before the ECO balanced the taps, and are
+The port budgets of section 7 count from the mean clock arrival at the top's own
+registers, so a chip-level clock tree should take each clock pin as a sink with
+that mean as its insertion. The means and the spread of the port registers about
+them (the port register skew), as the top's sign-off of R22 measured them, are
 given in the following table. The skew limit is 5% of the period.
 
 ========  ==============  ============================  ==============================
 Mode      Clock           Mean arrival, SS / TT / FF    Port register skew, SS / TT /
                           (ps)                          FF (ps), limit
 ========  ==============  ============================  ==============================
-func      ``clk_core``    602.6 / 481.9 / 417.5         27.9 / 38.9 / 44.3, 33.3
-func      ``clk_reg``     222.7 / 160.5 / 127.4         7.8 / 6.0 / 5.0, 500
-capture   ``clk_core``    605.1 / 484.0 / 419.2         33.7 / 36.8 / 42.5, 33.3
-shift     ``clk_scan_a``  606.6 / 480.7 / 413.5         21.4 / 22.1 / 25.7, 250
-shift     ``clk_scan_b``  612.8 / 499.6 / 437.8         37.4 / 33.1 / 30.3, 250
-shift     ``clk_scan_c``  624.9 / 506.3 / 441.0         9.7 / 12.7 / 13.9, 250
+func      ``clk_core``    670.0 / 538.0 / 467.7         17.5 / 8.7 / 14.1, 33.3
+func      ``clk_reg``     240.3 / 173.8 / 138.4         5.6 / 3.9 / 3.5, 500
+capture   ``clk_core``    669.7 / 537.7 / 467.3         17.2 / 9.0 / 14.5, 33.3
+shift     ``clk_scan_a``  675.1 / 536.3 / 462.9         13.6 / 9.5 / 8.1, 250
+shift     ``clk_scan_b``  662.6 / 537.1 / 469.2         11.0 / 12.3 / 12.5, 250
+shift     ``clk_scan_c``  666.6 / 540.7 / 471.5         22.1 / 9.5 / 10.3, 250
 ========  ==============  ============================  ==============================
 
-In R14 the skew of ``clk_core`` missed its limit at TT and FF in func and at
-every corner in capture. The latest registers were the outputs of lane 0, at
-the west end of a trunk fed from the centre, and in capture at SS the register
-port's request registers.
+Every skew is within its limit. The widest of ``clk_core`` is at SS, where the
+aligner's credit register (``u_aligner.credit_stage``) is clocked 17.5 ps ahead
+of the mean, and at FF the outputs of lane 0 are the latest, up to 14.5 ps
+after it. In shift the widest is 22.1 ps on ``clk_scan_c`` at SS, at the reset
+register of partition 5 (``u_reset_sync.rst_band_n[5]``).
 
 5 Modes
 =======
@@ -293,14 +291,14 @@ Port   Flops  Phases in chain order                      Shift cycles  At scan_o
 63     669    209 on b, ``scan_lockup_63_bc``, 460 on c  669           inverted
 =====  =====  =========================================  ============  ============
 
-Phase a shifts 20,028 flops (34.6%), phase b 18,946 (32.8%) and phase c
-18,840 (32.6%), against the specification's 36%. The partition's chains are
-equal, and the top's differ by one flop. These chains were read from the
-stitch reports of R20 and R21, and they match those of R18. The shift
-simulation of the routed netlists (``make check-scan-top``) last ran on R19,
-where it shifted a pattern through all 64 chains with no error. It was not
-repeated on the layout of R21, where the last two ECO passes added and removed
-hold pads. No test patterns were generated, so the fault coverage is not known.
+Phase a shifts 20,028 flops (34.6%), phase b 18,946 (32.8%) and phase c 18,840
+(32.6%), against the specification's 36%. The partition's chains are equal, and
+the top's differ by one flop. These chains were read from the stitch reports of
+R20 and R21. The shift simulation of the routed netlists
+(``make check-scan-top``) last ran on R19, where it shifted a pattern through
+all 64 chains with no error. It was not repeated on the layout of R21, where the last
+two ECO passes added and removed hold pads. No test patterns were generated, so
+the fault coverage is not known.
 
 9 Supply and Bumps
 ==================
@@ -333,8 +331,8 @@ estimate.
 Workload    Block (mW)      Each partition      Note
                             (mW)
 ==========  ==============  ==================  ==================================
-func        351.1 (R14)     55.6 (R20)          every stack full, weighted mode
-shift       340.8 (R14)     30.3 (R20)          the block's figure counts each
+func        349.6 (R22)     55.6 (R20)          every stack full, weighted mode
+shift       338.4 (R22)     30.3 (R20)          the block's figure counts each
                                                 partition at its func power
 ==========  ==============  ==================  ==================================
 
@@ -349,31 +347,31 @@ partition at its M6 pins, and the top at the bump feed points, where it draws
 each partition's current from the partition's pins. A cell in a partition
 therefore sees the top's drop at the partition's pins plus the partition's own
 drop. The drops at 0.7 V are given in the following table. The partition's
-own figures are those of R20. The top's figures are those of R14, because the
-top's sign-off of R22 had not finished when these notes were written, and the
-sums combine them with the partition's own drops of R20.
+own figures are those of R20 and the top's those of R22, and the sums combine
+the two.
 
 ====================================  =================  =================  =======
 Drop                                  func, VDD / VSS    shift, VDD / VSS   Limit
 ====================================  =================  =================  =======
 Partition, own (R20)                  0.53% / 0.47%      0.13% / 0.12%      0.9%
-Top, own (R14)                        1.16% / 1.06%      0.46% / 0.40%      1.5%
-Top, at the partitions' pins (R14)    0.39% / 0.34%      0.38% / 0.33%
-Partition cells, pins plus own        0.92% / 0.80%      0.51% / 0.45%
-Sum of the two levels' worst drops    1.70% / 1.53%      0.59% / 0.52%      2.4%
-Sum at 1.25 times the power           2.12% / 1.91%      0.74% / 0.65%      3%
+Top, own (R22)                        1.27% / 1.00%      0.46% / 0.38%      1.5%
+Top, at the partitions' pins (R22)    0.39% / 0.33%      0.37% / 0.32%
+Partition cells, pins plus own        0.92% / 0.79%      0.50% / 0.44%
+Sum of the two levels' worst drops    1.80% / 1.47%      0.59% / 0.50%      2.4%
+Sum at 1.25 times the power           2.26% / 1.83%      0.73% / 0.62%      3%
 ====================================  =================  =================  =======
 
-In R14 the worst drop of the block was at the top's clock delay cells in the
-north strip (8.14 mV on VDD), not in a partition. The partition's own worst in
-R20 is 3.74 mV on VDD, at a clock buffer of ``u_stk_b`` at its north edge. The
-sum of the two levels' worst drops bounds the drop at every cell, because a
-drop can add only at a partition's pins. The top's shift run counts each
-partition at its func power, so its shift figures are high.
+In R22 the worst drop of the block was at the top's clock delay cells near the
+die's centre in the north strip (8.89 mV on VDD, 7.01 mV on VSS), not in a
+partition. The partition's own worst in R20 is 3.74 mV on VDD, at a clock buffer
+of ``u_stk_b`` at its north edge. The sum of the two levels' worst drops bounds
+the drop at every cell, because a drop can add only at a partition's pins. The
+top's shift run counts each partition at its func power (55.6 mW), so its shift
+figures are high.
 
 The specification shares the whole 3% between the two levels, and the top's
 analysis holds the bumps ideal, so no share is left for the drop above the
-bumps. With the figures above, the block leaves 0.88% of the supply at 1.25
+bumps. With the figures above, the block leaves 0.74% of the supply at 1.25
 times its functional power, the binding workload. A chip whose supply budget
 counts the package and the bumps against the same 3% may spend up to that much
 above the block while these figures stand. Every figure here is an estimate,
@@ -440,9 +438,9 @@ following table, with the figures and runs that the list holds.
 Item                        Figure                                                 Cause or state
 ==========================  =====================================================  ==========================================
 Partition utilization       62.3% against 62% on the 153.648 x 126.112 um          62.0% needs a height of 126.752 um, the
-                            outline (R19, R20)                                     most that the top's die area allows, and
-                                                                                   there the top's hold pads left the record
-                                                                                   input 77 ps short of setup (R17)
+                            outline (R19, R20)                                     most that the top's die-area goal allows,
+                                                                                   and there the top's hold pads left the
+                                                                                   record input 77 ps short of setup (R17)
 Flat timing                 views against flat up to 8.2 ps on 20 scan input       the shift view's scan input arcs differ
                             paths in shift at SS, against 5 ps (R21); within 1.2   from the flat netlist; setup and hold
                             ps in func and capture and 4.9 ps in shift at FF       are met in every mode at SS and FF
@@ -451,12 +449,23 @@ Flat timing                 views against flat up to 8.2 ps on 20 scan input    
 ==========================  =====================================================  ==========================================
 
 The partition reads 62.3% utilization on its outline, 0.3 points over the
-target. The list no longer holds the top's slack, port register skew or DRC.
-The top's timing checks of sign-off on the layout of R21 met setup and hold in
-every mode (capture setup +5.2 ps at SS and shift hold +0.4 ps at FF, the
-least), and the partition's sign-off of R20 passed with its SRAM edge vias
-removed. R22, the top's whole sign-off on that layout, had not finished when
-these notes were written.
+target. The list no longer holds the top's slack, port register skew or DRC,
+and the top's sign-off of R22 passed each of them. Its least slacks are given
+in the following table.
+
+=======  =========  ========  ============  ========================================================
+Check    Mode       Corner    Slack (ps)    Path
+=======  =========  ========  ============  ========================================================
+setup    func       SS        +14.6         ``rec_data[48]`` to the record input register
+setup    capture    SS        +5.2          ``reg_we`` to the register port's request register
+setup    shift      SS        +589.8        ``rst_reg_n`` to its synchronizer
+hold     func       FF        +3.9          steering to the record bus of lane 5
+hold     capture    FF        +3.9          steering to the record bus of lane 5
+hold     shift      FF        +0.4          ``u_band0/out_data[34]`` to the output register of lane 0
+=======  =========  ========  ============  ========================================================
+
+The partition's sign-off of R20 passed with its SRAM edge vias removed (setup
++19.3 ps at SS, hold +6.4 ps at FF).
 
 The chip must also keep the following restrictions:
 
@@ -477,26 +486,26 @@ The figures come from the following runs, all on the outline of 153.648 x
 
 * R20, the partition's final layout, its whole sign-off and the power and IR
   run of its shift workload: the partition's slack, utilization, power, own IR
-  drop, DRC and verdict, its views and its stitch report.
+  drop, DRC and verdict, its views and its stitch report. The tap balance
+  figures come from the top's ECO balance pass of R20, which R21 kept.
 * R21, the top's final layout: the routed top's DEF (pins and supply straps),
   its bump list, its stitch report, the extracted clock reports
   (``make top-clock-report``) and flat timing of both levels
-  (``make top-flat-timing``). The tap balance figures come from the ECO's
-  balance pass of R20, which R21 kept. The top's slacks in section 12 come from
-  the timing checks of sign-off on R21's layout.
-* R19, on the layout before the last two ECO passes: the project's scan shift
-  simulation and the top's views (``make views``).
-* R14, on the outline of 149.648 x 125.152 um partitions and a 953.888 x
-  147.152 um die: the top's sign-off figures that R22 has not yet replaced,
-  namely the port register skew and mean arrivals, the block's power and the
-  top's IR drop, including the drop at the partitions' pins, which was read from
-  the top's IR voltage map.
+  (``make top-flat-timing``).
+* R22, the top's whole sign-off on the layout of R21 and the power and IR run
+  of its shift workload: the top's verdict, slack, port register skew and mean
+  arrivals, the block's power, the top's own IR drop and its drop at the
+  partitions' pins, which was read from the top's IR voltage maps at the six
+  partition instances.
+* R19, on the top's layout before the last two ECO passes: the project's scan
+  shift simulation of the routed netlists and the top's views
+  (``make views``). Neither was repeated on the layout of R21.
 
 The following were not measured: test patterns and their fault coverage,
 timing with the chip's real drivers, loads and clock tree, the drop above the
 bumps, dynamic drop and current density (the kit gives no current limits),
 leakage at SS, any orientation but R0, and the SRAMs' layouts. Sign-off's DRC
-ran on sampled windows (288 of 1,440 at the top in R19, 42 of 208 in the
+ran on sampled windows (288 of 1,440 at the top in R22, 42 of 208 in the
 partition in R20), and its LVS traces the metal to the cells' pins without
 extracting devices and does not look inside the partitions at the top. Timing
 on every SRAM path rests on the SRAMs' typical-only views, with doubled
