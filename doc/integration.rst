@@ -86,13 +86,13 @@ to the die's centre, and delay cells ahead of the taps bring every register to
 one latency (Tonalite-DNU Specification, section 11). The ECO's balance pass
 sets the number of delay cells at each tap from the extracted latency at SS and
 FF, and in R20 it left the worst tap 16.6 ps from the taps' mean (655.4 ps at
-SS, 458.4 ps at FF). R21 kept that tree.
-``clk_reg`` drives a short tree of its own in the west region. The latency from
-each clock pin to the registers is given in the following table, from the
-extracted clock reports of R21. A partition's registers are counted as the
-arrival at its clock pin plus the insertion of its timing view (208.1 to 244.8
-ps at SS, 137.6 to 165.7 ps at FF). The view holds that insertion for
-``clk_core`` only, so the partition figures of the shift phases are estimates.
+SS, 458.4 ps at FF). R21 kept that tree. ``clk_reg`` drives a short tree of its
+own in the west region. The latency from each clock pin to the registers is
+given in the following table, from the extracted clock reports of R21. A
+partition's registers are counted as the arrival at its clock pin plus the
+insertion of its timing view (208.1 to 244.8 ps at SS, 137.6 to 165.7 ps at FF).
+The view holds that insertion for ``clk_core`` only, so the partition figures of
+the shift phases are estimates.
 
 ============================  =======  ==============  ==============  ==============  ==============
 Clock                         Period   Top, SS (ps)    Partitions, SS  Top, FF (ps)    Partitions, FF
