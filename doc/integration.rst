@@ -425,8 +425,8 @@ and the bump list of section 9. The SRAM cells in the GDS are empty, because
 the kit's SRAMs have no layout, so the chip must merge real SRAMs of the same
 abstract. ``make views`` also writes the top's abstract (LEF), its timing views
 at SS, TT and FF and one SDC file a mode, each from the final layout. These
-views were last built and checked on the layout of R19 and have not yet been
-built from R21's.
+views were built and checked on the layout of R21 after R22 (``make views``,
+exit 0).
 
 12 Known Misses and Restrictions
 ================================
@@ -497,9 +497,11 @@ The figures come from the following runs, all on the outline of 153.648 x
   arrivals, the block's power, the top's own IR drop and its drop at the
   partitions' pins, which was read from the top's IR voltage maps at the six
   partition instances.
+* R21, after R22: the hand-off views of both levels (``make views``, built and
+  checked).
 * R19, on the top's layout before the last two ECO passes: the project's scan
-  shift simulation of the routed netlists and the top's views
-  (``make views``). Neither was repeated on the layout of R21.
+  shift simulation of the routed netlists, which was not repeated on the
+  layout of R21 before these notes were written.
 
 The following were not measured: test patterns and their fault coverage,
 timing with the chip's real drivers, loads and clock tree, the drop above the
