@@ -257,6 +257,16 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0
      - 16,711
      - `pad_trim.rst`_
+   * - R23
+     - both
+     - whole sign-off, clean clone of 99fcf9a
+     - +19.3 (partition), +5.2 (top, capture)
+     - 0
+     - +6.4 (partition, FF), +0.4 (top, shift, FF)
+     - 0
+     - 0
+     - 48,816 and 16,711
+     - `release.rst`_
 
 .. _top_clock_rework.rst: top_clock_rework.rst
 .. _gatesim_reset_arming.rst: gatesim_reset_arming.rst

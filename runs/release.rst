@@ -70,3 +70,47 @@ and -3.8 ps. The partition's ECO gave different results on two builds of the sam
 inputs at eight threads (R18 before and after its rebuild: hold before the ECO
 7.6 and 5.0 ps, 0 and 776 hold buffers), so a rebuild can differ in detail.
 ``signoff run --release`` was not run, because the top does not pass.
+
+3 R23 Release 1.1 from a Clean Clone
+====================================
+
+R23 ran ``make signoff`` from a clean clone of commit 99fcf9a with an empty
+build folder, at eight threads, while CI (.ci/run, empty HOME) ran on commit
+08db52c, which differs from it only in the pending list's wording and the run
+records, and passed all 11 steps. The clone's final DEF of each level was
+identical, byte for byte, to the main build's of R20 and R21, so its figures
+equal those of R20 and R22. Its verdicts are given in the following block.
+
+::
+
+    SIGNOFF PASS dnu_band: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tonalite_dnu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    CHECK scan_trace tonalite_dnu/abc 64 chains 57814 of 57814 flops 0 faults PASS
+
+The main figures are given in the following table, each equal in R22 and in
+the README.
+
+==============================  =====================  =====================
+Figure                          dnu_band               tonalite_dnu
+==============================  =====================  =====================
+Setup slack, worst mode, SS     +19.3 ps               +5.2 ps (capture)
+Hold slack, worst mode          +6.4 ps (FF)           +0.4 ps (shift, FF)
+Clock latency (SS)              246 ps                 675 ps
+Port register skew              12.2 ps                22.1 ps (17.5 clk_core)
+Cells placed                    48,816                 16,711
+Utilization (sign-off)          62.3%                  not judged
+Die                             153.648 x 126.112 um   957.888 x 148.112 um
+Power, func / shift             55.6 / 30.3 mW         349.6 / 338.4 mW
+IR drop, func / shift           0.53% / 0.13%          1.27% / 0.46%
+DRC, LVS                        clean                  clean
+Mutants (all / control)         100% / 85%             90% / 95%
+==============================  =====================  =====================
+
+Power and IR rest on the SRAMs' abstract figures, so they are estimates.
+The project's checks passed (scan shift through all 64 chains, reset check,
+SLVT share 11.9% and 24.6%, hold buffer area 2.31% and 6.95%, clock trees).
+Flat timing met every slack and failed only its check that the partition's
+views agree with flat timing in shift at SS (8.2 ps on ``u_band2/scan_in[9]``),
+so ``make signoff`` exited with status 2. ``signoff run --release`` was not run, because its bars allow
+nothing open and the pending list holds two rows (the partition's utilization
+and the flat timing's view agreement).
