@@ -295,10 +295,9 @@ Phase a shifts 20,028 flops (34.6%), phase b 18,946 (32.8%) and phase c 18,840
 (32.6%), against the specification's 36%. The partition's chains are equal, and
 the top's differ by one flop. These chains were read from the stitch reports of
 R20 and R21. The shift simulation of the routed netlists
-(``make check-scan-top``) last ran on R19, where it shifted a pattern through
-all 64 chains with no error. It was not repeated on the layout of R21, where the last
-two ECO passes added and removed hold pads. No test patterns were generated, so
-the fault coverage is not known.
+(``make check-scan-top``) ran on the layouts of R20 and R21 in R23, and
+shifted a pattern through all 64 chains with no error. No test patterns were
+generated, so the fault coverage is not known.
 
 9 Supply and Bumps
 ==================
@@ -499,9 +498,8 @@ The figures come from the following runs, all on the outline of 153.648 x
   partition instances.
 * R21, after R22: the hand-off views of both levels (``make views``, built and
   checked).
-* R19, on the top's layout before the last two ECO passes: the project's scan
-  shift simulation of the routed netlists, which was not repeated on the
-  layout of R21 before these notes were written.
+* R23, the clean-clone run of the same layouts: the project's scan shift
+  simulation of the routed netlists (64 chains, 57,814 flops, 0 faults).
 
 The following were not measured: test patterns and their fault coverage,
 timing with the chip's real drivers, loads and clock tree, the drop above the
