@@ -9,13 +9,12 @@ Tonalite-DNU Review
 1 Scope
 =======
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each finding below is a concrete case that failed on
-the plan as it then stood. The plan was fixed, and the fix is part of the
-specification (Tonalite-DNU Specification). A second review of the plan added the
-cases SR-1 to SR-6, which were worked through the specification in the same way.
-The changes to the architecture after RTL freeze were reviewed in the same way
-(section 5).
+The plan was reviewed against the requirements alone, before design work. Each
+finding below is a concrete case that failed on the plan as it then stood. The
+plan was fixed, and the fix is part of the specification (Tonalite-DNU
+Specification). A second review of the plan added the cases SR-1 to SR-6, which
+were worked through the specification in the same way. The changes to the
+architecture after RTL freeze were reviewed in the same way (section 5).
 
 2 First review
 ==============
