@@ -246,6 +246,41 @@ proc cell_masters {} {
   return $masters
 }
 
+# Area of the standard cells, fillers and taps left out
+proc design_cell_area {} {
+  set area 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      continue
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  return [expr {$area / double($::dbu * $::dbu)}]
+}
+
+# Smaller sizes of a cell with the same function and threshold voltage,
+# largest first, among those that the flow may use
+proc smaller_sizes {master} {
+  if {![regexp {^([A-Z0-9]+?)x([0-9p]+)([a-zA-Z]*)_ASAP7_75t_(R|L|SL)$} $master match family size suffix vt]} {
+    return {}
+  }
+  set own [lindex [get_lib_cells */$master] 0]
+  set own_area [get_property $own area]
+  set sizes {}
+  foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if {![regexp "^${family}x\[0-9p\]+\[a-zA-Z\]*_ASAP7_75t_$vt\$" $name] || [get_property $cell dont_use]} {
+      continue
+    }
+    set area [get_property $cell area]
+    if {$area < $own_area && [sta::equiv_cells $own $cell]} {
+      lappend sizes [list $name $area]
+    }
+  }
+  return [lmap entry [lsort -real -decreasing -index 1 $sizes] {lindex $entry 0}]
+}
+
 # ------------------------------------------------------------------------------
 # Figures before
 # ------------------------------------------------------------------------------
@@ -721,6 +756,99 @@ dict for {name buffers} $hold_inserts {
   if {[llength $buffers]} {
     puts "hold endpoint $name: [llength $buffers] delay cells"
   }
+}
+
+# ------------------------------------------------------------------------------
+# Area and power recovery
+# ------------------------------------------------------------------------------
+
+# RECOVER=1 gives spare slack back as area and power and repairs nothing
+# else.  A hold pad goes first to the HB delay cell of its own threshold
+# voltage, which is smaller than a BUFx2 and slower at every corner, where
+# its path keeps the recovery margin at SS after the swap.
+set pad_swaps {}
+set recover [expr {[info exists ::env(RECOVER)] && $::env(RECOVER) eq "1"}]
+if {$recover} {
+  set area_before [design_cell_area]
+
+  # Cells on port paths keep their sizes, so that the timing views that the
+  # level above was built on keep their arcs
+  set port_cells [dict create]
+  foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -only_cells] \
+                  [get_fanin -to [all_outputs] -only_cells]] {
+    dict set port_cells [get_full_name $cell] 1
+  }
+  puts "cells on port paths kept: [dict size $port_cells]"
+
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $port_cells $name] || ![string match hold* $name] || ![regexp {^BUFx2_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] match vt]} {
+      continue
+    }
+    set pin [get_pins $name/Y]
+    if {[get_property $pin slack_max] < $recover_setup_margin + $recover_pad_step} {
+      continue
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$recover_pad_cell$vt] 0]
+    if {[get_property $pin slack_max] < $recover_setup_margin ||
+        [get_property $pin slack_min] < $hold_margin} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */BUFx2_ASAP7_75t_$vt] 0]
+      continue
+    }
+    lappend pad_swaps $name
+  }
+  puts [format "hold pads to %s: %d" $recover_pad_cell [llength $pad_swaps]]
+
+  # Each cell off the clock goes down one size at a time while every path
+  # through its pins keeps the recovery margin and the hold margin.  A
+  # register's own setup time changes with its size, so its inputs count too.
+  set downsized 0
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst isDoNotTouch] || [$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} ||
+        [dict exists $port_cells [$inst getName]]} {
+      continue
+    }
+    set smaller [smaller_sizes [$master getName]]
+    if {[llength $smaller]} {
+      lappend candidates [list [$inst getName] [$master getName] $smaller]
+    }
+  }
+  foreach candidate $candidates {
+    lassign $candidate name original smaller
+    set pins [get_pins -quiet -of_objects [get_cells $name]]
+    set kept $original
+    foreach size $smaller {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$size] 0]
+      set fits 1
+      foreach pin $pins {
+        if {[get_property $pin slack_max] < $recover_setup_margin || [get_property $pin slack_min] < $hold_margin} {
+          set fits 0
+        }
+      }
+      if {!$fits} {
+        break
+      }
+      set kept $size
+    }
+    if {[[[$block findInst $name] getMaster] getName] ne $kept} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$kept] 0]
+    }
+    if {$kept ne $original} {
+      incr downsized
+    }
+  }
+  puts "cells downsized: $downsized of [llength $candidates] with a smaller size"
+
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  puts [format "cell area %.1f um2 before recovery, %.1f um2 after" $area_before [design_cell_area]]
 }
 
 # The hold on the clock network ends here, so that the database keeps no mark

@@ -91,10 +91,21 @@ $(BAND)/8_route.v: flow/dnu_band/finish.tcl flow/dnu_band/measure.tcl $(SETTINGS
 $(BAND)/8_route_slow.spef $(BAND)/8_route_typical.spef $(BAND)/8_route_fast.spef: $(BAND)/8_route.v
 
 # The ECO repairs what timing and limit violations are left in every mode and
-# corner and gives the final database.  It fails on any violation left.
-$(BAND)/final.odb: flow/eco.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/8_route.v
-	$(call run_stage,$(BAND),final,$<,LEVEL=dnu_band INPUT=$(BAND)/8_route PARASITICS=$(BAND)/8_route \
+# corner.  It fails on any violation left.
+$(BAND)/9_eco.odb: flow/eco.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/8_route.v
+	$(call run_stage,$(BAND),9_eco,$<,LEVEL=dnu_band INPUT=$(BAND)/8_route PARASITICS=$(BAND)/8_route \
 	  SDC=$(BAND_SDC))
+
+$(BAND)/9_eco.v: flow/dnu_band/finish.tcl flow/dnu_band/measure.tcl $(SETTINGS) $(BAND)/9_eco.odb
+	$(call run_stage,$(BAND),9_eco_extract,$<,INPUT=$(BAND)/9_eco)
+
+$(BAND)/9_eco_slow.spef $(BAND)/9_eco_typical.spef $(BAND)/9_eco_fast.spef: $(BAND)/9_eco.v
+
+# Recovery gives the slack left after the ECO back as cell area and power,
+# and gives the final database
+$(BAND)/final.odb: flow/eco.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/9_eco.v
+	$(call run_stage,$(BAND),final,$<,LEVEL=dnu_band INPUT=$(BAND)/9_eco PARASITICS=$(BAND)/9_eco \
+	  SDC=$(BAND_SDC) ECO_REPAIR=0 RECOVER=1)
 
 $(BAND)/final.def: $(BAND)/final.odb
 

@@ -337,3 +337,15 @@ set top_eco_small_cell   BUFx2_ASAP7_75t_SL
 set top_eco_small_delay  19.0
 set eco_route_retries   2
 set eco_antenna_rounds  3
+
+# ------------------------------------------------------------------------------
+# Area and power recovery on the routed partition
+# ------------------------------------------------------------------------------
+
+# Recovery keeps 15 ps of setup at SS in the flow's timer before the new
+# wires, which took 5 ps of it in a trial.  The timer read the partition 7 ps
+# short of sign-off (R20).  HB1xp67 delays about 12 ps more
+# than BUFx2 at SS in 0.058 um2 against 0.073.
+set recover_setup_margin 15.0
+set recover_pad_step     15.0
+set recover_pad_cell     HB1xp67_ASAP7_75t_
