@@ -325,12 +325,12 @@ top-flat-timing:
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# The top's abstract for chip integration, each corner and mode in a session
-# of its own, from constraints without the driving cell.  As for the
-# partition, the func view (clk_core and clk_reg) and the shift view (the
-# phase clocks) are joined into one cell a corner.
-TOP_VIEW_LIBS   := $(foreach corner,slow typical fast,$(TOP)/tonalite_dnu_$(corner).lib)
-
+# The top's timing models for chip integration, one for each mode and corner
+# (library tonalite_dnu_MODE_CORNER, cell tonalite_dnu), each written in a
+# session of its own from constraints without the driving cell.  They are not
+# joined into one cell a corner as the partition's are, because the capture
+# model times the register port on clk_core, a clock that the func model
+# already holds.
 $(TOP)/tonalite_dnu.lef: flow/tonalite_dnu/abstract.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/final.v $(BAND)/dnu_band_slow.lib
 	$(call run_stage,$(TOP),tonalite_dnu_func_slow,$<,INPUT=$(TOP)/final SDC=$(TOP_SDC) VIEW=$(TOP)/tonalite_dnu \
 	  BAND_VIEW=$(BAND)/dnu_band CORNER=slow MODE=func)
@@ -342,13 +342,13 @@ $(TOP)/tonalite_dnu_func_typical.lib $(TOP)/tonalite_dnu_func_fast.lib: $(TOP)/t
 	$(call run_stage,$(TOP),tonalite_dnu_func_$*,$<,INPUT=$(TOP)/final SDC=$(TOP_SDC) VIEW=$(TOP)/tonalite_dnu \
 	  BAND_VIEW=$(BAND)/dnu_band CORNER=$* MODE=func)
 
+$(TOP)/tonalite_dnu_capture_%.lib: flow/tonalite_dnu/abstract.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/final.v $(BAND)/dnu_band_%.lib
+	$(call run_stage,$(TOP),tonalite_dnu_capture_$*,$<,INPUT=$(TOP)/final SDC=$(TOP_SDC) VIEW=$(TOP)/tonalite_dnu \
+	  BAND_VIEW=$(BAND)/dnu_band CORNER=$* MODE=capture)
+
 $(TOP)/tonalite_dnu_shift_%.lib: flow/tonalite_dnu/abstract.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/final.v $(BAND)/dnu_band_%.lib
 	$(call run_stage,$(TOP),tonalite_dnu_shift_$*,$<,INPUT=$(TOP)/final SDC=$(TOP_SDC) VIEW=$(TOP)/tonalite_dnu \
 	  BAND_VIEW=$(BAND)/dnu_band CORNER=$* MODE=shift)
-
-$(TOP_VIEW_LIBS): $(TOP)/tonalite_dnu_%.lib: flow/join_views.py $(TOP)/tonalite_dnu_func_%.lib $(TOP)/tonalite_dnu_shift_%.lib
-	$(PYTHON) flow/join_views.py --base $(TOP)/tonalite_dnu_func_$*.lib --add $(TOP)/tonalite_dnu_shift_$*.lib \
-	  --library tonalite_dnu_$* --out $@
 
 # Every view of both levels lands in build/views/LEVEL.  The SDC of each mode
 # is written from the final layout, so that its port budgets name the routed
@@ -358,9 +358,15 @@ BAND_HANDOFF    := $(VIEWS_DIR)/dnu_band
 TOP_HANDOFF     := $(VIEWS_DIR)/tonalite_dnu
 VIEW_CORNERS    := slow typical fast
 VIEW_MODES      := func capture shift
+BAND_MODELS     := $(VIEW_CORNERS)
+TOP_MODELS      := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 
-level_views      = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
-                     $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+.SECONDARY: $(foreach model,$(TOP_MODELS),$(TOP)/tonalite_dnu_$(model).lib)
+
+# $(call level_views,LEVEL,MODELS): every view of a level, with a timing
+# model for each name in MODELS
+level_views      = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef .v $(foreach model,$(2),_$(model).lib) \
+                     $(foreach corner,$(VIEW_CORNERS),_$(corner).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 
 define copy_view
 	@mkdir -p $(dir $@)
@@ -398,7 +404,7 @@ $(TOP_HANDOFF)/tonalite_dnu_%.sdc: flow/write_sdc.tcl $(SETTINGS) $(TOP_SDC) $(T
 # The partition's views must be the files that the top's sign-off reads, and
 # the top's abstract must keep the pin edges of the specification
 .PHONY: views views-check
-views: $(call level_views,dnu_band) $(call level_views,tonalite_dnu)
+views: $(call level_views,dnu_band,$(BAND_MODELS)) $(call level_views,tonalite_dnu,$(TOP_MODELS))
 	$(MAKE) --no-print-directory views-check
 	@ls -l $(BAND_HANDOFF) $(TOP_HANDOFF)
 
