@@ -408,9 +408,24 @@ views: $(call level_views,dnu_band,$(BAND_MODELS)) $(call level_views,tonalite_d
 	$(MAKE) --no-print-directory views-check
 	@ls -l $(BAND_HANDOFF) $(TOP_HANDOFF)
 
-views-check:
+# Each of the top's models is compared with a session of the routed netlist
+# and its parasitics in the model's own mode and corner.  Setup and hold
+# agree to rounding, clock-to-output within 2.2 ps, which linear
+# interpolation in the load axes gives at the 10 fF of the budgets (R24).
+TOP_MODEL_REFERENCES := $(foreach model,$(TOP_MODELS),$(TOP)/model_reference_$(model).txt)
+MODEL_TOLERANCE ?= 3.0
+
+$(TOP_MODEL_REFERENCES): $(TOP)/model_reference_%.txt: flow/tonalite_dnu/model_reference.tcl $(SETTINGS) $(TOP_SDC) \
+                    $(TOP)/final.v $(BAND)/dnu_band.lef $(BAND_VIEW_LIBS)
+	$(call run_stage,$(TOP),model_reference_$*,$<,INPUT=$(TOP)/final SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band \
+	  MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@)
+
+views-check: $(TOP_MODEL_REFERENCES)
 	$(PYTHON) flow/check_views.py --signoff signoff/tonalite_dnu.toml --macro dnu_band --macro-views $(BAND_HANDOFF) \
 	  --lef $(TOP_HANDOFF)/tonalite_dnu.lef --def $(TOP)/final.def --settings $(SETTINGS)
+	$(PYTHON) flow/check_models.py --model '$(TOP_HANDOFF)/tonalite_dnu_{mode}_{corner}.lib' \
+	  --reference '$(TOP)/model_reference_{mode}_{corner}.txt' --views $(TOP_HANDOFF) --cell tonalite_dnu \
+	  --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) --tolerance $(MODEL_TOLERANCE)
 
 # ------------------------------------------------------------------------------
 # Checks and picture
