@@ -245,14 +245,14 @@ def main():
             missing = [path for path in (model_path, reference_path) if not os.path.exists(path)]
             if missing:
                 failures.append(f'{mode} {corner}: missing {" ".join(missing)}')
-                rows.append((mode, corner, '-', '-', '-', '-', '-', '-', 'FAIL'))
+                rows.append((mode, corner, '-', '-', '-', '-', '-', '-', '-', 'FAIL'))
                 continue
             try:
                 reference_mode, reference_corner, load, reference, cut = reference_arcs(reference_path)
                 library, model, clock_arcs = model_arcs(model_path, arguments.cell, load)
             except (LibertyError, ValueError, IndexError) as error:
                 failures.append(f'{mode} {corner}: {error}')
-                rows.append((mode, corner, '-', '-', '-', '-', '-', '-', 'FAIL'))
+                rows.append((mode, corner, '-', '-', '-', '-', '-', '-', '-', 'FAIL'))
                 continue
 
             problems = []
@@ -268,12 +268,12 @@ def main():
                 problems.append(f'arc not in the netlist timing: {" ".join(key)}')
             if len(lost) > 5 or len(extra) > 5:
                 problems.append(f'{len(lost)} arcs missing from the model, {len(extra)} not in the netlist timing')
-            worst = (0.0, None)
+            worst = {'input': (0.0, None), 'output': (0.0, None)}
             over = []
             for key in set(reference) & set(model):
                 difference = model[key] - reference[key]
-                if abs(difference) > abs(worst[0]):
-                    worst = (difference, key)
+                if abs(difference) > abs(worst[key[0]][0]):
+                    worst[key[0]] = (difference, key)
                 if abs(difference) > arguments.tolerance:
                     over.append((abs(difference), key, model[key], reference[key]))
             for size, key, model_value, reference_value in sorted(over, reverse=True)[:5]:
@@ -283,9 +283,9 @@ def main():
             counts = {arc: sum(1 for key in reference if key[4] == arc) for arc in ('setup', 'hold', 'late', 'early')}
             kept = len(cut & set(model))
             clocks = sorted({key[2] for key in model})
-            worst_text = f'{worst[0]:+.2f} ({worst[1][1]} {worst[1][3]} {worst[1][4]})' if worst[1] else '0.00'
+            worst_text = [f'{value:+.2f} ({key[1]} {key[3]} {key[4]})' if key else '-' for value, key in worst.values()]
             rows.append((mode, corner, ' '.join(clocks), '/'.join(str(counts[arc]) for arc in counts),
-                         str(len(lost)), str(len(extra)), str(kept), worst_text, 'FAIL' if problems else 'pass'))
+                         str(len(lost)), str(len(extra)), str(kept), *worst_text, 'FAIL' if problems else 'pass'))
             failures.extend(f'{mode} {corner}: {problem}' for problem in problems)
 
     # A model without a mode in its name may be taken for every mode
@@ -293,7 +293,7 @@ def main():
         if name.endswith('.lib') and not any(name.startswith(f'{arguments.cell}_{mode}_') for mode in arguments.modes):
             failures.append(f'{os.path.join(arguments.views, name)} names no mode')
 
-    header = ('Mode', 'Corner', 'Clocks', 'Setup/hold/late/early', 'Missing', 'Extra', 'Cut', 'Worst difference (ps)', 'Result')
+    header = ('Mode', 'Corner', 'Clocks', 'Setup/hold/late/early', 'Missing', 'Extra', 'Cut', 'Worst check (ps)', 'Worst clock-to-output (ps)', 'Result')
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     for row in [header] + rows:
         print('  '.join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
