@@ -422,10 +422,48 @@ netlist, its parasitics at SS, TT and FF, the constraints of the three modes
 (``constraints/tonalite_dnu.sdc``, which takes its mode from ``SIGNOFF_MODE``)
 and the bump list of section 9. The SRAM cells in the GDS are empty, because
 the kit's SRAMs have no layout, so the chip must merge real SRAMs of the same
-abstract. ``make views`` also writes the top's abstract (LEF), its timing views
-at SS, TT and FF and one SDC file a mode, each from the final layout. These
-views were built and checked on the layout of R21 after R22 (``make views``,
-exit 0).
+abstract. ``make views`` also writes the top's abstract (LEF), nine timing
+models and one SDC file a mode, each from the final layout.
+
+Each mode has a timing model of its own at each corner, because the clocks
+that time the ports differ between the modes. The model to be read in each
+mode is given in the following table, where CORNER is ``slow``, ``typical`` or
+``fast``. Every model holds one cell, ``tonalite_dnu``, in the library of the
+file's name.
+
+=========  ======================================  =================================  ==============================
+Mode       Model (``build/views/tonalite_dnu/``)   Clocks with arcs                   Register port timed by
+=========  ======================================  =================================  ==============================
+func       ``tonalite_dnu_func_CORNER.lib``        ``clk_core``, ``clk_reg``          ``clk_reg``
+capture    ``tonalite_dnu_capture_CORNER.lib``     ``clk_core``                       ``clk_core``
+shift      ``tonalite_dnu_shift_CORNER.lib``       ``clk_scan_a`` to ``clk_scan_c``   ``clk_scan_c``
+=========  ======================================  =================================  ==============================
+
+A model must not be read in another mode. In capture the register port runs
+on ``clk_core``, which reaches the register file about 450 ps later than
+``clk_reg`` does at SS, so the func model is far off there: the hold constraint
+of ``reg_addr[0]`` is 106.1 ps in func and 552.6 ps in capture at SS (R24).
+
+The models are written without the inputs' driving cell and without clock
+uncertainty. Their setup and hold constraints include the block's 5% OCV
+derate, and their clock-to-output arcs do not, so the chip must apply a
+derate of 0.95 early and 1.05 late to the models' delay arcs and none to their
+constraints. Each output pin carries the block's own load on its net as its
+capacitance, which the chip's timing adds to the load that it sees. The models
+also carry the following arcs that the block's constraints do not time:
+
+* ``scan_out`` against ``clk_core`` in func and capture, where the constraints
+  cut it by a false path, because the model writer drops exceptions that end
+  at a pin.
+* A plain setup constraint of ``rst_core_n`` and ``rst_reg_n`` against their
+  clocks, in place of the one-period bound on the reset wire.
+
+``make views`` compares each model with a session of the routed netlist and its
+parasitics in the model's own mode and corner, at 10 fF on every output. In R24
+every setup and hold constraint agreed within 0.01 ps and every clock-to-output
+arc within 2.2 ps, against a limit of 3 ps, with no arc missing or extra.
+Arcs through the partitions rest on the partitions' views, and arcs through
+the memories on their typical-only views, so these are estimates.
 
 12 Known Misses and Restrictions
 ================================
@@ -498,6 +536,8 @@ The figures come from the following runs, all on the outline of 153.648 x
   partition instances.
 * R21, after R22: the hand-off views of both levels (``make views``, built and
   checked).
+* R24, on the same layouts: the top's nine timing models and their comparison
+  with the routed netlist (``make views``).
 * R23, the clean-clone run of the same layouts: the project's scan shift
   simulation of the routed netlists (64 chains, 57,814 flops, 0 faults).
 
