@@ -22,7 +22,7 @@ TOKEN = re.compile(r'''
 ''', re.X | re.S)
 
 
-class LibertyError(Exception):
+class ModelError(Exception):
     pass
 
 
@@ -45,7 +45,7 @@ def tokens(text, path):
     while position < len(text):
         match = TOKEN.match(text, position)
         if match is None:
-            raise LibertyError(f'{path}:{line}: cannot read {text[position:position + 20]!r}')
+            raise ModelError(f'{path}:{line}: cannot read {text[position:position + 20]!r}')
         kind = match.lastgroup
         value = match.group(kind)
         if kind not in ('space', 'comment'):
@@ -63,7 +63,7 @@ def parse_liberty(path):
         nonlocal index
         kind, found, line = stream[index]
         if found != value:
-            raise LibertyError(f'{path}:{line}: expected {value!r}, found {found!r}')
+            raise ModelError(f'{path}:{line}: expected {value!r}, found {found!r}')
         index += 1
 
     def value_of(kind, text):
@@ -73,13 +73,13 @@ def parse_liberty(path):
         nonlocal index
         kind, name, line = stream[index]
         if kind != 'word':
-            raise LibertyError(f'{path}:{line}: expected a name, found {name!r}')
+            raise ModelError(f'{path}:{line}: expected a name, found {name!r}')
         index += 1
         if stream[index][1] == ':':
             index += 1
             kind, value, _ = stream[index]
             if kind not in ('word', 'string'):
-                raise LibertyError(f'{path}:{line}: attribute {name} has no value')
+                raise ModelError(f'{path}:{line}: attribute {name} has no value')
             index += 1
             expect(';')
             parent.attributes[name] = value_of(kind, value)
@@ -89,7 +89,7 @@ def parse_liberty(path):
         while stream[index][1] != ')':
             kind, value, arg_line = stream[index]
             if kind not in ('word', 'string'):
-                raise LibertyError(f'{path}:{arg_line}: unexpected {value!r} in {name}')
+                raise ModelError(f'{path}:{arg_line}: unexpected {value!r} in {name}')
             args.append(value_of(kind, value))
             index += 1
             if stream[index][1] == ',':
@@ -103,7 +103,7 @@ def parse_liberty(path):
         group = Group(name, args, line)
         while stream[index][1] != '}':
             if stream[index][0] == 'end':
-                raise LibertyError(f'{path}:{line}: group {name} is not closed')
+                raise ModelError(f'{path}:{line}: group {name} is not closed')
             statement(group)
         index += 1
         parent.groups.append(group)
@@ -113,7 +113,7 @@ def parse_liberty(path):
         statement(root)
     libraries = root.children('library')
     if len(libraries) != 1:
-        raise LibertyError(f'{path}: {len(libraries)} library groups')
+        raise ModelError(f'{path}: {len(libraries)} library groups')
     return libraries[0]
 
 # ------------------------------------------------------------------------------
@@ -137,13 +137,13 @@ def interpolate(axis, values, point):
 def table_value(table, templates, point):
     template = templates.get(table.args[0]) if table.args else None
     if template is None:
-        raise LibertyError(f'table at line {table.line} names no known template')
+        raise ModelError(f'table at line {table.line} names no known template')
     variables = [template.attributes.get(f'variable_{axis}') for axis in (1, 2)]
     axes = [numbers((table.complex.get(f'index_{axis}') or template.complex.get(f'index_{axis}') or [''])[0])
             for axis in (1, 2)]
     rows = [numbers(row) for row in table.complex.get('values', [])]
     if not rows or any(variable is not None and variable not in point for variable in variables):
-        raise LibertyError(f'table at line {table.line} has no values or an unknown variable {variables}')
+        raise ModelError(f'table at line {table.line} has no values or an unknown variable {variables}')
     if variables[1] is None:
         return interpolate(axes[0], rows[0] if len(rows) == 1 else [row[0] for row in rows], point[variables[0]])
     column = [interpolate(axes[1], row, point[variables[1]]) for row in rows]
@@ -163,21 +163,19 @@ def model_arcs(path, cell_name, load):
     templates = {group.args[0]: group for group in library.children('lu_table_template')}
     cells = [cell for cell in library.children('cell') if cell.args == [cell_name]]
     if len(cells) != 1:
-        raise LibertyError(f'{path}: {len(cells)} cells named {cell_name}')
+        raise ModelError(f'{path}: {len(cells)} cells named {cell_name}')
     arcs = {}
-    clock_arcs = 0
     pins = cells[0].children('pin') + [pin for bus in cells[0].children('bus') for pin in bus.children('pin')]
     for pin in pins:
         port = pin.args[0]
-        # The model's output pin holds its own wire, which the chip adds to
-        # the load on the net
+        # An output pin's capacitance is the block's own load on the net,
+        # which the chip's timing adds to the load that it sees
         point = {'related_pin_transition': 0.0, 'constrained_pin_transition': 0.0, 'input_net_transition': 0.0,
                  'total_output_net_capacitance': load + float(pin.attributes.get('capacitance', 0.0))}
         for timing in pin.children('timing'):
             kind = timing.attributes.get('timing_type')
             clock = timing.attributes.get('related_pin')
-            if kind in CLOCK_ARCS and clock in (None, port) and pin.attributes.get("clock") == "true":
-                clock_arcs += 1
+            if kind in CLOCK_ARCS and clock in (None, port) and pin.attributes.get('clock') == 'true':
                 continue
             if kind in CONSTRAINTS:
                 direction, arc = 'input', CONSTRAINTS[kind]
@@ -185,17 +183,17 @@ def model_arcs(path, cell_name, load):
                 # Early times stand in the groups with an sdf_cond
                 direction, arc = 'output', 'early' if 'sdf_cond' in timing.attributes else 'late'
             else:
-                raise LibertyError(f'{path}:{timing.line}: arc type {kind} on {port} is not compared')
+                raise ModelError(f'{path}:{timing.line}: arc type {kind} on {port} is not compared')
             tables = [table for table in timing.groups if table.kind in TABLE_EDGES]
             others = [table.kind for table in timing.groups if table.kind not in TABLE_EDGES and not table.kind.endswith('_transition')]
             if not tables or others:
-                raise LibertyError(f'{path}:{timing.line}: arc of {port} holds {others or "no tables"}')
+                raise ModelError(f'{path}:{timing.line}: arc of {port} holds {others or "no tables"}')
             for table in tables:
                 key = (direction, port, clock, TABLE_EDGES[table.kind], arc)
                 if key in arcs:
-                    raise LibertyError(f'{path}:{table.line}: second {arc} arc of {port} to {clock}')
+                    raise ModelError(f'{path}:{table.line}: second {arc} arc of {port} to {clock}')
                 arcs[key] = table_value(table, templates, point)
-    return library.args[0], arcs, clock_arcs
+    return library.args[0], arcs
 
 # ------------------------------------------------------------------------------
 # Reference arcs
@@ -205,17 +203,17 @@ def reference_arcs(path):
     lines = open(path).read().splitlines()
     header = re.fullmatch(r'mode (\w+) corner (\w+) load ([\d.]+)', lines[0]) if lines else None
     if header is None:
-        raise LibertyError(f'{path}: no header line')
+        raise ModelError(f'{path}: no header line')
     arcs = {}
     cut = set()
     for number, line in enumerate(lines[1:], 2):
         words = line.split()
         if len(words) != 8 or words[0] not in ('input', 'output') or words[3] not in ('rise', 'fall') \
                 or words[4] not in ('setup', 'hold', 'late', 'early') or words[6] not in ('timed', 'cut'):
-            raise LibertyError(f'{path}:{number}: cannot read {line!r}')
+            raise ModelError(f'{path}:{number}: cannot read {line!r}')
         key = tuple(words[:5])
         if key in arcs:
-            raise LibertyError(f'{path}:{number}: second line for {" ".join(key)}')
+            raise ModelError(f'{path}:{number}: second line for {" ".join(key)}')
         arcs[key] = float(words[5])
         if words[6] == 'cut':
             cut.add(key)
@@ -249,8 +247,8 @@ def main():
                 continue
             try:
                 reference_mode, reference_corner, load, reference, cut = reference_arcs(reference_path)
-                library, model, clock_arcs = model_arcs(model_path, arguments.cell, load)
-            except (LibertyError, ValueError, IndexError) as error:
+                library, model = model_arcs(model_path, arguments.cell, load)
+            except (ModelError, ValueError, IndexError) as error:
                 failures.append(f'{mode} {corner}: {error}')
                 rows.append((mode, corner, '-', '-', '-', '-', '-', '-', '-', 'FAIL'))
                 continue
