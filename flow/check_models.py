@@ -254,6 +254,8 @@ def main():
                 continue
 
             problems = []
+            if not reference:
+                problems.append('the netlist session timed no port')
             if (reference_mode, reference_corner) != (mode, corner):
                 problems.append(f'reference is of {reference_mode} {reference_corner}')
             if library != f'{arguments.cell}_{mode}_{corner}':
