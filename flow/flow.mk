@@ -336,12 +336,12 @@ top-flat-timing:
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# The top's abstract for chip integration, each corner and mode in a session
-# of its own, from constraints without the driving cell.  As for the
-# partition, the func view (clk_core and clk_reg) and the shift view (the
-# phase clocks) are joined into one cell a corner.
-TOP_VIEW_LIBS   := $(foreach corner,slow typical fast,$(TOP)/tonalite_dnu_$(corner).lib)
-
+# The top's timing models for chip integration, one for each mode and corner
+# (library tonalite_dnu_MODE_CORNER, cell tonalite_dnu), each written in a
+# session of its own from constraints without the driving cell.  They are not
+# joined into one cell a corner as the partition's are, because the capture
+# model times the register port on clk_core, a clock that the func model
+# already holds.
 $(TOP)/tonalite_dnu.lef: flow/tonalite_dnu/abstract.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/final.v $(BAND)/dnu_band_slow.lib
 	$(call run_stage,$(TOP),tonalite_dnu_func_slow,$<,INPUT=$(TOP)/final SDC=$(TOP_SDC) VIEW=$(TOP)/tonalite_dnu \
 	  BAND_VIEW=$(BAND)/dnu_band CORNER=slow MODE=func)
@@ -353,13 +353,13 @@ $(TOP)/tonalite_dnu_func_typical.lib $(TOP)/tonalite_dnu_func_fast.lib: $(TOP)/t
 	$(call run_stage,$(TOP),tonalite_dnu_func_$*,$<,INPUT=$(TOP)/final SDC=$(TOP_SDC) VIEW=$(TOP)/tonalite_dnu \
 	  BAND_VIEW=$(BAND)/dnu_band CORNER=$* MODE=func)
 
+$(TOP)/tonalite_dnu_capture_%.lib: flow/tonalite_dnu/abstract.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/final.v $(BAND)/dnu_band_%.lib
+	$(call run_stage,$(TOP),tonalite_dnu_capture_$*,$<,INPUT=$(TOP)/final SDC=$(TOP_SDC) VIEW=$(TOP)/tonalite_dnu \
+	  BAND_VIEW=$(BAND)/dnu_band CORNER=$* MODE=capture)
+
 $(TOP)/tonalite_dnu_shift_%.lib: flow/tonalite_dnu/abstract.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/final.v $(BAND)/dnu_band_%.lib
 	$(call run_stage,$(TOP),tonalite_dnu_shift_$*,$<,INPUT=$(TOP)/final SDC=$(TOP_SDC) VIEW=$(TOP)/tonalite_dnu \
 	  BAND_VIEW=$(BAND)/dnu_band CORNER=$* MODE=shift)
-
-$(TOP_VIEW_LIBS): $(TOP)/tonalite_dnu_%.lib: flow/join_views.py $(TOP)/tonalite_dnu_func_%.lib $(TOP)/tonalite_dnu_shift_%.lib
-	$(PYTHON) flow/join_views.py --base $(TOP)/tonalite_dnu_func_$*.lib --add $(TOP)/tonalite_dnu_shift_$*.lib \
-	  --library tonalite_dnu_$* --out $@
 
 # Every view of both levels lands in build/views/LEVEL.  The SDC of each mode
 # is written from the final layout, so that its port budgets name the routed
@@ -369,9 +369,15 @@ BAND_HANDOFF    := $(VIEWS_DIR)/dnu_band
 TOP_HANDOFF     := $(VIEWS_DIR)/tonalite_dnu
 VIEW_CORNERS    := slow typical fast
 VIEW_MODES      := func capture shift
+BAND_MODELS     := $(VIEW_CORNERS)
+TOP_MODELS      := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 
-level_views      = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
-                     $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+.SECONDARY: $(foreach model,$(TOP_MODELS),$(TOP)/tonalite_dnu_$(model).lib)
+
+# $(call level_views,LEVEL,MODELS): every view of a level, with a timing
+# model for each name in MODELS
+level_views      = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef .v $(foreach model,$(2),_$(model).lib) \
+                     $(foreach corner,$(VIEW_CORNERS),_$(corner).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 
 define copy_view
 	@mkdir -p $(dir $@)
@@ -409,13 +415,28 @@ $(TOP_HANDOFF)/tonalite_dnu_%.sdc: flow/write_sdc.tcl $(SETTINGS) $(TOP_SDC) $(T
 # The partition's views must be the files that the top's sign-off reads, and
 # the top's abstract must keep the pin edges of the specification
 .PHONY: views views-check
-views: $(call level_views,dnu_band) $(call level_views,tonalite_dnu)
+views: $(call level_views,dnu_band,$(BAND_MODELS)) $(call level_views,tonalite_dnu,$(TOP_MODELS))
 	$(MAKE) --no-print-directory views-check
 	@ls -l $(BAND_HANDOFF) $(TOP_HANDOFF)
 
-views-check:
+# Each of the top's models is compared with a session of the routed netlist
+# and its parasitics in the model's own mode and corner.  Setup and hold
+# agree to rounding, clock-to-output within 2.2 ps, which linear
+# interpolation in the load axes gives at the 10 fF of the budgets (R24).
+TOP_MODEL_REFERENCES := $(foreach model,$(TOP_MODELS),$(TOP)/model_reference_$(model).txt)
+MODEL_TOLERANCE ?= 3.0
+
+$(TOP_MODEL_REFERENCES): $(TOP)/model_reference_%.txt: flow/tonalite_dnu/model_reference.tcl $(SETTINGS) $(TOP_SDC) \
+                    $(TOP)/final.v $(BAND)/dnu_band.lef $(BAND_VIEW_LIBS)
+	$(call run_stage,$(TOP),model_reference_$*,$<,INPUT=$(TOP)/final SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band \
+	  MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@)
+
+views-check: $(TOP_MODEL_REFERENCES)
 	$(PYTHON) flow/check_views.py --signoff signoff/tonalite_dnu.toml --macro dnu_band --macro-views $(BAND_HANDOFF) \
 	  --lef $(TOP_HANDOFF)/tonalite_dnu.lef --def $(TOP)/final.def --settings $(SETTINGS)
+	$(PYTHON) flow/check_models.py --model '$(TOP_HANDOFF)/tonalite_dnu_{mode}_{corner}.lib' \
+	  --reference '$(TOP)/model_reference_{mode}_{corner}.txt' --views $(TOP_HANDOFF) --cell tonalite_dnu \
+	  --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) --tolerance $(MODEL_TOLERANCE)
 
 # ------------------------------------------------------------------------------
 # Checks and picture
