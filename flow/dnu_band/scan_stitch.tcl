@@ -216,6 +216,19 @@ proc place_beside {inst other} {
   $inst setPlacementStatus PLACED
 }
 
+# A scan input's buffer stands at its pin.  Beside the chain's first flop it
+# left up to 110 um of wire on the pin, which the timing view can give only
+# as one lumped load, and the view then read 8 ps off flat timing.
+proc place_at_pin {inst bterm} {
+  set pin  [$bterm getBBox]
+  set core [$::block getCoreArea]
+  set master [$inst getMaster]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 # Takes out a net that no longer reaches a port, with the tie cell and
 # buffers that drive it, as far as they drive nothing else
 proc remove_constant {net} {
@@ -273,7 +286,7 @@ for {set chain 0} {$chain < $band_scan_chains} {incr chain} {
   set shift_net    [odb::dbNet_create $block scan_in_buffered_$chain]
   [$input_buffer findITerm A] connect $input_net
   [$input_buffer findITerm Y] connect $shift_net
-  place_beside $input_buffer [lindex [concat $resolver_part $rest_part] 0]
+  place_at_pin $input_buffer $input_port
 
   set position 0
   foreach part [list $resolver_part $rest_part] domain {resolver rest} {
