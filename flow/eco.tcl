@@ -772,10 +772,13 @@ if {$recover} {
   set area_before [design_cell_area]
 
   # Cells on port paths keep their sizes, so that the timing views that the
-  # level above was built on keep their arcs
+  # level above was built on keep their arcs.  The walk takes every arc, so
+  # that nets held constant by case analysis, such as the scan enable's tree,
+  # keep their drivers too: the timer here gives them no slew, and sign-off
+  # read 4,433 pins over the limit when their buffers were downsized.
   set port_cells [dict create]
-  foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -only_cells] \
-                  [get_fanin -to [all_outputs] -only_cells]] {
+  foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -only_cells -trace_arcs all] \
+                  [get_fanin -to [all_outputs] -only_cells -trace_arcs all]] {
     dict set port_cells [get_full_name $cell] 1
   }
   puts "cells on port paths kept: [dict size $port_cells]"
