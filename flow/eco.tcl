@@ -60,9 +60,26 @@ if {$level eq "tonalite_dnu"} {
 }
 set_dont_use [expr {$level eq "tonalite_dnu" ? $top_dont_use_cells : $dont_use_cells}]
 
+# Parasitics of the routed database.  Read with -corner they reach no scene,
+# and read by name for each scene they reach the reports but not the repair.
+# One plain read, once the scenes exist, reaches both.  It serves every
+# corner because the extraction has one set of rules and writes the same file
+# for each, and the stage refuses files that differ.
+set parasitics $::env(PARASITICS)_[lindex $corners 0].spef
+foreach corner [lrange $corners 1 end] {
+  if {[catch {exec cmp -s $parasitics $::env(PARASITICS)_$corner.spef}]} {
+    error "ECO FAIL: parasitics of $corner differ from those of [lindex $corners 0]"
+  }
+}
+
 # One scene for each mode and corner, made before the constraints are read.
 # At the top each scene is a timing mode of its own, so that each corner's
 # port budgets count from that corner's reference register (scenes.tcl).
+# The top reads its parasitics between the two, because the reference
+# register is picked from the arrivals at that moment.  Picked on a tree
+# without wires, the capture reference at SS lay 22 ps before the extracted
+# mean, and the flow read the register port 24 ps better than one-corner
+# timing and sign-off did (R20).
 set ::clock_tree_built 1
 if {$level eq "tonalite_dnu"} {
   source [file join [file dirname [info script]] tonalite_dnu scenes.tcl]
@@ -74,6 +91,7 @@ if {$level eq "tonalite_dnu"} {
         -liberty [concat $corner_libs($corner) $sram_libs $view_libs($corner)]
     }
   }
+  read_spef $parasitics
   foreach mode $modes {
     foreach corner $corners {
       read_scene_constraints $::env(SDC) $mode $corner
@@ -97,18 +115,9 @@ if {$level eq "tonalite_dnu"} {
   set_mode [lindex $modes 0]
 }
 
-# Parasitics of the routed database.  Read with -corner they reach no scene,
-# and read by name for each scene they reach the reports but not the repair.
-# One plain read reaches both.  It serves every corner because the extraction
-# has one set of rules and writes the same file for each, and the stage
-# refuses files that differ.
-set parasitics $::env(PARASITICS)_[lindex $corners 0].spef
-foreach corner [lrange $corners 1 end] {
-  if {[catch {exec cmp -s $parasitics $::env(PARASITICS)_$corner.spef}]} {
-    error "ECO FAIL: parasitics of $corner differ from those of [lindex $corners 0]"
-  }
+if {$level ne "tonalite_dnu"} {
+  read_spef $parasitics
 }
-read_spef $parasitics
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -475,13 +484,13 @@ puts "clock network held: [llength $held] nets and cells"
 # reference registers (ECO_REPAIR=0 on the first).
 set eco_repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
 
-# The timer here reads each scene against reference registers picked with
-# both corners loaded, and after repair the register port read 24 ps short
-# of setup at SS in one-corner timing where this session read 3 ps (R20),
-# with 20 to 29 ps of hold slack to spare at FF.  A last pass therefore
-# takes hold pads out of registers that miss setup, by the slacks and pad
-# delays of one-corner sessions in every mode (PAD_SLACKS), while hold at
-# every corner keeps its margin.  It repairs nothing else.
+# Until R24 the reference registers here were picked before the parasitics
+# were read, and after repair the register port read 24 ps short of setup at
+# SS in one-corner timing where this session read 3 ps (R20).  A last pass
+# still checks the repair by the slacks and pad delays of one-corner sessions
+# in every mode (PAD_SLACKS): it takes hold pads out of registers that miss
+# setup while hold at every corner keeps its margin, and pads registers
+# whose hold at FF is short.  It repairs nothing else.
 set trimmed {}
 if {[info exists ::env(PAD_SLACKS)]} {
   set eco_repair  0
