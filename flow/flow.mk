@@ -267,6 +267,19 @@ $(TOP)/final.gds: flow/gds_merge.py $(TOP)/final.odb $(BAND)/final.gds $(BAND)/d
 	  --allow-empty 'fakeram.*' --out $@ > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }; \
 	echo "gds $$(( $$(date +%s) - start )) s" >> $(TOP)/run_times.txt
 
+# Slack of every endpoint in one-corner sessions of each mode, against the
+# slack that the last sign-off run of the top gave the same endpoint
+TOP_ENDPOINTS   := $(foreach mode,func capture shift,$(foreach corner,slow fast,$(TOP)/endpoints_$(mode)_$(corner).txt))
+SIGNOFF_TOP_RUN ?= build/signoff/tonalite_dnu
+
+$(TOP_ENDPOINTS): $(TOP)/endpoints_%.txt: flow/tonalite_dnu/endpoint_slacks.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/final.v $(BAND_VIEWS)
+	$(call run_stage,$(TOP),endpoints_$*,$<,INPUT=$(TOP)/final SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band \
+	  MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@)
+
+.PHONY: top-slack-compare
+top-slack-compare: $(TOP_ENDPOINTS)
+	$(PYTHON) flow/compare_slacks.py --flow '$(TOP)/endpoints_MODE_CORNER.txt' --signoff $(SIGNOFF_TOP_RUN)
+
 # Extracted clock latency at each tap and each partition's registers, by
 # clock and corner
 top-clock-report: $(TOP)/clock_latency_slow.txt $(TOP)/clock_latency_fast.txt
