@@ -444,6 +444,54 @@ if {[info exists ::env(TAP_LATENCY)]} {
       [expr {$slow - $mean_slow}] [expr {$slow + $step * $delay_slow - $result_slow}] \
       [expr {$fast - $mean_fast}] [expr {$fast + $step * $delay_fast - $result_fast}]]
   }
+
+  # A strip mux copy and the partition beside it each had a chain of their
+  # own from the trunk, so the derates fell on both chains of every path
+  # between them, and the lane outputs took most of the hold pads.  The
+  # copy's tap now branches from the partition tap's chain after as many
+  # cells as both share, and keeps only the rest of its own, so its count
+  # of cells and its latency stay the same.  The trunk loses the copy's load.
+  foreach tap [dict keys $steps] {
+    set copy_clock ""
+    foreach clock $top_trunk_sources {
+      foreach mux $top_shared_chain_muxes {
+        if {[regexp "^${clock}_tap(\\d+)_[regsub -all {[^A-Za-z0-9]} $mux _]_column\\d+_\\d+\$" $tap match column]} {
+          set copy_clock $clock
+        }
+      }
+    }
+    if {$copy_clock eq ""} {
+      continue
+    }
+    set partition_tap ""
+    foreach other [dict keys $steps] {
+      if {[regexp "^${copy_clock}_tap${column}_\\d+\$" $other]} {
+        set partition_tap $other
+      }
+    }
+    if {$partition_tap eq ""} {
+      continue
+    }
+    set own   [tap_chain $tap]
+    set other [tap_chain $partition_tap]
+    set shared [expr {min([llength $own], [llength $other])}]
+    if {$shared == 0} {
+      continue
+    }
+    set branch [[[lindex $other end-[expr {$shared - 1}]] findITerm Y] getNet]
+    set kept   [expr {[llength $own] - $shared}]
+    set head   [expr {$kept > 0 ? [[lindex $own [expr {$kept - 1}]] findITerm A] : [[$block findInst $tap] findITerm A]}]
+    $head disconnect
+    foreach cell [lrange $own $kept end] {
+      set chain_out [[$cell findITerm Y] getNet]
+      odb::dbInst_destroy $cell
+      if {$chain_out ne "NULL" && [llength [$chain_out getITerms]] == 0} {
+        odb::dbNet_destroy $chain_out
+      }
+    }
+    $head connect $branch
+    lappend balance_lines [format "  %-60s shares %d cells of %s, keeps %d" $tap $shared $partition_tap $kept]
+  }
   puts [join $balance_lines "\n"]
 }
 

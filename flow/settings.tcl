@@ -181,6 +181,10 @@ set top_balance_rounds          4
 set top_balance_search          40
 set top_balance_most_cells      25
 
+# Mux copies whose tap branches from the chain of the partition tap in its
+# column, for a longer common clock path with the partition
+set top_shared_chain_muxes      {u_south_clock_mux.u_mux}
+
 set top_repair_passes           10
 set top_setup_margin            0.0
 set top_hold_margin             6.0
