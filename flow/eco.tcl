@@ -780,6 +780,76 @@ dict for {name buffers} $hold_inserts {
   }
 }
 
+# ------------------------------------------------------------------------------
+# Threshold voltage recovery
+# ------------------------------------------------------------------------------
+
+# Repair and the pads leave many SLVT cells on paths with setup to spare.
+# Each goes to LVT, most slack first, while the worst setup slack through it
+# keeps the margin in every scene.  A register also keeps its hold margin.
+# LVT and SLVT cells share their layout, so no wire changes.  Clock cells
+# stay as they are.
+set recovered {}
+if {[info exists ::env(VT_RECOVERY)] && $::env(VT_RECOVERY) eq "1"} {
+  proc worst_pin_slack {inst delay} {
+    set worst ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} {
+        continue
+      }
+      set slack [get_property $pin [expr {$delay eq "max" ? "slack_max" : "slack_min"}]]
+      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    return $worst
+  }
+
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $master] || [$inst isDoNotTouch] || [string match ICG* $master]} {
+      continue
+    }
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+    }
+    set slower [regsub {_SL$} $master _L]
+    if {$clocked || [get_lib_cells -quiet */$slower] eq ""} {
+      continue
+    }
+    set slack [worst_pin_slack $inst max]
+    if {$slack ne "" && $slack >= $top_vt_setup_margin} {
+      lappend candidates [list $slack [$inst getName] $master $slower]
+    }
+  }
+  foreach entry [lsort -real -decreasing -index 0 $candidates] {
+    lassign $entry - name master slower
+    set inst [$block findInst $name]
+    set sequential [[$inst getMaster] isSequential]
+    set before [worst_pin_slack $inst max]
+    if {$before eq "" || $before < $top_vt_setup_margin} {
+      continue
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$slower] 0]
+    set after [worst_pin_slack $inst max]
+    set hold  [expr {$sequential ? [worst_pin_slack $inst min] : ""}]
+    if {$after eq "" || $after < $top_vt_setup_margin || ($hold ne "" && $hold < $hold_margin)} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    lappend recovered [list $name $master $slower]
+  }
+  puts "threshold voltage recovery: [llength $recovered] of [llength $candidates] SLVT cells to LVT"
+}
+
 # The hold on the clock network ends here, so that the database keeps no mark
 foreach object $held {
   $object setDoNotTouch 0

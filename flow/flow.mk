@@ -236,7 +236,7 @@ $(TOP)/9_repair.v: flow/tonalite_dnu/finish.tcl $(TOP_SCENES) $(SETTINGS) $(TOP)
 $(TOP)/9_repair_slow.spef $(TOP)/9_repair_typical.spef $(TOP)/9_repair_fast.spef: $(TOP)/9_repair.v
 
 # and last takes hold pads out where setup misses, by one-corner timing of
-# each mode
+# each mode, and takes SLVT cells back to LVT where setup has room
 TOP_PAD_SLACKS  := $(foreach mode,func capture shift,$(foreach corner,slow fast,$(TOP)/pad_slacks_$(mode)_$(corner).txt))
 
 $(TOP_PAD_SLACKS): $(TOP)/pad_slacks_%.txt: flow/tonalite_dnu/pad_slacks.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/9_repair.v $(BAND_VIEWS)
@@ -245,7 +245,8 @@ $(TOP_PAD_SLACKS): $(TOP)/pad_slacks_%.txt: flow/tonalite_dnu/pad_slacks.tcl $(S
 
 $(TOP)/final.odb: flow/eco.tcl $(TOP_SCENES) $(SETTINGS) $(TOP_SDC) $(TOP)/9_repair.v $(TOP_PAD_SLACKS) $(BAND_VIEWS)
 	$(call run_stage,$(TOP),final,$<,LEVEL=tonalite_dnu INPUT=$(TOP)/9_repair PARASITICS=$(TOP)/9_repair \
-	  SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band ECO_ALLOW_OPEN=$(TOP_ECO_OPEN) PAD_SLACKS=$(TOP)/pad_slacks)
+	  SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band ECO_ALLOW_OPEN=$(TOP_ECO_OPEN) PAD_SLACKS=$(TOP)/pad_slacks \
+	  VT_RECOVERY=1)
 
 $(TOP)/final.def: $(TOP)/final.odb
 

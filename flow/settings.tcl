@@ -186,6 +186,12 @@ set top_balance_most_cells      25
 set top_shared_chain_muxes      {u_south_clock_mux.u_mux}
 
 set top_repair_passes           10
+
+# The last ECO pass takes SLVT cells back to LVT while setup through each
+# keeps this much in every scene, which leaves room for the partition's
+# views to move
+set top_vt_setup_margin         25.0
+
 set top_setup_margin            0.0
 set top_hold_margin             6.0
 set top_hold_repair_before_route 0
