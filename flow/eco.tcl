@@ -669,12 +669,18 @@ if {[info exists ::env(PAD_SLACKS)]} {
 
   # A register without pads whose hold at FF is short of the margin in
   # one-corner timing takes one pad where setup has room for it.  The pad
-  # is RVT where setup has room for its 32 ps at SS, since the top's SLVT
-  # share stands at the specification's limit.
+  # is RVT where setup has room for its 32 ps at SS, because it gives more
+  # hold at FF than the SLVT one.  An output port takes its pad ahead of the
+  # buffer that drives it, and only under the hold margin: the layout tool
+  # credits the common clock path between the launching register and the
+  # port's reference register, and reads output hold about 45 ps below
+  # sign-off at FF (R24), so a port pad is needed only for the flow's own
+  # flat timing.
   set added_pads {}
   dict for {pin corner_slacks} $hold_slack {
+    set port [expr {[string first / $pin] < 0}]
     if {[dict exists $chains $pin] || ![dict exists $corner_slacks fast] ||
-        [dict get $corner_slacks fast] >= $pad_hold || ![dict exists $setup_slack $pin] ||
+        [dict get $corner_slacks fast] >= ($port ? $hold_margin : $pad_hold) || ![dict exists $setup_slack $pin] ||
         [dict get $setup_slack $pin] < $trim_setup + $eco_small_delay} {
       continue
     }
@@ -682,10 +688,20 @@ if {[info exists ::env(PAD_SLACKS)]} {
     if {[dict get $setup_slack $pin] >= $trim_setup + $pad_rvt_delay} {
       set pad_cell $pad_rvt_cell
     }
-    set instance  [$block findInst [file dirname $pin]]
+    set load_pin $pin
+    if {$port} {
+      set driver [[[$block findBTerm $pin] getNet] getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getNet] getITermCount] != 1 ||
+          ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+        puts "hold pad $pin: no buffer of its own drives the port"
+        continue
+      }
+      set load_pin [[$driver getInst] getName]/A
+    }
+    set instance  [$block findInst [file dirname $load_pin]]
     set protected [$instance isDoNotTouch]
     $instance setDoNotTouch 0
-    set buffer [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $pin] \
+    set buffer [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $load_pin] \
                   -buffer_name hold -net_name hold_net]
     $instance setDoNotTouch $protected
     lappend added_pads [get_full_name $buffer]

@@ -101,5 +101,19 @@ foreach pin [all_registers -data_pins] {
   puts $report [list [get_full_name $pin] max $setup {} min $hold {}]
   incr short
 }
+
+# Output ports likewise, for a pad ahead of the buffer that drives each
+foreach port [all_outputs] {
+  set hold [get_property $port slack_min]
+  if {![string is double -strict $hold] || ($corner eq "fast" && $hold >= 15.0)} {
+    continue
+  }
+  set setup [get_property $port slack_max]
+  if {![string is double -strict $setup]} {
+    set setup none
+  }
+  puts $report [list [get_full_name $port] max $setup {} min $hold {}]
+  incr short
+}
 close $report
 puts "pad slacks: $count padded register inputs and $short others in $::mode at $corner"
