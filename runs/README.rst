@@ -267,8 +267,19 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0
      - 48,816 and 16,711
      - `release.rst`_
+   * - R24
+     - top
+     - ECO passes from the balance pass, on R21's routed layout
+     - +7.4 (capture, SS, flow)
+     - 0
+     - +4.3 (func, FF, flow)
+     - 0
+     - 0 (router)
+     - 16,106
+     - `top_recovery.rst`_
 
 .. _top_clock_rework.rst: top_clock_rework.rst
+.. _top_recovery.rst: top_recovery.rst
 .. _gatesim_reset_arming.rst: gatesim_reset_arming.rst
 .. _final_signoff.rst: final_signoff.rst
 .. _clock_tap_balance.rst: clock_tap_balance.rst
