@@ -60,9 +60,26 @@ if {$level eq "tonalite_dnu"} {
 }
 set_dont_use [expr {$level eq "tonalite_dnu" ? $top_dont_use_cells : $dont_use_cells}]
 
+# Parasitics of the routed database.  Read with -corner they reach no scene,
+# and read by name for each scene they reach the reports but not the repair.
+# One plain read, once the scenes exist, reaches both.  It serves every
+# corner because the extraction has one set of rules and writes the same file
+# for each, and the stage refuses files that differ.
+set parasitics $::env(PARASITICS)_[lindex $corners 0].spef
+foreach corner [lrange $corners 1 end] {
+  if {[catch {exec cmp -s $parasitics $::env(PARASITICS)_$corner.spef}]} {
+    error "ECO FAIL: parasitics of $corner differ from those of [lindex $corners 0]"
+  }
+}
+
 # One scene for each mode and corner, made before the constraints are read.
 # At the top each scene is a timing mode of its own, so that each corner's
 # port budgets count from that corner's reference register (scenes.tcl).
+# The top reads its parasitics between the two, because the reference
+# register is picked from the arrivals at that moment.  Picked on a tree
+# without wires, the capture reference at SS lay 22 ps before the extracted
+# mean, and the flow read the register port 24 ps better than one-corner
+# timing and sign-off did (R20).
 set ::clock_tree_built 1
 if {$level eq "tonalite_dnu"} {
   source [file join [file dirname [info script]] tonalite_dnu scenes.tcl]
@@ -74,6 +91,7 @@ if {$level eq "tonalite_dnu"} {
         -liberty [concat $corner_libs($corner) $sram_libs $view_libs($corner)]
     }
   }
+  read_spef $parasitics
   foreach mode $modes {
     foreach corner $corners {
       read_scene_constraints $::env(SDC) $mode $corner
@@ -97,18 +115,9 @@ if {$level eq "tonalite_dnu"} {
   set_mode [lindex $modes 0]
 }
 
-# Parasitics of the routed database.  Read with -corner they reach no scene,
-# and read by name for each scene they reach the reports but not the repair.
-# One plain read reaches both.  It serves every corner because the extraction
-# has one set of rules and writes the same file for each, and the stage
-# refuses files that differ.
-set parasitics $::env(PARASITICS)_[lindex $corners 0].spef
-foreach corner [lrange $corners 1 end] {
-  if {[catch {exec cmp -s $parasitics $::env(PARASITICS)_$corner.spef}]} {
-    error "ECO FAIL: parasitics of $corner differ from those of [lindex $corners 0]"
-  }
+if {$level ne "tonalite_dnu"} {
+  read_spef $parasitics
 }
-read_spef $parasitics
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -470,6 +479,54 @@ if {[info exists ::env(TAP_LATENCY)]} {
       [expr {$slow - $mean_slow}] [expr {$slow + $step * $delay_slow - $result_slow}] \
       [expr {$fast - $mean_fast}] [expr {$fast + $step * $delay_fast - $result_fast}]]
   }
+
+  # A strip mux copy and the partition beside it each had a chain of their
+  # own from the trunk, so the derates fell on both chains of every path
+  # between them, and the lane outputs took most of the hold pads.  The
+  # copy's tap now branches from the partition tap's chain after as many
+  # cells as both share, and keeps only the rest of its own, so its count
+  # of cells and its latency stay the same.  The trunk loses the copy's load.
+  foreach tap [dict keys $steps] {
+    set copy_clock ""
+    foreach clock $top_trunk_sources {
+      foreach mux $top_shared_chain_muxes {
+        if {[regexp "^${clock}_tap(\\d+)_[regsub -all {[^A-Za-z0-9]} $mux _]_column\\d+_\\d+\$" $tap match column]} {
+          set copy_clock $clock
+        }
+      }
+    }
+    if {$copy_clock eq ""} {
+      continue
+    }
+    set partition_tap ""
+    foreach other [dict keys $steps] {
+      if {[regexp "^${copy_clock}_tap${column}_\\d+\$" $other]} {
+        set partition_tap $other
+      }
+    }
+    if {$partition_tap eq ""} {
+      continue
+    }
+    set own   [tap_chain $tap]
+    set other [tap_chain $partition_tap]
+    set shared [expr {min([llength $own], [llength $other])}]
+    if {$shared == 0} {
+      continue
+    }
+    set branch [[[lindex $other end-[expr {$shared - 1}]] findITerm Y] getNet]
+    set kept   [expr {[llength $own] - $shared}]
+    set head   [expr {$kept > 0 ? [[lindex $own [expr {$kept - 1}]] findITerm A] : [[$block findInst $tap] findITerm A]}]
+    $head disconnect
+    foreach cell [lrange $own $kept end] {
+      set chain_out [[$cell findITerm Y] getNet]
+      odb::dbInst_destroy $cell
+      if {$chain_out ne "NULL" && [llength [$chain_out getITerms]] == 0} {
+        odb::dbNet_destroy $chain_out
+      }
+    }
+    $head connect $branch
+    lappend balance_lines [format "  %-60s shares %d cells of %s, keeps %d" $tap $shared $partition_tap $kept]
+  }
   puts [join $balance_lines "\n"]
 }
 
@@ -510,13 +567,13 @@ puts "clock network held: [llength $held] nets and cells"
 # reference registers (ECO_REPAIR=0 on the first).
 set eco_repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
 
-# The timer here reads each scene against reference registers picked with
-# both corners loaded, and after repair the register port read 24 ps short
-# of setup at SS in one-corner timing where this session read 3 ps (R20),
-# with 20 to 29 ps of hold slack to spare at FF.  A last pass therefore
-# takes hold pads out of registers that miss setup, by the slacks and pad
-# delays of one-corner sessions in every mode (PAD_SLACKS), while hold at
-# every corner keeps its margin.  It repairs nothing else.
+# Until R24 the reference registers here were picked before the parasitics
+# were read, and after repair the register port read 24 ps short of setup at
+# SS in one-corner timing where this session read 3 ps (R20).  A last pass
+# still checks the repair by the slacks and pad delays of one-corner sessions
+# in every mode (PAD_SLACKS): it takes hold pads out of registers that miss
+# setup while hold at every corner keeps its margin, and pads registers
+# whose hold at FF is short.  It repairs nothing else.
 set trimmed {}
 if {[info exists ::env(PAD_SLACKS)]} {
   set eco_repair  0
@@ -647,12 +704,18 @@ if {[info exists ::env(PAD_SLACKS)]} {
 
   # A register without pads whose hold at FF is short of the margin in
   # one-corner timing takes one pad where setup has room for it.  The pad
-  # is RVT where setup has room for its 32 ps at SS, since the top's SLVT
-  # share stands at the specification's limit.
+  # is RVT where setup has room for its 32 ps at SS, because it gives more
+  # hold at FF than the SLVT one.  An output port takes its pad ahead of the
+  # buffer that drives it, and only under the hold margin: the layout tool
+  # credits the common clock path between the launching register and the
+  # port's reference register, and reads output hold about 45 ps below
+  # sign-off at FF (R24), so a port pad is needed only for the flow's own
+  # flat timing.
   set added_pads {}
   dict for {pin corner_slacks} $hold_slack {
+    set port [expr {[string first / $pin] < 0}]
     if {[dict exists $chains $pin] || ![dict exists $corner_slacks fast] ||
-        [dict get $corner_slacks fast] >= $pad_hold || ![dict exists $setup_slack $pin] ||
+        [dict get $corner_slacks fast] >= ($port ? $hold_margin : $pad_hold) || ![dict exists $setup_slack $pin] ||
         [dict get $setup_slack $pin] < $trim_setup + $eco_small_delay} {
       continue
     }
@@ -660,10 +723,20 @@ if {[info exists ::env(PAD_SLACKS)]} {
     if {[dict get $setup_slack $pin] >= $trim_setup + $pad_rvt_delay} {
       set pad_cell $pad_rvt_cell
     }
-    set instance  [$block findInst [file dirname $pin]]
+    set load_pin $pin
+    if {$port} {
+      set driver [[[$block findBTerm $pin] getNet] getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getNet] getITermCount] != 1 ||
+          ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+        puts "hold pad $pin: no buffer of its own drives the port"
+        continue
+      }
+      set load_pin [[$driver getInst] getName]/A
+    }
+    set instance  [$block findInst [file dirname $load_pin]]
     set protected [$instance isDoNotTouch]
     $instance setDoNotTouch 0
-    set buffer [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $pin] \
+    set buffer [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $load_pin] \
                   -buffer_name hold -net_name hold_net]
     $instance setDoNotTouch $protected
     lappend added_pads [get_full_name $buffer]
@@ -852,6 +925,76 @@ if {$recover} {
     repair_timing -hold -hold_margin $hold_margin
   }
   puts [format "cell area %.1f um2 before recovery, %.1f um2 after" $area_before [design_cell_area]]
+}
+
+# ------------------------------------------------------------------------------
+# Threshold voltage recovery
+# ------------------------------------------------------------------------------
+
+# Repair and the pads leave many SLVT cells on paths with setup to spare.
+# Each goes to LVT, most slack first, while the worst setup slack through it
+# keeps the margin in every scene.  A register also keeps its hold margin.
+# LVT and SLVT cells share their layout, so no wire changes.  Clock cells
+# stay as they are.
+set recovered {}
+if {[info exists ::env(VT_RECOVERY)] && $::env(VT_RECOVERY) eq "1"} {
+  proc worst_pin_slack {inst delay} {
+    set worst ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} {
+        continue
+      }
+      set slack [get_property $pin [expr {$delay eq "max" ? "slack_max" : "slack_min"}]]
+      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    return $worst
+  }
+
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $master] || [$inst isDoNotTouch] || [string match ICG* $master]} {
+      continue
+    }
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+    }
+    set slower [regsub {_SL$} $master _L]
+    if {$clocked || [get_lib_cells -quiet */$slower] eq ""} {
+      continue
+    }
+    set slack [worst_pin_slack $inst max]
+    if {$slack ne "" && $slack >= $top_vt_setup_margin} {
+      lappend candidates [list $slack [$inst getName] $master $slower]
+    }
+  }
+  foreach entry [lsort -real -decreasing -index 0 $candidates] {
+    lassign $entry - name master slower
+    set inst [$block findInst $name]
+    set sequential [[$inst getMaster] isSequential]
+    set before [worst_pin_slack $inst max]
+    if {$before eq "" || $before < $top_vt_setup_margin} {
+      continue
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$slower] 0]
+    set after [worst_pin_slack $inst max]
+    set hold  [expr {$sequential ? [worst_pin_slack $inst min] : ""}]
+    if {$after eq "" || $after < $top_vt_setup_margin || ($hold ne "" && $hold < $hold_margin)} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    lappend recovered [list $name $master $slower]
+  }
+  puts "threshold voltage recovery: [llength $recovered] of [llength $candidates] SLVT cells to LVT"
 }
 
 # The hold on the clock network ends here, so that the database keeps no mark

@@ -247,7 +247,7 @@ $(TOP)/9_repair.v: flow/tonalite_dnu/finish.tcl $(TOP_SCENES) $(SETTINGS) $(TOP)
 $(TOP)/9_repair_slow.spef $(TOP)/9_repair_typical.spef $(TOP)/9_repair_fast.spef: $(TOP)/9_repair.v
 
 # and last takes hold pads out where setup misses, by one-corner timing of
-# each mode
+# each mode, and takes SLVT cells back to LVT where setup has room
 TOP_PAD_SLACKS  := $(foreach mode,func capture shift,$(foreach corner,slow fast,$(TOP)/pad_slacks_$(mode)_$(corner).txt))
 
 $(TOP_PAD_SLACKS): $(TOP)/pad_slacks_%.txt: flow/tonalite_dnu/pad_slacks.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/9_repair.v $(BAND_VIEWS)
@@ -256,7 +256,8 @@ $(TOP_PAD_SLACKS): $(TOP)/pad_slacks_%.txt: flow/tonalite_dnu/pad_slacks.tcl $(S
 
 $(TOP)/final.odb: flow/eco.tcl $(TOP_SCENES) $(SETTINGS) $(TOP_SDC) $(TOP)/9_repair.v $(TOP_PAD_SLACKS) $(BAND_VIEWS)
 	$(call run_stage,$(TOP),final,$<,LEVEL=tonalite_dnu INPUT=$(TOP)/9_repair PARASITICS=$(TOP)/9_repair \
-	  SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band ECO_ALLOW_OPEN=$(TOP_ECO_OPEN) PAD_SLACKS=$(TOP)/pad_slacks)
+	  SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band ECO_ALLOW_OPEN=$(TOP_ECO_OPEN) PAD_SLACKS=$(TOP)/pad_slacks \
+	  VT_RECOVERY=1)
 
 $(TOP)/final.def: $(TOP)/final.odb
 
@@ -277,6 +278,19 @@ $(TOP)/final.gds: flow/gds_merge.py $(TOP)/final.odb $(BAND)/final.gds $(BAND)/d
 	  $(addprefix --lef ,$(LEF_FILES) $(BAND)/dnu_band.lef) $(addprefix --gds ,$(CELL_GDS) $(BAND)/final.gds) \
 	  --allow-empty 'fakeram.*' --out $@ > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }; \
 	echo "gds $$(( $$(date +%s) - start )) s" >> $(TOP)/run_times.txt
+
+# Slack of every endpoint in one-corner sessions of each mode, against the
+# slack that the last sign-off run of the top gave the same endpoint
+TOP_ENDPOINTS   := $(foreach mode,func capture shift,$(foreach corner,slow fast,$(TOP)/endpoints_$(mode)_$(corner).txt))
+SIGNOFF_TOP_RUN ?= build/signoff/tonalite_dnu
+
+$(TOP_ENDPOINTS): $(TOP)/endpoints_%.txt: flow/tonalite_dnu/endpoint_slacks.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/final.v $(BAND_VIEWS)
+	$(call run_stage,$(TOP),endpoints_$*,$<,INPUT=$(TOP)/final SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band \
+	  MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@)
+
+.PHONY: top-slack-compare
+top-slack-compare: $(TOP_ENDPOINTS)
+	$(PYTHON) flow/compare_slacks.py --flow '$(TOP)/endpoints_MODE_CORNER.txt' --signoff $(SIGNOFF_TOP_RUN)
 
 # Extracted clock latency at each tap and each partition's registers, by
 # clock and corner
