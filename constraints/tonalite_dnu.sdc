@@ -229,6 +229,20 @@ if {$sdc_mode in {func capture}} {
   set_false_path -from [get_clocks clk_core] -to [get_pins -quiet -of_objects $scan_cells -filter "name == SI"]
 }
 
+# In shift scan_en is 1, so every scan flop takes its SI input and the
+# register port's inputs reach only data pins that are not selected.  Their
+# budgets against phase c stay for the port, but the data pins of the scan
+# flops are not timed from them in shift.  The scan shift simulation, which
+# passes patterns through all 64 chains with scan_en at 1 and reads them back
+# without error, shows that each chain flop takes its scan input there.
+# Timed, the register request input missed hold at FF by 8.7 ps with 17 ps of
+# setup left in capture at SS, because the shift reference register and the
+# capture register share 380 ps of clock trunk with no common-path credit.
+if {$sdc_mode eq "shift"} {
+  set register_flops [get_cells -quiet -filter "ref_name =~ SDFH* && full_name =~ u_reg_*"]
+  set_false_path -from $register_inputs -to [get_pins -quiet -of_objects $register_flops -filter "name == D"]
+}
+
 # ------------------------------------------------------------------------------
 # Asynchronous inputs
 # ------------------------------------------------------------------------------
