@@ -442,7 +442,7 @@ shift      ``tonalite_dnu_shift_CORNER.lib``       ``clk_scan_a`` to ``clk_scan_
 A model must not be read in another mode. In capture the register port runs
 on ``clk_core``, which reaches the register file about 450 ps later than
 ``clk_reg`` does at SS, so the func model is far off there: the hold constraint
-of ``reg_addr[0]`` is 106.1 ps in func and 552.6 ps in capture at SS (R24).
+of ``reg_addr[0]`` is 106.1 ps in func and 552.6 ps in capture at SS (R26).
 
 The models are written without the inputs' driving cell and without clock
 uncertainty. Their setup and hold constraints include the block's 5% OCV
@@ -459,7 +459,7 @@ also carry the following arcs that the block's constraints do not time:
   clocks, in place of the one-period bound on the reset wire.
 
 ``make views`` compares each model with a session of the routed netlist and its
-parasitics in the model's own mode and corner, at 10 fF on every output. In R24
+parasitics in the model's own mode and corner, at 10 fF on every output. In R26
 every setup and hold constraint agreed within 0.01 ps and every clock-to-output
 arc within 2.2 ps, against a limit of 3 ps, with no arc missing or extra.
 Arcs through the partitions rest on the partitions' views, and arcs through
@@ -536,7 +536,7 @@ The figures come from the following runs, all on the outline of 153.648 x
   partition instances.
 * R21, after R22: the hand-off views of both levels (``make views``, built and
   checked).
-* R24, on the same layouts: the top's nine timing models and their comparison
+* R26, on the same layouts: the top's nine timing models and their comparison
   with the routed netlist (``make views``).
 * R23, the clean-clone run of the same layouts: the project's scan shift
   simulation of the routed netlists (64 chains, 57,814 flops, 0 faults).

@@ -268,6 +268,16 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 48,816 and 16,711
      - `release.rst`_
    * - R24
+     - dnu_band
+     - scan input buffers at the pins, recovery stage, whole sign-off
+     - +15.5
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 48,088
+     - `partition_recovery.rst`_
+   * - R25
      - top
      - ECO passes from the balance pass, on R21's routed layout
      - +7.4 (capture, SS, flow)
@@ -277,9 +287,21 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0 (router)
      - 16,106
      - `top_recovery.rst`_
+   * - R26
+     - top
+     - nine timing models, one a mode and corner, on R21's layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `timing_models.rst`_
 
 .. _top_clock_rework.rst: top_clock_rework.rst
 .. _top_recovery.rst: top_recovery.rst
+.. _partition_recovery.rst: partition_recovery.rst
+.. _timing_models.rst: timing_models.rst
 .. _gatesim_reset_arming.rst: gatesim_reset_arming.rst
 .. _final_signoff.rst: final_signoff.rst
 .. _clock_tap_balance.rst: clock_tap_balance.rst

@@ -6,18 +6,18 @@ dnu_band,bench_shift_from_ns,1642.7
 dnu_band,bench_shift_to_ns,3642.7
 dnu_band,bench_steady_from_ns,2227.1
 dnu_band,bench_steady_to_ns,3932.9
-dnu_band,cell_area_um2,7567.09
+dnu_band,cell_area_um2,7452.17
 dnu_band,core_area_um2,19070.3
 dnu_band,die_area_um2,19376.9
 dnu_band,excepted_endpoints,0
 dnu_band,exceptions,6
-dnu_band,hold_slack_ns,0.006419
+dnu_band,hold_slack_ns,0.0058
 dnu_band,period_ns,0.6666
-dnu_band,power_mw,55.5688
-dnu_band,setup_slack_ns,0.019335
+dnu_band,power_mw,56.1336
+dnu_band,setup_slack_ns,0.015454
 dnu_band,synth_cells,44113
 dnu_band,timed_endpoints,56997
-dnu_band,wire_length_um,312282
+dnu_band,wire_length_um,309556
 tonalite_dnu,bench_cycles,8946
 tonalite_dnu,bench_first_word_latency_cycles,16
 tonalite_dnu,bench_line_latency_cycles,18

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ============================================
-R24 Timing models of the top in every mode
+R26 Timing models of the top in every mode
 ============================================
 
 The top's timing views were written in func and shift at each corner and
@@ -11,7 +11,7 @@ joined into one cell a corner, as the partition's are. In capture the
 register port runs on ``clk_core``, a clock that the func view already holds,
 so the joined views had no capture arcs for the 270 register port arcs
 (``reg_*`` inputs and outputs), and nothing compared the views with the
-netlist. R24 writes one model for each mode and corner and checks each one
+netlist. R26 writes one model for each mode and corner and checks each one
 against the routed netlist in its own mode. It ran on the layouts of R20 (the
 partition) and R21 (the top) at four threads, and changed no layout.
 
@@ -114,7 +114,7 @@ which are up to 0.08 ps low. The worst is on ``scan_out``, whose nets hold the
 most load inside the block (6.0 to 12.8 fF). Setup has four arcs more than hold
 in every mode, the reset inputs' two edges, since the constraints cut their
 hold. The register port before and after is given in the following
-table, with figures from the references of R24.
+table, with figures from the references of R26.
 
 ============================  ==========================  ==========================
 Arc at SS                     Before (joined views)       After (capture model)

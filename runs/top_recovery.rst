@@ -3,15 +3,15 @@
 .. ============================================================================
 
 ====================================================
-R24 Top SLVT share, hold pads and timer agreement
+R25 Top SLVT share, hold pads and timer agreement
 ====================================================
 
 The top of R21, signed off in R22, met every timing check with little room
 and stood near two of its own limits: 24.6% SLVT cells (4,113 of 16,711)
 against 25%, and hold pads at 6.95% of its cell area (2,537 pads, 163.4 of
-2,351.6 um2) against 7%. The aim of R24 was an SLVT share of 22% or less and
+2,351.6 um2) against 7%. The aim of R25 was an SLVT share of 22% or less and
 hold pads of 6% or less, with hold met in every mode at SS and FF and setup
-met in every mode. R24 reran the top from its balance pass (``9_balance``)
+met in every mode. R25 reran the top from its balance pass (``9_balance``)
 on the routed database of R21 at eight threads, in a build folder of its
 own. The partition and the top stages up to detailed routing were not run
 again.
@@ -356,13 +356,13 @@ Rank  Endpoint                                                       Sign-off   
 3 Results
 =========
 
-The figures of R21 and R24 are compared in the following table. R24's
+The figures of R21 and R25 are compared in the following table. R25's
 slacks come from the flow's one-corner sessions of every mode and corner on
 its final database and its own extraction (ps). Sign-off was not run on
-R24's layout.
+R25's layout.
 
 ====================================  ==================  ==================
-Figure                                R21                 R24
+Figure                                R21                 R25
 ====================================  ==================  ==================
 SLVT share (make check-slvt)          24.6% (4,113 of     9.1% (1,472 of
                                       16,711)             16,106)
@@ -384,11 +384,11 @@ Hold, shift, FF                       3.1                 5.2
 ====================================  ==================  ==================
 
 The steps were run in turn. The reference fix with the threshold recovery
-(R24a) gave 9.5% SLVT and 6.27% of hold pads. The pads fell from 2,537 to 2,300,
+(R25a) gave 9.5% SLVT and 6.27% of hold pads. The pads fell from 2,537 to 2,300,
 by 241 at the port budgets, where the repair pass now padded against
 sign-off's reference registers.
-The shared chains (R24b) took the partition pins' pads from 770 to 480
-(45.5 to 28.2 um2) and gave 5.50%. The port pads (R24, 13 pads) gave 5.54%.
+The shared chains (R25b) took the partition pins' pads from 770 to 480
+(45.5 to 28.2 um2) and gave 5.50%. The port pads (R25, 13 pads) gave 5.54%.
 The final pass's log reads:
 
 ::
@@ -400,7 +400,7 @@ Flat timing of both levels (``make top-flat-timing``) met setup and hold in
 every mode and corner (worst hold +4.3 ps, func at FF). Its check that the
 partition's views agree with the flat netlist failed in shift at SS on the
 same 20 scan input paths as in R19 and R21 (up to 8.2 ps). OpenROAD's timer,
-which sign-off runs, read R24's database with the flow's extraction and the
+which sign-off runs, read R25's database with the flow's extraction and the
 clock gates' cells as sign-off reads them at setup +8.2 ps (capture, SS) and
 hold +5.0 ps (shift, FF); that is no sign-off figure.
 
@@ -411,8 +411,8 @@ build is ``build/pnr/tonalite_dnu`` of the worktree at commit e642308.
 4 Not Checked
 =============
 
-Sign-off was not run on R24's layout. The flow's extraction reads hold up to
-11 ps better than sign-off's on some endpoints, and R24's worst register hold
+Sign-off was not run on R25's layout. The flow's extraction reads hold up to
+11 ps better than sign-off's on some endpoints, and R25's worst register hold
 in the flow is +5.2 ps (shift, FF), so sign-off may read a few hold endpoints
 at or under zero. The threshold recovery keeps 25 ps of setup through each
 swapped cell for the partition's coming area recovery; the new partition
