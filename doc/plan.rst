@@ -543,8 +543,9 @@ across the south half, each above its own ``out_data`` pins. Memory halos are
 less memories and halos.
 
 The partition outline follows from the final cell area, counted as sign-off
-counts it. The partition is 153.648 x 126.112 um, and holds 7,567 um2 of cells
-at 62.3% of 12,153 um2 free of the memories and halos (Tonalite-DNU Runs, R17).
+counts it. The partition is 153.648 x 126.112 um, and holds 7,452 um2 of cells
+at 61.7% of the core, with the memories and taps counted as sign-off counts
+them (Tonalite-DNU Runs, R24).
 Its pitch in the top, 155.648 um with a 2 um channel, is 16 pitches of the
 top's M7 straps, and its height puts an M6 track one pitch inside the north edge
 for the pins. With the 24 um west region, the 2 um margin and the 22 um of
@@ -553,12 +554,17 @@ strips, a partition of w x h gives a die of (6w + 36) x (h + 22), here 957.888 x
 a 1 um halo, and the top's north-south wires run in the channels or cross the
 partitions on M7.
 
-62.0% exactly needs 465 rows, a partition height of 126.752 um, which is the
-most that the top's die-area goal (142,500 um2) allows. That layout left the
-record input's port paths 77 ps short of setup after the top's hold pads
-(Tonalite-DNU Runs, R17), so the partition keeps 126.112 um, 0.3 points over the
-utilization target. An earlier outline of 149.648 x 125.152 um, derived from a
-placement-time count, read 64.3% at sign-off (R14).
+The layout flow meets the target on this outline by recovering area on the
+routed partition. After the ECO a last pass gives the setup slack left over
+15 ps back as cell area: hold pads go to the smaller HB1xp67 delay cell, and
+every cell off the clock network and the port paths goes down one size at a
+time while its paths keep the margins. It took the cell area from 7,531 to
+7,452 um2 (R24). Without it the partition read 62.3% (R20), and 62.0% by
+outline alone would need 465 rows, a height of 126.752 um, the most that the
+top's die-area goal (142,500 um2) allows, where the top's hold pads left the
+record input's port paths 77 ps short of setup (R17). An earlier outline of
+149.648 x 125.152 um, derived from a placement-time count, read 64.3% at
+sign-off (R14).
 
 The partitions own M1 to M6, so every long horizontal wire of the top runs in a
 strip. The following table counts the nets that cross each strip at its busiest

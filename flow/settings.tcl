@@ -56,10 +56,10 @@ set top_dont_use_cells  {*x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HA*xp*_ASAP7* DFFHQx4*
 # Floorplan, dnu_band
 # ------------------------------------------------------------------------------
 
-# At 153.648 x 126.112 um the partition holds 7,567 um2 of cells at 62.3% of
-# 12,153 um2 free, sign-off's count (R17).  The width plus a 2 um channel stays
-# 16 of the top's M7 strap pitches, and the height puts an M6 track one pitch
-# inside the north edge.  The top is 957.888 x 148.112 um (6.47:1).  62.0%
+# At 153.648 x 126.112 um the partition holds 7,452 um2 of cells at 61.7%,
+# sign-off's count, after the recovery pass (R24).  The width plus a 2 um
+# channel stays 16 of the top's M7 strap pitches, and the height puts an M6
+# track one pitch inside the north edge.  The top is 957.888 x 148.112 um (6.47:1).  62.0%
 # needs 465 rows (126.752 um, the most that the top's die-area goal allows),
 # and there the top's ECO left the record input 77 ps short of setup (R17).
 set band_die_width      153.648
