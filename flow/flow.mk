@@ -284,13 +284,25 @@ $(TOP)/final.gds: flow/gds_merge.py $(TOP)/final.odb $(BAND)/final.gds $(BAND)/d
 TOP_ENDPOINTS   := $(foreach mode,func capture shift,$(foreach corner,slow fast,$(TOP)/endpoints_$(mode)_$(corner).txt))
 SIGNOFF_TOP_RUN ?= build/signoff/tonalite_dnu
 
-$(TOP_ENDPOINTS): $(TOP)/endpoints_%.txt: flow/tonalite_dnu/endpoint_slacks.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/final.v $(BAND_VIEWS)
+$(TOP_ENDPOINTS): $(TOP)/endpoints_%.txt: flow/endpoint_slacks.tcl $(SETTINGS) $(TOP_SDC) $(TOP)/final.v $(BAND_VIEWS)
 	$(call run_stage,$(TOP),endpoints_$*,$<,INPUT=$(TOP)/final SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band \
 	  MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@)
 
 .PHONY: top-slack-compare
 top-slack-compare: $(TOP_ENDPOINTS)
 	$(PYTHON) flow/compare_slacks.py --flow '$(TOP)/endpoints_MODE_CORNER.txt' --signoff $(SIGNOFF_TOP_RUN)
+
+# The same for the partition
+BAND_ENDPOINTS  := $(foreach mode,func capture shift,$(foreach corner,slow fast,$(BAND)/endpoints_$(mode)_$(corner).txt))
+SIGNOFF_BAND_RUN ?= build/signoff/dnu_band
+
+$(BAND_ENDPOINTS): $(BAND)/endpoints_%.txt: flow/endpoint_slacks.tcl $(SETTINGS) $(BAND_SDC) $(BAND)/final.v
+	$(call run_stage,$(BAND),endpoints_$*,$<,INPUT=$(BAND)/final SDC=$(BAND_SDC) \
+	  MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@)
+
+.PHONY: band-slack-compare
+band-slack-compare: $(BAND_ENDPOINTS)
+	$(PYTHON) flow/compare_slacks.py --flow '$(BAND)/endpoints_MODE_CORNER.txt' --signoff $(SIGNOFF_BAND_RUN)
 
 # Extracted clock latency at each tap and each partition's registers, by
 # clock and corner

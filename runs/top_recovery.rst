@@ -143,7 +143,7 @@ reference) to -2.6 ps (the flow's reference, with sign-off's SPEF).
 ------------------------------------
 
 ``flow/compare_slacks.py`` reads the flow's one-corner endpoint slacks
-(``flow/tonalite_dnu/endpoint_slacks.tcl``) and sign-off's ``sta.tsv`` of
+(``flow/endpoint_slacks.tcl``) and sign-off's ``sta.tsv`` of
 each mode and corner, prints the worst 20 endpoints of each side with both
 slacks, and fails on a file that is missing, unfinished or unparsed (seen
 on a missing run folder and on a line without a slack). ``make

@@ -2,13 +2,15 @@
 # endpoint_slacks.tcl : slack of every endpoint, one mode and corner
 # ==============================================================================
 
-source [file join [file dirname [info script]] .. settings.tcl]
+source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 
 # One mode and corner a session, as at sign-off.  PARASITICS names another
-# SPEF of the same layout, such as sign-off's own extraction.
+# SPEF of the same layout, such as sign-off's own extraction.  The top also
+# reads the partition's view (BAND_VIEW).
 set corner $::env(CORNER)
-foreach lib [concat $corner_libs($corner) $sram_libs $::env(BAND_VIEW)_$corner.lib] {
+set view_libs [expr {[info exists ::env(BAND_VIEW)] ? [list $::env(BAND_VIEW)_$corner.lib] : {}}]
+foreach lib [concat $corner_libs($corner) $sram_libs $view_libs] {
   read_liberty $lib
 }
 read_db $::env(INPUT).odb
