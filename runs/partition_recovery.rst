@@ -111,7 +111,34 @@ and the tree stage built a faster tree on it (255 BUFx12f against 170, latency
 stage built it. The SLVT share rose with the same new tree and its repairs
 (6,819 SLVT cells against 5,809).
 
-4 Not done
+4 Agreement with sign-off
+========================
+
+One-corner sessions of the layout tool on the flow's own extraction
+(``make band-slack-compare``, ``flow/endpoint_slacks.tcl``) were set against
+sign-off's R24 run, endpoint by endpoint. The following table gives, for the
+20 worst endpoints of each mode, corner and check at sign-off, sign-off's worst
+slack and the range of the flow's slack less sign-off's, in ps.
+
+==========  ======  ===================  ===================  ===================  ===================
+Mode        Corner  Setup, sign-off      Setup, flow - so     Hold, sign-off       Hold, flow - so
+==========  ======  ===================  ===================  ===================  ===================
+func        SS      +15.5                -7.4 to -1.6         +15.1                -0.5 to +0.9
+func        FF      +161.3               -2.0 to +2.5         +5.8                 -0.5 to +1.7
+capture     SS      +15.5                -7.4 to -1.6         +15.1                -0.5 to +0.9
+capture     FF      +161.3               -2.0 to +2.5         +5.8                 -0.5 to +1.7
+shift       SS      +1106.3              -16.0 to -2.6        +15.1                -0.5 to +0.9
+shift       FF      +1207.1              -3.1 to +1.3         +5.8                 -0.5 to +1.7
+==========  ======  ===================  ===================  ===================  ===================
+
+Over all 18,999 endpoints the flow reads setup at SS 4.0 ps worse than sign-off
+on average, and hold 0.7 to 1.8 ps better. On the worst endpoints the flow is
+never optimistic in setup at SS and at most 1.7 ps optimistic in hold. The
+flow and sign-off pick different port reference registers for ``clk_core``
+(``resolver[0]`` against ``resolver[3]``), so port paths differ by more, up to
+34.8 ps, which is one reason why the recovery leaves them alone.
+
+5 Not done
 ==========
 
 * The clock network was not recovered. Clock gate enables in the functional
