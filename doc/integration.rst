@@ -457,6 +457,9 @@ also carry the following arcs that the block's constraints do not time:
   at a pin.
 * A plain setup constraint of ``rst_core_n`` and ``rst_reg_n`` against their
   clocks, in place of the one-period bound on the reset wire.
+* The register port's inputs against ``clk_scan_c`` in shift, where the
+  constraints leave the register file's data pins untimed from them, because
+  every scan flop takes its scan input then.
 
 ``make views`` compares each model with a session of the routed netlist and its
 parasitics in the model's own mode and corner, at 10 fF on every output. In R26

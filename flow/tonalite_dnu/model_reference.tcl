@@ -113,6 +113,24 @@ foreach clock [all_clocks] {
   unset_input_delay -clock [get_name $clock] $data_inputs
 }
 
+# In shift the constraints leave the register file's data pins untimed from
+# the register port, and the model writer keeps those arcs, so they are
+# timed once more with that false path taken back
+if {$::mode eq "shift"} {
+  set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+  set register_flops  [get_cells -quiet -filter "ref_name =~ SDFH* && full_name =~ u_reg_*"]
+  unset_path_exceptions -from $register_inputs -to [get_pins -quiet -of_objects $register_flops -filter "name == D"]
+  foreach clock [all_clocks] {
+    set_input_delay 0.0 -clock $clock $register_inputs
+    foreach port $register_inputs {
+      foreach edge {rise fall} {
+        write_arcs $report input $port $clock $edge cut
+      }
+    }
+    unset_input_delay -clock [get_name $clock] $register_inputs
+  }
+}
+
 # The model writer leaves the derates out of clock-to-output arcs, though
 # it keeps them in the setup and hold constraints, so outputs are timed
 # last and without them.  The chip applies the derates to those arcs.
