@@ -223,9 +223,12 @@ if {$sdc_mode in {func capture}} {
 # also covers the scan flops of the register file and the crossing, so their
 # scan inputs are left out here and timed like their neighbours.  The false
 # path starts at clk_core alone, so that chain links from register-domain
-# flops into the core reset synchronizers keep that bound in func.
+# flops into the core reset synchronizers keep that bound in func.  The
+# search is hierarchical, so that flat timing of both levels also leaves out
+# the partitions' own chain links, where a lockup latch's link to the next
+# chain flop took a fall edge of the trunk and read 14.6 ps short at SS.
 if {$sdc_mode in {func capture}} {
-  set scan_cells [get_cells -quiet -filter "ref_name =~ SDFH* && full_name !~ u_reg_*"]
+  set scan_cells [get_cells -hierarchical -quiet -filter "ref_name =~ SDFH* && full_name !~ u_reg_*"]
   set_false_path -from [get_clocks clk_core] -to [get_pins -quiet -of_objects $scan_cells -filter "name == SI"]
 }
 
