@@ -297,11 +297,22 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - n/a
      - n/a
      - `timing_models.rst`_
+   * - R27
+     - top
+     - routed on R24's partition, sign-off of slack, electrical and clocks
+     - +1.3 (func and capture, SS)
+     - 0
+     - +2.5 (shift, FF)
+     - 0
+     - 0 (router)
+     - 16,082
+     - `top_rebuild.rst`_
 
 .. _top_clock_rework.rst: top_clock_rework.rst
 .. _top_recovery.rst: top_recovery.rst
 .. _partition_recovery.rst: partition_recovery.rst
 .. _timing_models.rst: timing_models.rst
+.. _top_rebuild.rst: top_rebuild.rst
 .. _gatesim_reset_arming.rst: gatesim_reset_arming.rst
 .. _final_signoff.rst: final_signoff.rst
 .. _clock_tap_balance.rst: clock_tap_balance.rst
