@@ -85,50 +85,50 @@ Lane  ``pix_data`` bits     x (um)
 to the die's centre, and delay cells ahead of the taps bring every register to
 one latency (Tonalite-DNU Specification, section 11). The ECO's balance pass
 sets the number of delay cells at each tap from the extracted latency at SS and
-FF, and in R20 it left the worst tap 16.6 ps from the taps' mean (655.4 ps at
-SS, 458.4 ps at FF). R21 kept that tree. ``clk_reg`` drives a short tree of its
-own in the west region. The latency from each clock pin to the registers is
-given in the following table, from the extracted clock reports of R21. A
-partition's registers are counted as the arrival at its clock pin plus the
-insertion of its timing view (208.1 to 244.8 ps at SS, 137.6 to 165.7 ps at FF).
-The view holds that insertion for ``clk_core`` only, so the partition figures of
-the shift phases are estimates.
+FF, and in R27 it left the worst tap 17.8 ps from the taps' mean (632.4 ps at
+SS, 440.3 ps at FF). ``clk_reg`` drives a short tree of its own in the west
+region. The latency from each clock pin to the registers is given in the
+following table, from the extracted clock reports of R27. A partition's
+registers are counted as the arrival at its clock pin plus the insertion of its
+timing view (193.9 to 238.0 ps at SS, 129.8 to 152.9 ps at FF). The view holds
+that insertion for ``clk_core`` only, so the partition figures of the shift
+phases are estimates.
 
 ============================  =======  ==============  ==============  ==============  ==============
 Clock                         Period   Top, SS (ps)    Partitions, SS  Top, FF (ps)    Partitions, FF
 ============================  =======  ==============  ==============  ==============  ==============
-``clk_core``                  666.6    622.0 to 687.4  622.8 to 678.4  434.3 to 478.0  442.7 to 483.9
-``clk_core``, register        666.6    652.2 to 662.2                  453.9 to 463.0
+``clk_core``                  666.6    591.8 to 650.2  595.5 to 658.0  417.0 to 458.6  424.9 to 460.1
+``clk_core``, register        666.6    622.4 to 636.0                  433.8 to 442.3
 domain in capture
-``clk_reg``                   10,000   226.9 to 236.9                  131.2 to 140.3
-``clk_scan_a``                5,000    632.9 to 693.8  629.2 to 676.3  439.8 to 479.8  438.6 to 477.2
-``clk_scan_b``                5,000    630.5 to 662.5  629.1 to 673.1  447.4 to 476.1  445.2 to 479.4
-``clk_scan_c``                5,000    635.5 to 674.7  629.1 to 680.6  451.0 to 479.2  443.1 to 481.1
+``clk_reg``                   10,000   212.6 to 226.2                  124.9 to 133.5
+``clk_scan_a``                5,000    609.3 to 652.4  603.4 to 664.1  423.3 to 457.3  429.5 to 467.7
+``clk_scan_b``                5,000    598.3 to 647.5  595.5 to 659.8  433.8 to 460.6  420.3 to 455.1
+``clk_scan_c``                5,000    618.2 to 644.8  605.5 to 656.7  442.3 to 462.0  425.7 to 456.1
 ============================  =======  ==============  ==============  ==============  ==============
 
 The port budgets of section 7 count from the mean clock arrival at the top's own
 registers, so a chip-level clock tree should take each clock pin as a sink with
 that mean as its insertion. The means and the spread of the port registers about
-them (the port register skew), as the top's sign-off of R22 measured them, are
+them (the port register skew), as the top's sign-off of R27 measured them, are
 given in the following table. The skew limit is 5% of the period.
 
 ========  ==============  ============================  ==============================
 Mode      Clock           Mean arrival, SS / TT / FF    Port register skew, SS / TT /
                           (ps)                          FF (ps), limit
 ========  ==============  ============================  ==============================
-func      ``clk_core``    670.0 / 538.0 / 467.7         17.5 / 8.7 / 14.1, 33.3
-func      ``clk_reg``     240.3 / 173.8 / 138.4         5.6 / 3.9 / 3.5, 500
-capture   ``clk_core``    669.7 / 537.7 / 467.3         17.2 / 9.0 / 14.5, 33.3
-shift     ``clk_scan_a``  675.1 / 536.3 / 462.9         13.6 / 9.5 / 8.1, 250
-shift     ``clk_scan_b``  662.6 / 537.1 / 469.2         11.0 / 12.3 / 12.5, 250
-shift     ``clk_scan_c``  666.6 / 540.7 / 471.5         22.1 / 9.5 / 10.3, 250
+func      ``clk_core``    639.2 / 511.0 / 442.8         28.5 / 18.9 / 20.2, 33.3
+func      ``clk_reg``     228.8 / 165.8 / 132.4         8.6 / 6.1 / 4.4, 500
+capture   ``clk_core``    639.0 / 511.0 / 442.7         28.4 / 18.9 / 20.2, 33.3
+shift     ``clk_scan_a``  642.6 / 511.6 / 441.8         18.9 / 16.5 / 17.8, 250
+shift     ``clk_scan_b``  636.6 / 516.0 / 450.3         22.2 / 17.7 / 15.4, 250
+shift     ``clk_scan_c``  656.1 / 533.3 / 465.5         8.4 / 10.1 / 15.0, 250
 ========  ==============  ============================  ==============================
 
 Every skew is within its limit. The widest of ``clk_core`` is at SS, where the
-aligner's credit register (``u_aligner.credit_stage``) is clocked 17.5 ps ahead
-of the mean, and at FF the outputs of lane 0 are the latest, up to 14.5 ps
-after it. In shift the widest is 22.1 ps on ``clk_scan_c`` at SS, at the reset
-register of partition 5 (``u_reset_sync.rst_band_n[5]``).
+aligner's credit register (``u_aligner.credit_stage``) is clocked 28.5 ps ahead
+of the mean, 4.8 ps inside the limit. At TT and FF the record input's ready
+register is the earliest. In shift the widest is 22.2 ps on ``clk_scan_b`` at
+SS, at a pixel output register of lane 1.
 
 5 Modes
 =======
@@ -228,6 +228,8 @@ edge at the port registers, and may take an output from that edge. The
 constraints drive every input through a BUFx4_ASAP7_75t_R and load every
 output with 10 fF. The scan ports are not timed in func and capture, where no
 flop takes its scan input, and ``scan_out`` must not be sampled outside shift.
+In shift the register port's inputs keep their budget but are not timed to the
+register file, whose flops then take their scan inputs.
 
 8 Scan Chains
 =============
