@@ -318,7 +318,12 @@ top-route: $(TOP)/8_route.odb
 top-eco: $(TOP)/final.odb
 top-timing: $(TOP)/10_timing.log
 top-views: $(TOP)/final.gds $(TOP)/final.v $(TOP)/final_slow.spef $(TOP)/final_fast.spef \
-           $(PNR_DIR)/tonalite_dnu_routed.png
+           $(PNR_DIR)/tonalite_dnu_routed.png $(PNR_DIR)/tonalite_dnu_clock.png
+
+# Clock trunks, taps, balance chains and leaf trees of the final layout
+$(PNR_DIR)/tonalite_dnu_clock.png: flow/clock_map.py $(TOP)/final.odb
+	$(KLAYOUT_PYTHON) flow/clock_map.py --def $(TOP)/final.def $(addprefix --lef ,$(LEF_FILES) $(BAND)/dnu_band.lef) \
+	  --out $@ > $(TOP)/clock_map.log 2>&1 || { cat $(TOP)/clock_map.log; exit 1; }
 
 $(PNR_DIR)/tonalite_dnu_routed.png: flow/picture.tcl $(TOP)/final.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final.def BLOCK_LEFS=$(BAND)/dnu_band.lef \
