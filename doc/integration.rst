@@ -296,9 +296,9 @@ Port   Flops  Phases in chain order                      Shift cycles  At scan_o
 Phase a shifts 20,028 flops (34.6%), phase b 18,946 (32.8%) and phase c 18,840
 (32.6%), against the specification's 36%. The partition's chains are equal, and
 the top's differ by one flop. These chains were read from the stitch reports of
-R20 and R21. The shift simulation of the routed netlists
-(``make check-scan-top``) ran on the layouts of R20 and R21 in R23, and
-shifted a pattern through all 64 chains with no error. No test patterns were
+R24 and R27. The shift simulation of the routed netlists
+(``make check-scan-top``) ran on the layouts of R24 and R27, and shifted a
+pattern through all 64 chains with no error. No test patterns were
 generated, so the fault coverage is not known.
 
 9 Supply and Bumps
@@ -402,19 +402,17 @@ View                             Content                                Use at t
                                  SRAM cells
 ``final.v`` and its parasitics   routed netlist and SPEF by corner      flat timing of both levels, scan shift
                                                                         simulation of the top
-sign-off report                  verdict (PASS in R20), power at each   the top's sign-off requires its
+sign-off report                  verdict (PASS in R24), power at each   the top's sign-off requires its
                                  workload                               PASS, and counts each partition at
                                                                         its power
 ===============================  =====================================  ======================================
 
 Each view is written in a session of one corner and mode, and without the
-inputs' driving cell. Flat timing of R21 agreed with the top by views within
-1.2 ps on every partition pin in func and capture, and within 4.9 ps in shift at
-FF. In shift at SS it differed by up to 8.2 ps on 20 scan input paths
-(``u_band2/scan_in[9]`` the largest), where the shift view's scan input arcs
-differ from the flat netlist. Flat timing in shift at SS meets setup by 588.0
-ps and hold by 17.6 ps. The flat check fails on that difference alone
-(section 12).
+inputs' driving cell. Each scan input's buffer stands at its pin, so that the
+pin carries one cell's load and the wire to the chain lies inside the view's
+arcs. Flat timing of R27 agreed with the top by views within 1.4 ps on every
+partition pin in func and capture, and within 3.9 ps in shift, against the
+check's 5 ps.
 
 11.2 Top
 --------
