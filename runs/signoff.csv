@@ -26,16 +26,16 @@ tonalite_dnu,bench_shift_from_ns,1642.7
 tonalite_dnu,bench_shift_to_ns,3642.7
 tonalite_dnu,bench_steady_from_ns,2227.1
 tonalite_dnu,bench_steady_to_ns,3932.9
-tonalite_dnu,cell_area_um2,2351.59
+tonalite_dnu,cell_area_um2,2278.64
 tonalite_dnu,core_area_um2,140531
 tonalite_dnu,die_area_um2,141875
-tonalite_dnu,excepted_endpoints,5419
-tonalite_dnu,exceptions,17
-tonalite_dnu,hold_slack_ns,0.00037
+tonalite_dnu,excepted_endpoints,5466
+tonalite_dnu,exceptions,18
+tonalite_dnu,hold_slack_ns,0.00247
 tonalite_dnu,max_delays_ns,0.6666
 tonalite_dnu,period_ns,0.6666
-tonalite_dnu,power_mw,349.604
-tonalite_dnu,setup_slack_ns,0.005233
+tonalite_dnu,power_mw,351.845
+tonalite_dnu,setup_slack_ns,0.001274
 tonalite_dnu,synth_cells,7438
-tonalite_dnu,timed_endpoints,14076
-tonalite_dnu,wire_length_um,277583
+tonalite_dnu,timed_endpoints,14046
+tonalite_dnu,wire_length_um,279950
