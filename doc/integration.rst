@@ -16,15 +16,13 @@ function, clocks and floorplan are given in the specification (Tonalite-DNU
 Specification), and what is seen at its ports and registers in the interface
 description (Tonalite-DNU Interface).
 
-The partition's final layout is that of run R20, and the top's is that of run
-R21, which holds six copies of the partition of R20. Both levels pass the
-sign-off command: the partition's sign-off of R20 and the top's sign-off of R22,
-on the layout of R21, each give SIGNOFF PASS. The block is still not signed off,
-because two of the project's own checks stand open in the pending list (section
-12), the partition's utilization and the agreement of the partition's shift view
-with flat timing. Every figure below was measured on the layouts of R20 and R21
-unless it names another run, and section 13 gives the run of each group of
-figures.
+The partition's final layout is that of run R24, and the top's is that of run
+R27, which holds six copies of the partition of R24. R28 rebuilt both from a
+clean clone, byte for byte, and its sign-off gave SIGNOFF PASS at both levels.
+The project's own checks and flat timing of both levels pass, and the pending
+list is empty. Every figure below was measured on the layouts of R24 and R27,
+or in R28, unless it names another run, and section 13 gives the run of each
+group of figures.
 
 2 Outline and Layers
 ====================
@@ -332,10 +330,15 @@ estimate.
 Workload    Block (mW)      Each partition      Note
                             (mW)
 ==========  ==============  ==================  ==================================
-func        349.6 (R22)     55.6 (R20)          every stack full, weighted mode
-shift       338.4 (R22)     30.3 (R20)          the block's figure counts each
-                                                partition at its func power
+func        351.8 (R28)     56.1 (R28)          every stack full, weighted mode;
+                                                the top's own cells 15.0 mW
+shift       185.9 (R28)     30.2 (R28)          the top's own cells 4.85 mW and
+                                                each partition at its shift power
 ==========  ==============  ==================  ==================================
+
+The top's sign-off of the shift workload counts each partition at its func
+power and reads 341.7 mW. The block's shift figure above adds the top's own
+cells to six times the partition's shift power instead.
 
 10 IR Drop
 ==========
@@ -347,32 +350,32 @@ level's static analysis holds its supply ideal at its own boundary: the
 partition at its M6 pins, and the top at the bump feed points, where it draws
 each partition's current from the partition's pins. A cell in a partition
 therefore sees the top's drop at the partition's pins plus the partition's own
-drop. The drops at 0.7 V are given in the following table. The partition's
-own figures are those of R20 and the top's those of R22, and the sums combine
-the two.
+drop. The drops at 0.7 V are given in the following table, all from R28. The
+drop at the partitions' pins was read from the top's IR maps at the six
+partition instances, and the sums combine the two levels.
 
 ====================================  =================  =================  =======
 Drop                                  func, VDD / VSS    shift, VDD / VSS   Limit
 ====================================  =================  =================  =======
-Partition, own (R20)                  0.53% / 0.47%      0.13% / 0.12%      0.9%
-Top, own (R22)                        1.27% / 1.00%      0.46% / 0.38%      1.5%
-Top, at the partitions' pins (R22)    0.39% / 0.33%      0.37% / 0.32%
-Partition cells, pins plus own        0.92% / 0.79%      0.50% / 0.44%
-Sum of the two levels' worst drops    1.80% / 1.47%      0.59% / 0.50%      2.4%
-Sum at 1.25 times the power           2.26% / 1.83%      0.73% / 0.62%      3%
+Partition, own                        0.49% / 0.53%      0.12% / 0.12%      0.9%
+Top, own                              1.15% / 0.88%      0.49% / 0.36%      1.5%
+Top, at the partitions' pins          0.39% / 0.33%      0.37% / 0.33%
+Partition cells, pins plus own        0.88% / 0.86%      0.49% / 0.45%
+Sum of the two levels' worst drops    1.64% / 1.41%      0.61% / 0.48%      2.4%
+Sum at 1.25 times the power           2.05% / 1.76%      0.76% / 0.60%      3%
 ====================================  =================  =================  =======
 
-In R22 the worst drop of the block was at the top's clock delay cells near the
-die's centre in the north strip (8.89 mV on VDD, 7.01 mV on VSS), not in a
-partition. The partition's own worst in R20 is 3.74 mV on VDD, at a clock buffer
-of ``u_stk_b`` at its north edge. The sum of the two levels' worst drops bounds
-the drop at every cell, because a drop can add only at a partition's pins. The
-top's shift run counts each partition at its func power (55.6 mW), so its shift
-figures are high.
+In R28 the worst drop of the block was at the top's clock delay cells of tap 7
+near the die's centre in the north strip (8.0 mV on VDD, 6.1 mV on VSS), not in
+a partition. The partition's own worst is 3.7 mV on VSS, at a leaf clock buffer
+beside ``u_int_a``, and 3.4 mV on VDD, at a clock buffer of ``u_stk_b`` at its
+north edge. The sum of the two levels' worst drops bounds the drop at every
+cell, because a drop can add only at a partition's pins. The top's shift run
+counts each partition at its func power, so its shift figures are high.
 
 The specification shares the whole 3% between the two levels, and the top's
 analysis holds the bumps ideal, so no share is left for the drop above the
-bumps. With the figures above, the block leaves 0.74% of the supply at 1.25
+bumps. With the figures above, the block leaves 0.95% of the supply at 1.25
 times its functional power, the binding workload. A chip whose supply budget
 counts the package and the bumps against the same 3% may spend up to that much
 above the block while these figures stand. Every figure here is an estimate,
@@ -471,41 +474,24 @@ the memories on their typical-only views, so these are estimates.
 12 Known Misses and Restrictions
 ================================
 
-The misses that stand open in the pending list of the sign-off are given in the
-following table, with the figures and runs that the list holds.
-
-==========================  =====================================================  ==========================================
-Item                        Figure                                                 Cause or state
-==========================  =====================================================  ==========================================
-Partition utilization       62.3% against 62% on the 153.648 x 126.112 um          62.0% needs a height of 126.752 um, the
-                            outline (R19, R20)                                     most that the top's die-area goal allows,
-                                                                                   and there the top's hold pads left the
-                                                                                   record input 77 ps short of setup (R17)
-Flat timing                 views against flat up to 8.2 ps on 20 scan input       the shift view's scan input arcs differ
-                            paths in shift at SS, against 5 ps (R21); within 1.2   from the flat netlist; setup and hold
-                            ps in func and capture and 4.9 ps in shift at FF       are met in every mode at SS and FF
-                                                                                   (worst +6.7 ps setup in capture at SS,
-                                                                                   +3.0 ps hold in capture at FF)
-==========================  =====================================================  ==========================================
-
-The partition reads 62.3% utilization on its outline, 0.3 points over the
-target. The list no longer holds the top's slack, port register skew or DRC,
-and the top's sign-off of R22 passed each of them. Its least slacks are given
-in the following table.
+The pending list of the sign-off is empty. The top's least slacks at sign-off
+(R28) are given in the following table. They are thin, and the flow's own
+timing reads the top's worst hold endpoints at FF up to 6.8 ps better than
+sign-off does (Tonalite-DNU Runs, R27).
 
 =======  =========  ========  ============  ========================================================
 Check    Mode       Corner    Slack (ps)    Path
 =======  =========  ========  ============  ========================================================
-setup    func       SS        +14.6         ``rec_data[48]`` to the record input register
-setup    capture    SS        +5.2          ``reg_we`` to the register port's request register
-setup    shift      SS        +589.8        ``rst_reg_n`` to its synchronizer
-hold     func       FF        +3.9          steering to the record bus of lane 5
-hold     capture    FF        +3.9          steering to the record bus of lane 5
-hold     shift      FF        +0.4          ``u_band0/out_data[34]`` to the output register of lane 0
+setup    func       SS        +1.3          the aligner's word count to its credit register
+setup    capture    SS        +1.3          the aligner's word count to its credit register
+setup    shift      SS        +495.7        partition 5's ``scan_out[8]`` to the top's ``scan_out[58]``
+hold     func       FF        +4.2          steering to the record bus of lane 0
+hold     capture    FF        +3.9          ``reg_wdata[8]`` to the register port's request register
+hold     shift      FF        +2.5          the scan link from lane 4's output register to lane 3's
 =======  =========  ========  ============  ========================================================
 
-The partition's sign-off of R20 passed with its SRAM edge vias removed (setup
-+19.3 ps at SS, hold +6.4 ps at FF).
+The partition's sign-off passed with setup +15.5 ps at SS and hold +5.8 ps at
+FF.
 
 The chip must also keep the following restrictions:
 
@@ -524,32 +510,26 @@ The chip must also keep the following restrictions:
 The figures come from the following runs, all on the outline of 153.648 x
 126.112 um partitions and a 957.888 x 148.112 um die.
 
-* R20, the partition's final layout, its whole sign-off and the power and IR
-  run of its shift workload: the partition's slack, utilization, power, own IR
-  drop, DRC and verdict, its views and its stitch report. The tap balance
-  figures come from the top's ECO balance pass of R20, which R21 kept.
-* R21, the top's final layout: the routed top's DEF (pins and supply straps),
+* R24, the partition's final layout and its whole sign-off on the main build:
+  its stitch report, recovery figures and the comparison of the flow's timing
+  with sign-off's (``make band-slack-compare``).
+* R27, the top's final layout: the routed top's DEF (pins and supply straps),
   its bump list, its stitch report, the extracted clock reports
-  (``make top-clock-report``) and flat timing of both levels
-  (``make top-flat-timing``).
-* R22, the top's whole sign-off on the layout of R21 and the power and IR run
-  of its shift workload: the top's verdict, slack, port register skew and mean
-  arrivals, the block's power, the top's own IR drop and its drop at the
-  partitions' pins, which was read from the top's IR voltage maps at the six
-  partition instances.
-* R21, after R22: the hand-off views of both levels (``make views``, built and
-  checked).
-* R26, on the same layouts: the top's nine timing models and their comparison
-  with the routed netlist (``make views``).
-* R23, the clean-clone run of the same layouts: the project's scan shift
-  simulation of the routed netlists (64 chains, 57,814 flops, 0 faults).
+  (``make top-clock-report``), the tap balance, sign-off of slack, electrical
+  and clocks, the comparison of the flow's timing with sign-off's, flat timing
+  of both levels (``make top-flat-timing``), the project's checks
+  (``make checks``) and the hand-off views with the nine timing models
+  (``make views``, built and checked).
+* R28, ``make signoff`` from a clean clone, whose layouts equal those of R24
+  and R27 byte for byte: both levels' verdicts, slack, port register skew and
+  mean arrivals, power and IR of both workloads, DRC and LVS.
 
 The following were not measured: test patterns and their fault coverage,
 timing with the chip's real drivers, loads and clock tree, the drop above the
 bumps, dynamic drop and current density (the kit gives no current limits),
 leakage at SS, any orientation but R0, and the SRAMs' layouts. Sign-off's DRC
-ran on sampled windows (288 of 1,440 at the top in R22, 42 of 208 in the
-partition in R20), and its LVS traces the metal to the cells' pins without
+ran on sampled windows (288 of 1,440 at the top and 42 of 208 in the
+partition in R28), and its LVS traces the metal to the cells' pins without
 extracting devices and does not look inside the partitions at the top. Timing
 on every SRAM path rests on the SRAMs' typical-only views, with doubled
 derates.
