@@ -465,9 +465,10 @@ also carry the following arcs that the block's constraints do not time:
   every scan flop takes its scan input then.
 
 ``make views`` compares each model with a session of the routed netlist and its
-parasitics in the model's own mode and corner, at 10 fF on every output. In R26
-every setup and hold constraint agreed within 0.01 ps and every clock-to-output
-arc within 2.2 ps, against a limit of 3 ps, with no arc missing or extra.
+parasitics in the model's own mode and corner, at 10 fF on every output. On
+the final layout of R27 every setup and hold constraint agreed within 0.01 ps
+and every clock-to-output arc within 2.24 ps, against a limit of 3 ps, with no
+arc missing or extra.
 Arcs through the partitions rest on the partitions' views, and arcs through
 the memories on their typical-only views, so these are estimates.
 
