@@ -617,13 +617,20 @@ that still lacks setup room for a pad is swapped to SLVT.
 
 The reference register is picked at each corner on its own, as sign-off times
 one corner a session, so the layout flow gives every mode and corner a timing
-mode of its own. The ECO runs in three passes on the routed top. The first
-balances the clock taps, which moves the mean arrival, and the second repairs
-against the reference registers of the balanced tree. The third takes its
-slacks from one-corner sessions of each mode: where a padded register misses
-setup at SS it moves the cell that drives the pads to SLVT and takes out pads
-while hold keeps 4 ps at each corner, and it pads registers with under 9 ps of
-hold at FF where setup has room (Tonalite-DNU Runs, R21).
+mode of its own, and reads the routed parasitics before the constraints, so
+that each reference register is picked on extracted arrivals. The ECO runs in
+three passes on the routed top. The first balances the clock taps, which moves
+the mean arrival, and branches each lane output tap from its partition's tap
+chain, so that the lane outputs and their partition share most of their clock
+path. The second repairs against the reference registers of the balanced tree.
+The third takes its slacks from one-corner sessions of each mode: where a
+padded register misses setup at SS it moves the cell that drives the pads to
+SLVT and takes out pads while hold keeps 4 ps at each corner, it pads
+registers and output ports with under 9 ps of hold at FF where setup has room,
+and it takes SLVT cells back to LVT wherever setup through them keeps 25 ps
+(Tonalite-DNU Runs, R21, R25 and R27). In shift, every scan flop takes its
+scan input, so the register port's inputs are not timed to the register
+file's data pins there.
 
 12 Power
 ========

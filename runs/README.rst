@@ -307,6 +307,16 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0 (router)
      - 16,082
      - `top_rebuild.rst`_
+   * - R28
+     - both
+     - whole sign-off, clean clone of dec5796, and ``--release``
+     - +15.5 (partition), +1.3 (top)
+     - 0
+     - +5.8 (partition, FF), +2.5 (top, shift, FF)
+     - 0
+     - 0
+     - 48,088 and 16,082
+     - `release.rst`_
 
 .. _top_clock_rework.rst: top_clock_rework.rst
 .. _top_recovery.rst: top_recovery.rst

@@ -2,9 +2,9 @@
 .. release.rst : release run from a clean clone
 .. ============================================================================
 
-=============================================
-R18 and R19 Sign-off runs of release 1.0
-=============================================
+==================================================
+R18, R19, R23 and R28 Sign-off runs of releases
+==================================================
 
 R18 ran ``make signoff`` on the main build after the outline of R17. The
 partition failed one check, electrical: a slew of 329.3 ps at SS against 320 ps
@@ -114,3 +114,52 @@ views agree with flat timing in shift at SS (8.2 ps on ``u_band2/scan_in[9]``),
 so ``make signoff`` exited with status 2. ``signoff run --release`` was not run, because its bars allow
 nothing open and the pending list holds two rows (the partition's utilization
 and the flat timing's view agreement).
+
+4 R28 Release 1.2 from a Clean Clone
+====================================
+
+R28 ran ``make signoff`` from a clean clone of commit dec5796 with an empty
+build folder, at eight threads, and exited 0 after 1 h 58 min. The clone's
+final DEF of each level was identical, byte for byte, to the main build's of
+R24 and R27. The commits after dec5796 change the sign-off record
+(``runs/signoff.csv``, copied from the clone), the clock picture's script, the
+README, the documents and the run records. The verdicts are given in the
+following block.
+
+::
+
+    SIGNOFF PASS dnu_band: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tonalite_dnu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    CHECK scan_trace tonalite_dnu/abc 64 chains 57814 of 57814 flops 0 faults PASS
+    FLAT TIMING PASS: func, capture and shift at slow and fast
+
+The main figures are given in the following table.
+
+==============================  =====================  =====================
+Figure                          dnu_band               tonalite_dnu
+==============================  =====================  =====================
+Setup slack, worst mode, SS     +15.5 ps               +1.3 ps (func, capture)
+Hold slack, worst mode          +5.8 ps (FF)           +2.5 ps (shift, FF)
+Clock latency (SS)              226 ps                 656 ps
+Port register skew              9.0 ps                 28.5 ps (clk_core)
+Cells placed                    48,088                 16,082
+Cell area                       7,452.2 um2            2,278.6 um2
+Utilization (sign-off)          61.66%                 not judged
+Power, func / shift             56.1 / 30.2 mW         351.8 / 341.7 mW
+IR drop, func / shift           0.53% / 0.12%          1.15% / 0.49%
+DRC, LVS                        clean                  clean
+Mutants (all / control)         100% / 85%             90% / 95%
+==============================  =====================  =====================
+
+Power and IR rest on the SRAMs' abstract figures, so they are estimates, and
+the top's shift figure counts each partition at its func power. The project's
+checks passed: scan shift through all 64 chains with 0 errors, the reset
+check, SLVT share 14.2% and 9.3%, hold buffer area 1.44% and 5.56%, and the
+clock trees. Flat timing met every slack in every mode and corner, and the
+views agreed with it within 3.9 ps. ``signoff run --release`` then ran at each
+level on the clone's build, with its own output folder. Its verdicts are given
+in the following block.
+
+::
+
+    @@RELEASE_BLOCK
