@@ -162,4 +162,9 @@ in the following block.
 
 ::
 
-    @@RELEASE_BLOCK
+    SIGNOFF PASS dnu_band: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tonalite_dnu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release runs also passed the record check against ``runs/signoff.csv``.
+CI (.ci/run, empty HOME) passed all 11 steps on commit 78f3659 in a clone of
+its own, while the release runs shared the machine.
