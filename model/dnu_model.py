@@ -41,6 +41,10 @@ STATUS_OVERLAP_DROP  = 1 << 2
 STATUS_CAPACITY_DROP = 1 << 3
 STATUS_STEP_DROP     = 1 << 4
 STATUS_LINE_CLOSED   = 1 << 5
+STATUS_DOSE_CLAMPED  = 1 << 6
+
+# DOSE_LIMIT register
+DOSE_LIMIT_RESET     = 0x3FF
 
 
 # ----------------------------------------------------------------------------
@@ -120,6 +124,16 @@ def register_line_words(value, resolvers=RESOLVERS):
     return min(stored, max_line_words(resolvers))
 
 
+def register_dose_limit(value):
+    """Value that the DOSE_LIMIT register stores for a write of value."""
+    return value & DOSE_LIMIT_RESET
+
+
+def check_dose_limit(dose_limit):
+    if not 0 <= dose_limit <= DOSE_LIMIT_RESET:
+        raise ValueError(f"dose_limit {dose_limit} outside 0..{DOSE_LIMIT_RESET}")
+
+
 def line_length(line_words, resolvers=RESOLVERS):
     return line_words * resolvers * UNITS_PER_PIXEL
 
@@ -166,6 +180,13 @@ def resolve_pixel(covers):
         cover_sum = sum(entry[3] for entry in top_set)
         return weighted_dose(weighted_sum, cover_sum)
     return max(entry[0] for entry in top_set)
+
+
+def apply_ceiling(doses, dose_limit):
+    """Doses after the ceiling, and whether the ceiling lowered any of them."""
+    limited = [min(dose, dose_limit) for dose in doses]
+    lowered = any(dose > dose_limit for dose in doses)
+    return limited, lowered
 
 
 # ----------------------------------------------------------------------------
@@ -275,6 +296,7 @@ class Counters:
     invalid_line_drop: int = 0
     lines_closed:      int = 0
     steps_issued:      int = 0
+    clamped_words:     int = 0
 
     @property
     def shape_drop(self):
@@ -298,7 +320,7 @@ class Counters:
 
     @property
     def status(self):
-        """Sticky STATUS bits 1 to 5, with no clear since reset."""
+        """Sticky STATUS bits 1 to 6, with no clear since reset."""
         value = 0
         if self.order_drop:
             value |= STATUS_ORDER_DROP
@@ -310,6 +332,8 @@ class Counters:
             value |= STATUS_STEP_DROP
         if self.lines_closed:
             value |= STATUS_LINE_CLOSED
+        if self.clamped_words:
+            value |= STATUS_DOSE_CLAMPED
         return value
 
 
@@ -318,19 +342,22 @@ class Counters:
 # ----------------------------------------------------------------------------
 @dataclasses.dataclass(frozen=True)
 class StepOutput:
-    step:  int
-    lines: tuple
+    step:    int
+    lines:   tuple
+    clamped: tuple
 
 
 class DoseNormalizer:
     """The core from its reset: steering, six bands and the step sequence."""
 
-    def __init__(self, line_words=None, resolvers=RESOLVERS):
+    def __init__(self, line_words=None, resolvers=RESOLVERS, dose_limit=DOSE_LIMIT_RESET):
         if line_words is None:
             line_words = max_line_words(resolvers)
         check_line_words(line_words, resolvers)
+        check_dose_limit(dose_limit)
         self.line_words = line_words
         self.resolvers = resolvers
+        self.dose_limit = dose_limit
         self.length = line_length(line_words, resolvers)
         self.counters = Counters()
         self.steps = []
@@ -418,7 +445,22 @@ class DoseNormalizer:
             self.issue_step()
 
     def issue_step(self):
-        self.steps.append(StepOutput(self.current_step, tuple(self.finished)))
+        # Dose ceiling, one clamp flag per word
+        lines = []
+        lowered = [[False] * self.line_words for _ in range(BANDS)]
+        for band, line in enumerate(self.finished):
+            limited = []
+            for word in range(self.line_words):
+                first = word * self.resolvers
+                doses, lowered[band][word] = apply_ceiling(line[first:first + self.resolvers],
+                                                           self.dose_limit)
+                limited += doses
+            lines.append(limited)
+        clamped = tuple(any(lowered[band][word] for band in range(BANDS))
+                        for word in range(self.line_words))
+
+        self.steps.append(StepOutput(self.current_step, tuple(lines), clamped))
+        self.counters.clamped_words += sum(clamped)
         self.finished = [None] * BANDS
         self.counters.steps_issued += 1
         self.complete = True
@@ -434,6 +476,10 @@ class DoseNormalizer:
                 result.append(lanes)
         return result
 
+    def words_clamped(self):
+        """One flag per output word, in order: a dose of the word was lowered."""
+        return [flag for step in self.steps for flag in step.clamped]
+
     def pending(self):
         """The open step, or None: a step whose six lines have not all ended."""
         if self.current_step is None or self.complete:
@@ -442,8 +488,8 @@ class DoseNormalizer:
         return {"step": self.current_step, "bands_ended": bands}
 
 
-def run(beats, line_words=None, resolvers=RESOLVERS):
-    return DoseNormalizer(line_words, resolvers).feed_beats(beats)
+def run(beats, line_words=None, resolvers=RESOLVERS, dose_limit=DOSE_LIMIT_RESET):
+    return DoseNormalizer(line_words, resolvers, dose_limit).feed_beats(beats)
 
 
 # ----------------------------------------------------------------------------
@@ -510,6 +556,7 @@ def summary_lines(model):
     lines = [
         f"line_words        {model.line_words}",
         f"resolvers         {model.resolvers}",
+        f"dose_limit        {model.dose_limit:#05x}",
         f"steps_issued      {counters.steps_issued}",
         f"words             {len(model.steps) * model.line_words}",
         f"order_drop        {counters.order_drop}",
@@ -519,6 +566,7 @@ def summary_lines(model):
         f"after_last_drop   {counters.after_last_drop}",
         f"invalid_line_drop {counters.invalid_line_drop}",
         f"lines_closed      {counters.lines_closed}",
+        f"clamped_words     {counters.clamped_words}",
         f"DROP_COUNT        {counters.drop_count:#06x}",
         f"CLOSE_COUNT       {counters.close_count:#06x}",
         f"STEP_COUNT        {counters.step_count:#06x}",
@@ -562,21 +610,28 @@ def main(argv=None):
                         help="words per line (default: the maximum, 4096 / resolvers)")
     parser.add_argument("--resolvers", type=int, default=RESOLVERS,
                         help=f"pixels per word and lane (default {RESOLVERS})")
+    parser.add_argument("--dose-limit", type=lambda text: int(text, 0), default=DOSE_LIMIT_RESET,
+                        help=f"working dose limit, 0 to {DOSE_LIMIT_RESET:#x} "
+                             f"(default {DOSE_LIMIT_RESET:#x})")
     parser.add_argument("--write", metavar="FILE",
                         help="write the expected output words to FILE")
     parser.add_argument("--compare", metavar="FILE",
                         help="compare the output words in FILE with the model's")
     arguments = parser.parse_args(argv)
 
+    if not 0 <= arguments.dose_limit <= DOSE_LIMIT_RESET:
+        parser.error(f"--dose-limit must lie in 0..{DOSE_LIMIT_RESET:#x}")
+
     beats = read_hex(arguments.beats)
-    model = run(beats, arguments.line_words, arguments.resolvers)
+    model = run(beats, arguments.line_words, arguments.resolvers, arguments.dose_limit)
     words = [pack_word(word, model.resolvers) for word in model.words()]
     for line in summary_lines(model):
         print(line)
 
     if arguments.write:
         header = [f"python3 model/dnu_model.py {arguments.beats} "
-                  f"--line-words {model.line_words} --resolvers {model.resolvers}",
+                  f"--line-words {model.line_words} --resolvers {model.resolvers} "
+                  f"--dose-limit {model.dose_limit:#05x}",
                   f"words {len(words)}"]
         write_hex(arguments.write, words, word_digits(model.resolvers), header)
 

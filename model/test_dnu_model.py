@@ -38,8 +38,8 @@ def dataclass_replace(record, **changes):
     return dataclasses.replace(record, **changes)
 
 
-def run_records(records, line_words=1):
-    model = dnu_model.DoseNormalizer(line_words)
+def run_records(records, line_words=1, dose_limit=dnu_model.DOSE_LIMIT_RESET):
+    model = dnu_model.DoseNormalizer(line_words, dose_limit=dose_limit)
     model.feed_beats(dnu_model.records_to_beats(records))
     return model
 
@@ -408,6 +408,138 @@ def test_command_line(tmp_path, capsys):
 
 
 # ----------------------------------------------------------------------------
+# Dose ceiling, hand-worked
+# ----------------------------------------------------------------------------
+# One word in both modes, resolved to 500 700 0 1 1023 102 600 250
+MIXED_WORD = [
+    shape(0, 16, 100),
+    shape(0, 16, 900),
+    shape(16, 32, 300, mode=0),
+    shape(16, 32, 700, mode=0),
+    shape(48, 64, 1),
+    shape(64, 80, 1023, mode=0),
+    shape(80, 88, 101),
+    shape(88, 96, 102),
+    shape(96, 112, 600, mode=0),
+    shape(112, 128, 250),
+]
+MIXED_RESOLVED = [500, 700, 0, 1, 1023, 102, 600, 250]
+
+
+def test_mixed_word_resolves_as_worked():
+    assert line_pixels(MIXED_WORD, 1) == MIXED_RESOLVED
+
+
+def test_limit_3ff_leaves_every_dose():
+    records = step_records(0, {0: MIXED_WORD, 5: [shape(0, 128, 1023, mode=0)]})
+    model = run_records(records, dose_limit=0x3FF)
+    word = model.words()[0]
+    assert word[0] == MIXED_RESOLVED
+    assert word[5] == [1023] * 8
+    assert word[1:5] == [[0] * 8] * 4
+    assert model.words_clamped() == [False]
+    assert model.counters.clamped_words == 0
+    assert model.counters.status == 0
+
+
+def test_default_limit_is_3ff():
+    assert dnu_model.DoseNormalizer(1).dose_limit == 0x3FF
+    assert dnu_model.DOSE_LIMIT_RESET == 0x3FF
+
+
+@pytest.mark.parametrize("dose_limit, expected", [
+    # weighted 500 and 102 stay under a limit of 600, max 700 and 1023 come down
+    (600,   [500, 600, 0, 1, 600, 102, 600, 250]),
+    # equal doses (weighted 500) stay, max 600 is lowered to 500
+    (500,   [500, 500, 0, 1, 500, 102, 500, 250]),
+    # only the uncovered pixel and the weighted 1 stay
+    (1,     [1, 1, 0, 1, 1, 1, 1, 1]),
+    (0,     [0] * 8),
+])
+def test_ceiling_in_both_modes(dose_limit, expected):
+    model = run_records(step_records(0, {0: MIXED_WORD}), dose_limit=dose_limit)
+    word = model.words()[0]
+    assert word[0] == expected
+    assert word[1:] == [[0] * 8] * 5
+    assert model.words_clamped() == [True]
+    assert model.counters.clamped_words == 1
+    assert model.counters.status == dnu_model.STATUS_DOSE_CLAMPED
+
+
+def test_ceiling_acts_on_the_resolved_dose():
+    # Limiting the inputs would give the mean of 100 and 600, 350
+    model = run_records(step_records(0, {2: [shape(0, 16, 100), shape(0, 16, 900)]}),
+                        dose_limit=600)
+    assert model.words()[0][2][0] == 500
+    assert model.words_clamped() == [False]
+
+
+def test_clamped_flag_per_word():
+    # Word 0 holds 700 in lane 1, word 1 only doses at or below the limit
+    lines = {1: [shape(0, 16, 700, mode=0), shape(128, 144, 400)],
+             4: [shape(200, 216, 400, mode=0)]}
+    model = run_records(step_records(0, lines), line_words=2, dose_limit=400)
+    assert model.words_clamped() == [True, False]
+    assert model.words()[0][1][0] == 400
+    assert model.words()[1][1][0] == 400
+    assert model.words()[1][4][4] == 400
+
+    # A lowered dose in the last lane of word 1 alone
+    model = run_records(step_records(0, {5: [shape(240, 256, 401, mode=0)]}),
+                        line_words=2, dose_limit=400)
+    assert model.words_clamped() == [False, True]
+    assert model.words()[1][5][7] == 400
+
+
+def test_limit_0_on_empty_words_lowers_nothing():
+    model = run_records(step_records(0), line_words=2, dose_limit=0)
+    assert model.words() == [[[0] * 8] * 6] * 2
+    assert model.words_clamped() == [False, False]
+    assert model.counters.status == 0
+
+
+def test_clamped_words_over_steps():
+    records = step_records(0, {0: [shape(0, 16, 200)]})
+    records += step_records(1, {3: [shape(0, 16, 201)]})
+    records += step_records(2, {3: [shape(16, 32, 900, mode=0)]})
+    model = run_records(records, dose_limit=200)
+    assert model.words_clamped() == [False, True, True]
+    assert model.counters.clamped_words == 2
+    assert [word[3][:2] for word in model.words()] == [[0, 0], [200, 0], [0, 200]]
+
+    # Sticky bit 6 joins the bits of other events
+    records = [shape(0, 16, 9, line=0)] + step_records(1, {0: [shape(0, 16, 1000)]})
+    model = run_records(records, dose_limit=999)
+    assert model.counters.status == dnu_model.STATUS_LINE_CLOSED | dnu_model.STATUS_DOSE_CLAMPED
+
+
+def test_dose_limit_register_and_range():
+    assert dnu_model.register_dose_limit(0xFFFF_FFFF) == 0x3FF
+    assert dnu_model.register_dose_limit(0x1_2345) == 0x345
+    assert dnu_model.register_dose_limit(0x400) == 0
+    assert dnu_model.apply_ceiling([0, 5, 6, 1023], 5) == ([0, 5, 5, 5], True)
+    assert dnu_model.apply_ceiling([0, 5, 5], 5) == ([0, 5, 5], False)
+    for bad in (-1, 0x400):
+        with pytest.raises(ValueError):
+            dnu_model.DoseNormalizer(1, dose_limit=bad)
+
+
+def test_command_line_dose_limit(tmp_path, capsys):
+    beats = dnu_model.records_to_beats(step_records(0, {0: [shape(0, 32, 800, mode=0)]}))
+    beats_path = tmp_path / "beats.hex"
+    words_path = tmp_path / "words.hex"
+    dnu_model.write_hex(beats_path, beats, 32, ["test beats"])
+    assert dnu_model.main([str(beats_path), "--line-words", "1", "--dose-limit", "0x12C",
+                           "--write", str(words_path)]) == 0
+    out = capsys.readouterr().out
+    assert "clamped_words     1" in out
+    assert "STATUS            0x0040" in out
+    assert dnu_model.read_hex(words_path) == [300 | 300 << 10]
+    with pytest.raises(SystemExit):
+        dnu_model.main([str(beats_path), "--dose-limit", "1024"])
+
+
+# ----------------------------------------------------------------------------
 # Properties on random streams
 # ----------------------------------------------------------------------------
 SEEDS = range(12)
@@ -484,6 +616,33 @@ def test_random_stream_per_band(seed):
     assert [list(step.lines) for step in model.steps] == expected
     for word in model.words():
         assert all(0 <= dose <= 1023 for lane in word for dose in lane)
+
+
+@pytest.mark.parametrize("seed", SEEDS)
+def test_random_stream_under_limit(seed):
+    generator = random.Random(400 + seed)
+    line_words = 4
+    length = dnu_model.line_length(line_words)
+    dose_limit = generator.choice([0, 1, generator.randint(700, 1022), 1023])
+    records = []
+    resolved = []
+    for step in range(3):
+        lines = {band: random_line(generator, length, generator.randint(0, 3)) for band in range(6)}
+        records += step_records(step, lines)
+        resolved.append([line_pixels(lines[band], line_words) for band in range(6)])
+    model = run_records(records, line_words, dose_limit)
+
+    expected_words = []
+    expected_flags = []
+    for lines in resolved:
+        for word in range(line_words):
+            lanes = [line[8 * word:8 * word + 8] for line in lines]
+            expected_words.append([[min(dose, dose_limit) for dose in lane] for lane in lanes])
+            expected_flags.append(any(dose > dose_limit for lane in lanes for dose in lane))
+    assert model.words() == expected_words
+    assert model.words_clamped() == expected_flags
+    assert model.counters.clamped_words == sum(expected_flags)
+    assert bool(model.counters.status & dnu_model.STATUS_DOSE_CLAMPED) == any(expected_flags)
 
 
 # ----------------------------------------------------------------------------
