@@ -72,6 +72,9 @@ leave in the order in which they complete. ``pix_valid`` is held low in shift
 (``test_mode`` and ``scan_en`` both 1), because the chains then load the
 output registers with scan data.
 
+Every dose on ``pix_data`` has passed the dose ceiling (section 4.4), so it
+never exceeds the working dose limit.
+
 ``pix_data`` is loaded only with a word, so it holds the last word while
 ``pix_valid`` is low. It has no reset, and is unknown in a four-state
 simulation until the first word.
@@ -140,7 +143,8 @@ table reads 0 and ignores writes, and so does a write to a read-only register.
 =======  ================  ======  ==============  ====================================
 Offset   Name              Access  Reset           Contents
 =======  ================  ======  ==============  ====================================
-0x00     ``ID``            RO      0x444E0801      block identifier, N in bits 15:8
+0x00     ``ID``            RO      0x444E0802      block identifier, N in bits 15:8,
+                                                   revision 2 in bits 7:0
 0x04     ``CTRL``          RW      0               bit 0 ENABLE, record intake on
 0x08     ``LINE_WORDS``    RW      4096 / N        bits 9:0, words per line; a write
                                                    stores bits 15:0 limited to 1 and
@@ -156,14 +160,20 @@ Offset   Name              Access  Reset           Contents
                                                    step, saturating
 0x1C     ``STEP_COUNT``    RO      0               bits 15:0, steps issued, wrapping
 0x20     ``CREDIT_COUNT``  RO      0               bits 8:0, credits held now
+0x24     ``DOSE_LIMIT``    RW      0x3FF           bits 9:0, dose ceiling; a write
+                                                   stores bits 9:0 as they are
 =======  ================  ======  ==============  ====================================
 
 Bits outside the fields read 0, and a write stores only the field. A read of
-``CTRL``, ``LINE_WORDS`` or ``CREDIT_INIT`` returns the register's own value at
-once, whether or not the core has taken it. ``DROP_COUNT`` counts each record
-that the steering drops and each shape that a partition drops, ``CLOSE_COUNT``
-each line that a record of a later step closes, and ``STEP_COUNT`` each
-``step_go``, whether its step completed or was closed.
+``CTRL``, ``LINE_WORDS``, ``CREDIT_INIT`` or ``DOSE_LIMIT`` returns the
+register's own value at once, whether or not the core has taken it.
+``DROP_COUNT`` counts each record that the steering drops and each shape that a
+partition drops, ``CLOSE_COUNT`` each line that a record of a later step closes,
+and ``STEP_COUNT`` each ``step_go``, whether its step completed or was closed.
+
+Revision 1 of the block reads 0x444E0801 in ``ID`` and has neither
+``DOSE_LIMIT`` nor ``DOSE_CLAMPED``. Its offset 0x24 reads 0 and ignores writes,
+and its ``STATUS`` bit 6 reads 0.
 
 The bits of ``STATUS`` are given in the following table. A sticky bit is set by
 its event in the core and cleared by writing 1 to it.
@@ -177,6 +187,8 @@ Bit    Name                Set by
 3      ``CAPACITY_DROP``   a shape dropped as the 256th of its line
 4      ``STEP_DROP``       a record dropped by the steering
 5      ``LINE_CLOSED``     a line closed by a record of a later step
+6      ``DOSE_CLAMPED``    a word sent with at least one dose lowered by
+                           the dose ceiling (section 4.4)
 8      ``CORE_READY``      read only: the core is out of reset and has its
                            configuration copy, about 60 ns after
                            ``rst_core_n`` rises
@@ -185,24 +197,79 @@ Bit    Name                Set by
                            still open
 =====  ==================  ================================================
 
+Bit 7 and bits 31 to 10 read 0.
+
 4.3 Crossing
 ------------
 
 The configuration registers live in the register domain. The crossing carries
 them to the core in a continuous four-phase loop and brings back a snapshot of
 the core's sticky bits, counters and state. A read of a core value returns the
-snapshot of the last completed loop. Each direction passes a two-flop synchronizer twice in a loop,
-so at the nominal clocks a loop takes six register cycles (60 ns). The core
+snapshot of the last completed loop. Each direction passes a two-flop
+synchronizer twice in a loop, so at the nominal clocks a loop takes six register
+cycles (60 ns). The core
 takes the configuration copy and its snapshot at one edge, two or three core
 cycles after the loop starts, and the register side reads that snapshot from
 the third register edge of the loop. A write therefore reaches the core at most
 one loop and three core cycles after its ack, and a read returns core values
 that are three to nine register cycles old.
 
+The register side copies ``CTRL``, ``LINE_WORDS``, ``CREDIT_INIT``,
+``DOSE_LIMIT`` and the pending ``STATUS`` clears at the register edge at which
+it starts a transfer, its copy edge, and the core takes only that copy. A write
+decoded at the copy edge changes its register but not the copy, so it goes to
+the core with the next transfer.
+
 After a core reset the core takes no transfer for 64 core cycles (Tonalite-DNU
 Specification, section 9). With the reset synchronizer and pipeline, the first
 transfer comes about 46 ns after ``rst_core_n`` rises, and ``CORE_READY`` reads 1
 two register edges later.
+
+4.4 Dose Ceiling
+----------------
+
+Every dose on ``pix_data`` is the lower of the pixel's resolved dose and the
+working dose limit, in max mode and in weighted mode alike. The ceiling acts on
+the resolved dose, after the weighted mean has been rounded, and never on the
+doses of the shapes. A dose equal to the limit leaves unchanged and does not
+count as lowered. The reset value 0x3FF therefore leaves every dose as resolved,
+and a limit of 0 makes every dose 0.
+
+The working dose limit is the core's own copy of ``DOSE_LIMIT``. It belongs to
+the working configuration with ``LINE_WORDS`` and ``CREDIT_INIT``, and is loaded
+with them whenever the core loads its working configuration (Tonalite-DNU
+Specification, section 7), that is at the first transfer after a core reset and
+at a later transfer that arrives while the core's own ``ENABLE`` is 0 with the
+block idle and every credit home. A load takes the value that its transfer
+carries (section 4.3). A write of ``DOSE_LIMIT`` while ``ENABLE`` is 1 reads
+back at once but changes no dose until the next load, so no line ever leaves
+under two limits. Between a core reset and the first load the working limit is
+0x3FF, and no word leaves in that time. No register reads the working limit.
+
+``STATUS.DOSE_CLAMPED`` is set by every word that leaves with ``pix_valid`` high
+and at least one of its 6N doses lowered by the ceiling. The bit is set at the
+second rising edge of ``clk_core`` after the edge that loads the word onto
+``pix_data``, and it is cleared like the other sticky bits.
+
+Each reset acts on the register and on the working limit as the following table
+gives.
+
+================  ===================  ==========================================
+Reset             ``DOSE_LIMIT``       Working limit
+================  ===================  ==========================================
+``rst_reg_n``     0x3FF                keeps its value until the first load from
+alone                                  a transfer started after the reset, which
+                                       takes the value that ``DOSE_LIMIT`` then
+                                       holds. With ``ENABLE`` now 0 that load
+                                       comes once the block is idle with every
+                                       credit home.
+``rst_core_n``    keeps its value      0x3FF from the reset until the first
+alone                                  transfer after it, which loads
+                                       ``DOSE_LIMIT`` before any word can leave
+both              0x3FF                0x3FF, and the first transfer after the
+                                       core reset loads ``DOSE_LIMIT``, which is
+                                       0x3FF unless it has been written since
+================  ===================  ==========================================
 
 5 Accesses That Meet
 ====================
@@ -217,13 +284,23 @@ W1C of a ``STATUS`` bit                        the bit reads 0 at once; the clea
                                                the core at the next transfer
 W1C and an event of that bit at the core edge  the event is kept; the bit reads 0 after
 that applies the clear                         that transfer and 1 after the next one
+W1C of ``DOSE_CLAMPED`` and a clamped word     the event is kept, as for every sticky bit.
+whose event reaches the bit at the core edge   The bit reads 0 after that transfer and 1
+that applies the clear                         after the next one. A clamped word whose
+                                               event reaches the bit before that edge is
+                                               cleared with it.
 two W1C writes before one transfer             both clears apply at that transfer
-write of ``LINE_WORDS`` or ``CREDIT_INIT``     held in the register; the core takes it once
-while ``ENABLE`` is 1 or words are in flight   ``ENABLE`` is 0, the block is idle and every
-                                               credit is home
-``LINE_WORDS`` or ``CREDIT_INIT`` written,     the transfer that first carries ``ENABLE`` =
-then ``ENABLE`` set to 1 while the block is    1 loads the values written before it
-idle
+write of ``LINE_WORDS``, ``CREDIT_INIT`` or    held in the register; the core takes it once
+``DOSE_LIMIT`` while ``ENABLE`` is 1 or words  ``ENABLE`` is 0, the block is idle and every
+are in flight                                  credit is home
+``LINE_WORDS``, ``CREDIT_INIT`` or             the transfer that first carries ``ENABLE`` =
+``DOSE_LIMIT`` written, then ``ENABLE`` set    1 loads the values written before it
+to 1 while the block is idle
+write of ``DOSE_LIMIT`` decoded at the copy    stored, and read back at once. The transfer
+edge of a transfer from which the core loads   carries the value from before the write, and
+its working configuration                      the load takes that value. The write goes to
+                                               the core with the next transfer, and the next
+                                               load takes it.
 ``ENABLE`` cleared while a step is open        the intake stops at the next transfer; beats
                                                already taken are built, and the step
                                                completes only when its last records arrive
@@ -239,11 +316,38 @@ reset
 record beat during a core reset                not taken; at the first three ``clk_core``
                                                edges ``rec_ready`` can still be high
                                                (section 2)
-core reset during a crossing transfer          the transfer restarts after the reset; no
-                                               value is half taken
+core reset during a crossing transfer          the core takes a transfer only after the
+                                               reset and its wait of 64 core cycles, with
+                                               the copy made at that transfer's copy edge.
+                                               No value is half taken.
+configuration write during a core reset        stored, and read back at once. The first
+                                               transfer after the reset carries it only if
+                                               its copy edge came after the write, because
+                                               a transfer started before or during the
+                                               reset waits for the core. A write that it
+                                               misses goes with the next transfer, which
+                                               loads it while ``ENABLE`` is 0. With
+                                               ``ENABLE`` at 1 it waits for the next load.
 register reset during a crossing transfer      the core keeps its copy until the next
                                                transfer, which carries the reset values
 both resets, overlapping in any way            each domain as after its own reset
+register reset alone, ``DOSE_LIMIT`` holding   ``DOSE_LIMIT`` reads 0x3FF from the first
+a value V other than 0x3FF                     access after the reset. Words keep leaving
+                                               under V until the first load from a
+                                               transfer started after the reset, and every
+                                               word after it leaves under 0x3FF unless
+                                               ``DOSE_LIMIT`` is written again. A step still
+                                               open when ``ENABLE`` falls keeps the block
+                                               busy, so the load then waits until
+                                               ``ENABLE`` is set again, the step completes
+                                               and ``ENABLE`` is cleared once more.
+core reset alone, ``DOSE_LIMIT`` holding a     ``DOSE_LIMIT`` reads V throughout. The first
+value V other than 0x3FF                       transfer after the reset loads V, and every
+                                               word after the reset leaves under V.
+both resets, ``DOSE_LIMIT`` holding a value    ``DOSE_LIMIT`` reads 0x3FF after the register
+V other than 0x3FF                             reset, and every word after the core reset
+                                               leaves under 0x3FF unless ``DOSE_LIMIT`` is
+                                               written again
 =============================================  ============================================
 
 6 Test Modes
@@ -271,6 +375,8 @@ described in the integration notes (Tonalite-DNU Integration Notes, section 8).
 
 The blanker must clear this quadrant's buffer on ``rst_core_n``, because a core
 reset empties the pixel link and restarts the credit count. Software writes
-``LINE_WORDS`` and ``CREDIT_INIT`` before setting ``CTRL.ENABLE``. Every clock
-must be stopped while ``test_mode`` or ``scan_en`` changes, because the clock
-multiplexers are plain AND-OR gates.
+``LINE_WORDS``, ``CREDIT_INIT`` and ``DOSE_LIMIT`` before setting
+``CTRL.ENABLE``, and changes them only after clearing it, because the core loads
+them only while its own ``ENABLE`` is 0. Every clock must be stopped while
+``test_mode`` or ``scan_en`` changes, because the clock multiplexers are plain
+AND-OR gates.
