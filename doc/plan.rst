@@ -16,9 +16,9 @@ pixel doses for one beam-array quadrant. The ASIC holds four of these blocks.
 Six identical band partitions (``dnu_band``, instances ``u_band0`` to ``u_band5``
 from west to east) each own the scan lines whose number modulo 6 equals the
 instance index. The top (``tonalite_dnu``) steers records to the partitions,
-tracks line steps, aligns the six pixel streams into one output word and holds
-the register port. The block is built in ASAP7 for a core clock of 1.5 GHz at the
-SS corner (0.63 V, 100 C).
+tracks line steps, aligns the six pixel streams into one output word, caps every
+dose at a programmable limit and holds the register port. The block is built in
+ASAP7 for a core clock of 1.5 GHz at the SS corner (0.63 V, 100 C).
 
 A line step is one line of each band (lines 6s to 6s+5). A partition builds the
 interval table of step s+1 in one buffer pair while it sweeps step s out of the
@@ -101,13 +101,28 @@ rule.
 Overlapping shapes keep their own doses, so a shape is never cut by another. At
 most eight shapes overlap at any position (section 4.3), so C is at most 128.
 
-3.2 Reference model
+3.2 Dose ceiling
+----------------
+
+Every dose that leaves the block is the lower of the dose of section 3.1 and the
+working dose limit, a value from 0 to 1023 that the core loads from the
+``DOSE_LIMIT`` register with the rest of its working configuration (section 7).
+The ceiling applies in max mode and in weighted mode alike, to the rounded dose
+of the pixel and not to the doses of its shapes. A dose equal to the limit is
+not lowered. The reset value 1023 (0x3FF) leaves every dose as resolved, and a
+limit of 0 makes every dose 0. A word that leaves with at least one of its 48
+doses lowered sets the sticky status bit ``DOSE_CLAMPED``. The register, its
+loads and the effect of each reset are given in the interface description
+(Tonalite-DNU Interface, section 4.4).
+
+3.3 Reference model
 -------------------
 
-The reference model (``model/dnu_model.py``) computes the output words and the
-error counters from a beat stream and the configuration. It applies the rules of
-sections 3 and 4 and nothing of the implementation. The testbench has its own
-scoreboard, written from this specification.
+The reference model (``model/dnu_model.py``) computes the output words, the error
+counters and the clamp flag of each word from a beat stream, the configuration and
+the dose limit. It applies the rules of sections 3 and 4 and nothing of the
+implementation. The testbench has its own scoreboard, written from this
+specification.
 
 4 Record Stream
 ===============
@@ -302,12 +317,13 @@ Steering                 band and step decode, closes, step completion,
 Record bus               two registered stages from the centre of the north
                          strip to every partition, at equal depth
 Aligner                  word counter per lane, credit count, one pop for all
-                         six lanes
-Lane outputs             an output register below each partition
+                         six lanes, the clamp flag of each word
+Lane outputs             the dose ceiling and an output register below each
+                         partition
 Register file            register port on ``clk_reg``, a request register at
                          the pins and the decode one cycle later
 Crossing                 four-phase request and acknowledge between the register
-                         and core domains
+                         and core domains, the working configuration
 Reset                    synchronizers and an equal-depth reset pipeline
 =======================  =====================================================
 
@@ -315,6 +331,26 @@ Each partition sends a word pulse six cycles before its word can be popped. The
 pulses reach the aligner through two stages, the aligner pops all six lanes when
 every lane counter and the credit count are above zero, and the pop returns
 through two stages. The pop therefore never reaches a partition before its word.
+
+The dose ceiling sits at the top, between each partition's ``out_data`` and its
+lane output register, and the partitions have no part in it. Each lane compares
+its N doses with the working limit, loads the lower of each pair and reports
+whether it lowered any dose of the word that it loads. The working limit is one
+register kept beside the lanes on the south strip's clock, and it loads at the
+same edge as the rest of the working configuration (section 7). The aligner
+gathers the six lanes' flags into one register, in step with the word on
+``pix_data``, and the flag reaches the sticky bit ``DOSE_CLAMPED`` through the
+event register that the other sticky bits use. The ceiling adds no cycle, so the
+latency budget of section 6.2 stands.
+
+The compare and select lie on the path from the partition's ``out_data`` pins to
+the lane output register, inside the 40% of the core period (about 267 ps) that
+the partition's output budget leaves to the top. The outer lanes' flags run from
+their compares up to about 470 um along the south strip to the aligner in the same
+cycle, a distance that the word pulses cover in two stages, so that flag path is
+the longest that the ceiling adds. The working limit loads from the register
+side's copy, so its path from the west region is also a crossing path, bounded to
+one core period (section 8.1).
 
 6 Performance
 =============
@@ -405,14 +441,17 @@ The register map, the port protocol and the outcome of every access that can mee
 another are in the interface description (Tonalite-DNU Interface). The
 configuration lives in the register domain, and the crossing carries a copy to the
 core in a continuous loop. The core works from its own working copy of
-``LINE_WORDS`` and ``CREDIT_INIT``. It loads that copy at the first transfer after
-a core reset, and afterwards only while ``ENABLE`` is 0, the block is idle and
-every credit is home, so that no step and no word in flight ever sees a change.
+``LINE_WORDS``, ``CREDIT_INIT`` and ``DOSE_LIMIT``. It loads that copy at the
+first transfer after a core reset, and afterwards only while ``ENABLE`` is 0, the
+block is idle and every credit is home, so that no step and no word in flight
+ever sees a change. The working dose limit is kept beside the lanes on the south
+strip's clock and takes the same load as the rest.
 The block counts as idle after 16 quiet cycles in a row, because the partitions'
 build and sweep flags arrive a few cycles late and are both low for a moment
 between a line's last write and its swap.
-Error events are counted in the core, and the register domain reads their last
-snapshot.
+Error events and clamped words are recorded in the core, and the register domain
+reads their last snapshot. ``STATUS`` holds the sticky bits 0 to 6, from
+``CREDIT_ERROR`` to ``DOSE_CLAMPED``, and ``ID`` reads revision 2.
 
 8 Clocks and Modes
 ==================
@@ -468,16 +507,21 @@ released. No port accepts a transfer while the logic behind it is in reset.
 
 A core reset alone empties the partitions, the record path and the pixel link,
 holds ``rec_ready`` low, and restarts the credit count from ``CREDIT_INIT`` once
-the core has its configuration copy. The register domain goes on answering. The
-blanker must clear this quadrant's buffer on the same reset, because words that it
-still holds are no longer counted.
+the core has its configuration copy. The working dose limit is 0x3FF until that
+copy loads ``DOSE_LIMIT``, which the core reset leaves as written, and no word
+leaves before then. The register domain goes on answering. The blanker must clear
+this quadrant's buffer on the same reset, because words that it still holds are no
+longer counted.
 
 A register reset alone returns the registers to their reset values. The core takes
 them at the next transfer, so ``ENABLE`` = 0 stops the record intake. Steps already
 accepted finish with the line length they started with and leave under the
 credits. The credit count and its limit are kept until the block is idle with
 every credit home, and then load the reset value of ``CREDIT_INIT`` with the rest
-of the working configuration.
+of the working configuration. The working dose limit is kept and loaded in the
+same way, so accepted steps leave under the limit that they started with, and
+the words after the load under the reset value 0x3FF unless ``DOSE_LIMIT`` has
+been written again.
 Values held in the core (sticky bits and counters) are cleared only by a core
 reset, so after a register reset they read 0 until the next transfer brings them.
 
@@ -531,8 +575,8 @@ decoder (north) and the blanker serializer (south). From west to east it holds a
 24 um west region (register file, crossing, reset synchronizers, clock and scan
 entry), the six partitions with plain channels of 2 um, and a 2 um margin. A 16 um
 north strip holds the record input, the steering and the record bus, and a 6 um
-south strip the aligner, the lane outputs below each partition, and the scan and
-status wires to the west.
+south strip the aligner, the lane outputs with their dose ceiling below each
+partition, the working dose limit, and the scan and status wires to the west.
 
 In each partition the four memories stand along the north edge around the centre,
 ``u_stk_a`` with its pins facing east, then ``u_int_a`` above ``u_int_b``, then
@@ -579,7 +623,9 @@ South           6 um    120 (west)              about 240
 ==============  ======  ======================  ================
 
 A 10 um north strip gave about 400 tracks, and global routing overflowed at its
-centre.
+centre. The counts are those of release 1.2. The dose ceiling adds about a dozen
+nets at any cut of the south strip, the working limit's ten bits and up to three
+lane flags.
 
 The partition routes on M1 to M6 with supply straps on M5 and M6 and pins on M6.
 The top's signals use up to M7, and M8 and M9 carry only supply.
@@ -669,3 +715,7 @@ Partition           47,000       4 (4,213 um2)
 Top, own logic      17,000       none
 Block               299,000      24
 ==================  ===========  ======================
+
+The dose ceiling, 48 ten-bit compares and selects with the working limit and the
+clamp flags, adds about 1,500 to 2,000 cells to the top's own logic, a figure
+from the ECO that adds it. It adds no cell to the partition.
