@@ -231,7 +231,7 @@ two register edges later.
 Every dose on ``pix_data`` is the lower of the pixel's resolved dose and the
 working dose limit, in max mode and in weighted mode alike. The ceiling acts on
 the resolved dose, after the weighted mean has been rounded, and never on the
-doses of the shapes. A dose equal to the limit leaves unchanged and does not
+doses of the shapes. A dose equal to the limit stays as it is and does not
 count as lowered. The reset value 0x3FF therefore leaves every dose as resolved,
 and a limit of 0 makes every dose 0.
 
@@ -240,16 +240,21 @@ the working configuration with ``LINE_WORDS`` and ``CREDIT_INIT``, and is loaded
 with them whenever the core loads its working configuration (Tonalite-DNU
 Specification, section 7), that is at the first transfer after a core reset and
 at a later transfer that arrives while the core's own ``ENABLE`` is 0 with the
-block idle and every credit home. A load takes the value that its transfer
-carries (section 4.3). A write of ``DOSE_LIMIT`` while ``ENABLE`` is 1 reads
-back at once but changes no dose until the next load, so no line ever leaves
-under two limits. Between a core reset and the first load the working limit is
-0x3FF, and no word leaves in that time. No register reads the working limit.
+block idle and every credit home. The ``ENABLE`` that decides is the one that
+the core holds when the transfer arrives, so a transfer that carries
+``DOSE_LIMIT`` with the first ``ENABLE`` = 1 loads it. A load takes the value
+that its transfer carries (section 4.3). A write of ``DOSE_LIMIT`` while
+``ENABLE`` is 1 reads back at once but changes no dose until the next load, so
+no line ever leaves under two limits. Between a core reset and the first load
+the working limit is 0x3FF, and no word leaves in that time. No register reads
+the working limit.
 
 ``STATUS.DOSE_CLAMPED`` is set by every word that leaves with ``pix_valid`` high
-and at least one of its 6N doses lowered by the ceiling. The bit is set at the
-second rising edge of ``clk_core`` after the edge that loads the word onto
-``pix_data``, and it is cleared like the other sticky bits.
+and at least one of its 6N doses lowered by the ceiling. Only words that leave
+count, so a word that a partition holds while it waits to be sent never sets the
+bit, whatever its doses. The bit is set at the third rising edge of ``clk_core``
+after the edge that loads the word onto ``pix_data``, and it is cleared like the
+other sticky bits.
 
 Each reset acts on the register and on the working limit as the following table
 gives.
@@ -285,10 +290,10 @@ W1C of a ``STATUS`` bit                        the bit reads 0 at once; the clea
 W1C and an event of that bit at the core edge  the event is kept; the bit reads 0 after
 that applies the clear                         that transfer and 1 after the next one
 W1C of ``DOSE_CLAMPED`` and a clamped word     the event is kept, as for every sticky bit.
-whose event reaches the bit at the core edge   The bit reads 0 after that transfer and 1
-that applies the clear                         after the next one. A clamped word whose
-                                               event reaches the bit before that edge is
-                                               cleared with it.
+loaded onto ``pix_data`` at the third          The bit reads 0 after that transfer and 1
+``clk_core`` edge before the core edge that    after the next one. A clamped word loaded
+applies the clear                              earlier is cleared with the bit, and one
+                                               loaded later sets it again after the clear.
 two W1C writes before one transfer             both clears apply at that transfer
 write of ``LINE_WORDS``, ``CREDIT_INIT`` or    held in the register; the core takes it once
 ``DOSE_LIMIT`` while ``ENABLE`` is 1 or words  ``ENABLE`` is 0, the block is idle and every

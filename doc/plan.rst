@@ -317,13 +317,14 @@ Steering                 band and step decode, closes, step completion,
 Record bus               two registered stages from the centre of the north
                          strip to every partition, at equal depth
 Aligner                  word counter per lane, credit count, one pop for all
-                         six lanes, the clamp flag of each word
-Lane outputs             the dose ceiling and an output register below each
-                         partition
+                         six lanes, the OR of the lanes' clamp flags
+Lane outputs             the dose ceiling, an output register and a clamp flag
+                         register below each partition
 Register file            register port on ``clk_reg``, a request register at
                          the pins and the decode one cycle later
 Crossing                 four-phase request and acknowledge between the register
-                         and core domains, the working configuration
+                         and core domains, the working configuration, with the
+                         working dose limit placed beside the aligner
 Reset                    synchronizers and an equal-depth reset pipeline
 =======================  =====================================================
 
@@ -334,23 +335,37 @@ through two stages. The pop therefore never reaches a partition before its word.
 
 The dose ceiling sits at the top, between each partition's ``out_data`` and its
 lane output register, and the partitions have no part in it. Each lane compares
-its N doses with the working limit, loads the lower of each pair and reports
-whether it lowered any dose of the word that it loads. The working limit is one
-register kept beside the lanes on the south strip's clock, and it loads at the
-same edge as the rest of the working configuration (section 7). The aligner
-gathers the six lanes' flags into one register, in step with the word on
-``pix_data``, and the flag reaches the sticky bit ``DOSE_CLAMPED`` through the
-event register that the other sticky bits use. The ceiling adds no cycle, so the
-latency budget of section 6.2 stands.
+its N doses with the working limit and loads the lower of each pair. Beside its
+output register each lane also registers a clamp flag at the edge that loads the
+word. The flag is set only when the lane's own copy of its pop loads a word and
+at least one of that word's doses lies above the limit. A word that waits on
+``out_data`` for its pop is therefore never flagged, however high its doses. The
+flag resets with its lane. The aligner registers the OR of the six flags one
+edge later, so the word's flag lags the word on ``pix_data`` by one cycle. The
+event register of the status unit takes it one edge after that, and the sticky
+bit ``DOSE_CLAMPED`` one edge later again, at the third edge after the word
+(Tonalite-DNU Interface, section 4.4). The ceiling adds no cycle to the word, so
+the latency budget of section 6.2 stands.
+
+The working limit is one register of ten bits at the centre of the south strip,
+beside the aligner. It runs on the south strip's clock, resets with the core and
+loads at the same edge as the other working registers (section 7), from the
+register side's copy.
 
 The compare and select lie on the path from the partition's ``out_data`` pins to
-the lane output register, inside the 40% of the core period (about 267 ps) that
-the partition's output budget leaves to the top. The outer lanes' flags run from
-their compares up to about 470 um along the south strip to the aligner in the same
-cycle, a distance that the word pulses cover in two stages, so that flag path is
-the longest that the ceiling adds. The working limit loads from the register
-side's copy, so its path from the west region is also a crossing path, bounded to
-one core period (section 8.1).
+the lane output register and the lane's flag register, inside the 40% of the core
+period (about 267 ps) that the partition's output budget leaves to the top. Each
+flag is registered beside its lane because a flag taken from the compares could
+not also cross up to about 470 um of the south strip to the aligner in that
+cycle. From the lane's flag register to the aligner it now has a whole cycle,
+like the aligner's credit error on its way to the status unit. The working
+limit's bits reach the farthest lane, about 480 um from the centre, and pass its
+compares in one cycle. The copy's ten bits, the load decision and the core reset
+run to the working limit from the west region, about 455 um. The copy's path is a
+crossing path, bounded to one core period (section 8.1). The load decision is
+formed in the crossing from core-clock registers and crosses the same distance in
+one cycle, a few gates more than the registered load that the aligner's credit
+count takes. These are the paths that the ceiling adds at the top.
 
 6 Performance
 =============
@@ -444,8 +459,13 @@ core in a continuous loop. The core works from its own working copy of
 ``LINE_WORDS``, ``CREDIT_INIT`` and ``DOSE_LIMIT``. It loads that copy at the
 first transfer after a core reset, and afterwards only while ``ENABLE`` is 0, the
 block is idle and every credit is home, so that no step and no word in flight
-ever sees a change. The working dose limit is kept beside the lanes on the south
-strip's clock and takes the same load as the rest.
+ever sees a change. The load decision takes the core's own ``ENABLE`` as it
+stands when the transfer arrives, from before that transfer, and not the value
+that the transfer carries. The core takes the new ``ENABLE`` at the same edge. A
+transfer that carries ``DOSE_LIMIT`` with the first ``ENABLE`` = 1 therefore
+loads it, with the ``LINE_WORDS`` and ``CREDIT_INIT`` written before it, while
+the block is idle. The working dose limit, at the centre of the south strip
+(section 5.6), takes the same load at the same edge as the rest.
 The block counts as idle after 16 quiet cycles in a row, because the partitions'
 build and sweep flags arrive a few cycles late and are both low for a moment
 between a line's last write and its swap.
@@ -522,8 +542,14 @@ of the working configuration. The working dose limit is kept and loaded in the
 same way, so accepted steps leave under the limit that they started with, and
 the words after the load under the reset value 0x3FF unless ``DOSE_LIMIT`` has
 been written again.
-Values held in the core (sticky bits and counters) are cleared only by a core
-reset, so after a register reset they read 0 until the next transfer brings them.
+
+The sticky bits are held in the core. They are cleared by writing 1 to them in
+``STATUS``, which the core applies at the next transfer, and by a core reset. An
+event at the edge that applies a clear is kept, so the bit is set again, and it
+reads 0 after the transfer that carried the clear and 1 after the next one
+(Tonalite-DNU Interface, section 5). The counters are cleared only by a core
+reset. A register reset alone clears neither, and both read 0 until the next
+transfer brings them.
 
 After a core reset the core answers a request of the crossing that is still held
 only after 64 core cycles. That is more than two register periods and the
@@ -575,8 +601,9 @@ decoder (north) and the blanker serializer (south). From west to east it holds a
 24 um west region (register file, crossing, reset synchronizers, clock and scan
 entry), the six partitions with plain channels of 2 um, and a 2 um margin. A 16 um
 north strip holds the record input, the steering and the record bus, and a 6 um
-south strip the aligner, the lane outputs with their dose ceiling below each
-partition, the working dose limit, and the scan and status wires to the west.
+south strip the aligner and the working dose limit at its centre, the lane
+outputs with their dose ceiling below each partition, and the scan and status
+wires to the west.
 
 In each partition the four memories stand along the north edge around the centre,
 ``u_stk_a`` with its pins facing east, then ``u_int_a`` above ``u_int_b``, then
@@ -623,9 +650,18 @@ South           6 um    120 (west)              about 240
 ==============  ======  ======================  ================
 
 A 10 um north strip gave about 400 tracks, and global routing overflowed at its
-centre. The counts are those of release 1.2. The dose ceiling adds about a dozen
-nets at any cut of the south strip, the working limit's ten bits and up to three
-lane flags.
+centre. The counts are those of release 1.2.
+
+The dose ceiling adds nets to the south strip, counted from the RTL with the
+crossing and the status unit in the west region. At a cut between ``u_band0``'s
+lane and the aligner, 24 to 26 new nets cross: the copy's ten limit bits, the
+load decision and the core reset running east to the working limit, its ten bits
+running west to the lanes of ``u_band0`` to ``u_band2``, one to three lane flags
+running east, and the word's flag running west to the status unit. At the edge of
+the west region 13 cross, and at a cut east of the aligner 11 to 13 (the ten
+limit bits and the flags of the lanes beyond the cut). Even if all 26 fell on
+the busiest cut of release 1.2, that cut would carry 146 nets against about 240
+tracks. The placed top has not yet been counted with the ceiling.
 
 The partition routes on M1 to M6 with supply straps on M5 and M6 and pins on M6.
 The top's signals use up to M7, and M8 and M9 carry only supply.
