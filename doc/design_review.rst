@@ -14,7 +14,8 @@ finding below is a concrete case that failed on the plan as it then stood. The
 plan was fixed, and the fix is part of the specification (Tonalite-DNU
 Specification). A second review of the plan added the cases SR-1 to SR-6, which
 were worked through the specification in the same way. The changes to the
-architecture after RTL freeze were reviewed in the same way (section 5).
+architecture after RTL freeze were reviewed in the same way (section 5), and so
+was the dose ceiling of release 1.3 (section 6).
 
 2 First review
 ==============
@@ -396,3 +397,90 @@ reviewed with no fault found.
 The die of (6w + 36) x (h + 22), 957.888 x 148.112 um (141,877 um2), the strips'
 tracks (40 a micrometre after the layer adjustments, so 640 and 240) and the pin
 track one pitch inside the 126.112 um edge were recomputed and hold.
+
+6 Release 1.3 dose ceiling
+==========================
+
+Release 1.3 caps every output dose at the working dose limit, loaded from
+``DOSE_LIMIT``, and flags a word that it lowers in ``STATUS.DOSE_CLAMPED``
+(specification, sections 3.2 and 5.6). The plan as changed for it was reviewed
+against the requirements alone. The following table gives the cases that
+failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DC-1
+     - The outer lanes' clamp flags ran from the partition's ``out_data``
+       through the compare and then up to 470 um along the south strip to the
+       aligner's register in the same cycle. The partition's output budget
+       leaves the top 40% of the period (about 267 ps) from ``out_data`` to
+       the lane register, and the compare takes part of it, while the word
+       pulses need two stages for the same distance.
+     - high
+     - Each lane registers its flag beside its lane output register at the
+       edge that loads the word, and the aligner registers the OR of the six
+       flags one edge later. The flag lags ``pix_data`` by one cycle, and
+       ``DOSE_CLAMPED`` is set at the third edge after the word (specification,
+       section 5.6, and interface, section 4.4).
+     - Timing of the new logic on the ECO layout (the ECO stage's report of the
+       worst slack through new cells); the bench's ``DOSE_CLAMPED`` run.
+   * - DC-2
+     - The plan did not say which ``ENABLE`` decides a load. Taken from the
+       transfer, the transfer that carries a new ``DOSE_LIMIT`` with the first
+       ``ENABLE`` = 1 would not load it, and the block would run under the
+       limit from before until ``ENABLE`` was next cleared with the block idle.
+     - medium
+     - The load decision takes the core's own ``ENABLE`` from before the
+       transfer, as the crossing forms it, so that transfer loads the limit
+       (specification, section 7).
+     - The bench's run with a ``DOSE_LIMIT`` write in mid-traffic.
+   * - DC-3
+     - The plan had a lane report whether a dose of its word was lowered, but
+       did not tie the report to the pop. A word held on ``out_data`` while the
+       aligner waits for credits, with a dose above the limit, would set
+       ``DOSE_CLAMPED`` with no word sent.
+     - low
+     - The flag is qualified by the lane's pop, so only a word loaded for the
+       port sets it (specification, section 5.6, and interface, section 4.4).
+     - The bench's ``DOSE_CLAMPED`` run.
+   * - DC-4
+     - The plan kept the working limit "beside the lanes", one register for six
+       lanes spread over about 930 um, without saying where, and counted about
+       a dozen new nets at any cut of the south strip. With the crossing in the
+       west region the copy's ten bits, the load and the reset run east to the
+       limit and its ten bits run west to the western lanes, so a western cut
+       carries about 22 new nets.
+     - low
+     - The working limit is one register at the centre of the south strip
+       beside the aligner, on the south strip's clock, loaded at the same edge
+       as the other working registers. The plan counts 24 to 26 new nets at a
+       cut between ``u_band0``'s lane and the aligner, with the lane flags and
+       the word's flag, and 13 at the edge of the west region (specification,
+       sections 5.6 and 11).
+     - The ECO stage's placement.
+   * - DC-5
+     - Section 9 said that the sticky bits are cleared only by a core reset,
+       while the interface clears them by writing 1 to ``STATUS``. A bench
+       written from section 9 would expect ``DOSE_CLAMPED`` to stay set after
+       that write.
+     - low
+     - Section 9 gives both clears, a write of 1 applied at the next transfer
+       and a core reset, and keeps an event at the edge that applies a clear,
+       so the bit reads 0 after that transfer and 1 after the next one.
+     - The bench's ``DOSE_CLAMPED`` clear run.
+
+The review also worked these cases through the plan and found them sound. The
+ceiling adds no cycle to the latency budget, each reset alone leaves the
+working limit as the specification gives, no line leaves under two limits, a
+limit of 0 and a dose equal to the limit give the stated doses and flags, and
+the new field crosses within the crossing's bound of one core period. The ECO
+layout and the bench's runs of release 1.3 had not been made when this table
+was written, so its right-hand column names the runs that are to cover each
+case.
