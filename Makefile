@@ -12,11 +12,12 @@ TOP_RTL         := $(call design_files,design.json)
 BAND_RTL        := $(call design_files,designs/dnu_band.json)
 
 # Results that the default goal rebuilds
-RESULTS         := synth band-views top-views equiv views
+RESULTS         := synth band-views eco-views equiv eco-equiv
 
 include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
+include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Goals
@@ -35,20 +36,21 @@ rtl-check:
 # Top testbench, every run that the design lists
 # The kit's SRAM models OR each write into the old word, so the bench takes
 # models with plain writes, which stand ahead of the library models
-BENCH_FILES     := tb/fakeram_models.sv tb/dnu_tb_pkg.sv tb/tonalite_dnu_tb.sv
-BENCH_RUNS      := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_FILES     ?= tb/fakeram_models.sv tb/dnu_tb_pkg.sv tb/tonalite_dnu_tb.sv
+BENCH_DIR       ?= build/ci/bench
+BENCH_RUNS      ?= $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
 
 bench:
-	mkdir -p build/ci/bench
+	mkdir -p $(BENCH_DIR)
 	failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  name=$${run//[+=,]/_}; \
 	  plusargs=$$(echo $$run | tr "$(comma)" " "); \
-	  if $(call simulate,tonalite_dnu_tb,$(TOP_RTL) $(BENCH_FILES),$$plusargs,build/ci/bench/$$name.log) \
-	     && grep -q "^BENCH PASS" build/ci/bench/$$name.log; then \
+	  if $(call simulate,tonalite_dnu_tb,$(TOP_RTL) $(BENCH_FILES),$$plusargs,$(BENCH_DIR)/$$name.log) \
+	     && grep -q "^BENCH PASS" $(BENCH_DIR)/$$name.log; then \
 	    echo "pass $$run"; \
 	  else \
-	    echo "FAIL $$run (build/ci/bench/$$name.log)"; failed=1; \
+	    echo "FAIL $$run ($(BENCH_DIR)/$$name.log)"; failed=1; \
 	  fi; \
 	done; \
 	exit $$failed
@@ -85,7 +87,8 @@ unit-test:
 
 # Every level whole, the partition first because the top reads its report, then
 # the shift workload's power and IR at each level, then the project's own
-# checks.  Every step runs, and the goal fails if any of them failed.
+# checks.  The top is release 1.3's: the dose limit ECO on release 1.2's
+# routed top.  Every step runs, and the goal fails if any of them failed.
 SIGNOFF         ?= signoff
 SIGNOFF_JOBS    ?= 8
 SIGNOFF_DIR     ?= build/signoff
@@ -93,9 +96,10 @@ SIGNOFF_DIR     ?= build/signoff
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-band || failed=1; \
-	$(MAKE) --no-print-directory signoff-top || failed=1; \
-	$(MAKE) --no-print-directory checks || failed=1; \
-	$(MAKE) --no-print-directory top-flat-timing || failed=1; \
+	$(MAKE) --no-print-directory signoff-eco || failed=1; \
+	$(MAKE) --no-print-directory eco-timing || failed=1; \
+	$(MAKE) --no-print-directory eco-checks || failed=1; \
+	$(MAKE) --no-print-directory eco-flat-timing || failed=1; \
 	exit $$failed
 
 signoff-band: band-views
