@@ -324,7 +324,8 @@ Register file            register port on ``clk_reg``, a request register at
                          the pins and the decode one cycle later
 Crossing                 four-phase request and acknowledge between the register
                          and core domains, the working configuration, with the
-                         working dose limit placed beside the aligner
+                         two copies of the working dose limit placed in the
+                         south strip
 Reset                    synchronizers and an equal-depth reset pipeline
 =======================  =====================================================
 
@@ -335,37 +336,67 @@ through two stages. The pop therefore never reaches a partition before its word.
 
 The dose ceiling sits at the top, between each partition's ``out_data`` and its
 lane output register, and the partitions have no part in it. Each lane compares
-its N doses with the working limit and loads the lower of each pair. Beside its
-output register each lane also registers a clamp flag at the edge that loads the
-word. The flag is set only when the lane's own copy of its pop loads a word and
-at least one of that word's doses lies above the limit. A word that waits on
-``out_data`` for its pop is therefore never flagged, however high its doses. The
-flag resets with its lane. The aligner registers the OR of the six flags one
-edge later, so the word's flag lags the word on ``pix_data`` by one cycle. The
-event register of the status unit takes it one edge after that, and the sticky
-bit ``DOSE_CLAMPED`` one edge later again, at the third edge after the word
-(Tonalite-DNU Interface, section 4.4). The ceiling adds no cycle to the word, so
-the latency budget of section 6.2 stands.
+its N doses with the working limit of its half of the lanes and loads the lower
+of each pair. Beside its output register each lane also registers a clamp flag
+(``clamped``) at the edge that loads the word, so the flag is in step with the
+word on ``pix_data``. The flag is set only when the lane's own copy of its pop
+loads a word and at least one of that word's doses lies above the limit. A word
+that waits on ``out_data`` for its pop is therefore never flagged, however high
+its doses. The flag resets with its lane. The aligner registers the OR of the
+six flags (``word_clamped``) one edge later, and the status unit takes that
+through two register stages (``clamp_stage`` and ``clamp_arrive``) into its
+event register and then into the sticky bit ``DOSE_CLAMPED``. The ceiling adds
+no cycle to the word, so the latency budget of section 6.2 stands.
 
-The working limit is one register of ten bits at the centre of the south strip,
-beside the aligner. It runs on the south strip's clock, resets with the core and
-loads at the same edge as the other working registers (section 7), from the
-register side's copy.
+The flag's stages are given in the following table, for a word loaded onto
+``pix_data`` at edge E.
+
+==================================  ===========
+Register                            Set at edge
+==================================  ===========
+Lane flag ``clamped``               E
+Aligner's ``word_clamped``          E + 1
+Status unit's ``clamp_stage``       E + 2
+Status unit's ``clamp_arrive``      E + 3
+Event ``events[6]``                 E + 4
+Sticky bit ``DOSE_CLAMPED``         E + 5
+==================================  ===========
+
+The sticky bit is therefore set at the fifth edge after the word's load edge
+(Tonalite-DNU Interface, section 4.4).
+
+The working limit is held in two registers of ten bits, both on the south
+strip's clock, each in the middle of its half of the lanes. The lower copy
+(``lower_dose_limit``) serves lanes 0 to 2 and stands below ``u_band1``. It
+loads at the same edge and with the same load decision as the other working
+registers (section 7), from the register side's copy, and resets with lane 1's
+stage of the core reset (``rst_south_n[1]``). The upper copy
+(``upper_dose_limit``) serves lanes 3 to 5 and stands below ``u_band4``. It is
+a plain register stage that takes the lower copy's value at every edge, so it
+follows a load one cycle later, and it resets with lane 4's stage
+(``rst_south_n[4]``). The lanes' stages of the core reset tree end in the same
+cycle, so both copies leave reset together at 0x3FF. No word can see the one-cycle lag
+between them, because a load comes only with the block idle or after a core
+reset, before any word can leave.
 
 The compare and select lie on the path from the partition's ``out_data`` pins to
 the lane output register and the lane's flag register, inside the 40% of the core
 period (about 267 ps) that the partition's output budget leaves to the top. Each
 flag is registered beside its lane because a flag taken from the compares could
 not also cross up to about 470 um of the south strip to the aligner in that
-cycle. From the lane's flag register to the aligner it now has a whole cycle,
-like the aligner's credit error on its way to the status unit. The working
-limit's bits reach the farthest lane, about 480 um from the centre, and pass its
-compares in one cycle. The copy's ten bits, the load decision and the core reset
-run to the working limit from the west region, about 455 um. The copy's path is a
-crossing path, bounded to one core period (section 8.1). The load decision is
-formed in the crossing from core-clock registers and crosses the same distance in
-one cycle, a few gates more than the registered load that the aligner's credit
-count takes. These are the paths that the ceiling adds at the top.
+cycle. From the lane's flag register to the aligner it has a whole cycle, and
+the word's flag passes two register stages on the 455 um from the aligner to
+the status unit in the west region, as the steering's events do from the north
+strip. Each copy of the working limit reaches the far ends of its outer lanes,
+about 230 um away, and drives the compares of three lanes. Those paths are
+timed over two cycles, for the reason given in section 8.3. The transfer copy's
+ten limit bits and the load decision run from the crossing in the west region
+to the lower copy, about 235 um. The transfer copy's path is a crossing path,
+bounded to one core period (section 8.1). The load decision is formed in the
+crossing from core-clock registers and crosses that distance in one cycle. The
+upper copy takes the lower copy's ten bits across three partition pitches,
+about 470 um, in one cycle with no logic between. These are the paths that the
+ceiling adds at the top.
 
 6 Performance
 =============
@@ -464,8 +495,9 @@ stands when the transfer arrives, from before that transfer, and not the value
 that the transfer carries. The core takes the new ``ENABLE`` at the same edge. A
 transfer that carries ``DOSE_LIMIT`` with the first ``ENABLE`` = 1 therefore
 loads it, with the ``LINE_WORDS`` and ``CREDIT_INIT`` written before it, while
-the block is idle. The working dose limit, at the centre of the south strip
-(section 5.6), takes the same load at the same edge as the rest.
+the block is idle. The lower copy of the working dose limit (section 5.6) takes
+the same load at the same edge as the rest, and the upper copy follows it one
+edge later.
 The block counts as idle after 16 quiet cycles in a row, because the partitions'
 build and sweep flags arrive a few cycles late and are both low for a moment
 between a line's last write and its swap.
@@ -516,6 +548,59 @@ Every scan flop takes ``scan_en`` on its select pin, so ``scan_en`` must be 0
 whenever ``test_mode`` is 0. Clocks are stopped while ``scan_en`` changes. Clock gates (``dnu_clock_gate``, the
 kit's integrated clock gate) take ``scan_en`` on their test enable.
 
+8.3 Timing Exceptions
+---------------------
+
+The top's constraints hold the exceptions in the following table, each with its
+reason. The partition's constraints hold none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Exception
+     - Reason
+   * - between ``clk_reg`` and ``clk_core`` (func)
+     - at most one core period, no hold check
+     - The clocks are asynchronous, and every such path passes the crossing,
+       whose receiver samples a held or synchronized value.
+   * - from ``rst_core_n`` and ``rst_reg_n``
+     - at most one core period, no hold check
+     - Each pin reaches only the first flop of its synchronizer, which takes a
+       reset edge in any cycle.
+   * - from ``scan_in`` and to ``scan_out`` (func and capture)
+     - not timed
+     - With ``scan_en`` at 0 no flop takes its scan input, and the tester reads
+       ``scan_out`` only in shift.
+   * - from ``clk_core`` to the scan inputs of the flops outside the register
+       domain (func and capture)
+     - not timed
+     - With ``scan_en`` at 0 every scan input is deselected.
+   * - from the register port's inputs to the data pins of the register
+       domain's flops (shift)
+     - not timed
+     - Every scan flop takes its scan input in shift.
+   * - from the working dose limit through the compares and selects to the
+       lane output registers and the lanes' flag registers
+     - setup over two cycles, hold as on a one-cycle path
+     - The limit changes only at a load, as given below.
+
+The working dose limit changes only at a load. A load comes at the first
+transfer after a core reset, before any word can leave, or at a transfer that
+arrives while the block has been idle with every credit home for 16 cycles
+(section 7). No word therefore loads into a lane within two cycles of a change,
+and that holds for the upper copy too, which changes one edge after the lower
+one. The paths from each copy through the compares and selects of its three
+lanes into their output registers and flag registers are timed as two-cycle
+paths. Their setup check takes the second edge after the launch, and their hold
+check stays at the edge that a one-cycle path checks. This gives the limit's
+bits time to reach the far ends of the outer lanes and fan out to 3N compares.
+An assertion in the lane output checks in every bench run that the limit has
+not changed at the edge before any edge at which the lane loads a word, which
+is what the two-cycle timing needs. The paths from ``out_data`` through the
+compares stay one-cycle paths within the partition's output budget (section
+5.6).
+
 9 Resets
 ========
 
@@ -527,11 +612,11 @@ released. No port accepts a transfer while the logic behind it is in reset.
 
 A core reset alone empties the partitions, the record path and the pixel link,
 holds ``rec_ready`` low, and restarts the credit count from ``CREDIT_INIT`` once
-the core has its configuration copy. The working dose limit is 0x3FF until that
-copy loads ``DOSE_LIMIT``, which the core reset leaves as written, and no word
-leaves before then. The register domain goes on answering. The blanker must clear
-this quadrant's buffer on the same reset, because words that it still holds are no
-longer counted.
+the core has its configuration copy. Both copies of the working dose limit are
+0x3FF until that first load takes ``DOSE_LIMIT``, which the core reset leaves as
+written, and no word leaves before then. The register domain goes on answering.
+The blanker must clear this quadrant's buffer on the same reset, because words
+that it still holds are no longer counted.
 
 A register reset alone returns the registers to their reset values. The core takes
 them at the next transfer, so ``ENABLE`` = 0 stops the record intake. Steps already
@@ -601,9 +686,9 @@ decoder (north) and the blanker serializer (south). From west to east it holds a
 24 um west region (register file, crossing, reset synchronizers, clock and scan
 entry), the six partitions with plain channels of 2 um, and a 2 um margin. A 16 um
 north strip holds the record input, the steering and the record bus, and a 6 um
-south strip the aligner and the working dose limit at its centre, the lane
-outputs with their dose ceiling below each partition, and the scan and status
-wires to the west.
+south strip the aligner at its centre, the lane outputs with their dose ceiling
+below each partition, the copies of the working dose limit below ``u_band1`` and
+``u_band4``, and the scan and status wires to the west.
 
 In each partition the four memories stand along the north edge around the centre,
 ``u_stk_a`` with its pins facing east, then ``u_int_a`` above ``u_int_b``, then
@@ -652,16 +737,34 @@ South           6 um    120 (west)              about 240
 A 10 um north strip gave about 400 tracks, and global routing overflowed at its
 centre. The counts are those of release 1.2.
 
-The dose ceiling adds nets to the south strip, counted from the RTL with the
-crossing and the status unit in the west region. At a cut between ``u_band0``'s
-lane and the aligner, 24 to 26 new nets cross: the copy's ten limit bits, the
-load decision and the core reset running east to the working limit, its ten bits
-running west to the lanes of ``u_band0`` to ``u_band2``, one to three lane flags
-running east, and the word's flag running west to the status unit. At the edge of
-the west region 13 cross, and at a cut east of the aligner 11 to 13 (the ten
-limit bits and the flags of the lanes beyond the cut). Even if all 26 fell on
-the busiest cut of release 1.2, that cut would carry 146 nets against about 240
-tracks. The placed top has not yet been counted with the ceiling.
+The dose ceiling adds nets to the south strip. They are counted from the RTL in
+the following table, with the crossing and the status unit in the west region,
+the aligner at the centre and each copy of the working limit below the middle
+lane of its half. The lane flags run to the aligner, and the word's flag runs
+from the aligner to the west region.
+
+============================  ========  ===============================================
+Cut                           New nets  Nets that cross
+============================  ========  ===============================================
+edge of the west region       12        the transfer copy's ten limit bits and the load
+                                        decision to the lower copy, the word's flag
+lanes 0 and 1                 23        the same 12, the lower copy's ten bits to
+                                        lane 0, lane 0's flag
+lanes 1 and 2                 13        the lower copy's ten bits, the flags of lanes
+                                        0 and 1, the word's flag
+lane 2 and the aligner        14        the lower copy's ten bits, the flags of lanes
+                                        0 to 2, the word's flag
+the aligner and lane 3        13        the lower copy's ten bits, the flags of lanes
+                                        3 to 5
+lanes 3 and 4                 22        the lower copy's ten bits to the upper copy,
+                                        the upper copy's ten bits to lane 3, the flags
+                                        of lanes 4 and 5
+lanes 4 and 5                 11        the upper copy's ten bits, lane 5's flag
+============================  ========  ===============================================
+
+The copies reset with their lanes, so no reset net is added. Even if all 23 fell
+on the busiest cut of release 1.2, that cut would carry 143 nets against about
+240 tracks. The placed top has not yet been counted with the ceiling.
 
 The partition routes on M1 to M6 with supply straps on M5 and M6 and pins on M6.
 The top's signals use up to M7, and M8 and M9 carry only supply.
@@ -752,6 +855,18 @@ Top, own logic      17,000       none
 Block               299,000      24
 ==================  ===========  ======================
 
-The dose ceiling, 48 ten-bit compares and selects with the working limit and the
-clamp flags, adds about 1,500 to 2,000 cells to the top's own logic, a figure
-from the ECO that adds it. It adds no cell to the partition.
+The dose ceiling, 48 ten-bit compares and selects with the two copies of the
+working limit and the clamp flags, is estimated at about 1,500 to 2,000 cells of
+the top's own logic. It adds no cell to the partition. The ECO layout of release
+1.3 has not yet been counted, so the figure is not a measured one.
+
+14 Release 1.3 Build
+====================
+
+Release 1.3 is built as a functional ECO on the routed top of release 1.2. The
+partitions are unchanged, and the top keeps its floorplan. The new logic is
+inserted in free sites of the top, and no cell of release 1.2's layout is
+moved. The RTL change is kept as a patch, which the build applies to a copy of
+release 1.2's sources, so that release 1.2's RTL and scripts stay as they are
+and the build still makes release 1.2's routed top, the ECO's starting point.
+No figure of the ECO layout has been measured yet.
