@@ -249,10 +249,16 @@ no line ever leaves under two limits. Between a core reset and the first load
 the working limit is 0x3FF, and no word leaves in that time. No register reads
 the working limit.
 
+The core holds the working limit in two copies, one for lanes 0 to 2 and one
+for lanes 3 to 5. The first takes the load, and the second takes the first's
+value one cycle later. A load comes only with the block idle or after a core
+reset, before any word can leave, so no word can see that lag, and every dose of
+a word is capped by the same limit (Tonalite-DNU Specification, section 5.6).
+
 ``STATUS.DOSE_CLAMPED`` is set by every word that leaves with ``pix_valid`` high
 and at least one of its 6N doses lowered by the ceiling. Only words that leave
 count, so a word that a partition holds while it waits to be sent never sets the
-bit, whatever its doses. The bit is set at the third rising edge of ``clk_core``
+bit, whatever its doses. The bit is set at the fifth rising edge of ``clk_core``
 after the edge that loads the word onto ``pix_data``, and it is cleared like the
 other sticky bits.
 
@@ -290,7 +296,7 @@ W1C of a ``STATUS`` bit                        the bit reads 0 at once; the clea
 W1C and an event of that bit at the core edge  the event is kept; the bit reads 0 after
 that applies the clear                         that transfer and 1 after the next one
 W1C of ``DOSE_CLAMPED`` and a clamped word     the event is kept, as for every sticky bit.
-loaded onto ``pix_data`` at the third          The bit reads 0 after that transfer and 1
+loaded onto ``pix_data`` at the fifth          The bit reads 0 after that transfer and 1
 ``clk_core`` edge before the core edge that    after the next one. A clamped word loaded
 applies the clear                              earlier is cleared with the bit, and one
                                                loaded later sets it again after the clear.
