@@ -21,8 +21,12 @@ R27, which holds six copies of the partition of R24. R28 rebuilt both from a
 clean clone, byte for byte, and its sign-off gave SIGNOFF PASS at both levels.
 The project's own checks and flat timing of both levels pass, and the pending
 list is empty. Every figure below was measured on the layouts of R24 and R27,
-or in R28, unless it names another run, and section 13 gives the run of each
+or in R28, unless it names another run, and section 14 gives the run of each
 group of figures.
+
+These are the layouts of release 1.2. Release 1.3 adds a programmable dose
+ceiling as an ECO on the routed top of release 1.2 (section 12), and no figure
+of these notes was measured on its layout.
 
 2 Outline and Layers
 ====================
@@ -184,7 +188,8 @@ Reset            Synchronized by         Minimum low      Alone
                  (``clk_core`` in        cycles (40 ns)   so ``ENABLE`` = 0 stops the intake at the next
                  capture,                                 transfer. Accepted steps leave under the
                  ``clk_scan_c`` in                        credits, and the core values read 0 until the
-                 shift)                                   next transfer.
+                 shift)                                   next transfer. The working dose limit keeps
+                                                          its value until the next load (section 12).
 ===============  ======================  ===============  ===============================================
 
 A core reset alone discards the words that the blanker still holds from the
@@ -472,7 +477,53 @@ arc missing or extra.
 Arcs through the partitions rest on the partitions' views, and arcs through
 the memories on their typical-only views, so these are estimates.
 
-12 Known Misses and Restrictions
+12 Release 1.3
+==============
+
+Release 1.3 caps every dose on ``pix_data`` at a programmable limit
+(Tonalite-DNU Specification, section 3.2). It adds no port, and it is built as
+an ECO on the routed top of release 1.2 with the partitions unchanged
+(Tonalite-DNU Specification, section 14). The register, the status bit and the
+identifier that it changes are given in the following table. They are described
+in full in the interface description (Tonalite-DNU Interface, sections 4.2 and
+4.4).
+
+=========================  ===========  ======  ============  ======================================
+Item                       Offset, bit  Access  Reset         Use
+=========================  ===========  ======  ============  ======================================
+``DOSE_LIMIT``             0x24, 9:0    RW      0x3FF         dose ceiling, 0x3FF leaves every dose
+                                                              as resolved
+``STATUS.DOSE_CLAMPED``    0x10, 6      R/W1C   0             sticky, set by a word sent with at
+                                                              least one dose lowered
+``ID``                     0x00         RO      0x444E0802    revision 2 in bits 7:0 and N = 8 in
+                                                              bits 15:8, where release 1.2 reads
+                                                              0x444E0801
+=========================  ===========  ======  ============  ======================================
+
+Software can tell the two releases apart by ``ID``. Revision 1 reads 0 at
+offset 0x24 and ignores writes there.
+
+The chip's software must write ``DOSE_LIMIT`` while ``CTRL.ENABLE`` is 0, with
+``LINE_WORDS`` and ``CREDIT_INIT``, and then set ``ENABLE``. With the block
+idle, the transfer that first carries ``ENABLE`` = 1 loads the values written
+before it. A write while ``ENABLE`` is 1 reads back at once, but it takes
+effect only at the next load, which comes after ``ENABLE`` goes to 0 and the
+block is idle with every credit home. A read of ``DOSE_LIMIT`` therefore shows
+the register's own value, and no register shows the limit in use.
+
+After a register reset alone, ``DOSE_LIMIT`` reads 0x3FF, but the working limit
+stays at its old value until the next load, and words keep leaving under it
+until then. With ``ENABLE`` now 0, that load comes once the block is idle with
+every credit home, and it takes the value that ``DOSE_LIMIT`` then holds.
+Software that wants a limit other than 0x3FF must write ``DOSE_LIMIT`` again,
+and should set ``ENABLE`` only after the block is idle, because a transfer that
+carries ``ENABLE`` = 1 while the block is still busy loads nothing. The load
+then waits until ``ENABLE`` is cleared again with the block idle. A core reset
+alone keeps ``DOSE_LIMIT`` as written, and the first transfer after it loads
+that value before any word leaves. The outcome of each case is given in the
+interface description (Tonalite-DNU Interface, section 5).
+
+13 Known Misses and Restrictions
 ================================
 
 The pending list of the sign-off is empty. The top's least slacks at sign-off
@@ -504,8 +555,9 @@ The chip must also keep the following restrictions:
 * Both resets follow every test before operation.
 * Nothing of the chip is routed over the block, and its bumps stand as in
   section 9.
+* ``DOSE_LIMIT`` is written only while ``CTRL.ENABLE`` is 0 (section 12).
 
-13 What Was Measured
+14 What Was Measured
 ====================
 
 The figures come from the following runs, all on the outline of 153.648 x
@@ -528,9 +580,10 @@ The figures come from the following runs, all on the outline of 153.648 x
 The following were not measured: test patterns and their fault coverage,
 timing with the chip's real drivers, loads and clock tree, the drop above the
 bumps, dynamic drop and current density (the kit gives no current limits),
-leakage at SS, any orientation but R0, and the SRAMs' layouts. Sign-off's DRC
-ran on sampled windows (288 of 1,440 at the top and 42 of 208 in the
-partition in R28), and its LVS traces the metal to the cells' pins without
+leakage at SS, any orientation but R0, the SRAMs' layouts, and anything of
+release 1.3's ECO layout, whose figures will come from its sign-off runs.
+Sign-off's DRC ran on sampled windows (288 of 1,440 at the top and 42 of 208 in
+the partition in R28), and its LVS traces the metal to the cells' pins without
 extracting devices and does not look inside the partitions at the top. Timing
 on every SRAM path rests on the SRAMs' typical-only views, with doubled
 derates.
