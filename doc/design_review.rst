@@ -71,8 +71,11 @@ The first review found the cases in the following table.
      - high
      - A partition swaps only when its build is done, a ``step_go`` is pending and
        its own sweep has made its last read.
-     - Run ``directed``, a 512-word step followed by a three-record step;
-       partition unit bench (``long_512_words``, then ``three_records``).
+     - Run ``directed``, a 512-word step followed by a three-record step, and
+       one step of five slow lines played twice with its last beat 24 and 200
+       cycles after them, in which every word must leave at the same cycle
+       from the completing beat; partition unit bench (``long_512_words``,
+       then ``three_records``).
    * - DR-6
      - A dropped out-of-order record took its ``last`` flag with it, and the block
        hung.
@@ -426,9 +429,9 @@ failed.
      - high
      - Each lane registers its flag beside its lane output register at the
        edge that loads the word, and the aligner registers the OR of the six
-       flags one edge later. The flag lags ``pix_data`` by one cycle, and
-       ``DOSE_CLAMPED`` is set at the third edge after the word (specification,
-       section 5.6, and interface, section 4.4).
+       flags one edge later. The status unit takes the flag through two more
+       stages, so ``DOSE_CLAMPED`` is set at the fifth edge after the word
+       (specification, section 5.6, and interface, section 4.4).
      - Timing of the new logic on the ECO layout (the ECO stage's report of the
        worst slack through new cells); the bench's ``DOSE_CLAMPED`` run.
    * - DC-2
@@ -458,12 +461,11 @@ failed.
        limit and its ten bits run west to the western lanes, so a western cut
        carries about 22 new nets.
      - low
-     - The working limit is one register at the centre of the south strip
-       beside the aligner, on the south strip's clock, loaded at the same edge
-       as the other working registers. The plan counts 24 to 26 new nets at a
-       cut between ``u_band0``'s lane and the aligner, with the lane flags and
-       the word's flag, and 13 at the edge of the west region (specification,
-       sections 5.6 and 11).
+     - The working limit is two copies on the south strip's clock, each in
+       the middle of its half of the lanes: the lower one loaded at the same
+       edge as the other working registers, the upper one a cycle later from
+       the lower one. The plan counts the new nets at each cut of the south
+       strip, at most 23 (specification, sections 5.6 and 11).
      - The ECO stage's placement.
    * - DC-5
      - Section 9 said that the sticky bits are cleared only by a core reset,
@@ -484,3 +486,66 @@ the new field crosses within the crossing's bound of one core period. The ECO
 layout and the bench's runs of release 1.3 had not been made when this table
 was written, so its right-hand column names the runs that are to cover each
 case.
+
+6.1 Second Review
+-----------------
+
+The plan was changed after the table above: two copies of the working limit,
+the flags' register stages, two-cycle paths from the limit into the lane
+registers with an assertion as their evidence, and the build as an ECO in free
+sites. It was reviewed again against the requirements alone. The following
+table gives the cases that failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DC-6
+     - The two-cycle exception holds in capture too, where its reason does not:
+       after a shift the two copies hold unrelated scanned values, the upper
+       copy takes the lower one's at the first capture edge, and a lane that
+       loads at the second edge sees a path exercised in one cycle.
+     - medium
+     - None in the design. The constraint's reason states the condition for
+       at-speed patterns: no lane loads in the cycle after a copy changes, or
+       those lane registers are masked. No pattern set is made here, so this
+       stands as a condition on the test program.
+     - Not covered; listed among the known misses.
+   * - DC-7
+     - The plan did not say that a lane's flag and the word's flag are 0 at
+       every edge without a load. Held between pops, the flag of the last
+       clamped word would set ``DOSE_CLAMPED`` again after every clear.
+     - medium
+     - Stated: each flag is the pop and the compare of that cycle, so it is 0
+       at every edge that loads no word (specification, section 5.6).
+     - The bench's ``limits`` run, which clears ``DOSE_CLAMPED`` after the last
+       clamped word and checks it stays 0.
+   * - DC-8
+     - The plan did not say which copy the assertion watches. Watching the
+       lower copy alone would miss the upper copy's lag.
+     - low
+     - The assertion sits in each lane output and watches the copy that the
+       lane takes (specification, section 8.3).
+     - Every bench run; the assertion's failure on a planted early load is
+       not shown (known misses).
+   * - DC-9
+     - The plan gave the new registers no chain or shift phase, so balance and
+       the phase crossings could not be checked from it.
+     - low
+     - The south strip's new registers shift on phase b in the chain whose end
+       lies in phase b, the register domain's and the west region's on phase c
+       in the chain whose end lies in phase c, each group ahead of a register
+       of its own phase, so no chain crosses a phase anywhere new
+       (specification, section 14).
+     - ``make check-scan-top`` on the ECO layout.
+
+The second review found the two-cycle safety sound in functional operation
+(the first load after a core reset, the idle load, the ``ENABLE`` rule, each
+reset alone and the upper copy's lag), and the flag pipeline's edge count. A
+fifth case, a line still open when ``ENABLE`` falls after a register reset
+alone, concerns release 1.2's idle rule and was left as it is.

@@ -598,12 +598,7 @@ foreach entry $leaf_buffers {
   $buffer setPlacementStatus PLACED
   lappend new_insts $buffer
 }
-foreach entry $leaf_drivers {
-  lassign $entry driver insts
-  $driver setLocation {*}[centre $insts]
-  $driver setPlacementStatus PLACED
-  lappend new_insts $driver
-}
+
 foreach entry $taps {
   lassign $entry inst driver
   $inst setLocation {*}[$driver getLocation]
@@ -665,6 +660,14 @@ foreach lane {0 1 2 3 4 5} {
       $flag setLocation {*}[[$iterm getInst] getLocation]
     }
   }
+}
+
+# Each new leaf's driver goes to the middle of its registers
+foreach entry $leaf_drivers {
+  lassign $entry driver insts
+  $driver setLocation {*}[centre $insts]
+  $driver setPlacementStatus PLACED
+  lappend new_insts $driver
 }
 
 # Start cells that stand elsewhere than at the start, checked after each step

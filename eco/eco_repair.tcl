@@ -18,6 +18,10 @@ set size_setup_margin 15.0
 set skew_setup_below  15.0
 set skew_hold_above   15.0
 set skew_launch_above 30.0
+set early_port_registers {{u_aligner.credit_stage$_DFF_P_}}
+
+# Size of the ECO's own clock leaf drivers
+set leaf_driver_master BUFx6f_ASAP7_75t_SL
 
 read_corner_libraries $::env(BAND_VIEW)
 read_db $::env(INPUT).odb
@@ -29,6 +33,41 @@ read_mode_constraints $::env(SDC) $::env(INPUT)
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Cells by row, and whether a cell overlaps none of them
+proc row_spans {skip} {
+  set spans [dict create]
+  foreach inst [$::block getInsts] {
+    if {$inst eq $skip} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $::row_height} {
+      dict lappend spans $y [list [$box xMin] [$box xMax]]
+    }
+  }
+  return $spans
+}
+
+proc fits {inst spans} {
+  set box [$inst getBBox]
+  set core [$::block getCoreArea]
+  if {[$box xMax] > [$core xMax]} {
+    return 0
+  }
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $::row_height} {
+    if {![dict exists $spans $y]} {
+      continue
+    }
+    foreach span [dict get $spans $y] {
+      if {[$box xMin] < [lindex $span 1] && [lindex $span 0] < [$box xMax]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
 
 # ------------------------------------------------------------------------------
 # Start state
@@ -70,6 +109,25 @@ global_route -start_incremental
 # Sizes
 # ------------------------------------------------------------------------------
 
+# The ECO's own leaf drivers go one size up where the sites beside them are
+# free: at the size of the insertion stage a lane flag's clock edge took
+# 63 ps against 60 at TT
+set leaf_upsized 0
+foreach inst [$block getInsts] {
+  if {![string match eco_clkleaf_* [$inst getName]]} {
+    continue
+  }
+  set master [$inst getMaster]
+  $inst swapMaster [$db findMaster $leaf_driver_master]
+  if {[fits $inst [row_spans $inst]]} {
+    incr leaf_upsized
+    dict set masters $inst [$inst getMaster]
+  } else {
+    $inst swapMaster $master
+  }
+}
+puts "leaf drivers upsized: $leaf_upsized"
+
 set_opt_config -area_per_period 30
 repair_timing -setup -setup_margin $size_setup_margin -sequence {size vt_swap}
 
@@ -77,39 +135,6 @@ repair_timing -setup -setup_margin $size_setup_margin -sequence {size vt_swap}
 # Sizes that fit
 # ------------------------------------------------------------------------------
 
-# Free sites: every cell but the fillers, by row
-proc row_spans {skip} {
-  set spans [dict create]
-  foreach inst [$::block getInsts] {
-    if {$inst eq $skip} {
-      continue
-    }
-    set box [$inst getBBox]
-    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $::row_height} {
-      dict lappend spans $y [list [$box xMin] [$box xMax]]
-    }
-  }
-  return $spans
-}
-
-proc fits {inst spans} {
-  set box [$inst getBBox]
-  set core [$::block getCoreArea]
-  if {[$box xMax] > [$core xMax]} {
-    return 0
-  }
-  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $::row_height} {
-    if {![dict exists $spans $y]} {
-      continue
-    }
-    foreach span [dict get $spans $y] {
-      if {[$box xMin] < [lindex $span 1] && [lindex $span 0] < [$box xMax]} {
-        return 0
-      }
-    }
-  }
-  return 1
-}
 
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 # The sizing may also shift a cell to fit it, which the frozen placement
@@ -242,6 +267,14 @@ foreach scene $slow_scenes {
     }
     dict set candidates [get_full_name [get_property $pin instance]] 1
   }
+}
+# The pixel credit's port register has the earliest clock of the port
+# registers, 28 ps before their mean, and its input missed setup by 5 ps
+# once the new registers moved the budget's reference register.  A delay
+# brings it nearer the mean, so it takes one whatever its slack here.
+foreach name $early_port_registers {
+  dict set candidates $name 1
+  dict unset port_registers $name
 }
 foreach name [dict keys $candidates] {
   if {[dict exists $port_registers $name]} {

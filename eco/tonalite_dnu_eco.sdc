@@ -13,7 +13,10 @@ source [file join [file dirname [info script]] .. constraints tonalite_dnu.sdc]
 # in the cycle before a word loads into a lane.  An assertion in the lane
 # output checks this in every bench run.  Its paths through the compares
 # into the lane registers therefore get two cycles for setup, with hold
-# checked at the first edge as for any path.
+# checked at the first edge as for any path.  In capture the copies hold
+# scanned values, and the upper copy takes the lower one's at the first
+# capture edge, so at-speed patterns must not load a lane in the cycle after
+# a copy changes, or must mask those lane registers.
 if {$sdc_mode in {func capture}} {
   set dose_limits [get_cells -quiet {u_reg_crossing.lower_dose_limit* u_reg_crossing.upper_dose_limit*}]
   set lane_registers [get_cells -quiet {g_lane*}]
