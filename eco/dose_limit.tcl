@@ -218,13 +218,17 @@ set leaf_master [$db findMaster BUFx2_ASAP7_75t_SL]
 # see a sharp edge: the first alone, over the wire, gave 127 ps of slew
 set leaf_driver_master [$db findMaster BUFx4f_ASAP7_75t_SL]
 set leaf_drivers {}
+# A lane's flag stands away from the limit copy that shares its lane's
+# clock, so it gets a leaf of its own
 set clock_groups [dict create]
 dict for {name entry} $new_flops {
   set inst [lindex $entry 0]
-  dict lappend clock_groups [[$inst findITerm CLK] getNet] $inst
+  set kind [expr {[string match g_lane* $name] ? "flag" : "group"}]
+  dict lappend clock_groups [list [[$inst findITerm CLK] getNet] $kind] $inst
 }
 set leaf_buffers {}
-dict for {net insts} $clock_groups {
+dict for {key insts} $clock_groups {
+  set net [lindex $key 0]
   set driver ""
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {

@@ -15,10 +15,15 @@ set size_setup_margin 15.0
 # Registers that get a clock delay: setup under the first figure, hold over
 # the second at every fast corner, setup over the third on the paths that
 # they start, in ps
-set skew_setup_below  15.0
+set skew_setup_below  25.0
 set skew_hold_above   15.0
 set skew_launch_above 30.0
 set early_port_registers {{u_aligner.credit_stage$_DFF_P_}}
+
+# Sign-off reads the aligner's credit count 12 ps worse than this session
+# does, and missed the top bit's setup by 5 ps when this session read it
+# with 25 ps to spare, so it takes a delay whatever its slacks here
+set late_registers {{u_aligner.credits[7]$_DFF_P_}}
 
 # Size of the ECO's own clock leaf drivers
 set leaf_driver_master BUFx6f_ASAP7_75t_SL
@@ -276,6 +281,9 @@ foreach name $early_port_registers {
   dict set candidates $name 1
   dict unset port_registers $name
 }
+foreach name $late_registers {
+  dict set candidates $name 1
+}
 foreach name [dict keys $candidates] {
   if {[dict exists $port_registers $name]} {
     continue
@@ -300,7 +308,8 @@ foreach name [dict keys $candidates] {
       }
     }
   }
-  if {$hold eq "" || $hold < $skew_hold_above || ($launch ne "" && $launch < $skew_launch_above)} {
+  set forced [expr {$name in $late_registers}]
+  if {!$forced && ($hold eq "" || $hold < $skew_hold_above || ($launch ne "" && $launch < $skew_launch_above))} {
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]
