@@ -796,6 +796,26 @@ repair_timing -setup -setup_margin $eco_new_setup_margin -skip_cell_moves
 puts "start cells moved by the setup repair: [llength [moved_start_cells]]"
 repair_timing -hold -hold_margin $top_hold_margin -skip_cell_moves
 puts "start cells moved by the hold repair: [llength [moved_start_cells]]"
+# The hold repair may also size a buffer of the design repair down to a
+# delay cell, and one such cell drove a lane's select, ten loads, with 175 ps
+# of delay.  A delay cell that drives more than one load goes back to a
+# buffer.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[dict exists $start_places [$inst getName]] || [string match hold* [$inst getName]]} {
+    continue
+  }
+  set driven [$inst findITerm Y]
+  if {$driven eq "NULL" || [$driven getNet] eq "NULL"} {
+    continue
+  }
+  if {[string match HB* [[$inst getMaster] getName]] && [[$driven getNet] getITermCount] > 2} {
+    $inst swapMaster [$db findMaster BUFx2_ASAP7_75t_SL]
+    incr swapped
+  }
+}
+puts "delay cells put back to buffers: $swapped"
+
 # Hold buffers on long scan links can leave slew to mend
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 unlock_start_cells

@@ -23,7 +23,7 @@ ECO_MAKE        := $(MAKE) --no-print-directory TOP=$(ECO_TOP) TOP_SDC=$(ECO_SDC
                    -o $(ECO_TOP)/final.odb -o $(ECO_TOP)/final.def
 
 .PHONY: eco-source eco-bench eco-unit-test eco-synth eco-equiv eco-logic eco-layout eco-finish eco-views eco-timing \
-        eco-checks eco-flat-timing signoff-eco
+        eco-checks eco-flat-timing eco-ir-maps signoff-eco
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -126,6 +126,10 @@ eco-timing: eco-finish
 eco-checks: eco-finish $(ECO_SRC)/.patched
 	$(MAKE) --no-print-directory checks CHECK_TOP_STEM=$(ECO_TOP)/final TOP_RTL="$(ECO_RTL)" \
 	  TOP_HOLD_LOGS="$(wildcard $(TOP)/*.log) $(ECO_TOP)/final.log"
+
+# IR maps of release 1.3, the top's from the ECO's sign-off runs
+eco-ir-maps:
+	$(MAKE) --no-print-directory ir-maps IR_TOP_RUN=tonalite_dnu_eco
 
 eco-flat-timing: eco-finish
 	$(ECO_MAKE) top-flat-timing

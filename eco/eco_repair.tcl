@@ -21,9 +21,9 @@ set skew_launch_above 30.0
 set early_port_registers {{u_aligner.credit_stage$_DFF_P_}}
 
 # Sign-off reads the aligner's credit count 12 ps worse than this session
-# does, and missed the top bit's setup by 5 ps when this session read it
-# with 25 ps to spare, so it takes a delay whatever its slacks here
-set late_registers {{u_aligner.credits[7]$_DFF_P_}}
+# does, and missed the top bits' setup by 3 to 5 ps when this session read
+# them with 25 ps to spare, so they take a delay whatever their slacks here
+set late_registers {{u_aligner.credits[7]$_DFF_P_} {u_aligner.credits[6]$_DFF_P_}}
 
 # Size of the ECO's own clock leaf drivers
 set leaf_driver_master BUFx6f_ASAP7_75t_SL
@@ -34,7 +34,14 @@ source $rc_file
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set_dont_use $top_dont_use_cells
-read_mode_constraints $::env(SDC) $::env(INPUT)
+# The insertion stage's own extraction reads some of its rerouted nets far
+# too light (a lane's select net at 3 fF for 20), so the parasitics come from
+# the saved database anew
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner $top_corners {
+  write_spef $output.start_$corner.spef
+}
+read_mode_constraints $::env(SDC) $output.start
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -114,12 +121,13 @@ global_route -start_incremental
 # Sizes
 # ------------------------------------------------------------------------------
 
-# The ECO's own leaf drivers go one size up where the sites beside them are
-# free: at the size of the insertion stage a lane flag's clock edge took
-# 63 ps against 60 at TT
+# The ECO's own leaf drivers of the limit copies go one size up where the
+# sites beside them are free: at the size of the insertion stage a clock
+# edge there took 63 ps against 60 at TT.  A lane flag's leaf keeps its
+# size, because an earlier edge there takes setup from the flag.
 set leaf_upsized 0
 foreach inst [$block getInsts] {
-  if {![string match eco_clkleaf_* [$inst getName]]} {
+  if {![string match eco_clkleaf_* [$inst getName]] || [[[$inst findITerm Y] getNet] getITermCount] < 5} {
     continue
   }
   set master [$inst getMaster]

@@ -15,7 +15,19 @@ if {[info exists ::env(SETUP_FLOOR)]} {
 
 read_corner_libraries $::env(BAND_VIEW)
 read_db $::env(INPUT).odb
-read_mode_constraints $::env(SDC) $::env(INPUT)
+source $rc_file
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+
+# Extracted here after the layer resistances that the ECO's stages set, as
+# they time the layout.  The finish stage's parasitics, extracted without
+# them, read a lane flag's path 54 ps worse than this extraction does, while
+# sign-off met it.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner $top_corners {
+  write_spef $::env(OUTPUT)_$corner.spef
+}
+read_mode_constraints $::env(SDC) $::env(OUTPUT)
 
 # ------------------------------------------------------------------------------
 # New cells

@@ -503,6 +503,7 @@ $(PNR_DIR)/dnu_band_placed.png: flow/picture.tcl $(BAND)/4_place.odb
 IR_RUN_DIR      ?= build/signoff
 IR_IMAGES       := doc/images
 IR_RUN_NAME     ?= latest run
+IR_TOP_RUN      ?= tonalite_dnu
 
 .PHONY: ir-maps
 ir-maps:
@@ -510,7 +511,7 @@ ir-maps:
 	  --tile 1.0 --width 1200 --out $(IR_IMAGES)/ir_dnu_band_func.png
 	$(KLAYOUT_PYTHON) flow/ir_map.py --run $(IR_RUN_DIR)/dnu_band_shift --label "shift workload, $(IR_RUN_NAME)" \
 	  --tile 1.0 --width 1200 --out $(IR_IMAGES)/ir_dnu_band_shift.png
-	$(KLAYOUT_PYTHON) flow/ir_map.py --run $(IR_RUN_DIR)/tonalite_dnu --label "functional workload, $(IR_RUN_NAME)" \
+	$(KLAYOUT_PYTHON) flow/ir_map.py --run $(IR_RUN_DIR)/$(IR_TOP_RUN) --label "functional workload, $(IR_RUN_NAME)" \
 	  --partition-run $(IR_RUN_DIR)/dnu_band --tile 3.0 --width 2400 --block "u_band*" --out $(IR_IMAGES)/ir_tonalite_dnu_func.png
-	$(KLAYOUT_PYTHON) flow/ir_map.py --run $(IR_RUN_DIR)/tonalite_dnu_shift --label "shift workload, $(IR_RUN_NAME)" \
+	$(KLAYOUT_PYTHON) flow/ir_map.py --run $(IR_RUN_DIR)/$(IR_TOP_RUN)_shift --label "shift workload, $(IR_RUN_NAME)" \
 	  --partition-run $(IR_RUN_DIR)/dnu_band_shift --tile 3.0 --width 2400 --block "u_band*" --out $(IR_IMAGES)/ir_tonalite_dnu_shift.png
