@@ -17,10 +17,9 @@ ECO_LOGIC       := dnu_eco_register dnu_eco_status dnu_eco_stage dnu_eco_load dn
                    dnu_eco_flag dnu_eco_ceiling
 ECO_LOGIC_TCL   := $(foreach block,$(ECO_LOGIC),$(ECO_DIR)/logic/$(block).tcl)
 
-# The top's later rules, run again on the ECO's folder.  The ECO's database
-# is taken as it stands, so that they never reach back to the stages before.
-ECO_MAKE        := $(MAKE) --no-print-directory TOP=$(ECO_TOP) TOP_SDC=$(ECO_SDC) \
-                   -o $(ECO_TOP)/final.odb -o $(ECO_TOP)/final.def
+# The top's later rules, run again on the ECO's folder.  The top's final
+# rule there takes none of the stages before, which the ECO's folder lacks.
+ECO_MAKE        := $(MAKE) --no-print-directory TOP=$(ECO_TOP) TOP_SDC=$(ECO_SDC) TOP_FINAL_INPUTS=
 
 .PHONY: eco-source eco-bench eco-unit-test eco-synth eco-equiv eco-logic eco-layout eco-finish eco-views eco-timing \
         eco-checks eco-flat-timing eco-ir-maps signoff-eco

@@ -254,7 +254,11 @@ $(TOP_PAD_SLACKS): $(TOP)/pad_slacks_%.txt: flow/tonalite_dnu/pad_slacks.tcl $(S
 	$(call run_stage,$(TOP),pad_slacks_$*,$<,INPUT=$(TOP)/9_repair SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band \
 	  MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@)
 
-$(TOP)/final.odb: flow/eco.tcl $(TOP_SCENES) $(SETTINGS) $(TOP_SDC) $(TOP)/9_repair.v $(TOP_PAD_SLACKS) $(BAND_VIEWS)
+# A later layout that takes the top's final rules for its views, such as
+# the dose limit ECO, sets TOP_FINAL_INPUTS empty
+TOP_FINAL_INPUTS ?= $(TOP)/9_repair.v $(TOP_PAD_SLACKS) $(BAND_VIEWS)
+
+$(TOP)/final.odb: flow/eco.tcl $(TOP_SCENES) $(SETTINGS) $(TOP_SDC) $(TOP_FINAL_INPUTS)
 	$(call run_stage,$(TOP),final,$<,LEVEL=tonalite_dnu INPUT=$(TOP)/9_repair PARASITICS=$(TOP)/9_repair \
 	  SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band ECO_ALLOW_OPEN=$(TOP_ECO_OPEN) PAD_SLACKS=$(TOP)/pad_slacks \
 	  VT_RECOVERY=1)
