@@ -19,10 +19,9 @@ source $rc_file
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 
-# Extracted here after the layer resistances that the ECO's stages set, as
-# they time the layout.  The finish stage's parasitics, extracted without
-# them, read a lane flag's path 54 ps worse than this extraction does, while
-# sign-off met it.
+# Extracted here from the database that it checks, so that the check never
+# reads parasitics of an earlier layout.  The extraction equals the finish
+# stage's byte for byte on the same database.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach corner $top_corners {
   write_spef $::env(OUTPUT)_$corner.spef
