@@ -531,8 +531,11 @@ table gives the cases that failed.
      - low
      - The assertion sits in each lane output and watches the copy that the
        lane takes (specification, section 8.3).
-     - Every bench run; the assertion's failure on a planted early load is
-       not shown (known misses).
+     - Every bench run; ``make eco-assertion-check`` shows the assertion
+       failing on a copy of the RTL whose upper copy changes at every edge.
+       A planted early load of the lower copy is caught by the bench's pixel
+       checks, but not by the assertion, because no word loaded in the cycle
+       after that change.
    * - DC-9
      - The plan gave the new registers no chain or shift phase, so balance and
        the phase crossings could not be checked from it.

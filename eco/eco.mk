@@ -22,7 +22,7 @@ ECO_LOGIC_TCL   := $(foreach block,$(ECO_LOGIC),$(ECO_DIR)/logic/$(block).tcl)
 ECO_MAKE        := $(MAKE) --no-print-directory TOP=$(ECO_TOP) TOP_SDC=$(ECO_SDC) TOP_FINAL_INPUTS=
 
 .PHONY: eco-source eco-bench eco-unit-test eco-synth eco-equiv eco-logic eco-layout eco-finish eco-views eco-timing \
-        eco-checks eco-flat-timing eco-ir-maps signoff-eco
+        eco-checks eco-flat-timing eco-ir-maps signoff-eco eco-assertion-check
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -48,6 +48,36 @@ eco-bench: $(ECO_SRC)/.patched
 
 eco-unit-test: $(ECO_SRC)/.patched
 	cd $(ECO_SRC) && $(call unit_tests,$(CURDIR)/$(ECO_DIR)/unit)
+
+# The lane output's assertion on the working limit, seen to fail on a bad
+# input: a copy of the new RTL whose upper working limit inverts at every
+# edge runs the bench's limits run.  The target passes only if the
+# assertion's own message stops that run.  An early load of the lower copy
+# at every transfer, which the bench's checks of the pixels catch, did not
+# serve: in that run no word loaded in the cycle after the limit changed,
+# and the assertion watches only that cycle, the one that the two-cycle
+# exception leaves untimed.
+ECO_PLANTED     := $(ECO_DIR)/planted
+ECO_ASSERTION   := the working dose limit changed in the cycle before a word loaded
+ECO_FOLLOW      := upper_dose_limit <= lower_dose_limit;
+
+eco-assertion-check: $(ECO_SRC)/.patched
+	rm -rf $(ECO_PLANTED)
+	mkdir -p $(ECO_PLANTED)
+	sed 's/$(ECO_FOLLOW)/upper_dose_limit <= ~upper_dose_limit;/' $(ECO_SRC)/rtl/dnu_reg_crossing.sv \
+	  > $(ECO_PLANTED)/dnu_reg_crossing.sv
+	@test "$$(grep -c '$(ECO_FOLLOW)' $(ECO_SRC)/rtl/dnu_reg_crossing.sv)" = 1 \
+	  && ! grep -q '$(ECO_FOLLOW)' $(ECO_PLANTED)/dnu_reg_crossing.sv \
+	  || { echo "ASSERTION CHECK FAIL: the fault was not planted"; exit 1; }
+	-$(call simulate,tonalite_dnu_tb,$(filter-out %/dnu_reg_crossing.sv,$(ECO_RTL)) \
+	  $(ECO_PLANTED)/dnu_reg_crossing.sv $(ECO_BENCH_FILES),+test=limits,$(ECO_PLANTED)/limits.log)
+	@if grep -q "$(ECO_ASSERTION)" $(ECO_PLANTED)/limits.log && ! grep -q "^BENCH PASS" $(ECO_PLANTED)/limits.log; then \
+	  echo "ASSERTION CHECK PASS: $$(grep -c "$(ECO_ASSERTION)" $(ECO_PLANTED)/limits.log) failures of the lane" \
+	    "outputs' assertion on the planted fault ($(ECO_PLANTED)/limits.log)"; \
+	else \
+	  echo "ASSERTION CHECK FAIL: the planted fault ran without the assertion's message" \
+	    "($(ECO_PLANTED)/limits.log)"; exit 1; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Synthesis and equivalence
