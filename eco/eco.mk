@@ -9,6 +9,9 @@ ECO_BASE_COMMIT := 78f6d61
 ECO_DIR         := build/eco
 ECO_SRC         := $(ECO_DIR)/src
 ECO_TOP         := $(PNR_DIR)/tonalite_dnu_eco
+# Release 1.2's routed top, named here so that the ECO's own calls of the
+# top's rules, which set TOP to the ECO's folder, still find it
+ECO_START       := $(PNR_DIR)/tonalite_dnu
 ECO_PATCH       := eco/dose_limit.patch
 ECO_RTL          = $(call design_files,eco/design.json)
 ECO_NETLIST     := $(ECO_DIR)/synth/tonalite_dnu/tonalite_dnu.v
@@ -113,10 +116,10 @@ $(ECO_DIR)/logic/%.tcl: eco/logic/%.sv eco/logic/eco_logic.sdc eco/patch_netlist
 eco-layout: $(ECO_TOP)/final.odb
 
 # The new cells, placed, repaired and routed
-$(ECO_TOP)/1_insert.odb: eco/dose_limit.tcl $(TOP_SCENES) $(SETTINGS) $(ECO_SDC) $(TOP_SDC) $(TOP)/final.odb \
+$(ECO_TOP)/1_insert.odb: eco/dose_limit.tcl $(TOP_SCENES) $(SETTINGS) $(ECO_SDC) $(TOP_SDC) $(ECO_START)/final.odb \
                          $(ECO_LOGIC_TCL) $(BAND_VIEWS)
-	$(call run_stage,$(ECO_TOP),1_insert,$<,INPUT=$(TOP)/final SDC=$(ECO_SDC) BAND_VIEW=$(BAND)/dnu_band \
-	  LOGIC=$(ECO_DIR)/logic CHAINS=$(TOP)/5_stitch.chains)
+	$(call run_stage,$(ECO_TOP),1_insert,$<,INPUT=$(ECO_START)/final SDC=$(ECO_SDC) BAND_VIEW=$(BAND)/dnu_band \
+	  LOGIC=$(ECO_DIR)/logic CHAINS=$(ECO_START)/5_stitch.chains)
 
 # Sizes where the cells stand, for the paths that the new wires slowed
 $(ECO_TOP)/final.odb: eco/eco_repair.tcl $(TOP_SCENES) $(SETTINGS) $(ECO_SDC) $(ECO_TOP)/1_insert.odb
@@ -130,7 +133,7 @@ eco-finish: $(ECO_TOP)/final.odb
 	$(ECO_MAKE) $(PNR_DIR)/tonalite_dnu_eco.png
 
 $(PNR_DIR)/tonalite_dnu_eco.png: eco/picture.py $(ECO_TOP)/final.odb
-	$(KLAYOUT_PYTHON) eco/picture.py --def $(ECO_TOP)/final.def --start $(PNR_DIR)/tonalite_dnu/final.def \
+	$(KLAYOUT_PYTHON) eco/picture.py --def $(ECO_TOP)/final.def --start $(ECO_START)/final.def \
 	  $(addprefix --lef ,$(LEF_FILES) $(BAND)/dnu_band.lef) --out $@ > $(ECO_TOP)/picture_eco.log 2>&1 \
 	  || { cat $(ECO_TOP)/picture_eco.log; exit 1; }
 
@@ -154,7 +157,7 @@ eco-timing: eco-finish
 
 eco-checks: eco-finish $(ECO_SRC)/.patched
 	$(MAKE) --no-print-directory checks CHECK_TOP_STEM=$(ECO_TOP)/final TOP_RTL="$(ECO_RTL)" \
-	  TOP_HOLD_LOGS="$(wildcard $(TOP)/*.log) $(ECO_TOP)/final.log"
+	  TOP_HOLD_LOGS="$(wildcard $(ECO_START)/*.log) $(ECO_TOP)/final.log"
 
 # IR maps of release 1.3, the top's from the ECO's sign-off runs
 eco-ir-maps:
