@@ -72,8 +72,9 @@ equiv-band: $(BAND_NETLIST) $(BAND_LAST_NETLIST)
 equiv-top: $(TOP_NETLIST) $(TOP_LAST_NETLIST)
 	$(call equivalence,tonalite_dnu,$(TOP_RTL),$(TOP_LAST_NETLIST),build/synth/tonalite_dnu/stages,clk_core clk_reg clk_scan_a clk_scan_b clk_scan_c,build/synth/equiv/tonalite_dnu,dnu_band)
 
-# Model tests and unit testbenches
-test: model-test unit-test
+# Model tests and unit testbenches, those of release 1.2's RTL and those of
+# release 1.3's patched copy
+test: model-test unit-test eco-unit-test
 
 model-test:
 	PYTHONPYCACHEPREFIX=build/model/pycache python3 -m pytest -q -o cache_dir=build/model/pytest_cache model
