@@ -117,3 +117,28 @@ check-clock-tree:
 	  grep -q "^CHECK clock_tree" $(CHECKS_DIR)/clock_tree/$$run.log && ! grep -q "^CHECK.* FAIL" $(CHECKS_DIR)/clock_tree/$$run.log \
 	    || { echo "clock tree check failed: $$run"; exit 1; }; \
 	done
+
+# ------------------------------------------------------------------------------
+# Equivalence proof of the line length mutant
+# ------------------------------------------------------------------------------
+
+# The folder is fixed because the proof tasks read the mutated copies from it
+FORMAL_DIR        := build/formal
+FORMAL_SBY        := checks/formal/line_words.sby
+PROOF_CORES       ?= 11-14
+PROOF_JOBS        ?= 4
+PROOF_SECONDS     ?= 300
+
+.PHONY: mutant-proof
+
+# Every task runs alone, and its verdict is read from its own log afterwards
+mutant-proof:
+	rm -rf $(FORMAL_DIR)
+	$(CHECK_PYTHON) checks/formal/line_words_mutants.py --rtl rtl --out $(FORMAL_DIR)/mutants
+	for task in $$($(CHECK_PYTHON) checks/mutant_proof.py --sby $(FORMAL_SBY) --list); do \
+	  start=$$SECONDS; \
+	  timeout -k 30 $(PROOF_SECONDS) taskset -c $(PROOF_CORES) sby -f -j $(PROOF_JOBS) -d $(FORMAL_DIR)/$$task \
+	    $(FORMAL_SBY) $$task > $(FORMAL_DIR)/$$task.log 2>&1; \
+	  echo "$$? $$((SECONDS - start))" > $(FORMAL_DIR)/$$task.exit; \
+	done
+	$(CHECK_PYTHON) checks/mutant_proof.py --sby $(FORMAL_SBY) --out $(FORMAL_DIR)
