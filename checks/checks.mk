@@ -125,7 +125,7 @@ check-clock-tree:
 # The folder is fixed because the proof tasks read the mutated copies from it
 FORMAL_DIR        := build/formal
 FORMAL_SBY        := checks/formal/line_words.sby
-PROOF_CORES       ?= 11-14
+PROOF_CORES       ?= 0-$(shell echo $$(($$(nproc) - 1)))
 PROOF_JOBS        ?= 4
 PROOF_SECONDS     ?= 300
 
