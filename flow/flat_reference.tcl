@@ -18,7 +18,7 @@ read_db $::env(TOP_DB)
 # the extracted clock trees
 read_spef $::env(TOP_PARASITICS)
 set ::clock_tree_built 1
-read_sdc constraints/tonalite_dnu.sdc
+read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------

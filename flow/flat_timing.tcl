@@ -53,7 +53,7 @@ foreach band $bands {
 # partitions as views, which the views' session wrote
 source $::env(REFERENCE)
 set ::clock_tree_built 1
-read_sdc constraints/tonalite_dnu.sdc
+read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------

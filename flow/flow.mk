@@ -353,12 +353,12 @@ top-flat-timing:
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    run=$(TOP)/flat_$${mode}_$${corner}; \
-	    env SIGNOFF_MODE=$$mode CORNER=$$corner TOP_DB=$(TOP_DB) BAND_VIEW=$(BAND_VIEW) \
+	    env SIGNOFF_MODE=$$mode CORNER=$$corner TOP_DB=$(TOP_DB) BAND_VIEW=$(BAND_VIEW) TOP_SDC=$(TOP_SDC) \
 	      TOP_PARASITICS=$$(echo $(TOP_SPEF) | sed "s/CORNER/$$corner/") \
 	      REFERENCE=$$run.reference.tcl VIEW_SLACKS=$$run.views.txt \
 	      $(PNR) -exit flow/flat_reference.tcl > $${run}_reference.log 2>&1 \
 	      || { grep -h "FAIL\|Error" $${run}_reference.log; failed=1; continue; }; \
-	    env SIGNOFF_MODE=$$mode CORNER=$$corner TOP_FINAL=$(TOP_FINAL) BAND_FINAL=$(BAND_FINAL) \
+	    env SIGNOFF_MODE=$$mode CORNER=$$corner TOP_FINAL=$(TOP_FINAL) BAND_FINAL=$(BAND_FINAL) TOP_SDC=$(TOP_SDC) \
 	      TOP_SPEF=$(TOP_SPEF) BAND_SPEF=$(BAND_SPEF) REFERENCE=$$run.reference.tcl \
 	      VIEW_SLACKS=$$run.views.txt FLAT_SLACKS=$$run.flat.txt \
 	      $(PNR) -exit flow/flat_timing.tcl > $$run.log 2>&1 || failed=1; \
