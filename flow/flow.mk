@@ -338,6 +338,9 @@ $(PNR_DIR)/tonalite_dnu_routed.png: flow/picture.tcl $(TOP)/final.odb
 # partition views goes first: it gives the register that the port budgets
 # count from and the slack through each partition pin, which flat timing
 # compares with its own.
+# The worst slack comes from OpenSTA, the timer of sign-off, and the views'
+# comparison from the layout tool (flow/flat_timing.tcl says why)
+STA             ?= sta
 TOP_FINAL       ?= $(TOP)/final.v
 TOP_DB          ?= $(TOP)/final.odb
 BAND_FINAL      ?= $(BAND)/final.v
@@ -358,11 +361,14 @@ top-flat-timing:
 	      REFERENCE=$$run.reference.tcl VIEW_SLACKS=$$run.views.txt \
 	      $(PNR) -exit flow/flat_reference.tcl > $${run}_reference.log 2>&1 \
 	      || { grep -h "FAIL\|Error" $${run}_reference.log; failed=1; continue; }; \
-	    env SIGNOFF_MODE=$$mode CORNER=$$corner TOP_FINAL=$(TOP_FINAL) BAND_FINAL=$(BAND_FINAL) TOP_SDC=$(TOP_SDC) \
-	      TOP_SPEF=$(TOP_SPEF) BAND_SPEF=$(BAND_SPEF) REFERENCE=$$run.reference.tcl \
-	      VIEW_SLACKS=$$run.views.txt FLAT_SLACKS=$$run.flat.txt \
-	      $(PNR) -exit flow/flat_timing.tcl > $$run.log 2>&1 || failed=1; \
-	    grep -h "^FLAT TIMING\|^flat \|^views:\|^  u_band" $$run.log; \
+	    for part in slack views; do \
+	      case $$part in slack) timer="$(STA) -no_init" ;; views) timer="$(PNR)" ;; esac; \
+	      env SIGNOFF_MODE=$$mode CORNER=$$corner TOP_FINAL=$(TOP_FINAL) BAND_FINAL=$(BAND_FINAL) TOP_SDC=$(TOP_SDC) \
+	        TOP_SPEF=$(TOP_SPEF) BAND_SPEF=$(BAND_SPEF) REFERENCE=$$run.reference.tcl FLAT_CHECKS=$$part \
+	        VIEW_SLACKS=$$run.views.txt FLAT_SLACKS=$$run.flat.txt \
+	        $$timer -exit flow/flat_timing.tcl > $$run.$$part.log 2>&1 || failed=1; \
+	      grep -h "^FLAT TIMING\|^flat \|^views:\|^  u_band" $$run.$$part.log; \
+	    done; \
 	  done; \
 	done; \
 	exit $$failed
