@@ -16,17 +16,15 @@ function, clocks and floorplan are given in the specification (Tonalite-DNU
 Specification), and what is seen at its ports and registers in the interface
 description (Tonalite-DNU Interface).
 
-The partition's final layout is that of run R24, and the top's is that of run
-R27, which holds six copies of the partition of R24. R28 rebuilt both from a
-clean clone, byte for byte, and its sign-off gave SIGNOFF PASS at both levels.
-The project's own checks and flat timing of both levels pass, and the pending
-list is empty. Every figure below was measured on the layouts of R24 and R27,
-or in R28, unless it names another run, and section 14 gives the run of each
-group of figures.
-
-These are the layouts of release 1.2. Release 1.3 adds a programmable dose
-ceiling as an ECO on the routed top of release 1.2 (section 12), and no figure
-of these notes was measured on its layout.
+The partition's final layout is that of run R24. The top's is release 1.3's:
+the dose limit ECO on the top of release 1.2 (run R27), which holds six copies
+of the partition of R24. R32 rebuilt both from a clean clone, the partition's
+views equal to those of R24 and R28 (its GDS but for the writer's dates), and
+its sign-off gave SIGNOFF PASS at
+both levels. The project's own checks and flat timing of both levels pass, and
+the pending list is empty. Every figure below was measured in R32, unless it
+names another run, and section 14 gives the run of each group of figures.
+Section 12 gives what release 1.3 changes.
 
 2 Outline and Layers
 ====================
@@ -88,9 +86,11 @@ to the die's centre, and delay cells ahead of the taps bring every register to
 one latency (Tonalite-DNU Specification, section 11). The ECO's balance pass
 sets the number of delay cells at each tap from the extracted latency at SS and
 FF, and in R27 it left the worst tap 17.8 ps from the taps' mean (632.4 ps at
-SS, 440.3 ps at FF). ``clk_reg`` drives a short tree of its own in the west
+SS, 440.3 ps at FF). Release 1.3's ECO added its own leaves beside leaves of
+that tree and a clock delay cell at 24 registers, and left the taps as built. ``clk_reg`` drives a short tree of its own in the west
 region. The latency from each clock pin to the registers is given in the
-following table, from the extracted clock reports of R27. A partition's
+following table, from the extracted clock reports of R32
+(``make top-clock-report`` on the ECO's layout). A partition's
 registers are counted as the arrival at its clock pin plus the insertion of its
 timing view (193.9 to 238.0 ps at SS, 129.8 to 152.9 ps at FF). The view holds
 that insertion for ``clk_core`` only, so the partition figures of the shift
@@ -99,38 +99,39 @@ phases are estimates.
 ============================  =======  ==============  ==============  ==============  ==============
 Clock                         Period   Top, SS (ps)    Partitions, SS  Top, FF (ps)    Partitions, FF
 ============================  =======  ==============  ==============  ==============  ==============
-``clk_core``                  666.6    591.8 to 650.2  595.5 to 658.0  417.0 to 458.6  424.9 to 460.1
-``clk_core``, register        666.6    622.4 to 636.0                  433.8 to 442.3
+``clk_core``                  666.6    550.7 to 660.1  595.6 to 658.0  403.8 to 470.9  424.9 to 460.1
+``clk_core``, register        666.6    624.2 to 662.5                  435.3 to 456.7
 domain in capture
-``clk_reg``                   10,000   212.6 to 226.2                  124.9 to 133.5
-``clk_scan_a``                5,000    609.3 to 652.4  603.4 to 664.1  423.3 to 457.3  429.5 to 467.7
-``clk_scan_b``                5,000    598.3 to 647.5  595.5 to 659.8  433.8 to 460.6  420.3 to 455.1
-``clk_scan_c``                5,000    618.2 to 644.8  605.5 to 656.7  442.3 to 462.0  425.7 to 456.1
+``clk_reg``                   10,000   214.0 to 252.4                  126.2 to 147.6
+``clk_scan_a``                5,000    609.4 to 663.2  603.4 to 664.2  423.3 to 457.4  429.6 to 467.7
+``clk_scan_b``                5,000    557.4 to 662.9  595.7 to 660.0  401.3 to 472.7  420.4 to 455.2
+``clk_scan_c``                5,000    619.4 to 665.6  605.8 to 657.0  442.4 to 472.7  425.8 to 456.2
 ============================  =======  ==============  ==============  ==============  ==============
 
 The port budgets of section 7 count from the mean clock arrival at the top's own
 registers, so a chip-level clock tree should take each clock pin as a sink with
 that mean as its insertion. The means and the spread of the port registers about
-them (the port register skew), as the top's sign-off of R27 measured them, are
+them (the port register skew), as the top's sign-off of R32 measured them, are
 given in the following table. The skew limit is 5% of the period.
 
 ========  ==============  ============================  ==============================
 Mode      Clock           Mean arrival, SS / TT / FF    Port register skew, SS / TT /
                           (ps)                          FF (ps), limit
 ========  ==============  ============================  ==============================
-func      ``clk_core``    639.2 / 511.0 / 442.8         28.5 / 18.9 / 20.2, 33.3
-func      ``clk_reg``     228.8 / 165.8 / 132.4         8.6 / 6.1 / 4.4, 500
-capture   ``clk_core``    639.0 / 511.0 / 442.7         28.4 / 18.9 / 20.2, 33.3
-shift     ``clk_scan_a``  642.6 / 511.6 / 441.8         18.9 / 16.5 / 17.8, 250
-shift     ``clk_scan_b``  636.6 / 516.0 / 450.3         22.2 / 17.7 / 15.4, 250
-shift     ``clk_scan_c``  656.1 / 533.3 / 465.5         8.4 / 10.1 / 15.0, 250
+func      ``clk_core``    640.3 / 511.9 / 443.6         18.5 / 22.0 / 23.1, 33.3
+func      ``clk_reg``     232.2 / 168.4 / 134.5         10.7 / 7.4 / 5.3, 500
+capture   ``clk_core``    640.4 / 512.1 / 443.6         18.5 / 21.8 / 23.1, 33.3
+shift     ``clk_scan_a``  643.0 / 511.9 / 442.0         18.9 / 16.4 / 17.7, 250
+shift     ``clk_scan_b``  640.0 / 518.3 / 452.1         26.1 / 20.7 / 18.0, 250
+shift     ``clk_scan_c``  661.0 / 537.1 / 468.8         9.8 / 13.4 / 17.8, 250
 ========  ==============  ============================  ==============================
 
-Every skew is within its limit. The widest of ``clk_core`` is at SS, where the
-aligner's credit register (``u_aligner.credit_stage``) is clocked 28.5 ps ahead
-of the mean, 4.8 ps inside the limit. At TT and FF the record input's ready
-register is the earliest. In shift the widest is 22.2 ps on ``clk_scan_b`` at
-SS, at a pixel output register of lane 1.
+Every skew is within its limit. The widest of ``clk_core`` is 23.1 ps at FF,
+at a pixel output register of lane 1, 10.2 ps inside the limit. In release 1.2
+it was 28.5 ps at SS, at the aligner's credit register, which the ECO's repair
+clocked later. In shift the widest is 26.1 ps on ``clk_scan_b`` at SS, at the
+same register. The earliest registers of the top's own, 550.7 ps on
+``clk_core`` at SS, are no port registers, so no port budget counts from them.
 
 5 Modes
 =======
@@ -238,7 +239,7 @@ register file, whose flops then take their scan inputs.
 =============
 
 The block has 64 chains, ten in each partition and four of the top's own flops,
-and 57,814 flops in all. Every flop is an SDFH cell, which has only an inverted
+and 57,869 flops in all. Every flop is an SDFH cell, which has only an inverted
 output, so every stage inverts. The ports of the chains are given in the
 following table.
 
@@ -292,17 +293,19 @@ Port   Flops  Phases in chain order                      Shift cycles  At scan_o
 =====  =====  =========================================  ============  ============
 60     668    a                                          668           true
 61     669    a                                          669           inverted
-62     668    311 on a, ``scan_lockup_62_ab``, 357 on b  668           true
-63     669    209 on b, ``scan_lockup_63_bc``, 460 on c  669           inverted
+62     695    311 on a, ``scan_lockup_62_ab``, 384 on b  695           inverted
+63     697    209 on b, ``scan_lockup_63_bc``, 488 on c  697           inverted
 =====  =====  =========================================  ============  ============
 
-Phase a shifts 20,028 flops (34.6%), phase b 18,946 (32.8%) and phase c 18,840
+Phase a shifts 20,028 flops (34.6%), phase b 18,973 (32.8%) and phase c 18,868
 (32.6%), against the specification's 36%. The partition's chains are equal, and
-the top's differ by one flop. These chains were read from the stitch reports of
-R24 and R27. The shift simulation of the routed netlists
-(``make check-scan-top``) ran on the layouts of R24 and R27, and shifted a
-pattern through all 64 chains with no error. No test patterns were
-generated, so the fault coverage is not known.
+the top's differ by 4.3%, within the 5% allowed, since release 1.3 added its 55
+registers to chains 62 (27 on b) and 63 (28 on c), each group ahead of a
+register of its own phase. These chains were read from the stitch reports of
+R24 and R27 and the ECO's report. The shift simulation of the routed netlists
+(``make check-scan-top``) ran on the layouts of R32, and shifted a pattern
+through all 64 chains with no error. No test patterns were generated, so the
+fault coverage is not known.
 
 9 Supply and Bumps
 ==================
@@ -335,14 +338,14 @@ estimate.
 Workload    Block (mW)      Each partition      Note
                             (mW)
 ==========  ==============  ==================  ==================================
-func        351.8 (R28)     56.1 (R28)          every stack full, weighted mode;
-                                                the top's own cells 15.0 mW
-shift       185.9 (R28)     30.2 (R28)          the top's own cells 4.85 mW and
+func        352.3 (R32)     56.1 (R32)          every stack full, weighted mode;
+                                                the top's own cells 15.5 mW
+shift       186.4 (R32)     30.2 (R32)          the top's own cells 5.33 mW and
                                                 each partition at its shift power
 ==========  ==============  ==================  ==================================
 
 The top's sign-off of the shift workload counts each partition at its func
-power and reads 341.7 mW. The block's shift figure above adds the top's own
+power and reads 342.1 mW. The block's shift figure above adds the top's own
 cells to six times the partition's shift power instead.
 
 10 IR Drop
@@ -355,7 +358,7 @@ level's static analysis holds its supply ideal at its own boundary: the
 partition at its M6 pins, and the top at the bump feed points, where it draws
 each partition's current from the partition's pins. A cell in a partition
 therefore sees the top's drop at the partition's pins plus the partition's own
-drop. The drops at 0.7 V are given in the following table, all from R28. The
+drop. The drops at 0.7 V are given in the following table, all from R32. The
 drop at the partitions' pins was read from the top's IR maps at the six
 partition instances, and the sums combine the two levels.
 
@@ -363,14 +366,14 @@ partition instances, and the sums combine the two levels.
 Drop                                  func, VDD / VSS    shift, VDD / VSS   Limit
 ====================================  =================  =================  =======
 Partition, own                        0.49% / 0.53%      0.12% / 0.12%      0.9%
-Top, own                              1.15% / 0.88%      0.49% / 0.36%      1.5%
+Top, own                              1.15% / 0.88%      0.49% / 0.38%      1.5%
 Top, at the partitions' pins          0.39% / 0.33%      0.37% / 0.33%
 Partition cells, pins plus own        0.88% / 0.86%      0.49% / 0.45%
-Sum of the two levels' worst drops    1.64% / 1.41%      0.61% / 0.48%      2.4%
-Sum at 1.25 times the power           2.05% / 1.76%      0.76% / 0.60%      3%
+Sum of the two levels' worst drops    1.64% / 1.41%      0.61% / 0.50%      2.4%
+Sum at 1.25 times the power           2.05% / 1.76%      0.76% / 0.62%      3%
 ====================================  =================  =================  =======
 
-In R28 the worst drop of the block was at the top's clock delay cells of tap 7
+In R32 the worst drop of the block was at the top's clock delay cells of tap 7
 near the die's centre in the north strip (8.0 mV on VDD, 6.1 mV on VSS), not in
 a partition. The partition's own worst is 3.7 mV on VSS, at a leaf clock buffer
 beside ``u_int_a``, and 3.4 mV on VDD, at a clock buffer of ``u_stk_b`` at its
@@ -410,7 +413,7 @@ View                             Content                                Use at t
                                  SRAM cells
 ``final.v`` and its parasitics   routed netlist and SPEF by corner      flat timing of both levels, scan shift
                                                                         simulation of the top
-sign-off report                  verdict (PASS in R24), power at each   the top's sign-off requires its
+sign-off report                  verdict (PASS in R32), power at each   the top's sign-off requires its
                                  workload                               PASS, and counts each partition at
                                                                         its power
 ===============================  =====================================  ======================================
@@ -418,7 +421,7 @@ sign-off report                  verdict (PASS in R24), power at each   the top'
 Each view is written in a session of one corner and mode, and without the
 inputs' driving cell. Each scan input's buffer stands at its pin, so that the
 pin carries one cell's load and the wire to the chain lies inside the view's
-arcs. Flat timing of R27 agreed with the top by views within 1.4 ps on every
+arcs. Flat timing of R32 agreed with the top by views within 1.4 ps on every
 partition pin in func and capture, and within 3.9 ps in shift, against the
 check's 5 ps.
 
@@ -471,9 +474,9 @@ also carry the following arcs that the block's constraints do not time:
 
 ``make views`` compares each model with a session of the routed netlist and its
 parasitics in the model's own mode and corner, at 10 fF on every output. On
-the final layout of R27 every setup and hold constraint agreed within 0.01 ps
-and every clock-to-output arc within 2.24 ps, against a limit of 3 ps, with no
-arc missing or extra.
+release 1.3's layout (R32) every setup and hold constraint agreed within
+0.01 ps and every clock-to-output arc within 2.21 ps, against a limit of 3 ps,
+with no arc missing or extra.
 Arcs through the partitions rest on the partitions' views, and arcs through
 the memories on their typical-only views, so these are estimates.
 
@@ -527,20 +530,26 @@ interface description (Tonalite-DNU Interface, section 5).
 ================================
 
 The pending list of the sign-off is empty. The top's least slacks at sign-off
-(R28) are given in the following table. They are thin, and the flow's own
-timing reads the top's worst hold endpoints at FF up to 6.8 ps better than
-sign-off does (Tonalite-DNU Runs, R27).
+of release 1.3's ECO layout (R32) are given in the following table.
 
 =======  =========  ========  ============  ========================================================
 Check    Mode       Corner    Slack (ps)    Path
 =======  =========  ========  ============  ========================================================
-setup    func       SS        +1.3          the aligner's word count to its credit register
-setup    capture    SS        +1.3          the aligner's word count to its credit register
-setup    shift      SS        +495.7        partition 5's ``scan_out[8]`` to the top's ``scan_out[58]``
+setup    func       SS        +5.8          the status unit's drop increment to its drop count
+setup    capture    SS        +5.8          the status unit's drop increment to its drop count
+setup    shift      SS        +443.7        partition 5's ``scan_out[8]`` to the top's ``scan_out[58]``
 hold     func       FF        +4.2          steering to the record bus of lane 0
-hold     capture    FF        +3.9          ``reg_wdata[8]`` to the register port's request register
-hold     shift      FF        +2.5          the scan link from lane 4's output register to lane 3's
+hold     capture    FF        +2.6          ``reg_wdata[3]`` to the register port's request register
+hold     shift      FF        +2.6          the scan link from lane 5's output register to lane 4's
 =======  =========  ========  ============  ========================================================
+
+Every path through the ECO's new logic keeps at least +33.7 ps of setup at SS
+in the project's check (``make eco-timing``). The two-cycle paths from the
+working limit to the lane output registers rest on the condition that the
+limit changes only at a load, which an assertion in each lane output watches
+(section 12). In capture, at-speed patterns must not load a lane in the cycle
+after a limit copy changes, or must mask those lane registers (Tonalite-DNU
+Review, DC-6).
 
 The partition's sign-off passed with setup +15.5 ps at SS and hold +5.8 ps at
 FF.
@@ -566,24 +575,21 @@ The figures come from the following runs, all on the outline of 153.648 x
 * R24, the partition's final layout and its whole sign-off on the main build:
   its stitch report, recovery figures and the comparison of the flow's timing
   with sign-off's (``make band-slack-compare``).
-* R27, the top's final layout: the routed top's DEF (pins and supply straps),
-  its bump list, its stitch report, the extracted clock reports
-  (``make top-clock-report``), the tap balance, sign-off of slack, electrical
-  and clocks, the comparison of the flow's timing with sign-off's, flat timing
-  of both levels (``make top-flat-timing``), the project's checks
-  (``make checks``) and the hand-off views with the nine timing models
-  (``make views``, built and checked).
-* R28, ``make signoff`` from a clean clone, whose layouts equal those of R24
-  and R27 byte for byte: both levels' verdicts, slack, port register skew and
-  mean arrivals, power and IR of both workloads, DRC and LVS.
+* R27, release 1.2's top: the routed top's DEF (pins and supply straps), its
+  bump list, its stitch report and the tap balance, which the ECO kept.
+* R32, ``make signoff`` from a clean clone, whose partition equals R24's and
+  whose ECO layout equals that of R30 on the main build: both levels'
+  verdicts, slack, port register skew and mean arrivals, power and IR of both
+  workloads, DRC and LVS, the frozen figures, the project's checks, flat
+  timing of both levels, the hand-off views with the nine timing models, and
+  afterwards on its build the extracted clock reports and the IR maps.
 
 The following were not measured: test patterns and their fault coverage,
 timing with the chip's real drivers, loads and clock tree, the drop above the
 bumps, dynamic drop and current density (the kit gives no current limits),
-leakage at SS, any orientation but R0, the SRAMs' layouts, and anything of
-release 1.3's ECO layout, whose figures will come from its sign-off runs.
+leakage at SS, any orientation but R0, and the SRAMs' layouts.
 Sign-off's DRC ran on sampled windows (288 of 1,440 at the top and 42 of 208 in
-the partition in R28), and its LVS traces the metal to the cells' pins without
+the partition), and its LVS traces the metal to the cells' pins without
 extracting devices and does not look inside the partitions at the top. Timing
 on every SRAM path rests on the SRAMs' typical-only views, with doubled
 derates.

@@ -764,7 +764,8 @@ lanes 4 and 5                 11        the upper copy's ten bits, lane 5's flag
 
 The copies reset with their lanes, so no reset net is added. Even if all 23 fell
 on the busiest cut of release 1.2, that cut would carry 143 nets against about
-240 tracks. The placed top has not yet been counted with the ceiling.
+240 tracks. The ECO layout kept its new signal wires on M2 to M6 and routed
+with no violation (Tonalite-DNU Runs, R29 and R32).
 
 The partition routes on M1 to M6 with supply straps on M5 and M6 and pins on M6.
 The top's signals use up to M7, and M8 and M9 carry only supply.
@@ -856,9 +857,11 @@ Block               299,000      24
 ==================  ===========  ======================
 
 The dose ceiling, 48 ten-bit compares and selects with the two copies of the
-working limit and the clamp flags, is estimated at about 1,500 to 2,000 cells of
+working limit and the clamp flags, was estimated at about 1,500 to 2,000 cells of
 the top's own logic. It adds no cell to the partition. The ECO layout of release
-1.3 has not yet been counted, so the figure is not a measured one.
+1.3 added 1,850 cells, its repair and clock delay cells included, so the top
+holds 17,932 placed cells and the planned size of the top's own logic is
+corrected to 18,000 for release 1.3 (Tonalite-DNU Runs, R32).
 
 14 Release 1.3 Build
 ====================
@@ -869,4 +872,4 @@ inserted in free sites of the top, and no cell of release 1.2's layout is
 moved. The RTL change is kept as a patch, which the build applies to a copy of
 release 1.2's sources, so that release 1.2's RTL and scripts stay as they are
 and the build still makes release 1.2's routed top, the ECO's starting point.
-No figure of the ECO layout has been measured yet.
+The ECO layout's figures are given in the run record (Tonalite-DNU Runs, R32).

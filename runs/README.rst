@@ -317,8 +317,49 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0
      - 48,088 and 16,082
      - `release.rst`_
+   * - R29
+     - top
+     - dose limit ECO trials on release 1.2's routed top, main build
+     - +5.8 (func and capture, sign-off of the last trial)
+     - 0
+     - +2.6 (capture, FF)
+     - 143 after the incremental route, then 17 tracks over adjusted capacity on 15 edges with free tracks
+     - 0 (router)
+     - 17,932
+     - `dose_limit_eco.rst`_
+   * - R30
+     - top
+     - whole sign-off of the ECO layout, main build
+     - +5.8 (func and capture)
+     - 0
+     - +2.6 (capture, FF)
+     - 0
+     - failed: the GDS was an earlier trial's, which the build had not redone
+     - 17,932
+     - `dose_limit_eco.rst`_
+   * - R31
+     - both
+     - ``make signoff`` from a clone that pulled later commits; stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `dose_limit_eco.rst`_
+   * - R32
+     - both
+     - whole sign-off, clean clone of 914949d (exit 2 on flat timing, then fixed), and ``--release``
+     - +15.5 (partition), +5.8 (top)
+     - 0
+     - +5.8 (partition, FF), +2.6 (top, capture, FF)
+     - 0
+     - 0
+     - 48,088 and 17,932
+     - `dose_limit_eco.rst`_
 
 .. _top_clock_rework.rst: top_clock_rework.rst
+.. _dose_limit_eco.rst: dose_limit_eco.rst
 .. _top_recovery.rst: top_recovery.rst
 .. _partition_recovery.rst: partition_recovery.rst
 .. _timing_models.rst: timing_models.rst

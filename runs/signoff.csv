@@ -39,3 +39,25 @@ tonalite_dnu,setup_slack_ns,0.001274
 tonalite_dnu,synth_cells,7438
 tonalite_dnu,timed_endpoints,14046
 tonalite_dnu,wire_length_um,279950
+tonalite_dnu_eco,bench_cycles,8255
+tonalite_dnu_eco,bench_first_word_latency_cycles,16
+tonalite_dnu_eco,bench_line_latency_cycles,18
+tonalite_dnu_eco,bench_pixels_per_cycle,48
+tonalite_dnu_eco,bench_shift_from_ns,1382.3
+tonalite_dnu_eco,bench_shift_to_ns,3382.3
+tonalite_dnu_eco,bench_steady_from_ns,1966.5
+tonalite_dnu_eco,bench_steady_to_ns,3672.3
+tonalite_dnu_eco,cell_area_um2,2489.05
+tonalite_dnu_eco,core_area_um2,140531
+tonalite_dnu_eco,die_area_um2,141875
+tonalite_dnu_eco,excepted_endpoints,7470
+tonalite_dnu_eco,exceptions,20
+tonalite_dnu_eco,hold_slack_ns,0.002593
+tonalite_dnu_eco,max_delays_ns,0.6666
+tonalite_dnu_eco,multicycles,3
+tonalite_dnu_eco,period_ns,0.6666
+tonalite_dnu_eco,power_mw,352.275
+tonalite_dnu_eco,setup_slack_ns,0.005806
+tonalite_dnu_eco,synth_cells,8809
+tonalite_dnu_eco,timed_endpoints,14354
+tonalite_dnu_eco,wire_length_um,325421
