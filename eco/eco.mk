@@ -138,9 +138,12 @@ $(PNR_DIR)/tonalite_dnu_eco.png: eco/picture.py $(ECO_TOP)/final.odb
 	  || { cat $(ECO_TOP)/picture_eco.log; exit 1; }
 
 # Hand-off views of release 1.3: the partition's as they were, the top's
-# from the ECO's layout
+# from the ECO's layout.  make level-views gives release 1.2's.
+.PHONY: views
+views: eco-views
+
 eco-views: eco-finish
-	$(ECO_MAKE) views
+	$(ECO_MAKE) level-views
 
 # ------------------------------------------------------------------------------
 # Checks and sign-off

@@ -453,10 +453,12 @@ $(TOP_HANDOFF)/tonalite_dnu_%.sdc: flow/write_sdc.tcl $(SETTINGS) $(TOP_SDC) $(T
 	env INPUT=$(TOP)/final SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band MODE=$* VIEW_SDC=$@ $(OPENROAD) -no_init -exit $< \
 	  > $(TOP)/sdc_$*.log 2>&1 || { tail -20 $(TOP)/sdc_$*.log; exit 1; }
 
-# The partition's views must be the files that the top's sign-off reads, and
-# the top's abstract must keep the pin edges of the specification
-.PHONY: views views-check
-views: $(call level_views,dnu_band,$(BAND_MODELS)) $(call level_views,tonalite_dnu,$(TOP_MODELS))
+# The views of the layouts that TOP names, where make views gives those of
+# the current release (eco/eco.mk).  The partition's views must be the files
+# that the top's sign-off reads, and the top's abstract must keep the pin
+# edges of the specification.
+.PHONY: level-views views-check
+level-views: $(call level_views,dnu_band,$(BAND_MODELS)) $(call level_views,tonalite_dnu,$(TOP_MODELS))
 	$(MAKE) --no-print-directory views-check
 	@ls -l $(BAND_HANDOFF) $(TOP_HANDOFF)
 
