@@ -357,6 +357,16 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0
      - 48,088 and 17,932
      - `dose_limit_eco.rst`_
+   * - R33
+     - both
+     - whole sign-off, clean clone of fc861e9 (tag v1.3, exit 0), and ``--release``
+     - +15.5 (partition), +5.8 (top)
+     - 0
+     - +5.8 (partition, FF), +2.6 (top, capture, FF)
+     - 0
+     - 0
+     - 48,088 and 17,932
+     - `dose_limit_eco.rst`_
 
 .. _top_clock_rework.rst: top_clock_rework.rst
 .. _dose_limit_eco.rst: dose_limit_eco.rst

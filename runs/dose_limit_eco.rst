@@ -20,7 +20,8 @@ its finish stage after the last repair. R31 was ``make signoff`` from a clone
 that pulled later commits while it ran, and it was stopped for R32. R32 is
 ``make signoff`` from a clean clone of commit 914949d with an empty build
 folder, and ``signoff run --release`` at each level on its build. R33 is
-``make signoff`` from a clean clone of the commit tagged ``v1.3``.
+``make signoff`` from a clean clone of the commit tagged ``v1.3`` (fc861e9),
+and ``signoff run --release`` at each level on its build (section 3.8).
 
 1 ECO Stages
 ============
@@ -92,8 +93,8 @@ The figures of the final layout are in section 3, and the stages' reports are
 --------------------
 
 The figures of release 1.2 come from R28, and those of release 1.3 from R32
-unless the row names another run. R30, R31 and R32 built the same ECO layout:
-their final DEFs are equal byte for byte. Power is at TT with the bench's
+unless the row names another run. R30, R31, R32 and R33 built the same ECO
+layout: their final DEFs are equal byte for byte. Power is at TT with the bench's
 activity and the SRAMs' abstract figures, so it is an estimate. The top's own
 power leaves the six partitions out, and the block's shift power counts each
 partition at its shift power.
@@ -243,6 +244,47 @@ given in the following block, with sign-off's frozen figures and worst slacks
 ``signoff run --release`` then ran at each level on R32's build, one after the
 other, each with its own output folder, and passed the record check against
 ``runs/signoff.csv``:
+
+::
+
+    SIGNOFF PASS dnu_band: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tonalite_dnu_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+3.8 R33, the Tagged Commit from a Clean Clone
+---------------------------------------------
+
+R33 ran ``make signoff`` at eight threads from a clean clone of commit fc861e9,
+the commit tagged ``v1.3``, with its tags deleted and an empty build folder. It
+exited 0 after 2 h 8 min. The clone's final DEFs of the partition, of release
+1.2's top and of the ECO's top are equal byte for byte to R32's, and the
+figures that sign-off wrote to ``runs/signoff.csv`` are equal to the committed
+ones (R32's). The partition's LEF and three Liberty views are equal byte for
+byte to R28's, and ``eco/compare_gds.py`` read its GDS against R28's as in
+section 3.5. Sign-off found no locked limits beside the clone, so its
+``lock`` item reads not applicable in the two whole runs; the release runs
+below compared them. The verdicts, the frozen figures from the top's report
+and lines of the project's checks are given in the following block.
+
+::
+
+    SIGNOFF PASS dnu_band: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tonalite_dnu_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+        cells_added 1850, cells_removed 0, cells_resized 26, cells_moved 0, nets_rerouted 3369
+    NEW LOGIC PASS: every path through the new logic has 10.0 ps of setup and 0.0 ps of hold
+    CHECK scan_balance tonalite_dnu 4 chains 668 to 697 flops 4.3% limit 5% PASS
+    CHECK scan_phase_share tonalite_dnu a 34.6% b 32.8% c 32.6% worst 34.6% limit 36% PASS
+    CHECK scan_shift tonalite_dnu/abc 64 chains 20273 bits checked 0 errors limit 0 PASS
+    flat func slow max slack 12.0 ps
+    flat capture fast min slack 2.2 ps
+    flat shift slow views: 2028 pin paths, largest difference flat - view 3.9 ps at u_band5/scan_out[0] max
+    GDS COMPARE PASS: 8709998 records, 220 dated headers with 1320 date bytes apart, 0 other records apart
+
+``signoff run --release`` then ran at each level on R33's build, one after the
+other, each with its own output folder and with the locked limits in place,
+and passed the lock and record checks. ``make views`` of the tagged commit
+then checked the views on R33's build (exit 0): the top's nine models agree
+with the routed netlist within 0.01 ps on every check arc and 2.21 ps on every
+clock-to-output arc, against 3 ps.
 
 ::
 

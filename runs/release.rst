@@ -2,9 +2,9 @@
 .. release.rst : release run from a clean clone
 .. ============================================================================
 
-==================================================
-R18, R19, R23 and R28 Sign-off runs of releases
-==================================================
+=========================================================
+R18, R19, R23, R28 and R33 Sign-off runs of releases
+=========================================================
 
 R18 ran ``make signoff`` on the main build after the outline of R17. The
 partition failed one check, electrical: a slew of 329.3 ps at SS against 320 ps
@@ -168,3 +168,14 @@ in the following block.
 The release runs also passed the record check against ``runs/signoff.csv``.
 CI (.ci/run, empty HOME) passed all 11 steps on commit 78f3659 in a clone of
 its own, while the release runs shared the machine.
+
+5 R33 Release 1.3 from a Clean Clone
+====================================
+
+Release 1.3 is an ECO on release 1.2's routed top, and its runs R29 to R33 are
+recorded in runs/dose_limit_eco.rst. R33 ran ``make signoff`` from a clean
+clone of the tagged commit fc861e9 with an empty build folder, at eight
+threads, and exited 0 after 2 h 8 min, with both levels' final DEFs equal byte
+for byte to R32's. ``signoff run --release`` then passed at both levels on its
+build (section 3.8 of that record), and CI (.ci/run, empty HOME) passed on the
+same commit in 4,391 s.
