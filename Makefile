@@ -12,12 +12,11 @@ TOP_RTL         := $(call design_files,design.json)
 BAND_RTL        := $(call design_files,designs/dnu_band.json)
 
 # Results that the default goal rebuilds
-RESULTS         := synth band-views eco-views equiv eco-equiv
+RESULTS         := synth band-views top-views equiv views
 
 include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
-include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Goals
@@ -72,9 +71,8 @@ equiv-band: $(BAND_NETLIST) $(BAND_LAST_NETLIST)
 equiv-top: $(TOP_NETLIST) $(TOP_LAST_NETLIST)
 	$(call equivalence,tonalite_dnu,$(TOP_RTL),$(TOP_LAST_NETLIST),build/synth/tonalite_dnu/stages,clk_core clk_reg clk_scan_a clk_scan_b clk_scan_c,build/synth/equiv/tonalite_dnu,dnu_band)
 
-# Model tests and unit testbenches, those of release 1.2's RTL and those of
-# release 1.3's patched copy
-test: model-test unit-test eco-unit-test
+# Model tests and unit testbenches
+test: model-test unit-test
 
 model-test:
 	PYTHONPYCACHEPREFIX=build/model/pycache python3 -m pytest -q -o cache_dir=build/model/pytest_cache model
@@ -88,8 +86,7 @@ unit-test:
 
 # Every level whole, the partition first because the top reads its report, then
 # the shift workload's power and IR at each level, then the project's own
-# checks.  The top is release 1.3's: the dose limit ECO on release 1.2's
-# routed top.  Every step runs, and the goal fails if any of them failed.
+# checks.  Every step runs, and the goal fails if any of them failed.
 SIGNOFF         ?= signoff
 SIGNOFF_JOBS    ?= 8
 SIGNOFF_DIR     ?= build/signoff
@@ -97,10 +94,9 @@ SIGNOFF_DIR     ?= build/signoff
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-band || failed=1; \
-	$(MAKE) --no-print-directory signoff-eco || failed=1; \
-	$(MAKE) --no-print-directory eco-timing || failed=1; \
-	$(MAKE) --no-print-directory eco-checks || failed=1; \
-	$(MAKE) --no-print-directory eco-flat-timing || failed=1; \
+	$(MAKE) --no-print-directory signoff-top || failed=1; \
+	$(MAKE) --no-print-directory checks || failed=1; \
+	$(MAKE) --no-print-directory top-flat-timing || failed=1; \
 	exit $$failed
 
 signoff-band: band-views

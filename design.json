@@ -91,7 +91,9 @@
       "+test=resets",
       "+test=shift",
       "+test=vectors",
-      "+test=first_word"
+      "+test=first_word",
+            "+test=limits",
+            "+test=limit_resets"
     ]
   },
   "spec": "doc/plan.rst",

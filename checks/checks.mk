@@ -142,3 +142,38 @@ mutant-proof:
 	  echo "$$? $$((SECONDS - start))" > $(FORMAL_DIR)/$$task.exit; \
 	done
 	$(CHECK_PYTHON) checks/mutant_proof.py --sby $(FORMAL_SBY) --out $(FORMAL_DIR)
+
+# ------------------------------------------------------------------------------
+# Working limit assertion on a planted fault
+# ------------------------------------------------------------------------------
+
+# The lane output's assertion on the working limit, seen to fail on a bad
+# input: a copy of the RTL whose upper working limit inverts at every edge
+# runs the bench's limits run.  The target passes only if the assertion's own
+# message stops that run.  An early load of the lower copy at every transfer,
+# which the bench's checks of the pixels catch, did not serve: in that run no
+# word loaded in the cycle after the limit changed, and the assertion watches
+# only that cycle, the one that the two-cycle exception leaves untimed.
+PLANTED_DIR       := build/checks/planted
+PLANTED_MESSAGE   := the working dose limit changed in the cycle before a word loaded
+PLANTED_LINE      := upper_dose_limit <= lower_dose_limit;
+
+.PHONY: assertion-check
+
+assertion-check:
+	rm -rf $(PLANTED_DIR)
+	mkdir -p $(PLANTED_DIR)
+	sed 's/$(PLANTED_LINE)/upper_dose_limit <= ~upper_dose_limit;/' rtl/dnu_reg_crossing.sv \
+	  > $(PLANTED_DIR)/dnu_reg_crossing.sv
+	@test "$$(grep -c '$(PLANTED_LINE)' rtl/dnu_reg_crossing.sv)" = 1 \
+	  && ! grep -q '$(PLANTED_LINE)' $(PLANTED_DIR)/dnu_reg_crossing.sv \
+	  || { echo "ASSERTION CHECK FAIL: the fault was not planted"; exit 1; }
+	-$(call simulate,tonalite_dnu_tb,$(filter-out %/dnu_reg_crossing.sv,$(TOP_RTL)) \
+	  $(PLANTED_DIR)/dnu_reg_crossing.sv $(BENCH_FILES),+test=limits,$(PLANTED_DIR)/limits.log)
+	@if grep -q "$(PLANTED_MESSAGE)" $(PLANTED_DIR)/limits.log && ! grep -q "^BENCH PASS" $(PLANTED_DIR)/limits.log; then \
+	  echo "ASSERTION CHECK PASS: $$(grep -c "$(PLANTED_MESSAGE)" $(PLANTED_DIR)/limits.log) failures of the lane" \
+	    "outputs' assertion on the planted fault ($(PLANTED_DIR)/limits.log)"; \
+	else \
+	  echo "ASSERTION CHECK FAIL: the planted fault ran without the assertion's message" \
+	    "($(PLANTED_DIR)/limits.log)"; exit 1; \
+	fi

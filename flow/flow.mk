@@ -254,11 +254,7 @@ $(TOP_PAD_SLACKS): $(TOP)/pad_slacks_%.txt: flow/tonalite_dnu/pad_slacks.tcl $(S
 	$(call run_stage,$(TOP),pad_slacks_$*,$<,INPUT=$(TOP)/9_repair SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band \
 	  MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@)
 
-# A later layout that takes the top's final rules for its views, such as
-# the dose limit ECO, sets TOP_FINAL_INPUTS empty
-TOP_FINAL_INPUTS ?= $(TOP)/9_repair.v $(TOP_PAD_SLACKS) $(BAND_VIEWS)
-
-$(TOP)/final.odb: flow/eco.tcl $(TOP_SCENES) $(SETTINGS) $(TOP_SDC) $(TOP_FINAL_INPUTS)
+$(TOP)/final.odb: flow/eco.tcl $(TOP_SCENES) $(SETTINGS) $(TOP_SDC) $(TOP)/9_repair.v $(TOP_PAD_SLACKS) $(BAND_VIEWS)
 	$(call run_stage,$(TOP),final,$<,LEVEL=tonalite_dnu INPUT=$(TOP)/9_repair PARASITICS=$(TOP)/9_repair \
 	  SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band ECO_ALLOW_OPEN=$(TOP_ECO_OPEN) PAD_SLACKS=$(TOP)/pad_slacks \
 	  VT_RECOVERY=1)
@@ -453,12 +449,10 @@ $(TOP_HANDOFF)/tonalite_dnu_%.sdc: flow/write_sdc.tcl $(SETTINGS) $(TOP_SDC) $(T
 	env INPUT=$(TOP)/final SDC=$(TOP_SDC) BAND_VIEW=$(BAND)/dnu_band MODE=$* VIEW_SDC=$@ $(OPENROAD) -no_init -exit $< \
 	  > $(TOP)/sdc_$*.log 2>&1 || { tail -20 $(TOP)/sdc_$*.log; exit 1; }
 
-# The views of the layouts that TOP names, where make views gives those of
-# the current release (eco/eco.mk).  The partition's views must be the files
-# that the top's sign-off reads, and the top's abstract must keep the pin
-# edges of the specification.
-.PHONY: level-views views-check
-level-views: $(call level_views,dnu_band,$(BAND_MODELS)) $(call level_views,tonalite_dnu,$(TOP_MODELS))
+# The partition's views must be the files that the top's sign-off reads, and
+# the top's abstract must keep the pin edges of the specification
+.PHONY: views views-check
+views: $(call level_views,dnu_band,$(BAND_MODELS)) $(call level_views,tonalite_dnu,$(TOP_MODELS))
 	$(MAKE) --no-print-directory views-check
 	@ls -l $(BAND_HANDOFF) $(TOP_HANDOFF)
 

@@ -16,6 +16,8 @@ module dnu_aligner
   // Pixel link
   input  logic                  pix_credit,
   output logic                  pix_valid,
+  input  logic [BANDS-1:0]      lane_clamped,
+  output logic                  word_clamped,
 
   // Credit limit, taken at each load of the working configuration
   input  logic                  credit_load,
@@ -164,6 +166,15 @@ module dnu_aligner
       pop_stage    <= {BANDS{pop_register}};
       valid_stage  <= {valid_stage[1:0], pop_register};
       pix_valid    <= valid_stage[2];
+    end
+  end
+
+  // Clamp flag of the lanes' word, a cycle behind it on the port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_clamped <= 1'b0;
+    end else begin
+      word_clamped <= |lane_clamped;
     end
   end
 

@@ -9,7 +9,9 @@ module dnu_lane_output
   input  logic                   scan_en,
   input  logic                   out_pop,
   input  logic [WORD_BITS-1:0]   out_data,
-  output logic [WORD_BITS-1:0]   pix_lane
+  input  logic [PIXEL_BITS-1:0]  dose_limit,
+  output logic [WORD_BITS-1:0]   pix_lane,
+  output logic                   clamped
 );
 
   // Copy of the partition's own pop input register
@@ -31,8 +33,32 @@ module dnu_lane_output
     .gated_clk   (lane_clk)
   );
 
-  always_ff @(posedge lane_clk) begin
-    pix_lane <= out_data;
+  // Dose ceiling
+  logic [RESOLVERS-1:0]  over;
+  logic [WORD_BITS-1:0]  limited;
+
+  for (genvar pixel = 0; pixel < RESOLVERS; pixel++) begin : g_pixel
+    assign over[pixel]                             = out_data[PIXEL_BITS*pixel +: PIXEL_BITS] > dose_limit;
+    assign limited[PIXEL_BITS*pixel +: PIXEL_BITS] = over[pixel] ? dose_limit : out_data[PIXEL_BITS*pixel +: PIXEL_BITS];
   end
+
+  // Clamp flag of the word that the lane loads, in step with it on the
+  // port, so that the flag has a whole cycle to reach the aligner
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clamped <= 1'b0;
+    end else begin
+      clamped <= pop_copy & (|over);
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    pix_lane <= limited;
+  end
+
+  // The working limit is timed over two cycles into this lane's registers:
+  // it changes only at a load, with the block idle or after a core reset
+  assert property (@(posedge clk) disable iff (!rst_n) pop_copy |-> $stable(dose_limit))
+    else $error("the working dose limit changed in the cycle before a word loaded");
 
 endmodule

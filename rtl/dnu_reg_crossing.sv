@@ -10,10 +10,11 @@ module dnu_reg_crossing (
   input  logic         reg_enable,
   input  logic [9:0]   reg_line_words,
   input  logic [7:0]   reg_credit_init,
-  input  logic [5:0]   reg_clear_pending,
+  input  logic [9:0]   reg_dose_limit,
+  input  logic [6:0]   reg_clear_pending,
   output logic         reg_clear_taken,
-  output logic [5:0]   reg_clear_in_flight,
-  output logic [5:0]   reg_sticky,
+  output logic [6:0]   reg_clear_in_flight,
+  output logic [6:0]   reg_sticky,
   output logic         reg_busy,
   output logic [15:0]  reg_drop_count,
   output logic [15:0]  reg_close_count,
@@ -31,17 +32,27 @@ module dnu_reg_crossing (
   output logic         core_config_load,
   input  logic         core_idle,
   output logic         core_clear_apply,
-  output logic [5:0]   core_clear_mask,
-  input  logic [5:0]   core_sticky,
+  output logic [6:0]   core_clear_mask,
+  input  logic [6:0]   core_sticky,
   input  logic         core_busy,
   input  logic [15:0]  core_drop_count,
   input  logic [15:0]  core_close_count,
   input  logic [15:0]  core_step_count,
-  input  logic [8:0]   core_credit_count
+  input  logic [8:0]   core_credit_count,
+
+  // Pixel lanes, lower half (0 to 2) and upper half (3 to 5)
+  input  logic         clk_lanes,
+  input  logic         rst_lower_n,
+  input  logic         rst_upper_n,
+  output logic [9:0]   lower_dose_limit,
+  output logic [9:0]   upper_dose_limit
 );
 
-  localparam int COPY_BITS     = 1 + 10 + 8 + 6;
-  localparam int SNAPSHOT_BITS = 6 + 1 + 16 + 16 + 16 + 9;
+  // Transfer copy fields
+  localparam int CONFIG_BITS   = 1 + 10 + 8;
+  localparam int CLEAR_BITS    = 7;
+  localparam int COPY_BITS     = CONFIG_BITS + CLEAR_BITS + 10;
+  localparam int SNAPSHOT_BITS = 6 + 1 + 16 + 16 + 16 + 9 + 1;
 
   // ==========================================================================
   // Register side
@@ -86,10 +97,10 @@ module dnu_reg_crossing (
   );
 
   always_ff @(posedge copy_clk) begin
-    transfer_copy <= {reg_clear_pending, reg_credit_init, reg_line_words, reg_enable};
+    transfer_copy <= {reg_dose_limit, reg_clear_pending, reg_credit_init, reg_line_words, reg_enable};
   end
 
-  assign reg_clear_in_flight = request ? transfer_copy[COPY_BITS-1 -: 6] : 6'd0;
+  assign reg_clear_in_flight = request ? transfer_copy[CONFIG_BITS +: CLEAR_BITS] : 7'd0;
 
   dnu_clock_gate u_reg_snapshot_gate (
     .clk         (clk_register),
@@ -108,7 +119,7 @@ module dnu_reg_crossing (
     end
   end
 
-  assign {reg_credit_count, reg_step_count, reg_close_count, reg_drop_count, reg_busy, reg_sticky} = reg_snapshot;
+  assign {reg_sticky[6], reg_credit_count, reg_step_count, reg_close_count, reg_drop_count, reg_busy, reg_sticky[5:0]} = reg_snapshot;
 
   dnu_sync u_ready_sync (
     .clk      (clk_register),
@@ -163,7 +174,7 @@ module dnu_reg_crossing (
   // The clear acts at the edge that loads the snapshot, so that an event in
   // that cycle stays set for the next one
   assign core_clear_apply = take;
-  assign core_clear_mask  = transfer_copy[COPY_BITS-1 -: 6];
+  assign core_clear_mask  = transfer_copy[CONFIG_BITS +: CLEAR_BITS];
 
   // Enable from every transfer
   assign transfer_enable = transfer_copy[0];
@@ -207,7 +218,31 @@ module dnu_reg_crossing (
       core_line_words  <= 10'(dnu_pkg::MAX_LINE_WORDS);
       core_credit_init <= 8'd16;
     end else begin
-      {core_credit_init, core_line_words} <= transfer_copy[COPY_BITS-7:1];
+      {core_credit_init, core_line_words} <= transfer_copy[CONFIG_BITS-1:1];
+    end
+  end
+
+  // Working dose limit
+  //
+  // One copy in the middle of each half of the lanes, on the lanes' clock
+  // and the middle lane's reset, so that no clamp path crosses the die. The
+  // lower copy takes the same load as the registers above, and the upper
+  // copy follows it a cycle later, which no word can see: a load comes only
+  // with the block idle or after a core reset. The lanes' resets end in the
+  // same cycle as the core reset.
+  always_ff @(posedge clk_lanes) begin
+    if (!rst_lower_n) begin
+      lower_dose_limit <= 10'h3FF;
+    end else if (load) begin
+      lower_dose_limit <= transfer_copy[COPY_BITS-1 -: 10];
+    end
+  end
+
+  always_ff @(posedge clk_lanes) begin
+    if (!rst_upper_n) begin
+      upper_dose_limit <= 10'h3FF;
+    end else begin
+      upper_dose_limit <= lower_dose_limit;
     end
   end
 
@@ -221,12 +256,13 @@ module dnu_reg_crossing (
   );
 
   always_ff @(posedge core_snapshot_clk) begin
-    core_snapshot <= {core_credit_count,
+    core_snapshot <= {core_sticky[6] & ~core_clear_mask[6],
+                      core_credit_count,
                       core_step_count,
                       core_close_count,
                       core_drop_count,
                       core_busy,
-                      core_sticky & ~core_clear_mask};
+                      core_sticky[5:0] & ~core_clear_mask[5:0]};
   end
 
 endmodule

@@ -19,14 +19,15 @@ module dnu_reg_file
   output logic         cfg_enable,
   output logic [9:0]   cfg_line_words,
   output logic [7:0]   cfg_credit_init,
+  output logic [9:0]   cfg_dose_limit,
 
   // Status clear
-  output logic [5:0]   clear_pending,
+  output logic [6:0]   clear_pending,
   input  logic         clear_taken,
-  input  logic [5:0]   clear_in_flight,
+  input  logic [6:0]   clear_in_flight,
 
   // Core snapshot
-  input  logic [5:0]   snapshot_sticky,
+  input  logic [6:0]   snapshot_sticky,
   input  logic         snapshot_busy,
   input  logic [15:0]  snapshot_drop_count,
   input  logic [15:0]  snapshot_close_count,
@@ -45,10 +46,12 @@ module dnu_reg_file
   localparam logic [15:0] ADDRESS_CLOSE_COUNT  = 16'h0018;
   localparam logic [15:0] ADDRESS_STEP_COUNT   = 16'h001C;
   localparam logic [15:0] ADDRESS_CREDIT_COUNT = 16'h0020;
+  localparam logic [15:0] ADDRESS_DOSE_LIMIT   = 16'h0024;
 
-  localparam logic [31:0] IDENTITY             = 32'h444E_0001 | (32'(RESOLVERS) << 8);
+  localparam logic [31:0] IDENTITY             = 32'h444E_0002 | (32'(RESOLVERS) << 8);
   localparam logic [9:0]  LINE_WORDS_MAX       = 10'(MAX_LINE_WORDS);
   localparam logic [7:0]  CREDIT_INIT_RESET    = 8'd16;
+  localparam logic [9:0]  DOSE_LIMIT_RESET     = 10'h3FF;
 
   // ==========================================================================
   // Request stage
@@ -107,6 +110,7 @@ module dnu_reg_file
       cfg_enable      <= 1'b0;
       cfg_line_words  <= LINE_WORDS_MAX;
       cfg_credit_init <= CREDIT_INIT_RESET;
+      cfg_dose_limit  <= DOSE_LIMIT_RESET;
     end else if (write) begin
       case (request_address)
         ADDRESS_CTRL: begin
@@ -129,6 +133,9 @@ module dnu_reg_file
             cfg_credit_init <= request_data[7:0];
           end
         end
+        ADDRESS_DOSE_LIMIT: begin
+          cfg_dose_limit <= request_data[9:0];
+        end
         default: begin
         end
       endcase
@@ -140,10 +147,10 @@ module dnu_reg_file
   // ==========================================================================
   // Cleared bits read as zero at once; the core clears them at the next
   // transfer, whose snapshot then reads cleared too
-  logic [5:0] clear_write;
-  logic [5:0] status_sticky;
+  logic [6:0] clear_write;
+  logic [6:0] status_sticky;
 
-  assign clear_write = (write && request_address == ADDRESS_STATUS) ? request_data[5:0] : 6'd0;
+  assign clear_write = (write && request_address == ADDRESS_STATUS) ? request_data[6:0] : 7'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -168,11 +175,12 @@ module dnu_reg_file
       ADDRESS_CTRL:         read_value = 32'(cfg_enable);
       ADDRESS_LINE_WORDS:   read_value = 32'(cfg_line_words);
       ADDRESS_CREDIT_INIT:  read_value = 32'(cfg_credit_init);
-      ADDRESS_STATUS:       read_value = {22'd0, snapshot_busy, core_ready, 2'd0, status_sticky};
+      ADDRESS_STATUS:       read_value = {22'd0, snapshot_busy, core_ready, 1'b0, status_sticky};
       ADDRESS_DROP_COUNT:   read_value = 32'(snapshot_drop_count);
       ADDRESS_CLOSE_COUNT:  read_value = 32'(snapshot_close_count);
       ADDRESS_STEP_COUNT:   read_value = 32'(snapshot_step_count);
       ADDRESS_CREDIT_COUNT: read_value = 32'(snapshot_credit_count);
+      ADDRESS_DOSE_LIMIT:   read_value = 32'(cfg_dose_limit);
       default:              read_value = 32'd0;
     endcase
   end

@@ -19,6 +19,7 @@ module dnu_status
   input  logic [2:0]        closes,
   input  logic              step_go,
   input  logic              credit_error,
+  input  logic              dose_clamped,
 
   // Activity
   input  logic              intake_busy,
@@ -30,9 +31,9 @@ module dnu_status
 
   // Clear from the register domain
   input  logic              clear_apply,
-  input  logic [5:0]        clear_mask,
+  input  logic [6:0]        clear_mask,
 
-  output logic [5:0]        sticky,
+  output logic [6:0]        sticky,
   output logic [15:0]       drop_count,
   output logic [15:0]       close_count,
   output logic [15:0]       step_count,
@@ -47,6 +48,7 @@ module dnu_status
   localparam int CAPACITY_DROP = 3;
   localparam int STEP_DROP     = 4;
   localparam int LINE_CLOSED   = 5;
+  localparam int DOSE_CLAMPED  = 6;
 
   localparam int QUIET_CYCLES  = 16;
 
@@ -115,13 +117,29 @@ module dnu_status
   end
 
   // ==========================================================================
+  // Clamp flag, two stages from the aligner
+  // ==========================================================================
+  logic clamp_stage;
+  logic clamp_arrive;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clamp_stage  <= 1'b0;
+      clamp_arrive <= 1'b0;
+    end else begin
+      clamp_stage  <= dose_clamped;
+      clamp_arrive <= clamp_stage;
+    end
+  end
+
+  // ==========================================================================
   // Events
   // ==========================================================================
   logic [4:0]  band_drop_sum;
   logic [4:0]  drop_increment;
   logic [2:0]  close_increment;
   logic        step_increment;
-  logic [5:0]  events;
+  logic [6:0]  events;
 
   always_comb begin
     band_drop_sum = 5'd0;
@@ -146,6 +164,7 @@ module dnu_status
       events[OVERLAP_DROP]          <= |drop_arrive[2*BANDS +: BANDS];
       events[STEP_DROP]             <= step_drops_arrive != 2'd0;
       events[LINE_CLOSED]           <= closes_arrive != 3'd0;
+      events[DOSE_CLAMPED]          <= clamp_arrive;
     end
   end
 

@@ -119,10 +119,11 @@ module tonalite_dnu
   logic         reg_enable;
   logic [9:0]   reg_line_words;
   logic [7:0]   reg_credit_init;
-  logic [5:0]   reg_clear_pending;
+  logic [9:0]   reg_dose_limit;
+  logic [6:0]   reg_clear_pending;
   logic         reg_clear_taken;
-  logic [5:0]   reg_clear_in_flight;
-  logic [5:0]   reg_sticky;
+  logic [6:0]   reg_clear_in_flight;
+  logic [6:0]   reg_sticky;
   logic         reg_busy;
   logic [15:0]  reg_drop_count;
   logic [15:0]  reg_close_count;
@@ -137,13 +138,15 @@ module tonalite_dnu
   logic         core_config_load;
   logic         core_idle;
   logic         core_clear_apply;
-  logic [5:0]   core_clear_mask;
-  logic [5:0]   core_sticky;
+  logic [6:0]   core_clear_mask;
+  logic [6:0]   core_sticky;
   logic         core_busy;
   logic [15:0]  core_drop_count;
   logic [15:0]  core_close_count;
   logic [15:0]  core_step_count;
   logic [8:0]   core_credit_count;
+  logic [9:0]   lower_dose_limit;
+  logic [9:0]   upper_dose_limit;
 
   dnu_reg_file u_reg_file (
     .clk                   (clk_register),
@@ -157,6 +160,7 @@ module tonalite_dnu
     .cfg_enable            (reg_enable),
     .cfg_line_words        (reg_line_words),
     .cfg_credit_init       (reg_credit_init),
+    .cfg_dose_limit        (reg_dose_limit),
     .clear_pending         (reg_clear_pending),
     .clear_taken           (reg_clear_taken),
     .clear_in_flight       (reg_clear_in_flight),
@@ -176,6 +180,7 @@ module tonalite_dnu
     .reg_enable          (reg_enable),
     .reg_line_words      (reg_line_words),
     .reg_credit_init     (reg_credit_init),
+    .reg_dose_limit      (reg_dose_limit),
     .reg_clear_pending   (reg_clear_pending),
     .reg_clear_taken     (reg_clear_taken),
     .reg_clear_in_flight (reg_clear_in_flight),
@@ -201,7 +206,12 @@ module tonalite_dnu
     .core_drop_count     (core_drop_count),
     .core_close_count    (core_close_count),
     .core_step_count     (core_step_count),
-    .core_credit_count   (core_credit_count)
+    .core_credit_count   (core_credit_count),
+    .clk_lanes           (clk_south),
+    .rst_lower_n         (rst_south_n[1]),
+    .rst_upper_n         (rst_south_n[4]),
+    .lower_dose_limit    (lower_dose_limit),
+    .upper_dose_limit    (upper_dose_limit)
   );
 
   // ==========================================================================
@@ -447,6 +457,8 @@ module tonalite_dnu
   logic credit_error;
   logic credits_home;
   logic word_valid;
+  logic [BANDS-1:0] lane_clamped;
+  logic word_clamped;
 
   // The central pop logic resets with a middle lane
   dnu_aligner u_aligner (
@@ -458,6 +470,8 @@ module tonalite_dnu
     .out_pop      (band_out_pop),
     .pix_credit   (pix_credit),
     .pix_valid    (word_valid),
+    .lane_clamped (lane_clamped),
+    .word_clamped (word_clamped),
     .credit_load  (core_config_load),
     .credit_init  (core_credit_init),
     .credit_count (core_credit_count),
@@ -471,12 +485,14 @@ module tonalite_dnu
 
   for (genvar band = 0; band < BANDS; band++) begin : g_lane
     dnu_lane_output u_lane_output (
-      .clk      (clk_south),
-      .rst_n    (rst_south_n[band]),
-      .scan_en  (scan_en),
-      .out_pop  (band_out_pop[band]),
-      .out_data (band_out_data[band]),
-      .pix_lane (pix_data[WORD_BITS*band +: WORD_BITS])
+      .clk        (clk_south),
+      .rst_n      (rst_south_n[band]),
+      .scan_en    (scan_en),
+      .out_pop    (band_out_pop[band]),
+      .out_data   (band_out_data[band]),
+      .dose_limit (band < BANDS/2 ? lower_dose_limit : upper_dose_limit),
+      .pix_lane   (pix_data[WORD_BITS*band +: WORD_BITS]),
+      .clamped    (lane_clamped[band])
     );
   end
 
@@ -495,6 +511,7 @@ module tonalite_dnu
     .closes             (closes),
     .step_go            (step_go),
     .credit_error       (credit_error),
+    .dose_clamped       (word_clamped),
     .intake_busy        (steering_busy),
     .building           (building),
     .sweeping           (sweeping),

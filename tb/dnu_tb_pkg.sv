@@ -20,6 +20,7 @@ package dnu_tb_pkg;
   localparam int STATUS_CAPACITY_DROP = 3;
   localparam int STATUS_STEP_DROP     = 4;
   localparam int STATUS_LINE_CLOSED   = 5;
+  localparam int STATUS_DOSE_CLAMPED  = 6;
   localparam int STATUS_CORE_READY    = 8;
   localparam int STATUS_BUSY          = 9;
 
@@ -33,8 +34,10 @@ package dnu_tb_pkg;
   localparam logic [15:0] ADDRESS_CLOSE_COUNT  = 16'h0018;
   localparam logic [15:0] ADDRESS_STEP_COUNT   = 16'h001C;
   localparam logic [15:0] ADDRESS_CREDIT_COUNT = 16'h0020;
+  localparam logic [15:0] ADDRESS_DOSE_LIMIT   = 16'h0024;
 
-  localparam logic [31:0] ID_VALUE = 32'h444E_0001 | (RESOLVERS << 8);
+  localparam logic [31:0] ID_VALUE         = 32'h444E_0002 | (RESOLVERS << 8);
+  localparam int          DOSE_LIMIT_RESET = 'h3FF;
 
   // ==========================================================================
   // Accepted shape and verdicts
@@ -210,7 +213,7 @@ package dnu_tb_pkg;
     int unsigned step_drops;
     int unsigned records_taken;
     int unsigned beats_taken;
-    bit [5:0]    sticky;
+    bit [6:0]    sticky;
 
     function new();
       line_words = MAX_LINE_WORDS;
@@ -583,6 +586,97 @@ package dnu_tb_pkg;
         records[records.size() - 1] = set_last(records[records.size() - 1]);
       foreach (records[r])
         add_record(band, records[r]);
+    endfunction
+
+    // Doses just below, at and above a limit, and at both ends of the range
+    function int limit_dose(int limit, int pick, bit at_most);
+      int dose;
+      case (pick % 6)
+        0:       dose = limit;
+        1:       dose = (limit > 0) ? limit - 1 : 0;
+        2:       dose = (limit < 1023) ? limit + 1 : 1023;
+        3:       dose = 1023;
+        4:       dose = 0;
+        default: dose = $urandom_range(0, 1023);
+      endcase
+      if (at_most && dose > limit)
+        dose = limit;
+      return dose;
+    endfunction
+
+    // Shapes of one priority with doses around a limit, some in pairs, at
+    // most 7.5 a word so that lines of 32 words stay within 255 shapes.
+    // Pixel 1 of every word but word 0 has three shapes from its start, two
+    // of which end at an odd unit, so that the second interval keeps the
+    // first one's stack and the sweep can present both in one cycle. Their
+    // doses give the pixel's numerator 2S + C a remainder within 4 of 2C, so
+    // that an error of 4 in it moves the weighted dose.
+    function void add_limit_line(int step, int band, int limit, bit weighted, bit at_most);
+      int          line;
+      int          x;
+      int          split;
+      int          coverage;
+      int          numerator;
+      int          doses[3];
+      logic [63:0] records[$];
+
+      line = line_of(step, band);
+      for (int w = 0; w < model.line_words; w++) begin
+        x = w * WORD_UNITS;
+
+        // Pixel 0
+        records.push_back(make_record(line, x, x + UNITS_PER_PIXEL, limit_dose(limit, w, at_most), 2,
+                                      weighted, 0));
+
+        // Pixel 1
+        x += UNITS_PER_PIXEL;
+        if (w > 0) begin
+          split    = 2 * (w % 8) + 1;
+          coverage = 2 * split + UNITS_PER_PIXEL;
+          do begin
+            foreach (doses[d])
+              doses[d] = $urandom_range(0, 1023);
+            numerator = 2 * (split * (doses[0] + doses[2]) + UNITS_PER_PIXEL * doses[1]) + coverage;
+          end while ((doses[0] + doses[2]) % 2 != 0 || numerator % (2 * coverage) < 2 * coverage - 4);
+          if (at_most) begin
+            doses[0] = limit;
+            doses[1] = (limit > 0) ? limit - 1 : 0;
+            doses[2] = limit;
+          end
+          records.push_back(make_record(line, x, x + split, doses[0], 2, weighted, 0));
+          records.push_back(make_record(line, x, x + UNITS_PER_PIXEL, doses[1], 2, weighted, 0));
+          records.push_back(make_record(line, x, x + split, doses[2], 2, weighted, 0));
+        end else begin
+          records.push_back(make_record(line, x, x + UNITS_PER_PIXEL, limit_dose(limit, 1, at_most), 2,
+                                        weighted, 0));
+        end
+
+        // Pixels 2 to 7, two at a time, a pair of shapes in every other word
+        for (int p = 2; p < RESOLVERS; p += 2) begin
+          x = w * WORD_UNITS + p * UNITS_PER_PIXEL;
+          records.push_back(make_record(line, x, x + 2 * UNITS_PER_PIXEL, limit_dose(limit, w + p, at_most), 2,
+                                        weighted, 0));
+          if (p == 2 && w % 2 == 0)
+            records.push_back(make_record(line, x + 5, x + 2 * UNITS_PER_PIXEL,
+                                          limit_dose(limit, 2 * w + 3, at_most), 2, weighted, 0));
+        end
+      end
+      records[records.size() - 1] = set_last(records[records.size() - 1]);
+      foreach (records[r])
+        add_record(band, records[r]);
+    endfunction
+
+    // One step: a weighted line in band 0, a max line in band 1, and a shape
+    // over the whole line in the other bands
+    function void queue_limit_step(int limit, bit at_most);
+      clear_lines();
+      add_limit_line(next_step, 0, limit, 1, at_most);
+      add_limit_line(next_step, 1, limit, 0, at_most);
+      for (int b = 2; b < BANDS; b++)
+        add_record(b, make_record(line_of(next_step, b), 0, model.line_words * WORD_UNITS,
+                                  limit_dose(limit, b, at_most), 1, b % 2 == 0, 1));
+      next_step++;
+      queue_step(ORDER_ROUND_ROBIN);
     endfunction
 
     // Six lines into one record order

@@ -18,7 +18,7 @@ module tonalite_dnu_tb;
   localparam real SCAN_PHASE_C_NS   = 3.333;
   localparam real DRIVE_NS          = 0.05;
   localparam int  RESET_GRACE       = 10;
-  localparam int  CROSSING_WAIT     = 16;
+  localparam int  CROSSING_WAIT     = 10;
   localparam int  ACK_PATIENCE      = 64;
   localparam int  READY_PATIENCE    = 200;
   localparam int  DRAIN_PATIENCE    = 40000;
@@ -196,6 +196,7 @@ module tonalite_dnu_tb;
   int          credits_sampled  = 0;
   int          credit_limit     = 16;
   int          outstanding_peak = 0;
+  longint      credit_release_cycle = -1;
 
   // Output checker
   int          out_word         = 0;
@@ -207,7 +208,23 @@ module tonalite_dnu_tb;
   longint      step_last_cycle[$];
   int          step_latency[$];
   bit          step_free[$];
+  int          step_word_offsets[$];
   int          worst_free_latency = 0;
+
+  // Dose ceiling: DOSE_LIMIT, the core's working limit, and a second limit
+  // whose output the words are also compared with, to show that they differ
+  int          expected_dose_limit = DOSE_LIMIT_RESET;
+  int          working_dose_limit  = DOSE_LIMIT_RESET;
+  int          compare_dose_limit  = DOSE_LIMIT_RESET;
+  int          words_clamped       = 0;
+  int          words_limit_differ  = 0;
+  int          pixels_at_limit     = 0;
+  int          lanes_mixed [BANDS] = '{default: 0};
+  longint      last_word_cycle     = -1;
+  bit          last_word_clamped   = 0;
+  bit          last_word_differs   = 0;
+  bit          first_word_pending  = 0;
+  bit          first_word_differs  = 0;
 
   // Reference vectors
   logic [BANDS*LANE_BITS-1:0] vector_expected[$];
@@ -235,6 +252,9 @@ module tonalite_dnu_tb;
         grace_until     = cycle + RESET_GRACE;
         rec_valid      <= 0;
       end
+
+      // No word leaves before the first load, which takes DOSE_LIMIT
+      working_dose_limit = expected_dose_limit;
       core_low_count++;
       core_since_rise = 0;
       model.reset_core();
@@ -315,6 +335,13 @@ module tonalite_dnu_tb;
         fail($sformatf("%0d words held by the blanker, credit limit %0d", outstanding, credit_limit));
     end
 
+    // One held credit at a set cycle, stalled or not
+    if (cycle == credit_release_cycle && credit_due.size() > 0) begin
+      pix_credit <= 1;
+      void'(credit_due.pop_front());
+      return;
+    end
+
     // Stalls
     if (stall_on_permille > 0) begin
       if (!blanker_stall && $urandom_range(0, 999) < stall_on_permille)
@@ -335,10 +362,15 @@ module tonalite_dnu_tb;
 
   task automatic check_output();
     step_model   step;
+    int unsigned resolved;
     int unsigned expected;
     int unsigned observed;
     int          latency;
     int          bad_in_word;
+    int          clamped_in_lane;
+    int          kept_in_lane;
+    bit          clamped_in_word;
+    bit          differs_in_word;
     string       line_text;
 
     if (pix_valid !== 1'b1 || !rst_core_n || cycle < grace_until || !checks_on)
@@ -351,6 +383,7 @@ module tonalite_dnu_tb;
 
     // First word of a step
     if (out_word == 0) begin
+      step_word_offsets.delete();
       for (int b = 1; b < BANDS; b++)
         if (step.lines[b].words != step.words)
           fail($sformatf("bench fault: step %0d has lines of different lengths", step.step));
@@ -367,21 +400,56 @@ module tonalite_dnu_tb;
                step.step, latency, step.buffer_free ? "free" : "busy", line_text);
     end
 
-    // Every pixel of the six lanes
-    bad_in_word = 0;
-    for (int b = 0; b < BANDS; b++)
+    // Every pixel of the six lanes, each at most the working limit
+    bad_in_word     = 0;
+    clamped_in_word = 0;
+    differs_in_word = 0;
+    for (int b = 0; b < BANDS; b++) begin
+      clamped_in_lane = 0;
+      kept_in_lane    = 0;
       for (int i = 0; i < RESOLVERS; i++) begin
-        expected = step.lines[b].pixels[out_word * RESOLVERS + i];
+        resolved = step.lines[b].pixels[out_word * RESOLVERS + i];
+        expected = (resolved > working_dose_limit) ? working_dose_limit : resolved;
         observed = pix_data[b * LANE_BITS + i * PIXEL_BITS +: PIXEL_BITS];
+        if (resolved > working_dose_limit)
+          clamped_in_lane++;
+        else
+          kept_in_lane++;
+        if (resolved == working_dose_limit && resolved != 0)
+          pixels_at_limit++;
+        if (((resolved > compare_dose_limit) ? compare_dose_limit : resolved) != expected)
+          differs_in_word = 1;
         if (pix_data[b * LANE_BITS + i * PIXEL_BITS +: PIXEL_BITS] !== expected[PIXEL_BITS-1:0]) begin
           pixel_mismatches++;
           bad_in_word++;
           if (bad_in_word == 1)
-            fail($sformatf("step %0d line %0d word %0d pixel %0d: observed %0d, expected %0d",
-                           step.step, step.lines[b].line, out_word, i, observed, expected));
+            fail($sformatf("step %0d line %0d word %0d pixel %0d: observed %0d, expected %0d (resolved %0d, limit %0d)",
+                           step.step, step.lines[b].line, out_word, i, observed, expected, resolved,
+                           working_dose_limit));
         end
       end
+      if (clamped_in_lane > 0 && kept_in_lane > 0)
+        lanes_mixed[b]++;
+      if (clamped_in_lane > 0)
+        clamped_in_word = 1;
+    end
     words_checked++;
+    step_word_offsets.push_back(cycle - step.complete_cycle);
+
+    // Clamp flag of the word, for DOSE_CLAMPED
+    last_word_cycle   = cycle;
+    last_word_clamped = clamped_in_word;
+    last_word_differs = differs_in_word;
+    if (clamped_in_word) begin
+      words_clamped++;
+      model.sticky[STATUS_DOSE_CLAMPED] = 1;
+    end
+    if (differs_in_word)
+      words_limit_differ++;
+    if (first_word_pending) begin
+      first_word_pending = 0;
+      first_word_differs = differs_in_word;
+    end
 
     // Same word in the reference vectors
     if (vector_expected.size() > 0) begin
@@ -402,8 +470,33 @@ module tonalite_dnu_tb;
     end
   endtask
 
+  // Core edge times and the first rec_ready after it was low
+  bit     ready_previous   = 0;
+  longint ready_rise_cycle = -1;
+  longint last_edge_cycle  = 0;
+  longint last_edge_ps     = 0;
+  longint core_period_ps   = 1;
+
+  // The time goes through a real variable, because the compiled simulator
+  // rounds $realtime to whole nanoseconds inside a cast
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  task automatic track_timing();
+    core_period_ps  = now_ps() - last_edge_ps;
+    last_edge_ps    = now_ps();
+    last_edge_cycle = cycle;
+    if (rec_ready === 1'b1 && !ready_previous)
+      ready_rise_cycle = cycle;
+    ready_previous = (rec_ready === 1'b1);
+  endtask
+
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
+    track_timing();
     track_core_reset();
     check_core_ports();
     check_output();
@@ -485,7 +578,7 @@ module tonalite_dnu_tb;
   int unsigned base_register_drop   = 0;
   int unsigned base_register_close  = 0;
   int unsigned base_register_step   = 0;
-  bit [5:0]    expected_sticky      = 0;
+  bit [6:0]    expected_sticky      = 0;
 
   // Accesses are queued and served in order by one bus master
   typedef struct {
@@ -589,6 +682,9 @@ module tonalite_dnu_tb;
       fail($sformatf("%s reads 0x%08h, expected 0x%08h (mask 0x%08h)", name, value, expected, mask));
   endtask
 
+  // A read returns core values three to nine register cycles old, and a
+  // write reaches the core within one six-cycle loop and three core cycles
+  // of its ack, so ten register cycles cover both
   task automatic wait_crossing();
     repeat (CROSSING_WAIT) @(posedge clk_reg);
   endtask
@@ -611,8 +707,9 @@ module tonalite_dnu_tb;
     wait_crossing();
     reg_write(ADDRESS_CTRL, 1);
     wait_crossing();
-    expected_ctrl = 1;
-    credit_limit  = expected_credit_init;
+    expected_ctrl      = 1;
+    credit_limit       = expected_credit_init;
+    working_dose_limit = expected_dose_limit;
   endtask
 
   task automatic set_line_words(input int words);
@@ -676,17 +773,17 @@ module tonalite_dnu_tb;
   task automatic check_status(input string where);
     logic [31:0] expected;
     expected = 32'h0;
-    expected[5:0] = model.sticky | expected_sticky;
+    expected[6:0] = model.sticky | expected_sticky;
     expected[STATUS_CORE_READY] = 1'b1;
     wait_crossing();
-    check_register(ADDRESS_STATUS, expected, 32'h0000_013F, {where, ": STATUS"});
+    check_register(ADDRESS_STATUS, expected, 32'h0000_01FF, {where, ": STATUS"});
   endtask
 
-  task automatic clear_status(input logic [5:0] bits);
+  task automatic clear_status(input logic [6:0] bits);
     logic [31:0] value;
-    reg_write(ADDRESS_STATUS, {26'h0, bits});
+    reg_write(ADDRESS_STATUS, {25'h0, bits});
     reg_read(ADDRESS_STATUS, value);
-    if ((value[5:0] & bits) != 0)
+    if ((value[6:0] & bits) != 0)
       fail($sformatf("STATUS reads 0x%08h right after clearing 0x%02h", value, bits));
     wait_crossing();
     model.sticky    = model.sticky & ~bits;
@@ -737,6 +834,7 @@ module tonalite_dnu_tb;
     check_register(ADDRESS_CTRL, 0, 32'hFFFF_FFFF, {where, ": CTRL"});
     check_register(ADDRESS_LINE_WORDS, MAX_LINE_WORDS, 32'hFFFF_FFFF, {where, ": LINE_WORDS"});
     check_register(ADDRESS_CREDIT_INIT, 16, 32'hFFFF_FFFF, {where, ": CREDIT_INIT"});
+    check_register(ADDRESS_DOSE_LIMIT, DOSE_LIMIT_RESET, 32'hFFFF_FFFF, {where, ": DOSE_LIMIT"});
   endtask
 
   // Both resets, registers set while the core is held, then the core released
@@ -780,6 +878,8 @@ module tonalite_dnu_tb;
     expected_ctrl        = 1;
     expected_line_words  = line_words;
     expected_credit_init = credit_init;
+    expected_dose_limit  = DOSE_LIMIT_RESET;
+    working_dose_limit   = DOSE_LIMIT_RESET;
     reg_write(ADDRESS_LINE_WORDS, line_words);
     reg_write(ADDRESS_CREDIT_INIT, credit_init);
     reg_write(ADDRESS_CTRL, 1);
@@ -897,6 +997,76 @@ module tonalite_dnu_tb;
     stimulus.queue_step(ORDER_ROUND_ROBIN);
     drain("latency, empty lines");
     expect_latency("empty lines");
+  endtask
+
+  // ==========================================================================
+  // Lines closed ahead of the completing beat
+  // ==========================================================================
+  // A partition swaps only on its step's step_go, so each word must leave at
+  // the same cycle from the completing beat however early the other lines
+  // closed. The aligner waits for all six lanes, so only slow lanes that
+  // start early would show it.
+  localparam int SHORT_HOLD = 24;
+  localparam int LONG_HOLD  = 200;
+
+  // Five lines with a short shape in every pixel, then band 5's line alone in
+  // the last beat
+  task automatic queue_held_step(input int hold);
+    int    line;
+    int    shapes;
+    beat_t beat;
+    shapes = (RESOLVERS * model.line_words > MAX_SHAPES) ? MAX_SHAPES : RESOLVERS * model.line_words;
+    stimulus.clear_lines();
+    for (int b = 0; b < BANDS - 1; b++) begin
+      line = stimulus.line_of(stimulus.next_step, b);
+      for (int k = 0; k < shapes; k++)
+        stimulus.add_record(b, make_record(line, UNITS_PER_PIXEL * k + b, UNITS_PER_PIXEL * k + b + 9,
+                                           40 + 7 * k + b, 1, 1, k == shapes - 1));
+    end
+    stimulus.interleave(ORDER_ROUND_ROBIN);
+    if (stimulus.flat_size() % 2 == 1)
+      stimulus.flat_push(stimulus.empty_slot());
+    stimulus.queue_flat();
+    beat.data[63:0]   = make_record(stimulus.line_of(stimulus.next_step, BANDS - 1), 30, 1500, 600, 1, 1, 1);
+    beat.data[127:64] = stimulus.empty_slot();
+    beat.gap          = hold;
+    stimulus.push_beat(beat);
+    stimulus.next_step++;
+  endtask
+
+  task automatic held_step_cases();
+    int short_offsets[$];
+    int words;
+
+    // Same lines twice, the last beat after a short and a long hold
+    drain("before the held steps");
+    queue_held_step(SHORT_HOLD);
+    drain("held step, short hold");
+    expect_latency($sformatf("last beat %0d cycles after the other lines", SHORT_HOLD));
+    short_offsets = step_word_offsets;
+    queue_held_step(LONG_HOLD);
+    drain("held step, long hold");
+    expect_latency($sformatf("last beat %0d cycles after the other lines", LONG_HOLD));
+
+    // Every word at the same cycle from the completing beat
+    words = short_offsets.size();
+    if (words != model.line_words || step_word_offsets.size() != words) begin
+      fail($sformatf("held steps: %0d and %0d words seen, %0d expected", words, step_word_offsets.size(),
+                     model.line_words));
+      return;
+    end
+    $display("held steps: words leave %0d to %0d cycles after the completing beat with a %0d-cycle hold, %0d to %0d with a %0d-cycle hold",
+             short_offsets[0], short_offsets[words - 1], SHORT_HOLD,
+             step_word_offsets[0], step_word_offsets[words - 1], LONG_HOLD);
+    if (short_offsets[words - 1] - short_offsets[0] < 2 * (words - 1))
+      fail($sformatf("held steps: the slow lines took %0d cycles for %0d words, so no lane was slow",
+                     short_offsets[words - 1] - short_offsets[0], words));
+    foreach (short_offsets[w])
+      if (step_word_offsets[w] != short_offsets[w]) begin
+        fail($sformatf("held steps: word %0d leaves %0d cycles after the completing beat with a %0d-cycle hold, %0d with a %0d-cycle hold",
+                       w, step_word_offsets[w], LONG_HOLD, short_offsets[w], SHORT_HOLD));
+        break;
+      end
   endtask
 
   // ==========================================================================
@@ -1089,6 +1259,9 @@ module tonalite_dnu_tb;
     drain("DR-3");
     expect_latency("interleaved lines");
 
+    // Lines closed long before the completing beat wait for its step_go
+    held_step_cases();
+
     // DR-4: one band with dense edges
     stimulus.clear_lines();
     line = stimulus.line_of(stimulus.next_step, 2);
@@ -1122,7 +1295,7 @@ module tonalite_dnu_tb;
     drain("DR-6");
     check_counters("DR-6");
     check_status("DR-6");
-    clear_status(6'h3F);
+    clear_status(7'h3F);
 
     // DR-9: a line packed two records a beat
     stimulus.clear_lines();
@@ -1199,7 +1372,7 @@ module tonalite_dnu_tb;
     drain("stripe wrap");
     check_counters("stripe wrap");
     check_status("stripe wrap");
-    clear_status(6'h3F);
+    clear_status(7'h3F);
 
     // DR-5: a 512-word step followed by a three-record step
     set_line_words(MAX_LINE_WORDS);
@@ -1230,7 +1403,8 @@ module tonalite_dnu_tb;
     start_design(16, 16, 0);
 
     // Register map
-    check_register(16'h0024, 0, 32'hFFFF_FFFF, "unused address 0x24");
+    check_register(ADDRESS_DOSE_LIMIT, DOSE_LIMIT_RESET, 32'hFFFF_FFFF, "DOSE_LIMIT at 0x24");
+    check_register(16'h0028, 0, 32'hFFFF_FFFF, "unused address 0x28");
     check_register(16'h0100, 0, 32'hFFFF_FFFF, "unused address 0x100");
     reg_write(16'h0040, 32'hDEAD_BEEF);
     check_register(16'h0040, 0, 32'hFFFF_FFFF, "written unused address");
@@ -1317,9 +1491,9 @@ module tonalite_dnu_tb;
     check_status("drops");
 
     // Clear one sticky bit, then the rest
-    clear_status(6'h02);
+    clear_status(7'h02);
     check_status("order drop cleared");
-    clear_status(6'h3F);
+    clear_status(7'h3F);
     check_status("all cleared");
 
     // A record of an earlier step and a line left out
@@ -1347,7 +1521,7 @@ module tonalite_dnu_tb;
     check_status("closing");
     if (model.close_count != 5)
       fail($sformatf("bench fault: closing stream gave %0d closes", model.close_count));
-    clear_status(6'h3F);
+    clear_status(7'h3F);
 
     // Normal traffic after the errors
     for (int s = 0; s < 4; s++) begin
@@ -1414,7 +1588,7 @@ module tonalite_dnu_tb;
     check_status("extra credit");
     check_credit_count(4, "extra credit");
     stall_test(4, "limit 4 after an extra credit");
-    clear_status(6'h01);
+    clear_status(7'h01);
     check_status("credit error cleared");
 
     // A new limit is also taken with ENABLE 0 and the block idle
@@ -1534,6 +1708,7 @@ module tonalite_dnu_tb;
     expected_ctrl        = 0;
     expected_line_words  = MAX_LINE_WORDS;
     expected_credit_init = 16;
+    expected_dose_limit  = DOSE_LIMIT_RESET;
     wait_crossing();
 
     // Limit kept while words are out, intake stopped, accepted steps still leave
@@ -1556,7 +1731,8 @@ module tonalite_dnu_tb;
     check_counters("after register reset");
 
     // Idle with every credit home, the core takes the reset limit
-    credit_limit = 16;
+    credit_limit       = 16;
+    working_dose_limit = DOSE_LIMIT_RESET;
     check_credit_count(16, "after register reset, idle");
     reg_write(ADDRESS_CTRL, 1);
     expected_ctrl = 1;
@@ -1589,6 +1765,8 @@ module tonalite_dnu_tb;
     check_reset_values("after both resets");
     credit_limit         = 16;
     expected_credit_init = 16;
+    expected_dose_limit  = DOSE_LIMIT_RESET;
+    working_dose_limit   = DOSE_LIMIT_RESET;
     model.line_words     = MAX_LINE_WORDS;
     model.sticky         = 0;
     wait_core_ready("both resets");
@@ -1731,7 +1909,7 @@ module tonalite_dnu_tb;
     if (model.drop_count - base_model_drop != vector_config[13]
         || model.close_count - base_model_close != vector_config[14]
         || model.step_count - base_model_step != vector_config[15]
-        || model.sticky != vector_config[16][5:0])
+        || model.sticky[5:0] != vector_config[16][5:0])
       fail($sformatf("%s: bench model counts %0d drops, %0d closes, %0d steps, status 0x%02h; vectors %0d, %0d, %0d, 0x%02h",
                      name, model.drop_count - base_model_drop, model.close_count - base_model_close,
                      model.step_count - base_model_step, model.sticky, vector_config[13],
@@ -1789,6 +1967,518 @@ module tonalite_dnu_tb;
       latency = step_latency[step_latency.size() - 1];
       $display("FIGURE first_word_latency_cycles %0d", latency);
     end
+  endtask
+
+  // ==========================================================================
+  // Crossing phase
+  // ==========================================================================
+  // The crossing's loop is six register cycles, so one transfer placed in
+  // time places every later one until the next reset. A copy edge of the
+  // register side reaches the core through a two-flop synchronizer, and the
+  // core takes the transfer at its third edge after the copy edge. rec_ready
+  // is a register behind the core's ENABLE, so a transfer that sets ENABLE
+  // shows its take edge as rec_ready, first seen high two edges later.
+  localparam longint REG_PERIOD_PS    = 10000;
+  localparam longint REG_EDGE_ZERO_PS = 5000;
+  localparam int     LOOP_REG_CYCLES  = 6;
+  localparam longint TAKE_AFTER_COPY  = 3;
+  localparam longint READY_AFTER_TAKE = 2;
+
+  // The lanes load a word and their clamp flags at edge w - 1, and the bench
+  // sees the word at edge w. The aligner ORs the flags at edge w, the status
+  // unit's two stages take them at w + 1 and w + 2, its event register at
+  // w + 3, and the sticky register takes the event at edge w + 4. A transfer
+  // taken at edge w + 4 therefore applies its clear in the cycle of that
+  // event.
+  localparam longint CLAMP_EVENT_AFTER_WORD = 4;
+
+  // The block counts as idle after 16 quiet cycles. The last credit makes the
+  // block quiet four edges after the pin takes it (two return stages, the
+  // credit count and the home flag), so a transfer loads only if its take
+  // edge comes at least 16 + 4 edges after the edge that took that credit.
+  localparam longint IDLE_AFTER_CREDIT = 20;
+
+  longint copy_edge_ps    = -1;
+  longint credit_to_word  = 0;
+
+  // Edges and times counted from the last core edge at the present period
+  function automatic longint floor_divide(input longint numerator, input longint denominator);
+    longint quotient;
+    quotient = numerator / denominator;
+    if (quotient * denominator > numerator)
+      quotient--;
+    return quotient;
+  endfunction
+
+  function automatic longint core_edge_time(input longint edge_cycle);
+    return last_edge_ps + (edge_cycle - last_edge_cycle) * core_period_ps;
+  endfunction
+
+  function automatic longint core_edge_after(input longint time_ps);
+    return last_edge_cycle + floor_divide(time_ps - last_edge_ps, core_period_ps) + 1;
+  endfunction
+
+  function automatic longint take_of_copy(input longint edge_ps);
+    return core_edge_after(edge_ps) + TAKE_AFTER_COPY - 1;
+  endfunction
+
+  // Copy edge of the next transfer at least margin register cycles ahead
+  function automatic longint next_copy_edge(input int margin);
+    longint edge_ps;
+    edge_ps = copy_edge_ps;
+    while (edge_ps < now_ps() + margin * REG_PERIOD_PS)
+      edge_ps += LOOP_REG_CYCLES * REG_PERIOD_PS;
+    return edge_ps;
+  endfunction
+
+  task automatic wait_register_edge(input longint edge_ps);
+    while (now_ps() < edge_ps)
+      @(posedge clk_reg);
+    if (now_ps() != edge_ps)
+      fail($sformatf("bench fault: register edge at %0d ps missed", edge_ps));
+  endtask
+
+  // ENABLE cleared and set again with the block idle, which loads the
+  // working configuration, then the copy edge of the transfer behind the
+  // first rec_ready
+  task automatic find_crossing_phase();
+    longint take;
+    longint take_ps;
+    reg_write(ADDRESS_CTRL, 0);
+    wait_transfer();
+    ready_rise_cycle = -1;
+    reg_write(ADDRESS_CTRL, 1);
+    wait_transfer();
+    take         = ready_rise_cycle - READY_AFTER_TAKE;
+    take_ps      = core_edge_time(take);
+    copy_edge_ps = REG_EDGE_ZERO_PS
+                   + REG_PERIOD_PS * floor_divide(take_ps - 2 * core_period_ps - REG_EDGE_ZERO_PS, REG_PERIOD_PS);
+    if (ready_rise_cycle < 0 || take_of_copy(copy_edge_ps) != take)
+      fail($sformatf("bench fault: no copy edge found for the transfer taken at edge %0d", take));
+    $display("crossing: transfer taken at core edge %0d, copied at %0d ps", take, copy_edge_ps);
+    expected_ctrl      = 1;
+    credit_limit       = expected_credit_init;
+    working_dose_limit = expected_dose_limit;
+  endtask
+
+  // Every beat taken, then time for the words to reach the credits
+  task automatic wait_words_out(input string where);
+    int waited;
+    waited = 0;
+    while ((stimulus.beat_count() > 0 || rec_valid === 1'b1) && waited < DRAIN_PATIENCE) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= DRAIN_PATIENCE)
+      fail($sformatf("%s: beats still waiting", where));
+    repeat (120) @(posedge clk_core);
+  endtask
+
+  // A transfer taken after the last write's ack: a copy edge within six
+  // register cycles and the core's take three core edges after it
+  task automatic wait_transfer();
+    repeat (LOOP_REG_CYCLES + 1) @(posedge clk_reg);
+  endtask
+
+  // The reload with the block idle, each step waiting for one transfer
+  task automatic set_dose_limit(input int limit);
+    reg_write(ADDRESS_DOSE_LIMIT, limit);
+    expected_dose_limit = limit;
+    reg_write(ADDRESS_CTRL, 0);
+    wait_transfer();
+    reg_write(ADDRESS_CTRL, 1);
+    wait_transfer();
+    expected_ctrl      = 1;
+    credit_limit       = expected_credit_init;
+    working_dose_limit = expected_dose_limit;
+  endtask
+
+  // ==========================================================================
+  // Run: dose ceiling
+  // ==========================================================================
+  // The transfer that carries a DOSE_CLAMPED clear also sets ENABLE, which
+  // shows its take edge. One clamped word leaves at an offset from the edge
+  // before it: offset 0 puts its event in the cycle that applies the clear.
+  task automatic clear_trial(input longint offset);
+    logic [31:0] value;
+    longint      edge_ps;
+    longint      take;
+    longint      word_cycle;
+    bit          kept;
+
+    // Intake stopped, DOSE_CLAMPED set by one word
+    reg_write(ADDRESS_CTRL, 0);
+    wait_transfer();
+    credit_release_cycle = cycle + 2;
+    wait_crossing();
+    check_register(ADDRESS_STATUS, 1 << STATUS_DOSE_CLAMPED, 1 << STATUS_DOSE_CLAMPED,
+                   "DOSE_CLAMPED before the clear");
+
+    // Clear and ENABLE in one transfer, the word placed against its take edge
+    edge_ps = next_copy_edge(8);
+    take    = take_of_copy(edge_ps);
+    credit_release_cycle = take - CLAMP_EVENT_AFTER_WORD + offset - credit_to_word;
+    wait_register_edge(edge_ps - LOOP_REG_CYCLES * REG_PERIOD_PS);
+    ready_rise_cycle = -1;
+    reg_access(1, ADDRESS_STATUS, 1 << STATUS_DOSE_CLAMPED, value, 3, 1);
+    reg_access(1, ADDRESS_CTRL, 1, value, 3, 1);
+    reg_read(ADDRESS_STATUS, value);
+    if (value[STATUS_DOSE_CLAMPED] !== 1'b0)
+      fail($sformatf("clear at offset %0d: STATUS reads 0x%08h right after the clear", offset, value));
+    wait_crossing();
+    word_cycle = last_word_cycle;
+
+    // The event is kept if it is not older than the clear
+    if (ready_rise_cycle - READY_AFTER_TAKE != take || word_cycle != take - CLAMP_EVENT_AFTER_WORD + offset)
+      fail($sformatf("bench fault: clear at offset %0d, take %0d (rec_ready at %0d), word at %0d",
+                     offset, take, ready_rise_cycle, word_cycle));
+    kept = (word_cycle + CLAMP_EVENT_AFTER_WORD >= take);
+    $display("clear trial: word at edge %0d, clear applied at edge %0d, DOSE_CLAMPED %s", word_cycle, take,
+             kept ? "kept" : "cleared");
+    model.sticky[STATUS_DOSE_CLAMPED] = kept;
+    check_register(ADDRESS_STATUS, 32'(kept) << STATUS_DOSE_CLAMPED, 1 << STATUS_DOSE_CLAMPED,
+                   $sformatf("DOSE_CLAMPED after a clear with a clamped word at offset %0d", offset));
+  endtask
+
+  // The blanker holds its credits until the sweep is held back by full
+  // output queues, so that it finds its intervals queued and presents them
+  // in pairs
+  task automatic limit_step(input int limit, input bit at_most);
+    blanker_stall = 1;
+    stimulus.queue_limit_step(limit, at_most);
+    wait_words_out("limit step");
+    repeat (100) @(posedge clk_core);
+    blanker_stall = 0;
+    drain($sformatf("limit %0d", limit));
+  endtask
+
+  task automatic run_limits();
+    logic [31:0] value;
+    int          limits[4] = '{'h3FF, 0, 1, 517};
+    int          clamped_before;
+    int          weighted_before;
+    int          max_before;
+    int          at_limit_before;
+    int          differ_before;
+    int          words_at_stop;
+    longint      release_edge;
+
+    start_design(32, 2, 0);
+    stimulus.next_step = 1200;
+
+    // Identifier of release 1.3, then DOSE_LIMIT keeps bits 9:0 of any write
+    check_register(ADDRESS_ID, 32'h444E_0802, 32'hFFFF_FFFF, "ID of revision 2");
+    reg_write(ADDRESS_DOSE_LIMIT, 32'hFFFF_FC05);
+    check_register(ADDRESS_DOSE_LIMIT, 5, 32'hFFFF_FFFF, "DOSE_LIMIT after writing 0xFFFFFC05");
+    reg_write(ADDRESS_DOSE_LIMIT, 32'h0001_2345);
+    check_register(ADDRESS_DOSE_LIMIT, 'h345, 32'hFFFF_FFFF, "DOSE_LIMIT after writing 0x12345");
+    reg_write(ADDRESS_DOSE_LIMIT, 0);
+    check_register(ADDRESS_DOSE_LIMIT, 0, 32'hFFFF_FFFF, "DOSE_LIMIT after writing 0");
+    reg_write(ADDRESS_DOSE_LIMIT, 32'h0000_03FF);
+    check_register(ADDRESS_DOSE_LIMIT, 'h3FF, 32'hFFFF_FFFF, "DOSE_LIMIT after writing 0x3FF");
+
+    // Each limit over weighted and max lines, clamped and kept pixels in one word
+    foreach (limits[l]) begin
+      set_dose_limit(limits[l]);
+      clamped_before  = words_clamped;
+      weighted_before = lanes_mixed[0];
+      max_before      = lanes_mixed[1];
+      at_limit_before = pixels_at_limit;
+      limit_step(limits[l], 0);
+        $display("limit %0d: %0d words clamped, %0d weighted and %0d max lane words with clamped and kept pixels, %0d pixels at the limit",
+               limits[l], words_clamped - clamped_before, lanes_mixed[0] - weighted_before,
+               lanes_mixed[1] - max_before, pixels_at_limit - at_limit_before);
+      if (limits[l] == DOSE_LIMIT_RESET) begin
+        if (words_clamped != clamped_before || pixels_at_limit == at_limit_before)
+          fail("limit 0x3FF: bench expected doses of 1023 and no clamp");
+      end else if (lanes_mixed[0] == weighted_before || lanes_mixed[1] == max_before) begin
+        fail($sformatf("limit %0d: bench gave no word with clamped and kept pixels in both modes", limits[l]));
+      end
+      check_status($sformatf("limit %0d", limits[l]));
+      clear_status(1 << STATUS_DOSE_CLAMPED);
+      if (l == 1)
+        check_status($sformatf("limit %0d, DOSE_CLAMPED cleared", limits[l]));
+    end
+
+    // Doses at the limit and below leave DOSE_CLAMPED clear
+    at_limit_before = pixels_at_limit;
+    clamped_before  = words_clamped;
+    limit_step(limits[3], 1);
+    if (pixels_at_limit == at_limit_before || words_clamped != clamped_before)
+      fail("doses at the limit: bench expected pixels at the limit and no clamp");
+    check_status("doses at the limit");
+
+    // DOSE_LIMIT written with ENABLE 1 in mid-traffic, read back at once and
+    // held until ENABLE is 0 and the block is idle
+    reg_write(ADDRESS_CREDIT_INIT, 16);
+    expected_credit_init = 16;
+    set_dose_limit(700);
+    credit_delay_min = 40;
+    credit_delay_max = 40;
+    stimulus.queue_steps(4);
+    repeat (60) @(posedge clk_core);
+    reg_write(ADDRESS_DOSE_LIMIT, 300);
+    expected_dose_limit = 300;
+    compare_dose_limit  = 300;
+    differ_before       = words_limit_differ;
+    check_register(ADDRESS_DOSE_LIMIT, 300, 32'hFFFF_FFFF, "DOSE_LIMIT right after a write in traffic");
+    reg_write(ADDRESS_LINE_WORDS, 8);
+    expected_line_words = 8;
+    while (stimulus.beat_count() > 0 || rec_valid === 1'b1)
+      @(posedge clk_core);
+    reg_write(ADDRESS_CTRL, 0);
+    expected_ctrl = 0;
+    words_at_stop = words_checked;
+    drain("traffic after a DOSE_LIMIT write");
+    $display("limit written in traffic: %0d words after the write that 300 would change, %0d after ENABLE 0",
+             words_limit_differ - differ_before, words_checked - words_at_stop);
+    if (words_limit_differ == differ_before)
+      fail("limit written in traffic: no word after the write that the new limit would change");
+    if (words_checked == words_at_stop)
+      fail("limit written in traffic: no word left after ENABLE was cleared");
+    wait_transfer();
+    check_register(ADDRESS_DOSE_LIMIT, 300, 32'hFFFF_FFFF, "DOSE_LIMIT after the load");
+
+    // The new limit from the first word after the load
+    working_dose_limit = 300;
+    model.line_words   = 8;
+    compare_dose_limit = 700;
+    credit_delay_min   = 0;
+    credit_delay_max   = 0;
+    reg_write(ADDRESS_CTRL, 1);
+    expected_ctrl = 1;
+    wait_transfer();
+    first_word_pending = 1;
+    stimulus.queue_limit_step(300, 0);
+    drain("first step after the load");
+    if (!first_word_differs)
+      fail("first word after the load: no pixel that the old limit would keep");
+    compare_dose_limit = DOSE_LIMIT_RESET;
+    check_counters("limit written in traffic");
+    check_status("limit written in traffic");
+
+    // Words held behind two credits, every one of them clamped
+    reg_write(ADDRESS_CREDIT_INIT, 2);
+    expected_credit_init = 2;
+    reg_write(ADDRESS_DOSE_LIMIT, 0);
+    expected_dose_limit = 0;
+    reg_write(ADDRESS_LINE_WORDS, 4);
+    expected_line_words = 4;
+    model.line_words    = 4;
+    find_crossing_phase();
+    blanker_stall = 1;
+    stimulus.queue_limit_step(0, 0);
+    stimulus.queue_limit_step(0, 0);
+    wait_words_out("words behind two credits");
+    release_edge = cycle + 2;
+    credit_release_cycle = release_edge;
+    repeat (40) @(posedge clk_core);
+    credit_to_word = last_word_cycle - release_edge;
+    $display("clear trials: a credit at edge %0d gives a word at edge %0d", release_edge, last_word_cycle);
+
+    // A clamp one cycle before the clear is cleared, one in its cycle kept
+    clear_trial(-1);
+    clear_trial(0);
+    blanker_stall = 0;
+    drain("clear trials");
+    if (model.finished.size() != 0 || words_seen - credits_sampled != 0)
+      fail("clear trials: words left");
+    check_counters("dose ceiling");
+    check_status("dose ceiling");
+  endtask
+
+  // ==========================================================================
+  // Run: dose ceiling across resets and the idle rule
+  // ==========================================================================
+  // The transfer that sets ENABLE follows the last credit by a set number of
+  // edges, with the intake stopped and CREDIT_INIT changed. It loads the new
+  // limit only if the block has counted 16 idle cycles by then.
+  task automatic idle_trial(input longint distance);
+    longint edge_ps;
+    longint take;
+    int     old_init;
+    int     new_init;
+    bit     loaded;
+
+    // One word out, its credit held, the intake stopped, a new CREDIT_INIT
+    old_init      = credit_limit;
+    new_init      = (old_init == 3) ? 5 : 3;
+    blanker_stall = 1;
+    stimulus.queue_simple_step();
+    wait_words_out("idle trial");
+    reg_write(ADDRESS_CTRL, 0);
+    wait_transfer();
+    reg_write(ADDRESS_CREDIT_INIT, new_init);
+    expected_credit_init = new_init;
+
+    // The credit, then the transfer that sets ENABLE
+    edge_ps = next_copy_edge(8);
+    take    = take_of_copy(edge_ps);
+    credit_release_cycle = take - distance - 1;
+    wait_register_edge(edge_ps - 4 * REG_PERIOD_PS);
+    ready_rise_cycle = -1;
+    reg_write(ADDRESS_CTRL, 1);
+    wait_transfer();
+    if (ready_rise_cycle - READY_AFTER_TAKE != take || credit_due.size() != 0)
+      fail($sformatf("bench fault: idle trial %0d, take %0d (rec_ready at %0d), %0d credits held",
+                     distance, take, ready_rise_cycle, credit_due.size()));
+
+    // Loaded or kept, as the idle count says
+    loaded = (distance >= IDLE_AFTER_CREDIT);
+    $display("idle trial: credit taken %0d edges before the transfer, configuration %s", distance,
+             loaded ? "loaded" : "kept");
+    credit_limit  = loaded ? new_init : old_init;
+    blanker_stall = 0;
+    check_credit_count(credit_limit, $sformatf("transfer %0d edges after the last credit", distance));
+  endtask
+
+  task automatic run_limit_resets();
+    logic [31:0] value;
+    int          differ_before;
+
+    start_design(16, 16, 0);
+    stimulus.next_step = 3000;
+    credit_delay_min   = 0;
+    credit_delay_max   = 4;
+
+    // Working limit 400, then 250 written with ENABLE 1 and held
+    set_dose_limit(400);
+    reg_write(ADDRESS_DOSE_LIMIT, 250);
+    expected_dose_limit = 250;
+    compare_dose_limit  = 250;
+    differ_before       = words_limit_differ;
+
+    // Core reset alone, mid-traffic, a beat and a register access right after it
+    stimulus.queue_steps(4);
+    repeat (150) @(posedge clk_core);
+    if (words_limit_differ == differ_before)
+      fail("core reset: no word before it that the held limit would change");
+    @(posedge clk_core);
+    #(DRIVE_NS);
+    rst_core_n = 0;
+    repeat (2) @(posedge clk_core);
+    stimulus.queue_limit_step(250, 0);
+    repeat (2) @(posedge clk_core);
+    #(DRIVE_NS);
+    rst_core_n = 1;
+    count_from_reset();
+    if (rec_valid !== 1'b1)
+      fail("bench fault: no beat offered in the first cycle after the core reset");
+    reg_access(0, ADDRESS_DOSE_LIMIT, 0, value, 3, 0);
+    if (value !== 250)
+      fail($sformatf("DOSE_LIMIT right after a core reset reads 0x%08h", value));
+    compare_dose_limit = 400;
+    differ_before      = words_limit_differ;
+    wait_core_ready("core reset alone");
+    drain("after core reset alone");
+    if (working_dose_limit != 250 || words_limit_differ == differ_before)
+      fail("core reset: no word after it that the old working limit would change");
+    check_counters("after core reset alone");
+    check_status("after core reset alone");
+
+    // Register reset alone, mid-traffic, words held behind the credits
+    blanker_stall = 1;
+    stimulus.queue_limit_step(250, 0);
+    stimulus.queue_limit_step(250, 0);
+    while (stimulus.beat_count() > 0 || rec_valid === 1'b1)
+      @(posedge clk_core);
+    repeat (40) @(posedge clk_core);
+    pulse_reg_reset(4);
+    reg_access(0, ADDRESS_DOSE_LIMIT, 0, value, 8, 1);
+    if (value !== DOSE_LIMIT_RESET)
+      fail($sformatf("DOSE_LIMIT in the first cycle after a register reset reads 0x%08h", value));
+    check_reset_values("after register reset");
+    expected_ctrl        = 0;
+    expected_line_words  = MAX_LINE_WORDS;
+    expected_credit_init = 16;
+    expected_dose_limit  = DOSE_LIMIT_RESET;
+    compare_dose_limit   = DOSE_LIMIT_RESET;
+    differ_before        = words_limit_differ;
+    wait_transfer();
+    blanker_stall = 0;
+    drain("after register reset");
+    if (words_limit_differ == differ_before)
+      fail("register reset: no word after it that the reset limit would change");
+
+    // Idle with every credit home, the core takes the reset values
+    wait_transfer();
+    working_dose_limit = DOSE_LIMIT_RESET;
+    credit_limit       = 16;
+    model.line_words   = MAX_LINE_WORDS;
+    check_register(ADDRESS_DOSE_LIMIT, DOSE_LIMIT_RESET, 32'hFFFF_FFFF, "DOSE_LIMIT after the load");
+    check_credit_count(16, "after register reset, idle");
+    compare_dose_limit = 250;
+    differ_before      = words_limit_differ;
+    reg_write(ADDRESS_LINE_WORDS, 16);
+    expected_line_words = 16;
+    model.line_words    = 16;
+    reg_write(ADDRESS_CTRL, 1);
+    expected_ctrl = 1;
+    wait_transfer();
+    stimulus.queue_limit_step(250, 0);
+    drain("reset limit after a register reset");
+    if (words_limit_differ == differ_before)
+      fail("register reset: no word after the load that the old limit would change");
+    check_counters("after register reset");
+
+    // Both resets together at their minimum lengths, mid-traffic
+    set_dose_limit(600);
+    stimulus.queue_steps(3);
+    repeat (120) @(posedge clk_core);
+    @(posedge clk_reg);
+    #(DRIVE_NS);
+    rst_reg_n  = 0;
+    rst_core_n = 0;
+    fork
+      begin
+        repeat (4) @(posedge clk_core);
+        #(DRIVE_NS);
+        rst_core_n = 1;
+      end
+      begin
+        repeat (4) @(posedge clk_reg);
+        #(DRIVE_NS);
+        rst_reg_n = 1;
+        reg_access(0, ADDRESS_DOSE_LIMIT, 0, value, 8, 1);
+        if (value !== DOSE_LIMIT_RESET)
+          fail($sformatf("DOSE_LIMIT right after both resets reads 0x%08h", value));
+      end
+    join
+    check_reset_values("after both resets");
+    expected_ctrl        = 0;
+    expected_line_words  = MAX_LINE_WORDS;
+    expected_credit_init = 16;
+    expected_dose_limit  = DOSE_LIMIT_RESET;
+    working_dose_limit   = DOSE_LIMIT_RESET;
+    credit_limit         = 16;
+    model.line_words     = MAX_LINE_WORDS;
+    model.sticky         = 0;
+    wait_core_ready("both resets");
+    rebase_counters(1);
+    reg_write(ADDRESS_LINE_WORDS, 16);
+    expected_line_words = 16;
+    model.line_words    = 16;
+    reg_write(ADDRESS_CTRL, 1);
+    expected_ctrl = 1;
+    wait_transfer();
+    compare_dose_limit = 600;
+    differ_before      = words_limit_differ;
+    stimulus.queue_limit_step(600, 0);
+    drain("after both resets");
+    if (words_limit_differ == differ_before)
+      fail("both resets: no word after them that the old limit would change");
+    compare_dose_limit = DOSE_LIMIT_RESET;
+
+    // A transfer one edge short of the idle count keeps the configuration,
+    // one at the count loads it
+    reg_write(ADDRESS_LINE_WORDS, 1);
+    expected_line_words = 1;
+    model.line_words    = 1;
+    find_crossing_phase();
+    idle_trial(IDLE_AFTER_CREDIT - 1);
+    idle_trial(IDLE_AFTER_CREDIT);
+    check_counters("dose ceiling across resets");
+    check_status("dose ceiling across resets");
   endtask
 
   // ==========================================================================
@@ -1851,6 +2541,7 @@ module tonalite_dnu_tb;
     check_register(ADDRESS_CTRL, expected_ctrl, 32'h0000_0001, "CTRL at the end");
     check_register(ADDRESS_LINE_WORDS, expected_line_words, 32'hFFFF_FFFF, "LINE_WORDS at the end");
     check_register(ADDRESS_CREDIT_INIT, expected_credit_init, 32'hFFFF_FFFF, "CREDIT_INIT at the end");
+    check_register(ADDRESS_DOSE_LIMIT, expected_dose_limit, 32'hFFFF_FFFF, "DOSE_LIMIT at the end");
     repeat (20) @(posedge clk_core);
     if (model.finished.size() != 0 || out_word != 0)
       fail($sformatf("%0d steps still expected at the end", model.finished.size()));
@@ -1873,7 +2564,7 @@ module tonalite_dnu_tb;
     void'($urandom(seed));
     #0.002;
     if (!(test_name inside {"workload", "random", "directed", "errors", "credits", "resets", "vectors",
-                            "shift", "first_word"})) begin
+                            "shift", "first_word", "limits", "limit_resets"})) begin
       fail($sformatf("unknown run %s", test_name));
       $display("BENCH FAIL");
       $finish;
@@ -1948,6 +2639,24 @@ module tonalite_dnu_tb;
     if (test_name == "first_word") begin
       watchdog_ns = 40000.0;
       run_first_word();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "limits") begin
+      watchdog_ns = 40000.0;
+      run_limits();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "limit_resets") begin
+      watchdog_ns = 40000.0;
+      run_limit_resets();
       finish_run();
     end
   end

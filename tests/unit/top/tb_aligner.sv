@@ -3,10 +3,29 @@
 // ============================================================================
 `timescale 1ns / 1ps
 
+// Word of a lane by its index. Each pixel's multiplier is odd, so over any
+// 1024 words in a row a pixel takes every dose once.
+package tb_aligner_words;
+  import dnu_pkg::*;
+
+  function automatic logic [PIXEL_BITS-1:0] pixel_dose(int lane, int index, int pixel);
+    return PIXEL_BITS'(index * (2 * pixel + 1) * 97 + lane * 211 + pixel * 59);
+  endfunction
+
+  function automatic logic [WORD_BITS-1:0] lane_word(int lane, int index);
+    logic [WORD_BITS-1:0] word;
+    for (int pixel = 0; pixel < RESOLVERS; pixel++) begin
+      word[PIXEL_BITS*pixel +: PIXEL_BITS] = pixel_dose(lane, index, pixel);
+    end
+    return word;
+  endfunction
+endpackage
+
 // Output side of one partition: out_word six cycles ahead of the word,
 // the head word registered like the output queue's own
 module tb_lane_model
   import dnu_pkg::*;
+  import tb_aligner_words::*;
 #(
   parameter int LANE = 0
 ) (
@@ -67,7 +86,7 @@ module tb_lane_model
       end
     end
     if (fifo.size() > 0) begin
-      out_data <= {8'(LANE), 72'(fifo[0])};
+      out_data <= lane_word(LANE, fifo[0]);
     end else begin
       out_data <= 'x;
     end
@@ -77,6 +96,7 @@ endmodule
 
 module tb_aligner;
   import dnu_pkg::*;
+  import tb_aligner_words::*;
 
   logic clk = 1'b0;
   always #0.5 clk = ~clk;
@@ -94,6 +114,10 @@ module tb_aligner;
   logic                             credit_error;
   logic                             credits_home;
   logic                             busy;
+  logic [BANDS-1:0]                 lane_clamped;
+  logic                             word_clamped;
+  logic [PIXEL_BITS-1:0]            lower_limit;
+  logic [PIXEL_BITS-1:0]            upper_limit;
   int                               rate [BANDS];
   int                               lane_errors [BANDS];
   int                               errors;
@@ -101,6 +125,8 @@ module tb_aligner;
   // ==========================================================================
   // Units under test and lane models
   // ==========================================================================
+  // Lanes 0 to 2 take the lower copy of the working limit, 3 to 5 the upper,
+  // as at the top
   dnu_aligner u_aligner (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -110,6 +136,8 @@ module tb_aligner;
     .out_pop      (out_pop),
     .pix_credit   (pix_credit),
     .pix_valid    (pix_valid),
+    .lane_clamped (lane_clamped),
+    .word_clamped (word_clamped),
     .credit_load  (credit_load),
     .credit_init  (credit_init),
     .credit_count (credit_count),
@@ -120,12 +148,14 @@ module tb_aligner;
 
   for (genvar lane = 0; lane < BANDS; lane++) begin : g_lane
     dnu_lane_output u_lane_output (
-      .clk      (clk),
-      .rst_n    (rst_n),
-      .scan_en  (1'b0),
-      .out_pop  (out_pop[lane]),
-      .out_data (out_data[lane]),
-      .pix_lane (pix_data[WORD_BITS*lane +: WORD_BITS])
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (1'b0),
+      .out_pop    (out_pop[lane]),
+      .out_data   (out_data[lane]),
+      .dose_limit (lane < BANDS/2 ? lower_limit : upper_limit),
+      .pix_lane   (pix_data[WORD_BITS*lane +: WORD_BITS]),
+      .clamped    (lane_clamped[lane])
     );
 
     tb_lane_model #(.LANE(lane)) u_model (
@@ -152,6 +182,9 @@ module tb_aligner;
   logic [8:0] credit_limit_previous;
   logic [8:0] credit_count_previous;
   bit         checked_previous;
+  bit         clamp_due;
+  int         words_clamped;
+  int         pixels_at_limit;
 
   // The limit as the aligner holds it, and the values of the cycle before
   always @(posedge clk) begin
@@ -171,14 +204,45 @@ module tb_aligner;
 
   always @(negedge clk) begin
     if (rst_n) begin
+      // Doses under each lane's limit, then the clamp flags
+      if (word_clamped !== clamp_due) begin
+        $error("word_clamped %b, expected %b", word_clamped, clamp_due);
+        errors++;
+      end
+      clamp_due = 1'b0;
       if (pix_valid) begin
         for (int lane = 0; lane < BANDS; lane++) begin
-          logic [WORD_BITS-1:0] word;
-          word = pix_data[WORD_BITS*lane +: WORD_BITS];
-          if (word !== {8'(lane), 72'(expected_index)}) begin
-            $error("word %0d: lane %0d carries %h", expected_index, lane, word);
+          logic [WORD_BITS-1:0]  word;
+          logic [WORD_BITS-1:0]  expected;
+          logic [PIXEL_BITS-1:0] limit;
+          logic [PIXEL_BITS-1:0] dose;
+          bit                    over;
+          word  = pix_data[WORD_BITS*lane +: WORD_BITS];
+          limit = (lane < BANDS/2) ? lower_limit : upper_limit;
+          over  = 1'b0;
+          for (int pixel = 0; pixel < RESOLVERS; pixel++) begin
+            dose = pixel_dose(lane, expected_index, pixel);
+            expected[PIXEL_BITS*pixel +: PIXEL_BITS] = (dose > limit) ? limit : dose;
+            if (dose > limit) begin
+              over = 1'b1;
+            end
+            if (dose == limit) begin
+              pixels_at_limit++;
+            end
+          end
+          if (word !== expected) begin
+            $error("word %0d: lane %0d carries %h, expected %h under limit %0d", expected_index, lane, word,
+                   expected, limit);
             errors++;
           end
+          if (lane_clamped[lane] !== over) begin
+            $error("word %0d: lane %0d clamp flag %b, expected %b", expected_index, lane, lane_clamped[lane], over);
+            errors++;
+          end
+          clamp_due |= over;
+        end
+        if (clamp_due) begin
+          words_clamped++;
         end
         expected_index++;
         words++;
@@ -187,6 +251,9 @@ module tb_aligner;
           $error("blanker holds %0d words, above its %0d credits", held, credit_init);
           errors++;
         end
+      end else if (lane_clamped !== '0) begin
+        $error("lane clamp flags %b without a word", lane_clamped);
+        errors++;
       end
       if (credit_error) begin
         credit_errors_seen++;
@@ -204,6 +271,8 @@ module tb_aligner;
       end else begin
         pix_credit <= 1'b0;
       end
+    end else begin
+      clamp_due = 1'b0;
     end
   end
 
@@ -231,6 +300,12 @@ module tb_aligner;
     credit_load  = 1'b0;
   endtask
 
+  // New working limits, which the top loads only with the block idle
+  task automatic set_limits(int lower, int upper);
+    lower_limit = PIXEL_BITS'(lower);
+    upper_limit = PIXEL_BITS'(upper);
+  endtask
+
   task automatic drain(string phase);
     drain_percent = 100;
     for (int b = 0; b < BANDS; b++) begin
@@ -247,6 +322,8 @@ module tb_aligner;
     int started;
     errors             = 0;
     words              = 0;
+    words_clamped      = 0;
+    pixels_at_limit    = 0;
     credit_errors_seen = 0;
     extra_credit       = 0;
     drain_percent      = 100;
@@ -254,8 +331,10 @@ module tb_aligner;
       rate[b] = 0;
     end
 
-    // Lanes at different rates, prompt blanker. The first reset lasts ten
-    // cycles, because the checks count reset cycles only from the seventh edge.
+    // Lanes at different rates, prompt blanker, no dose above the limit. The
+    // first reset lasts ten cycles, because the checks count reset cycles
+    // only from the seventh edge.
+    set_limits(10'h3FF, 10'h3FF);
     start(16, 10);
     for (int b = 0; b < BANDS; b++) begin
       rate[b] = 15 + 17 * b;
@@ -263,8 +342,13 @@ module tb_aligner;
     repeat (3000) @(negedge clk);
     drain("different rates");
     $display("different rates: %0d words aligned", words);
+    if (words_clamped != 0) begin
+      $error("%0d words clamped under the limit 0x3FF", words_clamped);
+      errors++;
+    end
 
-    // Equal full rate: one word a cycle
+    // Equal full rate: one word a cycle, a different limit in each half
+    set_limits(512, 700);
     for (int b = 0; b < BANDS; b++) begin
       rate[b] = 100;
     end
@@ -277,7 +361,8 @@ module tb_aligner;
     end
     drain("full rate");
 
-    // Slow blanker with few credits
+    // Slow blanker with few credits, every dose 0
+    set_limits(0, 0);
     start(3);
     drain_percent = 20;
     for (int b = 0; b < BANDS; b++) begin
@@ -305,6 +390,7 @@ module tb_aligner;
       errors++;
     end
     reload(2);
+    set_limits(1, 1022);
     drain_percent = 30;
     for (int b = 0; b < BANDS; b++) begin
       rate[b] = 60;
@@ -312,6 +398,7 @@ module tb_aligner;
     repeat (2000) @(negedge clk);
     drain("lower limit");
     reload(40);
+    set_limits(1023, 300);
     drain_percent = 40;
     for (int b = 0; b < BANDS; b++) begin
       rate[b] = 50 + 5 * b;
@@ -327,6 +414,7 @@ module tb_aligner;
     drain_percent = 50;
     repeat (200) @(negedge clk);
     start(200);
+    set_limits(700, 512);
     if (pix_valid !== 1'b0) begin
       $error("pix_valid high after reset");
       errors++;
@@ -340,7 +428,12 @@ module tb_aligner;
     for (int b = 0; b < BANDS; b++) begin
       errors += lane_errors[b];
     end
-    $display("%0d words in all", words);
+    $display("%0d words in all, %0d of them clamped, %0d doses equal to the limit", words, words_clamped,
+             pixels_at_limit);
+    if (words_clamped == 0 || pixels_at_limit == 0) begin
+      $error("no clamped word or no dose at the limit");
+      errors++;
+    end
     if (errors == 0) begin
       $display("PASS tb_aligner");
     end else begin

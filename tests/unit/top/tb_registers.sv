@@ -6,7 +6,7 @@
 module tb_registers;
   import dnu_pkg::*;
 
-  localparam logic [31:0] IDENTITY = 32'h444E_0001 | (32'(RESOLVERS) << 8);
+  localparam logic [31:0] IDENTITY = 32'h444E_0002 | (32'(RESOLVERS) << 8);
 
   // ==========================================================================
   // Clocks with unrelated periods
@@ -35,6 +35,7 @@ module tb_registers;
   logic              rst_core_pin_n;
   logic              rst_reg_pin_n;
   logic              rst_top_n;
+  logic [BANDS-1:0]  rst_south_n;
   logic [BANDS-1:0]  rst_band_n;
   logic              rst_register_n;
 
@@ -48,10 +49,11 @@ module tb_registers;
   logic         reg_enable;
   logic [9:0]   reg_line_words;
   logic [7:0]   reg_credit_init;
-  logic [5:0]   reg_clear_pending;
+  logic [9:0]   reg_dose_limit;
+  logic [6:0]   reg_clear_pending;
   logic         reg_clear_taken;
-  logic [5:0]   reg_clear_in_flight;
-  logic [5:0]   reg_sticky;
+  logic [6:0]   reg_clear_in_flight;
+  logic [6:0]   reg_sticky;
   logic         reg_busy;
   logic [15:0]  reg_drop_count;
   logic [15:0]  reg_close_count;
@@ -66,19 +68,22 @@ module tb_registers;
   logic         core_config_load;
   logic         core_idle;
   logic         core_clear_apply;
-  logic [5:0]   core_clear_mask;
-  logic [5:0]   core_sticky;
+  logic [6:0]   core_clear_mask;
+  logic [6:0]   core_sticky;
   logic         core_busy;
   logic [15:0]  core_drop_count;
   logic [15:0]  core_close_count;
   logic [15:0]  core_step_count;
   logic [8:0]   core_credit_count;
+  logic [9:0]   lower_dose_limit;
+  logic [9:0]   upper_dose_limit;
 
   logic [BANDS-1:0] band_order_drop;
   logic [1:0]       step_drops;
   logic [2:0]       closes;
   logic             step_go;
   logic             credit_error;
+  logic             dose_clamped;
   logic             intake_busy;
   logic [BANDS-1:0] band_building;
   logic             intake_open;
@@ -90,6 +95,7 @@ module tb_registers;
     .rst_core_n     (rst_core_pin_n),
     .rst_reg_n      (rst_reg_pin_n),
     .rst_west_n     (rst_top_n),
+    .rst_south_n    (rst_south_n),
     .rst_band_n     (rst_band_n),
     .rst_register_n (rst_register_n)
   );
@@ -106,6 +112,7 @@ module tb_registers;
     .cfg_enable            (reg_enable),
     .cfg_line_words        (reg_line_words),
     .cfg_credit_init       (reg_credit_init),
+    .cfg_dose_limit        (reg_dose_limit),
     .clear_pending         (reg_clear_pending),
     .clear_taken           (reg_clear_taken),
     .clear_in_flight       (reg_clear_in_flight),
@@ -125,6 +132,7 @@ module tb_registers;
     .reg_enable          (reg_enable),
     .reg_line_words      (reg_line_words),
     .reg_credit_init     (reg_credit_init),
+    .reg_dose_limit      (reg_dose_limit),
     .reg_clear_pending   (reg_clear_pending),
     .reg_clear_taken     (reg_clear_taken),
     .reg_clear_in_flight (reg_clear_in_flight),
@@ -150,7 +158,12 @@ module tb_registers;
     .core_drop_count     (core_drop_count),
     .core_close_count    (core_close_count),
     .core_step_count     (core_step_count),
-    .core_credit_count   (core_credit_count)
+    .core_credit_count   (core_credit_count),
+    .clk_lanes           (clk_core),
+    .rst_lower_n         (rst_south_n[1]),
+    .rst_upper_n         (rst_south_n[4]),
+    .lower_dose_limit    (lower_dose_limit),
+    .upper_dose_limit    (upper_dose_limit)
   );
 
   dnu_status u_status (
@@ -165,6 +178,7 @@ module tb_registers;
     .closes             (closes),
     .step_go            (step_go),
     .credit_error       (credit_error),
+    .dose_clamped       (dose_clamped),
     .intake_busy        (intake_busy),
     .building           (band_building),
     .sweeping           ('0),
@@ -192,6 +206,7 @@ module tb_registers;
   int  credit_phase;
   bit  pulse_order;
   bit  pulse_credit_error;
+  bit  pulse_clamp;
   int  pulse_step_drops;
   int  pulse_closes;
   int  pulse_steps;
@@ -201,12 +216,14 @@ module tb_registers;
     core_credit_count <= credit_patterns[(credit_phase / 7) % 4];
     band_order_drop   <= pulse_order ? 6'b000101 : 6'b0;
     credit_error      <= pulse_credit_error;
+    dose_clamped      <= pulse_clamp;
     step_drops        <= 2'(pulse_step_drops);
     closes            <= 3'(pulse_closes);
     step_go           <= pulse_steps > 0;
     intake_busy       <= 1'b0;
     pulse_order        = 0;
     pulse_credit_error = 0;
+    pulse_clamp        = 0;
     pulse_step_drops   = 0;
     pulse_closes       = 0;
     if (pulse_steps > 0) begin
@@ -291,17 +308,25 @@ module tb_registers;
         $error("core copy of CREDIT_INIT is %h, never written", core_credit_init);
         errors++;
       end
+      if (!(lower_dose_limit inside {10'h3FF, 10'h005, 10'h345, 10'h000, 10'h155, 10'h0AA, 10'h2AA, 10'h1C7})) begin
+        $error("working dose limit is %h, never written", lower_dose_limit);
+        errors++;
+      end
     end
   end
 
   // Working configuration: reset values in a core reset; afterwards a change
   // only while the core's ENABLE was 0 before the transfer, after 16 idle
-  // cycles, or at the first transfer after the reset
+  // cycles, or at the first transfer after the reset. The upper copy of the
+  // dose limit follows the lower one a cycle later.
   logic [9:0] loaded_line_words;
   logic [7:0] loaded_credit_init;
+  logic [9:0] loaded_dose_limit;
   int         loads;
   logic [9:0] previous_line_words;
   logic [7:0] previous_credit_init;
+  logic [9:0] previous_dose_limit;
+  logic       previous_upper_reset_n;
   bit         previous_valid;
   logic       previous_enable;
   int         core_reset_cycles;
@@ -312,9 +337,10 @@ module tb_registers;
       core_reset_cycles++;
       if (core_reset_cycles > 1 &&
           (core_line_words !== 10'(MAX_LINE_WORDS) || core_credit_init !== 8'd16 ||
+           lower_dose_limit !== 10'h3FF || upper_dose_limit !== 10'h3FF ||
            core_enable !== 1'b0 || core_valid !== 1'b0 || core_config_load !== 1'b0)) begin
-        $error("core configuration %0d, %h, enable %b not at its reset values in core reset",
-               core_line_words, core_credit_init, core_enable);
+        $error("core configuration %0d, %h, limits %h and %h, enable %b not at its reset values in core reset",
+               core_line_words, core_credit_init, lower_dose_limit, upper_dose_limit, core_enable);
         errors++;
       end
     end else begin
@@ -322,20 +348,26 @@ module tb_registers;
       if (core_config_load === 1'b1) begin
         loaded_line_words  = core_line_words;
         loaded_credit_init = core_credit_init;
+        loaded_dose_limit  = lower_dose_limit;
         loads++;
       end
-      if (previous_valid && (core_line_words !== previous_line_words || core_credit_init !== previous_credit_init)) begin
+      if (previous_valid && (core_line_words !== previous_line_words || core_credit_init !== previous_credit_init ||
+                             lower_dose_limit !== previous_dose_limit)) begin
         if (previous_enable !== 1'b0) begin
-          $error("working configuration changed to %0d, %h while the core had ENABLE = 1",
-                 core_line_words, core_credit_init);
+          $error("working configuration changed to %0d, %h, %h while the core had ENABLE = 1",
+                 core_line_words, core_credit_init, lower_dose_limit);
           errors++;
         end
         if (activity_age_before < 16) begin
-          $error("working configuration changed to %0d, %h after only %0d idle cycles",
-                 core_line_words, core_credit_init, activity_age_before);
+          $error("working configuration changed to %0d, %h, %h after only %0d idle cycles",
+                 core_line_words, core_credit_init, lower_dose_limit, activity_age_before);
           errors++;
         end
       end
+    end
+    if (previous_upper_reset_n === 1'b1 && upper_dose_limit !== previous_dose_limit) begin
+      $error("upper dose limit %h, a cycle after the lower one was %h", upper_dose_limit, previous_dose_limit);
+      errors++;
     end
 
     // Idle cycles counted up to the edge before the load edge
@@ -346,8 +378,10 @@ module tb_registers;
       activity_age++;
     end
 
-    previous_line_words  = core_line_words;
-    previous_credit_init = core_credit_init;
+    previous_line_words    = core_line_words;
+    previous_credit_init   = core_credit_init;
+    previous_dose_limit    = lower_dose_limit;
+    previous_upper_reset_n = rst_south_n[4];
     previous_valid       = (rst_top_n === 1'b1) && (core_valid === 1'b1);
     previous_enable      = core_enable;
   end
@@ -559,33 +593,49 @@ module tb_registers;
     end
   endtask
 
-  // Waits for a load of the working configuration with the given values
-  task automatic wait_load(input logic [9:0] line_words, input logic [7:0] credit_init, input string what);
+  task automatic wait_limit(input logic [9:0] dose_limit, input string what);
     int waited;
     waited = 0;
-    while (!(loaded_line_words === line_words && loaded_credit_init === credit_init &&
-             core_line_words === line_words && core_credit_init === credit_init) && waited < 100000) begin
+    while (lower_dose_limit !== dose_limit && waited < 100000) begin
       @(negedge clk_core);
       waited++;
     end
     if (waited >= 100000) begin
-      $error("%s: no load of %0d, %h; last load %0d, %h", what, line_words, credit_init,
-             loaded_line_words, loaded_credit_init);
+      $error("%s: working dose limit never reached %h", what, dose_limit);
+      errors++;
+    end
+  endtask
+
+  // Waits for a load of the working configuration with the given values
+  task automatic wait_load(input logic [9:0] line_words, input logic [7:0] credit_init, input logic [9:0] dose_limit,
+                           input string what);
+    int waited;
+    waited = 0;
+    while (!(loaded_line_words === line_words && loaded_credit_init === credit_init &&
+             loaded_dose_limit === dose_limit && core_line_words === line_words &&
+             core_credit_init === credit_init && lower_dose_limit === dose_limit) && waited < 100000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (waited >= 100000) begin
+      $error("%s: no load of %0d, %h, %h; last load %0d, %h, %h", what, line_words, credit_init, dose_limit,
+             loaded_line_words, loaded_credit_init, loaded_dose_limit);
       errors++;
     end
   endtask
 
   // The working configuration keeps its values over a number of transfers
-  task automatic hold_configuration(input logic [9:0] line_words, input logic [7:0] credit_init, input int transfers,
-                                    input string what);
+  task automatic hold_configuration(input logic [9:0] line_words, input logic [7:0] credit_init,
+                                    input logic [9:0] dose_limit, input int transfers, input string what);
     repeat (transfers) begin
       @(posedge u_crossing.request);
       @(negedge u_crossing.request);
     end
-    if (core_line_words !== line_words || core_credit_init !== credit_init ||
-        loaded_line_words !== line_words || loaded_credit_init !== credit_init) begin
-      $error("%s: working configuration %0d, %h (loaded %0d, %h), expected %0d, %h", what,
-             core_line_words, core_credit_init, loaded_line_words, loaded_credit_init, line_words, credit_init);
+    if (core_line_words !== line_words || core_credit_init !== credit_init || lower_dose_limit !== dose_limit ||
+        loaded_line_words !== line_words || loaded_credit_init !== credit_init || loaded_dose_limit !== dose_limit) begin
+      $error("%s: working configuration %0d, %h, %h (loaded %0d, %h, %h), expected %0d, %h, %h", what,
+             core_line_words, core_credit_init, lower_dose_limit, loaded_line_words, loaded_credit_init,
+             loaded_dose_limit, line_words, credit_init, dose_limit);
       errors++;
     end
   endtask
@@ -620,11 +670,15 @@ module tb_registers;
   // After any reset the loop must carry a new configuration and new status
   task automatic check_loop(input string what, input int round);
     logic [9:0] words;
+    logic [9:0] limit;
     words = (round % 2) ? 10'd170 : 10'd341;
+    limit = (round % 2) ? 10'h0AA : 10'h155;
     write_register(16'h0004, 32'h0);
     write_register(16'h0008, 32'(words));
+    write_register(16'h0024, 32'(limit));
     idle();
     wait_core(words, 1'b0, what);
+    wait_limit(limit, what);
     write_register(16'h0004, 32'h1);
     wait_core(words, 1'b1, what);
     pulse_steps = 1;
@@ -641,6 +695,7 @@ module tb_registers;
     int taken_before;
     int transfer_core_cycles;
     int transfer_reg_cycles;
+    int clamp_edges;
 
     errors         = 0;
     rst_core_pin_n = 1'b0;
@@ -675,6 +730,7 @@ module tb_registers;
     expect_register(16'h0014, 32'h0, "reset");
     expect_register(16'h0018, 32'h0, "reset");
     expect_register(16'h001C, 32'h0, "reset");
+    expect_register(16'h0024, 32'h3FF, "reset");
     wait_register(16'h0010, 32'hFFFF_FFFF, 32'h0000_0100, "reset status");
 
     // Read-write registers, back to back, and their limits
@@ -706,17 +762,29 @@ module tb_registers;
     expect_register(16'h000C, 32'hAA, "CREDIT_INIT");
     write_register(16'h000C, 32'h55);
     expect_register(16'h000C, 32'h55, "CREDIT_INIT");
+    write_register(16'h0024, 32'hFFFF_FC05);
+    expect_register(16'h0024, 32'h005, "DOSE_LIMIT upper bits");
+    write_register(16'h0024, 32'h0001_2345);
+    expect_register(16'h0024, 32'h345, "DOSE_LIMIT");
+    write_register(16'h0024, 32'h0);
+    expect_register(16'h0024, 32'h0, "DOSE_LIMIT zero");
+    write_register(16'h0024, 32'h3FF);
+    expect_register(16'h0024, 32'h3FF, "DOSE_LIMIT maximum");
+    write_register(16'h0024, 32'h155);
+    expect_register(16'h0024, 32'h155, "DOSE_LIMIT");
 
     // Read-only and unmapped addresses
     write_register(16'h0000, 32'h0);
     write_register(16'h0014, 32'hFFFF);
-    write_register(16'h0024, 32'h1);
+    write_register(16'h0028, 32'h1);
     write_register(16'h0006, 32'h1);
     write_register(16'h8004, 32'h1);
+    write_register(16'h8024, 32'h2);
     expect_register(16'h0000, IDENTITY, "ID after write");
     expect_register(16'h0004, 32'h0, "CTRL after aliased writes");
+    expect_register(16'h0024, 32'h155, "DOSE_LIMIT after aliased writes");
     expect_register(16'h0014, 32'h0, "DROP_COUNT after write");
-    expect_register(16'h0024, 32'h0, "unmapped");
+    expect_register(16'h0028, 32'h0, "unmapped");
     expect_register(16'h0001, 32'h0, "unaligned");
     expect_register(16'hFFFC, 32'h0, "unmapped");
 
@@ -772,7 +840,7 @@ module tb_registers;
     // Configuration reaches the core: the first transfer after both resets
     // took the reset values, and the written ones follow while idle
     wait_core(10'd300, 1'b0, "configuration copy");
-    wait_load(10'd300, 8'h55, "written configuration while idle");
+    wait_load(10'd300, 8'h55, 10'h155, "written configuration while idle");
     if (core_credit_init !== 8'h55) begin
       $error("core copy of CREDIT_INIT is %h", core_credit_init);
       errors++;
@@ -783,17 +851,19 @@ module tb_registers;
     block_building = 1;
     write_register(16'h0008, 32'd170);
     write_register(16'h000C, 32'hAA);
+    write_register(16'h0024, 32'h0AA);
     idle();
-    hold_configuration(10'd300, 8'h55, 5, "write while building");
+    hold_configuration(10'd300, 8'h55, 10'h155, 5, "write while building");
     register_reset();
+    expect_register(16'h0024, 32'h3FF, "DOSE_LIMIT after register reset");
     idle();
-    hold_configuration(10'd300, 8'h55, 5, "register reset while building");
+    hold_configuration(10'd300, 8'h55, 10'h155, 5, "register reset while building");
     if (core_enable !== 1'b0) begin
       $error("ENABLE still %b in the core after a register reset", core_enable);
       errors++;
     end
     block_building = 0;
-    wait_load(10'(MAX_LINE_WORDS), 8'd16, "reset values once idle");
+    wait_load(10'(MAX_LINE_WORDS), 8'd16, 10'h3FF, "reset values once idle");
 
     // Held while ENABLE is 1 in the core, loaded after it returns to 0
     write_register(16'h0004, 32'h1);
@@ -801,19 +871,20 @@ module tb_registers;
     wait_core(10'(MAX_LINE_WORDS), 1'b1, "ENABLE reaches the core");
     write_register(16'h0008, 32'd341);
     write_register(16'h000C, 32'hFF);
+    write_register(16'h0024, 32'h2AA);
     idle();
-    hold_configuration(10'(MAX_LINE_WORDS), 8'd16, 5, "write with ENABLE = 1");
+    hold_configuration(10'(MAX_LINE_WORDS), 8'd16, 10'h3FF, 5, "write with ENABLE = 1");
     write_register(16'h0004, 32'h0);
     idle();
-    wait_load(10'd341, 8'hFF, "write loaded after ENABLE = 0");
+    wait_load(10'd341, 8'hFF, 10'h2AA, "write loaded after ENABLE = 0");
 
     // Held while the blanker holds credits
     block_credits_away = 1;
     write_register(16'h0008, 32'd170);
     idle();
-    hold_configuration(10'd341, 8'hFF, 5, "write with credits away");
+    hold_configuration(10'd341, 8'hFF, 10'h2AA, 5, "write with credits away");
     block_credits_away = 0;
-    wait_load(10'd170, 8'hFF, "write loaded with credits home");
+    wait_load(10'd170, 8'hFF, 10'h2AA, "write loaded with credits home");
 
     // Short bursts of activity around the transfers: every load must come
     // after 16 idle cycles (checked by the monitor)
@@ -825,27 +896,46 @@ module tb_registers;
     end
     activity_random = 0;
     block_building  = 0;
-    wait_load(10'd300, 8'hFF, "write loaded after the bursts");
+    wait_load(10'd300, 8'hFF, 10'h2AA, "write loaded after the bursts");
     write_register(16'h000C, 32'h55);
     idle();
-    wait_load(10'd300, 8'h55, "configuration restored");
+    wait_load(10'd300, 8'h55, 10'h2AA, "configuration restored");
 
     // Status bits, counters and write-one-to-clear
     pulse_order        = 1;
     pulse_credit_error = 1;
+    pulse_clamp        = 1;
     pulse_step_drops   = 2;
     pulse_closes       = 5;
     pulse_steps        = 3;
-    wait_register(16'h0010, 32'h3F, 32'h33, "sticky bits");
+    wait_register(16'h0010, 32'hFF, 32'h73, "sticky bits");
     wait_register(16'h0014, 32'hFFFF_FFFF, 32'd4, "DROP_COUNT");
     expect_register(16'h0018, 32'd5, "CLOSE_COUNT");
     expect_register(16'h001C, 32'd3, "STEP_COUNT");
     write_register(16'h0010, 32'h0000_0011);
-    expect_register(16'h0010, 32'h0000_0122, "STATUS right after the clear");
-    repeat (20) expect_register(16'h0010, 32'h0000_0122, "STATUS after the clear");
+    expect_register(16'h0010, 32'h0000_0162, "STATUS right after the clear");
+    repeat (20) expect_register(16'h0010, 32'h0000_0162, "STATUS after the clear");
     write_register(16'h0010, 32'hFFFF_FFFF);
     expect_register(16'h0010, 32'h0000_0100, "STATUS all cleared");
     repeat (20) expect_register(16'h0010, 32'h0000_0100, "STATUS stays cleared");
+
+    // A clamp flag reaches the sticky bit at the fourth core edge after it,
+    // through two stages and the event register
+    pulse_clamp = 1;
+    @(posedge dose_clamped);
+    clamp_edges = 0;
+    do begin
+      @(posedge clk_core);
+      #0.01;
+      clamp_edges++;
+    end while (core_sticky[6] !== 1'b1 && clamp_edges < 20);
+    if (clamp_edges != 4) begin
+      $error("DOSE_CLAMPED set %0d core edges after its flag, expected 4", clamp_edges);
+      errors++;
+    end
+    wait_register(16'h0010, 32'h7F, 32'h40, "DOSE_CLAMPED set");
+    write_register(16'h0010, 32'h40);
+    idle();
     pulse_order = 1;
     wait_register(16'h0010, 32'h3F, 32'h02, "ORDER_DROP set again");
     write_register(16'h0010, 32'h02);
@@ -856,14 +946,15 @@ module tb_registers;
     for (int offset = 0; offset < 16; offset++) begin
       repeat (2) @(negedge u_crossing.request);
       pulse_order = 1;
-      wait_register(16'h0010, 32'h02, 32'h02, "ORDER_DROP set before its clear");
+      pulse_clamp = 1;
+      wait_register(16'h0010, 32'h42, 32'h42, "ORDER_DROP and DOSE_CLAMPED set before their clear");
       idle();
       at_transfer_offset(1'b0, offset);
-      write_register(16'h0010, 32'h02);
+      write_register(16'h0010, 32'h42);
       repeat (12) begin
         access(1'b0, 16'h0010, 32'h0, value);
-        if (value[1] !== 1'b0) begin
-          $error("ORDER_DROP reads 1 after its clear at offset %0d", offset);
+        if (value[1] !== 1'b0 || value[6] !== 1'b0) begin
+          $error("STATUS reads %h after the clear of ORDER_DROP and DOSE_CLAMPED at offset %0d", value, offset);
           errors++;
         end
       end
@@ -886,10 +977,12 @@ module tb_registers;
     wait_register(16'h0010, 32'h100, 32'h0, "CORE_READY falls");
     expect_register(16'h001C, value, "snapshot kept in core reset");
     expect_register(16'h0014, 32'hFFFF, "snapshot kept in core reset");
+    expect_register(16'h0024, 32'h2AA, "DOSE_LIMIT kept in core reset");
     rst_core_pin_n = 1'b1;
     wait_register(16'h0010, 32'h100, 32'h100, "CORE_READY returns");
     wait_register(16'h0014, 32'hFFFF_FFFF, 32'h0, "counters restart after core reset");
     wait_core(10'd300, 1'b0, "copy after core reset");
+    wait_load(10'd300, 8'h55, 10'h2AA, "first load after core reset");
 
     // Register access in the first cycle after a core reset
     @(negedge clk_core);
@@ -917,10 +1010,12 @@ module tb_registers;
       errors++;
     end
     expect_register(16'h0008, 32'(MAX_LINE_WORDS), "LINE_WORDS after register reset");
+    expect_register(16'h0024, 32'h3FF, "DOSE_LIMIT after register reset");
     idle();
     wait_core(10'(MAX_LINE_WORDS), 1'b0, "reset values reach the core");
-    if (core_credit_init !== 8'd16) begin
-      $error("core copy of CREDIT_INIT is %h after register reset", core_credit_init);
+    if (core_credit_init !== 8'd16 || lower_dose_limit !== 10'h3FF) begin
+      $error("core copies of CREDIT_INIT and the dose limit are %h and %h after register reset", core_credit_init,
+             lower_dose_limit);
       errors++;
     end
 
@@ -980,12 +1075,13 @@ module tb_registers;
     wait_register(16'h0010, 32'h100, 32'h0, "CORE_READY falls before start-up");
     write_register(16'h0008, 32'd16);
     write_register(16'h000C, 32'd7);
+    write_register(16'h0024, 32'h1C7);
     write_register(16'h0004, 32'h1);
     idle();
     rst_core_pin_n = 1'b1;
-    wait_load(10'd16, 8'd7, "start-up configuration");
+    wait_load(10'd16, 8'd7, 10'h1C7, "start-up configuration");
     wait_core(10'd16, 1'b1, "start-up configuration");
-    hold_configuration(10'd16, 8'd7, 3, "start-up configuration");
+    hold_configuration(10'd16, 8'd7, 10'h1C7, 3, "start-up configuration");
 
     if (errors == 0) begin
       $display("PASS tb_registers (register clock %0.4f ns, core clock %0.4f ns)", reg_period, core_period);
