@@ -8,6 +8,7 @@ module dnu_aligner
   input  logic                  rst_n,
   input  logic                  scan_en,
   input  logic [BANDS-1:0]      rst_lane_n,
+  input  logic                  rst_valid_n,
 
   // Lanes
   input  logic [BANDS-1:0]      out_word,
@@ -70,6 +71,24 @@ module dnu_aligner
   end
 
   // ==========================================================================
+  // Words sent, two stages
+  // ==========================================================================
+  // pix_valid through stages like the credit's, so that each returned credit
+  // meets the words that were on the port in its own cycle
+  logic sent_stage;
+  logic sent_arrive;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_stage  <= 1'b0;
+      sent_arrive <= 1'b0;
+    end else begin
+      sent_stage  <= pix_valid;
+      sent_arrive <= sent_stage;
+    end
+  end
+
+  // ==========================================================================
   // Pop decision
   // ==========================================================================
   // A word announced in this cycle counts at once, so that the pop register
@@ -78,6 +97,7 @@ module dnu_aligner
   logic [BANDS-1:0]  word_ready;
   logic [7:0]        credit_limit;
   logic [7:0]        credits;
+  logic [7:0]        words_out;
   logic              pop;
   logic              credit_accept;
 
@@ -88,7 +108,10 @@ module dnu_aligner
   end
 
   assign pop           = (&word_ready) & (credits != 8'd0);
-  assign credit_accept = credit_arrive & (pop | (credits < credit_limit));
+  // A credit is taken only for a word on the port, sent in its own cycle or
+  // earlier and not yet returned.  The word of a pop still on its way holds
+  // no credit at the port, so the pop counter cannot judge a credit.
+  assign credit_accept = credit_arrive & (sent_arrive | (words_out != 8'd0));
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANDS; b++) begin
@@ -115,6 +138,8 @@ module dnu_aligner
         assert (!(word_arrive[b] && !pop && word_count[b] == 5'(OUT_FIFO_DEPTH)))
           else $error("lane %0d announced more words than its output queue holds", b);
       end
+      assert (!(sent_arrive && !credit_accept && words_out == credit_limit))
+        else $error("a word was sent with every credit of the limit in use");
     end
   end
 
@@ -124,14 +149,17 @@ module dnu_aligner
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits      <= 8'd0;
+      words_out    <= 8'd0;
       credit_limit <= 8'd0;
       credit_error <= 1'b0;
     end else if (credit_load) begin
       credits      <= credit_init;
+      words_out    <= 8'd0;
       credit_limit <= credit_init;
       credit_error <= credit_arrive;
     end else begin
       credits      <= credits + 8'(credit_accept) - 8'(pop);
+      words_out    <= words_out + 8'(sent_arrive) - 8'(credit_accept);
       credit_error <= credit_arrive & !credit_accept;
     end
   end
@@ -160,12 +188,21 @@ module dnu_aligner
       pop_register <= 1'b0;
       pop_stage    <= '0;
       valid_stage  <= '0;
-      pix_valid    <= 1'b0;
     end else begin
       pop_register <= pop;
       pop_stage    <= {BANDS{pop_register}};
       valid_stage  <= {valid_stage[1:0], pop_register};
-      pix_valid    <= valid_stage[2];
+    end
+  end
+
+  // pix_valid resets straight from the synchronizer, two edges ahead of the
+  // stages behind it, so that it is low before a reset of the minimum length
+  // ends and no word of the old stream follows the pin's rise
+  always_ff @(posedge clk) begin
+    if (!rst_valid_n) begin
+      pix_valid <= 1'b0;
+    end else begin
+      pix_valid <= valid_stage[2];
     end
   end
 

@@ -33,8 +33,8 @@ module dnu_reset_sync
     .data_out (rst_register_n)
   );
 
-  // The record intake closes straight from the synchronizer, two stages
-  // ahead of the rest of the top
+  // The record intake and the pixel valid close straight from the
+  // synchronizer, two stages ahead of the rest of the top
   assign rst_intake_n = rst_core_sync_n;
 
   // ==========================================================================

@@ -466,6 +466,7 @@ module tonalite_dnu
     .rst_n        (rst_south_n[BANDS/2]),
     .scan_en      (scan_en),
     .rst_lane_n   (rst_south_n),
+    .rst_valid_n  (rst_intake_n),
     .out_word     (band_out_word),
     .out_pop      (band_out_pop),
     .pix_credit   (pix_credit),

@@ -132,6 +132,7 @@ module tb_aligner;
     .rst_n        (rst_n),
     .scan_en      (1'b0),
     .rst_lane_n   ({BANDS{rst_n}}),
+    .rst_valid_n  (rst_n),
     .out_word     (out_word),
     .out_pop      (out_pop),
     .pix_credit   (pix_credit),
