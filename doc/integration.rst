@@ -177,20 +177,22 @@ following table.
 ===============  ======================  ===============  ===============================================
 Reset            Synchronized by         Minimum low      Alone
 ===============  ======================  ===============  ===============================================
-``rst_core_n``   ``clk_core``            4 core cycles    Empties the partitions, the record path and
-                 (``clk_scan_c`` in      (2.67 ns)        the pixel link and holds ``rec_ready`` low.
-                 shift)                                   The credit count restarts from
+``rst_core_n``   ``clk_core``            4 core cycles    Empties the partitions, the record path and the
+                 (``clk_scan_c`` in      (2.67 ns)        pixel link and holds ``rec_ready`` and
+                 shift)                                   ``pix_valid`` low from the third edge after the
+                                                          pin falls. The credit count restarts from
                                                           ``CREDIT_INIT`` once the core has its
-                                                          configuration copy, about 46 ns after the
-                                                          reset ends (Tonalite-DNU Interface,
-                                                          section 4.3). The register port goes on
-                                                          answering.
-``rst_reg_n``    ``clk_reg``             4 register       Returns the registers to their reset values,
-                 (``clk_core`` in        cycles (40 ns)   so ``ENABLE`` = 0 stops the intake at the next
+                                                          configuration copy, about 46 ns after the reset
+                                                          ends (Tonalite-DNU Interface, section 4.3). The
+                                                          register port goes on answering.
+``rst_reg_n``    ``clk_reg``             4 register       Returns the registers to their reset values, so
+                 (``clk_core`` in        cycles (40 ns)   ``ENABLE`` = 0 stops the intake at the next
                  capture,                                 transfer. Accepted steps leave under the
-                 ``clk_scan_c`` in                        credits, and the core values read 0 until the
-                 shift)                                   next transfer. The working dose limit keeps
-                                                          its value until the next load (section 12).
+                 ``clk_scan_c`` in                        credits. The sticky bits, counters, ``BUSY``
+                 shift)                                   and ``CREDIT_COUNT`` read 0 until the next
+                                                          transfer, and ``CORE_READY`` reads 1. The
+                                                          working dose limit keeps its value until the
+                                                          next load (section 12).
 ===============  ======================  ===============  ===============================================
 
 A core reset alone discards the words that the blanker still holds from the
@@ -562,6 +564,8 @@ The chip must also keep the following restrictions:
 * ``scan_out`` is not sampled outside shift.
 * The blanker clears this quadrant's buffer on ``rst_core_n``.
 * Both resets follow every test before operation.
+* At power-up and after test, ``rst_reg_n`` falls no later than ``rst_core_n``
+  rises. After that the resets may overlap in any way.
 * Nothing of the chip is routed over the block, and its bumps stand as in
   section 9.
 * ``DOSE_LIMIT`` is written only while ``CTRL.ENABLE`` is 0 (section 12).
@@ -593,3 +597,4 @@ the partition), and its LVS traces the metal to the cells' pins without
 extracting devices and does not look inside the partitions at the top. Timing
 on every SRAM path rests on the SRAMs' typical-only views, with doubled
 derates.
+

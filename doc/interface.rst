@@ -16,7 +16,9 @@ The top's ports are listed in the following table. N is ``dnu_pkg::RESOLVERS``
 Port               Dir    Width      Clock         Function
 =================  =====  =========  ============  ===============================
 ``clk_core``       in     1                        core clock, 1.5 GHz
-``clk_reg``        in     1                        register clock, 100 MHz
+``clk_reg``        in     1                        register clock, 100 MHz; a
+                                                   period longer than 20.6 ns is
+                                                   not supported
 ``clk_scan_a``     in     1                        shift phase a, rising at 0
 ``clk_scan_b``     in     1                        shift phase b, rising at 1.667 ns
 ``clk_scan_c``     in     1                        shift phase c, rising at 3.333 ns
@@ -75,9 +77,17 @@ output registers with scan data.
 Every dose on ``pix_data`` has passed the dose ceiling (section 4.4), so it
 never exceeds the working dose limit.
 
-``pix_data`` is loaded only with a word, so it holds the last word while
-``pix_valid`` is low. It has no reset, and is unknown in a four-state
+``pix_data`` holds the last word while ``pix_valid`` is low, except during a
+core reset, where it can change up to the fifth rising edge of ``clk_core``
+after ``rst_core_n`` falls, or the sixth where ``rst_core_n`` falls within the
+setup window of an edge. It has no reset, and is unknown in a four-state
 simulation until the first word.
+
+``pix_valid`` is a register that resets from the core reset synchronizer, so it
+is low from the third rising edge of ``clk_core`` after ``rst_core_n`` falls, or
+the fourth where ``rst_core_n`` falls within the setup window of an edge, as
+``rec_ready`` is (section 2). The words sent before that edge belong to the old
+stream, and the blanker drops them with its buffer (section 7).
 
 The block holds a credit count. It is loaded with ``CREDIT_INIT``, which is also
 its limit, whenever the core loads its working configuration (Tonalite-DNU
@@ -86,9 +96,18 @@ with the block idle and every credit home. Each word sent uses a credit,
 and no word is sent without one. Each cycle with ``pix_credit`` high returns one
 credit. A credit and a word in the same cycle both apply. A credit that would
 raise the count above the limit is ignored and sets ``STATUS.CREDIT_ERROR``.
-Between a core reset and the first load the limit is 0, so every credit in that
-time is ignored and sets the bit. Counted from a core reset, the words seen with
-``pix_valid`` less the credits returned never exceed the limit.
+The block judges a credit at the port, so a credit is taken only while a word
+sent in its cycle or before has not yet been returned. A credit that comes
+while a word that has taken its credit is still on its way to ``pix_data`` is
+therefore ignored too. Between a core reset and the first load the limit is 0,
+so every credit in that time is ignored and sets the bit. Counted from a core
+reset, the words seen with ``pix_valid`` less the credits returned never exceed
+the limit.
+
+``CREDIT_COUNT`` reads the count (section 4.2). A word's credit leaves the count
+at the fourth rising edge of ``clk_core`` before the edge that loads the word
+onto ``pix_data``. A returned credit that is taken enters it at the second edge
+after the edge that samples ``pix_credit``.
 
 4 Register Port
 ===============
@@ -193,8 +212,9 @@ Bit    Name                Set by
                            configuration copy, about 60 ns after
                            ``rst_core_n`` rises
 9      ``BUSY``            read only: a record or word is in flight, a
-                           partition builds or sweeps a line, or a step is
-                           still open
+                           partition builds or sweeps a line, or a step
+                           has begun and not all six of its lines have
+                           ended
 =====  ==================  ================================================
 
 Bit 7 and bits 31 to 10 read 0.
@@ -212,7 +232,9 @@ takes the configuration copy and its snapshot at one edge, two or three core
 cycles after the loop starts, and the register side reads that snapshot from
 the third register edge of the loop. A write therefore reaches the core at most
 one loop and three core cycles after its ack, and a read returns core values
-that are three to nine register cycles old.
+that are three to nine register cycles old. In capture both sides run on
+``clk_core``: a loop takes 12 core cycles, and a read returns core values 4 to
+15 core cycles old.
 
 The register side copies ``CTRL``, ``LINE_WORDS``, ``CREDIT_INIT``,
 ``DOSE_LIMIT`` and the pending ``STATUS`` clears at the register edge at which
@@ -317,8 +339,10 @@ its working configuration                      the load takes that value. The wr
                                                completes only when its last records arrive
                                                after ``ENABLE`` is set again
 ``pix_credit`` and a word sent in one cycle    both apply
-``pix_credit`` while every credit is home, or  ignored; sets ``CREDIT_ERROR``
-between a core reset and the first load
+``pix_credit`` with no word sent and not yet   ignored; sets ``CREDIT_ERROR``
+returned, also while a popped word is on its
+way to ``pix_data``, or between a core reset
+and the first load
 two records of one band in one beat            taken in two cycles, lower slot first
 register access during a core reset            served; core values are the last snapshot,
                                                ``CORE_READY`` reads 0
@@ -341,7 +365,9 @@ configuration write during a core reset        stored, and read back at once. Th
                                                ``ENABLE`` at 1 it waits for the next load.
 register reset during a crossing transfer      the core keeps its copy until the next
                                                transfer, which carries the reset values
-both resets, overlapping in any way            each domain as after its own reset
+both resets, overlapping in any way, once      each domain as after its own reset
+``rst_reg_n`` has fallen no later than
+``rst_core_n`` rose at power-up or after test
 register reset alone, ``DOSE_LIMIT`` holding   ``DOSE_LIMIT`` reads 0x3FF from the first
 a value V other than 0x3FF                     access after the reset. Words keep leaving
                                                under V until the first load from a
@@ -378,7 +404,9 @@ shift        1              1            ``pix_valid`` low, every other output
 
 ``scan_en`` must be 0 whenever ``test_mode`` is 0, because it drives the select
 pin of every scan flop directly. Shifting leaves every register arbitrary, so
-both resets must be applied after test and before operation. The chains are
+both resets must be applied after test and before operation, with ``rst_reg_n``
+falling no later than ``rst_core_n`` rises (Tonalite-DNU Specification,
+section 9). The chains are
 described in the integration notes (Tonalite-DNU Integration Notes, section 8).
 
 7 Integration

@@ -334,6 +334,16 @@ pulses reach the aligner through two stages, the aligner pops all six lanes when
 every lane counter and the credit count are above zero, and the pop returns
 through two stages. The pop therefore never reaches a partition before its word.
 
+A pop takes its credit from the count four edges before the word is loaded onto
+``pix_data``, so the count alone cannot tell whether a returned credit is above
+the limit. The aligner therefore also counts the words on the port that have
+not come back, from ``pix_valid`` through two stages like those of
+``pix_credit``, and takes a credit only while that count or the word of the
+credit's own cycle is above zero. ``pix_valid`` resets straight from the core
+reset synchronizer, two edges ahead of the pop stages behind it, so that it is
+low before a core reset of the minimum length ends and no word of the old
+stream follows the pin's rise.
+
 The dose ceiling sits at the top, between each partition's ``out_data`` and its
 lane output register, and the partitions have no part in it. Each lane compares
 its N doses with the working limit of its half of the lanes and loads the lower
@@ -525,7 +535,9 @@ Clock           Period      Use
 ==============  ==========  ========================================================
 
 ``clk_reg`` is asynchronous to ``clk_core``. Every path between them runs through
-the crossing, and is bounded to one core period. The partition has ``clk_core``,
+the crossing, and is bounded to one core period. ``clk_reg`` runs at 100 MHz. A
+period longer than 20.6 ns is not supported, because the core's wait after a
+core reset covers no longer register period (section 9). The partition has ``clk_core``,
 ``clk_scan_res`` and ``clk_scan_ctl``.
 
 8.2 Modes
@@ -611,7 +623,7 @@ cycle in which its synchronized reset is asserted until the cycle in which it is
 released. No port accepts a transfer while the logic behind it is in reset.
 
 A core reset alone empties the partitions, the record path and the pixel link,
-holds ``rec_ready`` low, and restarts the credit count from ``CREDIT_INIT`` once
+holds ``rec_ready`` and ``pix_valid`` low from the third edge after the pin falls, and restarts the credit count from ``CREDIT_INIT`` once
 the core has its configuration copy. Both copies of the working dose limit are
 0x3FF until that first load takes ``DOSE_LIMIT``, which the core reset leaves as
 written, and no word leaves before then. The register domain goes on answering.
@@ -640,12 +652,21 @@ After a core reset the core answers a request of the crossing that is still held
 only after 64 core cycles. That is more than two register periods and the
 synchronizer (2 x 10 ns + 2 x 0.67 ns = 21.3 ns = 32 core cycles, doubled), so the
 register side can never take a snapshot that changes under its capture edge.
+The 64 cycles (42.7 ns) cover two register periods and the synchronizer for a
+register period of up to (42.7 ns - 1.3 ns) / 2 = 20.6 ns, which is the longest
+register period that the block supports.
 
 The minimum reset lengths follow from the synchronizer, which needs the pin low
 over two rising edges, and from the crossing, whose levels each side clears in one
 cycle of its own clock. Each pin must be held low for at least four cycles of its
-own clock (2.67 ns for ``rst_core_n``, 40 ns for ``rst_reg_n``). The resets may
-overlap in any way.
+own clock (2.67 ns for ``rst_core_n``, 40 ns for ``rst_reg_n``). At power-up and
+after test, ``rst_reg_n`` must fall no later than ``rst_core_n`` rises. After that
+the resets may overlap in any way. The order is needed because the register
+side's request and its transfer copy hold arbitrary values until the register
+reset, and the core takes a transfer whenever it sees the request after its own
+wait. A transfer taken before the register reset could load an ``ENABLE``, a
+``LINE_WORDS`` or a ``CREDIT_INIT`` that no write can produce, and a credit
+limit of 0 holds the pixel link until the next core reset.
 
 10 Test
 =======

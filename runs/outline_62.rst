@@ -46,16 +46,16 @@ the top. The top's ECO figures are given in the following table (after the
 ECO's own extraction, except the 126.112 um column, which comes from the finish
 stage's extraction).
 
-==============================  ==================  ==================
-Figure                          126.112 um (62.3%)  126.752 um (62.0%)
-==============================  ==================  ==================
-Taps' mean at SS before / after 619.6 / 641.7       633.5 / 669.0
-Capture hold at FF before ECO   -73.2               -123.7
-Func setup at SS after ECO      +8.6                -69.7 (23 ends)
-Capture setup at SS after ECO   +2.1                -69.7 (44 ends)
-Capture hold at FF after ECO    -8.2                +5.4
-Shift hold at FF after ECO      0.0                 +1.6
-==============================  ==================  ==================
+===============================  ==================  ==================
+Figure                           126.112 um (62.3%)  126.752 um (62.0%)
+===============================  ==================  ==================
+Taps' mean at SS before / after  619.6 / 641.7       633.5 / 669.0
+Capture hold at FF before ECO    -73.2               -123.7
+Func setup at SS after ECO       +8.6                -69.7 (23 ends)
+Capture setup at SS after ECO    +2.1                -69.7 (44 ends)
+Capture hold at FF after ECO     -8.2                +5.4
+Shift hold at FF after ECO       0.0                 +1.6
+===============================  ==================  ==================
 
 At 126.752 um the record input's port paths (``rec_data`` to
 ``u_record_input.input_beat``) missed setup at SS by up to 77.2 ps. Before the

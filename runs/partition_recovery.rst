@@ -112,7 +112,7 @@ stage built it. The SLVT share rose with the same new tree and its repairs
 (6,819 SLVT cells against 5,809).
 
 4 Agreement with sign-off
-========================
+=========================
 
 One-corner sessions of the layout tool on the flow's own extraction
 (``make band-slack-compare``, ``flow/endpoint_slacks.tcl``) were set against
