@@ -93,7 +93,9 @@
       "+test=vectors",
       "+test=first_word",
             "+test=limits",
-            "+test=limit_resets"
+            "+test=limit_resets",
+            "+test=link_reset",
+            "+test=extra_credits"
     ]
   },
   "spec": "doc/plan.rst",

@@ -588,6 +588,18 @@ package dnu_tb_pkg;
         add_record(band, records[r]);
     endfunction
 
+    // One shape a word, its start and dose from the word's index
+    function void add_indexed_line(int step, int band);
+      int line;
+      int x0;
+      line = line_of(step, band);
+      for (int w = 0; w < model.line_words; w++) begin
+        x0 = w * WORD_UNITS + (w % RESOLVERS) * UNITS_PER_PIXEL;
+        add_record(band, make_record(line, x0, (w + 1) * WORD_UNITS, 1 + (37 * w + 101 * band) % 1023, 1, 0,
+                                     w == model.line_words - 1));
+      end
+    endfunction
+
     // Doses just below, at and above a limit, and at both ends of the range
     function int limit_dose(int limit, int pick, bit at_most);
       int dose;

@@ -197,6 +197,15 @@ module tonalite_dnu_tb;
   int          credit_limit     = 16;
   int          outstanding_peak = 0;
   longint      credit_release_cycle = -1;
+  longint      held_credit_edges[$];
+  longint      extra_credit_edges[$];
+
+  // Pixel link checks at the pins
+  bit          link_checks_on     = 0;
+  int          port_outstanding   = 0;
+  int          illegal_credits    = 0;
+  bit          new_stream_started = 0;
+  longint      rise_edge          = -1;
 
   // Output checker
   int          out_word         = 0;
@@ -249,7 +258,7 @@ module tonalite_dnu_tb;
         words_seen      = 0;
         credits_sampled = 0;
         out_word        = 0;
-        grace_until     = cycle + RESET_GRACE;
+        grace_until     = link_checks_on ? cycle : cycle + RESET_GRACE;
         rec_valid      <= 0;
       end
 
@@ -331,8 +340,24 @@ module tonalite_dnu_tb;
       outstanding = words_seen - credits_sampled;
       if (outstanding > outstanding_peak)
         outstanding_peak = outstanding;
-      if (checks_on && outstanding > credit_limit)
+      if (checks_on && !link_checks_on && outstanding > credit_limit)
         fail($sformatf("%0d words held by the blanker, credit limit %0d", outstanding, credit_limit));
+    end
+
+    // Credits at set edges
+    if (held_credit_edges.size() > 0 && held_credit_edges[0] == cycle + 1) begin
+      void'(held_credit_edges.pop_front());
+      if (credit_due.size() > 0) begin
+        pix_credit <= 1;
+        void'(credit_due.pop_front());
+        return;
+      end
+      fail("bench fault: a held credit was due with no word held");
+    end
+    if (extra_credit_edges.size() > 0 && extra_credit_edges[0] == cycle + 1) begin
+      void'(extra_credit_edges.pop_front());
+      pix_credit <= 1;
+      return;
     end
 
     // One held credit at a set cycle, stalled or not
@@ -358,6 +383,45 @@ module tonalite_dnu_tb;
       pix_credit <= 1;
       void'(credit_due.pop_front());
     end
+  endtask
+
+  // The blanker clears its buffer while rst_core_n is low and counts every
+  // word after it. A credit is accepted only while a word is held, one sent
+  // in the same cycle included.
+  task automatic track_link_port();
+    bit word;
+    bit credit;
+    if (!link_checks_on || !checks_on)
+      return;
+
+    // Blanker in reset
+    if (!rst_core_n) begin
+      port_outstanding   = 0;
+      new_stream_started = 0;
+      rise_edge          = cycle + 1;
+      return;
+    end
+    word   = (pix_valid === 1'b1);
+    credit = (pix_credit === 1'b1);
+
+    // Quiet link after a reset
+    if (word && !new_stream_started) begin
+      if (model.finished.size() == 0)
+        fail($sformatf("pix_valid at edge %0d after rst_core_n rose, before any step of the new stream is complete",
+                       cycle - rise_edge + 1));
+      else
+        new_stream_started = 1;
+    end
+
+    // Credit count at the port
+    if (word)
+      port_outstanding++;
+    if (credit && port_outstanding > 0)
+      port_outstanding--;
+    else if (credit)
+      illegal_credits++;
+    if (word && port_outstanding > credit_limit)
+      fail($sformatf("%0d words sent and not credited, credit limit %0d", port_outstanding, credit_limit));
   endtask
 
   task automatic check_output();
@@ -499,6 +563,7 @@ module tonalite_dnu_tb;
     track_timing();
     track_core_reset();
     check_core_ports();
+    track_link_port();
     check_output();
     run_blanker();
     run_source();
@@ -2534,6 +2599,197 @@ module tonalite_dnu_tb;
   endtask
 
   // ==========================================================================
+  // Run: pixel link across a minimum core reset
+  // ==========================================================================
+  localparam int LINK_WORDS   = 32;
+  localparam int LINK_CREDITS = 32;
+  localparam int LINK_STEPS   = 4;
+  localparam int LINK_SETTLE  = 60;
+
+  // Steps for the link runs
+  task automatic queue_indexed_step();
+    stimulus.clear_lines();
+    for (int b = 0; b < BANDS; b++)
+      stimulus.add_indexed_line(stimulus.next_step, b);
+    stimulus.next_step++;
+    stimulus.queue_step(ORDER_ROUND_ROBIN);
+  endtask
+
+  task automatic queue_dense_step(input int count, input int max_length);
+    stimulus.clear_lines();
+    for (int b = 0; b < BANDS; b++)
+      stimulus.add_random_line(stimulus.next_step, b, count, max_length, 3, 2, 0);
+    stimulus.next_step++;
+    stimulus.queue_step(ORDER_ROUND_ROBIN);
+  endtask
+
+  // Waits until every credit is used, then long enough for a word past the
+  // limit to show
+  task automatic wait_credits_used(input int limit, input string where);
+    int waited;
+    waited = 0;
+    while (port_outstanding < limit && waited < DRAIN_PATIENCE) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= DRAIN_PATIENCE)
+      fail($sformatf("%s: %0d words sent against %0d credits", where, port_outstanding, limit));
+    repeat (LINK_SETTLE) @(posedge clk_core);
+  endtask
+
+  // The pin falls right after the edge that shows the chosen word of the
+  // second step and rises four edges later
+  task automatic link_reset_case(input int reset_word);
+    string where;
+    int    words_before;
+    int    waited;
+    int    run_length;
+
+    where = $sformatf("reset after word %0d", reset_word);
+
+    // Stream at full rate
+    blanker_stall    = 0;
+    credit_delay_min = 0;
+    credit_delay_max = 0;
+    for (int s = 0; s < LINK_STEPS; s++)
+      stimulus.queue_simple_step();
+    words_before = words_checked;
+    waited       = 0;
+    run_length   = 0;
+    do begin
+      @(posedge clk_core);
+      #(DRIVE_NS);
+      waited++;
+      run_length = (last_word_cycle == cycle - 1) ? run_length + 1 : 0;
+    end while (words_checked - words_before < LINK_WORDS + reset_word + 1 && waited < DRAIN_PATIENCE);
+    if (waited >= DRAIN_PATIENCE || run_length < 3) begin
+      fail($sformatf("bench fault: %s, stream not at full rate (%0d words in a row)", where, run_length));
+      return;
+    end
+    $display("link reset: pin falls after word %0d of a line, the edge ending a run of %0d words",
+             reset_word, run_length);
+
+    // Minimum core reset, credits held
+    rst_core_n    = 0;
+    blanker_stall = 1;
+    repeat (4) @(posedge clk_core);
+    #(DRIVE_NS);
+    rst_core_n = 1;
+    count_from_reset();
+    wait_core_ready(where);
+    rebase_counters(1);
+    check_status({where, ", new stream not started"});
+
+    // New stream to the limit
+    queue_indexed_step();
+    queue_dense_step(3 * LINK_WORDS, 60);
+    wait_credits_used(LINK_CREDITS, where);
+    if (port_outstanding != LINK_CREDITS || pix_valid === 1'b1)
+      fail($sformatf("%s: %0d words held with the blanker stalled, credit limit %0d", where,
+                     port_outstanding, LINK_CREDITS));
+    check_credit_count(0, {where, ", blanker stalled"});
+    blanker_stall = 0;
+    drain(where);
+    check_credit_count(LINK_CREDITS, {where, ", idle"});
+    check_counters(where);
+    check_status(where);
+  endtask
+
+  // After words 26 and 27 the word that would follow the rise is the line's
+  // last or the next line's first, and after word 31 the pin falls on the
+  // line boundary
+  task automatic run_link_reset();
+    int reset_words[5] = '{3, 15, 26, 27, 31};
+
+    link_checks_on = 1;
+    start_design(LINK_WORDS, LINK_CREDITS, 0);
+    stimulus.next_step = 1500;
+    foreach (reset_words[r])
+      link_reset_case(reset_words[r]);
+  endtask
+
+  // ==========================================================================
+  // Run: credits above the limit while a word is on its way
+  // ==========================================================================
+  localparam int EXTRA_WORDS     = 64;
+  localparam int EXTRA_DISTANCES = 7;
+  localparam int EXTRA_WINDOW    = 40;
+
+  // The blanker holds every word that the limit allows, returns their
+  // credits on consecutive edges up to edge R, and gives one more credit at
+  // R + distance
+  task automatic extra_credit_case(input int limit, input int distance);
+    string  where;
+    longint return_edge;
+    int     illegal_before;
+    bit     above_limit;
+
+    where = $sformatf("limit %0d, extra credit %0d edges after the last", limit, distance);
+
+    // Fresh count and status
+    blanker_stall    = 1;
+    credit_delay_min = 0;
+    credit_delay_max = 0;
+    reg_write(ADDRESS_CREDIT_INIT, limit);
+    expected_credit_init = limit;
+    credit_limit         = limit;
+    core_reset_alone(4, where);
+    check_credit_count(limit, where);
+
+    // Words held to the limit
+    queue_indexed_step();
+    wait_credits_used(limit, where);
+    if (port_outstanding != limit || pix_valid === 1'b1) begin
+      fail($sformatf("%s: %0d words held before the credits, %0d expected", where, port_outstanding, limit));
+      return;
+    end
+
+    // Held credits, then one more
+    @(posedge clk_core);
+    #(DRIVE_NS);
+    return_edge = cycle + 4;
+    for (int c = limit - 1; c >= 0; c--)
+      held_credit_edges.push_back(return_edge - c);
+    extra_credit_edges.push_back(return_edge + distance);
+    illegal_before = illegal_credits;
+    repeat (EXTRA_WINDOW) @(posedge clk_core);
+    above_limit = (illegal_credits != illegal_before);
+    $display("extra credit: %s, %s", where, above_limit ? "above the limit" : "met a word, legal");
+
+    // Refilled to the limit
+    if (port_outstanding != limit || pix_valid === 1'b1)
+      fail($sformatf("%s: %0d words held after the credits, %0d expected", where, port_outstanding, limit));
+    expected_sticky[STATUS_CREDIT_ERROR] = above_limit;
+    check_status({where, ", after the extra credit"});
+
+    // Cleared, then drained
+    clear_status(1 << STATUS_CREDIT_ERROR);
+    check_status({where, ", CREDIT_ERROR cleared"});
+    illegal_before = illegal_credits;
+    blanker_stall  = 0;
+    drain(where);
+    expected_sticky[STATUS_CREDIT_ERROR] = (illegal_credits != illegal_before);
+    check_credit_count(limit, {where, ", idle"});
+    check_counters(where);
+    check_status({where, ", step drained"});
+  endtask
+
+  task automatic run_extra_credits();
+    int illegal_before;
+
+    link_checks_on = 1;
+    start_design(EXTRA_WORDS, 1, 0);
+    stimulus.next_step = 2500;
+    for (int limit = 1; limit <= 2; limit++) begin
+      illegal_before = illegal_credits;
+      for (int distance = 1; distance <= EXTRA_DISTANCES; distance++)
+        extra_credit_case(limit, distance);
+      if (illegal_credits == illegal_before)
+        fail($sformatf("bench fault: no credit above the limit %0d was given", limit));
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   // Nothing left behind, then the verdict
@@ -2564,7 +2820,8 @@ module tonalite_dnu_tb;
     void'($urandom(seed));
     #0.002;
     if (!(test_name inside {"workload", "random", "directed", "errors", "credits", "resets", "vectors",
-                            "shift", "first_word", "limits", "limit_resets"})) begin
+                            "shift", "first_word", "limits", "limit_resets", "link_reset",
+                            "extra_credits"})) begin
       fail($sformatf("unknown run %s", test_name));
       $display("BENCH FAIL");
       $finish;
@@ -2657,6 +2914,24 @@ module tonalite_dnu_tb;
     if (test_name == "limit_resets") begin
       watchdog_ns = 40000.0;
       run_limit_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "link_reset") begin
+      watchdog_ns = 40000.0;
+      run_link_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "extra_credits") begin
+      watchdog_ns = 60000.0;
+      run_extra_credits();
       finish_run();
     end
   end
