@@ -98,6 +98,7 @@ module dnu_aligner
   logic [7:0]        credit_limit;
   logic [7:0]        credits;
   logic [7:0]        words_out;
+  logic              credit_ready;
   logic              pop;
   logic              credit_accept;
 
@@ -107,7 +108,7 @@ module dnu_aligner
     end
   end
 
-  assign pop           = (&word_ready) & (credits != 8'd0);
+  assign pop           = (&word_ready) & credit_ready;
   // A credit is taken only for a word on the port, sent in its own cycle or
   // earlier and not yet returned.  The word of a pop still on its way holds
   // no credit at the port, so the pop counter cannot judge a credit.
@@ -140,6 +141,8 @@ module dnu_aligner
       end
       assert (!(sent_arrive && !credit_accept && words_out == credit_limit))
         else $error("a word was sent with every credit of the limit in use");
+      assert (credit_ready == (credits != 8'd0))
+        else $error("the credit flag disagrees with the credit count");
     end
   end
 
@@ -165,6 +168,25 @@ module dnu_aligner
   end
 
   assign credit_count = {1'b0, credits};
+
+  // Whether a credit is held, one register beside the pop.  It takes only
+  // the count's low range from the count, so that the pop and the count
+  // are each one wire apart within a cycle, not a round trip.
+  logic credits_many;
+  logic credits_one;
+
+  assign credits_many = credits > 8'd1;
+  assign credits_one  = credits == 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_ready <= 1'b0;
+    end else if (credit_load) begin
+      credit_ready <= credit_init != 8'd0;
+    end else begin
+      credit_ready <= credits_many | (credits_one & !(pop & !credit_accept)) | (credit_accept & !pop);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

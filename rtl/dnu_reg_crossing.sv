@@ -148,8 +148,8 @@ module dnu_reg_crossing (
   // After a core reset the register side can still act on the acknowledge
   // from before the reset, whose level its two-flop synchronizer may hold.
   // A new snapshot must therefore wait two register periods plus the
-  // synchronizer (4 x 10 ns = 40 ns), so a request held through the reset is
-  // answered only after 64 core cycles (64 x 666 ps = 42.7 ns).
+  // synchronizer's two core cycles (21.3 ns), so a request held through the
+  // reset is answered only after 64 core cycles (64 x 666 ps = 42.7 ns).
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       settle_count <= '0;
