@@ -15,7 +15,8 @@ plan was fixed, and the fix is part of the specification (Tonalite-DNU
 Specification). A second review of the plan added the cases SR-1 to SR-6, which
 were worked through the specification in the same way. The changes to the
 architecture after RTL freeze were reviewed in the same way (section 5), and so
-was the dose ceiling of release 1.3 (section 6).
+were the dose ceiling of release 1.3 (section 6) and the pixel link's mend of
+release 1.4 (section 7).
 
 2 First review
 ==============
@@ -531,7 +532,7 @@ table gives the cases that failed.
      - low
      - The assertion sits in each lane output and watches the copy that the
        lane takes (specification, section 8.3).
-     - Every bench run; ``make eco-assertion-check`` shows the assertion
+     - Every bench run; ``make assertion-check`` shows the assertion
        failing on a copy of the RTL whose upper copy changes at every edge.
        A planted early load of the lower copy is caught by the bench's pixel
        checks, but not by the assertion, because no word loaded in the cycle
@@ -540,15 +541,83 @@ table gives the cases that failed.
      - The plan gave the new registers no chain or shift phase, so balance and
        the phase crossings could not be checked from it.
      - low
-     - The south strip's new registers shift on phase b in the chain whose end
-       lies in phase b, the register domain's and the west region's on phase c
-       in the chain whose end lies in phase c, each group ahead of a register
-       of its own phase, so no chain crosses a phase anywhere new
-       (specification, section 14).
-     - ``make check-scan-top`` on the ECO layout.
+     - The new registers are stitched with the rest of their strip, on that
+       strip's phase, so no chain crosses a phase anywhere new
+       (specification, section 10).
+     - ``make check-scan-top``.
 
 The second review found the two-cycle safety sound in functional operation
 (the first load after a core reset, the idle load, the ``ENABLE`` rule, each
 reset alone and the upper copy's lag), and the flag pipeline's edge count. A
 fifth case, a line still open when ``ENABLE`` falls after a register reset
 alone, concerns release 1.2's idle rule and was left as it is.
+
+7 Release 1.4 pixel link
+========================
+
+Two faults of the pixel link were found in release 1.3 and mended in the
+aligner (specification, section 5.6). The mend and the document changes that
+came with it were then reviewed against the requirements and the plan alone,
+which found the last two cases. The following table gives all four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PL-1
+     - With words streaming, ``rst_core_n`` low for four cycles, the minimum,
+       from just after edge F. ``pix_valid`` reset with the south strip's
+       stage of the reset tree, two edges behind the synchronizer, so the word
+       loaded at F + 4 was still on the port at F + 5, after the pin rose. A
+       blanker that leaves reset with the pin took it as the first word of
+       the next stream, and every later word landed one place late.
+     - high
+     - ``pix_valid`` resets from the synchronizer, so it is low from the third
+       edge after the pin falls (interface, section 3).
+     - The bench's ``link_reset`` run, which fails on release 1.3's RTL.
+   * - PL-2
+     - ``CREDIT_INIT`` 1, the blanker holding its one word. It returned the
+       credit at edge R and one more at R + 1. The aligner judged a credit
+       against its own count, which gives up a word's credit at the pop, four
+       edges before the word reaches ``pix_data``. Both credits were taken,
+       two words were sent under a limit of 1, and ``CREDIT_ERROR`` stayed 0.
+     - high
+     - A credit is judged at the port, against the words sent and not yet
+       returned, counted from ``pix_valid`` through stages like the credit's
+       own (interface, section 3).
+     - The bench's ``extra_credits`` run, at limits 1 and 2 with the extra
+       credit 1 to 7 edges after the last, which fails on release 1.3's RTL.
+   * - PL-3
+     - ``clk_reg`` at 20 ns, after shift, with the crossing's request high and
+       a transfer copy that holds a credit limit of 0. ``rst_reg_n`` fell as
+       ``rst_core_n`` rose, which the new reset order allowed. The core took
+       its first transfer 68 core cycles after the rise, while the register
+       side cleared its request up to three register periods after its reset,
+       so the core loaded the arbitrary copy.
+     - medium
+     - The longest supported register period is 14.4 ns, over which the order
+       holds (specification, sections 8.1 and 9). At the nominal 10 ns the
+       request is cleared more than 20 core cycles ahead of the take.
+     - Derivation only; no run.
+   * - PL-4
+     - The longest period that the core's wait covers was printed as the
+       result of (42.7 ns - 1.3 ns) / 2, which is 20.7 ns, and the crossing's
+       RTL comment gave the wait's bound as four register periods.
+     - low
+     - The bound is given as 31 core cycles (20.6 ns), and the comment as two
+       register periods and two core cycles.
+     - Derivation only.
+
+The review also worked these cases and found them sound: a minimum core reset
+at every phase of a word stream, with the pin falling inside an edge's setup
+window too; a credit and a word in the same cycle at the limit; an extra credit
+1 to 8 edges after a legal one at limits 1, 2 and 255; a credit during a load
+of the working configuration; a register reset alone with words in flight and
+the load that follows; a core reset during a credit burst; the ranges of both
+credit counts; and the edges that the interface gives for ``pix_valid``,
+``pix_data`` and ``CREDIT_COUNT``.

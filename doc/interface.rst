@@ -17,7 +17,7 @@ Port               Dir    Width      Clock         Function
 =================  =====  =========  ============  ===============================
 ``clk_core``       in     1                        core clock, 1.5 GHz
 ``clk_reg``        in     1                        register clock, 100 MHz; a
-                                                   period longer than 20.6 ns is
+                                                   period longer than 14.4 ns is
                                                    not supported
 ``clk_scan_a``     in     1                        shift phase a, rising at 0
 ``clk_scan_b``     in     1                        shift phase b, rising at 1.667 ns

@@ -536,8 +536,9 @@ Clock           Period      Use
 
 ``clk_reg`` is asynchronous to ``clk_core``. Every path between them runs through
 the crossing, and is bounded to one core period. ``clk_reg`` runs at 100 MHz. A
-period longer than 20.6 ns is not supported, because the core's wait after a
-core reset covers no longer register period (section 9). The partition has ``clk_core``,
+period longer than 14.4 ns is not supported, because the core's wait after a
+core reset and the reset order at power-up cover no longer register period
+(section 9). The partition has ``clk_core``,
 ``clk_scan_res`` and ``clk_scan_ctl``.
 
 8.2 Modes
@@ -652,9 +653,8 @@ After a core reset the core answers a request of the crossing that is still held
 only after 64 core cycles. That is more than two register periods and the
 synchronizer (2 x 10 ns + 2 x 0.67 ns = 21.3 ns = 32 core cycles, doubled), so the
 register side can never take a snapshot that changes under its capture edge.
-The 64 cycles (42.7 ns) cover two register periods and the synchronizer for a
-register period of up to (42.7 ns - 1.3 ns) / 2 = 20.6 ns, which is the longest
-register period that the block supports.
+The 64 cycles cover two register periods and the synchronizer for a register
+period of up to 31 core cycles (20.6 ns).
 
 The minimum reset lengths follow from the synchronizer, which needs the pin low
 over two rising edges, and from the crossing, whose levels each side clears in one
@@ -666,7 +666,12 @@ side's request and its transfer copy hold arbitrary values until the register
 reset, and the core takes a transfer whenever it sees the request after its own
 wait. A transfer taken before the register reset could load an ``ENABLE``, a
 ``LINE_WORDS`` or a ``CREDIT_INIT`` that no write can produce, and a credit
-limit of 0 holds the pixel link until the next core reset.
+limit of 0 holds the pixel link until the next core reset. With ``rst_reg_n``
+falling as late as ``rst_core_n`` rises, the register side clears its request up
+to three register periods later, and the core sees that within three core
+cycles, while the core takes its first transfer 68 core cycles after the pin
+rises. The order therefore holds for a register period of up to (68 - 3) / 3 =
+21.7 core cycles (14.4 ns), the longest that the block supports.
 
 10 Test
 =======
