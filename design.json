@@ -93,9 +93,7 @@
       "+test=vectors",
       "+test=first_word",
             "+test=limits",
-            "+test=limit_resets",
-            "+test=link_reset",
-            "+test=extra_credits"
+            "+test=link"
     ]
   },
   "spec": "doc/plan.rst",

@@ -930,6 +930,7 @@ module tonalite_dnu_tb;
     reg_we        = 0;
     repeat (4) @(posedge clk_reg);
     checks_on = 1;
+    count_from_reset();
     #(DRIVE_NS);
     rst_reg_n = 1;
 
@@ -2820,8 +2821,7 @@ module tonalite_dnu_tb;
     void'($urandom(seed));
     #0.002;
     if (!(test_name inside {"workload", "random", "directed", "errors", "credits", "resets", "vectors",
-                            "shift", "first_word", "limits", "limit_resets", "link_reset",
-                            "extra_credits"})) begin
+                            "shift", "first_word", "limits", "link"})) begin
       fail($sformatf("unknown run %s", test_name));
       $display("BENCH FAIL");
       $finish;
@@ -2900,37 +2900,24 @@ module tonalite_dnu_tb;
     end
   end
 
+  // The dose limit's cases, then its resets, each from both resets
   initial begin
     #0.002;
     if (test_name == "limits") begin
-      watchdog_ns = 40000.0;
+      watchdog_ns = 80000.0;
       run_limits();
-      finish_run();
-    end
-  end
-
-  initial begin
-    #0.002;
-    if (test_name == "limit_resets") begin
-      watchdog_ns = 40000.0;
       run_limit_resets();
       finish_run();
     end
   end
 
+  // The pixel link's minimum core resets, then credits above the limit,
+  // each from both resets
   initial begin
     #0.002;
-    if (test_name == "link_reset") begin
-      watchdog_ns = 40000.0;
+    if (test_name == "link") begin
+      watchdog_ns = 100000.0;
       run_link_reset();
-      finish_run();
-    end
-  end
-
-  initial begin
-    #0.002;
-    if (test_name == "extra_credits") begin
-      watchdog_ns = 60000.0;
       run_extra_credits();
       finish_run();
     end
