@@ -482,13 +482,12 @@ with no arc missing or extra.
 Arcs through the partitions rest on the partitions' views, and arcs through
 the memories on their typical-only views, so these are estimates.
 
-12 Release 1.3
-==============
+12 Changes since Release 1.2
+============================
 
 Release 1.3 caps every dose on ``pix_data`` at a programmable limit
-(Tonalite-DNU Specification, section 3.2). It adds no port, and it is built as
-an ECO on the routed top of release 1.2 with the partitions unchanged
-(Tonalite-DNU Specification, section 14). The register, the status bit and the
+(Tonalite-DNU Specification, section 3.2). It adds no port, and the partitions
+are unchanged. The register, the status bit and the
 identifier that it changes are given in the following table. They are described
 in full in the interface description (Tonalite-DNU Interface, sections 4.2 and
 4.4).
@@ -528,6 +527,21 @@ alone keeps ``DOSE_LIMIT`` as written, and the first transfer after it loads
 that value before any word leaves. The outcome of each case is given in the
 interface description (Tonalite-DNU Interface, section 5).
 
+Release 1.4 mends the pixel link and adds no port, register or field. The
+blanker sees two changes (Tonalite-DNU Interface, section 3):
+
+* ``pix_valid`` is low from the third ``clk_core`` edge after ``rst_core_n``
+  falls, so no word of the old stream follows a core reset of the minimum
+  length once the pin has risen.
+* A returned credit is taken only while a word sent in its cycle or before
+  has not yet been returned. A credit above the limit is now ignored and sets
+  ``STATUS.CREDIT_ERROR`` also while a word is on its way to ``pix_data``.
+
+The chip must also keep two rules that release 1.4 states: at power-up and
+after test ``rst_reg_n`` falls no later than ``rst_core_n`` rises, and
+``clk_reg`` has no period longer than 14.4 ns (Tonalite-DNU Specification,
+sections 8.1 and 9). ``ID`` is unchanged.
+
 13 Known Misses and Restrictions
 ================================
 
@@ -566,6 +580,7 @@ The chip must also keep the following restrictions:
 * Both resets follow every test before operation.
 * At power-up and after test, ``rst_reg_n`` falls no later than ``rst_core_n``
   rises. After that the resets may overlap in any way.
+* ``clk_reg`` has no period longer than 14.4 ns.
 * Nothing of the chip is routed over the block, and its bumps stand as in
   section 9.
 * ``DOSE_LIMIT`` is written only while ``CTRL.ENABLE`` is 0 (section 12).

@@ -333,6 +333,9 @@ Each partition sends a word pulse six cycles before its word can be popped. The
 pulses reach the aligner through two stages, the aligner pops all six lanes when
 every lane counter and the credit count are above zero, and the pop returns
 through two stages. The pop therefore never reaches a partition before its word.
+Whether the count is above zero is held in a register of its own beside the pop,
+formed a cycle ahead from the count's low range, the pop and the credit taken,
+because the count stands apart from the pop, by its load and status wires.
 
 A pop takes its credit from the count four edges before the word is loaded onto
 ``pix_data``, so the count alone cannot tell whether a returned credit is above
@@ -790,8 +793,7 @@ lanes 4 and 5                 11        the upper copy's ten bits, lane 5's flag
 
 The copies reset with their lanes, so no reset net is added. Even if all 23 fell
 on the busiest cut of release 1.2, that cut would carry 143 nets against about
-240 tracks. The ECO layout kept its new signal wires on M2 to M6 and routed
-with no violation (Tonalite-DNU Runs, R29 and R32).
+240 tracks. The top routes with no violation (Tonalite-DNU Runs, R36).
 
 The partition routes on M1 to M6 with supply straps on M5 and M6 and pins on M6.
 The top's signals use up to M7, and M8 and M9 carry only supply.
@@ -884,18 +886,6 @@ Block               299,000      24
 
 The dose ceiling, 48 ten-bit compares and selects with the two copies of the
 working limit and the clamp flags, was estimated at about 1,500 to 2,000 cells of
-the top's own logic. It adds no cell to the partition. The ECO layout of release
-1.3 added 1,850 cells, its repair and clock delay cells included, so the top
-holds 17,932 placed cells and the planned size of the top's own logic is
-corrected to 18,000 for release 1.3 (Tonalite-DNU Runs, R32).
-
-14 Release 1.3 Build
-====================
-
-Release 1.3 is built as a functional ECO on the routed top of release 1.2. The
-partitions are unchanged, and the top keeps its floorplan. The new logic is
-inserted in free sites of the top, and no cell of release 1.2's layout is
-moved. The RTL change is kept as a patch, which the build applies to a copy of
-release 1.2's sources, so that release 1.2's RTL and scripts stay as they are
-and the build still makes release 1.2's routed top, the ECO's starting point.
-The ECO layout's figures are given in the run record (Tonalite-DNU Runs, R32).
+the top's own logic. It adds no cell to the partition. With it the top holds
+18,028 placed cells, repair and clock cells included, so the planned size of the
+top's own logic is corrected to 18,000 (Tonalite-DNU Runs, R36).

@@ -367,7 +367,38 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - 0
      - 48,088 and 17,932
      - `dose_limit_eco.rst`_
+   * - R34
+     - top
+     - ECO stage, open: the folded RTL with the pixel link mend
+     - -27.2
+     - -586.0
+     - +2.6 (FF)
+     - 0
+     - 0
+     - n/a
+     - `pixel_link.rst`_
+   * - R35
+     - top
+     - global route, congestion: the aligner's registers in a region
+     - -110.9 (placement)
+     - n/a
+     - n/a
+     - GRT-0116
+     - n/a
+     - n/a
+     - `pixel_link.rst`_
+   * - R36
+     - top
+     - ECO stage, clean: the credit flag beside the pop
+     - +0.8
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0
+     - 18,028
+     - `pixel_link.rst`_
 
+.. _pixel_link.rst: pixel_link.rst
 .. _top_clock_rework.rst: top_clock_rework.rst
 .. _dose_limit_eco.rst: dose_limit_eco.rst
 .. _top_recovery.rst: top_recovery.rst
