@@ -702,10 +702,13 @@ if {[info exists ::env(PAD_SLACKS)]} {
   }
   puts "hold pads taken out: [llength $trimmed], pad drivers to SLVT: [llength $swapped]"
 
-  # A register without pads whose hold at FF is short of the margin in
-  # one-corner timing takes one pad where setup has room for it.  The pad
-  # is RVT where setup has room for its 32 ps at SS, because it gives more
-  # hold at FF than the SLVT one.  An output port takes its pad ahead of the
+  # A register whose hold at FF is short of the margin in one-corner timing
+  # takes one more pad where setup has room for it, whether it holds pads
+  # already or not: sign-off read a padded register of the record bus at
+  # -1.3 ps where this timing read +2.6 ps (R36).  The pad is RVT where
+  # setup has room for its 32 ps at SS, because it gives more hold at FF
+  # than the SLVT one.  A register whose pads were just trimmed misses setup,
+  # so it takes none.  An output port takes its pad ahead of the
   # buffer that drives it, and only under the hold margin: the layout tool
   # credits the common clock path between the launching register and the
   # port's reference register, and reads output hold about 45 ps below
@@ -714,7 +717,7 @@ if {[info exists ::env(PAD_SLACKS)]} {
   set added_pads {}
   dict for {pin corner_slacks} $hold_slack {
     set port [expr {[string first / $pin] < 0}]
-    if {[dict exists $chains $pin] || ![dict exists $corner_slacks fast] ||
+    if {![dict exists $corner_slacks fast] ||
         [dict get $corner_slacks fast] >= ($port ? $hold_margin : $pad_hold) || ![dict exists $setup_slack $pin] ||
         [dict get $setup_slack $pin] < $trim_setup + $eco_small_delay} {
       continue
