@@ -58,7 +58,16 @@ module dnu_lane_output
 
   // The working limit is timed over two cycles into this lane's registers:
   // it changes only at a load, with the block idle or after a core reset
-  assert property (@(posedge clk) disable iff (!rst_n) pop_copy |-> $stable(dose_limit))
+  logic checks_armed;
+
+  dnu_reset_seen u_checks_armed (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .seen    (checks_armed)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) pop_copy |-> $stable(dose_limit))
     else $error("the working dose limit changed in the cycle before a word loaded");
 
 endmodule
