@@ -389,13 +389,53 @@ typical-only SRAM views, so all of them are estimates until sign-off.
      - `pixel_link.rst`_
    * - R36
      - top
-     - ECO stage, clean: the credit flag beside the pop
+     - ECO stage, clean: the credit flag beside the pop; sign-off read hold at FF -1.3
      - +0.8
      - 0
-     - +2.6 (FF)
+     - +2.6 (FF), sign-off -1.3 (FF)
      - 0
      - 0
      - 18,028
+     - `pixel_link.rst`_
+   * - R36b
+     - top
+     - ECO stage, clean, with padded registers padded again; sign-off slack check
+     - +0.8, sign-off +1.5
+     - 0
+     - +6.0 (shift, FF), sign-off +2.5 (FF)
+     - 0
+     - 0
+     - 18,091
+     - `pixel_link.rst`_
+   * - R37
+     - both
+     - ``make signoff``, clean clone of 0a35b1c: partition gate-level runs failed on the lane assertion; stopped
+     - +15.5 (partition)
+     - 0
+     - +5.8 (partition, FF)
+     - 0
+     - 0
+     - 48,088
+     - `pixel_link.rst`_
+   * - R38
+     - both
+     - ``make signoff``, clean clone of 4ee991e: SIGNOFF PASS at both levels; stopped by a restart of the machine during the project's checks
+     - +15.5 (partition), +1.5 (top)
+     - 0
+     - +5.8 (partition, FF), +2.5 (top, shift, FF)
+     - 0
+     - 0
+     - 48,088 and 18,091
+     - `pixel_link.rst`_
+   * - R39
+     - both
+     - ``make signoff``, clean clone of 4ee991e, R38 repeated, exit 0: SIGNOFF PASS at both levels, checks and flat timing pass
+     - +15.5 (partition), +1.5 (top)
+     - 0
+     - +5.8 (partition, FF), +2.5 (top, shift, FF)
+     - 0
+     - 0
+     - 48,088 and 18,091
      - `pixel_link.rst`_
 
 .. _pixel_link.rst: pixel_link.rst

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ===============================================
-R34 to R36 Pixel link mend on a new top layout
+R34 to R39 Pixel link mend on a new top layout
 ===============================================
 
 Release 1.4 mends two faults of the pixel link (Tonalite-DNU Review, PL-1 and
@@ -14,7 +14,8 @@ on release 1.2's routed top, so release 1.4 builds the top anew from one RTL:
 release 1.3's patch is folded into ``rtl/``, ``tb/`` and ``tests/``, its
 two-cycle paths into the top's constraints, and the top runs through the
 layout flow as in release 1.2. The partition's RTL, constraints and scripts
-are unchanged. Every run below was made on the main build at eight threads.
+are unchanged. Every run of sections 1 to 4 was made on the main build at
+eight threads.
 
 1 First layout (R34)
 ====================
@@ -115,3 +116,61 @@ On the mended RTL every run of the bench passes, in 44 s of wall time for all
 twelve on this machine. At limit 2 with the extra credit seven edges after the
 last, the credit meets a word that leaves in its own cycle and is legal, so
 that case passes on both RTLs and checks the boundary.
+
+6 Sign-off from clean clones (R37 to R39)
+=========================================
+
+R37 ran ``make signoff`` at eight threads from a clean clone of commit 0a35b1c
+with an empty build folder. Its partition matched the main build's byte for
+byte (final DEF, LEF and the three Liberty views), and the partition's
+sign-off passed 27 checks, but failed gate-level simulation in all 16 runs.
+
+::
+
+    FAIL  gatesim      0 of 16 items passed, 783 s
+            fail synth/test=workload: fails from seed1, seed2, seed3, ones: %Error: dnu_lane_output.sv:62:
+            Assertion failed in tonalite_dnu_tb.dut.g_lane[3].u_lane_output: the working dose limit
+            changed in the cycle before a word loaded
+
+The partition's gate-level runs keep the top in RTL and start every register
+from random values or all ones. Release 1.3's lane output assertion, new to the
+partition's runs with the folded RTL, was armed by the lane's reset alone, so
+the random state before any reset tripped it. Every other check of the RTL arms
+only after a reset from the pin (R16). The assertion now does the same. The
+synthesized top was unchanged byte for byte, so the layouts stand. R37 was
+stopped after the partition's sign-off, and R38 ran ``make signoff`` again from
+a clean clone of commit 4ee991e.
+
+R38 gave SIGNOFF PASS at both levels and passed both levels' shift workload.
+Its layouts were equal to the main build's R36b byte for byte (final DEF and
+routed netlist of both levels, and the partition's LEF and Liberty views). A
+restart of the machine stopped it during the project's checks, and its build
+folder was lost. R39 ran ``make signoff`` from a fresh clean clone of the same
+commit at eight threads, and wrote the same figures to the sign-off record as
+R38, to the last digit, and the same layout and clock pictures byte for byte.
+
+::
+
+    SIGNOFF PASS dnu_band: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tonalite_dnu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... cell_area_um2=2536.8 wire_length_um=3.0436e+05 power_mw=352.91 period_ns=0.6666
+             setup_slack_ns=0.001459 hold_slack_ns=0.00254 timed_endpoints=14390 exceptions=20
+
+The partition's lock check did not apply in R39's clone, which had no locked
+limits beside it. It passed in R38, and in a run of the lock check alone
+(``--only lock``) on R39's build.
+
+The project's checks and flat timing then passed, and ``make signoff`` exited
+0. Flat timing of both levels read the following worst slacks and the widest
+difference between the partitions' views and the flat design.
+
+::
+
+    flat func slow max slack 0.8 ps
+    flat capture fast min slack 6.2 ps
+    flat shift slow views: 2028 pin paths, largest difference flat - view 3.8 ps at u_band0/scan_out[1] max
+
+Flat timing reads setup at SS 0.7 ps below the top's sign-off (+1.5 ps); its
+report gives the worst slack of each mode and corner and no path. The scan
+chains traced 57,880 flops in 64 chains, and the shift simulation of the routed
+netlists checked 20,262 bits with no error.
