@@ -433,8 +433,7 @@ failed.
        flags one edge later. The status unit takes the flag through two more
        stages, so ``DOSE_CLAMPED`` is set at the fifth edge after the word
        (specification, section 5.6, and interface, section 4.4).
-     - Timing of the new logic on the ECO layout (the ECO stage's report of the
-       worst slack through new cells); the bench's ``DOSE_CLAMPED`` run.
+     - The top's sign-off timing (R39); the bench's ``DOSE_CLAMPED`` run.
    * - DC-2
      - The plan did not say which ``ENABLE`` decides a load. Taken from the
        transfer, the transfer that carries a new ``DOSE_LIMIT`` with the first
@@ -467,7 +466,7 @@ failed.
        edge as the other working registers, the upper one a cycle later from
        the lower one. The plan counts the new nets at each cut of the south
        strip, at most 23 (specification, sections 5.6 and 11).
-     - The ECO stage's placement.
+     - The top's placement and routing (R39).
    * - DC-5
      - Section 9 said that the sticky bits are cleared only by a core reset,
        while the interface clears them by writing 1 to ``STATUS``. A bench

@@ -16,15 +16,15 @@ function, clocks and floorplan are given in the specification (Tonalite-DNU
 Specification), and what is seen at its ports and registers in the interface
 description (Tonalite-DNU Interface).
 
-The partition's final layout is that of run R24. The top's is release 1.3's:
-the dose limit ECO on the top of release 1.2 (run R27), which holds six copies
-of the partition of R24. R32 rebuilt both from a clean clone, the partition's
-views equal to those of R24 and R28 (its GDS but for the writer's dates), and
-its sign-off gave SIGNOFF PASS at
-both levels. The project's own checks and flat timing of both levels pass, and
-the pending list is empty. Every figure below was measured in R32, unless it
-names another run, and section 14 gives the run of each group of figures.
-Section 12 gives what release 1.3 changes.
+The partition's layout is that of run R24, unchanged in release 1.4. The top's
+is release 1.4's, built anew from one RTL by the layout flow on the floorplan,
+outline, pins and partitions of release 1.2, with six copies of the partition
+of R24. R39 rebuilt both levels with ``make signoff`` from a clean clone, and
+its sign-off gave SIGNOFF PASS at both levels. The project's own checks and
+flat timing of both levels pass, and the pending list is empty. Every figure
+below was measured in R39, unless it names another run, and section 14 gives
+the run of each group of figures. Section 12 gives what releases 1.3 and 1.4
+change.
 
 2 Outline and Layers
 ====================
@@ -42,7 +42,7 @@ and its signal pins are reached at the die edges.
 =======
 
 The pins of the routed top are listed in the following table by edge and
-layer, counted from the PINS section of its DEF. Every signal pin is a
+layer, counted from the PINS section of its DEF (R39). Every signal pin is a
 0.024 x 0.084 um shape on the edge, and positions are pin centres. The record,
 west and scan pins stand 0.48 um apart, and each pixel lane follows the
 ``out_data`` pins of its partition.
@@ -83,55 +83,53 @@ Lane  ``pix_data`` bits     x (um)
 
 ``clk_core`` and each shift phase feed a trunk that runs along the north strip
 to the die's centre, and delay cells ahead of the taps bring every register to
-one latency (Tonalite-DNU Specification, section 11). The ECO's balance pass
-sets the number of delay cells at each tap from the extracted latency at SS and
-FF, and in R27 it left the worst tap 17.8 ps from the taps' mean (632.4 ps at
-SS, 440.3 ps at FF). Release 1.3's ECO added its own leaves beside leaves of
-that tree and a clock delay cell at 24 registers, and left the taps as built. ``clk_reg`` drives a short tree of its own in the west
-region. The latency from each clock pin to the registers is given in the
-following table, from the extracted clock reports of R32
-(``make top-clock-report`` on the ECO's layout). A partition's
-registers are counted as the arrival at its clock pin plus the insertion of its
-timing view (193.9 to 238.0 ps at SS, 129.8 to 152.9 ps at FF). The view holds
-that insertion for ``clk_core`` only, so the partition figures of the shift
-phases are estimates.
+one latency (Tonalite-DNU Specification, section 11). The balance pass of the
+layout's ECO stage sets the number of delay cells at each tap from the
+extracted latency at SS and FF, and in R39 it left the worst tap 16.8 ps from
+the taps' mean (619.4 ps at SS, 430.7 ps at FF). ``clk_reg`` drives a short
+tree of its own in the west region. The latency from each clock pin to the
+registers is given in the following table, from the extracted clock reports of
+R39 (``make top-clock-report``). A partition's registers are counted as the
+arrival at its clock pin plus the insertion of its timing view (193.9 to
+238.0 ps at SS, 129.8 to 152.9 ps at FF). The view holds that insertion for
+``clk_core`` only, so the partition figures of the shift phases are estimates.
 
 ============================  =======  ==============  ==============  ==============  ==============
 Clock                         Period   Top, SS (ps)    Partitions, SS  Top, FF (ps)    Partitions, FF
 ============================  =======  ==============  ==============  ==============  ==============
-``clk_core``                  666.6    550.7 to 660.1  595.6 to 658.0  403.8 to 470.9  424.9 to 460.1
-``clk_core``, register        666.6    624.2 to 662.5                  435.3 to 456.7
+``clk_core``                  666.6    588.3 to 640.4  582.5 to 654.1  418.4 to 454.9  423.9 to 454.3
+``clk_core``, register        666.6    609.5 to 615.7                  421.2 to 426.3
 domain in capture
-``clk_reg``                   10,000   214.0 to 252.4                  126.2 to 147.6
-``clk_scan_a``                5,000    609.4 to 663.2  603.4 to 664.2  423.3 to 457.4  429.6 to 467.7
-``clk_scan_b``                5,000    557.4 to 662.9  595.7 to 660.0  401.3 to 472.7  420.4 to 455.2
-``clk_scan_c``                5,000    619.4 to 665.6  605.8 to 657.0  442.4 to 472.7  425.8 to 456.2
+``clk_reg``                   10,000   210.8 to 216.9                  121.7 to 126.9
+``clk_scan_a``                5,000    596.2 to 638.5  585.6 to 642.1  413.2 to 437.9  413.1 to 448.1
+``clk_scan_b``                5,000    588.6 to 635.9  592.9 to 650.2  419.3 to 448.6  420.2 to 446.4
+``clk_scan_c``                5,000    596.4 to 633.1  596.3 to 649.6  428.8 to 452.7  423.0 to 452.5
 ============================  =======  ==============  ==============  ==============  ==============
 
 The port budgets of section 7 count from the mean clock arrival at the top's own
 registers, so a chip-level clock tree should take each clock pin as a sink with
 that mean as its insertion. The means and the spread of the port registers about
-them (the port register skew), as the top's sign-off of R32 measured them, are
+them (the port register skew), as the top's sign-off of R39 measured them, are
 given in the following table. The skew limit is 5% of the period.
 
 ========  ==============  ============================  ==============================
 Mode      Clock           Mean arrival, SS / TT / FF    Port register skew, SS / TT /
                           (ps)                          FF (ps), limit
 ========  ==============  ============================  ==============================
-func      ``clk_core``    640.3 / 511.9 / 443.6         18.5 / 22.0 / 23.1, 33.3
-func      ``clk_reg``     232.2 / 168.4 / 134.5         10.7 / 7.4 / 5.3, 500
-capture   ``clk_core``    640.4 / 512.1 / 443.6         18.5 / 21.8 / 23.1, 33.3
-shift     ``clk_scan_a``  643.0 / 511.9 / 442.0         18.9 / 16.4 / 17.7, 250
-shift     ``clk_scan_b``  640.0 / 518.3 / 452.1         26.1 / 20.7 / 18.0, 250
-shift     ``clk_scan_c``  661.0 / 537.1 / 468.8         9.8 / 13.4 / 17.8, 250
+func      ``clk_core``    629.0 / 502.9 / 435.6         17.1 / 11.8 / 13.8, 33.3
+func      ``clk_reg``     224.6 / 161.7 / 128.4         3.5 / 1.5 / 2.0, 500
+capture   ``clk_core``    628.3 / 502.4 / 434.9         17.8 / 12.3 / 14.5, 33.3
+shift     ``clk_scan_a``  633.0 / 501.9 / 432.1         10.4 / 9.0 / 10.7, 250
+shift     ``clk_scan_b``  625.9 / 504.0 / 438.1         14.8 / 11.3 / 10.7, 250
+shift     ``clk_scan_c``  643.4 / 522.6 / 456.0         4.4 / 3.7 / 2.9, 250
 ========  ==============  ============================  ==============================
 
-Every skew is within its limit. The widest of ``clk_core`` is 23.1 ps at FF,
-at a pixel output register of lane 1, 10.2 ps inside the limit. In release 1.2
-it was 28.5 ps at SS, at the aligner's credit register, which the ECO's repair
-clocked later. In shift the widest is 26.1 ps on ``clk_scan_b`` at SS, at the
-same register. The earliest registers of the top's own, 550.7 ps on
-``clk_core`` at SS, are no port registers, so no port budget counts from them.
+Every skew is within its limit. The widest of ``clk_core`` is 17.8 ps at SS in
+capture, at the aligner's ``pix_valid`` register, 15.6 ps inside the limit. In
+shift the widest is 14.8 ps on ``clk_scan_b`` at SS, at a pixel output register
+of lane 3. The earliest of the top's own registers at sign-off, the lower copy
+of the working dose limit at 598.4 ps on ``clk_core`` at SS, are no port
+registers, so no port budget counts from them.
 
 5 Modes
 =======
@@ -241,7 +239,7 @@ register file, whose flops then take their scan inputs.
 =============
 
 The block has 64 chains, ten in each partition and four of the top's own flops,
-and 57,869 flops in all. Every flop is an SDFH cell, which has only an inverted
+and 57,880 flops in all. Every flop is an SDFH cell, which has only an inverted
 output, so every stage inverts. The ports of the chains are given in the
 following table.
 
@@ -293,21 +291,19 @@ does.
 =====  =====  =========================================  ============  ============
 Port   Flops  Phases in chain order                      Shift cycles  At scan_out
 =====  =====  =========================================  ============  ============
-60     668    a                                          668           true
-61     669    a                                          669           inverted
-62     695    311 on a, ``scan_lockup_62_ab``, 384 on b  695           inverted
-63     697    209 on b, ``scan_lockup_63_bc``, 488 on c  697           inverted
+60     685    a                                          685           inverted
+61     685    a                                          685           inverted
+62     685    278 on a, ``scan_lockup_62_ab``, 407 on b  685           inverted
+63     685    197 on b, ``scan_lockup_63_bc``, 488 on c  685           inverted
 =====  =====  =========================================  ============  ============
 
-Phase a shifts 20,028 flops (34.6%), phase b 18,973 (32.8%) and phase c 18,868
+Phase a shifts 20,028 flops (34.6%), phase b 18,984 (32.8%) and phase c 18,868
 (32.6%), against the specification's 36%. The partition's chains are equal, and
-the top's differ by 4.3%, within the 5% allowed, since release 1.3 added its 55
-registers to chains 62 (27 on b) and 63 (28 on c), each group ahead of a
-register of its own phase. These chains were read from the stitch reports of
-R24 and R27 and the ECO's report. The shift simulation of the routed netlists
-(``make check-scan-top``) ran on the layouts of R32, and shifted a pattern
-through all 64 chains with no error. No test patterns were generated, so the
-fault coverage is not known.
+so are the top's. These chains were read from the stitch reports of R24 and
+R39. The shift simulation of the routed netlists (``make check-scan-top``) ran
+on the layouts of R39, and shifted a pattern through all 64 chains with no
+error. No test patterns were generated, so the fault coverage is not
+known.
 
 9 Supply and Bumps
 ==================
@@ -340,14 +336,14 @@ estimate.
 Workload    Block (mW)      Each partition      Note
                             (mW)
 ==========  ==============  ==================  ==================================
-func        352.3 (R32)     56.1 (R32)          every stack full, weighted mode;
-                                                the top's own cells 15.5 mW
-shift       186.4 (R32)     30.2 (R32)          the top's own cells 5.33 mW and
+func        352.9 (R39)     56.1 (R39)          every stack full, weighted mode;
+                                                the top's own cells 16.1 mW
+shift       186.2 (R39)     30.2 (R39)          the top's own cells 5.19 mW and
                                                 each partition at its shift power
 ==========  ==============  ==================  ==================================
 
 The top's sign-off of the shift workload counts each partition at its func
-power and reads 342.1 mW. The block's shift figure above adds the top's own
+power and reads 342.0 mW. The block's shift figure above adds the top's own
 cells to six times the partition's shift power instead.
 
 10 IR Drop
@@ -360,7 +356,7 @@ level's static analysis holds its supply ideal at its own boundary: the
 partition at its M6 pins, and the top at the bump feed points, where it draws
 each partition's current from the partition's pins. A cell in a partition
 therefore sees the top's drop at the partition's pins plus the partition's own
-drop. The drops at 0.7 V are given in the following table, all from R32. The
+drop. The drops at 0.7 V are given in the following table, all from R39. The
 drop at the partitions' pins was read from the top's IR maps at the six
 partition instances, and the sums combine the two levels.
 
@@ -368,16 +364,16 @@ partition instances, and the sums combine the two levels.
 Drop                                  func, VDD / VSS    shift, VDD / VSS   Limit
 ====================================  =================  =================  =======
 Partition, own                        0.49% / 0.53%      0.12% / 0.12%      0.9%
-Top, own                              1.15% / 0.88%      0.49% / 0.38%      1.5%
+Top, own                              1.32% / 1.07%      0.45% / 0.38%      1.5%
 Top, at the partitions' pins          0.39% / 0.33%      0.37% / 0.33%
-Partition cells, pins plus own        0.88% / 0.86%      0.49% / 0.45%
-Sum of the two levels' worst drops    1.64% / 1.41%      0.61% / 0.50%      2.4%
-Sum at 1.25 times the power           2.05% / 1.76%      0.76% / 0.62%      3%
+Partition cells, pins plus own        0.87% / 0.85%      0.49% / 0.44%
+Sum of the two levels' worst drops    1.81% / 1.60%      0.57% / 0.50%      2.4%
+Sum at 1.25 times the power           2.26% / 2.00%      0.71% / 0.62%      3%
 ====================================  =================  =================  =======
 
-In R32 the worst drop of the block was at the top's clock delay cells of tap 7
-near the die's centre in the north strip (8.0 mV on VDD, 6.1 mV on VSS), not in
-a partition. The partition's own worst is 3.7 mV on VSS, at a leaf clock buffer
+In R39 the worst drop of the block was at a repeater of the ``clk_core`` trunk
+at the die's centre in the north strip (9.2 mV on VDD, 7.5 mV on VSS), not in a
+partition. The partition's own worst is 3.7 mV on VSS, at a leaf clock buffer
 beside ``u_int_a``, and 3.4 mV on VDD, at a clock buffer of ``u_stk_b`` at its
 north edge. The sum of the two levels' worst drops bounds the drop at every
 cell, because a drop can add only at a partition's pins. The top's shift run
@@ -385,7 +381,7 @@ counts each partition at its func power, so its shift figures are high.
 
 The specification shares the whole 3% between the two levels, and the top's
 analysis holds the bumps ideal, so no share is left for the drop above the
-bumps. With the figures above, the block leaves 0.95% of the supply at 1.25
+bumps. With the figures above, the block leaves 0.74% of the supply at 1.25
 times its functional power, the binding workload. A chip whose supply budget
 counts the package and the bumps against the same 3% may spend up to that much
 above the block while these figures stand. Every figure here is an estimate,
@@ -415,7 +411,7 @@ View                             Content                                Use at t
                                  SRAM cells
 ``final.v`` and its parasitics   routed netlist and SPEF by corner      flat timing of both levels, scan shift
                                                                         simulation of the top
-sign-off report                  verdict (PASS in R32), power at each   the top's sign-off requires its
+sign-off report                  verdict (PASS in R39), power at each   the top's sign-off requires its
                                  workload                               PASS, and counts each partition at
                                                                         its power
 ===============================  =====================================  ======================================
@@ -423,8 +419,8 @@ sign-off report                  verdict (PASS in R32), power at each   the top'
 Each view is written in a session of one corner and mode, and without the
 inputs' driving cell. Each scan input's buffer stands at its pin, so that the
 pin carries one cell's load and the wire to the chain lies inside the view's
-arcs. Flat timing of R32 agreed with the top by views within 1.4 ps on every
-partition pin in func and capture, and within 3.9 ps in shift, against the
+arcs. Flat timing of R39 agreed with the top by views within 1.3 ps on every
+partition pin in func and capture, and within 3.8 ps in shift, against the
 check's 5 ps.
 
 11.2 Top
@@ -453,9 +449,11 @@ shift      ``tonalite_dnu_shift_CORNER.lib``       ``clk_scan_a`` to ``clk_scan_
 =========  ======================================  =================================  ==============================
 
 A model must not be read in another mode. In capture the register port runs
-on ``clk_core``, which reaches the register file about 450 ps later than
-``clk_reg`` does at SS, so the func model is far off there: the hold constraint
-of ``reg_addr[0]`` is 106.1 ps in func and 552.6 ps in capture at SS (R26).
+on ``clk_core``, which reaches the register file about 400 ps later than
+``clk_reg`` does at SS (section 4), so the func model is far off there. At SS
+the hold constraint of ``reg_addr[0]`` spans 42.6 to 127.1 ps over the slew
+table of the func model and 461.2 to 563.0 ps over that of the capture model
+(R39).
 
 The models are written without the inputs' driving cell and without clock
 uncertainty. Their setup and hold constraints include the block's 5% OCV
@@ -476,9 +474,9 @@ also carry the following arcs that the block's constraints do not time:
 
 ``make views`` compares each model with a session of the routed netlist and its
 parasitics in the model's own mode and corner, at 10 fF on every output. On
-release 1.3's layout (R32) every setup and hold constraint agreed within
-0.01 ps and every clock-to-output arc within 2.21 ps, against a limit of 3 ps,
-with no arc missing or extra.
+the layout of R39 every setup and hold constraint agreed within 0.01 ps and
+every clock-to-output arc within 2.19 ps, against a limit of 3 ps, with no arc
+missing or extra.
 Arcs through the partitions rest on the partitions' views, and arcs through
 the memories on their typical-only views, so these are estimates.
 
@@ -546,26 +544,25 @@ sections 8.1 and 9). ``ID`` is unchanged.
 ================================
 
 The pending list of the sign-off is empty. The top's least slacks at sign-off
-of release 1.3's ECO layout (R32) are given in the following table.
+of release 1.4's layout (R39) are given in the following table.
 
 =======  =========  ========  ============  ========================================================
 Check    Mode       Corner    Slack (ps)    Path
 =======  =========  ========  ============  ========================================================
-setup    func       SS        +5.8          the status unit's drop increment to its drop count
-setup    capture    SS        +5.8          the status unit's drop increment to its drop count
-setup    shift      SS        +443.7        partition 5's ``scan_out[8]`` to the top's ``scan_out[58]``
-hold     func       FF        +4.2          steering to the record bus of lane 0
-hold     capture    FF        +2.6          ``reg_wdata[3]`` to the register port's request register
-hold     shift      FF        +2.6          the scan link from lane 5's output register to lane 4's
+setup    func       SS        +1.5          the aligner's word count to its credit count
+setup    capture    SS        +1.5          the aligner's word count to its credit count
+setup    shift      SS        +583.2        ``rst_core_n`` to the first stage of its synchronizer
+hold     func       FF        +4.6          steering to the record bus of lane 0
+hold     capture    FF        +4.6          steering to the record bus of lane 0
+hold     shift      FF        +2.5          the scan link from the steering to the record bus of
+                                            lane 4
 =======  =========  ========  ============  ========================================================
 
-Every path through the ECO's new logic keeps at least +33.7 ps of setup at SS
-in the project's check (``make eco-timing``). The two-cycle paths from the
-working limit to the lane output registers rest on the condition that the
-limit changes only at a load, which an assertion in each lane output watches
-(section 12). In capture, at-speed patterns must not load a lane in the cycle
-after a limit copy changes, or must mask those lane registers (Tonalite-DNU
-Review, DC-6).
+The two-cycle paths from the working limit to the lane output registers rest
+on the condition that the limit changes only at a load, which an assertion in
+each lane output watches (section 12). In capture, at-speed patterns must not
+load a lane in the cycle after a limit copy changes, or must mask those lane
+registers (Tonalite-DNU Review, DC-6).
 
 The partition's sign-off passed with setup +15.5 ps at SS and hold +5.8 ps at
 FF.
@@ -591,17 +588,18 @@ The chip must also keep the following restrictions:
 The figures come from the following runs, all on the outline of 153.648 x
 126.112 um partitions and a 957.888 x 148.112 um die.
 
-* R24, the partition's final layout and its whole sign-off on the main build:
-  its stitch report, recovery figures and the comparison of the flow's timing
-  with sign-off's (``make band-slack-compare``).
-* R27, release 1.2's top: the routed top's DEF (pins and supply straps), its
-  bump list, its stitch report and the tap balance, which the ECO kept.
-* R32, ``make signoff`` from a clean clone, whose partition equals R24's and
-  whose ECO layout equals that of R30 on the main build: both levels'
+* R24, the partition's layout and its whole sign-off on the main build: its
+  stitch report, recovery figures and the comparison of the flow's timing with
+  sign-off's (``make band-slack-compare``).
+* R39, ``make signoff`` from a clean clone of commit 4ee991e. It repeated R38,
+  whose layouts equal R24's and the main build's R36b byte for byte, with equal
+  sign-off figures and layout pictures: the routed top's DEF (pins and supply
+  straps), its bump list, its stitch report and tap balance, both levels'
   verdicts, slack, port register skew and mean arrivals, power and IR of both
-  workloads, DRC and LVS, the frozen figures, the project's checks, flat
-  timing of both levels, the hand-off views with the nine timing models, and
-  afterwards on its build the extracted clock reports and the IR maps.
+  workloads with the IR maps, DRC and LVS, the project's checks and flat timing
+  of both levels, and afterwards on its build the hand-off views with the nine
+  timing models and their comparison (``make views``) and the extracted clock
+  reports (``make top-clock-report``).
 
 The following were not measured: test patterns and their fault coverage,
 timing with the chip's real drivers, loads and clock tree, the drop above the

@@ -887,5 +887,5 @@ Block               299,000      24
 The dose ceiling, 48 ten-bit compares and selects with the two copies of the
 working limit and the clamp flags, was estimated at about 1,500 to 2,000 cells of
 the top's own logic. It adds no cell to the partition. With it the top holds
-18,028 placed cells, repair and clock cells included, so the planned size of the
-top's own logic is corrected to 18,000 (Tonalite-DNU Runs, R36).
+18,091 placed cells, repair and clock cells included, so the planned size of the
+top's own logic is corrected to 18,000 (Tonalite-DNU Runs, R39).
