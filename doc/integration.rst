@@ -167,10 +167,11 @@ Partition k shifts its resolvers on phase k mod 3 and the rest on phase
 
 Both resets are asynchronous and active low. Each is synchronized by two flops
 in its own domain, and every flop resets synchronously, so the domain's clock
-must run while its reset is low. The resets may overlap in any way. Their
-minimum lengths come from the synchronizer and the crossing (Tonalite-DNU
-Specification, section 9), and are given with what each reset does alone in the
-following table.
+must run while its reset is low. At power-up and after test, ``rst_reg_n`` must
+fall no later than ``rst_core_n`` rises. After that the resets may overlap in
+any way. Their minimum lengths come from the synchronizer and the crossing
+(Tonalite-DNU Specification, section 9), and are given with what each reset
+does alone in the following table.
 
 ===============  ======================  ===============  ===============================================
 Reset            Synchronized by         Minimum low      Alone
