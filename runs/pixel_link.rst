@@ -174,3 +174,21 @@ Flat timing reads setup at SS 0.7 ps below the top's sign-off (+1.5 ps); its
 report gives the worst slack of each mode and corner and no path. The scan
 chains traced 57,880 flops in 64 chains, and the shift simulation of the routed
 netlists checked 20,262 bits with no error.
+
+7 Release runs on the tagged commit
+===================================
+
+Release 1.4 is tagged on commit 0e961e1, whose commits after 4ee991e change
+only documents, run records, the IR maps and the sign-off record. With that
+commit checked out on R39's build, ``signoff run --release`` gave SIGNOFF PASS
+at both levels, its record check comparing every figure with
+``runs/signoff.csv``.
+
+::
+
+    SIGNOFF PASS dnu_band: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tonalite_dnu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+CI (.ci/run, with an empty HOME, from a fresh clone) passed all 13 steps on
+the same commit in 3,648 s of step time, its flow and sign-off steps at eight
+threads.
